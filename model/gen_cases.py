@@ -1,0 +1,471 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# gen_cases.py  Writes the top-level testbench vectors
+# ------------------------------------------------------------------
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rlm_model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# ------------------------------------------------------------------
+# Channel and interference
+# ------------------------------------------------------------------
+
+
+def saturate(value, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, int(round(value))))
+
+
+def complex_gauss(rng):
+    return complex(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0)) / math.sqrt(2.0)
+
+
+class Link:
+    """Noise, one optional interferer and a desired channel for one resource.
+
+    noise_rms is per I or Q component in residual LSB, inr_db the interferer
+    to noise ratio (None for white noise), sinr_db the range of the post-IRC
+    SINR of the REs."""
+
+    def __init__(self, rng, noise_rms, inr_db, sinr_db):
+        self.rng = rng
+        self.noise_rms = noise_rms
+        self.noise_power = 2.0 * noise_rms * noise_rms
+        self.sinr_db = sinr_db
+        if inr_db is None:
+            self.interferer = [0j] * 4
+            self.interferer_power = 0.0
+        else:
+            self.interferer = [cmath.exp(2j * math.pi * rng.random()) for _ in range(4)]
+            self.interferer_power = self.noise_power * 10.0 ** (inr_db / 10.0)
+        self.direction = [complex_gauss(rng) for _ in range(4)]
+
+        # Choose beta so that exp(-SINR/beta) stays above the Q1.16 floor
+        # 6 dB over the range, because a slot smoothed up from zero
+        # overestimates the SINR at first.
+        beta = max(1.0, 10.0 ** ((sinr_db[1] + 6.0) / 10.0) / 8.0)
+        self.beta_inv = int(round(4096.0 / beta))
+
+    def gain(self, vector):
+        """v^H R^-1 v of the noise plus interference covariance."""
+        norm = sum(abs(value) ** 2 for value in vector)
+        overlap = abs(sum(g.conjugate() * v for g, v in zip(self.interferer, vector))) ** 2
+        spread = sum(abs(g) ** 2 for g in self.interferer)
+        power = self.interferer_power
+        return (norm - power * overlap / (self.noise_power + power * spread)) / self.noise_power
+
+    def rb(self, count):
+        """count REs of (estimate, residual)."""
+        rng = self.rng
+        for antenna in range(4):
+            self.direction[antenna] = 0.8 * self.direction[antenna] + 0.6 * complex_gauss(rng)
+        target = 10.0 ** (rng.uniform(*self.sinr_db) / 10.0)
+        amplitude = math.sqrt(target / self.gain(self.direction))
+        delay = rng.uniform(-0.02, 0.02)
+        res = []
+        for number in range(count):
+            rotation = cmath.exp(2j * math.pi * delay * number)
+            estimate = []
+            residual = []
+            interference = complex_gauss(rng) * math.sqrt(self.interferer_power)
+            for antenna in range(4):
+                channel = amplitude * self.direction[antenna] * rotation
+                estimate.append((saturate(channel.real, 12), saturate(channel.imag, 12)))
+                noise = complex(rng.gauss(0.0, self.noise_rms), rng.gauss(0.0, self.noise_rms))
+                noise += interference * self.interferer[antenna]
+                residual.append((saturate(noise.real, 10), saturate(noise.imag, 10)))
+            res.append((estimate, residual))
+        return res
+
+
+# ------------------------------------------------------------------
+# Beat stream
+# ------------------------------------------------------------------
+
+
+class Stream:
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.beats = []
+
+    def config(self, resource, shift, loading, beta_inv, idle=0, spare=False):
+        tuser, tdata = rlm_model.pack_config(resource, shift, loading, beta_inv, spare)
+        self.beats.append((idle, tuser, tdata))
+
+    def res(self, resource, index, res, close=True, last_rb=False, idle=0, gaps=None,
+            flags=None):
+        """One RB given as (estimate, residual) REs.  gaps maps RE number to
+        idle cycles, flags maps RE number to extra (last_re, last_rb, resource,
+        index, spare_user, spare_index) overrides."""
+        for number, (estimate, residual) in enumerate(res):
+            last = close and number == len(res) - 1
+            fields = {"last_re": last, "last_rb": last and last_rb,
+                      "resource": resource, "index": index,
+                      "spare_user": 0, "spare_index": 0}
+            if flags and number in flags:
+                fields.update(flags[number])
+            tuser, tdata = rlm_model.pack_re(fields["resource"], fields["index"], estimate,
+                                             residual, fields["last_re"], fields["last_rb"],
+                                             fields["spare_user"], fields["spare_index"])
+            wait = idle if number == 0 else 0
+            if gaps and number in gaps:
+                wait = gaps[number]
+            self.beats.append((wait, tuser, tdata))
+
+    def rb(self, link, resource, index, count, **options):
+        self.res(resource, index, link.rb(count), **options)
+
+    def occasion(self, link, resource, indices, count, **options):
+        for number, index in enumerate(indices):
+            self.rb(link, resource, index, count, last_rb=number == len(indices) - 1, **options)
+
+
+# ------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------
+
+# (resource, noise RMS, INR dB or None, SINR range dB, k, loading)
+WORKLOAD_LINKS = [
+    (0, 4.0, None, (-10.0, 5.0), 2, 2),
+    (2, 12.0, 15.0, (0.0, 15.0), 1, 8),
+    (5, 30.0, 6.0, (10.0, 25.0), 1, 16),
+    (7, 60.0, 3.0, (12.0, 27.0), 2, 64),
+]
+
+
+def setup_links(stream, table):
+    links = {}
+    for resource, noise, inr, sinr, shift, loading in table:
+        links[resource] = Link(stream.rng, noise, inr, sinr)
+        stream.config(resource, shift, loading, links[resource].beta_inv)
+    return links
+
+
+def sustained(seed, count, rbs_per_occasion, rounds):
+    stream = Stream(seed)
+    links = setup_links(stream, WORKLOAD_LINKS)
+    for _ in range(rounds):
+        for number in range(rbs_per_occasion):
+            for resource, link in links.items():
+                index = (resource * 7 + number) & 0x3F
+                stream.rb(link, resource, index, count, last_rb=number == rbs_per_occasion - 1)
+    return stream
+
+
+def case_workload():
+    return sustained(101, 48, 3, 4)
+
+
+def case_workload12():
+    return sustained(102, 12, 5, 8)
+
+
+def case_falling():
+    stream = Stream(103)
+    links = setup_links(stream, WORKLOAD_LINKS)
+
+    # 96 then 12
+    stream.rb(links[0], 0, 1, 96)
+    for number in range(8):
+        stream.rb(links[2], 2, 10 + number, 12, last_rb=number == 7)
+    stream.rb(links[0], 0, 2, 12, last_rb=True)
+
+    # 17 then 12
+    for round_number in range(3):
+        stream.rb(links[5], 5, 20, 17)
+        for number in range(4):
+            stream.rb(links[7], 7, 30 + number, 12, last_rb=number == 3)
+        stream.rb(links[5], 5, 21, 12, last_rb=True)
+
+    # interleaved 24 and 12
+    for number in range(10):
+        stream.rb(links[0], 0, 40 + number % 3, 24, last_rb=number % 5 == 4)
+        stream.rb(links[2], 2, 50 + number % 2, 12, last_rb=number % 5 == 4)
+
+    # 96 then 12 on the same slot, then 48 then 13
+    stream.rb(links[5], 5, 60, 96)
+    stream.rb(links[5], 5, 60, 12, last_rb=True)
+    stream.rb(links[7], 7, 61, 48)
+    for number in range(3):
+        stream.rb(links[7], 7, 62, 13, last_rb=number == 2)
+    return stream
+
+
+def overlong(gap):
+    """gap: idle cycles before the first RE after every forced close."""
+    stream = Stream(104)
+    links = setup_links(stream, WORKLOAD_LINKS)
+    gaps = {96: gap}
+
+    # 97 REs, one RB occasion, twice on one slot
+    stream.rb(links[2], 2, 7, 97, last_rb=True, gaps=gaps)
+    stream.rb(links[2], 2, 7, 12, last_rb=True)
+    stream.rb(links[2], 2, 7, 97, last_rb=True, gaps={96: min(254, gap * 2)})
+
+    # 100 REs, occasion flag on RE 96 without the last RE flag
+    stream.rb(links[5], 5, 63, 100, last_rb=True, gaps=gaps,
+              flags={95: {"last_rb": True}})
+
+    # 192 REs closed by the flag on its last RE
+    stream.rb(links[0], 0, 0, 192, last_rb=True, gaps=gaps)
+
+    # exactly 96 REs, then a one RE RB
+    stream.rb(links[7], 7, 33, 96)
+    stream.rb(links[7], 7, 33, 1, last_rb=True)
+
+    # 97 REs in the middle of an occasion of another resource
+    stream.rb(links[0], 0, 3, 24)
+    stream.rb(links[5], 5, 9, 97, last_rb=True, gaps=gaps)
+    stream.rb(links[0], 0, 4, 24, last_rb=True)
+    return stream
+
+
+def case_overlong():
+    return overlong(0)
+
+
+def case_overlong_gap():
+    return overlong(120)
+
+
+def case_bank():
+    stream = Stream(105)
+    table = [(resource, 4.0 + 5 * resource, 6.0, (0.0, 15.0), 1 + resource % 3, 4)
+             for resource in range(8)]
+    links = setup_links(stream, table)
+
+    # queued RBs of resources r and r^1 behind a long RB
+    for pair in ((0, 1), (4, 5), (2, 3)):
+        stream.rb(links[pair[0] ^ 2], pair[0] ^ 2, 5, 96, last_rb=True)
+        for number in range(6):
+            resource = pair[number & 1]
+            stream.rb(links[resource], resource, 5, 12, last_rb=True)
+
+    # single RB occasion repeated on one slot
+    for _ in range(10):
+        stream.rb(links[1], 1, 5, 12, last_rb=True)
+    for _ in range(6):
+        stream.rb(links[6], 6, 44, 24, last_rb=True)
+
+    # same address in both pairs
+    for number in range(8):
+        resource = 3 if number & 1 else 7
+        stream.rb(links[resource], resource, 17, 12, last_rb=True)
+    return stream
+
+
+def case_config():
+    stream = Stream(106)
+    links = setup_links(stream, WORKLOAD_LINKS)
+    link = links[2]
+
+    # k, loading and 1/beta change inside an RB
+    res = link.rb(24)
+    stream.res(2, 11, res[:8], close=False)
+    stream.config(2, 6, 200, link.beta_inv * 2)
+    stream.res(2, 11, res[8:23], close=False)
+    stream.config(2, 0, 3, link.beta_inv // 3, spare=True)
+    stream.res(2, 11, res[23:], last_rb=False)
+    stream.config(2, 9, 1000, link.beta_inv)
+    stream.rb(link, 2, 12, 12, last_rb=True)
+
+    # another resource changes inside an RB
+    res = links[5].rb(36)
+    stream.res(5, 3, res[:20], close=False)
+    stream.config(7, 15, 0, 0xFFFF)
+    stream.config(5, 2, 16, links[5].beta_inv // 2, idle=3)
+    stream.res(5, 3, res[20:], last_rb=True)
+
+    # 1/beta changes between the RBs of an occasion
+    for number in range(4):
+        stream.config(0, 2, 2, 0x1000 >> number)
+        stream.rb(links[0], 0, 20 + number, 12, last_rb=number == 3)
+
+    # interleaved occasions with changes
+    for number in range(12):
+        resource = (0, 5, 7)[number % 3]
+        if number in (4, 8):
+            beta_inv = links[resource].beta_inv * (number + 4) // 8
+            stream.config(resource, number // 2, 8 * number, beta_inv, idle=number)
+        stream.rb(links[resource], resource, 30 + number % 4, 12 + 12 * (number % 2),
+                  last_rb=number >= 9, idle=number % 4)
+
+    # configuration beat on the closing cycle boundary
+    res = links[7].rb(12)
+    stream.res(7, 40, res[:11], close=False)
+    stream.config(7, 1, 4, links[7].beta_inv)
+    stream.res(7, 40, res[11:], last_rb=True)
+    stream.config(7, 12, 9000, links[7].beta_inv * 3)
+    stream.rb(links[7], 7, 40, 12, last_rb=True)
+    return stream
+
+
+def case_unconfigured():
+    stream = Stream(107)
+    links = {resource: Link(stream.rng, 6.0 + 5 * resource, 12.0 if resource & 1 else None,
+                            (-8.0, 6.0)) for resource in range(8)}
+
+    # reset values, zero residuals meet loading 1 at the pivot clamp
+    for resource in range(8):
+        stream.rb(links[resource], resource, resource * 8, 12, last_rb=resource & 1 == 0)
+    zero = [([(40, -20), (10, 5), (-7, 30), (0, 0)], [(0, 0)] * 4)] * 12
+    stream.res(4, 9, zero, last_rb=True)
+    for resource in range(1, 8, 2):
+        stream.rb(links[resource], resource, resource * 8, 12, last_rb=True)
+
+    # one resource configured, the others keep reset values
+    stream.config(3, 4, 40, 0x0800)
+    for number in range(3):
+        for resource in (3, 4):
+            stream.rb(links[resource], resource, 24 + number, 12, last_rb=number == 2)
+    return stream
+
+
+def case_extremes():
+    stream = Stream(108)
+    rng = stream.rng
+    quiet = Link(rng, 4.0, None, (-5.0, 5.0))
+
+    def fixed(estimate, residual, count):
+        return [(estimate, residual)] * count
+
+    full_estimate = [(2047, -2048), (-2048, 2047), (2047, 2047), (-2048, -2048)]
+    small_estimate = [(3, -1), (0, 2), (-1, -1), (1, 0)]
+
+    # zero residuals, zero loading, k = 0: every pivot at the clamp
+    stream.config(0, 0, 0, 0x1000)
+    stream.res(0, 0, fixed(small_estimate, [(0, 0)] * 4, 12), last_rb=True)
+    stream.res(0, 1, fixed([(0, 0)] * 4, [(0, 0)] * 4, 12), last_rb=True)
+    stream.res(0, 2, fixed(full_estimate, [(0, 0)] * 4, 12), last_rb=True)
+
+    # full-scale residuals saturate the stored covariance
+    stream.config(1, 0, 0xFFFF, 0xFFFF)
+    stream.res(1, 63, fixed(full_estimate, [(-512, -512)] * 4, 96), last_rb=True)
+    stream.config(1, 15, 0, 0x1000)
+    rotated = [(-512, -512), (-512, 511), (511, 511), (511, -512)]
+    stream.res(1, 63, fixed(full_estimate, rotated, 48), last_rb=True)
+    stream.res(1, 62, fixed(full_estimate, rotated, 1), last_rb=True)
+
+    # rank one residuals with zero loading
+    stream.config(2, 0, 0, 0x1000)
+    stream.res(2, 5, fixed(small_estimate, [(200, -100)] * 4, 12), last_rb=True)
+    stream.res(2, 6, fixed(full_estimate, [(1, 0), (1, 0), (0, 1), (0, 1)], 12), last_rb=True)
+
+    # k = 15 keeps the slot near its old value, k = 0 replaces it
+    stream.config(3, 15, 1, 0x1000)
+    for count in (12, 96, 1):
+        stream.rb(quiet, 3, 17, count, last_rb=True)
+    stream.config(3, 0, 1, 0x1000)
+    stream.rb(quiet, 3, 17, 12, last_rb=True)
+
+    # 1/beta of 0 and full scale, and an occasion whose exp terms all vanish
+    stream.config(4, 2, 4, 0)
+    stream.rb(quiet, 4, 33, 12, last_rb=True)
+    stream.config(4, 2, 4, 0xFFFF)
+    stream.res(4, 33, fixed(full_estimate, [(1, -1)] * 4, 12), last_rb=True)
+    stream.rb(quiet, 4, 34, 12, last_rb=True)
+    stream.config(4, 2, 4, 0x1000)
+    stream.rb(quiet, 4, 34, 12)
+    stream.config(4, 2, 4, 0)
+    stream.rb(quiet, 4, 35, 12, last_rb=True)
+
+    # one RE RBs and occasions
+    stream.config(5, 1, 8, 0x1000)
+    stream.rb(quiet, 5, 0, 1, last_rb=True)
+    for number in range(4):
+        stream.rb(quiet, 5, number, 1, last_rb=number == 3)
+
+    # flags and ignored bits: the occasion flag without the last RE flag,
+    # another resource and index inside an RB, reserved TUSER and index bits
+    flags = {3: {"last_rb": True}, 5: {"resource": 6, "index": 40},
+             7: {"spare_user": 3, "spare_index": 0x3FF}, 11: {"spare_index": 0x155}}
+    stream.rb(quiet, 5, 7, 12, flags=flags)
+    stream.rb(quiet, 5, 8, 12, last_rb=True, flags={0: {"spare_user": 2}})
+    stream.rb(quiet, 6, 40, 12, last_rb=True)
+    return stream
+
+
+def case_reset_post():
+    stream = Stream(109)
+    links = {resource: Link(stream.rng, noise, inr, sinr)
+             for resource, noise, inr, sinr, _, _ in WORKLOAD_LINKS}
+
+    # slots and resources of the workload, before any configuration
+    for number in range(3):
+        for resource, link in links.items():
+            stream.rb(link, resource, (resource * 7 + number) & 0x3F, 48,
+                      last_rb=number == 2)
+
+    # configured afterwards
+    for resource, _, _, _, shift, loading in WORKLOAD_LINKS:
+        stream.config(resource, shift, loading, links[resource].beta_inv)
+    for resource, link in links.items():
+        stream.rb(link, resource, resource * 7, 24, last_rb=True)
+    return stream
+
+
+CASES = {
+    "workload":     case_workload,
+    "workload12":   case_workload12,
+    "falling":      case_falling,
+    "overlong":     case_overlong,
+    "overlong_gap": case_overlong_gap,
+    "bank":         case_bank,
+    "config":       case_config,
+    "unconfigured": case_unconfigured,
+    "extremes":     case_extremes,
+    "reset_post":   case_reset_post,
+}
+
+# ------------------------------------------------------------------
+# Command line
+# ------------------------------------------------------------------
+
+
+def build(name):
+    stream = CASES[name]()
+    model = rlm_model.Model()
+    results = model.run([(tuser, tdata) for _, tuser, tdata in stream.beats])
+    return stream.beats, results, model
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench stimulus and expected results.")
+    parser.add_argument("--output-dir", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+
+    traces = []
+    events = []
+    for name in arguments.names or CASES:
+        beats, results, model = build(name)
+        rlm_model.write_stim(os.path.join(arguments.output_dir, name + ".stim"), beats)
+        rlm_model.write_exp(os.path.join(arguments.output_dir, name + ".exp"), results)
+        res = sum(1 for _, tuser, _ in beats if not tuser & 1)
+        idle = sum(wait for wait, _, _ in beats)
+        print("%-14s %5d beats %5d REs %4d RBs %4d results %6d idle"
+              % (name, len(beats), res, len(model.traces), len(results), idle))
+
+        # overlong_gap repeats overlong exactly
+        if name != "overlong_gap":
+            traces.extend(model.traces)
+            events.extend(model.eesm_events)
+
+    if not arguments.names:
+        counts = rlm_model.write_units(arguments.output_dir, traces, events)
+        print("unit vectors: factor %d, slice %d, eesm %d inputs %d results" % counts)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
