@@ -216,6 +216,12 @@ def overlong(gap):
     stream.rb(links[5], 5, 63, 100, last_rb=True, gaps=gaps,
               flags={95: {"last_rb": True}})
 
+    # configuration between the forced close and the remainder
+    res = links[7].rb(99)
+    stream.res(7, 63, res[:96], close=False)
+    stream.config(7, 0, 300, links[7].beta_inv // 2)
+    stream.res(7, 63, res[96:], last_rb=True, idle=gap)
+
     # 192 REs closed by the flag on its last RE
     stream.rb(links[0], 0, 0, 192, last_rb=True, gaps=gaps)
 
@@ -392,6 +398,12 @@ def case_extremes():
     stream.rb(quiet, 5, 7, 12, flags=flags)
     stream.rb(quiet, 5, 8, 12, last_rb=True, flags={0: {"spare_user": 2}})
     stream.rb(quiet, 6, 40, 12, last_rb=True)
+
+    # first and last history slot
+    stream.config(7, 3, 2, 0x1000)
+    for _ in range(2):
+        stream.rb(quiet, 0, 0, 12, last_rb=True)
+        stream.rb(quiet, 7, 63, 12, last_rb=True)
     return stream
 
 

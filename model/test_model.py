@@ -227,6 +227,71 @@ def test_committed_roms_current():
                                                    index_bits, outputs), module
 
 
+def read_hex(name):
+    with open(os.path.join(CASES, name)) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def test_unit_factor_vectors():
+    words = read_hex("unit_factor.hex")
+    assert words[0] == len(words) - 1
+    corners = {"k0": 0, "k15": 0, "no loading": 0, "clamped pivot": 0,
+               "saturated stored": 0, "saturated l": 0, "saturated w": 0, "count 1": 0}
+    for word in words[1:]:
+        sums = rlm_model.unpack_fields(word >> 800, 16, numerics.ACC_BITS)
+        count = (word >> 1248) & 0xFF
+        shift = (word >> 1256) & 0xF
+        loading = (word >> 1260) & 0xFFFF
+        before = rlm_model.unpack_fields(word >> 544, 16, 16)
+        after = rlm_model.unpack_fields(word >> 288, 16, 16)
+        assert word >> 1276 == 0 and 1 <= count <= 96
+        assert after == numerics.smooth(numerics.mean(sums, count), before, shift)
+        w, trace = numerics.factor(numerics.load(after, loading))
+        assert numerics.pack_factor(w) == word & ((1 << 288) - 1)
+        corners["k0"] += shift == 0
+        corners["k15"] += shift == 15
+        corners["no loading"] += loading == 0
+        corners["clamped pivot"] += numerics.PIVOT_MIN in trace["pivots"]
+        corners["saturated stored"] += max(abs(value) for value in after) >= 32767
+        corners["saturated l"] += any(abs(part) >= (1 << 17) - 1
+                                      for value in trace["l"].values() for part in value)
+        corners["saturated w"] += any(abs(part) >= (1 << 17) - 1
+                                      for value in w.values() for part in value)
+        corners["count 1"] += count == 1
+    assert all(corners.values()), corners
+
+
+def test_unit_slice_vectors():
+    words = read_hex("unit_slice.hex")
+    assert words[0] == len(words) - 1
+    saturated = 0
+    for word in words[1:]:
+        parts = rlm_model.unpack_fields(word >> 32, 8, 12)
+        estimate = list(zip(parts[0::2], parts[1::2]))
+        components, sinr = numerics.whiten(rlm_model.unpack_factor(word >> 128), estimate)
+        assert word & 0xFFFFFFFF == sinr
+        saturated += max(abs(value) for value in components) >= 2047
+    assert saturated > 0
+
+
+def test_unit_eesm_vectors():
+    words = read_hex("unit_eesm.hex")
+    inputs = words[0] >> 32
+    results = words[0] & 0xFFFFFFFF
+    assert len(words) == 1 + inputs + results
+    eesm = rlm_model.Eesm()
+    produced = []
+    for word in words[1:1 + inputs]:
+        _, result = eesm.take(word & ((1 << 26) - 1), word >> 32)
+        if result is not None:
+            produced.append(result)
+    expected = words[1 + inputs:]
+    assert produced == expected
+    levels = [word & 0xFFFF for word in expected]
+    assert 0x7FFF in levels and 0x8000 in levels
+    assert any(word >> 19 == rlm_model.MAX_OCCASION_RES for word in expected)
+
+
 def test_beat_fields_round_trip():
     rng = random.Random(3)
     for _ in range(200):
