@@ -1,0 +1,756 @@
+.. ------------------------------------------------------------------
+.. specification.rst  Specification of the RLM SINR estimator
+.. ------------------------------------------------------------------
+
+##################################
+RLM SINR Estimator Specification
+##################################
+
+==========
+1  Design
+==========
+
+The block ``rlm_sinr`` estimates the post-IRC SINR of every radio-link
+monitoring and beam-failure resource of the modem, and reduces it to one
+effective SINR in dB per resource occasion. One instance serves every
+resource on all carriers. It is hardened as one flat ASAP7 block with six
+SRAM macros and about 50,000 placed cells, clocked at 1.125 GHz (889 ps).
+There is one sign-off level, ``rlm_sinr``, so the flat timing of the block
+is its sign-off timing.
+
+1.1  Function
+-------------
+
+The channel estimator sends one resource element (RE) per beat on a
+192-bit AXI4-Stream. Each beat carries the channel estimates (12-bit I and
+Q) and the residuals (10-bit I and Q) of four receive antennas, together
+with the RB index, the resource and a last-RE flag. An RB is 12 to 96 REs
+in a row. Configuration beats on the same stream set the smoothing shift,
+the diagonal loading and the EESM beta of each of the 8 resources.
+
+For each RB the block accumulates the 4x4 Hermitian outer product of the
+residuals without rounding, takes the mean, and smooths it with the RB's
+history from SRAM by a factor of 2^-k. The smoothed covariance is written
+back, loaded on its diagonal, Cholesky-factored, and the triangular factor
+is inverted. The inverse factor W is broadcast to the SINR slices, which
+whiten every buffered channel estimate of the RB with it. The squared norm
+of the whitened estimate is the SINR of the RE. The EESM unit sums
+exp(-SINR/beta) over the occasion of each resource, takes the logarithm
+and sends one 32-bit result per occasion to the measurement DSP.
+
+The ports, beat formats and ordering rules are given in the interface
+document. Every stated width rounds half up and saturates, and the result
+is bit-exact against the reference model (section 10).
+
+1.2  Slice count and cadence
+----------------------------
+
+The parameter ``NUM_SLICES`` (default 12, range 9 to 24) sets the number
+of SINR slices. A slice spends 40 multiplier cycles on one RE, so REs are
+dispatched and accepted at most one every C = ceil(40 / ``NUM_SLICES``)
+cycles. The resulting cadence is listed in the following table.
+
+============  ===  ==========================
+NUM_SLICES    C    Peak rate at 1.125 GHz
+============  ===  ==========================
+9             5    225 M RE/s
+10 to 13      4    281 M RE/s
+14 to 19      3    375 M RE/s
+20 to 24      2    563 M RE/s
+============  ===  ==========================
+
+The required rate is one RE every four cycles, so the parameter is set
+between 10 and 13, to the value that comes nearest 50,000 cells after the
+first synthesis. With C of 3 or 2 the smoothing and inversion unit would
+need further pipelining, because it must take a new RB every 12C cycles
+(section 4.2).
+
+=====================
+2  Units and pipeline
+=====================
+
+An RE beat is registered at the input and split into its fields. The
+residuals go to the covariance engine and the channel estimate goes with
+its tag into the RE buffer. At the RB's closing RE the covariance sums
+move to a hold register, where the smoothing and inversion unit takes them
+and turns them into the 288-bit inverse factor. The SINR engine loads the
+factor into its broadcast register, dispatches the RB's buffered REs to
+the slices round robin, and each slice copies the broadcast factor with
+its RE. Results therefore leave the slices in RE order.
+
+The units are listed in the following table. The cell counts are
+estimates from before synthesis.
+
+=========================  ================================  ======  ===============================================
+Unit                       Module                            Cells   Contents
+=========================  ================================  ======  ===============================================
+Ingest and configuration   ``rlm_ingest``                    3,000   Input register, beat cadence, admission,
+                                                                     configuration table, RE count, buffer write
+Covariance                 ``rlm_cov``                       10,000  32 real 10x10 products per RE, 16 exact
+                                                                     28-bit accumulators, hold register
+Smoothing and inversion    ``rlm_smooth_inv``                9,000   Mean, smoothing, history access, loading,
+                                                                     Cholesky, rsqrt table, triangular inverse
+SINR engine                ``rlm_sinr_engine``,              21,000  Broadcast register, dispatch, one 18x12
+                           ``rlm_sinr_slice``                        multiplier per slice
+EESM                       ``rlm_eesm``                      4,000   1/beta scale, exp table, 8 sums and counts,
+                                                                     log table, dB conversion
+Stall and output           ``rlm_output``                    2,000   Output FIFO, ``advance`` register
+=========================  ================================  ======  ===============================================
+
+Every multiplier has two pipeline stages and every table interpolation
+three. At the SS corner this allows about 25 LVT gate levels per stage.
+
+2.1  Internal buses
+-------------------
+
+All units use the bus layouts in the following table.
+
+=====================  =======  ==================================================================
+Bus                    Width    Layout
+=====================  =======  ==================================================================
+Residual               80       Antenna a: I at [20a +: 10], Q at [20a+10 +: 10]
+Estimate               96       Antenna a: I at [24a +: 12], Q at [24a+12 +: 12]
+RE buffer word         128      [95:0] estimate bus, [127:96] tag
+Tag                    32       [2:0] resource, [3] occasion end, [19:4] 1/beta, [20] RB close,
+                                [31:21] zero
+Covariance sums        448      Element e at [28e +: 28]
+History word           256      Element e at [16e +: 16]
+Factor                 288      Field f at [18f +: 18]
+SINR                   26       Unsigned, 2^-14 units
+=====================  =======  ==================================================================
+
+Covariance elements are numbered 0 to 3 for the diagonal of antennas 0 to
+3, then 4 to 15 for the real and imaginary parts of the pairs (1,0),
+(2,0), (2,1), (3,0), (3,1) and (3,2). Factor fields 0 to 3 hold W00, W11,
+W22 and W33, and fields 4 to 15 the real and imaginary parts of W10, W20,
+W21, W30, W31 and W32, all Q2.15 signed.
+
+============
+3  Memories
+============
+
+The six macros are listed in the following table. Each is reached through
+a wrapper (``rlm_sram_1r1w_128x64`` or ``rlm_sram_1rw_256x128``), which
+captures read data in the cycle after a read whether or not the pipeline
+advances, and holds it until the next read.
+
+=========  ======================  ==============  ==============================================
+Instances  Macro                   Size (um)       Content
+=========  ======================  ==============  ==============================================
+2          ``fakeregfile_128x64``  8.36 x 33.6     RE buffer, 128 words of 128 bits, circular
+4          ``fakeram_256x128``     16.72 x 84.0    History, 512 slots of 256 bits in two bank pairs
+=========  ======================  ==============  ==============================================
+
+The two buffer macros side by side form the 128-bit RE buffer word. The
+history slot is {resource[2:0], rb_index[5:0]}. Slot bit 8 (resource bit
+2) selects the bank pair and bits [7:0] the address, and each pair holds
+one 256-bit history word per address. The history is read when the
+smoothing and inversion unit takes an RB from the hold register, and is
+written back 6 cycles later. The unit takes RBs at least 38 cycles apart,
+so every history read follows the previous write-back by at least 32
+cycles. This holds also for the remainder of an overlong RB, which has the
+same slot.
+
+The macros have only a typical timing view, so their arcs carry a 10%
+derate instead of 5%. Every timing figure that rests on their models is an
+estimate, and so are the areas and power figures derived from their
+abstract views.
+
+===========================================
+4  Latency, occupancy and flow control
+===========================================
+
+4.1  Latency
+------------
+
+The inverse factor of an RB must be in the broadcast register at most 57
+advancing cycles after the RB's closing RE is accepted. The RE buffer
+depth is sized to this bound. The budget is given in the following table,
+in advancing cycles after the closing RE is accepted.
+
+=================================================================  ======
+Step                                                               Cycles
+=================================================================  ======
+Input register and field split                                     1
+Last products and accumulation (hold register valid at +4)         3
+Mean, 16 elements on the unit's multipliers                        4
+Smoothing, rounding to 16 bits, write-back issue                   2
+Loading and conversion to 18 bits                                  1
+Cholesky chain, 4 rsqrt steps of 3 cycles, 2-stage multipliers     27
+Inverse tail after the last rsqrt                                  4
+Broadcast register load                                            1
+Total                                                              43
+=================================================================  ======
+
+The history read overlaps the mean. The margin is 57 - 43 = 14 cycles.
+An RTL assertion checks the bound on every RB, from ``rb_close_accept``
+to ``factor_load``.
+
+4.2  Occupancy of the smoothing and inversion unit
+--------------------------------------------------
+
+The shortest RBs (12 REs) arrive every 12C = 48 cycles, so the unit must
+be ready for a new RB within 48 cycles of taking one. Its steps from the
+mean to the broadcast load use 4 + 2 + 1 + 27 + 4 + 1 = 39 cycles. A stage
+added inside the unit during closure is charged against both budgets, so
+at most 48 - 39 = 9 cycles can go there. The other 5 cycles of latency
+margin belong to the input register and the covariance pipeline.
+
+4.3  Broadcast hand-over
+------------------------
+
+A factor waits in the unit's output register until the engine loads it.
+The last RE of the previous RB is read from the buffer in cycle d,
+captured at d + 1 and copied into its slice at d + 2. The next factor is
+loaded no earlier than d + 3, so the last RE of an RB is always whitened
+with its own factor.
+
+4.4  Admission rule
+-------------------
+
+A factor can only be late when an RB is shorter than the RB before it,
+because the longer RB is still being dispatched. The ingest therefore
+accepts the closing RE of an RB only when all of the following hold:
+
+* no earlier RB waits between its close and its take by the unit,
+* ``take_wait`` shows that the unit will take the RB in time,
+* ``take_wait`` + C x (REs of earlier RBs not yet dispatched) + the
+  pipeline margin keeps the factor load within 57 cycles.
+
+Equal-length back-to-back RBs are never held, so a sustained stream of
+equal RBs runs at one RE every C cycles. The cost on falling lengths
+follows from the hand-over. Let RB A of N_A REs close at T and RB B of
+N_B = N_A - D REs follow it without gaps, and let L be the unit's latency
+(43). The last RE of A is read at T + L + C(N_A - 1), so B's factor loads
+at T + L + C(N_A - 1) + 3 at the earliest. B closes at T + C N_B, and the
+bound requires
+
+::
+
+    L + C(N_A - 1) + 3  <=  C N_B + 57
+    C D                 <=  57 - L - 3 + C      = 15 at C = 4, L = 43
+
+A drop of up to 3 REs is therefore free at C = 4. A larger drop holds
+B's closing RE by C D - 15 cycles, which is about C cycles of input time
+for each RE of the drop beyond 3. For example, 17 REs followed by 12
+costs 5 cycles, and 96 followed by 12 costs 321 cycles.
+
+4.5  RE buffer occupancy
+------------------------
+
+The first RE of an RB waits in the buffer for the C(N - 1) cycles until
+the RB closes, then for up to 57 cycles until the factor loads. In that
+time the ingest writes one RE every C cycles, and two more entries are in
+the read pipeline. The buffer therefore holds at most
+
+::
+
+    N + 57/C + 2  =  96 + 14.25 + 2  =  112.25, rounded up to 113 REs
+
+at C = 4 and N = 96, against its 128 entries. A full buffer still
+deasserts ``s_axis_tready`` as a safeguard.
+
+4.6  Stall
+----------
+
+Output backpressure stalls the whole pipeline. The register ``advance`` in
+``rlm_output`` feeds the clock-gate enables and load enables of every
+pipeline register of every unit. While it is low, every pipeline register,
+counter and state machine holds, no beat is accepted and no SRAM access is
+issued. The output FIFO absorbs the results that are produced while the
+stall takes effect. Unit-to-unit transfers are one-cycle pulses qualified
+by ``advance``, so a stall never repeats or drops a transfer, and results
+under backpressure are bit-identical to those of an unstalled run.
+
+The two nets with the largest load are ``advance`` and the 288 bits of the
+broadcast register with ``NUM_SLICES`` loads per bit. Each gets its own
+report of loads and worst SS slack, which must be non-negative.
+
+============
+5  Clocking
+============
+
+There is one clock, ``clk``, and no asynchronous domain. The functional
+mode runs at 889 ps and scan shift at 10 ns on the same port. All
+registers use the rising edge. Clock gating is done only by the ``ICGx1``
+cells behind ``rlm_clock_gate`` (section 7). The clock tree must keep skew
+at 80 ps or less, and its flops and buffers are LVT.
+
+=========
+6  Reset
+=========
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered once
+in ``rlm_sinr``, and the registered, active-high reset goes to every unit.
+It must stay low for at least 4 cycles. Two cycles are needed, one for the
+register that samples ``rst_n`` and one for the edge at which the
+reset-controlled registers clear, and the other two are margin.
+
+Reset clears the following state:
+
+* control state of every unit, including the ingest's open RB and beat
+  cadence, the hold register and factor valid flags, and dispatch state,
+* the output FIFO,
+* the configuration table, to k = 0, loading = 1 and 1/beta = 0x1000,
+* the EESM sums and RE counts of all 8 resources.
+
+RBs and occasions in flight are dropped. Datapath registers and the RE
+buffer contents are not reset, because no valid flag refers to them
+afterwards. When reset ends, the smoothing and inversion unit writes zero
+to every history address, one per advancing cycle, 256 writes in all.
+Each write goes to the same address in both bank pairs, so after the
+sweep every one of the 512 slots reads 0. ``s_axis_tready`` and
+``m_axis_tvalid`` are low during reset and during the sweep. A reset
+during the sweep starts it again.
+
+============================
+7  Scan and clock gating
+============================
+
+The block has full scan. Synthesis maps flops to ASAP7 ``SDFHx*`` cells,
+which have only a QN output, so every chain inverts between neighbours.
+After placement the team's own odb script stitches 8 balanced chains of
+about 1,300 flops by location, from ``scan_in[i]`` to ``scan_out[i]``. In
+the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The SRAM
+macros are not on the chains.
+
+Registers that load only on ``advance`` are clocked through
+``rlm_clock_gate``, a wrapper around ``ICGx1`` with the ports ``clk``,
+``enable``, ``scan_en`` and ``gated_clk``. There is one gate per register
+group, and its enable is ``advance`` and the group's own enable. The
+group's enable is not repeated as a data-path mux. Every gate has its SE
+pin on ``scan_en``, so all gated clocks run during shift. Yosys
+``clockgate`` is not used, because it can only tie SE low. The CI
+floorplan check confirms that every ICG's SE pin is on ``scan_en``.
+
+The flow's SDC leaves ``scan_en`` free, so that placement, clock tree
+synthesis and repair see the functional and the shift paths together and
+fix hold on the chain hops between flops under different gates. Only the
+sign-off SDCs set ``scan_en`` by case analysis, to 0 in ``func`` and 1 in
+``shift``. About 3,000 hold buffers on the chains are expected, and they
+are counted in the size below.
+
+=============
+8  Floorplan
+=============
+
+8.1  Core size
+--------------
+
+The core follows from a starting utilization of 52%, counted as standard
+cells after scan insertion plus macros over the core area, which is the
+same quantity as sign-off's ``utilisation_pct``. The macro area is
+4 x 16.72 x 84.0 + 2 x 8.36 x 33.6 = 6,180 um2. With about 7,200 um2 of
+cells the core is
+
+::
+
+    (7,200 + 6,180) / 0.52  =  25,730 um2
+    width   = sqrt(1.6 x 25,730)  =  202.9 um,  203 um
+    height  = sqrt(25,730 / 1.6)  =  126.8 um,  127 um
+
+The core is 203 x 127 um (25,781 um2) with the long edge south. The
+outline is fixed at RTL freeze from the real netlist and never grows.
+Because the macro sizes come from the kit's abstract memory views, the
+core size is an estimate until then.
+
+8.2  Regions
+------------
+
+The placement follows the data flow. The regions are listed in the
+following table, with x measured east from the west core edge and y
+north from the south core edge.
+
+==================================  ===================  ==========================================
+Region                              Extent x, y (um)     Contents
+==================================  ===================  ==========================================
+South strip                         0-203, 0-43          Ingest registers above their pins,
+                                                         covariance engine in the west, EESM and
+                                                         output in the east under the result pins
+West history pair                   0-47.4, 43-127       Banks of pair 0 (MY, R0), 14 um channel
+Smoothing and inversion             47.4-77.4, 43-127    Unit between the pairs
+East history pair                   77.4-124.8, 43-127   Banks of pair 1 (MY, R0), 14 um channel
+Slices and buffer                   124.8-203, 43-127    Broadcast register and dispatch in the
+                                                         west part, slices, two buffer macros on
+                                                         the east edge (R0, pins facing west)
+==================================  ===================  ==========================================
+
+Each history pair stands face to face, with the western macro mirrored
+(MY) and the eastern one in R0, so that their pins face the 14 um channel
+between them. A pair is 2 x 16.72 + 14 = 47.4 um wide. The 30 um between
+the pairs holds the smoothing and inversion unit (9,000 cells, about
+1,220 um2 of cells at 0.136 um2 per cell), which fills 49% of it. The
+buffer macros stack on the east edge from y = 59.8 to 127.
+
+8.3  Macro rules
+----------------
+
+A channel beside a macro is at least 14 um wide, or it is a placement
+blockage, because narrower rows get no tap cell. Macros lie on the
+manufacturing grid (1 nm) with a halo.
+
+8.4  Pins
+---------
+
+Both streams, 236 pins, lie on the south edge in the channel estimator's
+and the DSP's order: ``s_axis_tvalid``, ``s_axis_tready``,
+``s_axis_tuser[0]`` to ``[7]``, ``s_axis_tdata[0]`` to ``[191]``,
+``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tdata[0]`` to ``[31]``,
+from west to east. Because ``s_axis_tdata`` lists the RB index and then
+each antenna's estimate I and Q and residual I and Q, LSB first, the
+ascending bit order is the estimator's order. ``clk``, ``rst_n``,
+``scan_en``, ``scan_in`` and ``scan_out`` (19 pins) lie on the west edge
+below the west history pair.
+
+The south pitch is 203 um / 236 = 0.86 um per pin. On M5 (48 nm tracks)
+this rounds down to 17 tracks, 0.816 um, and the 236 pins then span
+235 x 0.816 = 191.8 um, centred on the edge.
+
+8.5  Power grid and power density
+---------------------------------
+
+Signals route on M1 to M7. The grid uses the M1 and M2 rails, straps on
+the lower layers as needed, and M8 and M9 straps, which are the block's
+supply pins (``VDD``, ``VSS``). The static drop must stay at or below 3%
+of the supply on each rail, with each rail fed over the M9 strap segments
+under 16 um bump pads on a 50 um pitch per rail, not over whole straps.
+The macros count 2 mW per 128x64 and 3.5 mW per 256x128.
+
+The macro power of each region is given in the following table. The
+logic's share comes from the TT power run of the routed block, per
+instance, and is to be filled from the first routed run.
+
+========================  ========  ===========  ===========  ================
+Region                    um2       Macros       Macro mW     Macro W/mm2
+========================  ========  ===========  ===========  ================
+South strip               8,729     none         0            0
+West history pair         3,982     2 x 256x128  7.0          1.76
+Smoothing and inversion   2,520     none         0            0
+East history pair         3,982     2 x 256x128  7.0          1.76
+Slices and buffer         6,569     2 x 128x64   4.0          0.61
+Whole core                25,781    6            18.0         0.70
+========================  ========  ===========  ===========  ================
+
+The drop is estimated by scaling the ASAP7 figure used in the design
+review, 2.7% at 1.6 W/mm2 with one feed point per bump at a 50 um pitch,
+plus 0.2% inside the block. The density is averaged over a window about
+two bump pitches wide (95 x 84 um), because the grid spreads a hot strip
+narrower than that into its cooler neighbours. The 3% limit then allows
+
+::
+
+    (3.0 - 0.2) / 2.7 x 1.6  =  1.66 W/mm2 in any such window
+
+The four history macros packed together draw 14 mW in 95 x 84 um, about
+1.75 W/mm2 before any logic, which scales to 3.15%. With the pairs 30 um
+apart, the worst window holds one pair and 17.6 um of the other, 9.6 mW
+or 1.20 W/mm2, which scales to 2.2%. The logic in that window may then add
+up to 0.46 W/mm2 (3.7 mW). The window around the buffer macros has
+0.50 W/mm2 from the macros and leaves 1.16 W/mm2 (9.3 mW) to the slices.
+These figures are estimates. The ``ir`` check of the full sign-off run is
+the measure.
+
+=================
+9  Timing budgets
+=================
+
+The timing budgets are listed in the following table. Port delays count
+from the mean clock arrival at the registers.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+``func`` period                        889 ps
+``shift`` period                       10 ns
+Clock uncertainty                      27 ps setup, 8 ps hold
+Corners                                SS 0.63 V 100 C for setup and hold,
+                                       FF 0.77 V 0 C for hold, TT 0.70 V 25 C
+                                       for power
+On-chip variation                      5% on cells and nets, 10% on macro arcs
+Input delay, ``func``                  356 ps max, 0 ps min
+Output delay, ``func``                 400 ps max, 0 ps min
+Port delays, ``shift``                 3 ns max, 0 ps min
+Port driver and load                   ``BUFx2_ASAP7_75t_R``, 10 fF
+Clock skew                             80 ps or less
+Vt mix                                 LVT for flops and the tree, SLVT at most
+                                       32% of cells
+Placed slack before routing            within 45 ps at SS, with scan, gates,
+                                       OCV and uncertainty
+=====================================  ==========================================
+
+An input path thus has 889 - 356 - 27 = 506 ps inside the block, and an
+output path 889 - 400 - 27 = 462 ps. Setup and hold must be met in both modes, and shift
+hold also at FF.
+
+==============
+10  Arithmetic
+==============
+
+This section defines every format and step of the datapath in the order
+of the data flow. It is the contract between the reference model, the RTL
+and the testbench (``model/rlm_numerics.py``).
+
+10.1  Notation
+--------------
+
+All values are integers. The following operators are used.
+
+==================  ==========================================================
+Operator            Definition
+==================  ==========================================================
+rnd(v, s)           floor((v + 2^(s-1)) / 2^s) for s >= 1, and v for s = 0.
+                    Round half up, towards plus infinity at a tie, also for
+                    negative v (rnd(-32, 6) = 0, rnd(-33, 6) = -1)
+sat(v, b)           v clamped to [-2^(b-1), 2^(b-1) - 1]
+usat(v, b)          v clamped to [0, 2^b - 1]
+msb(v)              floor(log2(v)) for v >= 1
+top12(v)            floor(v x 2^(12 - msb(v))) mod 2^12, the 12 bits below
+                    the leading one, truncated, zero-filled when msb(v) < 12
+==================  ==========================================================
+
+Complex values are written z = zr + j zi. A Qm.n value has n fraction
+bits. The covariance unit is one residual LSB squared.
+
+10.2  Covariance
+----------------
+
+The residual of antenna a is r_a = x_a + j y_a (10-bit signed). Each RE
+gives 16 exact terms, with pair p = 0 to 5 standing for (i, j) = (1,0),
+(2,0), (2,1), (3,0), (3,1), (3,2):
+
+::
+
+    P[a]      = x_a^2 + y_a^2                  a = 0..3
+    P[4+2p]   = x_i x_j + y_i y_j              real of r_i conj(r_j)
+    P[5+2p]   = y_i x_j - x_i y_j              imaginary of r_i conj(r_j)
+
+    S[e]      = sum of P[e] over the N REs of the RB      28-bit signed
+
+Each term lies within plus or minus 2^19 and N <= 96, so every sum lies
+within plus or minus 50,331,648, below 2^27. The sums are exact and never
+saturate.
+
+10.3  Mean
+----------
+
+::
+
+    RECIP[N]  = floor((2^18 + N) / (2N))       N = 1..96,  RECIP[0] = 0
+    M[e]      = rnd(S[e] x RECIP[N], 13)
+
+RECIP[N] is 2^17 / N rounded half up, 18-bit unsigned (RECIP[1] =
+131,072, RECIP[96] = 1,365). M[e] keeps 4 bits below the stored LSB
+(2^-4 covariance units). It lies within plus or minus 2^23, so it fits
+25 bits signed without saturation.
+
+10.4  Smoothing
+---------------
+
+The RB's history H[e] is 16-bit signed in covariance units, and k (0 to
+15) is the RB's smoothing shift.
+
+::
+
+    F[e]      = 16 x H[e]
+    U[e]      = F[e] + rnd(M[e] - F[e], k)
+    H'[e]     = sat(rnd(U[e], 4), 16)
+
+H' is written back to the RB's slot and used below. With k = 0 the
+history is replaced by the rounded mean.
+
+10.5  Loading
+-------------
+
+The loading lambda is 16-bit unsigned in covariance units. The loaded
+matrix A has 18-bit signed elements:
+
+::
+
+    A[a]      = sat(H'[a] + lambda, 18)        diagonal, a = 0..3
+    A[e]      = H'[e]                          e = 4..15
+
+A_jj below is A[j]. For i > j, A_ij = A[4+2p] + j A[5+2p] with p the
+pair (i, j).
+
+10.6  Cholesky factor
+---------------------
+
+The factor L has an implied diagonal 1/rho_j and off-diagonal elements
+L_ij in Q9.8, 18-bit signed. The columns j = 0 to 3 are computed in order.
+For each column the pivot p_j (Q17.1, 18-bit unsigned) and its
+reciprocal root rho_j (Q1.17 unsigned) come first, then the rows i = j+1
+to 3:
+
+::
+
+    T_j       = 2^16 A_jj - sum over k < j of (Lr_jk^2 + Li_jk^2)
+    p_j       = usat(max(rnd(T_j, 15), 2), 18)
+    rho_j     = rsqrt(p_j)
+
+    Xr_ij     = 2^16 Ar_ij - sum over k < j of (Lr_ik Lr_jk + Li_ik Li_jk)
+    Xi_ij     = 2^16 Ai_ij - sum over k < j of (Li_ik Lr_jk - Lr_ik Li_jk)
+    nr_ij     = sat(rnd(Xr_ij, 16), 18)
+    ni_ij     = sat(rnd(Xi_ij, 16), 18)
+    Lr_ij     = sat(rnd(nr_ij x rho_j, 9), 18)
+    Li_ij     = sat(rnd(ni_ij x rho_j, 9), 18)
+
+The pivot is clamped below at 2 (1.0) so that a singular covariance with
+no loading still gives a finite factor, and above at 2^18 - 1.
+
+10.7  Reciprocal square root
+----------------------------
+
+For a pivot 2 <= p < 2^18 the table gives rho = 1/sqrt(p / 2) in Q1.17:
+
+::
+
+    e         = msb(p)                         1..17
+    f         = top12(p)
+    h         = 1 if e is even, else 0
+    index     = 32 h + floor(f / 128)          6 bits {h, f[11:7]}
+    w         = f mod 128                      7 bits f[6:0]
+    v         = RSQRT_BASE[index] + rnd(RSQRT_SLOPE[index] x w, 7)
+    s         = (e - 1) / 2 if e is odd, e / 2 if e is even
+    rho       = rnd(v, s)
+
+The pivot's real value is 2^(e-1) (1 + f/4096). When e is odd the
+exponent halves exactly, and the even half of the table (h = 0) holds
+1/sqrt(x). When e is even a factor sqrt(2) is left over, and the odd half
+(h = 1) holds sqrt(2/x). rho is at most 2^17 (1.0 at p = 2).
+
+10.8  Triangular inverse
+------------------------
+
+W = L^-1 is lower triangular in Q2.15, 18-bit signed. Its diagonal is
+real. The off-diagonal elements are computed column by column, and within
+a column by increasing row, because each uses the elements above it:
+
+::
+
+    W_jj      = rnd(rho_j, 2)
+
+    Yr_ij     = sum over k = j..i-1 of (Lr_ik Wr_kj - Li_ik Wi_kj)
+    Yi_ij     = sum over k = j..i-1 of (Lr_ik Wi_kj + Li_ik Wr_kj)
+    qr_ij     = sat(rnd(Yr_ij, 8), 18)
+    qi_ij     = sat(rnd(Yi_ij, 8), 18)
+    Wr_ij     = sat(rnd(-(qr_ij x rho_i), 17), 18)
+    Wi_ij     = sat(rnd(-(qi_ij x rho_i), 17), 18)
+
+Note that the product is negated before it is rounded. Since rounding is
+half up, rnd(-v, s) differs from -rnd(v, s) at a tie. The factor word
+packs W as in section 2.1.
+
+10.9  Whitening and SINR
+------------------------
+
+The channel estimate of antenna k is h_k = hr_k + j hi_k (12-bit signed).
+A slice computes z = W h with 32 products of 18 x 12 bits and 8 squares:
+
+::
+
+    Zr_i      = sum over k = 0..i of (Wr_ik hr_k - Wi_ik hi_k)
+    Zi_i      = sum over k = 0..i of (Wr_ik hi_k + Wi_ik hr_k)
+    c[2i]     = sat(rnd(Zr_i, 8), 12)          2^-7 units
+    c[2i+1]   = sat(rnd(Zi_i, 8), 12)
+    sinr      = c[0]^2 + c[1]^2 + ... + c[7]^2      26-bit unsigned, 2^-14 units
+
+Since every component lies within plus or minus 2^11, sinr <= 2^25 and
+needs no saturation.
+
+10.10  Exp term
+---------------
+
+Each RE uses the 1/beta that was in force when it was accepted, b, 16-bit
+unsigned Q4.12:
+
+::
+
+    x         = min(rnd(sinr x b, 14), 2^20 - 1)        Q8.12, 20 bits
+    u         = rnd(x x 94548, 16)                      x log2(e), Q.12
+    q         = floor(u / 4096)
+    f         = u mod 4096
+    t         = 0                                       if q >= 17
+    t         = rnd(v, q)                               otherwise, with
+    v         = EXP2_BASE[floor(f / 64)] + rnd(EXP2_SLOPE[floor(f / 64)] x (f mod 64), 6)
+
+The term t = exp(-sinr / beta) is Q1.16 unsigned, 17 bits (1.0 = 65,536).
+
+10.11  Occasion sum and result
+------------------------------
+
+Each resource has its own sum and RE count. The sum is 30-bit unsigned
+and the count 13-bit. An occasion counts at most 8,191 REs, so the sum is
+at most 8,191 x 2^16 < 2^30 and never saturates. Later REs of that
+occasion add neither term nor count. Both are cleared after each result.
+
+The base-two logarithm of an integer v >= 1 is, in Q.16:
+
+::
+
+    lg(v)     = 2^16 msb(v) + LOG2_BASE[floor(f / 64)] + rnd(LOG2_SLOPE[floor(f / 64)] x (f mod 64), 6)
+                with f = top12(v)
+
+With the occasion's sum S, its count n and the 1/beta b of its last RE,
+the result D (Q11.4 signed, 16 bits) is:
+
+::
+
+    D         = 32767                                   if S = 0
+    D         = -32768                                  if b = 0 or n = 0
+    g         = lg(n) + 16 x 2^16 - lg(S)               -log2 of the mean term, Q.16
+    D         = -32768                                  if g <= 0
+    y         = rnd(g x 45426, 16)                      -ln of the mean term, Q.16
+    D         = -32768                                  if y = 0
+    l         = lg(y) - 16 x 2^16 + 12 x 2^16 - lg(b)   log2 of the effective SINR, Q.16
+    D         = sat(rnd(l x 197283, 28), 16)            dB, Q11.4
+
+The cases are tested in the order shown. The last RE's b is used also
+when the occasion reached the 8,191-RE limit and that RE added no term.
+
+10.12  Constants and tables
+---------------------------
+
+The constants are listed in the following table.
+
+==========  ========  =====================================
+Constant    Value     Definition
+==========  ========  =====================================
+LOG2E       94,548    round(2^16 log2(e))
+LN2         45,426    round(2^16 ln(2))
+TEN_LOG2    197,283   round(2^16 x 10 log10(2))
+==========  ========  =====================================
+
+Every table point is point(x) rounded as floor(value + 0.5). Each slope is
+the next point minus this base, and the point after the last entry of
+each half is computed at the end of the interval. The tables and their
+ROM modules are listed in the following table.
+
+=========================  ================================================  =========================  ===================
+Table                      Base point at index i                             Base, slope                Values
+=========================  ================================================  =========================  ===================
+RECIP (``rlm_recip_rom``)  floor((2^18 + i) / (2i)), 0 at i = 0              18 u, none                 0..131,072
+RSQRT (``rlm_rsqrt_rom``)  i < 32: 2^17 / sqrt(1 + i/32)                     18 u, 13 s                 93,415..185,364,
+                           i >= 32: 2^17 sqrt(2 / (1 + (i-32)/32))                                      slopes -2,830..-733
+EXP2 (``rlm_exp_rom``)     2^16 x 2^(-i/64)                                  17 u, 11 s                 33,125..65,536,
+                                                                                                        slopes -706..-357
+LOG2 (``rlm_log_rom``)     2^16 log2(1 + i/64)                               16 u, 11 u                 0..64,794,
+                                                                                                        slopes 742..1,466
+=========================  ================================================  =========================  ===================
+
+Each table has 64 entries (RECIP 128, of which 97 are used). The end
+points are 92,682 and 131,072 for the two RSQRT halves (x = 2), 32,768 for
+EXP2 and 65,536 for LOG2. ``model/gen_tables.py`` writes the four ROM
+modules from the model, so their values are exactly those above.
+
+================
+11  Verification
+================
+
+The reference model (``model/rlm_model.py``) applies the behaviour of the
+interface document and the arithmetic of section 10 to a stimulus file
+and writes the expected results. The self-checking testbench is written
+from this specification by an engineer other than the RTL's author and
+compares every result word. Its runs, the RTL latency assertion and the
+project's own scripts are listed against the design review findings in
+the design review document. The sustained workload run prints
+``FIGURE cycles_per_kre``, which must be 4,000 or less.
