@@ -1,0 +1,313 @@
+.. ------------------------------------------------------------------
+.. interface.rst  Ports, beats and ordering rules of rlm_sinr
+.. ------------------------------------------------------------------
+
+###############################
+RLM SINR Estimator Interface
+###############################
+
+============
+1  Overview
+============
+
+``rlm_sinr`` takes RE and configuration beats on one 192-bit AXI4-Stream
+from the channel estimator and sends one 32-bit result per resource
+occasion on a second AXI4-Stream to the measurement DSP. A transfer takes
+place at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are
+both high. Everything in this document is synchronous to ``clk``.
+
+The block accepts at most one beat every C cycles, with C =
+ceil(40 / ``NUM_SLICES``), which is 4 for the default of 12 slices. The
+formats, rounding and saturation of every internal width are defined in
+the specification (section 10, Arithmetic), and the reference model
+computes the expected result of any accepted beat sequence from them.
+
+=========
+2  Ports
+=========
+
+The ports are listed in the following table. The south-edge pins lie in
+table order from west to east, with bits LSB first.
+
+==================  ====  =====  ====  ==========================================
+Port                Dir   Width  Edge  Description
+==================  ====  =====  ====  ==========================================
+``s_axis_tvalid``   in    1      S     RE or configuration beat valid
+``s_axis_tready``   out   1      S     Beat accepted when both are high
+``s_axis_tuser``    in    8      S     Beat type, flags and resource
+``s_axis_tdata``    in    192    S     RB index, then antennas 0 to 3
+``m_axis_tvalid``   out   1      S     Result valid
+``m_axis_tready``   in    1      S     DSP ready
+``m_axis_tdata``    out   32     S     Result
+``clk``             in    1      W     Clock, 889 ps in ``func``, 10 ns in ``shift``
+``rst_n``           in    1      W     Synchronous reset, active low
+``scan_en``         in    1      W     Scan shift enable, 0 in functional use
+``scan_in``         in    8      W     Scan chain inputs
+``scan_out``        out   8      W     Scan chain outputs
+==================  ====  =====  ====  ==========================================
+
+===============
+3  Input beats
+===============
+
+Bit ``s_axis_tuser[0]`` selects the beat type. All samples are two's
+complement integers.
+
+3.1  RE beat
+------------
+
+An RE beat (``tuser[0]`` = 0) has the fields in the following table, for
+antenna a = 0 to 3.
+
+=======================  =====  ============================================
+Field                    Bits   Meaning
+=======================  =====  ============================================
+``tuser[1]``             1      Last RE of the RB
+``tuser[2]``             1      Last RB of the occasion, read only with
+                                ``tuser[1]`` = 1
+``tuser[5:3]``           3      Resource, 0 to 7
+``tuser[7:6]``           2      Ignored
+``tdata[5:0]``           6      RB index, 0 to 63
+``tdata[15:6]``          10     Ignored
+``tdata[16+44a +: 12]``  12     Channel estimate I, signed
+``tdata[28+44a +: 12]``  12     Channel estimate Q, signed
+``tdata[40+44a +: 10]``  10     Residual I, signed
+``tdata[50+44a +: 10]``  10     Residual Q, signed
+=======================  =====  ============================================
+
+3.2  Configuration beat
+-----------------------
+
+A configuration beat (``tuser[0]`` = 1) writes one entry of the
+configuration table with the fields in the following table. Every other
+bit is ignored.
+
+==================  =====  =================================================
+Field               Bits   Meaning
+==================  =====  =================================================
+``tuser[5:3]``      3      Resource whose entry is written
+``tdata[3:0]``      4      Smoothing shift k, 0 to 15
+``tdata[31:16]``    16     Diagonal loading, unsigned, in covariance units
+                           (one residual LSB squared)
+``tdata[47:32]``    16     1/beta, unsigned Q4.12 (0x1000 is beta = 1)
+==================  =====  =================================================
+
+A configuration beat takes one beat slot of the cadence like an RE beat.
+It neither closes nor counts in the open RB.
+
+===========================
+4  Configuration table
+===========================
+
+The configuration table has one entry per resource. It is written only by
+configuration beats and cannot be read back. Its fields are listed in the
+following table.
+
+===========  =====  ===========  ============================================
+Field        Bits   Reset value  Used
+===========  =====  ===========  ============================================
+k            4      0            By an RB, as in force when its closing RE
+                                 is accepted
+loading      16     1            By an RB, as in force when its closing RE
+                                 is accepted
+1/beta       16     0x1000       By each RE, as in force when that RE is
+                                 accepted
+===========  =====  ===========  ============================================
+
+A resource that was never configured uses the reset values. With k = 0
+the history of an RB's slot is replaced by the RB's own mean.
+
+=========================
+5  RBs and occasions
+=========================
+
+An RB is a run of RE beats. It closes at an RE with ``tuser[1]`` = 1 or at
+its 96th RE, whichever comes first. The RB takes its resource and RB
+index from its first RE. The resource and index fields of its later REs
+are ignored, and each of its REs counts for the RB's resource with that
+resource's 1/beta. The RB's history slot is {resource, RB index}, 9 bits.
+
+After a forced close at the 96th RE, the following REs form a new RB,
+which takes its resource and index from its own first RE. In a
+well-formed stream these are those of the RB that was cut, so the
+remainder updates the same slot.
+
+An occasion of a resource ends at the closing RE of an RB when that
+closing beat has ``tuser[1]`` = 1 and ``tuser[2]`` = 1. A forced close
+never ends an occasion, and ``tuser[2]`` is ignored on every other RE.
+Each resource has its own sum of exp terms and its own RE count, so
+occasions of different resources can interleave at RB boundaries. An
+occasion counts at most 8,191 REs. Its later REs are still whitened and
+update the covariance, but add neither term nor count. The dB conversion
+uses the 1/beta of the occasion's last RE, also when that RE was beyond
+the limit.
+
+==================
+6  Result stream
+==================
+
+One result beat leaves per occasion, with the fields in the following
+table.
+
+=========================  =====  ============================================
+Field                      Bits   Meaning
+=========================  =====  ============================================
+``m_axis_tdata[15:0]``     16     Effective SINR in dB, signed Q11.4
+``m_axis_tdata[18:16]``    3      Resource
+``m_axis_tdata[31:19]``    13     RE count of the occasion, 1 to 8,191
+=========================  =====  ============================================
+
+Results leave in the order in which the occasions' last REs were
+accepted. Once ``m_axis_tvalid`` is high it stays high, with
+``m_axis_tdata`` unchanged, until the result is transferred or a reset
+starts. The SINR field holds 0x7FFF when every exp term of the occasion
+was 0. It holds 0x8000 in the other special cases of the specification
+(section 10.11), among them a last RE with a 1/beta of 0 and an occasion
+whose mean exp term is 1.0. The number of cycles from an occasion's last RE to its result
+is not part of the interface.
+
+=============================
+7  Flow control
+=============================
+
+7.1  Input acceptance
+---------------------
+
+``s_axis_tready`` is low in every cycle in which one of the conditions in
+the following table holds. The exact pattern of low cycles is not part of
+the interface beyond these rules and the guarantees of section 7.2.
+
+================================  ===============================================
+Condition                         Duration
+================================  ===============================================
+Cadence                           The C - 1 cycles after an accepted beat, so at
+                                  most one beat is accepted every C cycles
+Admission                         Until the closing RE of an RB can be admitted
+                                  (section 7.3)
+RE buffer full                    While 128 REs wait in the buffer
+Reset                             While the registered reset is asserted
+History sweep                     The 256 or more cycles after reset
+Output stall                      While the internal ``advance`` is low, which
+                                  follows ``m_axis_tready`` low once the output
+                                  FIFO is nearly full
+================================  ===============================================
+
+7.2  Throughput
+---------------
+
+A sustained stream of equal-length RBs of 12 REs or more, with no output
+backpressure, is accepted at one beat every C cycles. The workload run must show 4,000
+cycles or fewer per 1,000 REs at C = 4. Output backpressure stalls the
+whole pipeline, and the results of a stalled run are bit-identical to
+those of an unstalled run of the same beats.
+
+7.3  Admission on falling RB lengths
+------------------------------------
+
+The inverse factor of every RB is ready at most 57 advancing cycles after
+its closing RE is accepted. To keep this bound, the closing RE of an RB
+that is shorter than the RB before it can be held. A drop of D REs between
+consecutive RBs holds the closing RE by about C D - 15 cycles at C = 4,
+so a drop of up to 3 REs is free, and every further RE of the drop costs
+about C cycles of input time (96 then 12 costs about 321 cycles). The
+derivation is in the specification (section 4.4). Equal-length and
+rising RBs of 12 REs or more are never held. RBs of fewer than 12 REs can
+be held whatever their neighbours, because the smoothing and inversion
+unit takes at most one RB every 38 cycles. A hold never changes a
+result.
+
+==================================
+8  Requests that meet
+==================================
+
+The outcome of every case in which requests meet on one slot, resource or
+queue is given in the following table. In each case the result equals
+that of the reference model for the accepted beat sequence, whatever the
+idle cycles between beats and the output stalls.
+
+==================================  ============================================
+Case                                Outcome
+==================================  ============================================
+Same slot in consecutive RBs        Each RB smooths the history written by the
+                                    RB before it on that slot. The history read
+                                    always follows the previous write-back.
+Remainder of an overlong RB         The remainder smooths the history written
+                                    by the first 96 REs. The result is the same
+                                    with or without a gap before it.
+RBs of different resources          Each RB reads and writes only its own slot,
+waiting on one bank pair            also when it waits behind a longer RB.
+Configuration beat for the RB's     The RB uses the k and loading in force at
+resource inside an RB               its closing RE. Each RE uses the 1/beta in
+                                    force when it is accepted.
+Configuration beat between a        The first part keeps the values it closed
+forced close and its remainder      with, the remainder uses the new ones.
+Configuration beat right after      It applies to the following RBs only.
+a closing RE
+Configuration beat for another      It has no effect on the open RB.
+resource inside an RB
+Configuration inside an occasion    Each exp term uses its RE's 1/beta, and
+                                    the dB conversion uses the 1/beta of the
+                                    occasion's last RE.
+Two configuration beats for one     The later one wins.
+resource
+Interleaved occasions of            Each resource keeps its own sum and count.
+different resources                 Results leave in the order of the
+                                    occasions' last REs.
+Occasion end, then the same         The next RE of the resource starts a new
+resource                            occasion from a sum and count of 0.
+RE with another resource or index   Both fields are ignored. The RE counts for
+inside an RB                        the RB's resource.
+``tuser[2]`` without ``tuser[1]``   Ignored, also on a 96th RE.
+More than 8,191 REs in an           Later REs add nothing, the count field is
+occasion                            8,191, and the occasion still ends at its
+                                    last RE.
+Results while ``m_axis_tready``     Results wait in order. Once the output
+is low                              FIFO is full the whole pipeline stalls.
+Slots on different addresses or     They do not interact, so their order inside
+different bank pairs                the block is free.
+==================================  ============================================
+
+==================================
+9  Reset and history sweep
+==================================
+
+``rst_n`` is sampled at every rising edge of ``clk`` and registered once
+inside the block. It must be low at 4 or more consecutive edges. A reset
+clears the configuration table to its reset values, the EESM sums and
+counts of all resources, the output FIFO and all control state. RBs and
+occasions in flight are dropped, and results still in the block are
+lost. A result that is transferred at the edge at which ``rst_n`` is
+first sampled low is delivered.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle after the
+first edge at which ``rst_n`` is sampled low. A beat that is accepted at
+that first edge has no effect.
+
+When ``rst_n`` is sampled high again, the block writes zero to every
+history slot, 256 writes of two slots each, so that every slot then reads
+0. ``s_axis_tready`` stays low for at least 256 cycles after that edge,
+and a reset during the sweep starts the sweep again. A beat offered in the
+first cycle after reset sees ``s_axis_tready`` low and must stay valid,
+as the AXI4-Stream rules require, until it is accepted after the sweep. It
+is then processed like any other first beat.
+
+========
+10  Scan
+========
+
+The scan ports are used in the modes listed in the following table.
+
+=========  ===========  ==========  =============================================
+Mode       ``scan_en``  Period      Behaviour
+=========  ===========  ==========  =============================================
+``func``   0            889 ps      Functional, ``scan_in`` ignored
+``shift``  1            10 ns       Chain i shifts from ``scan_in[i]`` to
+                                    ``scan_out[i]``, and every clock gate passes
+                                    the clock
+=========  ===========  ==========  =============================================
+
+There are 8 chains of about 1,300 flops. Every scan flop has only an
+inverting output, so a chain inverts its data once per flop. Each chain's
+length and inversion parity come from the stitched netlist and are to be
+filled from the first routed run. In the RTL ``scan_out`` is tied to 0.
+The reset is synchronous, so ``rst_n`` has no effect on a shift.
