@@ -1,0 +1,113 @@
+.. ------------------------------------------------------------------
+.. design_review.rst  Findings of the specification review
+.. ------------------------------------------------------------------
+
+###################################
+RLM SINR Estimator Design Review
+###################################
+
+============
+1  Findings
+============
+
+The specification was reviewed before any design work. Every finding was
+shown with a concrete failing case, the specification was changed to fix
+it, and no requirement was eased. The findings are listed in the
+following table with the tests and runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 96-RE RB followed by 12-RE RBs. The short RB's factor cannot load
+       until the long RB's last RE is dispatched, 376 cycles after the
+       short RB closes. A drop from 17 to 12 REs already gives 60 cycles.
+     - High
+     - Admission rule in the ingest. A closing RE is accepted only when the
+       factor load stays within 57 cycles. Equal-length RBs are never held.
+     - Bench run ``falling`` (96 then 12, 17 then 12, interleaved 24 and
+       12). RTL assertion of the 57-cycle bound on every RB.
+   * - DR-2
+     - The 1-RE remainder of a 97-RE RB reads its slot before the first
+       part's write-back, and the result depends on the gap before RE 97.
+     - High
+     - The history is read when the unit takes the RB. Takes are at least
+       38 cycles apart and the write-back follows 6 cycles after a take.
+     - Bench runs ``overlong`` and ``overlong_gap``, compared with the
+       model.
+   * - DR-3
+     - An RB waiting in the hold register has its history capture
+       overwritten by the read of a later RB on the same bank pair, and
+       writes the wrong data into its slot.
+     - High
+     - As DR-2. The read is issued only when the unit takes the RB.
+     - Bench run ``bank`` (queued RBs of different resources on one pair, a
+       one-RB occasion repeated on one slot).
+   * - DR-4
+     - The next factor loads in the cycle after the previous RB's last RE
+       is read, before that RE is copied into its slice, so the RE is
+       whitened with the wrong factor.
+     - High
+     - The broadcast register loads no earlier than the cycle after the
+       last RE of its RB is copied into its slice (read at d, load at
+       d + 3 or later).
+     - Bench run ``falling``, last RE of an RB followed by a shorter RB.
+   * - DR-5
+     - Clock gates inferred by Yosys have SE tied low, so in shift a gated
+       register group gets no clock while its enable is 0 and the chains
+       through it are corrupted.
+     - High
+     - Clock gates instantiated in the RTL through ``rlm_clock_gate`` with
+       SE on ``scan_en``.
+     - Scan shift simulation through all 8 chains with the functional
+       enables at 0. CI floorplan check of every ICG's SE pin, seen to fail
+       once on a netlist with one SE tied low.
+   * - DR-6
+     - A chain hop between flops under two different gates fails hold at
+       FF by about 10 ps, and no flow stage repairs it while ``scan_en``
+       is held by case analysis.
+     - High
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off SDCs set
+       it. About 3,000 hold buffers are counted in the size.
+     - Shift-mode hold at FF in the full sign-off run, with the hold
+       buffer count in its run record.
+   * - DR-7
+     - One closure stage added to each of the 8 chained multiplies and 4
+       rsqrt lookups keeps the latency at 55 but raises the unit's
+       occupancy to 51 cycles, above 48, so 12-RE RBs run at 4.25 cycles
+       per RE.
+     - Medium
+     - Two budgets for the unit, latency at most 57 and occupancy at most
+       48 cycles. Every stage added inside the unit counts against both.
+     - Throughput figure of the bench runs ``workload`` and
+       ``workload12``.
+   * - DR-8
+     - A reset in mid-occasion leaves the exp sums, so the next result
+       counts 60 terms instead of 48. After power-on the first results and
+       an unconfigured resource's smoothing are unknown.
+     - Medium
+     - Reset clears the EESM sums and counts, and the configuration table
+       takes defined reset values.
+     - Reset runs (mid-traffic, mid-occasion, minimum length, then
+       ``reset_post``). Bench run ``unconfigured``. Four-state reset
+       simulation with no unknown control output.
+   * - DR-9
+     - The four history macros packed together draw 14 mW in about
+       95 x 84 um, 1.75 W/mm2, which scales to about 3.1% static drop.
+     - Medium
+     - The two history pairs stand apart with the smoothing and inversion
+       unit between them. Each rail is fed over the M9 strap segments
+       under 16 um bump pads. The power density of each region is
+       derived in the specification.
+     - The ``ir`` check of the full sign-off run, 3% or less on both rails.
+
+The bench runs ``workload`` under random backpressure, ``config`` and
+``extremes`` cover no single finding. They check that stalls leave every
+result unchanged, the configuration rules of the interface document, and
+the saturation and clamp corners of the arithmetic.
