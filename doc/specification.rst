@@ -217,8 +217,10 @@ accepts the closing RE of an RB only when all of the following hold:
 * ``take_wait`` + C x (REs of earlier RBs not yet dispatched) + the
   pipeline margin keeps the factor load within 57 cycles.
 
-Equal-length back-to-back RBs are never held, so a sustained stream of
-equal RBs runs at one RE every C cycles. The cost on falling lengths
+Equal-length back-to-back RBs of 12 REs or more are never held, so a
+sustained stream of them runs at one RE every C cycles. Shorter RBs can
+be held whatever their neighbours, because the unit takes an RB at most
+every 38 cycles. The cost on falling lengths
 follows from the hand-over. Let RB A of N_A REs close at T and RB B of
 N_B = N_A - D REs follow it without gaps, and let L be the unit's latency
 (43). The last RE of A is read at T + L + C(N_A - 1), so B's factor loads
@@ -357,37 +359,40 @@ core size is an estimate until then.
 8.2  Regions
 ------------
 
-The placement follows the data flow. The regions are listed in the
-following table, with x measured east from the west core edge and y
-north from the south core edge.
+The placement follows the data flow. The history macros stand along the
+north edge, 84 um tall, which leaves a south strip 43 um high across the
+full width. The regions are listed in the following table from west to
+east.
 
-==================================  ===================  ==========================================
-Region                              Extent x, y (um)     Contents
-==================================  ===================  ==========================================
-South strip                         0-203, 0-43          Ingest registers above their pins,
-                                                         covariance engine in the west, EESM and
-                                                         output in the east under the result pins
-West history pair                   0-47.4, 43-127       Banks of pair 0 (MY, R0), 14 um channel
-Smoothing and inversion             47.4-77.4, 43-127    Unit between the pairs
-East history pair                   77.4-124.8, 43-127   Banks of pair 1 (MY, R0), 14 um channel
-Slices and buffer                   124.8-203, 43-127    Broadcast register and dispatch in the
-                                                         west part, slices, two buffer macros on
-                                                         the east edge (R0, pins facing west)
-==================================  ===================  ==========================================
+========================  ============  ============================================
+Region                    Size (um)     Contents
+========================  ============  ============================================
+South strip               203 x 43      Ingest registers above their pins,
+                                        covariance engine in the west, EESM and
+                                        output in the east under the result pins
+West history pair         50.72 x 84    Banks of pair 0 (MY, R0)
+Smoothing and inversion   21.6 x 84     Unit between the pairs, spilling below them
+East history pair         50.72 x 84    Banks of pair 1 (MY, R0)
+Slices and buffer         80.0 x 84     Broadcast register and dispatch in the
+                                        west part, slices around the two buffer
+                                        macros, which stack on the east edge
+                                        (R0, pins facing west)
+========================  ============  ============================================
 
 Each history pair stands face to face, with the western macro mirrored
-(MY) and the eastern one in R0, so that their pins face the 14 um channel
-between them. A pair is 2 x 16.72 + 14 = 47.4 um wide. The 30 um between
-the pairs holds the smoothing and inversion unit (9,000 cells, about
-1,220 um2 of cells at 0.136 um2 per cell), which fills 49% of it. The
-buffer macros stack on the east edge from y = 59.8 to 127.
+(MY) and the eastern one in R0, so that their pins face a 17.28 um channel
+between them. A pair is 2 x 16.72 + 17.28 = 50.72 um wide. The smoothing
+and inversion unit has about 1,220 um2 of cells (9,000 cells at 0.136 um2
+per cell), which would fill 67% of the 21.6 um gap, so it spills below
+the pairs. The flow settings hold these sizes, together with a 2.16 um
+halo around each macro and a 2.16 um margin between core and die.
 
 8.3  Macro rules
 ----------------
 
 A channel beside a macro is at least 14 um wide, or it is a placement
 blockage, because narrower rows get no tap cell. Macros lie on the
-manufacturing grid (1 nm) with a halo.
+manufacturing grid (1 nm).
 
 8.4  Pins
 ---------
@@ -398,23 +403,24 @@ and the DSP's order: ``s_axis_tvalid``, ``s_axis_tready``,
 ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tdata[0]`` to ``[31]``,
 from west to east. Because ``s_axis_tdata`` lists the RB index and then
 each antenna's estimate I and Q and residual I and Q, LSB first, the
-ascending bit order is the estimator's order. ``clk``, ``rst_n``,
-``scan_en``, ``scan_in`` and ``scan_out`` (19 pins) lie on the west edge
-below the west history pair.
+ascending bit order is the estimator's order.
 
 The south pitch is 203 um / 236 = 0.86 um per pin. On M5 (48 nm tracks)
 this rounds down to 17 tracks, 0.816 um, and the 236 pins then span
-235 x 0.816 = 191.8 um, centred on the edge.
+235 x 0.816 = 191.8 um, centred on the edge. ``clk``, ``rst_n``,
+``scan_en``, ``scan_in`` and ``scan_out`` (19 pins) lie on the west edge
+on M4 at a pitch of 1.728 um (36 tracks), below y = 40 um and so below
+the west history pair.
 
 8.5  Power grid and power density
 ---------------------------------
 
 Signals route on M1 to M7. The grid uses the M1 and M2 rails, straps on
-the lower layers as needed, and M8 and M9 straps, which are the block's
-supply pins (``VDD``, ``VSS``). The static drop must stay at or below 3%
-of the supply on each rail, with each rail fed over the M9 strap segments
-under 16 um bump pads on a 50 um pitch per rail, not over whole straps.
-The macros count 2 mW per 128x64 and 3.5 mW per 256x128.
+M5 to M7, and M8 and M9 straps, which are the block's supply pins
+(``VDD``, ``VSS``). The static drop must stay at or below 3% of the supply
+on each rail, with each rail fed over the M9 strap segments under 16 um
+bump pads on a 50 um pitch per rail, not over whole straps. The macros
+count 2 mW per 128x64 and 3.5 mW per 256x128.
 
 The macro power of each region is given in the following table. The
 logic's share comes from the TT power run of the routed block, per
@@ -424,10 +430,10 @@ instance, and is to be filled from the first routed run.
 Region                    um2       Macros       Macro mW     Macro W/mm2
 ========================  ========  ===========  ===========  ================
 South strip               8,729     none         0            0
-West history pair         3,982     2 x 256x128  7.0          1.76
-Smoothing and inversion   2,520     none         0            0
-East history pair         3,982     2 x 256x128  7.0          1.76
-Slices and buffer         6,569     2 x 128x64   4.0          0.61
+West history pair         4,260     2 x 256x128  7.0          1.64
+Smoothing and inversion   1,814     none         0            0
+East history pair         4,260     2 x 256x128  7.0          1.64
+Slices and buffer         6,717     2 x 128x64   4.0          0.60
 Whole core                25,781    6            18.0         0.70
 ========================  ========  ===========  ===========  ================
 
@@ -442,13 +448,15 @@ narrower than that into its cooler neighbours. The 3% limit then allows
     (3.0 - 0.2) / 2.7 x 1.6  =  1.66 W/mm2 in any such window
 
 The four history macros packed together draw 14 mW in 95 x 84 um, about
-1.75 W/mm2 before any logic, which scales to 3.15%. With the pairs 30 um
-apart, the worst window holds one pair and 17.6 um of the other, 9.6 mW
-or 1.20 W/mm2, which scales to 2.2%. The logic in that window may then add
-up to 0.46 W/mm2 (3.7 mW). The window around the buffer macros has
-0.50 W/mm2 from the macros and leaves 1.16 W/mm2 (9.3 mW) to the slices.
-These figures are estimates. The ``ir`` check of the full sign-off run is
-the measure.
+1.75 W/mm2 before any logic, which scales to 3.15%. With the pairs
+21.6 um apart, the worst window holds one pair and one macro of the
+other (50.72 + 21.6 + 16.72 = 89.0 um), 10.5 mW or 1.32 W/mm2, which
+scales to 2.4%. The logic in that window may then add up to 0.34 W/mm2
+(2.7 mW). A gap above 27.6 um would keep the third macro out of every
+window and raise this allowance to 0.78 W/mm2. The window around the
+buffer macros has 0.50 W/mm2 from the macros and leaves 1.16 W/mm2
+(9.3 mW) to the slices. These figures are estimates. The ``ir`` check of
+the full sign-off run is the measure.
 
 =================
 9  Timing budgets
