@@ -24,8 +24,8 @@ is its sign-off timing.
 The channel estimator sends one resource element (RE) per beat on a
 192-bit AXI4-Stream. Each beat carries the channel estimates (12-bit I and
 Q) and the residuals (10-bit I and Q) of four receive antennas, together
-with the RB index, the resource and a last-RE flag. An RB is 12 to 96 REs
-in a row. Configuration beats on the same stream set the smoothing shift,
+with the RB index, the resource and a last-RE flag. An RB is normally 12
+to 96 REs in a row. Configuration beats on the same stream set the smoothing shift,
 the diagonal loading and the EESM beta of each of the 8 resources.
 
 For each RB the block accumulates the 4x4 Hermitian outer product of the
@@ -220,8 +220,9 @@ accepts the closing RE of an RB only when all of the following hold:
 Equal-length back-to-back RBs of 12 REs or more are never held, so a
 sustained stream of them runs at one RE every C cycles. Shorter RBs can
 be held whatever their neighbours, because the unit takes an RB at most
-every 38 cycles. The cost on falling lengths
-follows from the hand-over. Let RB A of N_A REs close at T and RB B of
+every 38 cycles.
+
+The cost on falling lengths follows from the hand-over. Let RB A of N_A REs close at T and RB B of
 N_B = N_A - D REs follow it without gaps, and let L be the unit's latency
 (43). The last RE of A is read at T + L + C(N_A - 1), so B's factor loads
 at T + L + C(N_A - 1) + 3 at the earliest. B closes at T + C N_B, and the
@@ -309,10 +310,12 @@ during the sweep starts it again.
 7  Scan and clock gating
 ============================
 
-The block has full scan. Synthesis maps flops to ASAP7 ``SDFHx*`` cells,
-which have only a QN output, so every chain inverts between neighbours.
-After placement the team's own odb script stitches 8 balanced chains of
-about 1,300 flops by location, from ``scan_in[i]`` to ``scan_out[i]``. In
+The block has full scan. After placement the team's own odb script swaps
+every flop for an ASAP7 ``SDFHx*`` cell and stitches 8 balanced chains of
+about 1,300 flops by location, from ``scan_in[i]`` to ``scan_out[i]``.
+These cells have only a QN output, so every chain inverts between
+neighbours. Synthesis therefore uses only flops that have a QN-only scan
+equivalent. In
 the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The SRAM
 macros are not on the chains.
 
