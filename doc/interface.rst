@@ -163,8 +163,8 @@ accepted. Once ``m_axis_tvalid`` is high it stays high, with
 starts. The SINR field holds 0x7FFF when every exp term of the occasion
 was 0. It holds 0x8000 in the other special cases of the specification
 (section 10.11), among them a last RE with a 1/beta of 0 and an occasion
-whose mean exp term is 1.0. The number of cycles from an occasion's last RE to its result
-is not part of the interface.
+whose mean exp term is 1.0. The number of cycles from an occasion's last
+RE to its result is not part of the interface.
 
 =============================
 7  Flow control
@@ -196,8 +196,8 @@ Output stall                      While the internal ``advance`` is low, which
 ---------------
 
 A sustained stream of equal-length RBs of 12 REs or more, with no output
-backpressure, is accepted at one beat every C cycles. The workload run must show 4,000
-cycles or fewer per 1,000 REs at C = 4. Output backpressure stalls the
+backpressure, is accepted at one beat every C cycles. The workload run
+must show 4,000 cycles or fewer per 1,000 REs at C = 4. Output backpressure stalls the
 whole pipeline, and the results of a stalled run are bit-identical to
 those of an unstalled run of the same beats.
 
