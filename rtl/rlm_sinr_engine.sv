@@ -1,0 +1,183 @@
+// ------------------------------------------------------------------
+// rlm_sinr_engine.sv  Factor broadcast, RE dispatch and SINR slices
+// ------------------------------------------------------------------
+
+module rlm_sinr_engine #(
+    parameter int NUM_SLICES = 12
+) (
+    input  logic            clk,
+    input  logic            reset,
+    input  logic            advance,
+    input  logic            scan_en,
+    input  logic            factor_valid,
+    input  logic    [287:0] factor,
+    input  logic    [6:0]   factor_count,
+    output logic            factor_load,
+    output logic            buffer_read,
+    output logic    [6:0]   buffer_read_address,
+    input  logic    [127:0] buffer_read_data,
+    output logic            re_dispatch,
+    output logic            sinr_valid,
+    output logic    [25:0]  sinr,
+    output logic    [31:0]  sinr_tag
+);
+
+    localparam int          SPACING     = (40 + NUM_SLICES - 1) / NUM_SLICES;
+    localparam logic [2:0]  GAP_RELOAD  = 3'(SPACING - 1);
+
+    // ------------------------------------------------------------------
+    // Dispatch control
+    // ------------------------------------------------------------------
+
+    logic   [6:0]               remaining;
+    logic   [2:0]               gap;
+    logic                       fetched;
+    logic                       copying;
+    logic   [NUM_SLICES-1:0]    fetch_slice;
+    logic   [NUM_SLICES-1:0]    copy_select;
+
+    // The factor of the next RB is loaded no earlier than the cycle after
+    // the last RE of the current RB was copied into its slice. That RE is
+    // in flight while fetched or copying is set.
+    assign factor_load = advance & factor_valid & (remaining == 7'd0) & ~fetched & ~copying;
+    assign buffer_read = advance & (remaining != 7'd0) & (gap == 3'd0);
+    assign re_dispatch = buffer_read;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            remaining <= 7'd0;
+            gap <= 3'd0;
+            buffer_read_address <= 7'd0;
+            fetched <= 1'b0;
+            copying <= 1'b0;
+            fetch_slice <= NUM_SLICES'(1) << (NUM_SLICES - 1);
+            copy_select <= '0;
+        end else if (advance) begin
+            if (factor_load) begin
+                remaining <= factor_count;
+            end else if (buffer_read) begin
+                remaining <= remaining - 7'd1;
+            end
+
+            if (buffer_read) begin
+                gap <= GAP_RELOAD;
+            end else if (gap != 3'd0) begin
+                gap <= gap - 3'd1;
+            end
+
+            if (buffer_read) begin
+                buffer_read_address <= buffer_read_address + 7'd1;
+                fetch_slice <= {fetch_slice[NUM_SLICES-2:0], fetch_slice[NUM_SLICES-1]};
+            end
+
+            fetched <= buffer_read;
+            copying <= fetched;
+            copy_select <= fetched ? fetch_slice : '0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Broadcast register
+    // ------------------------------------------------------------------
+
+    logic           broadcast_clk;
+    logic   [287:0] broadcast;
+
+    rlm_clock_gate u_broadcast_gate (
+        .clk        (clk),
+        .enable     (factor_load),
+        .scan_en    (scan_en),
+        .gated_clk  (broadcast_clk)
+    );
+
+    always_ff @(posedge broadcast_clk) begin
+        broadcast <= factor;
+    end
+
+    // ------------------------------------------------------------------
+    // Slices
+    // ------------------------------------------------------------------
+
+    logic   [NUM_SLICES-1:0]    tag_valid;
+    logic   [31:0]              tag         [NUM_SLICES];
+    logic   [NUM_SLICES-1:0]    result_valid;
+    logic   [25:0]              result      [NUM_SLICES];
+
+    for (genvar index = 0; index < NUM_SLICES; index++) begin : g_slice
+        rlm_sinr_slice u_slice (
+            .clk            (clk),
+            .reset          (reset),
+            .advance        (advance),
+            .scan_en        (scan_en),
+            .load           (copy_select[index]),
+            .factor         (broadcast),
+            .entry          (buffer_read_data),
+            .tag_valid      (tag_valid[index]),
+            .tag            (tag[index]),
+            .result_valid   (result_valid[index]),
+            .result         (result[index])
+        );
+    end
+
+    // ------------------------------------------------------------------
+    // Result collection
+    // ------------------------------------------------------------------
+
+    // A slice presents its tag in its last step, before the next RE can
+    // overwrite it, and its sum three cycles later. The tag is delayed to
+    // meet the sum.
+    logic   [31:0]  tag_selected;
+    logic   [25:0]  result_selected;
+
+    always_comb begin
+        tag_selected = 32'd0;
+        result_selected = 26'd0;
+        for (int index = 0; index < NUM_SLICES; index++) begin
+            tag_selected = tag_selected | (tag[index] & {32{tag_valid[index]}});
+            result_selected = result_selected | (result[index] & {26{result_valid[index]}});
+        end
+    end
+
+    logic           delay_clk;
+    logic   [31:0]  tag_delay   [3];
+
+    rlm_clock_gate u_delay_gate (
+        .clk        (clk),
+        .enable     (advance),
+        .scan_en    (scan_en),
+        .gated_clk  (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+        tag_delay[0] <= tag_selected;
+        tag_delay[1] <= tag_delay[0];
+        tag_delay[2] <= tag_delay[1];
+    end
+
+    // Output register
+    logic output_clk;
+    logic output_valid;
+
+    rlm_clock_gate u_output_gate (
+        .clk        (clk),
+        .enable     (advance & (|result_valid)),
+        .scan_en    (scan_en),
+        .gated_clk  (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        sinr <= result_selected;
+        sinr_tag <= tag_delay[2];
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            output_valid <= 1'b0;
+        end else if (advance) begin
+            output_valid <= |result_valid;
+        end
+    end
+
+    assign sinr_valid = output_valid & advance;
+
+endmodule

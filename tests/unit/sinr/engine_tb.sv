@@ -1,0 +1,227 @@
+// ------------------------------------------------------------------
+// engine_tb.sv  Unit test of the SINR engine and its slices
+// ------------------------------------------------------------------
+
+module engine_tb;
+
+    parameter int NUM_SLICES = 12;
+
+    localparam int SPACING     = (40 + NUM_SLICES - 1) / NUM_SLICES;
+    localparam int MAX_BLOCKS  = 1024;
+    localparam int MAX_ENTRIES = 65536;
+
+    logic           clk = 1'b0;
+    logic           reset = 1'b1;
+    logic           advance = 1'b1;
+    logic           scan_en = 1'b0;
+    logic           factor_valid = 1'b0;
+    logic   [287:0] factor = '0;
+    logic   [6:0]   factor_count = '0;
+    logic           factor_load;
+    logic           buffer_read;
+    logic   [6:0]   buffer_read_address;
+    logic   [127:0] buffer_read_data;
+    logic           re_dispatch;
+    logic           sinr_valid;
+    logic   [25:0]  sinr;
+    logic   [31:0]  sinr_tag;
+
+    always #0.5 clk = ~clk;
+
+    rlm_sinr_engine #(
+        .NUM_SLICES (NUM_SLICES)
+    ) dut (
+        .clk                    (clk),
+        .reset                  (reset),
+        .advance                (advance),
+        .scan_en                (scan_en),
+        .factor_valid           (factor_valid),
+        .factor                 (factor),
+        .factor_count           (factor_count),
+        .factor_load            (factor_load),
+        .buffer_read            (buffer_read),
+        .buffer_read_address    (buffer_read_address),
+        .buffer_read_data       (buffer_read_data),
+        .re_dispatch            (re_dispatch),
+        .sinr_valid             (sinr_valid),
+        .sinr                   (sinr),
+        .sinr_tag               (sinr_tag)
+    );
+
+    // ------------------------------------------------------------------
+    // Vectors
+    // ------------------------------------------------------------------
+
+    logic   [295:0] factors     [MAX_BLOCKS];
+    logic   [127:0] words       [MAX_ENTRIES];
+    logic   [25:0]  expected    [MAX_ENTRIES];
+    int             blocks;
+    int             entries;
+    int             stall_percent = 0;
+    int             wait_percent = 50;
+    string          directory = "build/sinr/unit_test";
+
+    initial begin
+        int handle;
+        void'($value$plusargs("vectors=%s", directory));
+        void'($value$plusargs("stall=%d", stall_percent));
+        void'($value$plusargs("wait=%d", wait_percent));
+        handle = $fopen({directory, "/sizes.txt"}, "r");
+        if (handle == 0) begin
+            $display("FAIL cannot open %s/sizes.txt", directory);
+            $finish;
+        end
+        void'($fscanf(handle, "%d %d", blocks, entries));
+        $fclose(handle);
+        $readmemh({directory, "/factors.hex"}, factors);
+        $readmemh({directory, "/words.hex"}, words);
+        $readmemh({directory, "/expected.hex"}, expected);
+    end
+
+    // ------------------------------------------------------------------
+    // RE buffer stand-in
+    // ------------------------------------------------------------------
+
+    // Captures the word in the cycle after a read, as the wrapper does,
+    // whether or not the pipeline advances.
+    int     reads_issued = 0;
+    int     fetch_index = 0;
+    logic   read_pending = 1'b0;
+
+    always @(posedge clk) begin
+        read_pending <= buffer_read;
+        if (buffer_read) begin
+            fetch_index <= reads_issued;
+            reads_issued <= reads_issued + 1;
+        end
+        if (read_pending) begin
+            buffer_read_data <= words[fetch_index];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Factor source and advance
+    // ------------------------------------------------------------------
+
+    int block = 0;
+    int delay = 0;
+
+    always @(posedge clk) begin
+        #0.1;
+        advance <= reset | ($urandom_range(99) >= stall_percent);
+        factor_valid <= ~reset & (block < blocks) & (delay == 0);
+        factor <= factors[block][287:0];
+        factor_count <= factors[block][294:288];
+    end
+
+    // ------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------
+
+    int     errors = 0;
+    int     results = 0;
+    int     cycle = 0;
+    int     last_read_cycle = -100;
+    int     loaded_entries = 0;
+    int     tight_handovers = 0;
+    int     first_read_cycle = -1;
+    int     last_result_cycle = 0;
+
+    always @(negedge clk) begin
+        if (!reset && advance) begin
+            cycle++;
+            if (delay > 0) begin
+                delay--;
+            end
+
+            if (buffer_read) begin
+                if (buffer_read_address != 7'(reads_issued)) begin
+                    $display("FAIL read address %0d, expected %0d", buffer_read_address, reads_issued % 128);
+                    errors++;
+                end
+                if (cycle - last_read_cycle < SPACING) begin
+                    $display("FAIL reads %0d cycles apart", cycle - last_read_cycle);
+                    errors++;
+                end
+                if (reads_issued >= loaded_entries) begin
+                    $display("FAIL read %0d beyond the loaded factors", reads_issued);
+                    errors++;
+                end
+                if (!re_dispatch) begin
+                    $display("FAIL read without re_dispatch");
+                    errors++;
+                end
+                if (first_read_cycle < 0) begin
+                    first_read_cycle = cycle;
+                end
+                last_read_cycle = cycle;
+            end
+
+            if (factor_load) begin
+                if (!factor_valid) begin
+                    $display("FAIL factor loaded while none waits");
+                    errors++;
+                end
+                if (reads_issued != loaded_entries) begin
+                    $display("FAIL factor loaded with %0d entries left", loaded_entries - reads_issued);
+                    errors++;
+                end
+                if (cycle - last_read_cycle < 3) begin
+                    $display("FAIL factor loaded %0d cycles after the last read", cycle - last_read_cycle);
+                    errors++;
+                end
+                if (cycle - last_read_cycle == 3) begin
+                    tight_handovers++;
+                end
+                loaded_entries += int'(factor_count);
+                block++;
+                delay = ($urandom_range(99) < wait_percent) ? 0 : $urandom_range(60);
+            end
+
+            if (sinr_valid) begin
+                if (results >= entries) begin
+                    $display("FAIL extra result");
+                    errors++;
+                end else if (sinr !== expected[results] || sinr_tag !== words[results][127:96]) begin
+                    $display("FAIL result %0d: sinr %h tag %h, expected %h tag %h", results,
+                             sinr, sinr_tag, expected[results], words[results][127:96]);
+                    errors++;
+                end
+                results++;
+                last_result_cycle = cycle;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------
+
+    initial begin
+        repeat (5) @(posedge clk);
+        #0.2;
+        reset = 1'b0;
+        fork
+            wait (results == entries);
+            begin
+                repeat (200 * MAX_ENTRIES) @(posedge clk);
+                $display("FAIL watchdog after %0d of %0d results", results, entries);
+                errors++;
+            end
+        join_any
+        repeat (100) @(posedge clk);
+        if (tight_handovers == 0) begin
+            $display("FAIL no factor loaded at the earliest cycle");
+            errors++;
+        end
+        $display("slices %0d entries %0d advancing cycles %0d handovers at 3 cycles %0d",
+                 NUM_SLICES, entries, last_result_cycle - first_read_cycle, tight_handovers);
+        if (errors == 0) begin
+            $display("PASS");
+        end else begin
+            $display("FAIL %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
