@@ -62,6 +62,7 @@ module rlm_sinr_tb;
     int             seed          = 1;
     int             reset_after   = -1;
     int             reset_cycles  = RESET_CYCLES;
+    int             sweep_reset   = 0;
     real            period_ns     = 0.889;
     int             period_ps     = 889;
 
@@ -131,6 +132,7 @@ module rlm_sinr_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("reset_after=%d", reset_after));
         void'($value$plusargs("reset_cycles=%d", reset_cycles));
+        void'($value$plusargs("sweep_reset=%d", sweep_reset));
         void'($value$plusargs("period_ns=%f", period_ns));
         period_ps = int'(period_ns * 1000.0);
         random_state = 32'(seed) * 32'h9E3779B9 ^ 32'h2545F491;
@@ -174,6 +176,9 @@ module rlm_sinr_tb;
                     fail($sformatf("+reset_after must lie inside the %0d beats of %s", before_count, before_name));
                 end
             end
+        end
+        if (!done && (sweep_reset < 0 || sweep_reset >= SWEEP_CYCLES)) begin
+            fail($sformatf("+sweep_reset=%0d does not fall inside the sweep", sweep_reset));
         end
         if (!done && reset_cycles < RESET_CYCLES) begin
             fail($sformatf("+reset_cycles=%0d is below the minimum of %0d", reset_cycles, RESET_CYCLES));
@@ -304,7 +309,7 @@ module rlm_sinr_tb;
             if (!rst_n) begin
                 reset_edges++;
                 since_release = -1;
-                if (reset_edges >= 3 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+                if (reset_edges >= 2 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
                     fail($sformatf("s_axis_tready %b, m_axis_tvalid %b in reset cycle %0d",
                                    s_axis_tready, m_axis_tvalid, reset_edges));
                 end
@@ -314,14 +319,15 @@ module rlm_sinr_tb;
                 if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
                     fail($sformatf("unknown control output after reset: s_axis_tready %b, m_axis_tvalid %b",
                                    s_axis_tready, m_axis_tvalid));
-                end else if (since_release < SWEEP_CYCLES && (s_axis_tready || m_axis_tvalid)) begin
+                end else if (since_release <= SWEEP_CYCLES && (s_axis_tready || m_axis_tvalid)) begin
                     fail($sformatf("s_axis_tready %b, m_axis_tvalid %b in cycle %0d after reset, inside the history sweep",
                                    s_axis_tready, m_axis_tvalid, since_release));
                 end
             end
 
-            // Result stream held while stalled
-            if (rst_n && stalled && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== stalled_data)) begin
+            // Result held while stalled. The edge at which a reset is first
+            // sampled still transfers a result, so it is checked here too.
+            if ((rst_n || reset_edges == 1) && stalled && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== stalled_data)) begin
                 fail($sformatf("result changed while stalled: m_axis_tvalid %b, m_axis_tdata %h, held %h",
                                m_axis_tvalid, m_axis_tdata, stalled_data));
             end
@@ -329,9 +335,9 @@ module rlm_sinr_tb;
             stalled_data = m_axis_tdata;
 
             // Result monitor
-            if (rst_n && m_axis_tvalid && m_axis_tready) begin
+            if ((rst_n || reset_edges == 1) && m_axis_tvalid && m_axis_tready) begin
                 last_progress = cycle;
-                if ($isunknown(m_axis_tdata)) begin
+                if (checking && $isunknown(m_axis_tdata)) begin
                     fail($sformatf("unknown m_axis_tdata %h", m_axis_tdata));
                 end else if (checking && result_number >= expected_count) begin
                     fail($sformatf("extra result %0d: %h, after the %0d expected", result_number, m_axis_tdata,
@@ -381,7 +387,12 @@ module rlm_sinr_tb;
                     end
                 end
                 RUNNING: begin
-                    if ((source == SOURCE_BEFORE && beat_number == reset_after)
+                    if (source == SOURCE_CASE && sweep_reset > 0 && since_release == sweep_reset) begin
+                        $display("reset in cycle %0d, %0d cycles into the sweep", cycle, since_release);
+                        rst_n       <= 1'b0;
+                        phase       = IN_RESET;
+                        sweep_reset = 0;
+                    end else if ((source == SOURCE_BEFORE && beat_number == reset_after)
                             || (source == SOURCE_RANDOM && since_release == random_reset)) begin
                         $display("reset in cycle %0d, after %0d beats of %s", cycle, beat_number, before_name);
                         rst_n       <= 1'b0;
