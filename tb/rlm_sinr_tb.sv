@@ -77,6 +77,39 @@ module rlm_sinr_tb;
 
     logic   [31:0]  random_state = 32'h1;
 
+    // ------------------------------------------------------------------
+    // Run state
+    // ------------------------------------------------------------------
+
+    typedef enum logic [1:0] {IN_RESET, RUNNING, DRAINING} phase_type;
+
+    phase_type      phase         = IN_RESET;
+    source_type     source        = SOURCE_CASE;
+    source_type     next_source   = SOURCE_CASE;
+    int             cycle         = 0;
+    int             reset_edges   = 0;
+    int             since_release = -1;
+    bit             checking      = 1'b0;
+    bit             stalled       = 1'b0;
+    logic   [31:0]  stalled_data  = '0;
+
+    int             beat_number   = 0;
+    int             idle_left     = 0;
+    bit             offering      = 1'b0;
+    logic   [207:0] beat_word     = '0;
+    int             result_number = 0;
+    int             last_progress = 0;
+    int             drain_left    = 0;
+
+    int             random_left   = 0;
+    logic   [2:0]   random_resource;
+    logic   [5:0]   random_index;
+    bit             random_last_rb;
+
+    int             first_re_cycle = -1;
+    int             last_re_cycle  = 0;
+    int             re_accepted    = 0;
+
     function automatic logic [31:0] next_random();
         random_state ^= random_state << 13;
         random_state ^= random_state >> 17;
@@ -188,9 +221,8 @@ module rlm_sinr_tb;
         cycle_limit = 20000 + random_reset + 16 * (case_count + idle_total(case_count, 1'b0))
                     + 16 * (before_count + idle_total(before_count, 1'b1));
         if (!done) begin
-            $display("run: case %s, %0d beats, %0d results, before %s, stall %0d%%, seed %0d, period %0d ps",
-                     case_name, case_count, expected_count, before_name == "" ? "none" : before_name,
-                     stall_percent, seed, period_ps);
+            $display("run: case %s, %0d beats, %0d results, before '%s', stall %0d%%, seed %0d, period %0d ps",
+                     case_name, case_count, expected_count, before_name, stall_percent, seed, period_ps);
         end
 
         forever begin
@@ -202,35 +234,6 @@ module rlm_sinr_tb;
     // ------------------------------------------------------------------
     // Stream driver, result monitor and protocol checks
     // ------------------------------------------------------------------
-
-    typedef enum logic [1:0] {IN_RESET, RUNNING, DRAINING} phase_type;
-
-    phase_type      phase         = IN_RESET;
-    source_type     source        = SOURCE_CASE;
-    source_type     next_source   = SOURCE_CASE;
-    int             cycle         = 0;
-    int             reset_edges   = 0;
-    int             since_release = -1;
-    bit             checking      = 1'b0;
-    bit             stalled       = 1'b0;
-    logic   [31:0]  stalled_data  = '0;
-
-    int             beat_number   = 0;
-    int             idle_left     = 0;
-    bit             offering      = 1'b0;
-    logic   [207:0] beat_word     = '0;
-    int             result_number = 0;
-    int             last_progress = 0;
-    int             drain_left    = 0;
-
-    int             random_left   = 0;
-    logic   [2:0]   random_resource;
-    logic   [5:0]   random_index;
-    bit             random_last_rb;
-
-    int             first_re_cycle = -1;
-    int             last_re_cycle  = 0;
-    int             re_accepted    = 0;
 
     // Legal traffic of random RBs (12 to 51 REs) and configuration beats
     function automatic logic [207:0] random_beat();
@@ -316,7 +319,7 @@ module rlm_sinr_tb;
             end else begin
                 reset_edges = 0;
                 since_release++;
-                if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
+                if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
                     fail($sformatf("unknown control output after reset: s_axis_tready %b, m_axis_tvalid %b",
                                    s_axis_tready, m_axis_tvalid));
                 end else if (since_release <= SWEEP_CYCLES && (s_axis_tready || m_axis_tvalid)) begin
