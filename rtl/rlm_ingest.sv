@@ -1,0 +1,309 @@
+// ------------------------------------------------------------------
+// rlm_ingest.sv  Input stream, configuration table and RB admission
+// ------------------------------------------------------------------
+
+module rlm_ingest #(
+    parameter int NUM_SLICES = 12
+) (
+    input  logic            clk,
+    input  logic            reset,
+    input  logic            advance,
+    input  logic            scan_en,
+
+    input  logic            s_axis_tvalid,
+    output logic            s_axis_tready,
+    input  logic    [7:0]   s_axis_tuser,
+    input  logic    [191:0] s_axis_tdata,
+
+    output logic            re_valid,
+    output logic    [79:0]  re_residual,
+    output logic            re_close,
+    output logic    [6:0]   rb_count,
+    output logic    [8:0]   rb_slot,
+    output logic    [3:0]   rb_shift,
+    output logic    [15:0]  rb_loading,
+
+    output logic            buffer_write,
+    output logic    [6:0]   buffer_write_address,
+    output logic    [127:0] buffer_write_data,
+
+    input  logic            re_dispatch,
+    input  logic    [5:0]   take_wait,
+    input  logic            rb_take,
+    input  logic            sweep_busy,
+    output logic            rb_close_accept
+);
+
+    // ------------------------------------------------------------------
+    // Admission constants
+    // ------------------------------------------------------------------
+
+    // Cycles are counted from the one in which the closing RE is accepted.
+    // The covariance hold register is valid from cycle 5, the unit needs
+    // 38 cycles from rb_take to factor_load, and the engine reads the
+    // first RE of a loaded factor FIRST_READ cycles after the load and may
+    // load the next factor 3 cycles after the last read.
+    localparam int SPACING          = (40 + NUM_SLICES - 1) / NUM_SLICES;
+    localparam int LATENCY_BOUND    = 57;
+    localparam int TAKE_EARLIEST    = 5;
+    localparam int TAKE_TO_LOAD     = 38;
+    localparam int FIRST_READ       = (SPACING > 4) ? SPACING - 3 : 1;
+    localparam int WAIT_LIMIT       = LATENCY_BOUND - TAKE_TO_LOAD;
+
+    localparam logic [2:0]  GAP_RELOAD      = 3'(SPACING - 1);
+    localparam logic [5:0]  WAIT_FLOOR      = 6'(TAKE_EARLIEST);
+    localparam logic [9:0]  LOAD_DELAY      = 10'(TAKE_TO_LOAD);
+    localparam logic [9:0]  DISPATCH_TAIL   = 10'(FIRST_READ + 2);
+    localparam logic [9:0]  SPACING_WIDE    = 10'(SPACING);
+    localparam logic [9:0]  ENGINE_LIMIT    = 10'(LATENCY_BOUND + 1);
+    localparam logic [5:0]  WAIT_LIMIT_BITS = 6'(WAIT_LIMIT);
+
+    // ------------------------------------------------------------------
+    // Acceptance
+    // ------------------------------------------------------------------
+
+    logic           ready_close;
+    logic           ready_open;
+    logic           ready_config;
+    logic   [6:0]   count;
+    logic           forced;
+    logic           accept;
+    logic           accept_re;
+    logic           accept_close;
+
+    // Only tuser[1:0] reaches s_axis_tready, through one gate level, so
+    // that non-closing REs pass while a closing RE is held. The ready
+    // flags clear one cycle into a reset, so reset gates them directly.
+    assign s_axis_tready = ~reset & advance & (ready_close | (ready_config & s_axis_tuser[0]) | (ready_open & ~s_axis_tuser[1]));
+
+    assign forced = (count == 7'd95);
+    assign accept = s_axis_tvalid & s_axis_tready;
+    assign accept_re = accept & ~s_axis_tuser[0];
+    assign accept_close = accept_re & (s_axis_tuser[1] | forced);
+
+    // ------------------------------------------------------------------
+    // Admission state
+    // ------------------------------------------------------------------
+
+    logic   [2:0]   gap;
+    logic   [7:0]   used;
+    logic           pending;
+    logic   [9:0]   engine_free;
+    logic   [5:0]   take_floor;
+    logic   [9:0]   factor_ready;
+    logic   [9:0]   factor_load_time;
+    logic   [9:0]   engine_after;
+    logic           open_next;
+    logic           close_next;
+
+    // Predicted cycle of this RB's factor load, then the cycle from which
+    // the engine can load the next factor.
+    assign take_floor = (take_wait > WAIT_FLOOR) ? take_wait : WAIT_FLOOR;
+    assign factor_ready = 10'(take_floor) + LOAD_DELAY;
+    assign factor_load_time = (engine_free > factor_ready) ? engine_free : factor_ready;
+    assign engine_after = factor_load_time + DISPATCH_TAIL + SPACING_WIDE * 10'(count);
+
+    // The ready flags are registered, so they are set from the state one
+    // cycle ahead. A take in that cycle raises take_wait, which is why a
+    // pending RB blocks the close for one more cycle.
+    assign open_next = ~accept & (gap <= 3'd1) & ~sweep_busy & ~used[7];
+    assign close_next = ~pending & (take_wait <= WAIT_LIMIT_BITS) & (engine_free <= ENGINE_LIMIT);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ready_close <= 1'b0;
+            ready_open <= 1'b0;
+            ready_config <= 1'b0;
+            gap <= 3'd0;
+            count <= 7'd0;
+            used <= 8'd0;
+            pending <= 1'b0;
+            engine_free <= 10'd0;
+        end
+        else if (advance) begin
+            ready_close <= open_next & close_next;
+            ready_open <= open_next & ~forced;
+            ready_config <= open_next;
+
+            if (accept) begin
+                gap <= GAP_RELOAD;
+            end
+            else if (gap != 3'd0) begin
+                gap <= gap - 3'd1;
+            end
+
+            if (accept_close) begin
+                count <= 7'd0;
+            end
+            else if (accept_re) begin
+                count <= count + 7'd1;
+            end
+
+            used <= used + 8'(accept_re) - 8'(re_dispatch);
+
+            if (accept_close) begin
+                pending <= 1'b1;
+            end
+            else if (rb_take) begin
+                pending <= 1'b0;
+            end
+
+            if (accept_close) begin
+                engine_free <= engine_after;
+            end
+            else if (engine_free != 10'd0) begin
+                engine_free <= engine_free - 10'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Input register
+    // ------------------------------------------------------------------
+
+    logic           beat_clk;
+    logic           beat_valid;
+    logic   [5:0]   beat_user;
+    logic   [5:0]   beat_index;
+    logic   [175:0] beat_data;
+    logic           beat_close;
+    logic           beat_first;
+    logic   [6:0]   beat_count;
+
+    rlm_clock_gate u_beat_gate (
+        .clk        (clk),
+        .enable     (accept),
+        .scan_en    (scan_en),
+        .gated_clk  (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+        beat_user <= s_axis_tuser[5:0];
+        beat_index <= s_axis_tdata[5:0];
+        beat_data <= s_axis_tdata[191:16];
+        beat_close <= accept_close;
+        beat_first <= (count == 7'd0);
+        beat_count <= count + 7'd1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beat_valid <= 1'b0;
+        end
+        else if (advance) begin
+            beat_valid <= accept;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Field split
+    // ------------------------------------------------------------------
+
+    logic           beat_config;
+    logic           beat_re;
+    logic   [2:0]   beat_resource;
+    logic   [2:0]   first_resource;
+    logic   [5:0]   first_index;
+    logic   [2:0]   rb_resource;
+    logic   [5:0]   rb_index;
+    logic           occasion_end;
+    logic   [95:0]  estimate;
+    logic   [79:0]  residual;
+
+    assign beat_config = beat_user[0];
+    assign beat_re = beat_valid & ~beat_config;
+    assign beat_resource = beat_user[5:3];
+    assign occasion_end = beat_user[1] & beat_user[2];
+
+    assign rb_resource = beat_first ? beat_resource : first_resource;
+    assign rb_index = beat_first ? beat_index : first_index;
+
+    for (genvar antenna = 0; antenna < 4; antenna++) begin : g_antenna
+        assign estimate[24*antenna +: 24] = beat_data[44*antenna +: 24];
+        assign residual[20*antenna +: 20] = beat_data[44*antenna + 24 +: 20];
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance & beat_re & beat_first) begin
+            first_resource <= beat_resource;
+            first_index <= beat_index;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Configuration table
+    // ------------------------------------------------------------------
+
+    logic   [3:0]   table_shift     [8];
+    logic   [15:0]  table_loading   [8];
+    logic   [15:0]  table_beta      [8];
+
+    for (genvar entry = 0; entry < 8; entry++) begin : g_table
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                table_shift[entry] <= 4'd0;
+                table_loading[entry] <= 16'd1;
+                table_beta[entry] <= 16'h1000;
+            end
+            else if (advance & beat_valid & beat_config & (beat_resource == 3'(entry))) begin
+                table_shift[entry] <= beat_index[3:0];
+                table_loading[entry] <= beat_data[15:0];
+                table_beta[entry] <= beat_data[31:16];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // RE buffer write
+    // ------------------------------------------------------------------
+
+    logic   [31:0]  tag;
+
+    assign tag = {11'd0, beat_close, table_beta[rb_resource], occasion_end, rb_resource};
+
+    assign buffer_write = beat_re;
+    assign buffer_write_data = {tag, estimate};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            buffer_write_address <= 7'd0;
+        end
+        else if (advance & beat_re) begin
+            buffer_write_address <= buffer_write_address + 7'd1;
+        end
+    end
+
+    assign rb_close_accept = beat_valid & beat_close;
+
+    // ------------------------------------------------------------------
+    // Output register to the covariance engine
+    // ------------------------------------------------------------------
+
+    logic output_clk;
+
+    rlm_clock_gate u_output_gate (
+        .clk        (clk),
+        .enable     (advance & beat_re),
+        .scan_en    (scan_en),
+        .gated_clk  (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        re_residual <= residual;
+        re_close <= beat_close;
+        rb_count <= beat_count;
+        rb_slot <= {rb_resource, rb_index};
+        rb_shift <= table_shift[rb_resource];
+        rb_loading <= table_loading[rb_resource];
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            re_valid <= 1'b0;
+        end
+        else if (advance) begin
+            re_valid <= beat_re;
+        end
+    end
+
+endmodule
