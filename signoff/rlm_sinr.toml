@@ -22,7 +22,7 @@ sdc  = ["constraints/rlm_sinr_shift.sdc"]
 # ------------------------------------------------------------------
 
 [files]
-synth = "build/flow/synth/rlm_sinr.v"
+synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
