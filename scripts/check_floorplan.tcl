@@ -8,15 +8,16 @@
 
 set aspect_target          1.6
 set aspect_tolerance       0.02
-set utilisation_target     52.0
-set utilisation_tolerance  2.5
+set utilization_target     52.0
+set utilization_tolerance  2.5
 set channel_minimum        14.0
 set halo_minimum           2.0
 set top_signal_layer       M7
 set chain_count            8
 set chain_spread           0.01
 
-set west_ports  {clk rst_n scan_en scan_in* scan_out*}
+set west_ports  {clk rst_n scan_en}
+for {set bit 0} {$bit < 8} {incr bit} { lappend west_ports "scan_in\[$bit\]" "scan_out\[$bit\]" }
 set south_ports {s_axis_tvalid s_axis_tready}
 for {set bit 0} {$bit < 8} {incr bit} { lappend south_ports "s_axis_tuser\[$bit\]" }
 for {set bit 0} {$bit < 192} {incr bit} { lappend south_ports "s_axis_tdata\[$bit\]" }
@@ -161,7 +162,7 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------
-# Core outline and utilisation
+# Core outline and utilization
 # ------------------------------------------------------------------
 
 lassign $core core_x0 core_y0 core_x1 core_y1
@@ -176,9 +177,9 @@ foreach inst [concat $standard_cells $macros] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set utilisation [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-verdict utilisation [expr {abs($utilisation - $utilisation_target) <= $utilisation_tolerance}] \
-    [format "%.1f%% of the core (target %.0f%% within %.1f points)" $utilisation $utilisation_target $utilisation_tolerance]
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% of the core (target %.0f%% within %.1f points)" $utilization $utilization_target $utilization_tolerance]
 
 # ------------------------------------------------------------------
 # Pins
@@ -208,16 +209,14 @@ foreach bterm [$block getBTerms] {
         set wanted S
         dict set south_x $name [expr {($x0 + $x1) / 2}]
     }
-    foreach pattern $west_ports {
-        if {[string match $pattern $name]} { set wanted W }
-    }
+    if {$name in $west_ports} { set wanted W }
     if {$wanted eq ""} {
         lappend misplaced "$name (not in the pin plan)"
     } elseif {$side ne $wanted} {
         lappend misplaced "$name (edge '$side', wanted $wanted)"
     }
 }
-verdict pin_sides [expr {![llength $misplaced] && $pin_count == [llength $south_ports] + 19}] \
+verdict pin_sides [expr {![llength $misplaced] && $pin_count == [llength $south_ports] + [llength $west_ports]}] \
     "$pin_count signal pins, misplaced: [llength $misplaced] [lrange $misplaced 0 4]"
 
 set disorder {}
