@@ -14,8 +14,8 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Mode
 # ------------------------------------------------------------------
 
-# Scan shift: every clock gate passes the clock and every scan flop
-# captures its SI input, so only the chains are timed.
+# In scan shift every clock gate passes the clock and every scan flop
+# takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------
