@@ -19,7 +19,7 @@ vectors:
 	python3 vectors.py --output-dir $(VECTORS) --seed 1 --blocks 80
 
 build_%:
-	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --top-module engine_tb \
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --assert --top-module engine_tb \
 	    -GNUM_SLICES=$* -Mdir $(BUILD)/slices_$* -o Vengine_tb $(SOURCES)
 
 run_%: vectors build_%
