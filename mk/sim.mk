@@ -73,10 +73,10 @@ sim: $(SIM_PROGRAM)
 	    last=$$(sed '/^- .*Verilog \$$finish/,$$d' $$log | grep -v '^FIGURE \|^ *$$' | tail -1); \
 	    figures=$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | tr '\n' ' '); \
 	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^%Error\|^%Fatal' $$log; then \
-	        printf 'PASS  %-52s %6d ms  %s\n' $$run $$elapsed "$$figures"; \
+	        printf 'PASS  %-64s %6d ms  %s\n' $$run $$elapsed "$$figures"; \
 	    else \
 	        failed=$$(( failed + 1 )); \
-	        printf 'FAIL  %-52s %6d ms  %s\n' $$run $$elapsed "$$(grep -m1 'BENCH FAIL\|%Error\|%Fatal' $$log || echo "$$last")"; \
+	        printf 'FAIL  %-64s %6d ms  %s\n' $$run $$elapsed "$$(grep -m1 'BENCH FAIL\|%Error\|%Fatal' $$log || echo "$$last")"; \
 	    fi; \
 	done; \
 	echo "sim: $$failed failed, $$total ms of runs"; \
