@@ -235,7 +235,7 @@ module rlm_sinr_tb;
     // Stream driver, result monitor and protocol checks
     // ------------------------------------------------------------------
 
-    // Legal traffic of random RBs (12 to 51 REs) and configuration beats
+    // Random RBs of 1 to 119 REs, mostly 12 to 51, and configuration beats
     function automatic logic [207:0] random_beat();
         logic [191:0]   data;
         logic [7:0]     user;
@@ -252,7 +252,11 @@ module rlm_sinr_tb;
         end
 
         if (random_left == 0) begin
-            random_left     = 12 + int'(next_random() % 40);
+            case (next_random() % 8)
+                0:       random_left = 1 + int'(next_random() % 11);
+                1:       random_left = 90 + int'(next_random() % 30);
+                default: random_left = 12 + int'(next_random() % 40);
+            endcase
             random_resource = 3'(next_random());
             random_index    = 6'(next_random());
             random_last_rb  = next_random() % 3 != 0;
