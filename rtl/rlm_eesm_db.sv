@@ -49,7 +49,11 @@ module rlm_eesm_db (
 
     // Occasion ends are at least one RB apart, so a conversion never
     // starts while the previous one runs.
-    start_while_busy: assert property (@(posedge clk) disable iff (reset) advance && start |-> phase == IDLE);
+    always_ff @(posedge clk) begin
+        if (!reset && advance && start) begin
+            start_while_busy: assert (phase == IDLE);
+        end
+    end
 
     // ------------------------------------------------------------------
     // Shared logarithm

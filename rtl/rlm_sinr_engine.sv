@@ -124,7 +124,7 @@ module rlm_sinr_engine #(
     // ------------------------------------------------------------------
 
     // A slice presents its tag in its last step, before the next RE can
-    // overwrite it, and its sum three cycles later. The tag is delayed to
+    // overwrite it, and its sum four cycles later. The tag is delayed to
     // meet the sum.
     logic   [31:0]  tag_selected;
     logic   [25:0]  result_selected;
@@ -139,7 +139,7 @@ module rlm_sinr_engine #(
     end
 
     logic           delay_clk;
-    logic   [31:0]  tag_delay   [3];
+    logic   [31:0]  tag_delay   [4];
 
     rlm_clock_gate u_delay_gate (
         .clk        (clk),
@@ -152,6 +152,7 @@ module rlm_sinr_engine #(
         tag_delay[0] <= tag_selected;
         tag_delay[1] <= tag_delay[0];
         tag_delay[2] <= tag_delay[1];
+        tag_delay[3] <= tag_delay[2];
     end
 
     // Output register
@@ -167,7 +168,7 @@ module rlm_sinr_engine #(
 
     always_ff @(posedge output_clk) begin
         sinr <= result_selected;
-        sinr_tag <= tag_delay[2];
+        sinr_tag <= tag_delay[3];
     end
 
     always_ff @(posedge clk) begin

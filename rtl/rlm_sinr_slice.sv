@@ -52,7 +52,8 @@ module rlm_sinr_slice (
     // ------------------------------------------------------------------
 
     // Steps 0 to 31 are the 32 products of z = W h, one component after
-    // the other, and steps 32 to 39 the squares of the 8 components.
+    // the other, and steps 32 to 39 the squares of the 8 components. The
+    // last component is rounded at step 35, in time for its square.
     logic   [5:0]   step;
     logic   [5:0]   step_next;
     logic   [14:0]  schedule_next;
@@ -127,6 +128,13 @@ module rlm_sinr_slice (
     logic   [2:0]   issue_part;
     logic   [2:0]   issue_component;
 
+    logic           operand_valid;
+    logic           operand_square;
+    logic           operand_first;
+    logic           operand_subtract;
+    logic           operand_last;
+    logic   [2:0]   operand_component;
+
     logic           partial_valid;
     logic           partial_square;
     logic           partial_first;
@@ -148,6 +156,7 @@ module rlm_sinr_slice (
         if (reset) begin
             step <= IDLE;
             issue_valid <= 1'b0;
+            operand_valid <= 1'b0;
             partial_valid <= 1'b0;
             product_valid <= 1'b0;
             component_write <= 1'b0;
@@ -155,7 +164,8 @@ module rlm_sinr_slice (
         end else if (advance) begin
             step <= step_next;
             issue_valid <= schedule_next[14];
-            partial_valid <= issue_valid;
+            operand_valid <= issue_valid;
+            partial_valid <= operand_valid;
             product_valid <= partial_valid;
             component_write <= product_valid & ~product_square & product_last;
             result_valid <= product_valid & product_square & product_last;
@@ -182,11 +192,17 @@ module rlm_sinr_slice (
         issue_part <= schedule_next[5:3];
         issue_component <= schedule_next[2:0];
 
-        partial_square <= issue_square;
-        partial_first <= issue_first;
-        partial_subtract <= issue_subtract;
-        partial_last <= issue_last;
-        partial_component <= issue_component;
+        operand_square <= issue_square;
+        operand_first <= issue_first;
+        operand_subtract <= issue_subtract;
+        operand_last <= issue_last;
+        operand_component <= issue_component;
+
+        partial_square <= operand_square;
+        partial_first <= operand_first;
+        partial_subtract <= operand_subtract;
+        partial_last <= operand_last;
+        partial_component <= operand_component;
 
         product_square <= partial_square;
         product_first <= partial_first;
@@ -211,8 +227,13 @@ module rlm_sinr_slice (
     assign square_operand = components[12*issue_component +: 12];
     assign weight_operand = weights[18*issue_field +: 18];
     assign estimate_operand = estimate[12*issue_part +: 12];
-    assign operand_a = issue_square ? 18'(square_operand) : weight_operand;
-    assign operand_b = issue_square ? square_operand : estimate_operand;
+
+    // The operands are registered ahead of the multiplier, because the
+    // 16-way field select takes about a third of a cycle.
+    always_ff @(posedge pipe_clk) begin
+        operand_a <= issue_square ? 18'(square_operand) : weight_operand;
+        operand_b <= issue_square ? square_operand : estimate_operand;
+    end
 
     // ------------------------------------------------------------------
     // Multiplier, two stages
