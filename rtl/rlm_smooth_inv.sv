@@ -1,0 +1,702 @@
+// ------------------------------------------------------------------
+// rlm_smooth_inv.sv  Covariance smoothing and inverse Cholesky factor
+// ------------------------------------------------------------------
+
+module rlm_smooth_inv (
+    input  logic            clk,
+    input  logic            reset,
+    input  logic            advance,
+    input  logic            scan_en,
+    input  logic            hold_valid,
+    input  logic    [447:0] hold_sums,
+    input  logic    [6:0]   hold_count,
+    input  logic    [8:0]   hold_slot,
+    input  logic    [3:0]   hold_shift,
+    input  logic    [15:0]  hold_loading,
+    output logic            rb_take,
+    output logic    [5:0]   take_wait,
+    output logic            sweep_busy,
+    output logic            factor_valid,
+    output logic    [287:0] factor,
+    output logic    [6:0]   factor_count,
+    input  logic            factor_load
+);
+
+    localparam logic [5:0]  TAKE_SPACING = 6'd38;
+    localparam logic [49:0] HALF         = 50'd65536;
+
+    // ------------------------------------------------------------------
+    // Sequence control
+    // ------------------------------------------------------------------
+
+    // step[c] is set in the c-th cycle after the take. The schedule below
+    // is written in these cycle numbers. The last step holds until the
+    // output register is free.
+    logic [32:1] step;
+    logic [32:1] step_next;
+    logic        busy;
+    logic        transfer;
+    logic        take;
+    logic [5:0]  gap;
+    logic        sweep_active;
+    logic [7:0]  sweep_address;
+
+    assign busy = |step;
+    assign transfer = step[32] & (~factor_valid | factor_load);
+    assign take = hold_valid & ~busy & ~sweep_active & (gap == 6'd0) & ~reset;
+    assign rb_take = take & advance;
+    assign sweep_busy = sweep_active;
+
+    always_comb begin
+        step_next = {step[31:1], take};
+        step_next[32] = step[31] | (step[32] & ~transfer);
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            step <= '0;
+            gap <= 6'd0;
+            factor_valid <= 1'b0;
+        end else if (advance) begin
+            step <= step_next;
+            if (take) begin
+                gap <= TAKE_SPACING - 6'd1;
+            end else if (gap != 6'd0) begin
+                gap <= gap - 6'd1;
+            end
+            if (transfer) begin
+                factor_valid <= 1'b1;
+            end else if (factor_load) begin
+                factor_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_comb begin
+        if (sweep_active) begin
+            take_wait = (sweep_address >= 8'd193) ? 6'(9'd256 - 9'(sweep_address)) : 6'd63;
+        end else if (gap != 6'd0) begin
+            take_wait = gap;
+        end else begin
+            take_wait = {5'd0, busy};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // History sweep after reset
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sweep_active <= 1'b1;
+            sweep_address <= 8'd0;
+        end else if (advance & sweep_active) begin
+            sweep_address <= sweep_address + 8'd1;
+            if (sweep_address == 8'hFF) begin
+                sweep_active <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // RB capture at the take
+    // ------------------------------------------------------------------
+
+    logic [17:0] recip_next;
+    logic [32:0] offset_next;
+
+    rlm_recip_rom u_recip (
+        .count  (hold_count),
+        .recip  (recip_next)
+    );
+
+    // Rounding of the mean, of the 2**-k step and of the final 16 bits,
+    // plus the +1 of the inverted history row, as one constant.
+    always_comb begin
+        offset_next = 33'h1000 + (33'h10000 << hold_shift) + 33'h20000;
+        if (hold_shift != 4'd0) begin
+            offset_next = offset_next + (33'h1000 << hold_shift);
+        end
+    end
+
+    logic                 capture_clk;
+    logic [15:0][27:0]    sums;
+    logic [17:0]          recip;
+    logic [3:0]           shift;
+    logic [15:0]          loading;
+    logic [8:0]           slot;
+    logic [6:0]           count;
+    logic [32:0]          mean_offset;
+
+    rlm_clock_gate u_capture_gate (
+        .clk        (clk),
+        .enable     (advance & take),
+        .scan_en    (scan_en),
+        .gated_clk  (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        sums <= hold_sums;
+        recip <= recip_next;
+        shift <= hold_shift;
+        loading <= hold_loading;
+        slot <= hold_slot;
+        count <= hold_count;
+        mean_offset <= offset_next;
+    end
+
+    // ------------------------------------------------------------------
+    // History memory
+    // ------------------------------------------------------------------
+
+    logic [15:0][15:0] stored;
+    logic [15:0][15:0] history;
+    logic              write_back;
+
+    assign write_back = step[7];
+
+    rlm_sram_1rw_256x128 u_history (
+        .clk        (clk),
+        .advance    (advance),
+        .request    ((sweep_active & ~reset) | take | write_back),
+        .write      (sweep_active | write_back),
+        .sweep      (sweep_active),
+        .slot       (sweep_active ? {1'b0, sweep_address} : (write_back ? slot : hold_slot)),
+        .write_data (stored & {256{~sweep_active}}),
+        .read_data  (history)
+    );
+
+    // ------------------------------------------------------------------
+    // Operation decode
+    // ------------------------------------------------------------------
+
+    // Kinds of pair operation, one bit per pair. Splits multiply a complex
+    // value by a real one on both trees. The others are dot products on
+    // the first adder: re(X conj Y), im(X conj Y), re(XY) and im(XY).
+    logic       mean_phase;
+    logic [1:0] split_scaled;
+    logic [1:0] split_weight;
+    logic [1:0] split_negated;
+    logic [1:0] conj_real_one;
+    logic [1:0] conj_real_two;
+    logic [1:0] conj_imag;
+    logic [1:0] product_real;
+    logic [1:0] product_imag;
+    logic [1:0] split;
+    logic [1:0] conj_real;
+    logic [1:0] dot;
+    logic [1:0] issue;
+    logic [1:0] swap_x;
+    logic [1:0] imag_y_first;
+    logic [1:0] real_y_second;
+    logic [1:0] negate_first;
+    logic [1:0] negate_second;
+
+    assign mean_phase = |step[5:2];
+
+    // pair 0
+    assign split_scaled[0] = step[8] | step[9] | step[15] | step[22];
+    assign split_weight[0] = step[20] | step[21] | step[27];
+    assign split_negated[0] = step[16] | step[23] | step[29] | step[30];
+    assign conj_real_one[0] = 1'b0;
+    assign conj_real_two[0] = step[10] | step[13] | step[17] | step[24];
+    assign conj_imag[0] = step[11] | step[12] | step[14] | step[18];
+    assign product_real[0] = step[25];
+    assign product_imag[0] = step[19] | step[26];
+
+    // pair 1
+    assign split_scaled[1] = step[8] | step[15];
+    assign split_weight[1] = step[14] | step[16] | step[20];
+    assign split_negated[1] = step[22] | step[29];
+    assign conj_real_one[1] = step[10] | step[11] | step[13] | step[17];
+    assign conj_real_two[1] = step[12] | step[19];
+    assign conj_imag[1] = 1'b0;
+    assign product_real[1] = step[18] | step[23] | step[25];
+    assign product_imag[1] = step[24] | step[26];
+
+    assign split = split_scaled | split_weight | split_negated;
+    assign conj_real = conj_real_one | conj_real_two;
+    assign dot = conj_real | conj_imag | product_real | product_imag;
+    assign issue = split | dot | {2{mean_phase}};
+    assign swap_x = conj_imag;
+    assign imag_y_first = product_imag;
+    assign real_y_second = split | product_imag;
+    assign negate_first = split_negated | conj_real | conj_imag;
+    assign negate_second = split_negated | conj_real | product_real;
+
+    // ------------------------------------------------------------------
+    // Working registers
+    // ------------------------------------------------------------------
+
+    // Complex values hold the real part in [17:0] and the imaginary part in [35:18].
+    logic [3:1][17:0] diagonal;
+    logic [17:0]      pivot;
+    logic [17:0]      root;
+    logic [15:0]      root_quarter;
+    logic [2:0][15:0] quarter;
+    logic [35:0]      l10;
+    logic [35:0]      l20;
+    logic [35:0]      l30;
+    logic [35:0]      l21;
+    logic [35:0]      l31;
+    logic [35:0]      l32;
+    logic [35:0]      numerator_a;
+    logic [35:0]      numerator_b;
+    logic [35:0]      partial10;
+    logic [35:0]      partial20;
+    logic [35:0]      partial21;
+    logic [35:0]      partial30;
+    logic [35:0]      partial31;
+    logic [35:0]      partial32;
+    logic [35:0]      w10;
+    logic [35:0]      w20;
+    logic [35:0]      w21;
+    logic [35:0]      w30;
+    logic [35:0]      w31;
+    logic [35:0]      w32;
+    logic [39:0]      sum_d2;
+    logic [39:0]      sum_d3;
+    logic [37:0]      sum_32_real;
+    logic [37:0]      sum_32_imag;
+    logic [42:0]      sum_w20_real;
+    logic [42:0]      sum_w20_imag;
+    logic [46:0]      sum_w30_real;
+    logic [46:0]      sum_w30_imag;
+    logic [42:0]      sum_w31_real;
+    logic [42:0]      sum_w31_imag;
+
+    // Off-diagonal inputs in complex order
+    logic [35:0] a10;
+    logic [35:0] a20;
+    logic [35:0] a30;
+
+    assign a10 = {{2{stored[5][15]}}, stored[5], {2{stored[4][15]}}, stored[4]};
+    assign a20 = {{2{stored[7][15]}}, stored[7], {2{stored[6][15]}}, stored[6]};
+    assign a30 = {{2{stored[11][15]}}, stored[11], {2{stored[10][15]}}, stored[10]};
+
+    // ------------------------------------------------------------------
+    // Operand selection
+    // ------------------------------------------------------------------
+
+    function automatic logic [49:0] element_addend(input logic [15:0] value);
+        return {{17{value[15]}}, value, 1'b1, 16'd0};
+    endfunction
+
+    function automatic logic [49:0] diagonal_addend(input logic [17:0] value);
+        return {{14{value[17]}}, value, 2'b01, 16'd0};
+    endfunction
+
+    function automatic logic [37:0] complex_y(input logic [35:0] value);
+        return {value[35], value[35:18], value[17], value[17:0]};
+    endfunction
+
+    function automatic logic [37:0] real_y(input logic [17:0] value);
+        return {19'd0, 1'b0, value};
+    endfunction
+
+    logic [1:0][35:0] x;
+    logic [1:0][37:0] y;
+    logic [1:0][49:0] addend;
+
+    always_comb begin
+        x[0] = '0;
+        x[0] = x[0] | ({36{step[8]}} & a10);
+        x[0] = x[0] | ({36{step[9]}} & a30);
+        x[0] = x[0] | ({36{step[10]}} & l10);
+        x[0] = x[0] | ({36{step[11]}} & l20);
+        x[0] = x[0] | ({36{step[12] | step[13] | step[14]}} & l30);
+        x[0] = x[0] | ({36{step[15] | step[22]}} & numerator_a);
+        x[0] = x[0] | ({36{step[16]}} & partial10);
+        x[0] = x[0] | ({36{step[17] | step[19] | step[20]}} & l21);
+        x[0] = x[0] | ({36{step[18] | step[21]}} & l31);
+        x[0] = x[0] | ({36{step[23]}} & partial21);
+        x[0] = x[0] | ({36{step[24] | step[25] | step[26] | step[27]}} & l32);
+        x[0] = x[0] | ({36{step[29]}} & partial30);
+        x[0] = x[0] | ({36{step[30]}} & partial32);
+
+        y[0] = '0;
+        y[0] = y[0] | ({38{step[8] | step[9] | step[15] | step[16] | step[22] | step[23] | step[29] | step[30]}} & real_y(root));
+        y[0] = y[0] | ({38{step[10] | step[11] | step[12]}} & complex_y(l10));
+        y[0] = y[0] | ({38{step[13]}} & complex_y(l30));
+        y[0] = y[0] | ({38{step[14]}} & complex_y(l20));
+        y[0] = y[0] | ({38{step[17] | step[18]}} & complex_y(l21));
+        y[0] = y[0] | ({38{step[19]}} & complex_y(w10));
+        y[0] = y[0] | ({38{step[20] | step[21]}} & real_y({2'd0, quarter[1]}));
+        y[0] = y[0] | ({38{step[24]}} & complex_y(l32));
+        y[0] = y[0] | ({38{step[25] | step[26]}} & complex_y(w20));
+        y[0] = y[0] | ({38{step[27]}} & real_y({2'd0, quarter[2]}));
+
+        addend[0] = '0;
+        addend[0] = addend[0] | ({50{split[0]}} & HALF);
+        addend[0] = addend[0] | ({50{step[10]}} & diagonal_addend(diagonal[1]));
+        addend[0] = addend[0] | ({50{step[11]}} & element_addend(stored[9]));
+        addend[0] = addend[0] | ({50{step[12]}} & element_addend(stored[13]));
+        addend[0] = addend[0] | ({50{step[13]}} & diagonal_addend(diagonal[3]));
+        addend[0] = addend[0] | ({50{step[14]}} & element_addend(stored[15]));
+        addend[0] = addend[0] | ({50{step[17]}} & 50'($signed(sum_d2)));
+        addend[0] = addend[0] | ({50{step[18]}} & 50'($signed(sum_32_imag)));
+        addend[0] = addend[0] | ({50{step[19]}} & 50'($signed(sum_w20_imag)));
+        addend[0] = addend[0] | ({50{step[24]}} & 50'($signed(sum_d3)));
+        addend[0] = addend[0] | ({50{step[25]}} & 50'($signed(sum_w30_real)));
+        addend[0] = addend[0] | ({50{step[26]}} & 50'($signed(sum_w30_imag)));
+    end
+
+    always_comb begin
+        x[1] = '0;
+        x[1] = x[1] | ({36{step[8]}} & a20);
+        x[1] = x[1] | ({36{step[10] | step[12] | step[16]}} & l20);
+        x[1] = x[1] | ({36{step[11] | step[13] | step[20]}} & l30);
+        x[1] = x[1] | ({36{step[14]}} & l10);
+        x[1] = x[1] | ({36{step[15]}} & numerator_b);
+        x[1] = x[1] | ({36{step[17] | step[19] | step[23] | step[24]}} & l31);
+        x[1] = x[1] | ({36{step[18]}} & l21);
+        x[1] = x[1] | ({36{step[22]}} & partial20);
+        x[1] = x[1] | ({36{step[25] | step[26]}} & l32);
+        x[1] = x[1] | ({36{step[29]}} & partial31);
+
+        y[1] = '0;
+        y[1] = y[1] | ({38{step[8] | step[15] | step[22] | step[29]}} & real_y(root));
+        y[1] = y[1] | ({38{step[10] | step[11]}} & complex_y(l10));
+        y[1] = y[1] | ({38{step[12] | step[13]}} & complex_y(l20));
+        y[1] = y[1] | ({38{step[14] | step[16] | step[20]}} & real_y({2'd0, quarter[0]}));
+        y[1] = y[1] | ({38{step[17]}} & complex_y(l21));
+        y[1] = y[1] | ({38{step[18] | step[23] | step[24]}} & complex_y(w10));
+        y[1] = y[1] | ({38{step[19]}} & complex_y(l31));
+        y[1] = y[1] | ({38{step[25] | step[26]}} & complex_y(w21));
+
+        addend[1] = '0;
+        addend[1] = addend[1] | ({50{split[1]}} & HALF);
+        addend[1] = addend[1] | ({50{step[10]}} & element_addend(stored[8]));
+        addend[1] = addend[1] | ({50{step[11]}} & element_addend(stored[12]));
+        addend[1] = addend[1] | ({50{step[12]}} & diagonal_addend(diagonal[2]));
+        addend[1] = addend[1] | ({50{step[13]}} & element_addend(stored[14]));
+        addend[1] = addend[1] | ({50{step[17]}} & 50'($signed(sum_32_real)));
+        addend[1] = addend[1] | ({50{step[18]}} & 50'($signed(sum_w20_real)));
+        addend[1] = addend[1] | ({50{step[19]}} & 50'($signed(sum_d3)));
+        addend[1] = addend[1] | ({50{step[23]}} & 50'($signed(sum_w30_real)));
+        addend[1] = addend[1] | ({50{step[24]}} & 50'($signed(sum_w30_imag)));
+        addend[1] = addend[1] | ({50{step[25]}} & 50'($signed(sum_w31_real)));
+        addend[1] = addend[1] | ({50{step[26]}} & 50'($signed(sum_w31_imag)));
+    end
+
+    // ------------------------------------------------------------------
+    // Pairs of product trees
+    // ------------------------------------------------------------------
+
+    logic [3:0][27:0] mean_sum;
+    logic [3:0][15:0] mean_history;
+
+    always_comb begin
+        for (int t = 0; t < 4; t++) begin
+            mean_sum[t] = '0;
+            mean_history[t] = '0;
+            for (int g = 0; g < 4; g++) begin
+                mean_sum[t] = mean_sum[t] | ({28{step[g+2]}} & sums[4*g+t]);
+                mean_history[t] = mean_history[t] | ({16{step[g+2]}} & history[4*g+t]);
+            end
+        end
+    end
+
+    logic [1:0][1:0][49:0] total;
+    logic [1:0][1:0][17:0] rounded;
+    logic [1:0][1:0][15:0] smoothed;
+    logic [1:0][17:0]      pivot_out;
+
+    for (genvar p = 0; p < 2; p++) begin : g_pair
+        logic [1:0][17:0] x_part;
+        logic [1:0][18:0] y_part;
+        logic [1:0][27:0] chosen_x;
+        logic [1:0][27:0] multiplicand;
+        logic [1:0][18:0] multiplier;
+        logic [1:0][49:0] addend_first;
+        logic [1:0][49:0] addend_second;
+        logic [1:0][49:0] addend_third;
+
+        assign x_part[0] = swap_x[p] ? x[p][35:18] : x[p][17:0];
+        assign x_part[1] = swap_x[p] ? x[p][17:0] : x[p][35:18];
+        assign y_part[0] = imag_y_first[p] ? y[p][37:19] : y[p][18:0];
+        assign y_part[1] = real_y_second[p] ? y[p][18:0] : y[p][37:19];
+
+        for (genvar t = 0; t < 2; t++) begin : g_tree
+            logic [27:0] value;
+
+            assign value = 28'($signed(x_part[t]));
+
+            always_comb begin
+                chosen_x[t] = '0;
+                chosen_x[t] = chosen_x[t] | ({28{split_negated[p]}} & value);
+                chosen_x[t] = chosen_x[t] | ({28{conj_real_one[p] | conj_imag[p]}} & (value << 1));
+                chosen_x[t] = chosen_x[t] | ({28{conj_real_two[p]}} & (value << 2));
+                chosen_x[t] = chosen_x[t] | ({28{split_scaled[p]}} & (value << 8));
+                chosen_x[t] = chosen_x[t] | ({28{split_weight[p] | product_real[p] | product_imag[p]}} & (value << 9));
+            end
+
+            assign multiplicand[t] = mean_phase ? mean_sum[2*p+t] : chosen_x[t];
+            assign multiplier[t] = mean_phase ? {1'b0, recip} : y_part[t];
+            assign addend_second[t] = mean_phase ? 50'((~50'($signed(mean_history[2*p+t]))) << 17) : 50'd0;
+            assign addend_third[t] = mean_phase ? {17'd0, mean_offset} : 50'd0;
+        end
+
+        assign addend_first[0] = mean_phase ? 50'(50'($signed(mean_history[2*p])) << (6'd17 + 6'(shift))) : addend[p];
+        assign addend_first[1] = mean_phase ? 50'(50'($signed(mean_history[2*p+1])) << (6'd17 + 6'(shift))) : ({50{split[p]}} & HALF);
+
+        rlm_inv_pair u_pair (
+            .clk            (clk),
+            .advance        (advance),
+            .scan_en        (scan_en),
+            .issue          (issue[p]),
+            .dot            (dot[p]),
+            .multiplicand   (multiplicand),
+            .multiplier     (multiplier),
+            .negate         ({negate_second[p], negate_first[p]}),
+            .addend_first   (addend_first),
+            .addend_second  (addend_second),
+            .addend_third   (addend_third),
+            .shift          (shift),
+            .total          (total[p]),
+            .rounded        (rounded[p]),
+            .smoothed       (smoothed[p]),
+            .pivot          (pivot_out[p])
+        );
+    end
+
+    // ------------------------------------------------------------------
+    // Reciprocal square root
+    // ------------------------------------------------------------------
+
+    rlm_inv_rsqrt u_rsqrt (
+        .clk            (clk),
+        .advance        (advance),
+        .scan_en        (scan_en),
+        .enable_table   (step[5] | step[12] | step[19] | step[26]),
+        .enable_blend   (step[6] | step[13] | step[20] | step[27]),
+        .enable_scale   (step[7] | step[14] | step[21] | step[28]),
+        .pivot          (pivot),
+        .root           (root),
+        .root_quarter   (root_quarter)
+    );
+
+    // ------------------------------------------------------------------
+    // Result registers
+    // ------------------------------------------------------------------
+
+    // Register groups, one clock gate each, named by the cycles that load them
+    logic [36:0] gated;
+
+    localparam int G_STORED0   = 0;
+    localparam int G_STORED1   = 1;
+    localparam int G_STORED2   = 2;
+    localparam int G_STORED3   = 3;
+    localparam int G_DIAGONAL  = 4;
+    localparam int G_PIVOT     = 5;
+    localparam int G_QUARTER0  = 6;
+    localparam int G_QUARTER1  = 7;
+    localparam int G_QUARTER2  = 8;
+    localparam int G_L10_L20   = 9;
+    localparam int G_L30       = 10;
+    localparam int G_L21_L31   = 11;
+    localparam int G_L32       = 12;
+    localparam int G_NUM_A_RE  = 13;
+    localparam int G_NUM_A_IM  = 14;
+    localparam int G_NUM_B_RE  = 15;
+    localparam int G_NUM_B_IM  = 16;
+    localparam int G_SUM_D2    = 17;
+    localparam int G_SUM_D3    = 18;
+    localparam int G_SUM_32_RE = 19;
+    localparam int G_SUM_32_IM = 20;
+    localparam int G_P10       = 21;
+    localparam int G_W10       = 22;
+    localparam int G_SUM_W20   = 23;
+    localparam int G_P20_RE    = 24;
+    localparam int G_P20_IM    = 25;
+    localparam int G_P21       = 26;
+    localparam int G_SUM_W30_R = 27;
+    localparam int G_SUM_W30_I = 28;
+    localparam int G_SUM_W31   = 29;
+    localparam int G_W20       = 30;
+    localparam int G_W21       = 31;
+    localparam int G_P3X_RE    = 32;
+    localparam int G_P3X_IM    = 33;
+    localparam int G_P32       = 34;
+    localparam int G_W30_W31   = 35;
+    localparam int G_W32       = 36;
+
+    logic [36:0] group_enable;
+
+    assign group_enable[G_STORED0] = step[3];
+    assign group_enable[G_STORED1] = step[4];
+    assign group_enable[G_STORED2] = step[5];
+    assign group_enable[G_STORED3] = step[6];
+    assign group_enable[G_DIAGONAL] = step[4];
+    assign group_enable[G_PIVOT] = step[4] | step[11] | step[18] | step[25];
+    assign group_enable[G_QUARTER0] = step[8];
+    assign group_enable[G_QUARTER1] = step[15];
+    assign group_enable[G_QUARTER2] = step[22];
+    assign group_enable[G_L10_L20] = step[9];
+    assign group_enable[G_L30] = step[10];
+    assign group_enable[G_L21_L31] = step[16];
+    assign group_enable[G_L32] = step[23];
+    assign group_enable[G_NUM_A_RE] = step[11] | step[18];
+    assign group_enable[G_NUM_A_IM] = step[12] | step[19];
+    assign group_enable[G_NUM_B_RE] = step[12];
+    assign group_enable[G_NUM_B_IM] = step[13];
+    assign group_enable[G_SUM_D2] = step[13];
+    assign group_enable[G_SUM_D3] = step[14] | step[20];
+    assign group_enable[G_SUM_32_RE] = step[14];
+    assign group_enable[G_SUM_32_IM] = step[15];
+    assign group_enable[G_P10] = step[15];
+    assign group_enable[G_W10] = step[17];
+    assign group_enable[G_SUM_W20] = step[17];
+    assign group_enable[G_P20_RE] = step[19];
+    assign group_enable[G_P20_IM] = step[20];
+    assign group_enable[G_P21] = step[21];
+    assign group_enable[G_SUM_W30_R] = step[21] | step[24];
+    assign group_enable[G_SUM_W30_I] = step[21] | step[25];
+    assign group_enable[G_SUM_W31] = step[22];
+    assign group_enable[G_W20] = step[23];
+    assign group_enable[G_W21] = step[24];
+    assign group_enable[G_P3X_RE] = step[26];
+    assign group_enable[G_P3X_IM] = step[27];
+    assign group_enable[G_P32] = step[28];
+    assign group_enable[G_W30_W31] = step[30];
+    assign group_enable[G_W32] = step[31];
+
+    for (genvar r = 0; r < 37; r++) begin : g_gate
+        rlm_clock_gate u_gate (
+            .clk        (clk),
+            .enable     (advance & group_enable[r]),
+            .scan_en    (scan_en),
+            .gated_clk  (gated[r])
+        );
+    end
+
+    // Smoothed history, element 4g+t from tree t
+    for (genvar g = 0; g < 4; g++) begin : g_stored
+        always_ff @(posedge gated[G_STORED0+g]) begin
+            stored[4*g] <= smoothed[0][0];
+            stored[4*g+1] <= smoothed[0][1];
+            stored[4*g+2] <= smoothed[1][0];
+            stored[4*g+3] <= smoothed[1][1];
+        end
+    end
+
+    // Loading never saturates the 18-bit diagonal: 32767 + 65535 < 2**17.
+    logic [17:0] first_diagonal;
+
+    assign first_diagonal = 18'($signed(stored[0])) + {2'd0, loading};
+
+    always_ff @(posedge gated[G_DIAGONAL]) begin
+        for (int i = 1; i < 4; i++) begin
+            diagonal[i] <= 18'($signed(stored[i])) + {2'd0, loading};
+        end
+    end
+
+    always_ff @(posedge gated[G_PIVOT]) begin
+        if (step[4]) begin
+            pivot <= (first_diagonal[17] | (first_diagonal == 18'd0)) ? 18'd2 : {first_diagonal[16:0], 1'b0};
+        end else begin
+            pivot <= pivot_out[0];
+        end
+    end
+
+    always_ff @(posedge gated[G_QUARTER0]) quarter[0] <= root_quarter;
+    always_ff @(posedge gated[G_QUARTER1]) quarter[1] <= root_quarter;
+    always_ff @(posedge gated[G_QUARTER2]) quarter[2] <= root_quarter;
+
+    // Cholesky factor
+    always_ff @(posedge gated[G_L10_L20]) begin
+        l10 <= {rounded[0][1], rounded[0][0]};
+        l20 <= {rounded[1][1], rounded[1][0]};
+    end
+
+    always_ff @(posedge gated[G_L30]) l30 <= {rounded[0][1], rounded[0][0]};
+
+    always_ff @(posedge gated[G_L21_L31]) begin
+        l21 <= {rounded[0][1], rounded[0][0]};
+        l31 <= {rounded[1][1], rounded[1][0]};
+    end
+
+    always_ff @(posedge gated[G_L32]) l32 <= {rounded[0][1], rounded[0][0]};
+
+    // Numerators of the next columns
+    always_ff @(posedge gated[G_NUM_A_RE]) numerator_a[17:0] <= rounded[1][0];
+    always_ff @(posedge gated[G_NUM_A_IM]) numerator_a[35:18] <= rounded[0][0];
+    always_ff @(posedge gated[G_NUM_B_RE]) numerator_b[17:0] <= rounded[1][0];
+    always_ff @(posedge gated[G_NUM_B_IM]) numerator_b[35:18] <= rounded[0][0];
+
+    // Exact running sums
+    always_ff @(posedge gated[G_SUM_D2]) sum_d2 <= total[1][0][39:0];
+
+    always_ff @(posedge gated[G_SUM_D3]) begin
+        sum_d3 <= step[14] ? total[0][0][39:0] : total[1][0][39:0];
+    end
+
+    always_ff @(posedge gated[G_SUM_32_RE]) sum_32_real <= total[1][0][37:0];
+    always_ff @(posedge gated[G_SUM_32_IM]) sum_32_imag <= total[0][0][37:0];
+
+    always_ff @(posedge gated[G_SUM_W20]) begin
+        sum_w20_real <= total[1][0][42:0];
+        sum_w20_imag <= total[1][1][42:0];
+    end
+
+    always_ff @(posedge gated[G_SUM_W30_R]) sum_w30_real <= total[1][0][46:0];
+
+    always_ff @(posedge gated[G_SUM_W30_I]) begin
+        sum_w30_imag <= step[21] ? total[1][1][46:0] : total[1][0][46:0];
+    end
+
+    always_ff @(posedge gated[G_SUM_W31]) begin
+        sum_w31_real <= total[0][0][42:0];
+        sum_w31_imag <= total[0][1][42:0];
+    end
+
+    // Rounded partial sums of the inverse
+    always_ff @(posedge gated[G_P10]) partial10 <= {rounded[1][1], rounded[1][0]};
+    always_ff @(posedge gated[G_P20_RE]) partial20[17:0] <= rounded[1][0];
+    always_ff @(posedge gated[G_P20_IM]) partial20[35:18] <= rounded[0][0];
+    always_ff @(posedge gated[G_P21]) partial21 <= {rounded[0][1], rounded[0][0]};
+
+    always_ff @(posedge gated[G_P3X_RE]) begin
+        partial30[17:0] <= rounded[0][0];
+        partial31[17:0] <= rounded[1][0];
+    end
+
+    always_ff @(posedge gated[G_P3X_IM]) begin
+        partial30[35:18] <= rounded[0][0];
+        partial31[35:18] <= rounded[1][0];
+    end
+
+    always_ff @(posedge gated[G_P32]) partial32 <= {rounded[0][1], rounded[0][0]};
+
+    // Inverse factor
+    always_ff @(posedge gated[G_W10]) w10 <= {rounded[0][1], rounded[0][0]};
+    always_ff @(posedge gated[G_W20]) w20 <= {rounded[1][1], rounded[1][0]};
+    always_ff @(posedge gated[G_W21]) w21 <= {rounded[0][1], rounded[0][0]};
+
+    always_ff @(posedge gated[G_W30_W31]) begin
+        w30 <= {rounded[0][1], rounded[0][0]};
+        w31 <= {rounded[1][1], rounded[1][0]};
+    end
+
+    always_ff @(posedge gated[G_W32]) w32 <= {rounded[0][1], rounded[0][0]};
+
+    // ------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------
+
+    logic output_clk;
+
+    rlm_clock_gate u_output_gate (
+        .clk        (clk),
+        .enable     (advance & transfer),
+        .scan_en    (scan_en),
+        .gated_clk  (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        factor <= {w32, w31, w30, w21, w20, w10,
+                   2'd0, root_quarter, 2'd0, quarter[2], 2'd0, quarter[1], 2'd0, quarter[0]};
+        factor_count <= count;
+    end
+
+endmodule
