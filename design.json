@@ -10,30 +10,66 @@
     "rtl/rlm_log_rom.sv",
     "rtl/rlm_ingest.sv",
     "rtl/rlm_cov.sv",
+    "rtl/rlm_inv_multiply.sv",
+    "rtl/rlm_inv_pair.sv",
+    "rtl/rlm_inv_rsqrt.sv",
     "rtl/rlm_smooth_inv.sv",
     "rtl/rlm_sinr_slice.sv",
     "rtl/rlm_sinr_engine.sv",
+    "rtl/rlm_eesm_term.sv",
+    "rtl/rlm_eesm_log2.sv",
+    "rtl/rlm_eesm_db.sv",
     "rtl/rlm_eesm.sv",
     "rtl/rlm_output.sv",
     "rtl/rlm_sinr.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rlm_sinr_tb",
-    "files": ["tb/rlm_sinr_tb.sv"],
+    "files": [
+      "tb/rlm_sinr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ps/1ps",
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rlm_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/rlm_sinr_flow.sdc"]},
-  "goal": {"figure": "bench_cycles_per_kre", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/rlm_sinr_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_kre",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
