@@ -6,10 +6,14 @@ CI_DIR     := build/ci
 CI_PLACED  ?= build/flow/place_global.odb
 CI_THREADS := 2
 CI_CONFIG  := signoff/rlm_sinr.toml
+CI_LOGS    := $(addprefix build/flow/logs/,floorplan.log pdn.log scan_swap.log global_place.log)
 
 .PHONY: ci ci-signoff ci-place ci-log ci-early ci-floorplan ci-faults
 
-ci: ci-signoff ci-log ci-early ci-floorplan ci-faults
+# Every check runs even after another one fails, so that one landing
+# shows all its faults. The target still fails if any of them did.
+ci:
+	$(MAKE) -k ci-signoff ci-log ci-early ci-floorplan ci-faults
 
 # ------------------------------------------------------------------
 # Sign-off front end
@@ -26,8 +30,10 @@ ci-place:
 	mkdir -p $(CI_DIR)
 	bash -o pipefail -c '$(MAKE) gpl 2>&1 | tee $(CI_DIR)/gpl.log'
 
+# The stage logs are read as well, because a stage that is up to date
+# prints nothing in this run.
 ci-log: ci-place
-	tclsh scripts/check_flow_log.tcl $(CI_DIR)/gpl.log
+	tclsh scripts/check_flow_log.tcl $(CI_DIR)/gpl.log $(CI_LOGS)
 
 ci-early: ci-place
 	signoff run $(CI_CONFIG) --early $(CI_PLACED) -j $(CI_THREADS) --out $(CI_DIR)/early

@@ -443,6 +443,7 @@ set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set maximum [$block getMaxRoutingLayer]
 set high {}
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend high [$bterm getName] }
