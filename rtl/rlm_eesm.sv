@@ -24,6 +24,7 @@ module rlm_eesm (
     logic   [16:0]  term;
     logic   [2:0]   term_resource;
     logic           term_end;
+    logic   [2:0]   next_resource;
 
     rlm_eesm_term u_term (
         .clk            (clk),
@@ -38,7 +39,8 @@ module rlm_eesm (
         .term_valid     (term_valid),
         .term           (term),
         .term_resource  (term_resource),
-        .term_end       (term_end)
+        .term_end       (term_end),
+        .next_resource  (next_resource)
     );
 
     // The 1/beta of an occasion's last RE is kept from the input, so it
@@ -70,11 +72,26 @@ module rlm_eesm (
     logic   [29:0]  sum_next;
     logic   [12:0]  count_next;
 
-    assign sum_current = sums[30*term_resource +: 30];
-    assign count_current = counts[13*term_resource +: 13];
+    // The sum and count of a resource are read one cycle ahead of its
+    // term, which keeps the read select out of the add. REs are at least
+    // two cycles apart, so the read always follows the previous update.
+    logic read_clk;
+
+    rlm_clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (advance),
+        .scan_en    (scan_en),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        sum_current <= sums[30*next_resource +: 30];
+        count_current <= counts[13*next_resource +: 13];
+    end
+
     assign counting = (count_current != COUNT_CAP);
-    assign sum_next = sum_current + (counting ? 30'(term) : 30'd0);
-    assign count_next = count_current + 13'(counting);
+    assign sum_next = counting ? sum_current + 30'(term) : sum_current;
+    assign count_next = counting ? count_current + 13'd1 : count_current;
 
     // Reset and the end of an occasion both clear the resource's sum and
     // count. Reset must act whether or not the pipeline advances.

@@ -168,7 +168,8 @@ module rlm_eesm_db (
     // ------------------------------------------------------------------
 
     // level = log2(y) - 4 - log2(1/beta), with the 16 of the Q16 exp sum
-    // and the 12 fraction bits of 1/beta folded into the 4.
+    // and the 12 fraction bits of 1/beta folded into the 4. 10 log10(2)
+    // in Q16 is 197283 = 770 * 256 + 163.
     logic signed [21:0] level;
     logic signed [31:0] db_high;
     logic signed [29:0] db_low;
@@ -180,7 +181,6 @@ module rlm_eesm_db (
         db_low <= level * $signed(9'd163);
     end
 
-    // 10 log10(2) in Q16 is 197283 = 770 * 256 + 163.
     assign db_sum = {db_high, 8'd0} + 40'(db_low) + 40'sh8000000;
 
     // ------------------------------------------------------------------

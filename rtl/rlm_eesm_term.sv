@@ -15,7 +15,8 @@ module rlm_eesm_term (
     output logic            term_valid,
     output logic    [16:0]  term,
     output logic    [2:0]   term_resource,
-    output logic            term_end
+    output logic            term_end,
+    output logic    [2:0]   next_resource
 );
 
     localparam int STAGES = 8;
@@ -57,6 +58,7 @@ module rlm_eesm_term (
     assign term_valid = valid[STAGES-1];
     assign term_resource = resources[STAGES-1];
     assign term_end = ends[STAGES-1];
+    assign next_resource = resources[STAGES-2];
 
     // ------------------------------------------------------------------
     // x = SINR / beta, two stages
