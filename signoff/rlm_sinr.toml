@@ -2,7 +2,9 @@
 # rlm_sinr.toml  Sign-off configuration of the SINR estimator
 # ------------------------------------------------------------------
 
-include = "signoff/rlm_sinr.limits.toml"
+# The bump feed points are generated from the built grid, since they
+# must lie on the M9 strap segments under each 16 um pad.
+include = ["signoff/rlm_sinr.limits.toml", "signoff/rlm_sinr.bumps.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------
@@ -51,22 +53,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and the 8 chains stitched by location after placement"
-
-# ------------------------------------------------------------------
-# Power feed
-# ------------------------------------------------------------------
-
-# Each rail is fed at its bump pads, 50 um apart, with VSS offset by
-# half a pitch in both axes. These are the pad centres for the planned
-# 203 x 127 um core. They must be replaced by points on the M9 strap
-# segments under each 16 um pad once the outline and grid are built.
-[power]
-sources.VDD = [
-    ["M9",  25.0,  25.0], ["M9",  75.0,  25.0], ["M9", 125.0,  25.0], ["M9", 175.0,  25.0],
-    ["M9",  25.0,  75.0], ["M9",  75.0,  75.0], ["M9", 125.0,  75.0], ["M9", 175.0,  75.0],
-    ["M9",  25.0, 125.0], ["M9",  75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0],
-]
-sources.VSS = [
-    ["M9",  50.0,  50.0], ["M9", 100.0,  50.0], ["M9", 150.0,  50.0], ["M9", 200.0,  50.0],
-    ["M9",  50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0],
-]
