@@ -58,6 +58,8 @@ module rlm_sinr_tb;
 
     string          case_name     = "";
     string          before_name   = "";
+    string          then_name     = "";
+    int             random_resets = 1;
     int             stall_percent = 0;
     int             seed          = 1;
     int             reset_after   = -1;
@@ -73,7 +75,7 @@ module rlm_sinr_tb;
     int             before_count   = 0;
     int             expected_count = 0;
     int             cycle_limit    = 0;
-    int             random_reset   = 0;
+    int             random_reset_cycle = 0;
 
     logic   [31:0]  random_state = 32'h1;
 
@@ -150,6 +152,33 @@ module rlm_sinr_tb;
         end
     endtask
 
+    // Loads NAME.stim and NAME.exp as the checked case
+    task automatic load_case(input string name);
+        string path;
+
+        path = $sformatf("tests/cases/%s.stim", name);
+        if (!done && !file_exists(path)) begin
+            fail($sformatf("cannot read %s", path));
+        end
+        if (!done) begin
+            $readmemh(path, case_beats);
+            case_count = int'(case_beats[0]);
+            path = $sformatf("tests/cases/%s.exp", name);
+            if (!file_exists(path)) begin
+                fail($sformatf("cannot read %s", path));
+            end
+        end
+        if (!done) begin
+            $readmemh(path, expected);
+            expected_count = int'(expected[0]);
+            if (case_count < 1 || case_count >= STIM_DEPTH || expected_count >= EXP_DEPTH) begin
+                fail($sformatf("%s holds %0d beats and %0d results, outside the bench's arrays",
+                               name, case_count, expected_count));
+            end
+        end
+        cycle_limit += 20000 + 16 * (case_count + idle_total(case_count, 1'b0));
+    endtask
+
     // ------------------------------------------------------------------
     // Setup and clock
     // ------------------------------------------------------------------
@@ -161,6 +190,8 @@ module rlm_sinr_tb;
             fail("no +case=NAME given");
         end
         void'($value$plusargs("before=%s", before_name));
+        void'($value$plusargs("then=%s", then_name));
+        void'($value$plusargs("resets=%d", random_resets));
         void'($value$plusargs("stall=%d", stall_percent));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("reset_after=%d", reset_after));
@@ -174,30 +205,20 @@ module rlm_sinr_tb;
         end
 
         // Case vectors
-        path = $sformatf("tests/cases/%s.stim", case_name);
-        if (!done && !file_exists(path)) begin
-            fail($sformatf("cannot read %s", path));
-        end
-        if (!done) begin
-            $readmemh(path, case_beats);
-            case_count = int'(case_beats[0]);
-            path = $sformatf("tests/cases/%s.exp", case_name);
-            if (!file_exists(path)) begin
-                fail($sformatf("cannot read %s", path));
-            end
-        end
-        if (!done) begin
-            $readmemh(path, expected);
-            expected_count = int'(expected[0]);
-            if (case_count < 1 || case_count >= STIM_DEPTH || expected_count >= EXP_DEPTH) begin
-                fail($sformatf("%s holds %0d beats and %0d results, outside the bench's arrays",
-                               case_name, case_count, expected_count));
+        load_case(case_name);
+        if (!done && then_name != "") begin
+            if (!file_exists($sformatf("tests/cases/%s.stim", then_name))
+                    || !file_exists($sformatf("tests/cases/%s.exp", then_name))) begin
+                fail($sformatf("cannot read the vectors of %s", then_name));
             end
         end
 
         // Traffic ahead of the checked reset
         if (!done && before_name == "random") begin
-            random_reset = 400 + int'(next_random() % 1200);
+            random_reset_cycle = 400 + int'(next_random() % 1200);
+            if (random_resets < 1) begin
+                fail($sformatf("+resets=%0d must be 1 or more", random_resets));
+            end
         end else if (!done && before_name != "") begin
             path = $sformatf("tests/cases/%s.stim", before_name);
             if (!file_exists(path)) begin
@@ -218,8 +239,7 @@ module rlm_sinr_tb;
         end
 
         next_source = before_name == "random" ? SOURCE_RANDOM : before_name != "" ? SOURCE_BEFORE : SOURCE_CASE;
-        cycle_limit = 20000 + random_reset + 16 * (case_count + idle_total(case_count, 1'b0))
-                    + 16 * (before_count + idle_total(before_count, 1'b1));
+        cycle_limit += 1600 * random_resets + 16 * (before_count + idle_total(before_count, 1'b1));
         if (!done) begin
             $display("run: case %s, %0d beats, %0d results, before '%s', stall %0d%%, seed %0d, period %0d ps",
                      case_name, case_count, expected_count, before_name, stall_percent, seed, period_ps);
@@ -400,12 +420,14 @@ module rlm_sinr_tb;
                         phase       = IN_RESET;
                         sweep_reset = 0;
                     end else if ((source == SOURCE_BEFORE && beat_number == reset_after)
-                            || (source == SOURCE_RANDOM && since_release == random_reset)) begin
+                            || (source == SOURCE_RANDOM && since_release == random_reset_cycle)) begin
                         $display("reset in cycle %0d, after %0d beats of %s", cycle, beat_number, before_name);
-                        rst_n       <= 1'b0;
-                        phase       = IN_RESET;
-                        next_source = SOURCE_CASE;
-                        offering    = beats_left();
+                        rst_n         <= 1'b0;
+                        phase         = IN_RESET;
+                        random_resets = random_resets - 1;
+                        next_source   = source == SOURCE_RANDOM && random_resets > 0 ? SOURCE_RANDOM : SOURCE_CASE;
+                        random_reset_cycle  = 400 + int'(next_random() % 1200);
+                        offering      = beats_left();
                     end else if (source == SOURCE_CASE && !beats_left() && result_number == expected_count) begin
                         phase      = DRAINING;
                         drain_left = DRAIN_CYCLES;
@@ -417,7 +439,17 @@ module rlm_sinr_tb;
                 end
                 DRAINING: begin
                     drain_left--;
-                    if (drain_left == 0) begin
+                    if (drain_left == 0 && then_name != "") begin
+                        $display("case %s passed, %0d results; reset in cycle %0d, then case %s",
+                                 case_name, result_number, cycle, then_name);
+                        case_name = then_name;
+                        then_name = "";
+                        load_case(case_name);
+                        rst_n       <= 1'b0;
+                        phase       = IN_RESET;
+                        next_source = SOURCE_CASE;
+                        checking    = 1'b0;
+                    end else if (drain_left == 0) begin
                         finish_run();
                     end
                 end
