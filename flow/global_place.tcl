@@ -1,0 +1,14 @@
+# ------------------------------------------------------------------
+# global_place.tcl  Timing-driven global placement
+# ------------------------------------------------------------------
+
+source flow/config.tcl
+set_thread_count $thread_count
+
+read_db $flow_dir/scan.odb
+source flow/load_sta.tcl
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+write_db $flow_dir/place_global.odb.part
+file rename -force $flow_dir/place_global.odb.part $flow_dir/place_global.odb

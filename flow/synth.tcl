@@ -1,0 +1,134 @@
+# ------------------------------------------------------------------
+# synth.tcl  Yosys synthesis of rlm_sinr at the SS corner
+# ------------------------------------------------------------------
+
+yosys -import
+source flow/config.tcl
+file mkdir $flow_dir $report_dir
+
+# ------------------------------------------------------------------
+# Libraries and sources
+# ------------------------------------------------------------------
+
+set libs [corner_libs SS]
+set liberty_args {}
+foreach lib $libs {
+    read_liberty -lib -overwrite -setattr liberty_cell $lib
+    lappend liberty_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell [concat $dont_use_cells $macro_masters] {
+    lappend dont_use_args -dont_use $cell
+}
+
+set blackbox_args {}
+foreach master $macro_masters {
+    lappend blackbox_args --blackboxed-module $master
+}
+read_slang -D SYNTHESIS --top $design_name --keep-hierarchy --ignore-assertions \
+    {*}$blackbox_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design_name
+
+# ------------------------------------------------------------------
+# Generic synthesis
+# ------------------------------------------------------------------
+
+# Each unit stays a module until mapping, so that its cells can be
+# counted and keep its instance name as a prefix after flattening.
+foreach unit $unit_instances {
+    setattr -set keep_hierarchy 1 $design_name/$unit
+}
+
+synth -top $design_name -flatten -booth -run :fine \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design_name -flatten -booth -run fine: -noabc
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# ------------------------------------------------------------------
+# Technology mapping
+# ------------------------------------------------------------------
+
+set seq_lib [lsearch -inline -glob $libs *SEQ_[lindex $vt_flavours 0]_SS*]
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+setundef -zero
+
+set constraint_file $flow_dir/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell $abc_driver_cell"
+puts $channel "set_load $abc_load_ff"
+close $channel
+
+abc -D $clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args \
+    -script $::env(FLOW_HOME)/scripts/abc_speed.script
+splitnets
+opt_clean -purge
+
+# ------------------------------------------------------------------
+# Cells per unit
+# ------------------------------------------------------------------
+
+tee -q -o $report_dir/synth_stat_hier.txt stat -top $design_name {*}$liberty_args
+
+set channel [open $report_dir/synth_stat_hier.txt]
+set stat_text [read $channel]
+close $channel
+set cells [dict create]
+set area [dict create]
+set slvt [dict create]
+foreach line [split $stat_text "\n"] {
+    if {[regexp {^=== (.+) ===} $line -> module]} {
+        dict set cells $module 0
+        dict set area $module 0.0
+        dict set slvt $module 0
+    } elseif {[regexp {^\s+(\d+)\s+(\S+)\s+(\S+_ASAP7_75t_(\w+))$} $line -> count cell_area cell vt]} {
+        dict incr cells $module $count
+        dict set area $module [expr {[dict get $area $module] + $cell_area}]
+        if {$vt eq "SL"} {
+            dict incr slvt $module $count
+        }
+    }
+}
+
+set channel [open $report_dir/synth_cells.txt w]
+puts $channel [format "%-14s %8s %10s %6s" instance cells area_um2 slvt]
+set total_cells 0
+set total_area 0.0
+set total_slvt 0
+foreach unit [concat $unit_instances $design_name] {
+    set module [lsearch -inline -regexp [dict keys $cells] "(^|\\.)$unit\$"]
+    set label [expr {$unit eq $design_name ? "top" : $unit}]
+    puts $channel [format "%-14s %8d %10.1f %5.1f%%" $label [dict get $cells $module] \
+        [dict get $area $module] [expr {100.0 * [dict get $slvt $module] / max(1, [dict get $cells $module])}]]
+    incr total_cells [dict get $cells $module]
+    set total_area [expr {$total_area + [dict get $area $module]}]
+    incr total_slvt [dict get $slvt $module]
+}
+puts $channel [format "%-14s %8d %10.1f %5.1f%%" total $total_cells $total_area [expr {100.0 * $total_slvt / $total_cells}]]
+close $channel
+
+# Public names inside the units survive flattening with the unit's
+# instance name in front, which the placement reports group by.
+yosys rename -enumerate -pattern n%
+foreach unit $unit_instances {
+    setattr -unset keep_hierarchy $design_name/$unit
+}
+flatten
+opt_clean -purge
+hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
+splitnets
+opt_clean -purge
+
+tee -q -o $report_dir/synth_check.txt check -assert -mapped
+tee -q -o $report_dir/synth_stat.txt stat {*}$liberty_args
+
+# ------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------
+
+write_verilog -noattr -noexpr -nohex -nodec $flow_dir/synth.v.part
+file rename -force $flow_dir/synth.v.part $flow_dir/synth.v
