@@ -58,7 +58,7 @@ module rlm_inv_multiply (
     function automatic logic [49:0] majority(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
         logic [49:0] bits;
         bits = (x & y) | (x & z) | (y & z);
-        return {bits[48:0], 1'b0};
+        majority = {bits[48:0], 1'b0};
     endfunction
 
     logic [8:0][49:0] level1;

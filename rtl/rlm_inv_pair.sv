@@ -14,10 +14,8 @@ module rlm_inv_pair (
     input  logic [1:0][49:0]    addend_first,
     input  logic [1:0][49:0]    addend_second,
     input  logic [1:0][49:0]    addend_third,
-    input  logic        [3:0]   shift,
     output logic [1:0][49:0]    total,
     output logic [1:0][17:0]    rounded,
-    output logic [1:0][15:0]    smoothed,
     output logic        [17:0]  pivot
 );
 
@@ -66,7 +64,7 @@ module rlm_inv_pair (
     function automatic logic [49:0] majority(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
         logic [49:0] bits;
         bits = (x & y) | (x & z) | (y & z);
-        return {bits[48:0], 1'b0};
+        majority = {bits[48:0], 1'b0};
     endfunction
 
     logic [49:0]      other_sum;
@@ -91,7 +89,6 @@ module rlm_inv_pair (
     // ------------------------------------------------------------------
 
     logic [1:0][32:0] scaled;
-    logic [1:0][32:0] shifted;
 
     for (genvar t = 0; t < 2; t++) begin : g_round
         assign scaled[t] = total[t][49:17];
@@ -101,16 +98,6 @@ module rlm_inv_pair (
                 rounded[t] = scaled[t][17:0];
             end else begin
                 rounded[t] = {scaled[t][32], {17{~scaled[t][32]}}};
-            end
-        end
-
-        assign shifted[t] = $signed(scaled[t]) >>> shift;
-
-        always_comb begin
-            if (shifted[t][32:15] == {18{shifted[t][15]}}) begin
-                smoothed[t] = shifted[t][15:0];
-            end else begin
-                smoothed[t] = {shifted[t][32], {15{~shifted[t][32]}}};
             end
         end
     end

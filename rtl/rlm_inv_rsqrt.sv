@@ -88,7 +88,7 @@ module rlm_inv_rsqrt (
     function automatic logic [25:0] majority(input logic [25:0] x, input logic [25:0] y, input logic [25:0] z);
         logic [25:0] bits;
         bits = (x & y) | (x & z) | (y & z);
-        return {bits[24:0], 1'b0};
+        majority = {bits[24:0], 1'b0};
     endfunction
 
     logic [5:0][25:0] level1;

@@ -32,8 +32,8 @@ module rlm_smooth_inv (
     // step[c] is set in the c-th cycle after the take. The schedule below
     // is written in these cycle numbers. The last step holds until the
     // output register is free.
-    logic [32:1] step;
-    logic [32:1] step_next;
+    logic [33:1] step;
+    logic [33:1] step_next;
     logic        busy;
     logic        transfer;
     logic        take;
@@ -42,14 +42,14 @@ module rlm_smooth_inv (
     logic [7:0]  sweep_address;
 
     assign busy = |step;
-    assign transfer = step[32] & (~factor_valid | factor_load);
+    assign transfer = step[33] & (~factor_valid | factor_load);
     assign take = hold_valid & ~busy & ~sweep_active & (gap == 6'd0) & ~reset;
     assign rb_take = take & advance;
     assign sweep_busy = sweep_active;
 
     always_comb begin
-        step_next = {step[31:1], take};
-        step_next[32] = step[31] | (step[32] & ~transfer);
+        step_next = {step[32:1], take};
+        step_next[33] = step[32] | (step[33] & ~transfer);
     end
 
     always_ff @(posedge clk) begin
@@ -153,7 +153,7 @@ module rlm_smooth_inv (
     logic [15:0][15:0] history;
     logic              write_back;
 
-    assign write_back = step[7];
+    assign write_back = step[8];
 
     rlm_sram_1rw_256x128 u_history (
         .clk        (clk),
@@ -174,6 +174,7 @@ module rlm_smooth_inv (
     // value by a real one on both trees. The others are dot products on
     // the first adder: re(X conj Y), im(X conj Y), re(XY) and im(XY).
     logic       mean_phase;
+    logic [3:0] mean_group;
     logic [1:0] split_scaled;
     logic [1:0] split_weight;
     logic [1:0] split_negated;
@@ -192,27 +193,239 @@ module rlm_smooth_inv (
     logic [1:0] negate_first;
     logic [1:0] negate_second;
 
-    assign mean_phase = |step[5:2];
+    // Operand picks are decoded a cycle early and registered
+    logic pick_x0_a10;
+    logic pick_x0_a30;
+    logic pick_x0_l10;
+    logic pick_x0_l20;
+    logic pick_x0_l30;
+    logic pick_x0_numerator_a;
+    logic pick_x0_partial10;
+    logic pick_x0_l21;
+    logic pick_x0_l31;
+    logic pick_x0_partial21;
+    logic pick_x0_l32;
+    logic pick_x0_partial30;
+    logic pick_x0_partial32;
+    logic pick_y0_root;
+    logic pick_y0_l10;
+    logic pick_y0_l30;
+    logic pick_y0_l20;
+    logic pick_y0_l21;
+    logic pick_y0_w10;
+    logic pick_y0_quarter1;
+    logic pick_y0_l32;
+    logic pick_y0_w20;
+    logic pick_y0_quarter2;
+    logic pick_addend0_diagonal1;
+    logic pick_addend0_element9;
+    logic pick_addend0_element13;
+    logic pick_addend0_diagonal3;
+    logic pick_addend0_element15;
+    logic pick_addend0_sum_d2;
+    logic pick_addend0_sum_32_imag;
+    logic pick_addend0_sum_w20_imag;
+    logic pick_addend0_sum_d3;
+    logic pick_addend0_sum_w30_real;
+    logic pick_addend0_sum_w30_imag;
+    logic pick_x1_a20;
+    logic pick_x1_l20;
+    logic pick_x1_l30;
+    logic pick_x1_l10;
+    logic pick_x1_numerator_b;
+    logic pick_x1_l31;
+    logic pick_x1_l21;
+    logic pick_x1_partial20;
+    logic pick_x1_l32;
+    logic pick_x1_partial31;
+    logic pick_y1_root;
+    logic pick_y1_l10;
+    logic pick_y1_l20;
+    logic pick_y1_quarter0;
+    logic pick_y1_l21;
+    logic pick_y1_w10;
+    logic pick_y1_l31;
+    logic pick_y1_w21;
+    logic pick_addend1_element8;
+    logic pick_addend1_element12;
+    logic pick_addend1_diagonal2;
+    logic pick_addend1_element14;
+    logic pick_addend1_sum_32_real;
+    logic pick_addend1_sum_w20_real;
+    logic pick_addend1_sum_d3;
+    logic pick_addend1_sum_w30_real;
+    logic pick_addend1_sum_w30_imag;
+    logic pick_addend1_sum_w31_real;
+    logic pick_addend1_sum_w31_imag;
 
-    // pair 0
-    assign split_scaled[0] = step[8] | step[9] | step[15] | step[22];
-    assign split_weight[0] = step[20] | step[21] | step[27];
-    assign split_negated[0] = step[16] | step[23] | step[29] | step[30];
+    // Kinds one pair never runs
     assign conj_real_one[0] = 1'b0;
-    assign conj_real_two[0] = step[10] | step[13] | step[17] | step[24];
-    assign conj_imag[0] = step[11] | step[12] | step[14] | step[18];
-    assign product_real[0] = step[25];
-    assign product_imag[0] = step[19] | step[26];
-
-    // pair 1
-    assign split_scaled[1] = step[8] | step[15];
-    assign split_weight[1] = step[14] | step[16] | step[20];
-    assign split_negated[1] = step[22] | step[29];
-    assign conj_real_one[1] = step[10] | step[11] | step[13] | step[17];
-    assign conj_real_two[1] = step[12] | step[19];
     assign conj_imag[1] = 1'b0;
-    assign product_real[1] = step[18] | step[23] | step[25];
-    assign product_imag[1] = step[24] | step[26];
+
+    // Kind and operand decode for the next cycle
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            mean_phase <= 1'b0;
+            mean_group <= 4'd0;
+            conj_imag[0] <= 1'b0;
+            conj_real_one[1] <= 1'b0;
+            conj_real_two[0] <= 1'b0;
+            conj_real_two[1] <= 1'b0;
+            product_imag[0] <= 1'b0;
+            product_imag[1] <= 1'b0;
+            product_real[0] <= 1'b0;
+            product_real[1] <= 1'b0;
+            split_negated[0] <= 1'b0;
+            split_negated[1] <= 1'b0;
+            split_scaled[0] <= 1'b0;
+            split_scaled[1] <= 1'b0;
+            split_weight[0] <= 1'b0;
+            split_weight[1] <= 1'b0;
+            pick_x0_a10 <= 1'b0;
+            pick_x0_a30 <= 1'b0;
+            pick_x0_l10 <= 1'b0;
+            pick_x0_l20 <= 1'b0;
+            pick_x0_l30 <= 1'b0;
+            pick_x0_numerator_a <= 1'b0;
+            pick_x0_partial10 <= 1'b0;
+            pick_x0_l21 <= 1'b0;
+            pick_x0_l31 <= 1'b0;
+            pick_x0_partial21 <= 1'b0;
+            pick_x0_l32 <= 1'b0;
+            pick_x0_partial30 <= 1'b0;
+            pick_x0_partial32 <= 1'b0;
+            pick_y0_root <= 1'b0;
+            pick_y0_l10 <= 1'b0;
+            pick_y0_l30 <= 1'b0;
+            pick_y0_l20 <= 1'b0;
+            pick_y0_l21 <= 1'b0;
+            pick_y0_w10 <= 1'b0;
+            pick_y0_quarter1 <= 1'b0;
+            pick_y0_l32 <= 1'b0;
+            pick_y0_w20 <= 1'b0;
+            pick_y0_quarter2 <= 1'b0;
+            pick_addend0_diagonal1 <= 1'b0;
+            pick_addend0_element9 <= 1'b0;
+            pick_addend0_element13 <= 1'b0;
+            pick_addend0_diagonal3 <= 1'b0;
+            pick_addend0_element15 <= 1'b0;
+            pick_addend0_sum_d2 <= 1'b0;
+            pick_addend0_sum_32_imag <= 1'b0;
+            pick_addend0_sum_w20_imag <= 1'b0;
+            pick_addend0_sum_d3 <= 1'b0;
+            pick_addend0_sum_w30_real <= 1'b0;
+            pick_addend0_sum_w30_imag <= 1'b0;
+            pick_x1_a20 <= 1'b0;
+            pick_x1_l20 <= 1'b0;
+            pick_x1_l30 <= 1'b0;
+            pick_x1_l10 <= 1'b0;
+            pick_x1_numerator_b <= 1'b0;
+            pick_x1_l31 <= 1'b0;
+            pick_x1_l21 <= 1'b0;
+            pick_x1_partial20 <= 1'b0;
+            pick_x1_l32 <= 1'b0;
+            pick_x1_partial31 <= 1'b0;
+            pick_y1_root <= 1'b0;
+            pick_y1_l10 <= 1'b0;
+            pick_y1_l20 <= 1'b0;
+            pick_y1_quarter0 <= 1'b0;
+            pick_y1_l21 <= 1'b0;
+            pick_y1_w10 <= 1'b0;
+            pick_y1_l31 <= 1'b0;
+            pick_y1_w21 <= 1'b0;
+            pick_addend1_element8 <= 1'b0;
+            pick_addend1_element12 <= 1'b0;
+            pick_addend1_diagonal2 <= 1'b0;
+            pick_addend1_element14 <= 1'b0;
+            pick_addend1_sum_32_real <= 1'b0;
+            pick_addend1_sum_w20_real <= 1'b0;
+            pick_addend1_sum_d3 <= 1'b0;
+            pick_addend1_sum_w30_real <= 1'b0;
+            pick_addend1_sum_w30_imag <= 1'b0;
+            pick_addend1_sum_w31_real <= 1'b0;
+            pick_addend1_sum_w31_imag <= 1'b0;
+        end else if (advance) begin
+            mean_phase <= |step_next[5:2];
+            mean_group <= step_next[5:2];
+            split_scaled[0] <= step_next[9] | step_next[10] | step_next[16] | step_next[23];
+            split_weight[0] <= step_next[21] | step_next[22] | step_next[28];
+            split_negated[0] <= step_next[17] | step_next[24] | step_next[30] | step_next[31];
+            conj_real_two[0] <= step_next[11] | step_next[14] | step_next[18] | step_next[25];
+            conj_imag[0] <= step_next[12] | step_next[13] | step_next[15] | step_next[19];
+            product_real[0] <= step_next[26];
+            product_imag[0] <= step_next[20] | step_next[27];
+            split_scaled[1] <= step_next[9] | step_next[16];
+            split_weight[1] <= step_next[15] | step_next[17] | step_next[21];
+            split_negated[1] <= step_next[23] | step_next[30];
+            conj_real_one[1] <= step_next[11] | step_next[12] | step_next[14] | step_next[18];
+            conj_real_two[1] <= step_next[13] | step_next[20];
+            product_real[1] <= step_next[19] | step_next[24] | step_next[26];
+            product_imag[1] <= step_next[25] | step_next[27];
+            pick_x0_a10 <= step_next[9];
+            pick_x0_a30 <= step_next[10];
+            pick_x0_l10 <= step_next[11];
+            pick_x0_l20 <= step_next[12];
+            pick_x0_l30 <= step_next[13] | step_next[14] | step_next[15];
+            pick_x0_numerator_a <= step_next[16] | step_next[23];
+            pick_x0_partial10 <= step_next[17];
+            pick_x0_l21 <= step_next[18] | step_next[20] | step_next[21];
+            pick_x0_l31 <= step_next[19] | step_next[22];
+            pick_x0_partial21 <= step_next[24];
+            pick_x0_l32 <= step_next[25] | step_next[26] | step_next[27] | step_next[28];
+            pick_x0_partial30 <= step_next[30];
+            pick_x0_partial32 <= step_next[31];
+            pick_y0_root <= step_next[9] | step_next[10] | step_next[16] | step_next[17] | step_next[23] | step_next[24] | step_next[30] | step_next[31];
+            pick_y0_l10 <= step_next[11] | step_next[12] | step_next[13];
+            pick_y0_l30 <= step_next[14];
+            pick_y0_l20 <= step_next[15];
+            pick_y0_l21 <= step_next[18] | step_next[19];
+            pick_y0_w10 <= step_next[20];
+            pick_y0_quarter1 <= step_next[21] | step_next[22];
+            pick_y0_l32 <= step_next[25];
+            pick_y0_w20 <= step_next[26] | step_next[27];
+            pick_y0_quarter2 <= step_next[28];
+            pick_addend0_diagonal1 <= step_next[11];
+            pick_addend0_element9 <= step_next[12];
+            pick_addend0_element13 <= step_next[13];
+            pick_addend0_diagonal3 <= step_next[14];
+            pick_addend0_element15 <= step_next[15];
+            pick_addend0_sum_d2 <= step_next[18];
+            pick_addend0_sum_32_imag <= step_next[19];
+            pick_addend0_sum_w20_imag <= step_next[20];
+            pick_addend0_sum_d3 <= step_next[25];
+            pick_addend0_sum_w30_real <= step_next[26];
+            pick_addend0_sum_w30_imag <= step_next[27];
+            pick_x1_a20 <= step_next[9];
+            pick_x1_l20 <= step_next[11] | step_next[13] | step_next[17];
+            pick_x1_l30 <= step_next[12] | step_next[14] | step_next[21];
+            pick_x1_l10 <= step_next[15];
+            pick_x1_numerator_b <= step_next[16];
+            pick_x1_l31 <= step_next[18] | step_next[20] | step_next[24] | step_next[25];
+            pick_x1_l21 <= step_next[19];
+            pick_x1_partial20 <= step_next[23];
+            pick_x1_l32 <= step_next[26] | step_next[27];
+            pick_x1_partial31 <= step_next[30];
+            pick_y1_root <= step_next[9] | step_next[16] | step_next[23] | step_next[30];
+            pick_y1_l10 <= step_next[11] | step_next[12];
+            pick_y1_l20 <= step_next[13] | step_next[14];
+            pick_y1_quarter0 <= step_next[15] | step_next[17] | step_next[21];
+            pick_y1_l21 <= step_next[18];
+            pick_y1_w10 <= step_next[19] | step_next[24] | step_next[25];
+            pick_y1_l31 <= step_next[20];
+            pick_y1_w21 <= step_next[26] | step_next[27];
+            pick_addend1_element8 <= step_next[11];
+            pick_addend1_element12 <= step_next[12];
+            pick_addend1_diagonal2 <= step_next[13];
+            pick_addend1_element14 <= step_next[14];
+            pick_addend1_sum_32_real <= step_next[18];
+            pick_addend1_sum_w20_real <= step_next[19];
+            pick_addend1_sum_d3 <= step_next[20];
+            pick_addend1_sum_w30_real <= step_next[24];
+            pick_addend1_sum_w30_imag <= step_next[25];
+            pick_addend1_sum_w31_real <= step_next[26];
+            pick_addend1_sum_w31_imag <= step_next[27];
+        end
+    end
 
     assign split = split_scaled | split_weight | split_negated;
     assign conj_real = conj_real_one | conj_real_two;
@@ -279,19 +492,19 @@ module rlm_smooth_inv (
     // ------------------------------------------------------------------
 
     function automatic logic [49:0] element_addend(input logic [15:0] value);
-        return {{17{value[15]}}, value, 1'b1, 16'd0};
+        element_addend = {{17{value[15]}}, value, 1'b1, 16'd0};
     endfunction
 
     function automatic logic [49:0] diagonal_addend(input logic [17:0] value);
-        return {{14{value[17]}}, value, 2'b01, 16'd0};
+        diagonal_addend = {{14{value[17]}}, value, 2'b01, 16'd0};
     endfunction
 
     function automatic logic [37:0] complex_y(input logic [35:0] value);
-        return {value[35], value[35:18], value[17], value[17:0]};
+        complex_y = {value[35], value[35:18], value[17], value[17:0]};
     endfunction
 
     function automatic logic [37:0] real_y(input logic [17:0] value);
-        return {19'd0, 1'b0, value};
+        real_y = {19'd0, 1'b0, value};
     endfunction
 
     logic [1:0][35:0] x;
@@ -300,83 +513,83 @@ module rlm_smooth_inv (
 
     always_comb begin
         x[0] = '0;
-        x[0] = x[0] | ({36{step[8]}} & a10);
-        x[0] = x[0] | ({36{step[9]}} & a30);
-        x[0] = x[0] | ({36{step[10]}} & l10);
-        x[0] = x[0] | ({36{step[11]}} & l20);
-        x[0] = x[0] | ({36{step[12] | step[13] | step[14]}} & l30);
-        x[0] = x[0] | ({36{step[15] | step[22]}} & numerator_a);
-        x[0] = x[0] | ({36{step[16]}} & partial10);
-        x[0] = x[0] | ({36{step[17] | step[19] | step[20]}} & l21);
-        x[0] = x[0] | ({36{step[18] | step[21]}} & l31);
-        x[0] = x[0] | ({36{step[23]}} & partial21);
-        x[0] = x[0] | ({36{step[24] | step[25] | step[26] | step[27]}} & l32);
-        x[0] = x[0] | ({36{step[29]}} & partial30);
-        x[0] = x[0] | ({36{step[30]}} & partial32);
+        x[0] = x[0] | ({36{pick_x0_a10}} & a10);
+        x[0] = x[0] | ({36{pick_x0_a30}} & a30);
+        x[0] = x[0] | ({36{pick_x0_l10}} & l10);
+        x[0] = x[0] | ({36{pick_x0_l20}} & l20);
+        x[0] = x[0] | ({36{pick_x0_l30}} & l30);
+        x[0] = x[0] | ({36{pick_x0_numerator_a}} & numerator_a);
+        x[0] = x[0] | ({36{pick_x0_partial10}} & partial10);
+        x[0] = x[0] | ({36{pick_x0_l21}} & l21);
+        x[0] = x[0] | ({36{pick_x0_l31}} & l31);
+        x[0] = x[0] | ({36{pick_x0_partial21}} & partial21);
+        x[0] = x[0] | ({36{pick_x0_l32}} & l32);
+        x[0] = x[0] | ({36{pick_x0_partial30}} & partial30);
+        x[0] = x[0] | ({36{pick_x0_partial32}} & partial32);
 
         y[0] = '0;
-        y[0] = y[0] | ({38{step[8] | step[9] | step[15] | step[16] | step[22] | step[23] | step[29] | step[30]}} & real_y(root));
-        y[0] = y[0] | ({38{step[10] | step[11] | step[12]}} & complex_y(l10));
-        y[0] = y[0] | ({38{step[13]}} & complex_y(l30));
-        y[0] = y[0] | ({38{step[14]}} & complex_y(l20));
-        y[0] = y[0] | ({38{step[17] | step[18]}} & complex_y(l21));
-        y[0] = y[0] | ({38{step[19]}} & complex_y(w10));
-        y[0] = y[0] | ({38{step[20] | step[21]}} & real_y({2'd0, quarter[1]}));
-        y[0] = y[0] | ({38{step[24]}} & complex_y(l32));
-        y[0] = y[0] | ({38{step[25] | step[26]}} & complex_y(w20));
-        y[0] = y[0] | ({38{step[27]}} & real_y({2'd0, quarter[2]}));
+        y[0] = y[0] | ({38{pick_y0_root}} & real_y(root));
+        y[0] = y[0] | ({38{pick_y0_l10}} & complex_y(l10));
+        y[0] = y[0] | ({38{pick_y0_l30}} & complex_y(l30));
+        y[0] = y[0] | ({38{pick_y0_l20}} & complex_y(l20));
+        y[0] = y[0] | ({38{pick_y0_l21}} & complex_y(l21));
+        y[0] = y[0] | ({38{pick_y0_w10}} & complex_y(w10));
+        y[0] = y[0] | ({38{pick_y0_quarter1}} & real_y({2'd0, quarter[1]}));
+        y[0] = y[0] | ({38{pick_y0_l32}} & complex_y(l32));
+        y[0] = y[0] | ({38{pick_y0_w20}} & complex_y(w20));
+        y[0] = y[0] | ({38{pick_y0_quarter2}} & real_y({2'd0, quarter[2]}));
 
         addend[0] = '0;
         addend[0] = addend[0] | ({50{split[0]}} & HALF);
-        addend[0] = addend[0] | ({50{step[10]}} & diagonal_addend(diagonal[1]));
-        addend[0] = addend[0] | ({50{step[11]}} & element_addend(stored[9]));
-        addend[0] = addend[0] | ({50{step[12]}} & element_addend(stored[13]));
-        addend[0] = addend[0] | ({50{step[13]}} & diagonal_addend(diagonal[3]));
-        addend[0] = addend[0] | ({50{step[14]}} & element_addend(stored[15]));
-        addend[0] = addend[0] | ({50{step[17]}} & 50'($signed(sum_d2)));
-        addend[0] = addend[0] | ({50{step[18]}} & 50'($signed(sum_32_imag)));
-        addend[0] = addend[0] | ({50{step[19]}} & 50'($signed(sum_w20_imag)));
-        addend[0] = addend[0] | ({50{step[24]}} & 50'($signed(sum_d3)));
-        addend[0] = addend[0] | ({50{step[25]}} & 50'($signed(sum_w30_real)));
-        addend[0] = addend[0] | ({50{step[26]}} & 50'($signed(sum_w30_imag)));
+        addend[0] = addend[0] | ({50{pick_addend0_diagonal1}} & diagonal_addend(diagonal[1]));
+        addend[0] = addend[0] | ({50{pick_addend0_element9}} & element_addend(stored[9]));
+        addend[0] = addend[0] | ({50{pick_addend0_element13}} & element_addend(stored[13]));
+        addend[0] = addend[0] | ({50{pick_addend0_diagonal3}} & diagonal_addend(diagonal[3]));
+        addend[0] = addend[0] | ({50{pick_addend0_element15}} & element_addend(stored[15]));
+        addend[0] = addend[0] | ({50{pick_addend0_sum_d2}} & 50'($signed(sum_d2)));
+        addend[0] = addend[0] | ({50{pick_addend0_sum_32_imag}} & 50'($signed(sum_32_imag)));
+        addend[0] = addend[0] | ({50{pick_addend0_sum_w20_imag}} & 50'($signed(sum_w20_imag)));
+        addend[0] = addend[0] | ({50{pick_addend0_sum_d3}} & 50'($signed(sum_d3)));
+        addend[0] = addend[0] | ({50{pick_addend0_sum_w30_real}} & 50'($signed(sum_w30_real)));
+        addend[0] = addend[0] | ({50{pick_addend0_sum_w30_imag}} & 50'($signed(sum_w30_imag)));
     end
 
     always_comb begin
         x[1] = '0;
-        x[1] = x[1] | ({36{step[8]}} & a20);
-        x[1] = x[1] | ({36{step[10] | step[12] | step[16]}} & l20);
-        x[1] = x[1] | ({36{step[11] | step[13] | step[20]}} & l30);
-        x[1] = x[1] | ({36{step[14]}} & l10);
-        x[1] = x[1] | ({36{step[15]}} & numerator_b);
-        x[1] = x[1] | ({36{step[17] | step[19] | step[23] | step[24]}} & l31);
-        x[1] = x[1] | ({36{step[18]}} & l21);
-        x[1] = x[1] | ({36{step[22]}} & partial20);
-        x[1] = x[1] | ({36{step[25] | step[26]}} & l32);
-        x[1] = x[1] | ({36{step[29]}} & partial31);
+        x[1] = x[1] | ({36{pick_x1_a20}} & a20);
+        x[1] = x[1] | ({36{pick_x1_l20}} & l20);
+        x[1] = x[1] | ({36{pick_x1_l30}} & l30);
+        x[1] = x[1] | ({36{pick_x1_l10}} & l10);
+        x[1] = x[1] | ({36{pick_x1_numerator_b}} & numerator_b);
+        x[1] = x[1] | ({36{pick_x1_l31}} & l31);
+        x[1] = x[1] | ({36{pick_x1_l21}} & l21);
+        x[1] = x[1] | ({36{pick_x1_partial20}} & partial20);
+        x[1] = x[1] | ({36{pick_x1_l32}} & l32);
+        x[1] = x[1] | ({36{pick_x1_partial31}} & partial31);
 
         y[1] = '0;
-        y[1] = y[1] | ({38{step[8] | step[15] | step[22] | step[29]}} & real_y(root));
-        y[1] = y[1] | ({38{step[10] | step[11]}} & complex_y(l10));
-        y[1] = y[1] | ({38{step[12] | step[13]}} & complex_y(l20));
-        y[1] = y[1] | ({38{step[14] | step[16] | step[20]}} & real_y({2'd0, quarter[0]}));
-        y[1] = y[1] | ({38{step[17]}} & complex_y(l21));
-        y[1] = y[1] | ({38{step[18] | step[23] | step[24]}} & complex_y(w10));
-        y[1] = y[1] | ({38{step[19]}} & complex_y(l31));
-        y[1] = y[1] | ({38{step[25] | step[26]}} & complex_y(w21));
+        y[1] = y[1] | ({38{pick_y1_root}} & real_y(root));
+        y[1] = y[1] | ({38{pick_y1_l10}} & complex_y(l10));
+        y[1] = y[1] | ({38{pick_y1_l20}} & complex_y(l20));
+        y[1] = y[1] | ({38{pick_y1_quarter0}} & real_y({2'd0, quarter[0]}));
+        y[1] = y[1] | ({38{pick_y1_l21}} & complex_y(l21));
+        y[1] = y[1] | ({38{pick_y1_w10}} & complex_y(w10));
+        y[1] = y[1] | ({38{pick_y1_l31}} & complex_y(l31));
+        y[1] = y[1] | ({38{pick_y1_w21}} & complex_y(w21));
 
         addend[1] = '0;
         addend[1] = addend[1] | ({50{split[1]}} & HALF);
-        addend[1] = addend[1] | ({50{step[10]}} & element_addend(stored[8]));
-        addend[1] = addend[1] | ({50{step[11]}} & element_addend(stored[12]));
-        addend[1] = addend[1] | ({50{step[12]}} & diagonal_addend(diagonal[2]));
-        addend[1] = addend[1] | ({50{step[13]}} & element_addend(stored[14]));
-        addend[1] = addend[1] | ({50{step[17]}} & 50'($signed(sum_32_real)));
-        addend[1] = addend[1] | ({50{step[18]}} & 50'($signed(sum_w20_real)));
-        addend[1] = addend[1] | ({50{step[19]}} & 50'($signed(sum_d3)));
-        addend[1] = addend[1] | ({50{step[23]}} & 50'($signed(sum_w30_real)));
-        addend[1] = addend[1] | ({50{step[24]}} & 50'($signed(sum_w30_imag)));
-        addend[1] = addend[1] | ({50{step[25]}} & 50'($signed(sum_w31_real)));
-        addend[1] = addend[1] | ({50{step[26]}} & 50'($signed(sum_w31_imag)));
+        addend[1] = addend[1] | ({50{pick_addend1_element8}} & element_addend(stored[8]));
+        addend[1] = addend[1] | ({50{pick_addend1_element12}} & element_addend(stored[12]));
+        addend[1] = addend[1] | ({50{pick_addend1_diagonal2}} & diagonal_addend(diagonal[2]));
+        addend[1] = addend[1] | ({50{pick_addend1_element14}} & element_addend(stored[14]));
+        addend[1] = addend[1] | ({50{pick_addend1_sum_32_real}} & 50'($signed(sum_32_real)));
+        addend[1] = addend[1] | ({50{pick_addend1_sum_w20_real}} & 50'($signed(sum_w20_real)));
+        addend[1] = addend[1] | ({50{pick_addend1_sum_d3}} & 50'($signed(sum_d3)));
+        addend[1] = addend[1] | ({50{pick_addend1_sum_w30_real}} & 50'($signed(sum_w30_real)));
+        addend[1] = addend[1] | ({50{pick_addend1_sum_w30_imag}} & 50'($signed(sum_w30_imag)));
+        addend[1] = addend[1] | ({50{pick_addend1_sum_w31_real}} & 50'($signed(sum_w31_real)));
+        addend[1] = addend[1] | ({50{pick_addend1_sum_w31_imag}} & 50'($signed(sum_w31_imag)));
     end
 
     // ------------------------------------------------------------------
@@ -391,15 +604,14 @@ module rlm_smooth_inv (
             mean_sum[t] = '0;
             mean_history[t] = '0;
             for (int g = 0; g < 4; g++) begin
-                mean_sum[t] = mean_sum[t] | ({28{step[g+2]}} & sums[4*g+t]);
-                mean_history[t] = mean_history[t] | ({16{step[g+2]}} & history[4*g+t]);
+                mean_sum[t] = mean_sum[t] | ({28{mean_group[g]}} & sums[4*g+t]);
+                mean_history[t] = mean_history[t] | ({16{mean_group[g]}} & history[4*g+t]);
             end
         end
     end
 
     logic [1:0][1:0][49:0] total;
     logic [1:0][1:0][17:0] rounded;
-    logic [1:0][1:0][15:0] smoothed;
     logic [1:0][17:0]      pivot_out;
 
     for (genvar p = 0; p < 2; p++) begin : g_pair
@@ -452,10 +664,8 @@ module rlm_smooth_inv (
             .addend_first   (addend_first),
             .addend_second  (addend_second),
             .addend_third   (addend_third),
-            .shift          (shift),
             .total          (total[p]),
             .rounded        (rounded[p]),
-            .smoothed       (smoothed[p]),
             .pivot          (pivot_out[p])
         );
     end
@@ -468,9 +678,9 @@ module rlm_smooth_inv (
         .clk            (clk),
         .advance        (advance),
         .scan_en        (scan_en),
-        .enable_table   (step[5] | step[12] | step[19] | step[26]),
-        .enable_blend   (step[6] | step[13] | step[20] | step[27]),
-        .enable_scale   (step[7] | step[14] | step[21] | step[28]),
+        .enable_table   (step[6] | step[13] | step[20] | step[27]),
+        .enable_blend   (step[7] | step[14] | step[21] | step[28]),
+        .enable_scale   (step[8] | step[15] | step[22] | step[29]),
         .pivot          (pivot),
         .root           (root),
         .root_quarter   (root_quarter)
@@ -523,43 +733,43 @@ module rlm_smooth_inv (
 
     logic [36:0] group_enable;
 
-    assign group_enable[G_STORED0] = step[3];
-    assign group_enable[G_STORED1] = step[4];
-    assign group_enable[G_STORED2] = step[5];
-    assign group_enable[G_STORED3] = step[6];
-    assign group_enable[G_DIAGONAL] = step[4];
-    assign group_enable[G_PIVOT] = step[4] | step[11] | step[18] | step[25];
-    assign group_enable[G_QUARTER0] = step[8];
-    assign group_enable[G_QUARTER1] = step[15];
-    assign group_enable[G_QUARTER2] = step[22];
-    assign group_enable[G_L10_L20] = step[9];
-    assign group_enable[G_L30] = step[10];
-    assign group_enable[G_L21_L31] = step[16];
-    assign group_enable[G_L32] = step[23];
-    assign group_enable[G_NUM_A_RE] = step[11] | step[18];
-    assign group_enable[G_NUM_A_IM] = step[12] | step[19];
-    assign group_enable[G_NUM_B_RE] = step[12];
-    assign group_enable[G_NUM_B_IM] = step[13];
-    assign group_enable[G_SUM_D2] = step[13];
-    assign group_enable[G_SUM_D3] = step[14] | step[20];
-    assign group_enable[G_SUM_32_RE] = step[14];
-    assign group_enable[G_SUM_32_IM] = step[15];
-    assign group_enable[G_P10] = step[15];
-    assign group_enable[G_W10] = step[17];
-    assign group_enable[G_SUM_W20] = step[17];
-    assign group_enable[G_P20_RE] = step[19];
-    assign group_enable[G_P20_IM] = step[20];
-    assign group_enable[G_P21] = step[21];
-    assign group_enable[G_SUM_W30_R] = step[21] | step[24];
-    assign group_enable[G_SUM_W30_I] = step[21] | step[25];
-    assign group_enable[G_SUM_W31] = step[22];
-    assign group_enable[G_W20] = step[23];
-    assign group_enable[G_W21] = step[24];
-    assign group_enable[G_P3X_RE] = step[26];
-    assign group_enable[G_P3X_IM] = step[27];
-    assign group_enable[G_P32] = step[28];
-    assign group_enable[G_W30_W31] = step[30];
-    assign group_enable[G_W32] = step[31];
+    assign group_enable[G_STORED0] = step[4];
+    assign group_enable[G_STORED1] = step[5];
+    assign group_enable[G_STORED2] = step[6];
+    assign group_enable[G_STORED3] = step[7];
+    assign group_enable[G_DIAGONAL] = step[5];
+    assign group_enable[G_PIVOT] = step[5] | step[12] | step[19] | step[26];
+    assign group_enable[G_QUARTER0] = step[9];
+    assign group_enable[G_QUARTER1] = step[16];
+    assign group_enable[G_QUARTER2] = step[23];
+    assign group_enable[G_L10_L20] = step[10];
+    assign group_enable[G_L30] = step[11];
+    assign group_enable[G_L21_L31] = step[17];
+    assign group_enable[G_L32] = step[24];
+    assign group_enable[G_NUM_A_RE] = step[12] | step[19];
+    assign group_enable[G_NUM_A_IM] = step[13] | step[20];
+    assign group_enable[G_NUM_B_RE] = step[13];
+    assign group_enable[G_NUM_B_IM] = step[14];
+    assign group_enable[G_SUM_D2] = step[14];
+    assign group_enable[G_SUM_D3] = step[15] | step[21];
+    assign group_enable[G_SUM_32_RE] = step[15];
+    assign group_enable[G_SUM_32_IM] = step[16];
+    assign group_enable[G_P10] = step[16];
+    assign group_enable[G_W10] = step[18];
+    assign group_enable[G_SUM_W20] = step[18];
+    assign group_enable[G_P20_RE] = step[20];
+    assign group_enable[G_P20_IM] = step[21];
+    assign group_enable[G_P21] = step[22];
+    assign group_enable[G_SUM_W30_R] = step[22] | step[25];
+    assign group_enable[G_SUM_W30_I] = step[22] | step[26];
+    assign group_enable[G_SUM_W31] = step[23];
+    assign group_enable[G_W20] = step[24];
+    assign group_enable[G_W21] = step[25];
+    assign group_enable[G_P3X_RE] = step[27];
+    assign group_enable[G_P3X_IM] = step[28];
+    assign group_enable[G_P32] = step[29];
+    assign group_enable[G_W30_W31] = step[31];
+    assign group_enable[G_W32] = step[32];
 
     for (genvar r = 0; r < 37; r++) begin : g_gate
         rlm_clock_gate u_gate (
@@ -570,13 +780,41 @@ module rlm_smooth_inv (
         );
     end
 
-    // Smoothed history, element 4g+t from tree t
+    // Smoothed history, element 4g+t from tree t. The 2**-k shift and the
+    // 16-bit saturation take their own cycle, so the final adders only add.
+    logic                  mean_clk;
+    logic [3:0][32:0]      mean_total;
+    logic [3:0][32:0]      mean_shifted;
+    logic [3:0][15:0]      smoothed;
+
+    rlm_clock_gate u_mean_gate (
+        .clk        (clk),
+        .enable     (advance & (|step[6:3])),
+        .scan_en    (scan_en),
+        .gated_clk  (mean_clk)
+    );
+
+    always_ff @(posedge mean_clk) begin
+        mean_total[0] <= total[0][0][49:17];
+        mean_total[1] <= total[0][1][49:17];
+        mean_total[2] <= total[1][0][49:17];
+        mean_total[3] <= total[1][1][49:17];
+    end
+
+    always_comb begin
+        for (int t = 0; t < 4; t++) begin
+            mean_shifted[t] = $signed(mean_total[t]) >>> shift;
+            if (mean_shifted[t][32:15] == {18{mean_shifted[t][15]}}) begin
+                smoothed[t] = mean_shifted[t][15:0];
+            end else begin
+                smoothed[t] = {mean_shifted[t][32], {15{~mean_shifted[t][32]}}};
+            end
+        end
+    end
+
     for (genvar g = 0; g < 4; g++) begin : g_stored
         always_ff @(posedge gated[G_STORED0+g]) begin
-            stored[4*g] <= smoothed[0][0];
-            stored[4*g+1] <= smoothed[0][1];
-            stored[4*g+2] <= smoothed[1][0];
-            stored[4*g+3] <= smoothed[1][1];
+            stored[4*g +: 4] <= smoothed;
         end
     end
 
@@ -592,7 +830,7 @@ module rlm_smooth_inv (
     end
 
     always_ff @(posedge gated[G_PIVOT]) begin
-        if (step[4]) begin
+        if (step[5]) begin
             pivot <= (first_diagonal[17] | (first_diagonal == 18'd0)) ? 18'd2 : {first_diagonal[16:0], 1'b0};
         end else begin
             pivot <= pivot_out[0];
@@ -628,7 +866,7 @@ module rlm_smooth_inv (
     always_ff @(posedge gated[G_SUM_D2]) sum_d2 <= total[1][0][39:0];
 
     always_ff @(posedge gated[G_SUM_D3]) begin
-        sum_d3 <= step[14] ? total[0][0][39:0] : total[1][0][39:0];
+        sum_d3 <= step[15] ? total[0][0][39:0] : total[1][0][39:0];
     end
 
     always_ff @(posedge gated[G_SUM_32_RE]) sum_32_real <= total[1][0][37:0];
@@ -642,7 +880,7 @@ module rlm_smooth_inv (
     always_ff @(posedge gated[G_SUM_W30_R]) sum_w30_real <= total[1][0][46:0];
 
     always_ff @(posedge gated[G_SUM_W30_I]) begin
-        sum_w30_imag <= step[21] ? total[1][1][46:0] : total[1][0][46:0];
+        sum_w30_imag <= step[22] ? total[1][1][46:0] : total[1][0][46:0];
     end
 
     always_ff @(posedge gated[G_SUM_W31]) begin

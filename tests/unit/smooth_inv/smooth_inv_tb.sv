@@ -233,7 +233,7 @@ module smooth_inv_tb;
                     fail("history word");
                 end
                 if (dut.u_history.slot !== slot_of(written)) fail("history slot");
-                if (tick - take_cycle[written] != 7) fail("history write not 7 cycles after the take");
+                if (tick - take_cycle[written] != 8) fail("history write not 8 cycles after the take");
             end
             written <= written + 1;
         end
