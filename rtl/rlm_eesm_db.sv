@@ -89,7 +89,7 @@ module rlm_eesm_db (
     logic               beta_clk;
     logic   [20:0]      log_count;
     logic signed [21:0] mean;
-    logic   [20:0]      log_beta;
+    logic   [21:0]      log_beta;
 
     rlm_clock_gate u_count_gate (
         .clk        (clk),
@@ -121,19 +121,22 @@ module rlm_eesm_db (
         mean <= $signed({1'b0, log_count}) + 22'sh100000 - $signed({1'b0, logarithm});
     end
 
+    // The 4 of the level is added here, which leaves a two-input subtract
+    // for the level itself.
     always_ff @(posedge beta_clk) begin
-        log_beta <= logarithm;
+        log_beta <= 22'(logarithm) + 22'h40000;
     end
 
     // ------------------------------------------------------------------
     // y = mean ln(2), two stages
     // ------------------------------------------------------------------
 
-    // ln(2) in Q16 is 45426 = 177 * 256 + 114. The product only counts
-    // when the mean is positive, which is checked at the end.
+    // ln(2) in Q16 is 45426 = (11 * 64 + 5) * 64 + 50. The product only
+    // counts when the mean is positive, which is checked at the end.
     logic           pipe_clk;
-    logic   [28:0]  ln_high;
-    logic   [27:0]  ln_low;
+    logic   [24:0]  ln_high;
+    logic   [23:0]  ln_middle;
+    logic   [26:0]  ln_low;
     logic   [36:0]  ln_sum;
 
     rlm_clock_gate u_pipe_gate (
@@ -144,11 +147,12 @@ module rlm_eesm_db (
     );
 
     always_ff @(posedge pipe_clk) begin
-        ln_high <= mean[20:0] * 8'd177;
-        ln_low <= mean[20:0] * 7'd114;
+        ln_high <= mean[20:0] * 4'd11;
+        ln_middle <= mean[20:0] * 3'd5;
+        ln_low <= mean[20:0] * 6'd50;
     end
 
-    assign ln_sum = {ln_high, 8'd0} + 37'(ln_low) + 37'd32768;
+    assign ln_sum = {ln_high, 12'd0} + {7'd0, ln_middle, 6'd0} + 37'(ln_low) + 37'd32768;
 
     logic y_clk;
 
@@ -169,19 +173,21 @@ module rlm_eesm_db (
 
     // level = log2(y) - 4 - log2(1/beta), with the 16 of the Q16 exp sum
     // and the 12 fraction bits of 1/beta folded into the 4. 10 log10(2)
-    // in Q16 is 197283 = 770 * 256 + 163.
+    // in Q16 is 197283 = (48 * 64 + 10) * 64 + 35.
     logic signed [21:0] level;
-    logic signed [31:0] db_high;
-    logic signed [29:0] db_low;
+    logic signed [27:0] db_high;
+    logic signed [25:0] db_middle;
+    logic signed [27:0] db_low;
     logic signed [39:0] db_sum;
 
     always_ff @(posedge pipe_clk) begin
-        level <= $signed({1'b0, logarithm}) - 22'sh40000 - $signed({1'b0, log_beta});
-        db_high <= level * $signed(11'd770);
-        db_low <= level * $signed(9'd163);
+        level <= $signed({1'b0, logarithm}) - $signed(log_beta);
+        db_high <= level * $signed(7'd48);
+        db_middle <= level * $signed(5'd10);
+        db_low <= level * $signed(7'd35);
     end
 
-    assign db_sum = {db_high, 8'd0} + 40'(db_low) + 40'sh8000000;
+    assign db_sum = {db_high, 12'd0} + (40'(db_middle) <<< 6) + 40'(db_low) + 40'sh8000000;
 
     // ------------------------------------------------------------------
     // Result

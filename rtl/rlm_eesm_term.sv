@@ -86,18 +86,20 @@ module rlm_eesm_term (
     // u = x log2(e), two stages
     // ------------------------------------------------------------------
 
-    // log2(e) in Q16 is 94548 = 369 * 256 + 84.
-    logic   [28:0]  log_high;
-    logic   [26:0]  log_low;
+    // log2(e) in Q16 is 94548 = (23 * 64 + 5) * 64 + 20.
+    logic   [24:0]  log_high;
+    logic   [22:0]  log_middle;
+    logic   [24:0]  log_low;
     logic   [36:0]  exponent;
     logic   [20:0]  u;
 
     always_ff @(posedge pipe_clk) begin
-        log_high <= x * 9'd369;
-        log_low <= x * 7'd84;
+        log_high <= x * 5'd23;
+        log_middle <= x * 3'd5;
+        log_low <= x * 5'd20;
     end
 
-    assign exponent = {log_high, 8'd0} + 37'(log_low) + 37'd32768;
+    assign exponent = {log_high, 12'd0} + {8'd0, log_middle, 6'd0} + 37'(log_low) + 37'd32768;
 
     always_ff @(posedge pipe_clk) begin
         u <= exponent[36:16];
