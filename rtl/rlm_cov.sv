@@ -30,14 +30,14 @@ module rlm_cov (
     // ------------------------------------------------------------------
 
     // Every element is a sum of two products, first_a * first_b plus or
-    // minus second_a * second_b, in the element order of the sums bus.
+    // minus second_a * second_b, in the element order of the sums bus. The
+    // imaginary parts of the pairs subtract.
     logic signed    [9:0]   real_part   [4];
     logic signed    [9:0]   imag_part   [4];
     logic signed    [9:0]   first_a     [16];
     logic signed    [9:0]   first_b     [16];
     logic signed    [9:0]   second_a    [16];
     logic signed    [9:0]   second_b    [16];
-    logic           [15:0]  subtract;
 
     for (genvar antenna = 0; antenna < 4; antenna++) begin : g_split
         assign real_part[antenna] = re_residual[20*antenna +: 10];
@@ -52,7 +52,6 @@ module rlm_cov (
             first_b[antenna] = real_part[antenna];
             second_a[antenna] = imag_part[antenna];
             second_b[antenna] = imag_part[antenna];
-            subtract[antenna] = 1'b0;
         end
 
         element = 4;
@@ -62,13 +61,11 @@ module rlm_cov (
                 first_b[element] = real_part[column];
                 second_a[element] = imag_part[row];
                 second_b[element] = imag_part[column];
-                subtract[element] = 1'b0;
 
                 first_a[element + 1] = imag_part[row];
                 first_b[element + 1] = real_part[column];
                 second_a[element + 1] = real_part[row];
                 second_b[element + 1] = imag_part[column];
-                subtract[element + 1] = 1'b1;
 
                 element = element + 2;
             end
@@ -79,15 +76,54 @@ module rlm_cov (
     // Products, first stage
     // ------------------------------------------------------------------
 
-    // Each 10x10 product is split on the second operand into a signed
-    // upper half (bits 9:5) and an unsigned lower half (bits 4:0). The
-    // two halves are summed over both products here and joined in the
-    // second stage.
-    logic               product_clk;
-    logic               valid_a;
-    logic               close_a;
-    logic signed [15:0] lower_a [16];
-    logic signed [15:0] upper_a [16];
+    // Both products of an element are formed as radix-4 Booth rows and
+    // reduced to a sum and a carry word, which are registered. Rows are
+    // kept modulo 2**21, which holds every element term exactly. Each row
+    // carries its sign as an inverted top bit, and the -2**10 that this
+    // leaves per row is summed into the constant ROW_OFFSET.
+    localparam logic [20:0] ROW_OFFSET = 21'(-(2 * 341) * 1024);
+
+    function automatic logic [20:0] booth_row(
+        input logic signed  [9:0]   operand,
+        input logic         [2:0]   triplet,
+        input logic                 invert,
+        input int                   position
+    );
+        logic           one;
+        logic           two;
+        logic           negative;
+        logic   [10:0]  magnitude;
+        logic   [10:0]  bits;
+
+        one = triplet[1] ^ triplet[0];
+        two = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+        negative = triplet[2] ^ invert;
+        magnitude = one ? 11'(operand) : two ? (11'(operand) << 1) : 11'd0;
+        bits = magnitude ^ {11{negative}};
+        return 21'({~bits[10], bits[9:0]}) << position;
+    endfunction
+
+    function automatic logic [2:0] triplet_of(input logic [9:0] multiplier, input int digit);
+        logic [10:0] padded;
+
+        padded = {multiplier, 1'b0};
+        return padded[2*digit +: 3];
+    endfunction
+
+    function automatic logic [41:0] carry_save(input logic [20:0] first, input logic [20:0] second, input logic [20:0] third);
+        logic [20:0] sum;
+        logic [20:0] carry;
+
+        sum = first ^ second ^ third;
+        carry = ((first & second) | (first & third) | (second & third)) << 1;
+        return {carry, sum};
+    endfunction
+
+    logic           product_clk;
+    logic           valid_a;
+    logic           close_a;
+    logic   [20:0]  sum_a   [16];
+    logic   [20:0]  carry_a [16];
 
     rlm_clock_gate u_product_gate (
         .clk        (clk),
@@ -97,19 +133,50 @@ module rlm_cov (
     );
 
     for (genvar element = 0; element < 16; element++) begin : g_first
-        logic signed [15:0] first_lower;
-        logic signed [15:0] second_lower;
-        logic signed [15:0] first_upper;
-        logic signed [15:0] second_upper;
+        localparam logic INVERT = (element >= 4) && (element % 2 == 1);
 
-        assign first_lower = 16'(first_a[element] * $signed({1'b0, first_b[element][4:0]}));
-        assign second_lower = 16'(second_a[element] * $signed({1'b0, second_b[element][4:0]}));
-        assign first_upper = 16'(first_a[element] * $signed(first_b[element][9:5]));
-        assign second_upper = 16'(second_a[element] * $signed(second_b[element][9:5]));
+        logic   [20:0]  row     [11];
+        logic   [41:0]  level1  [3];
+        logic   [41:0]  level2  [2];
+        logic   [41:0]  level3  [2];
+        logic   [41:0]  level4;
+        logic   [41:0]  level5;
+
+        // Rows 0 to 4 from the first product, 5 to 9 from the second, and
+        // row 10 holds the +1 of every inverted row, two per digit, above
+        // which ROW_OFFSET has no bit below 11.
+        always_comb begin
+            row[10] = ROW_OFFSET;
+            for (int digit = 0; digit < 5; digit++) begin
+                logic [2:0] first_triplet;
+                logic [2:0] second_triplet;
+                logic       first_negative;
+                logic       second_negative;
+
+                first_triplet = triplet_of(first_b[element], digit);
+                second_triplet = triplet_of(second_b[element], digit);
+                first_negative = first_triplet[2];
+                second_negative = second_triplet[2] ^ INVERT;
+                row[digit] = booth_row(first_a[element], first_triplet, 1'b0, 2 * digit);
+                row[digit + 5] = booth_row(second_a[element], second_triplet, INVERT, 2 * digit);
+                row[10][2*digit] = first_negative ^ second_negative;
+                row[10][2*digit + 1] = first_negative & second_negative;
+            end
+        end
+
+        assign level1[0] = carry_save(row[0], row[1], row[2]);
+        assign level1[1] = carry_save(row[3], row[4], row[5]);
+        assign level1[2] = carry_save(row[6], row[7], row[8]);
+        assign level2[0] = carry_save(level1[0][20:0], level1[0][41:21], level1[1][20:0]);
+        assign level2[1] = carry_save(level1[1][41:21], level1[2][20:0], level1[2][41:21]);
+        assign level3[0] = carry_save(level2[0][20:0], level2[0][41:21], level2[1][20:0]);
+        assign level3[1] = carry_save(level2[1][41:21], row[9], row[10]);
+        assign level4 = carry_save(level3[0][20:0], level3[0][41:21], level3[1][20:0]);
+        assign level5 = carry_save(level4[20:0], level4[41:21], level3[1][41:21]);
 
         always_ff @(posedge product_clk) begin
-            lower_a[element] <= subtract[element] ? first_lower - second_lower : first_lower + second_lower;
-            upper_a[element] <= subtract[element] ? first_upper - second_upper : first_upper + second_upper;
+            sum_a[element] <= level5[20:0];
+            carry_a[element] <= level5[41:21];
         end
     end
 
@@ -130,8 +197,12 @@ module rlm_cov (
     );
 
     for (genvar element = 0; element < 16; element++) begin : g_second
+        logic [20:0] term;
+
+        assign term = sum_a[element] + carry_a[element];
+
         always_ff @(posedge term_clk) begin
-            term_b[element] <= (21'(upper_a[element]) <<< 5) + 21'(lower_a[element]);
+            term_b[element] <= term;
         end
     end
 
