@@ -58,7 +58,7 @@ module rlm_inv_pair (
     end
 
     // ------------------------------------------------------------------
-    // Stage 2: final adders
+    // Stage 2: dot product merge
     // ------------------------------------------------------------------
 
     function automatic logic [49:0] majority(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
@@ -67,52 +67,76 @@ module rlm_inv_pair (
         majority = {bits[48:0], 1'b0};
     endfunction
 
-    logic [49:0]      other_sum;
-    logic [49:0]      other_carry;
     logic [1:0][49:0] merge_sum;
     logic [1:0][49:0] merge_carry;
 
-    // In a dot product the second tree joins the first adder
-    assign other_sum = held_sum[1] & {50{held_dot}};
-    assign other_carry = held_carry[1] & {50{held_dot}};
-
-    assign merge_sum[0] = held_sum[0] ^ held_carry[0] ^ other_sum;
-    assign merge_carry[0] = majority(held_sum[0], held_carry[0], other_sum);
-    assign merge_sum[1] = merge_sum[0] ^ merge_carry[0] ^ other_carry;
-    assign merge_carry[1] = majority(merge_sum[0], merge_carry[0], other_carry);
-
-    assign total[0] = merge_sum[1] + merge_carry[1];
-    assign total[1] = held_sum[1] + held_carry[1];
+    // Both trees are always merged, and the dot flag picks the merged or the
+    // plain rows afterwards, so its fanout stays off the adder path.
+    assign merge_sum[0] = held_sum[0] ^ held_carry[0] ^ held_sum[1];
+    assign merge_carry[0] = majority(held_sum[0], held_carry[0], held_sum[1]);
+    assign merge_sum[1] = merge_sum[0] ^ merge_carry[0] ^ held_carry[1];
+    assign merge_carry[1] = majority(merge_sum[0], merge_carry[0], held_carry[1]);
 
     // ------------------------------------------------------------------
-    // Rounded results, binary point at bit 17
+    // Final adders, split at bit 34
     // ------------------------------------------------------------------
 
-    logic [1:0][32:0] scaled;
+    // The upper 16 bits are added for both carries in parallel with the
+    // lower 34, so the range checks of the rounded result do not wait for
+    // the full carry chain.
+    logic [1:0][49:0] addend_a;
+    logic [1:0][49:0] addend_b;
+    logic [1:0][34:0] low;
+    logic [1:0][15:0] high_plain;
+    logic [1:0][15:0] high_carried;
+    logic [1:0]       carry_in;
+    logic [1:0]       fits_plain;
+    logic [1:0]       fits_carried;
+    logic [1:0]       fits;
+    logic [1:0]       sign;
 
-    for (genvar t = 0; t < 2; t++) begin : g_round
-        assign scaled[t] = total[t][49:17];
+    assign addend_a[0] = held_dot ? merge_sum[1] : held_sum[0];
+    assign addend_b[0] = held_dot ? merge_carry[1] : held_carry[0];
+    assign addend_a[1] = held_sum[1];
+    assign addend_b[1] = held_carry[1];
 
-        always_comb begin
-            if (scaled[t][32:17] == {16{scaled[t][17]}}) begin
-                rounded[t] = scaled[t][17:0];
-            end else begin
-                rounded[t] = {scaled[t][32], {17{~scaled[t][32]}}};
-            end
-        end
+    for (genvar t = 0; t < 2; t++) begin : g_final
+        assign low[t] = {1'b0, addend_a[t][33:0]} + {1'b0, addend_b[t][33:0]};
+        assign high_plain[t] = addend_a[t][49:34] + addend_b[t][49:34];
+        assign high_carried[t] = addend_a[t][49:34] + addend_b[t][49:34] + 16'd1;
+        assign carry_in[t] = low[t][34];
+
+        assign total[t] = {carry_in[t] ? high_carried[t] : high_plain[t], low[t][33:0]};
+        assign sign[t] = total[t][49];
+
+        // Binary point at bit 17, 18-bit saturation
+        assign fits_plain[t] = (high_plain[t] == 16'h0000) | (high_plain[t] == 16'hFFFF);
+        assign fits_carried[t] = (high_carried[t] == 16'h0000) | (high_carried[t] == 16'hFFFF);
+        assign fits[t] = carry_in[t] ? fits_carried[t] : fits_plain[t];
+        assign rounded[t] = fits[t] ? total[t][34:17] : {sign[t], {17{~sign[t]}}};
     end
 
     // ------------------------------------------------------------------
     // Pivot clamp to [2, 2**18 - 1]
     // ------------------------------------------------------------------
 
+    logic above_plain;
+    logic above_carried;
+    logic above;
+    logic below;
+
+    assign above_plain = high_plain[0][15:1] != 15'd0;
+    assign above_carried = high_carried[0][15:1] != 15'd0;
+    assign above = carry_in[0] ? above_carried : above_plain;
+    assign below = ~total[0][34] & (low[0][33:18] == 16'd0);
+
     always_comb begin
-        if (scaled[0][32] | (scaled[0][31:1] == 31'd0)) begin
+        if (sign[0] | (~above & below)) begin
             pivot = 18'd2;
-        end else if (scaled[0][31:18] != 14'd0) begin
+        end else if (above) begin
             pivot = 18'h3FFFF;
         end else begin
-            pivot = scaled[0][17:0];
+            pivot = total[0][34:17];
         end
     end
 

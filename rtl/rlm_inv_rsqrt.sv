@@ -79,7 +79,7 @@ module rlm_inv_rsqrt (
         end
         offset = 26'd64;
         if (scale != 4'd0) begin
-            offset = offset + (26'd1 << (5'(scale) + 5'd6));
+            offset = offset | (26'd1 << (5'(scale) + 5'd6));
         end
         rows[7] = {1'b0, base, 7'd0};
         rows[8] = offset;
