@@ -73,7 +73,7 @@ module rlm_cov (
     end
 
     // ------------------------------------------------------------------
-    // Products, first stage
+    // Booth rows and carry-save adders
     // ------------------------------------------------------------------
 
     // Both products of an element are formed as radix-4 Booth rows and
@@ -119,28 +119,79 @@ module rlm_cov (
         return {carry, sum};
     endfunction
 
+    // ------------------------------------------------------------------
+    // Phase
+    // ------------------------------------------------------------------
+
+    // Each of the 8 product units forms element u in the cycle of
+    // re_valid (phase 0) and element u + 8 in the next advancing cycle
+    // (phase 1). re_residual and the RB fields hold until the next
+    // re_valid, which comes at least two advancing cycles later.
+    logic   phase;
+    logic   start_a;
+    logic   valid_a;
+    logic   close_a;
+    logic   phase_a;
+    logic   valid_b;
+    logic   close_b;
+    logic   phase_b;
+
+    assign start_a = re_valid | phase;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            phase <= 1'b0;
+            valid_a <= 1'b0;
+            close_a <= 1'b0;
+            phase_a <= 1'b0;
+            valid_b <= 1'b0;
+            close_b <= 1'b0;
+            phase_b <= 1'b0;
+        end
+        else if (advance) begin
+            phase <= re_valid;
+            valid_a <= start_a;
+            close_a <= start_a & re_close;
+            phase_a <= phase;
+            valid_b <= valid_a;
+            close_b <= close_a;
+            phase_b <= phase_a;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Products, first stage
+    // ------------------------------------------------------------------
+
     logic           product_clk;
-    logic           valid_a;
-    logic           close_a;
-    logic   [20:0]  sum_a   [16];
-    logic   [20:0]  carry_a [16];
+    logic   [20:0]  sum_a   [8];
+    logic   [20:0]  carry_a [8];
 
     rlm_clock_gate u_product_gate (
         .clk        (clk),
-        .enable     (advance & re_valid),
+        .enable     (advance & start_a),
         .scan_en    (scan_en),
         .gated_clk  (product_clk)
     );
 
-    for (genvar element = 0; element < 16; element++) begin : g_first
-        localparam logic INVERT = (element >= 4) && (element % 2 == 1);
+    for (genvar unit = 0; unit < 8; unit++) begin : g_first
+        logic signed    [9:0]   unit_first_a;
+        logic signed    [9:0]   unit_first_b;
+        logic signed    [9:0]   unit_second_a;
+        logic signed    [9:0]   unit_second_b;
+        logic                   invert;
+        logic           [20:0]  row     [11];
+        logic           [41:0]  level1  [3];
+        logic           [41:0]  level2  [2];
+        logic           [41:0]  level3  [2];
+        logic           [41:0]  level4;
+        logic           [41:0]  level5;
 
-        logic   [20:0]  row     [11];
-        logic   [41:0]  level1  [3];
-        logic   [41:0]  level2  [2];
-        logic   [41:0]  level3  [2];
-        logic   [41:0]  level4;
-        logic   [41:0]  level5;
+        assign unit_first_a = phase ? first_a[unit + 8] : first_a[unit];
+        assign unit_first_b = phase ? first_b[unit + 8] : first_b[unit];
+        assign unit_second_a = phase ? second_a[unit + 8] : second_a[unit];
+        assign unit_second_b = phase ? second_b[unit + 8] : second_b[unit];
+        assign invert = (unit % 2 == 1) && (phase || unit >= 4);
 
         // Rows 0 to 4 from the first product, 5 to 9 from the second, and
         // row 10 holds the +1 of every inverted row, two per digit, above
@@ -153,12 +204,12 @@ module rlm_cov (
                 logic       first_negative;
                 logic       second_negative;
 
-                first_triplet = triplet_of(first_b[element], digit);
-                second_triplet = triplet_of(second_b[element], digit);
+                first_triplet = triplet_of(unit_first_b, digit);
+                second_triplet = triplet_of(unit_second_b, digit);
                 first_negative = first_triplet[2];
-                second_negative = second_triplet[2] ^ INVERT;
-                row[digit] = booth_row(first_a[element], first_triplet, 1'b0, 2 * digit);
-                row[digit + 5] = booth_row(second_a[element], second_triplet, INVERT, 2 * digit);
+                second_negative = second_triplet[2] ^ invert;
+                row[digit] = booth_row(unit_first_a, first_triplet, 1'b0, 2 * digit);
+                row[digit + 5] = booth_row(unit_second_a, second_triplet, invert, 2 * digit);
                 row[10][2*digit] = first_negative ^ second_negative;
                 row[10][2*digit + 1] = first_negative & second_negative;
             end
@@ -175,8 +226,8 @@ module rlm_cov (
         assign level5 = carry_save(level4[20:0], level4[41:21], level3[1][41:21]);
 
         always_ff @(posedge product_clk) begin
-            sum_a[element] <= level5[20:0];
-            carry_a[element] <= level5[41:21];
+            sum_a[unit] <= level5[20:0];
+            carry_a[unit] <= level5[41:21];
         end
     end
 
@@ -185,9 +236,7 @@ module rlm_cov (
     // ------------------------------------------------------------------
 
     logic               term_clk;
-    logic               valid_b;
-    logic               close_b;
-    logic signed [20:0] term_b  [16];
+    logic signed [20:0] term_b  [8];
 
     rlm_clock_gate u_term_gate (
         .clk        (clk),
@@ -196,32 +245,9 @@ module rlm_cov (
         .gated_clk  (term_clk)
     );
 
-    for (genvar element = 0; element < 16; element++) begin : g_second
-        logic [20:0] term;
-
-        assign term = sum_a[element] + carry_a[element];
-
+    for (genvar unit = 0; unit < 8; unit++) begin : g_second
         always_ff @(posedge term_clk) begin
-            term_b[element] <= term;
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Stage valid and close flags
-    // ------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            valid_a <= 1'b0;
-            close_a <= 1'b0;
-            valid_b <= 1'b0;
-            close_b <= 1'b0;
-        end
-        else if (advance) begin
-            valid_a <= re_valid;
-            close_a <= re_valid & re_close;
-            valid_b <= valid_a;
-            close_b <= close_a;
+            term_b[unit] <= sum_a[unit] + carry_a[unit];
         end
     end
 
@@ -230,24 +256,41 @@ module rlm_cov (
     // ------------------------------------------------------------------
 
     // The accumulators are never cleared. An RB starts from zero when
-    // empty is set, which reset and every close do.
-    logic               accumulate_clk;
+    // empty is set, which reset and every close do. Each unit's adder
+    // serves accumulator u in phase 0 and u + 8 in phase 1.
+    logic               lower_clk;
+    logic               upper_clk;
     logic               empty;
-    logic signed [27:0] accumulator [16];
-    logic signed [27:0] total       [16];
+    logic signed [27:0] lower       [8];
+    logic signed [27:0] upper       [8];
+    logic signed [27:0] total       [8];
 
-    rlm_clock_gate u_accumulate_gate (
+    rlm_clock_gate u_lower_gate (
         .clk        (clk),
-        .enable     (advance & valid_b),
+        .enable     (advance & valid_b & ~phase_b),
         .scan_en    (scan_en),
-        .gated_clk  (accumulate_clk)
+        .gated_clk  (lower_clk)
     );
 
-    for (genvar element = 0; element < 16; element++) begin : g_accumulate
-        assign total[element] = (empty ? 28'sd0 : accumulator[element]) + 28'(term_b[element]);
+    rlm_clock_gate u_upper_gate (
+        .clk        (clk),
+        .enable     (advance & valid_b & phase_b),
+        .scan_en    (scan_en),
+        .gated_clk  (upper_clk)
+    );
 
-        always_ff @(posedge accumulate_clk) begin
-            accumulator[element] <= total[element];
+    for (genvar unit = 0; unit < 8; unit++) begin : g_accumulate
+        logic signed [27:0] previous;
+
+        assign previous = phase_b ? upper[unit] : lower[unit];
+        assign total[unit] = (empty ? 28'sd0 : previous) + 28'(term_b[unit]);
+
+        always_ff @(posedge lower_clk) begin
+            lower[unit] <= total[unit];
+        end
+
+        always_ff @(posedge upper_clk) begin
+            upper[unit] <= total[unit];
         end
     end
 
@@ -255,7 +298,7 @@ module rlm_cov (
         if (reset) begin
             empty <= 1'b1;
         end
-        else if (advance & valid_b) begin
+        else if (advance & valid_b & phase_b) begin
             empty <= close_b;
         end
     end
@@ -288,22 +331,39 @@ module rlm_cov (
     // Hold register
     // ------------------------------------------------------------------
 
-    logic hold_clk;
+    logic hold_lower_clk;
+    logic hold_upper_clk;
 
-    rlm_clock_gate u_hold_gate (
+    rlm_clock_gate u_hold_lower_gate (
         .clk        (clk),
-        .enable     (advance & valid_b & close_b),
+        .enable     (advance & close_b & ~phase_b),
         .scan_en    (scan_en),
-        .gated_clk  (hold_clk)
+        .gated_clk  (hold_lower_clk)
     );
 
-    for (genvar element = 0; element < 16; element++) begin : g_hold
-        always_ff @(posedge hold_clk) begin
-            hold_sums[28*element +: 28] <= total[element];
+    rlm_clock_gate u_hold_upper_gate (
+        .clk        (clk),
+        .enable     (advance & close_b & phase_b),
+        .scan_en    (scan_en),
+        .gated_clk  (hold_upper_clk)
+    );
+
+    logic [223:0] hold_lower;
+    logic [223:0] hold_upper;
+
+    for (genvar unit = 0; unit < 8; unit++) begin : g_hold
+        always_ff @(posedge hold_lower_clk) begin
+            hold_lower[28*unit +: 28] <= total[unit];
+        end
+
+        always_ff @(posedge hold_upper_clk) begin
+            hold_upper[28*unit +: 28] <= total[unit];
         end
     end
 
-    always_ff @(posedge hold_clk) begin
+    assign hold_sums = {hold_upper, hold_lower};
+
+    always_ff @(posedge hold_upper_clk) begin
         hold_count <= count_a;
         hold_slot <= slot_a;
         hold_shift <= shift_a;
@@ -315,7 +375,7 @@ module rlm_cov (
             hold_valid <= 1'b0;
         end
         else if (advance) begin
-            if (valid_b & close_b) begin
+            if (close_b & phase_b) begin
                 hold_valid <= 1'b1;
             end
             else if (rb_take) begin
@@ -324,11 +384,19 @@ module rlm_cov (
         end
     end
 
-    // A close while the hold register is full would overwrite an RB that
-    // the unit has not taken. The admission rule of the ingest prevents it.
-    always_comb begin
-        assert (reset || !(advance && valid_b && close_b && hold_valid && !rb_take))
-        else $error("covariance hold register overwritten before rb_take");
+    // ------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------
+
+    // The admission rule of the ingest keeps a close from reaching a full
+    // hold register, and its cadence keeps REs two cycles apart.
+    always @(posedge clk) begin
+        if (!reset && advance) begin
+            assert (!(close_b && hold_valid && !rb_take))
+            else $error("covariance hold register overwritten before rb_take");
+            assert (!(re_valid && phase))
+            else $error("REs closer than two advancing cycles");
+        end
     end
 
 endmodule

@@ -259,7 +259,7 @@ module rlm_sinr #(
         end
     end
 
-    always_comb begin
+    always @(posedge clk) begin
         if (!reset && stamp_pop) begin
             assert (stamp_count != 4'd0)
             else $error("factor load without an accepted RB close");

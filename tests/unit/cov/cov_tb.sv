@@ -123,7 +123,6 @@ module cov_tb;
             end
             advancing_cycle();
             #0.1 re_valid = 1'b0;
-            re_residual = 'x;
             repeat ($urandom_range(0, 4)) begin
                 @(posedge clk);
             end

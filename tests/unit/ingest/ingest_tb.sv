@@ -74,11 +74,11 @@ module ingest_tb;
     // Model of the covariance pipeline, the unit and the engine
     // ------------------------------------------------------------------
 
-    // Same cycle numbers as the RTL of those units: hold valid three
+    // Same cycle numbers as the RTL of those units: hold valid four
     // advancing cycles after re_close, factor_valid 33 cycles after the
     // take, reads every SPACING cycles, next load 3 cycles after the last
     // read. engine_block stops factor loads to fill the buffer.
-    logic   [2:0]   close_pipe;
+    logic   [3:0]   close_pipe;
     logic           hold_valid;
     logic   [6:0]   count_queue [$];
     logic   [6:0]   hold_count;
@@ -117,11 +117,11 @@ module ingest_tb;
             copying <= 1'b0;
         end
         else if (advance) begin
-            close_pipe <= {close_pipe[1:0], re_valid & re_close};
+            close_pipe <= {close_pipe[2:0], re_valid & re_close};
             if (re_valid & re_close) begin
                 count_queue.push_back(rb_count);
             end
-            if (close_pipe[1]) begin
+            if (close_pipe[2]) begin
                 if (hold_valid & ~take) begin
                     fail("hold register overwritten");
                 end
