@@ -40,14 +40,14 @@ module rlm_ingest #(
 
     // Cycles are counted from the one in which the closing RE is accepted.
     // The covariance hold register is valid from cycle 6, the smoothing
-    // and inversion unit shows factor_valid 33 cycles after rb_take, and
+    // and inversion unit shows factor_valid 34 cycles after rb_take, and
     // the engine reads the first RE of a loaded factor FIRST_READ cycles
     // after the load and may load the next factor 3 cycles after the last
     // read. A stage added in either unit must be added here too.
     localparam int SPACING          = (40 + NUM_SLICES - 1) / NUM_SLICES;
     localparam int LATENCY_BOUND    = 57;
     localparam int TAKE_EARLIEST    = 6;
-    localparam int TAKE_TO_LOAD     = 33;
+    localparam int TAKE_TO_LOAD     = 34;
     localparam int FIRST_READ       = (SPACING > 4) ? SPACING - 3 : 1;
     localparam int WAIT_LIMIT       = LATENCY_BOUND - TAKE_TO_LOAD;
 

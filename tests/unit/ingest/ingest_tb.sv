@@ -75,7 +75,7 @@ module ingest_tb;
     // ------------------------------------------------------------------
 
     // Same cycle numbers as the RTL of those units: hold valid four
-    // advancing cycles after re_close, factor_valid 33 cycles after the
+    // advancing cycles after re_close, factor_valid 34 cycles after the
     // take, reads every SPACING cycles, next load 3 cycles after the last
     // read. engine_block stops factor loads to fill the buffer.
     logic   [3:0]   close_pipe;
@@ -144,7 +144,7 @@ module ingest_tb;
                 if (unit_gap != 0) begin
                     unit_gap <= unit_gap - 1;
                 end
-                if (unit_step == 32) begin
+                if (unit_step == 33) begin
                     if (!factor_valid || factor_load) begin
                         unit_step <= 0;
                         factor_count <= hold_count;
@@ -155,7 +155,7 @@ module ingest_tb;
                 end
             end
 
-            if (unit_step == 32 && (!factor_valid || factor_load)) begin
+            if (unit_step == 33 && (!factor_valid || factor_load)) begin
                 factor_valid <= 1'b1;
             end
             else if (factor_load) begin
