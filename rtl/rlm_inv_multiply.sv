@@ -33,6 +33,9 @@ module rlm_inv_multiply (
 
     // A zero digit with the sign flag set gives all ones plus the
     // correction bit, which is zero modulo 2**50, so no zero test is needed.
+    // The rows carry no sign extension. Their top bits follow the usual
+    // inverted-sign pattern, and the two ones at bits 48 and 49 of the last
+    // row complete the constant modulo 2**50.
     always_comb begin
         for (int i = 0; i < 10; i++) begin
             triple[i] = digits[2*i +: 3];
@@ -40,11 +43,16 @@ module rlm_inv_multiply (
             two[i] = (triple[i][2] & ~triple[i][1] & ~triple[i][0]) | (~triple[i][2] & triple[i][1] & triple[i][0]);
             minus[i] = triple[i][2] ^ negate;
             chosen[i] = (({29{one[i]}} & single) | ({29{two[i]}} & double)) ^ {29{minus[i]}};
-            rows[i] = 50'(50'($signed(chosen[i])) << (2 * i));
+            if (i == 0) begin
+                rows[i] = {19'd0, ~chosen[i][28], chosen[i][28], chosen[i]};
+            end else begin
+                rows[i] = 50'({1'b1, ~chosen[i][28], chosen[i][27:0]}) << (2 * i);
+            end
             if (i > 0) begin
                 rows[i][2*i-2] = minus[i-1];
             end
         end
+        rows[9][49:48] = 2'b11;
         rows[10] = addend_first;
         rows[11] = addend_second;
         rows[12] = addend_third;
