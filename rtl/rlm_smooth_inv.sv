@@ -813,9 +813,13 @@ module rlm_smooth_inv (
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_stored
+        logic [3:0][15:0] group;
+
         always_ff @(posedge gated[G_STORED0+g]) begin
-            stored[4*g +: 4] <= smoothed;
+            group <= smoothed;
         end
+
+        assign stored[4*g +: 4] = group;
     end
 
     // Loading never saturates the 18-bit diagonal: 32767 + 65535 < 2**17.
@@ -857,10 +861,18 @@ module rlm_smooth_inv (
     always_ff @(posedge gated[G_L32]) l32 <= {rounded[0][1], rounded[0][0]};
 
     // Numerators of the next columns
-    always_ff @(posedge gated[G_NUM_A_RE]) numerator_a[17:0] <= rounded[1][0];
-    always_ff @(posedge gated[G_NUM_A_IM]) numerator_a[35:18] <= rounded[0][0];
-    always_ff @(posedge gated[G_NUM_B_RE]) numerator_b[17:0] <= rounded[1][0];
-    always_ff @(posedge gated[G_NUM_B_IM]) numerator_b[35:18] <= rounded[0][0];
+    logic [17:0] numerator_a_real;
+    logic [17:0] numerator_a_imag;
+    logic [17:0] numerator_b_real;
+    logic [17:0] numerator_b_imag;
+
+    always_ff @(posedge gated[G_NUM_A_RE]) numerator_a_real <= rounded[1][0];
+    always_ff @(posedge gated[G_NUM_A_IM]) numerator_a_imag <= rounded[0][0];
+    always_ff @(posedge gated[G_NUM_B_RE]) numerator_b_real <= rounded[1][0];
+    always_ff @(posedge gated[G_NUM_B_IM]) numerator_b_imag <= rounded[0][0];
+
+    assign numerator_a = {numerator_a_imag, numerator_a_real};
+    assign numerator_b = {numerator_b_imag, numerator_b_real};
 
     // Exact running sums
     always_ff @(posedge gated[G_SUM_D2]) sum_d2 <= total[1][0][39:0];
@@ -890,19 +902,30 @@ module rlm_smooth_inv (
 
     // Rounded partial sums of the inverse
     always_ff @(posedge gated[G_P10]) partial10 <= {rounded[1][1], rounded[1][0]};
-    always_ff @(posedge gated[G_P20_RE]) partial20[17:0] <= rounded[1][0];
-    always_ff @(posedge gated[G_P20_IM]) partial20[35:18] <= rounded[0][0];
+    logic [17:0] partial20_real;
+    logic [17:0] partial20_imag;
+    logic [17:0] partial30_real;
+    logic [17:0] partial30_imag;
+    logic [17:0] partial31_real;
+    logic [17:0] partial31_imag;
+
+    always_ff @(posedge gated[G_P20_RE]) partial20_real <= rounded[1][0];
+    always_ff @(posedge gated[G_P20_IM]) partial20_imag <= rounded[0][0];
     always_ff @(posedge gated[G_P21]) partial21 <= {rounded[0][1], rounded[0][0]};
 
     always_ff @(posedge gated[G_P3X_RE]) begin
-        partial30[17:0] <= rounded[0][0];
-        partial31[17:0] <= rounded[1][0];
+        partial30_real <= rounded[0][0];
+        partial31_real <= rounded[1][0];
     end
 
     always_ff @(posedge gated[G_P3X_IM]) begin
-        partial30[35:18] <= rounded[0][0];
-        partial31[35:18] <= rounded[1][0];
+        partial30_imag <= rounded[0][0];
+        partial31_imag <= rounded[1][0];
     end
+
+    assign partial20 = {partial20_imag, partial20_real};
+    assign partial30 = {partial30_imag, partial30_real};
+    assign partial31 = {partial31_imag, partial31_real};
 
     always_ff @(posedge gated[G_P32]) partial32 <= {rounded[0][1], rounded[0][0]};
 

@@ -27,7 +27,7 @@ $(VECTORS): vectors.py $(ROOT)/model/rlm_numerics.py
 	python3 vectors.py --output $@ --seed 1 --blocks 400
 
 $(BINARY): $(SOURCES)
-	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-MULTIDRIVEN \
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
 	    --top-module smooth_inv_tb -Mdir $(BUILD)/obj -o Vsmooth_inv_tb $(SOURCES)
 
 ARGS_plain := +stall=0 +wait=0 +gap=0
