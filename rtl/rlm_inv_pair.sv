@@ -92,7 +92,6 @@ module rlm_inv_pair (
     logic [1:0]       carry_in;
     logic [1:0]       fits_plain;
     logic [1:0]       fits_carried;
-    logic [1:0]       fits;
     logic [1:0]       sign;
 
     assign addend_a[0] = held_dot ? merge_sum[1] : held_sum[0];
@@ -109,11 +108,39 @@ module rlm_inv_pair (
         assign total[t] = {carry_in[t] ? high_carried[t] : high_plain[t], low[t][33:0]};
         assign sign[t] = total[t][49];
 
-        // Binary point at bit 17, 18-bit saturation
         assign fits_plain[t] = (high_plain[t] == 16'h0000) | (high_plain[t] == 16'hFFFF);
         assign fits_carried[t] = (high_carried[t] == 16'h0000) | (high_carried[t] == 16'hFFFF);
-        assign fits[t] = carry_in[t] ? fits_carried[t] : fits_plain[t];
-        assign rounded[t] = fits[t] ? total[t][34:17] : {sign[t], {17{~sign[t]}}};
+    end
+
+    // ------------------------------------------------------------------
+    // Rounded results, binary point at bit 17, 18-bit saturation
+    // ------------------------------------------------------------------
+
+    // The rounded value drives many registers, so it is selected late by
+    // the carry out of the 17 fraction bits. Both candidates are formed
+    // from bits 17 to 33 added with and without that carry.
+    logic [1:0]            fraction_carry;
+    logic [1:0][1:0][17:0] middle;
+    logic [1:0][1:0][17:0] candidate;
+
+    for (genvar t = 0; t < 2; t++) begin : g_round
+        logic [17:0] fraction_sum;
+
+        assign fraction_sum = {1'b0, addend_a[t][16:0]} + {1'b0, addend_b[t][16:0]};
+        assign fraction_carry[t] = fraction_sum[17];
+        assign middle[t][0] = {1'b0, addend_a[t][33:17]} + {1'b0, addend_b[t][33:17]};
+        assign middle[t][1] = {1'b0, addend_a[t][33:17]} + {1'b0, addend_b[t][33:17]} + 18'd1;
+
+        for (genvar c = 0; c < 2; c++) begin : g_candidate
+            logic [15:0] upper;
+            logic        upper_fits;
+
+            assign upper = middle[t][c][17] ? high_carried[t] : high_plain[t];
+            assign upper_fits = middle[t][c][17] ? fits_carried[t] : fits_plain[t];
+            assign candidate[t][c] = upper_fits ? {upper[0], middle[t][c][16:0]} : {upper[15], {17{~upper[15]}}};
+        end
+
+        assign rounded[t] = fraction_carry[t] ? candidate[t][1] : candidate[t][0];
     end
 
     // ------------------------------------------------------------------
