@@ -40,4 +40,10 @@ run_%: $(VECTORS) $(BINARY)
 	$(BINARY) +vectors=$(VECTORS) $(ARGS_$*) | tee $(BUILD)/$*.txt
 	grep -q "^PASS" $(BUILD)/$*.txt
 
-.PHONY: test
+# Stand-alone synthesis and register-to-register timing at SS
+synth:
+	mkdir -p $(ROOT)/build/smooth_inv/synth
+	TMPDIR=/tmp yosys -q -l $(ROOT)/build/smooth_inv/synth/yosys.log -c synth.tcl
+	sta -no_splash -exit sta.tcl | tee $(ROOT)/build/smooth_inv/synth/sta.txt
+
+.PHONY: test synth
