@@ -48,7 +48,18 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+case=workload"
+      "+case=workload",
+      "+case=workload12",
+      "+case=workload +stall=30 +seed=1",
+      "+case=falling",
+      "+case=overlong +then=overlong_gap",
+      "+case=bank",
+      "+case=config",
+      "+case=unconfigured",
+      "+case=extremes",
+      "+case=reset_post +before=workload +reset_after=600 +sweep_reset=100",
+      "+case=reset_post +before=config +reset_after=65 +stall=60 +seed=3",
+      "+case=reset_post +before=random +resets=4 +stall=25 +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,7 +38,7 @@ following table with the tests and runs that cover them.
        part's write-back, and the result depends on the gap before RE 97.
      - High
      - The history is read when the unit takes the RB. Takes are at least
-       38 cycles apart and the write-back follows 6 cycles after a take.
+       38 cycles apart and the write-back follows 8 cycles after a take.
      - Bench runs ``overlong`` and ``overlong_gap``, compared with the
        model.
    * - DR-3

@@ -146,8 +146,8 @@ history slot is {resource[2:0], rb_index[5:0]}. Slot bit 8 (resource bit
 2) selects the bank pair and bits [7:0] the address, and each pair holds
 one 256-bit history word per address. The history is read when the
 smoothing and inversion unit takes an RB from the hold register, and is
-written back 6 cycles later. The unit takes RBs at least 38 cycles apart,
-so every history read follows the previous write-back by at least 32
+written back 8 cycles later. The unit takes RBs at least 38 cycles apart,
+so every history read follows the previous write-back by at least 30
 cycles. This holds also for the remainder of an overlong RB, which has the
 same slot.
 
