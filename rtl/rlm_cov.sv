@@ -26,50 +26,24 @@ module rlm_cov (
 );
 
     // ------------------------------------------------------------------
-    // Operands
+    // Element map
     // ------------------------------------------------------------------
 
-    // Every element is a sum of two products, first_a * first_b plus or
-    // minus second_a * second_b, in the element order of the sums bus. The
-    // imaginary parts of the pairs subtract.
-    logic signed    [9:0]   real_part   [4];
-    logic signed    [9:0]   imag_part   [4];
-    logic signed    [9:0]   first_a     [16];
-    logic signed    [9:0]   first_b     [16];
-    logic signed    [9:0]   second_a    [16];
-    logic signed    [9:0]   second_b    [16];
+    // Every element is a sum of two products of residual components
+    // (I0, Q0, I1, Q1 and so on), first_a * first_b plus or minus
+    // second_a * second_b. Units pair two elements whose b operands are
+    // the same antenna's I and Q, so that only the a operands change with
+    // the phase and the Booth digits never do.
+    localparam int FIRST_A      [16] = '{0, 2, 4, 6, 2, 3, 0, 5, 2, 5, 6, 7, 6, 7, 4, 7};
+    localparam int SECOND_A     [16] = '{1, 3, 5, 7, 3, 2, 1, 4, 3, 4, 7, 6, 7, 6, 5, 6};
+    localparam int ELEMENT0     [8]  = '{0, 7, 4, 1, 13, 2, 6, 3};
+    localparam int ELEMENT1     [8]  = '{5, 11, 10, 9, 12, 15, 8, 14};
+    localparam int ANTENNA_B    [8]  = '{0, 0, 0, 1, 1, 2, 2, 3};
 
-    for (genvar antenna = 0; antenna < 4; antenna++) begin : g_split
-        assign real_part[antenna] = re_residual[20*antenna +: 10];
-        assign imag_part[antenna] = re_residual[20*antenna + 10 +: 10];
-    end
+    logic signed [9:0] component [8];
 
-    always_comb begin
-        int element;
-
-        for (int antenna = 0; antenna < 4; antenna++) begin
-            first_a[antenna] = real_part[antenna];
-            first_b[antenna] = real_part[antenna];
-            second_a[antenna] = imag_part[antenna];
-            second_b[antenna] = imag_part[antenna];
-        end
-
-        element = 4;
-        for (int row = 1; row < 4; row++) begin
-            for (int column = 0; column < row; column++) begin
-                first_a[element] = real_part[row];
-                first_b[element] = real_part[column];
-                second_a[element] = imag_part[row];
-                second_b[element] = imag_part[column];
-
-                first_a[element + 1] = imag_part[row];
-                first_b[element + 1] = real_part[column];
-                second_a[element + 1] = real_part[row];
-                second_b[element + 1] = imag_part[column];
-
-                element = element + 2;
-            end
-        end
+    for (genvar index = 0; index < 8; index++) begin : g_component
+        assign component[index] = re_residual[10*index +: 10];
     end
 
     // ------------------------------------------------------------------
@@ -77,7 +51,8 @@ module rlm_cov (
     // ------------------------------------------------------------------
 
     // Both products of an element are formed as radix-4 Booth rows and
-    // reduced to a sum and a carry word, which are registered. Rows are
+    // reduced to three words, which are registered. The last carry-save
+    // level and the carry add follow in the second stage. Rows are
     // kept modulo 2**21, which holds every element term exactly. Each row
     // carries its sign as an inverted top bit, and the -2**10 that this
     // leaves per row is summed into the constant ROW_OFFSET.
@@ -123,8 +98,8 @@ module rlm_cov (
     // Phase
     // ------------------------------------------------------------------
 
-    // Each of the 8 product units forms element u in the cycle of
-    // re_valid (phase 0) and element u + 8 in the next advancing cycle
+    // Each of the 8 product units forms its ELEMENT0 in the cycle of
+    // re_valid (phase 0) and its ELEMENT1 in the next advancing cycle
     // (phase 1). re_residual and the RB fields hold until the next
     // re_valid, which comes at least two advancing cycles later.
     logic   phase;
@@ -166,6 +141,7 @@ module rlm_cov (
     logic           product_clk;
     logic   [20:0]  sum_a   [8];
     logic   [20:0]  carry_a [8];
+    logic   [20:0]  spare_a [8];
 
     rlm_clock_gate u_product_gate (
         .clk        (clk),
@@ -175,6 +151,11 @@ module rlm_cov (
     );
 
     for (genvar unit = 0; unit < 8; unit++) begin : g_first
+        localparam int  LOW     = ELEMENT0[unit];
+        localparam int  HIGH    = ELEMENT1[unit];
+        localparam logic INVERT_LOW  = (LOW >= 4) && (LOW % 2 == 1);
+        localparam logic INVERT_HIGH = (HIGH >= 4) && (HIGH % 2 == 1);
+
         logic signed    [9:0]   unit_first_a;
         logic signed    [9:0]   unit_first_b;
         logic signed    [9:0]   unit_second_a;
@@ -185,13 +166,12 @@ module rlm_cov (
         logic           [41:0]  level2  [2];
         logic           [41:0]  level3  [2];
         logic           [41:0]  level4;
-        logic           [41:0]  level5;
 
-        assign unit_first_a = phase ? first_a[unit + 8] : first_a[unit];
-        assign unit_first_b = phase ? first_b[unit + 8] : first_b[unit];
-        assign unit_second_a = phase ? second_a[unit + 8] : second_a[unit];
-        assign unit_second_b = phase ? second_b[unit + 8] : second_b[unit];
-        assign invert = (unit % 2 == 1) && (phase || unit >= 4);
+        assign unit_first_a = phase ? component[FIRST_A[HIGH]] : component[FIRST_A[LOW]];
+        assign unit_second_a = phase ? component[SECOND_A[HIGH]] : component[SECOND_A[LOW]];
+        assign unit_first_b = component[2*ANTENNA_B[unit]];
+        assign unit_second_b = component[2*ANTENNA_B[unit] + 1];
+        assign invert = phase ? INVERT_HIGH : INVERT_LOW;
 
         // Rows 0 to 4 from the first product, 5 to 9 from the second, and
         // row 10 holds the +1 of every inverted row, two per digit, above
@@ -223,11 +203,11 @@ module rlm_cov (
         assign level3[0] = carry_save(level2[0][20:0], level2[0][41:21], level2[1][20:0]);
         assign level3[1] = carry_save(level2[1][41:21], row[9], row[10]);
         assign level4 = carry_save(level3[0][20:0], level3[0][41:21], level3[1][20:0]);
-        assign level5 = carry_save(level4[20:0], level4[41:21], level3[1][41:21]);
 
         always_ff @(posedge product_clk) begin
-            sum_a[unit] <= level5[20:0];
-            carry_a[unit] <= level5[41:21];
+            sum_a[unit] <= level4[20:0];
+            carry_a[unit] <= level4[41:21];
+            spare_a[unit] <= level3[1][41:21];
         end
     end
 
@@ -246,8 +226,12 @@ module rlm_cov (
     );
 
     for (genvar unit = 0; unit < 8; unit++) begin : g_second
+        logic [41:0] level5;
+
+        assign level5 = carry_save(sum_a[unit], carry_a[unit], spare_a[unit]);
+
         always_ff @(posedge term_clk) begin
-            term_b[unit] <= sum_a[unit] + carry_a[unit];
+            term_b[unit] <= level5[20:0] + level5[41:21];
         end
     end
 
@@ -257,7 +241,7 @@ module rlm_cov (
 
     // The accumulators are never cleared. An RB starts from zero when
     // empty is set, which reset and every close do. Each unit's adder
-    // serves accumulator u in phase 0 and u + 8 in phase 1.
+    // serves its lower accumulator in phase 0 and its upper one in phase 1.
     logic               lower_clk;
     logic               upper_clk;
     logic               empty;
@@ -348,20 +332,21 @@ module rlm_cov (
         .gated_clk  (hold_upper_clk)
     );
 
-    logic [223:0] hold_lower;
-    logic [223:0] hold_upper;
+    logic [27:0] hold_lower [8];
+    logic [27:0] hold_upper [8];
 
     for (genvar unit = 0; unit < 8; unit++) begin : g_hold
         always_ff @(posedge hold_lower_clk) begin
-            hold_lower[28*unit +: 28] <= total[unit];
+            hold_lower[unit] <= total[unit];
         end
 
         always_ff @(posedge hold_upper_clk) begin
-            hold_upper[28*unit +: 28] <= total[unit];
+            hold_upper[unit] <= total[unit];
         end
-    end
 
-    assign hold_sums = {hold_upper, hold_lower};
+        assign hold_sums[28*ELEMENT0[unit] +: 28] = hold_lower[unit];
+        assign hold_sums[28*ELEMENT1[unit] +: 28] = hold_upper[unit];
+    end
 
     always_ff @(posedge hold_upper_clk) begin
         hold_count <= count_a;
