@@ -72,10 +72,22 @@ module rlm_ingest #(
     logic           accept_re;
     logic           accept_close;
 
-    // Only tuser[1:0] reaches s_axis_tready, through one gate level, so
-    // that non-closing REs pass while a closing RE is held. The ready
-    // flags clear one cycle into a reset, so reset gates them directly.
-    assign s_axis_tready = ~reset & advance & (ready_close | (ready_config & s_axis_tuser[0]) | (ready_open & ~s_axis_tuser[1]));
+    // tuser[1:0] reaches s_axis_tready, so that non-closing REs pass
+    // while a closing RE is held. This port-to-port path has about 100 ps,
+    // so the ready terms are gated by advance and reset ahead of the
+    // last gate, and kept as nets to hold that structure through mapping. The ready flags clear one cycle into a reset, which is
+    // why reset gates them too.
+    logic ready_gate;
+
+    (* keep *) logic ready_any;
+    (* keep *) logic ready_unless_close;
+    (* keep *) logic ready_if_config;
+
+    assign ready_gate = advance & ~reset;
+    assign ready_any = ready_gate & ready_close;
+    assign ready_unless_close = ready_gate & ready_open;
+    assign ready_if_config = ready_gate & ready_config;
+    assign s_axis_tready = ready_any | (ready_if_config & s_axis_tuser[0]) | (ready_unless_close & ~s_axis_tuser[1]);
 
     assign forced = (count == 7'd95);
     assign accept = s_axis_tvalid & s_axis_tready;
