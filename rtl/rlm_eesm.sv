@@ -43,22 +43,48 @@ module rlm_eesm (
         .next_resource  (next_resource)
     );
 
-    // The 1/beta of an occasion's last RE is kept from the input, so it
-    // need not travel down the term pipeline. Occasion ends are at least
-    // one RB apart, much longer than the pipeline.
-    logic           end_beta_clk;
+    // The 1/beta of an occasion's last RE is queued at the input, so it
+    // need not travel down the term pipeline. Two entries are enough,
+    // because at most two occasion ends are in the eight term stages at
+    // a time.
+    logic           beta_write;
+    logic           beta_read;
+    logic   [31:0]  end_betas;
     logic   [15:0]  end_beta;
 
-    rlm_clock_gate u_end_beta_gate (
-        .clk        (clk),
-        .enable     (advance & sinr_valid & sinr_tag[3]),
-        .scan_en    (scan_en),
-        .gated_clk  (end_beta_clk)
-    );
-
-    always_ff @(posedge end_beta_clk) begin
-        end_beta <= sinr_tag[19:4];
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beta_write <= 1'b0;
+            beta_read <= 1'b0;
+        end else if (advance) begin
+            if (sinr_valid & sinr_tag[3]) begin
+                beta_write <= ~beta_write;
+            end
+            if (term_valid & term_end) begin
+                beta_read <= ~beta_read;
+            end
+        end
     end
+
+    for (genvar index = 0; index < 2; index++) begin : g_end_beta
+        logic           end_beta_clk;
+        logic   [15:0]  beta;
+
+        rlm_clock_gate u_end_beta_gate (
+            .clk        (clk),
+            .enable     (advance & sinr_valid & sinr_tag[3] & (beta_write == index)),
+            .scan_en    (scan_en),
+            .gated_clk  (end_beta_clk)
+        );
+
+        always_ff @(posedge end_beta_clk) begin
+            beta <= sinr_tag[19:4];
+        end
+
+        assign end_betas[16*index +: 16] = beta;
+    end
+
+    assign end_beta = end_betas[16*beta_read +: 16];
 
     // ------------------------------------------------------------------
     // Sums and counts per resource
@@ -122,12 +148,28 @@ module rlm_eesm (
     end
 
     // ------------------------------------------------------------------
-    // Finished occasion
+    // Finished occasions
     // ------------------------------------------------------------------
 
-    // A finished occasion is held apart from the sums, so the next RE of
-    // the same resource can be summed while the dB conversion runs.
+    // A finished occasion waits in its own register until the dB
+    // conversion is free, and then moves to the converting register, which
+    // holds it for the 16 cycles of the conversion. Results therefore
+    // leave in the order of the occasion ends.
+    //
+    // The smoothing unit loads factors at least 38 cycles apart. Two
+    // occasion ends therefore come closer than that (down to C cycles)
+    // only when a short RB follows a long one, and the next end is at
+    // least 34 cycles after the second. A conversion frees the waiting
+    // entry at most 18 cycles after the first end, so one entry is enough.
     logic           finish;
+    logic           waiting_valid;
+    logic           waiting_clk;
+    logic   [29:0]  waiting_total;
+    logic   [12:0]  waiting_count;
+    logic   [15:0]  waiting_beta;
+    logic   [2:0]   waiting_resource;
+    logic           converting;
+    logic           move;
     logic           finished_clk;
     logic   [29:0]  finished_total;
     logic   [12:0]  finished_count;
@@ -135,27 +177,50 @@ module rlm_eesm (
     logic   [2:0]   finished_resource;
     logic           start;
 
-    assign finish = advance & term_valid & term_end;
+    assign finish = term_valid & term_end;
+    assign move = waiting_valid & ~start & ~converting;
+
+    rlm_clock_gate u_waiting_gate (
+        .clk        (clk),
+        .enable     (advance & finish),
+        .scan_en    (scan_en),
+        .gated_clk  (waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk) begin
+        waiting_total <= sum_next;
+        waiting_count <= count_next;
+        waiting_beta <= end_beta;
+        waiting_resource <= term_resource;
+    end
 
     rlm_clock_gate u_finished_gate (
         .clk        (clk),
-        .enable     (finish),
+        .enable     (advance & move),
         .scan_en    (scan_en),
         .gated_clk  (finished_clk)
     );
 
     always_ff @(posedge finished_clk) begin
-        finished_total <= sum_next;
-        finished_count <= count_next;
-        finished_beta <= end_beta;
-        finished_resource <= term_resource;
+        finished_total <= waiting_total;
+        finished_count <= waiting_count;
+        finished_beta <= waiting_beta;
+        finished_resource <= waiting_resource;
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
+            waiting_valid <= 1'b0;
             start <= 1'b0;
         end else if (advance) begin
-            start <= term_valid & term_end;
+            waiting_valid <= finish | (waiting_valid & ~move);
+            start <= move;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset && advance && finish) begin
+            finish_while_full: assert (!waiting_valid || move);
         end
     end
 
@@ -173,6 +238,7 @@ module rlm_eesm (
         .count          (finished_count),
         .beta_inverse   (finished_beta),
         .resource       (finished_resource),
+        .busy           (converting),
         .result_valid   (result_valid),
         .result         (result)
     );

@@ -12,6 +12,7 @@ module rlm_eesm_db (
     input  logic    [12:0]  count,
     input  logic    [15:0]  beta_inverse,
     input  logic    [2:0]   resource,
+    output logic            busy,
     output logic            result_valid,
     output logic    [31:0]  result
 );
@@ -45,10 +46,10 @@ module rlm_eesm_db (
         end
     end
 
+    assign busy = (phase != IDLE);
     assign result_valid = done & advance;
 
-    // Occasion ends are at least one RB apart, so a conversion never
-    // starts while the previous one runs.
+    // The caller starts a conversion only when the previous one is done.
     always_ff @(posedge clk) begin
         if (!reset && advance && start) begin
             start_while_busy: assert (phase == IDLE);
@@ -148,7 +149,7 @@ module rlm_eesm_db (
 
     always_ff @(posedge pipe_clk) begin
         ln_high <= mean[20:0] * 4'd11;
-        ln_middle <= mean[20:0] * 3'd5;
+        ln_middle <= 24'({mean[20:0], 2'b00}) + 24'(mean[20:0]);
         ln_low <= mean[20:0] * 6'd50;
     end
 
@@ -183,7 +184,7 @@ module rlm_eesm_db (
     always_ff @(posedge pipe_clk) begin
         level <= $signed({1'b0, logarithm}) - $signed(log_beta);
         db_high <= level * $signed(7'd48);
-        db_middle <= level * $signed(5'd10);
+        db_middle <= (26'(level) <<< 3) + (26'(level) <<< 1);
         db_low <= level * $signed(7'd35);
     end
 

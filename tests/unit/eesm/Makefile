@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 ROOT    := ../../..
-BUILD   := $(ROOT)/build/sinr/unit_eesm
+BUILD   ?= $(ROOT)/build/eesm/unit
 VECTORS := $(BUILD)/vectors
 
 SOURCES := $(ROOT)/rtl/rlm_eesm.sv \
@@ -26,6 +26,7 @@ vectors:
 	python3 vectors.py --output-dir $(VECTORS) --seed 1
 
 build:
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --assert --top-module eesm_tb \
 	    -Mdir $(BUILD)/obj -o Veesm_tb $(SOURCES)
 

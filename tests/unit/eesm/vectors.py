@@ -79,21 +79,27 @@ def main():
     def emit(kind, gap, sinr=0, tag=0):
         events.append((kind << 76) | (gap << 64) | (tag << 32) | sinr)
 
-    def send_rb(resource, length, ends, beta_style=None, sinr_value=None):
+    def send_rb(resource, length, ends, beta_style=None, sinr_value=None, last_gap=None, kept=True):
         for number in range(length):
             last = number == length - 1
             beta = random_beta(rng) if beta_style is None else beta_style
             sinr = random_sinr(rng) if sinr_value is None else sinr_value
             occasion_end = ends and last
             tag = (int(last) << 20) | (beta << 4) | (int(occasion_end) << 3) | resource
-            gap = 0 if rng.random() < 0.7 else rng.randint(1, 6)
+            if last and last_gap is not None:
+                gap = last_gap
+            else:
+                gap = 0 if rng.random() < 0.7 else rng.randint(1, 6)
             emit(KIND_RE, gap, sinr, tag)
             result = accounts.add(sinr, resource, occasion_end, beta)
-            if result is not None:
+            if result is not None and kept:
                 results.append(result)
 
-    # extremes: empty sum, 1/beta of zero, a lone RE. Occasion ends are
-    # at least one RB of 12 REs apart, as at the block's input.
+    def reset(gap):
+        emit(KIND_RESET, gap)
+        accounts.clear()
+
+    # extremes: empty sum, 1/beta of zero, a lone RE
     send_rb(1, 12, True, sinr_value=(1 << 26) - 1)
     send_rb(2, 12, True, beta_style=0)
     send_rb(6, 12, False)
@@ -109,13 +115,35 @@ def main():
             send_rb(resource, 96, False)
             send_rb(resource, 1, True)
 
+    # Occasion ends 4, 8 and 12 cycles apart, the second closing a short
+    # RB of the same or another resource. The next end follows at least
+    # 34 cycles later.
+    for spacing in (4, 8, 12):
+        for _ in range(40):
+            first = rng.randrange(RESOURCES)
+            second = first if rng.random() < 0.3 else rng.randrange(RESOURCES)
+            if rng.random() < 0.5:
+                send_rb(second, rng.choice([12, 24]), False)
+            send_rb(first, rng.choice([1, 2, 12, 24, 96]), True, last_gap=spacing - 4)
+            send_rb(second, 1, True, last_gap=30)
+
     # reset in the middle of occasions, then full occasions
     for resource in range(RESOURCES):
         send_rb(resource, 12, False)
-    emit(KIND_RESET, 40)
-    accounts.clear()
+    reset(40)
     for resource in range(RESOURCES):
         send_rb(resource, 12, True)
+
+    # Reset with two occasion ends 4 cycles apart in the unit, while both
+    # are in the term pipeline, while one converts and one waits, and after
+    # the first result. Every result is at least 8 cycles from the reset.
+    for reset_gap, first_kept in ((0, False), (14, False), (25, True)):
+        send_rb(2, 12, False)
+        send_rb(2, 12, True, last_gap=0, kept=first_kept)
+        send_rb(6, 1, True, last_gap=0, kept=False)
+        reset(reset_gap)
+        send_rb(2, 12, True, last_gap=0)
+        send_rb(6, 1, True, last_gap=30)
 
     # count cap: one occasion of more than 8191 REs
     for _ in range(85):
