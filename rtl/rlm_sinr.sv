@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module rlm_sinr #(
-    parameter int NUM_SLICES = 12
+    parameter int NUM_SLICES = 10
 ) (
     input  logic            s_axis_tvalid,
     output logic            s_axis_tready,
