@@ -207,9 +207,9 @@ those of an unstalled run of the same beats.
 The inverse factor of every RB is ready at most 57 advancing cycles after
 its closing RE is accepted. To keep this bound, the closing RE of an RB
 that is shorter than the RB before it can be held. A drop of D REs between
-consecutive RBs holds the closing RE by about C D - 15 cycles at C = 4,
-so a drop of up to 3 REs is free, and every further RE of the drop costs
-about C cycles of input time (96 then 12 costs about 321 cycles). The
+consecutive RBs holds the closing RE by C D - 17 cycles at C = 4,
+so a drop of up to 4 REs is free, and every further RE of the drop costs
+C cycles of input time (96 then 12 costs 319 cycles). The
 derivation is in the specification (section 4.4). Equal-length and
 rising RBs of 12 REs or more are never held. RBs of fewer than 12 REs can
 be held whatever their neighbours, because the smoothing and inversion

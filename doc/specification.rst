@@ -186,6 +186,14 @@ The history read overlaps the mean. The margin is 57 - 43 = 14 cycles.
 An RTL assertion checks the bound on every RB, from ``rb_close_accept``
 to ``factor_load``.
 
+The RTL spends its cycles as follows. The covariance engine shares its
+product units over two phases of each RE, so the hold register is valid
+6 cycles after the closing RE is accepted. The smoothing and inversion
+unit presents the factor 34 cycles after it takes the RB and the engine
+loads it in that cycle, so the shortest time from a closing RE to its
+factor load is 6 + 34 = 40 cycles. The engine reads the RB's first RE in
+the cycle after the load.
+
 4.2  Occupancy of the smoothing and inversion unit
 --------------------------------------------------
 
@@ -222,21 +230,22 @@ sustained stream of them runs at one RE every C cycles. Shorter RBs can
 be held whatever their neighbours, because the unit takes an RB at most
 every 38 cycles.
 
-The cost on falling lengths follows from the hand-over. Let RB A of N_A REs close at T and RB B of
-N_B = N_A - D REs follow it without gaps, and let L be the unit's latency
-(43). The last RE of A is read at T + L + C(N_A - 1), so B's factor loads
-at T + L + C(N_A - 1) + 3 at the earliest. B closes at T + C N_B, and the
-bound requires
+The cost on falling lengths follows from the hand-over. Let RB A of N_A
+REs close at T and RB B of N_B = N_A - D REs follow it without gaps, and
+let L be the time from a closing RE to its factor load (40 in the RTL).
+A's first RE is read at T + L + 1 and its last at T + L + 1 + C(N_A - 1),
+so B's factor loads at T + L + 4 + C(N_A - 1) at the earliest. B closes
+at T + C N_B, and the bound requires
 
 ::
 
-    L + C(N_A - 1) + 3  <=  C N_B + 57
-    C D                 <=  57 - L - 3 + C      = 15 at C = 4, L = 43
+    L + 4 + C(N_A - 1)  <=  C N_B + 57
+    C D                 <=  57 - L - 4 + C      = 17 at C = 4, L = 40
 
-A drop of up to 3 REs is therefore free at C = 4. A larger drop holds
-B's closing RE by C D - 15 cycles, which is about C cycles of input time
-for each RE of the drop beyond 3. For example, 17 REs followed by 12
-costs 5 cycles, and 96 followed by 12 costs 321 cycles.
+A drop of up to 4 REs is therefore free at C = 4. A larger drop holds
+B's closing RE by C D - 17 cycles, which is about C cycles of input time
+for each RE of the drop beyond 4. For example, 17 REs followed by 12
+costs 3 cycles, and 96 followed by 12 costs 319 cycles.
 
 4.5  RE buffer occupancy
 ------------------------
