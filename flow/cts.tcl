@@ -1,0 +1,193 @@
+# ------------------------------------------------------------------
+# cts.tcl  Clock tree, post-tree constraints and timing repair
+# ------------------------------------------------------------------
+
+source flow/config.tcl
+source flow/backend_common.tcl
+set_thread_count $thread_count
+file mkdir $::env(REPORT_DIR)
+set report $::env(REPORT_DIR)/cts
+
+read_db $::env(INPUT_DB)
+load_corners
+read_sdc $flow_sdc
+set_backend_parasitics
+set_backend_dont_use
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own and
+# clock them well before the flops. Their clock pins are taken off the
+# net here and hung on the register tree after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend sram_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
+
+# ------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------
+
+set clock_buffers [list BUFx4_ASAP7_75t_$vt_suffix BUFx8_ASAP7_75t_$vt_suffix BUFx12_ASAP7_75t_$vt_suffix]
+clock_tree_synthesis \
+    -root_buf            BUFx12_ASAP7_75t_$vt_suffix \
+    -buf_list            $clock_buffers \
+    -sink_clustering_enable \
+    -balance_levels \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# ------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Net at the top of the buffer chain above a net: the clock port's net
+# or the output of a clock gate.
+proc tree_source {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+# The port budgets move to a reference pin once the tree exists.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# Leaf buffers of the register tree with the top of their chain
+set leaves {}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves [list [$driver getInst] [tree_source $net]]
+            break
+        }
+    }
+}
+
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: flop clock arrival %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed first
+# from the net above the nearest leaf buffer. The long wire to the pin
+# makes that stage slow, so a feed moves up the tree while the SRAM is
+# clocked more than half a stage after the mean flop arrival.
+set sram_pins [dict create]
+foreach entry $sram_clocks {
+    lassign $entry iterm source
+    dict lappend sram_pins [[$iterm getInst] getName] $iterm $source
+}
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt_suffix]
+set offset [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+set buffers [dict create]
+dict for {name pins} $sram_pins {
+    lassign $pins first_pin source
+    lassign [$first_pin getAvgXY] found x y
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf $leaves {
+        lassign $leaf inst leaf_source
+        if {$leaf_source ne $source} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no leaf of $source near $name"
+    }
+
+    set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$name"]
+    set net [odb::dbNet_create $block "clk_sram_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach {iterm source} $pins {
+        $iterm connect $net
+    }
+    set macro_box [[$first_pin getInst] getBBox]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $offset}]
+    } else {
+        set x [expr {[$macro_box xMax] + $offset}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set buffers $name [list $buffer $source [get_pins $name/[[$first_pin getMTerm] getName]]]
+}
+
+set stage_delay 30.0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {name entry} $buffers {
+        lassign $entry buffer source clock_pin
+        set lateness [expr {[get_property $clock_pin arrival_max_rise] - $target}]
+        set feed [[$buffer findITerm A] getNet]
+        set driver [net_driver $feed]
+        if {$lateness > $stage_delay / 2 && [$feed getName] ne $source && $driver ne ""} {
+            [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+            incr moved
+        }
+    }
+    if {!$moved} break
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {name entry} $buffers {
+    lassign $entry buffer source clock_pin
+    puts [format "cts: %s clocked from %s, %+.1f ps from the mean flop arrival" $name \
+        [[[$buffer findITerm A] getNet] getName] [expr {[get_property $clock_pin arrival_max_rise] - $target}]]
+}
+
+report_backend_timing $report.pre_repair
+
+# ------------------------------------------------------------------
+# Repair at SS and FF
+# ------------------------------------------------------------------
+
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_backend_timing $report
+global_connect
+write_stage_db $::env(OUTPUT_DB)

@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------
+# eco.tcl  Repair round on the routed block and final views
+# ------------------------------------------------------------------
+
+source flow/config.tcl
+source flow/backend_common.tcl
+set_thread_count $thread_count
+file mkdir $::env(REPORT_DIR)
+set report $::env(REPORT_DIR)/eco
+set input  [file rootname $::env(INPUT_DB)]
+set output [file rootname $::env(OUTPUT_DB)]
+
+read_db $::env(INPUT_DB)
+load_corners
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_backend_parasitics
+set_backend_dont_use
+foreach corner [dict keys $backend_corners] {
+    read_spef -corner $corner $input.spef
+}
+report_backend_timing $report.before
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Violations left after routing
+# ------------------------------------------------------------------
+
+set violations 0
+foreach corner [dict keys $backend_corners] {
+    if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
+        incr violations
+    }
+}
+foreach kind {max_slew max_capacitance max_fanout} {
+    incr violations [sta::${kind}_violation_count]
+}
+puts "eco: $violations corner and electrical misses on the routed block"
+
+# ------------------------------------------------------------------
+# Repair round
+# ------------------------------------------------------------------
+
+if {$violations} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+    # Only new and resized cells may move in legalization.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Nets of changed cells lose their wires and are routed again.
+    set rerouted [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+            dict set rerouted [$net getName] 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report.congestion.rpt
+    puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
+
+    set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
+
+    set fillers {}
+    foreach vt $vt_flavours {
+        set suffix [string map {VT ""} $vt]
+        lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement
+    if {![design_is_routed]} {
+        error "eco: unrouted nets"
+    }
+}
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+write_stage_db $::env(OUTPUT_DB)
+write_def $output.def
+write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $output.v
+if {$violations} {
+    stream_gds $output.def $output.gds
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $output.spef
+    foreach corner [dict keys $backend_corners] {
+        read_spef -corner $corner $output.spef
+    }
+} else {
+    file copy -force $input.gds $output.gds
+    file copy -force $input.spef $output.spef
+}
+report_backend_timing $report

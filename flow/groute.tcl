@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------
+# groute.tcl  Global route, repair on routed parasitics, antennas
+# ------------------------------------------------------------------
+
+source flow/config.tcl
+source flow/backend_common.tcl
+set_thread_count $thread_count
+file mkdir $::env(REPORT_DIR)
+set report $::env(REPORT_DIR)/groute
+
+read_db $::env(INPUT_DB)
+load_corners
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_backend_parasitics
+set_backend_dont_use
+
+# ------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------
+
+# M1 carries the cell pins and rails, so signals start on M2. M8 and
+# M9 hold only the grid. The clock keeps to M4 and above, as its wire
+# estimate assumed.
+set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+
+# Less capacity on the crowded lower layers spreads the pin escapes.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-$signal_layer_max 0.15
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_backend_timing $report.pre_repair
+
+# ------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_timing.rpt
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $report.antenna.rpt]
+if {$antenna_nets} {
+    repair_antennas -iterations 5 -ratio_margin 20
+    check_placement
+    set antenna_nets [check_antennas -report_file $report.antenna.rpt]
+}
+puts "groute: $antenna_nets nets break an antenna rule"
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+check_placement
+estimate_parasitics -global_routing
+report_backend_timing $report
+global_connect
+write_stage_db $::env(OUTPUT_DB)

@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------
+# backend.mk  Scan stitch through GDS, ECO and sign-off
+# ------------------------------------------------------------------
+
+.PHONY: stitch cts groute route finish eco signoff-run signoff backend-checks test-backend-checks
+
+BACKEND_COMMON := $(CONFIG) flow/backend_common.tcl
+SIGNOFF_CONFIG := signoff/rlm_sinr.toml
+
+# Runs one stage script on the previous stage's database
+define backend_stage
+	INPUT_DB=$(1) OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) \
+	    $(OPENROAD) -log $(LOGS)/$(2).log flow/$(2).tcl
+endef
+
+# ------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------
+
+$(FLOW)/stitch.stamp: $(FLOW)/placed.odb FORCE
+	$(call stamp,$(CONFIG) flow/scan_stitch.tcl $(FLOW)/placed.odb)
+
+$(FLOW)/stitch.odb: $(FLOW)/stitch.stamp
+	$(call backend_stage,$(FLOW)/placed.odb,scan_stitch)
+
+stitch: $(FLOW)/stitch.odb
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+$(FLOW)/cts.stamp: $(FLOW)/stitch.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/cts.tcl $(SDC_FILES) $(FLOW)/stitch.odb)
+
+$(FLOW)/cts.odb: $(FLOW)/cts.stamp
+	$(call backend_stage,$(FLOW)/stitch.odb,cts)
+	@cat $(REPORTS)/cts.timing.txt
+
+cts: $(FLOW)/cts.odb
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+$(FLOW)/groute.stamp: $(FLOW)/cts.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/groute.tcl $(SDC_FILES) $(FLOW)/cts.odb)
+
+$(FLOW)/groute.odb: $(FLOW)/groute.stamp
+	$(call backend_stage,$(FLOW)/cts.odb,groute)
+	@cat $(REPORTS)/groute.timing.txt
+
+groute: $(FLOW)/groute.odb
+
+$(FLOW)/route.stamp: $(FLOW)/groute.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/droute.tcl $(FLOW)/groute.odb)
+
+$(FLOW)/route.odb: $(FLOW)/route.stamp
+	$(call backend_stage,$(FLOW)/groute.odb,droute)
+
+route: $(FLOW)/route.odb
+
+# ------------------------------------------------------------------
+# Fill, extraction, views and ECO
+# ------------------------------------------------------------------
+
+$(FLOW)/finish.stamp: $(FLOW)/route.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/finish.tcl $(SDC_FILES) $(FLOW)/route.odb)
+
+$(FLOW)/finish.odb: $(FLOW)/finish.stamp
+	$(call backend_stage,$(FLOW)/route.odb,finish)
+	@cat $(REPORTS)/finish.timing.txt
+
+finish: $(FLOW)/finish.odb
+
+$(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl $(SDC_FILES) $(FLOW)/finish.odb)
+
+# The ECO stage writes the sign-off views whether or not it had a
+# violation to mend, so the final files always come from it.
+$(FLOW)/final.odb: $(FLOW)/eco.stamp
+	$(call backend_stage,$(FLOW)/finish.odb,eco)
+	@cat $(REPORTS)/eco.timing.txt
+
+$(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.odb
+	@test -s $@
+
+eco: $(FLOW)/final.odb
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+signoff-run: $(FLOW)/final.odb $(FLOW)/final.gds $(FLOW)/synth.v
+	signoff run $(SIGNOFF_CONFIG)
+
+backend-checks: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.spef
+	FLOORPLAN_DB=$(FLOW)/scan.odb FINAL_DB=$(FLOW)/final.odb \
+	    $(OPENROAD) -log $(LOGS)/check_utilization.log scripts/check_utilization.tcl
+	$(OPENROAD) -log $(LOGS)/check_slvt.log -db $(FLOW)/final.odb scripts/check_slvt.tcl
+	SPEF=$(FLOW)/final.spef $(OPENROAD) -log $(LOGS)/check_skew.log -db $(FLOW)/final.odb scripts/check_skew.tcl
+	scripts/scan_shift_sim $(FLOW)/final.v --out build/scan_sim 2>&1 | tee $(LOGS)/scan_shift_sim.log
+
+# Both halves run even when the first fails, and either failure fails.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) backend-checks || status=1; \
+	exit $$status
+
+test-backend-checks: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.spef
+	bash scripts/test_backend_checks.sh
