@@ -56,8 +56,10 @@ set square [odb::Rect]
 $square init $x0 $y0 [expr {$x0 + $y1 - $y0}] $y1
 $block setCoreArea $square'
 
-floorplan_fault unplaced_macro utilization '
-[first_instance fakeram_256x128] setPlacementStatus NONE'
+floorplan_fault unplaced_history utilization '
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { $inst setPlacementStatus NONE }
+}'
 
 floorplan_fault pin_on_north pin_sides '
 set die [$block getDieArea]
