@@ -61,6 +61,7 @@ module rlm_sinr_tb;
     string          then_name     = "";
     int             random_resets = 1;
     int             stall_percent = 0;
+    int             stall_burst   = 1;
     int             seed          = 1;
     int             reset_after   = -1;
     int             reset_cycles  = RESET_CYCLES;
@@ -102,6 +103,8 @@ module rlm_sinr_tb;
     int             result_number = 0;
     int             last_progress = 0;
     int             drain_left    = 0;
+    int             ready_left    = 0;
+    int             ready_low     = 0;
 
     int             random_left   = 0;
     logic   [2:0]   random_resource;
@@ -117,6 +120,11 @@ module rlm_sinr_tb;
         random_state ^= random_state >> 17;
         random_state ^= random_state << 5;
         return random_state;
+    endfunction
+
+    // Uniform from 1 to 2 * mean - 1
+    function automatic int random_length(int mean);
+        return 1 + int'(next_random() % 32'(2 * (mean > 1 ? mean : 1) - 1));
     endfunction
 
     function automatic bit file_exists(string path);
@@ -193,6 +201,7 @@ module rlm_sinr_tb;
         void'($value$plusargs("then=%s", then_name));
         void'($value$plusargs("resets=%d", random_resets));
         void'($value$plusargs("stall=%d", stall_percent));
+        void'($value$plusargs("burst=%d", stall_burst));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("reset_after=%d", reset_after));
         void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -234,6 +243,10 @@ module rlm_sinr_tb;
         if (!done && (sweep_reset < 0 || sweep_reset >= SWEEP_CYCLES)) begin
             fail($sformatf("+sweep_reset=%0d does not fall inside the sweep", sweep_reset));
         end
+        if (!done && (stall_percent < 0 || stall_percent > 90 || stall_burst < 1)) begin
+            fail($sformatf("+stall=%0d must lie in 0 to 90 and +burst=%0d must be 1 or more",
+                           stall_percent, stall_burst));
+        end
         if (!done && reset_cycles < RESET_CYCLES) begin
             fail($sformatf("+reset_cycles=%0d is below the minimum of %0d", reset_cycles, RESET_CYCLES));
         end
@@ -241,8 +254,8 @@ module rlm_sinr_tb;
         next_source = before_name == "random" ? SOURCE_RANDOM : before_name != "" ? SOURCE_BEFORE : SOURCE_CASE;
         cycle_limit += 1600 * random_resets + 16 * (before_count + idle_total(before_count, 1'b1));
         if (!done) begin
-            $display("run: case %s, %0d beats, %0d results, before '%s', stall %0d%%, seed %0d, period %0d ps",
-                     case_name, case_count, expected_count, before_name, stall_percent, seed, period_ps);
+            $display("run: case %s, %0d beats, %0d results, before '%s', stall %0d%% in bursts of %0d, seed %0d, period %0d ps",
+                     case_name, case_count, expected_count, before_name, stall_percent, stall_burst, seed, period_ps);
         end
 
         forever begin
@@ -322,7 +335,8 @@ module rlm_sinr_tb;
                 return;
             end
         end
-        $display("checked: %0d beats accepted, %0d results matched, %0d cycles", beat_number, result_number, cycle);
+        $display("checked: %0d beats accepted, %0d results matched, %0d cycles, m_axis_tready low in %0d",
+                 beat_number, result_number, cycle, ready_low);
         done = 1'b1;
         $display("BENCH PASS");
         $finish;
@@ -480,7 +494,17 @@ module rlm_sinr_tb;
             end
 
             // Backpressure
-            m_axis_tready <= int'(next_random() % 100) >= stall_percent;
+            if (ready_left == 0 && stall_percent > 0) begin
+                ready_left = m_axis_tready ? random_length(stall_burst)
+                                           : random_length(stall_burst * (100 - stall_percent) / stall_percent);
+                m_axis_tready <= !m_axis_tready;
+            end
+            if (ready_left > 0) begin
+                ready_left--;
+            end
+            if (!m_axis_tready) begin
+                ready_low++;
+            end
         end
     end
 
