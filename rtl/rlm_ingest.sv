@@ -63,112 +63,22 @@ module rlm_ingest #(
     // Acceptance
     // ------------------------------------------------------------------
 
-    logic           ready_close;
-    logic           ready_open;
-    logic           ready_config;
+    logic           ready;
     logic   [6:0]   count;
     logic           forced;
     logic           accept;
     logic           accept_re;
     logic           accept_close;
 
-    // tuser[1:0] reaches s_axis_tready, so that non-closing REs pass
-    // while a closing RE is held. This port-to-port path has about 100 ps,
-    // so the ready terms are gated by advance and reset ahead of the
-    // last gate, and kept as nets to hold that structure through mapping. The ready flags clear one cycle into a reset, which is
-    // why reset gates them too.
-    logic ready_gate;
-
-    (* keep *) logic ready_any;
-    (* keep *) logic ready_unless_close;
-    (* keep *) logic ready_if_config;
-
-    assign ready_gate = advance & ~reset;
-    assign ready_any = ready_gate & ready_close;
-    assign ready_unless_close = ready_gate & ready_open;
-    assign ready_if_config = ready_gate & ready_config;
-    assign s_axis_tready = ready_any | (ready_if_config & s_axis_tuser[0]) | (ready_unless_close & ~s_axis_tuser[1]);
+    // s_axis_tready comes from registers alone, because the port budgets
+    // leave no room for a path from tuser. A closing RE that the
+    // admission rule holds waits in the input register instead.
+    assign s_axis_tready = ready & advance & ~reset;
 
     assign forced = (count == 7'd95);
     assign accept = s_axis_tvalid & s_axis_tready;
     assign accept_re = accept & ~s_axis_tuser[0];
     assign accept_close = accept_re & (s_axis_tuser[1] | forced);
-
-    // ------------------------------------------------------------------
-    // Admission state
-    // ------------------------------------------------------------------
-
-    logic   [2:0]   gap;
-    logic   [7:0]   used;
-    logic           pending;
-    logic   [9:0]   engine_free;
-    logic   [5:0]   take_floor;
-    logic   [9:0]   factor_ready;
-    logic   [9:0]   factor_load_time;
-    logic   [9:0]   engine_after;
-    logic           open_next;
-    logic           close_next;
-
-    // Predicted cycle of this RB's factor load, then the cycle from which
-    // the engine can load the next factor.
-    assign take_floor = (take_wait > WAIT_FLOOR) ? take_wait : WAIT_FLOOR;
-    assign factor_ready = 10'(take_floor) + LOAD_DELAY;
-    assign factor_load_time = (engine_free > factor_ready) ? engine_free : factor_ready;
-    assign engine_after = factor_load_time + DISPATCH_TAIL + SPACING_WIDE * 10'(count);
-
-    // The ready flags are registered, so they are set from the state one
-    // cycle ahead. A take in that cycle raises take_wait, which is why a
-    // pending RB blocks the close for one more cycle.
-    assign open_next = ~accept & (gap <= 3'd1) & ~sweep_busy & ~used[7];
-    assign close_next = ~pending & (take_wait <= WAIT_LIMIT_BITS) & (engine_free <= ENGINE_LIMIT);
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            ready_close <= 1'b0;
-            ready_open <= 1'b0;
-            ready_config <= 1'b0;
-            gap <= 3'd0;
-            count <= 7'd0;
-            used <= 8'd0;
-            pending <= 1'b0;
-            engine_free <= 10'd0;
-        end
-        else if (advance) begin
-            ready_close <= open_next & close_next;
-            ready_open <= open_next & ~forced;
-            ready_config <= open_next;
-
-            if (accept) begin
-                gap <= GAP_RELOAD;
-            end
-            else if (gap != 3'd0) begin
-                gap <= gap - 3'd1;
-            end
-
-            if (accept_close) begin
-                count <= 7'd0;
-            end
-            else if (accept_re) begin
-                count <= count + 7'd1;
-            end
-
-            used <= used + 8'(accept_re) - 8'(re_dispatch);
-
-            if (accept_close) begin
-                pending <= 1'b1;
-            end
-            else if (rb_take) begin
-                pending <= 1'b0;
-            end
-
-            if (accept_close) begin
-                engine_free <= engine_after;
-            end
-            else if (engine_free != 10'd0) begin
-                engine_free <= engine_free - 10'd1;
-            end
-        end
-    end
 
     // ------------------------------------------------------------------
     // Input register
@@ -182,6 +92,8 @@ module rlm_ingest #(
     logic           beat_close;
     logic           beat_first;
     logic   [6:0]   beat_count;
+    logic           close_allowed;
+    logic           beat_fire;
 
     rlm_clock_gate u_beat_gate (
         .clk        (clk),
@@ -199,12 +111,95 @@ module rlm_ingest #(
         beat_count <= count + 7'd1;
     end
 
+    // The beat leaves the input register when it is admitted. Only a
+    // closing RE can be held.
+    assign beat_fire = advance & beat_valid & (~beat_close | close_allowed);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             beat_valid <= 1'b0;
         end
+        else if (accept) begin
+            beat_valid <= 1'b1;
+        end
+        else if (beat_fire) begin
+            beat_valid <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Admission state
+    // ------------------------------------------------------------------
+
+    logic   [2:0]   gap;
+    logic   [7:0]   used;
+    logic           pending;
+    logic   [9:0]   engine_free;
+    logic   [5:0]   take_floor;
+    logic   [9:0]   factor_ready;
+    logic   [9:0]   factor_load_time;
+    logic   [9:0]   engine_after;
+    logic           close_fire;
+    logic           held_next;
+
+    assign close_fire = beat_fire & beat_close;
+
+    // Predicted cycle of this RB's factor load, then the cycle from which
+    // the engine can load the next factor. The admission flag is taken
+    // from the state one cycle before the close leaves the register, and
+    // the cycles below count from that state.
+    assign take_floor = (take_wait > WAIT_FLOOR) ? take_wait : WAIT_FLOOR;
+    assign factor_ready = 10'(take_floor) + LOAD_DELAY;
+    assign factor_load_time = (engine_free > factor_ready) ? engine_free : factor_ready;
+    assign engine_after = factor_load_time + DISPATCH_TAIL + SPACING_WIDE * 10'(beat_count - 7'd1);
+
+    // A take in the cycle of the decision raises take_wait one cycle
+    // later, which is why a pending RB blocks the close.
+    assign held_next = beat_valid & ~beat_fire;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ready <= 1'b0;
+            close_allowed <= 1'b0;
+            gap <= 3'd0;
+            count <= 7'd0;
+            used <= 8'd0;
+            pending <= 1'b0;
+            engine_free <= 10'd0;
+        end
         else if (advance) begin
-            beat_valid <= accept;
+            ready <= ~accept & ~held_next & (gap <= 3'd1) & ~sweep_busy & ~used[7];
+            close_allowed <= ~close_fire & ~pending & (take_wait <= WAIT_LIMIT_BITS) & (engine_free <= ENGINE_LIMIT);
+
+            if (accept) begin
+                gap <= GAP_RELOAD;
+            end
+            else if (gap != 3'd0) begin
+                gap <= gap - 3'd1;
+            end
+
+            if (accept_close) begin
+                count <= 7'd0;
+            end
+            else if (accept_re) begin
+                count <= count + 7'd1;
+            end
+
+            used <= used + 8'(beat_fire & ~beat_user[0]) - 8'(re_dispatch);
+
+            if (close_fire) begin
+                pending <= 1'b1;
+            end
+            else if (rb_take) begin
+                pending <= 1'b0;
+            end
+
+            if (close_fire) begin
+                engine_free <= engine_after;
+            end
+            else if (engine_free != 10'd0) begin
+                engine_free <= engine_free - 10'd1;
+            end
         end
     end
 
@@ -224,7 +219,7 @@ module rlm_ingest #(
     logic   [79:0]  residual;
 
     assign beat_config = beat_user[0];
-    assign beat_re = beat_valid & ~beat_config;
+    assign beat_re = beat_fire & ~beat_config;
     assign beat_resource = beat_user[5:3];
     assign occasion_end = beat_user[1] & beat_user[2];
 
@@ -258,7 +253,7 @@ module rlm_ingest #(
                 table_loading[entry] <= 16'd1;
                 table_beta[entry] <= 16'h1000;
             end
-            else if (advance & beat_valid & beat_config & (beat_resource == 3'(entry))) begin
+            else if (beat_fire & beat_config & (beat_resource == 3'(entry))) begin
                 table_shift[entry] <= beat_index[3:0];
                 table_loading[entry] <= beat_data[15:0];
                 table_beta[entry] <= beat_data[31:16];
@@ -286,7 +281,7 @@ module rlm_ingest #(
         end
     end
 
-    assign rb_close_accept = beat_valid & beat_close;
+    assign rb_close_accept = beat_re & beat_close;
 
     // ------------------------------------------------------------------
     // Output register to the covariance engine

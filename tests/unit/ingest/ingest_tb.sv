@@ -299,10 +299,8 @@ module ingest_tb;
     int         worst_latency = 0;
     int         held_cycles = 0;
     logic       accept;
-    logic       closing;
 
     assign accept = s_axis_tvalid & s_axis_tready;
-    assign closing = ~s_axis_tuser[0] & (s_axis_tuser[1] | (model_count == 95));
 
     always @(posedge clk) begin
         if (reset) begin
@@ -323,9 +321,6 @@ module ingest_tb;
                     fail("beats closer than the cadence");
                 end
                 last_accept = now;
-                if (closing) begin
-                    close_times.push_back(now);
-                end
                 if (!s_axis_tuser[0]) begin
                     occupancy++;
                 end
@@ -333,6 +328,11 @@ module ingest_tb;
             end
             else if (s_axis_tvalid && advance && !sweep_busy && !sweep_previous && now - last_accept >= SPACING && occupancy < 128) begin
                 held_cycles++;
+            end
+            // The bound counts from the admission of the close, which can
+            // wait in the input register.
+            if (rb_close_accept) begin
+                close_times.push_back(now);
             end
             if (re_dispatch) begin
                 occupancy--;
