@@ -173,17 +173,20 @@ RE to its result is not part of the interface.
 7.1  Input acceptance
 ---------------------
 
-``s_axis_tready`` is low in every cycle in which one of the conditions in
-the following table holds. The exact pattern of low cycles is not part of
-the interface beyond these rules and the guarantees of section 7.2.
+``s_axis_tready`` is driven from registers only, with no path from
+``s_axis_tuser`` or ``s_axis_tdata``. It is low in every cycle in which
+one of the conditions in the following table holds. The exact pattern of
+low cycles is not part of the interface beyond these rules and the
+guarantees of section 7.2.
 
 ================================  ===============================================
 Condition                         Duration
 ================================  ===============================================
 Cadence                           The C - 1 cycles after an accepted beat, so at
                                   most one beat is accepted every C cycles
-Admission                         Until the closing RE of an RB can be admitted
-                                  (section 7.3)
+Admission                         After a closing RE is accepted, until it can
+                                  be admitted (section 7.3). The RE waits in
+                                  the input register meanwhile.
 RE buffer full                    While 128 REs wait in the buffer
 Reset                             While the registered reset is asserted
 History sweep                     The 256 or more cycles after reset
@@ -205,8 +208,10 @@ those of an unstalled run of the same beats.
 ------------------------------------
 
 The inverse factor of every RB is ready at most 57 advancing cycles after
-its closing RE is accepted. To keep this bound, the closing RE of an RB
-that is shorter than the RB before it can be held. A drop of D REs between
+its closing RE is admitted, which is the cycle after it is accepted
+unless it is held. To keep this bound, the closing RE of an RB that is
+shorter than the RB before it can be held in the input register, and no
+further beat is accepted while it waits. A drop of D REs between
 consecutive RBs holds the closing RE by C D - 17 cycles at C = 4,
 so a drop of up to 4 REs is free, and every further RE of the drop costs
 C cycles of input time (96 then 12 costs 319 cycles). The

@@ -164,9 +164,10 @@ abstract views.
 ------------
 
 The inverse factor of an RB must be in the broadcast register at most 57
-advancing cycles after the RB's closing RE is accepted. The RE buffer
+advancing cycles after the RB's closing RE is admitted by the ingest
+(section 4.4). The RE buffer
 depth is sized to this bound. The budget is given in the following table,
-in advancing cycles after the closing RE is accepted.
+in advancing cycles after the closing RE is admitted.
 
 =================================================================  ======
 Step                                                               Cycles
@@ -188,7 +189,7 @@ to ``factor_load``.
 
 The RTL spends its cycles as follows. The covariance engine shares its
 product units over two phases of each RE, so the hold register is valid
-6 cycles after the closing RE is accepted. The smoothing and inversion
+6 cycles after the closing RE is admitted. The smoothing and inversion
 unit presents the factor 34 cycles after it takes the RB and the engine
 loads it in that cycle, so the shortest time from a closing RE to its
 factor load is 6 + 34 = 40 cycles. The engine reads the RB's first RE in
@@ -217,8 +218,10 @@ with its own factor.
 -------------------
 
 A factor can only be late when an RB is shorter than the RB before it,
-because the longer RB is still being dispatched. The ingest therefore
-accepts the closing RE of an RB only when all of the following hold:
+because the longer RB is still being dispatched. A closing RE is accepted
+at the port like any other beat and waits in the input register. The
+ingest admits it into the pipeline only when all of the following held in
+the cycle before, and accepts no further beat meanwhile:
 
 * no earlier RB waits between its close and its take by the unit,
 * ``take_wait`` shows that the unit will take the RB in time,
