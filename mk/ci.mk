@@ -1,12 +1,12 @@
 # ------------------------------------------------------------------
-# ci.mk  Landing checks through global placement
+# ci.mk  Landing checks through placement and scan stitching
 # ------------------------------------------------------------------
 
 CI_DIR     := build/ci
-CI_PLACED  ?= build/flow/place_global.odb
+CI_PLACED  ?= build/flow/stitch.odb
 CI_THREADS := 2
 CI_CONFIG  := signoff/rlm_sinr.toml
-CI_LOGS    := $(addprefix build/flow/logs/,floorplan.log pdn.log scan_swap.log global_place.log)
+CI_LOGS    := $(addprefix build/flow/logs/,floorplan.log pdn.log scan_swap.log global_place.log place.log scan_stitch.log)
 
 .PHONY: ci ci-signoff ci-place ci-log ci-early ci-floorplan ci-faults
 
@@ -23,17 +23,20 @@ ci-signoff:
 	signoff run $(CI_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_DIR)/signoff
 
 # ------------------------------------------------------------------
-# Flow through global placement
+# Flow through placement and scan stitching
 # ------------------------------------------------------------------
 
+# The chains are stitched by location after legal placement, so the
+# flow runs one stage past global placement to give a database with
+# chains. Both stages take about a minute.
 ci-place:
 	mkdir -p $(CI_DIR)
-	bash -o pipefail -c '$(MAKE) gpl 2>&1 | tee $(CI_DIR)/gpl.log'
+	bash -o pipefail -c '$(MAKE) stitch 2>&1 | tee $(CI_DIR)/flow.log'
 
 # The stage logs are read as well, because a stage that is up to date
 # prints nothing in this run.
 ci-log: ci-place
-	tclsh scripts/check_flow_log.tcl $(CI_DIR)/gpl.log $(CI_LOGS)
+	tclsh scripts/check_flow_log.tcl $(CI_DIR)/flow.log $(CI_LOGS)
 
 ci-early: ci-place
 	signoff run $(CI_CONFIG) --early $(CI_PLACED) -j $(CI_THREADS) --out $(CI_DIR)/early

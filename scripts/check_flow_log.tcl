@@ -7,7 +7,7 @@ set faults {
     unconstrained  {(?i)unconstrained endpoint|missing set_(input|output)_delay|unclocked register}
     unmatched      {\[WARNING STA-[0-9]+\] .* not found\.}
     macro          {(?i)\[(ERROR|WARNING) (MPL|IFP|ODB|PPL)-[0-9]+\].*(macro|outside|overlap|cannot place)}
-    supply         {(?i)PSM-0025|PSM-0039|PSM-0069|unconnected instance|not connected to (VDD|VSS)}
+    supply         {(?i)PSM-0025|PSM-0038|PSM-0039|PSM-0069|unconnected instance|not connected to (VDD|VSS)}
     error          {^\[ERROR [A-Z]+-[0-9]+\]|^Error: }
 }
 

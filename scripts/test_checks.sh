@@ -175,9 +175,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { place_macro -macro_name [$inst getName] -location {-50 -50} -orientation R0 }
 }'
 
-log_fault supply_cut supply "$marker"'
+log_fault cell_off_grid supply "$marker"'
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match INV* [[$inst getMaster] getName]]} { [$inst findITerm VDD] disconnect; break }
+    if {[string match INV* [[$inst getMaster] getName]]} { $inst setLocation 0 0; break }
 }
 check_power_grid -net VDD'
 
