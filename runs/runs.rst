@@ -1,0 +1,19 @@
+.. ------------------------------------------------------------------
+.. runs.rst  Table of flow runs
+.. ------------------------------------------------------------------
+
+######
+Runs
+######
+
+Each run that decided something is listed in the following table, with
+its record where one exists. Slack is at the SS corner with 5% OCV, 10%
+on the macros and 27 ps of setup uncertainty, with an ideal clock before
+the clock tree.
+
+==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
+Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
+==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
+synth-12    73e24b3   synthesis    n/a       n/a        n/a     n/a       n/a    103,214      synth-slices.rst
+synth-10    31f6025   synthesis    n/a       n/a        n/a     n/a       n/a    95,247       synth-slices.rst
+==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
