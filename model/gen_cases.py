@@ -13,6 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rlm_model
+import rlm_numerics as numerics
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -289,6 +290,7 @@ def case_config():
     res = links[5].rb(36)
     stream.res(5, 3, res[:20], close=False)
     stream.config(7, 15, 0, 0xFFFF)
+    stream.config(1, 5, 300, 0x0300)
     stream.config(5, 2, 16, links[5].beta_inv // 2, idle=3)
     stream.res(5, 3, res[20:], last_rb=True)
 
@@ -418,11 +420,167 @@ def case_reset_post():
             stream.rb(link, resource, (resource * 7 + number) & 0x3F, 48,
                       last_rb=number == 2)
 
+    # resource 1 at reset values, which a configuration beat of resource 1
+    # left in the input register across the reset must not change
+    stream.rb(links[0], 1, 9, 24)
+    stream.rb(links[0], 1, 10, 24, last_rb=True)
+
     # configured afterwards
     for resource, _, _, _, shift, loading in WORKLOAD_LINKS:
         stream.config(resource, shift, loading, links[resource].beta_inv)
     for resource, link in links.items():
         stream.rb(link, resource, resource * 7, 24, last_rb=True)
+    return stream
+
+
+# ------------------------------------------------------------------
+# Table entries and rounding ties
+# ------------------------------------------------------------------
+
+
+def flat_factor(residual, loading, count=12):
+    """Inverse factor of an RB of count equal residuals at k = 0."""
+    sums = numerics.accumulate([residual] * count)
+    stored = numerics.smooth(numerics.mean(sums, count), [0] * numerics.ELEMENTS, 0)
+    w, trace = numerics.factor(numerics.load(stored, loading))
+    return w, trace
+
+
+def flat_result(w, estimate, count, beta_inv):
+    """dB result of an occasion of count equal REs whitened by w."""
+    _, sinr = numerics.whiten(w, estimate)
+    term = numerics.exp_term(sinr, beta_inv)
+    return numerics.occasion_db(term * count, count, beta_inv)
+
+
+def flat_sinr(w, estimate):
+    return numerics.whiten(w, estimate)[1]
+
+
+def shows(table, entry, evaluate):
+    """True when a change of the entry's LSB changes evaluate()."""
+    normal = evaluate()
+    kept = table[entry]
+    table[entry] = kept ^ 1
+    try:
+        return evaluate() != normal
+    finally:
+        table[entry] = kept
+
+
+def random_estimate(rng, amplitude):
+    return [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+            for _ in range(4)]
+
+
+def beta_for(sinr, x_q12):
+    """1/beta that puts SINR/beta near x_q12 (Q8.12)."""
+    return max(1, min(0xFFFF, (x_q12 << 14) // max(sinr, 1)))
+
+
+def rsqrt_pivots(entry):
+    """Even pivots of an rsqrt entry whose root moves with the slope LSB."""
+    for position in range(17, 5, -1):
+        if position & 1 == entry >> 5:
+            continue
+        for low in range(0, 1 << (position - 5), 2):
+            pivot = (1 << position) | ((entry & 31) << (position - 5)) | low
+            if shows(numerics.RSQRT_SLOPE, entry, lambda: numerics.rsqrt(pivot)):
+                yield pivot
+
+
+def table_rsqrt(stream, resource):
+    """Rank one residuals on antennas 0 and 1, with the first pivot set by
+    the loading, so that the root reaches the result through L10 too."""
+    rng = stream.rng
+    for entry in range(numerics.TABLE_SIZE):
+        pivots = list(rsqrt_pivots(entry))
+        rng.shuffle(pivots)
+        for pivot in pivots:
+            top = min(181, math.isqrt(pivot // 2))
+            found = False
+            for _ in range(40 if top >= 23 else 0):
+                level = rng.randint(23, top)
+                loading = pivot // 2 - level * level
+                if loading > 0xFFFF:
+                    continue
+                residual = [(level, 0), (level, 0), (0, 0), (0, 0)]
+                w, _ = flat_factor(residual, loading)
+                estimate = random_estimate(rng, rng.choice((200, 600, 2047)))
+                beta_inv = beta_for(flat_sinr(w, estimate), 2048)
+                if shows(numerics.RSQRT_SLOPE, entry,
+                         lambda: flat_result(flat_factor(residual, loading)[0], estimate, 12, beta_inv)):
+                    stream.config(resource, 0, loading, beta_inv, idle=rng.randint(0, 40))
+                    stream.res(resource, entry, [(estimate, residual)] * 12, last_rb=True)
+                    found = True
+                    break
+            if found:
+                break
+
+
+def table_log(stream, resource):
+    """Occasions of 65 to 128 REs with exp terms just below one. The count
+    is exact in log entry e + 1 and the sum falls high in entry e, and a
+    small -log of the mean term magnifies any error of the sum's log."""
+    rng = stream.rng
+    zero = [(0, 0)] * 4
+    for entry in range(numerics.TABLE_SIZE):
+        count = 65 + entry
+        for _ in range(300):
+            loading = rng.randint(64, 4096)
+            w, _ = flat_factor(zero, loading)
+            estimate = random_estimate(rng, rng.choice((100, 300, 1000)))
+            beta_inv = beta_for(flat_sinr(w, estimate), rng.randint(2, 16))
+            if shows(numerics.LOG2_SLOPE, entry, lambda: flat_result(w, estimate, count, beta_inv)):
+                stream.config(resource, 0, loading, beta_inv, idle=rng.randint(0, 40))
+                first = min(count, 64)
+                stream.res(resource, entry, [(estimate, zero)] * first, last_rb=count == first)
+                if count > first:
+                    stream.res(resource, entry, [(estimate, zero)] * (count - first), last_rb=True)
+                break
+
+
+def table_ties(stream, resource):
+    """L10 and L30 exactly half way between two values, which round half up
+    must take upwards. The numerator times the root is an odd multiple of
+    256, split between the two in several ways so that neither is a
+    multiple of 256 alone."""
+    rng = stream.rng
+    made = 0
+    while made < 12:
+        root_zeros = made % 5
+        first_zeros = rng.randint(0, 8 - root_zeros)
+        other_zeros = 8 - root_zeros - first_zeros
+        if max(first_zeros, other_zeros) > 5:
+            continue
+        levels = [rng.randrange(1, 120 >> zeros, 2) << zeros
+                  for zeros in (first_zeros, other_zeros, 0, other_zeros)]
+        levels[2] = 0
+        residual = [(level, 0) for level in levels]
+        loading = rng.randint(0, 20000)
+        w, trace = flat_factor(residual, loading)
+        root = trace["roots"][0]
+        numerators = [level * levels[0] for level in (levels[1], levels[3])]
+        if any((numerator * root) & 511 != 256 for numerator in numerators):
+            continue
+        estimate = [(2047, 0)] + random_estimate(rng, 400)[1:]
+        beta_inv = beta_for(flat_sinr(w, estimate), 2048)
+        stream.config(resource, 0, loading, beta_inv, idle=rng.randint(0, 40))
+        stream.res(resource, 20 + made, [(estimate, residual)] * 12, last_rb=True)
+        made += 1
+
+
+def case_tables():
+    stream = Stream(110)
+    table_rsqrt(stream, 4)
+    table_ties(stream, 6)
+    table_log(stream, 2)
+
+    # loaded diagonal above 2**16
+    residual = [(2, 1), (1, -2), (2, 2), (-1, 1)]
+    for number, beta_inv in enumerate((0x0100, 0x0040)):
+        stream.config(5, 0, 0xFFFF, beta_inv)
+        stream.res(5, number, [(random_estimate(stream.rng, 2047), residual)] * 12, last_rb=True)
     return stream
 
 
@@ -437,6 +595,7 @@ CASES = {
     "unconfigured": case_unconfigured,
     "extremes":     case_extremes,
     "reset_post":   case_reset_post,
+    "tables":       case_tables,
 }
 
 # ------------------------------------------------------------------
