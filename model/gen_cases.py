@@ -406,6 +406,18 @@ def case_extremes():
     for _ in range(2):
         stream.rb(quiet, 0, 0, 12, last_rb=True)
         stream.rb(quiet, 7, 63, 12, last_rb=True)
+
+    # An occasion 9 REs over the 8191-RE cap. Its last 5 REs have SINR 0,
+    # so a term added past the cap raises the result. The next occasion of
+    # the same resource starts from a cleared count.
+    stream.config(6, 2, 4, 0xC000)
+    for number in range(85):
+        stream.rb(quiet, 6, number % 64, 96)
+    res = quiet.rb(40)
+    res[35:] = [([(0, 0)] * 4, residual) for _, residual in res[35:]]
+    stream.res(6, 21, res, last_rb=True)
+    stream.config(6, 2, 4, 0x1000)
+    stream.rb(quiet, 6, 22, 12, last_rb=True)
     return stream
 
 
