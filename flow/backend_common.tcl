@@ -44,12 +44,13 @@ proc set_backend_parasitics {} {
 # Cells for repair
 # ------------------------------------------------------------------
 
-# Scan flops may be resized, and the HB delay cells are freed for hold
-# repair, which otherwise strings several buffers on a path.
+# Scan flops may be resized within LVT, and the HB delay cells are
+# freed for hold repair, which otherwise strings several buffers on a
+# path.
 proc set_backend_dont_use {} {
-    global dont_use_cells hold_buffers
+    global dont_use_cells hold_buffers vt_suffix
     set_dont_use $dont_use_cells
-    unset_dont_use [get_lib_cells */SDFH*]
+    unset_dont_use [get_lib_cells */SDFH*_ASAP7_75t_$vt_suffix]
     unset_dont_use [get_lib_cells [lmap cell $hold_buffers {string cat */ $cell}]]
 }
 

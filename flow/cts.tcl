@@ -27,7 +27,7 @@ set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
-        set iterm [$block findITerm [get_full_name $pin]]
+        set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         lappend sram_clocks [list $iterm [$net getName]]

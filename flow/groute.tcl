@@ -49,8 +49,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_design.rpt
 
+# The worst quarter of the setup endpoints is repaired here, because
+# repair on routed parasitics is slow and the rest was worked after the
+# tree.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 25 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 global_route -start_incremental
 detailed_placement
