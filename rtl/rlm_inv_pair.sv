@@ -15,7 +15,9 @@ module rlm_inv_pair (
     input  logic [1:0][49:0]    addend_second,
     input  logic [1:0][49:0]    addend_third,
     output logic [1:0][49:0]    total,
+    output logic [1:0][46:0]    exact,
     output logic [1:0][17:0]    rounded,
+    output logic [1:0][17:0]    forward,
     output logic        [17:0]  pivot
 );
 
@@ -42,7 +44,8 @@ module rlm_inv_pair (
     logic             stage_clk;
     logic [1:0][49:0] held_sum;
     logic [1:0][49:0] held_carry;
-    logic             held_dot;
+    logic [49:0]      joined_sum;
+    logic [49:0]      joined_carry;
 
     rlm_clock_gate u_stage_gate (
         .clk        (clk),
@@ -51,10 +54,14 @@ module rlm_inv_pair (
         .gated_clk  (stage_clk)
     );
 
+    // Tree 1 is held a second time, cleared unless the operation is a dot
+    // product. Tree 0 then always adds the second copy, and the dot flag
+    // stays out of stage 2.
     always_ff @(posedge stage_clk) begin
         held_sum <= tree_sum;
         held_carry <= tree_carry;
-        held_dot <= dot;
+        joined_sum <= tree_sum[1] & {50{dot}};
+        joined_carry <= tree_carry[1] & {50{dot}};
     end
 
     // ------------------------------------------------------------------
@@ -70,95 +77,101 @@ module rlm_inv_pair (
     logic [1:0][49:0] merge_sum;
     logic [1:0][49:0] merge_carry;
 
-    // Both trees are always merged, and the dot flag picks the merged or the
-    // plain rows afterwards, so its fanout stays off the adder path.
-    assign merge_sum[0] = held_sum[0] ^ held_carry[0] ^ held_sum[1];
-    assign merge_carry[0] = majority(held_sum[0], held_carry[0], held_sum[1]);
-    assign merge_sum[1] = merge_sum[0] ^ merge_carry[0] ^ held_carry[1];
-    assign merge_carry[1] = majority(merge_sum[0], merge_carry[0], held_carry[1]);
+    assign merge_sum[0] = held_sum[0] ^ held_carry[0] ^ joined_sum;
+    assign merge_carry[0] = majority(held_sum[0], held_carry[0], joined_sum);
+    assign merge_sum[1] = merge_sum[0] ^ merge_carry[0] ^ joined_carry;
+    assign merge_carry[1] = majority(merge_sum[0], merge_carry[0], joined_carry);
 
     // ------------------------------------------------------------------
-    // Final adders, split at bit 34
+    // Final adders
     // ------------------------------------------------------------------
 
-    // The upper 16 bits are added for both carries in parallel with the
-    // lower 34, so the range checks of the rounded result do not wait for
-    // the full carry chain.
-    logic [1:0][49:0] addend_a;
-    logic [1:0][49:0] addend_b;
-    logic [1:0][34:0] low;
-    logic [1:0][15:0] high_plain;
-    logic [1:0][15:0] high_carried;
-    logic [1:0]       carry_in;
-    logic [1:0]       fits_plain;
-    logic [1:0]       fits_carried;
-    logic [1:0]       sign;
+    // The carries are written out as a Kogge-Stone prefix. Left to the
+    // generic adder mapping, the 50-bit sum came out as a long carry chain.
+    function automatic logic [49:0] prefix_sum(input logic [49:0] x, input logic [49:0] y);
+        logic [49:0] generate_bits;
+        logic [49:0] propagate_bits;
+        generate_bits = x & y;
+        propagate_bits = x ^ y;
+        for (int distance = 1; distance < 50; distance = 2 * distance) begin
+            for (int i = 49; i >= distance; i--) begin
+                generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+            end
+        end
+        prefix_sum = x ^ y ^ {generate_bits[48:0], 1'b0};
+    endfunction
 
-    assign addend_a[0] = held_dot ? merge_sum[1] : held_sum[0];
-    assign addend_b[0] = held_dot ? merge_carry[1] : held_carry[0];
-    assign addend_a[1] = held_sum[1];
-    assign addend_b[1] = held_carry[1];
-
-    for (genvar t = 0; t < 2; t++) begin : g_final
-        assign low[t] = {1'b0, addend_a[t][33:0]} + {1'b0, addend_b[t][33:0]};
-        assign high_plain[t] = addend_a[t][49:34] + addend_b[t][49:34];
-        assign high_carried[t] = addend_a[t][49:34] + addend_b[t][49:34] + 16'd1;
-        assign carry_in[t] = low[t][34];
-
-        assign total[t] = {carry_in[t] ? high_carried[t] : high_plain[t], low[t][33:0]};
-        assign sign[t] = total[t][49];
-
-        assign fits_plain[t] = (high_plain[t] == 16'h0000) | (high_plain[t] == 16'hFFFF);
-        assign fits_carried[t] = (high_carried[t] == 16'h0000) | (high_carried[t] == 16'hFFFF);
-    end
+    assign total[0] = prefix_sum(merge_sum[1], merge_carry[1]);
+    assign total[1] = prefix_sum(held_sum[1], held_carry[1]);
 
     // ------------------------------------------------------------------
     // Rounded results, binary point at bit 17, 18-bit saturation
     // ------------------------------------------------------------------
 
-    // The rounded value drives many registers, so it is selected late by
-    // the carry out of the 17 fraction bits. Both candidates are formed
-    // from bits 17 to 33 added with and without that carry.
-    logic [1:0]            fraction_carry;
-    logic [1:0][1:0][17:0] middle;
-    logic [1:0][1:0][17:0] candidate;
+    logic [1:0][17:0] rounded_next;
 
     for (genvar t = 0; t < 2; t++) begin : g_round
-        logic [17:0] fraction_sum;
+        logic fits;
 
-        assign fraction_sum = {1'b0, addend_a[t][16:0]} + {1'b0, addend_b[t][16:0]};
-        assign fraction_carry[t] = fraction_sum[17];
-        assign middle[t][0] = {1'b0, addend_a[t][33:17]} + {1'b0, addend_b[t][33:17]};
-        assign middle[t][1] = {1'b0, addend_a[t][33:17]} + {1'b0, addend_b[t][33:17]} + 18'd1;
+        assign fits = (total[t][49:34] == 16'h0000) | (total[t][49:34] == 16'hFFFF);
+        assign rounded_next[t] = fits ? total[t][34:17] : {total[t][49], {17{~total[t][49]}}};
+    end
 
-        for (genvar c = 0; c < 2; c++) begin : g_candidate
-            logic [15:0] upper;
-            logic        upper_fits;
+    // ------------------------------------------------------------------
+    // Result registers
+    // ------------------------------------------------------------------
 
-            assign upper = middle[t][c][17] ? high_carried[t] : high_plain[t];
-            assign upper_fits = middle[t][c][17] ? fits_carried[t] : fits_plain[t];
-            assign candidate[t][c] = upper_fits ? {upper[0], middle[t][c][16:0]} : {upper[15], {17{~upper[15]}}};
+    // The results stop here instead of fanning out to the working
+    // registers, which load one cycle later. The rounded value has a
+    // second copy for the operand selection, which takes a result needed
+    // in the next cycle from it. The copy has its own clock gate to keep
+    // synthesis from merging the two.
+    logic issued;
+    logic result_clk;
+    logic forward_clk;
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            issued <= issue;
         end
+    end
 
-        assign rounded[t] = fraction_carry[t] ? candidate[t][1] : candidate[t][0];
+    rlm_clock_gate u_result_gate (
+        .clk        (clk),
+        .enable     (advance & issued),
+        .scan_en    (scan_en),
+        .gated_clk  (result_clk)
+    );
+
+    rlm_clock_gate u_forward_gate (
+        .clk        (clk),
+        .enable     (advance & issued),
+        .scan_en    (scan_en),
+        .gated_clk  (forward_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        exact <= {total[1][46:0], total[0][46:0]};
+        rounded <= rounded_next;
+    end
+
+    always_ff @(posedge forward_clk) begin
+        forward <= rounded_next;
     end
 
     // ------------------------------------------------------------------
     // Pivot clamp to [2, 2**18 - 1]
     // ------------------------------------------------------------------
 
-    logic above_plain;
-    logic above_carried;
     logic above;
     logic below;
 
-    assign above_plain = high_plain[0][15:1] != 15'd0;
-    assign above_carried = high_carried[0][15:1] != 15'd0;
-    assign above = carry_in[0] ? above_carried : above_plain;
-    assign below = ~total[0][34] & (low[0][33:18] == 16'd0);
+    assign above = total[0][49:35] != 15'd0;
+    assign below = ~total[0][34] & (total[0][33:18] == 16'd0);
 
     always_comb begin
-        if (sign[0] | (~above & below)) begin
+        if (total[0][49] | (~above & below)) begin
             pivot = 18'd2;
         end else if (above) begin
             pivot = 18'h3FFFF;

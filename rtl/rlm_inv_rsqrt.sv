@@ -112,7 +112,22 @@ module rlm_inv_rsqrt (
         level4[1] = majority(level3[0], level3[1], level3[2]);
     end
 
-    assign blend = level4[0] + level4[1];
+    // Kogge-Stone carries, as in the pair's final adders
+    function automatic logic [25:0] prefix_sum(input logic [25:0] x, input logic [25:0] y);
+        logic [25:0] generate_bits;
+        logic [25:0] propagate_bits;
+        generate_bits = x & y;
+        propagate_bits = x ^ y;
+        for (int distance = 1; distance < 26; distance = 2 * distance) begin
+            for (int i = 25; i >= distance; i--) begin
+                generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+            end
+        end
+        prefix_sum = x ^ y ^ {generate_bits[24:0], 1'b0};
+    endfunction
+
+    assign blend = prefix_sum(level4[0], level4[1]);
 
     logic        blend_clk;
     logic [25:0] value;

@@ -34,16 +34,20 @@ module rlm_smooth_inv (
     // output register is free.
     logic [33:1] step;
     logic [33:1] step_next;
-    logic        busy;
+    logic        idle;
+    logic        idle_next;
     logic        transfer;
     logic        take;
     logic [5:0]  gap;
+    logic [5:0]  gap_next;
+    logic [5:0]  wait_next;
     logic        sweep_active;
+    logic        sweep_next;
     logic [7:0]  sweep_address;
+    logic [7:0]  sweep_address_next;
 
-    assign busy = |step;
     assign transfer = step[33] & (~factor_valid | factor_load);
-    assign take = hold_valid & ~busy & ~sweep_active & (gap == 6'd0) & ~reset;
+    assign take = hold_valid & idle & ~reset;
     assign rb_take = take & advance;
     assign sweep_busy = sweep_active;
 
@@ -52,48 +56,54 @@ module rlm_smooth_inv (
         step_next[33] = step[32] | (step[33] & ~transfer);
     end
 
+    always_comb begin
+        if (take) begin
+            gap_next = TAKE_SPACING - 6'd1;
+        end else if (gap != 6'd0) begin
+            gap_next = gap - 6'd1;
+        end else begin
+            gap_next = 6'd0;
+        end
+    end
+
+    // History sweep after reset
+    assign sweep_next = sweep_active & (sweep_address != 8'hFF);
+    assign sweep_address_next = sweep_address + {7'd0, sweep_active};
+
+    // take_wait and the idle flag are registered from the next state, so
+    // the ingest admission and the take see no wide OR of the steps.
+    always_comb begin
+        if (sweep_next) begin
+            wait_next = (sweep_address_next >= 8'd193) ? 6'(9'd256 - 9'(sweep_address_next)) : 6'd63;
+        end else if (gap_next != 6'd0) begin
+            wait_next = gap_next;
+        end else begin
+            wait_next = {5'd0, |step_next};
+        end
+    end
+
+    assign idle_next = (wait_next == 6'd0);
+
     always_ff @(posedge clk) begin
         if (reset) begin
             step <= '0;
             gap <= 6'd0;
             factor_valid <= 1'b0;
+            sweep_active <= 1'b1;
+            sweep_address <= 8'd0;
+            take_wait <= 6'd63;
+            idle <= 1'b0;
         end else if (advance) begin
             step <= step_next;
-            if (take) begin
-                gap <= TAKE_SPACING - 6'd1;
-            end else if (gap != 6'd0) begin
-                gap <= gap - 6'd1;
-            end
+            gap <= gap_next;
+            sweep_active <= sweep_next;
+            sweep_address <= sweep_address_next;
+            take_wait <= wait_next;
+            idle <= idle_next;
             if (transfer) begin
                 factor_valid <= 1'b1;
             end else if (factor_load) begin
                 factor_valid <= 1'b0;
-            end
-        end
-    end
-
-    always_comb begin
-        if (sweep_active) begin
-            take_wait = (sweep_address >= 8'd193) ? 6'(9'd256 - 9'(sweep_address)) : 6'd63;
-        end else if (gap != 6'd0) begin
-            take_wait = gap;
-        end else begin
-            take_wait = {5'd0, busy};
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // History sweep after reset
-    // ------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            sweep_active <= 1'b1;
-            sweep_address <= 8'd0;
-        end else if (advance & sweep_active) begin
-            sweep_address <= sweep_address + 8'd1;
-            if (sweep_address == 8'hFF) begin
-                sweep_active <= 1'b0;
             end
         end
     end
@@ -196,11 +206,9 @@ module rlm_smooth_inv (
     // Operand picks are decoded a cycle early and registered
     logic pick_x0_a10;
     logic pick_x0_a30;
-    logic pick_x0_l10;
     logic pick_x0_l20;
     logic pick_x0_l30;
     logic pick_x0_numerator_a;
-    logic pick_x0_partial10;
     logic pick_x0_l21;
     logic pick_x0_l31;
     logic pick_x0_partial21;
@@ -214,7 +222,6 @@ module rlm_smooth_inv (
     logic pick_y0_l21;
     logic pick_y0_w10;
     logic pick_y0_quarter1;
-    logic pick_y0_l32;
     logic pick_y0_w20;
     logic pick_y0_quarter2;
     logic pick_addend0_diagonal1;
@@ -226,8 +233,7 @@ module rlm_smooth_inv (
     logic pick_addend0_sum_32_imag;
     logic pick_addend0_sum_w20_imag;
     logic pick_addend0_sum_d3;
-    logic pick_addend0_sum_w30_real;
-    logic pick_addend0_sum_w30_imag;
+    logic pick_addend0_exact;
     logic pick_x1_a20;
     logic pick_x1_l20;
     logic pick_x1_l30;
@@ -242,7 +248,6 @@ module rlm_smooth_inv (
     logic pick_y1_l10;
     logic pick_y1_l20;
     logic pick_y1_quarter0;
-    logic pick_y1_l21;
     logic pick_y1_w10;
     logic pick_y1_l31;
     logic pick_y1_w21;
@@ -251,12 +256,20 @@ module rlm_smooth_inv (
     logic pick_addend1_diagonal2;
     logic pick_addend1_element14;
     logic pick_addend1_sum_32_real;
-    logic pick_addend1_sum_w20_real;
     logic pick_addend1_sum_d3;
     logic pick_addend1_sum_w30_real;
     logic pick_addend1_sum_w30_imag;
     logic pick_addend1_sum_w31_real;
     logic pick_addend1_sum_w31_imag;
+    logic pick_addend1_exact;
+
+    // Picks of the forwarding copies
+    logic pick_x0_forward0;
+    logic pick_x0_forward1;
+    logic pick_x1_forward0;
+    logic pick_x1_forward1;
+    logic pick_y0_forward0;
+    logic pick_y1_forward0;
 
     // Kinds one pair never runs
     assign conj_real_one[0] = 1'b0;
@@ -283,11 +296,9 @@ module rlm_smooth_inv (
             split_weight[1] <= 1'b0;
             pick_x0_a10 <= 1'b0;
             pick_x0_a30 <= 1'b0;
-            pick_x0_l10 <= 1'b0;
             pick_x0_l20 <= 1'b0;
             pick_x0_l30 <= 1'b0;
             pick_x0_numerator_a <= 1'b0;
-            pick_x0_partial10 <= 1'b0;
             pick_x0_l21 <= 1'b0;
             pick_x0_l31 <= 1'b0;
             pick_x0_partial21 <= 1'b0;
@@ -301,7 +312,6 @@ module rlm_smooth_inv (
             pick_y0_l21 <= 1'b0;
             pick_y0_w10 <= 1'b0;
             pick_y0_quarter1 <= 1'b0;
-            pick_y0_l32 <= 1'b0;
             pick_y0_w20 <= 1'b0;
             pick_y0_quarter2 <= 1'b0;
             pick_addend0_diagonal1 <= 1'b0;
@@ -313,8 +323,7 @@ module rlm_smooth_inv (
             pick_addend0_sum_32_imag <= 1'b0;
             pick_addend0_sum_w20_imag <= 1'b0;
             pick_addend0_sum_d3 <= 1'b0;
-            pick_addend0_sum_w30_real <= 1'b0;
-            pick_addend0_sum_w30_imag <= 1'b0;
+            pick_addend0_exact <= 1'b0;
             pick_x1_a20 <= 1'b0;
             pick_x1_l20 <= 1'b0;
             pick_x1_l30 <= 1'b0;
@@ -329,7 +338,6 @@ module rlm_smooth_inv (
             pick_y1_l10 <= 1'b0;
             pick_y1_l20 <= 1'b0;
             pick_y1_quarter0 <= 1'b0;
-            pick_y1_l21 <= 1'b0;
             pick_y1_w10 <= 1'b0;
             pick_y1_l31 <= 1'b0;
             pick_y1_w21 <= 1'b0;
@@ -338,12 +346,18 @@ module rlm_smooth_inv (
             pick_addend1_diagonal2 <= 1'b0;
             pick_addend1_element14 <= 1'b0;
             pick_addend1_sum_32_real <= 1'b0;
-            pick_addend1_sum_w20_real <= 1'b0;
             pick_addend1_sum_d3 <= 1'b0;
             pick_addend1_sum_w30_real <= 1'b0;
             pick_addend1_sum_w30_imag <= 1'b0;
             pick_addend1_sum_w31_real <= 1'b0;
             pick_addend1_sum_w31_imag <= 1'b0;
+            pick_addend1_exact <= 1'b0;
+            pick_x0_forward0 <= 1'b0;
+            pick_x0_forward1 <= 1'b0;
+            pick_x1_forward0 <= 1'b0;
+            pick_x1_forward1 <= 1'b0;
+            pick_y0_forward0 <= 1'b0;
+            pick_y1_forward0 <= 1'b0;
         end else if (advance) begin
             mean_phase <= |step_next[5:2];
             mean_group <= step_next[5:2];
@@ -363,26 +377,23 @@ module rlm_smooth_inv (
             product_imag[1] <= step_next[25] | step_next[27];
             pick_x0_a10 <= step_next[9];
             pick_x0_a30 <= step_next[10];
-            pick_x0_l10 <= step_next[11];
-            pick_x0_l20 <= step_next[12];
+                        pick_x0_l20 <= step_next[12];
             pick_x0_l30 <= step_next[13] | step_next[14] | step_next[15];
             pick_x0_numerator_a <= step_next[16] | step_next[23];
-            pick_x0_partial10 <= step_next[17];
-            pick_x0_l21 <= step_next[18] | step_next[20] | step_next[21];
+                        pick_x0_l21 <= step_next[20] | step_next[21];
             pick_x0_l31 <= step_next[19] | step_next[22];
             pick_x0_partial21 <= step_next[24];
-            pick_x0_l32 <= step_next[25] | step_next[26] | step_next[27] | step_next[28];
+            pick_x0_l32 <= step_next[26] | step_next[27] | step_next[28];
             pick_x0_partial30 <= step_next[30];
             pick_x0_partial32 <= step_next[31];
             pick_y0_root <= step_next[9] | step_next[10] | step_next[16] | step_next[17] | step_next[23] | step_next[24] | step_next[30] | step_next[31];
-            pick_y0_l10 <= step_next[11] | step_next[12] | step_next[13];
+            pick_y0_l10 <= step_next[12] | step_next[13];
             pick_y0_l30 <= step_next[14];
             pick_y0_l20 <= step_next[15];
-            pick_y0_l21 <= step_next[18] | step_next[19];
+            pick_y0_l21 <= step_next[19];
             pick_y0_w10 <= step_next[20];
             pick_y0_quarter1 <= step_next[21] | step_next[22];
-            pick_y0_l32 <= step_next[25];
-            pick_y0_w20 <= step_next[26] | step_next[27];
+                        pick_y0_w20 <= step_next[26] | step_next[27];
             pick_y0_quarter2 <= step_next[28];
             pick_addend0_diagonal1 <= step_next[11];
             pick_addend0_element9 <= step_next[12];
@@ -393,37 +404,41 @@ module rlm_smooth_inv (
             pick_addend0_sum_32_imag <= step_next[19];
             pick_addend0_sum_w20_imag <= step_next[20];
             pick_addend0_sum_d3 <= step_next[25];
-            pick_addend0_sum_w30_real <= step_next[26];
-            pick_addend0_sum_w30_imag <= step_next[27];
+            pick_addend0_exact <= step_next[26] | step_next[27];
             pick_x1_a20 <= step_next[9];
-            pick_x1_l20 <= step_next[11] | step_next[13] | step_next[17];
-            pick_x1_l30 <= step_next[12] | step_next[14] | step_next[21];
+            pick_x1_l20 <= step_next[13] | step_next[17];
+            pick_x1_l30 <= step_next[14] | step_next[21];
             pick_x1_l10 <= step_next[15];
             pick_x1_numerator_b <= step_next[16];
-            pick_x1_l31 <= step_next[18] | step_next[20] | step_next[24] | step_next[25];
+            pick_x1_l31 <= step_next[20] | step_next[24] | step_next[25];
             pick_x1_l21 <= step_next[19];
             pick_x1_partial20 <= step_next[23];
             pick_x1_l32 <= step_next[26] | step_next[27];
             pick_x1_partial31 <= step_next[30];
             pick_y1_root <= step_next[9] | step_next[16] | step_next[23] | step_next[30];
-            pick_y1_l10 <= step_next[11] | step_next[12];
+            pick_y1_l10 <= step_next[12];
             pick_y1_l20 <= step_next[13] | step_next[14];
             pick_y1_quarter0 <= step_next[15] | step_next[17] | step_next[21];
-            pick_y1_l21 <= step_next[18];
-            pick_y1_w10 <= step_next[19] | step_next[24] | step_next[25];
+                        pick_y1_w10 <= step_next[24] | step_next[25];
             pick_y1_l31 <= step_next[20];
-            pick_y1_w21 <= step_next[26] | step_next[27];
+            pick_y1_w21 <= step_next[27];
             pick_addend1_element8 <= step_next[11];
             pick_addend1_element12 <= step_next[12];
             pick_addend1_diagonal2 <= step_next[13];
             pick_addend1_element14 <= step_next[14];
             pick_addend1_sum_32_real <= step_next[18];
-            pick_addend1_sum_w20_real <= step_next[19];
-            pick_addend1_sum_d3 <= step_next[20];
+                        pick_addend1_sum_d3 <= step_next[20];
             pick_addend1_sum_w30_real <= step_next[24];
             pick_addend1_sum_w30_imag <= step_next[25];
             pick_addend1_sum_w31_real <= step_next[26];
             pick_addend1_sum_w31_imag <= step_next[27];
+            pick_addend1_exact <= step_next[19];
+            pick_x0_forward0 <= step_next[11] | step_next[18] | step_next[25];
+            pick_x0_forward1 <= step_next[17];
+            pick_x1_forward0 <= step_next[12];
+            pick_x1_forward1 <= step_next[11] | step_next[18];
+            pick_y0_forward0 <= step_next[11] | step_next[18] | step_next[25];
+            pick_y1_forward0 <= step_next[11] | step_next[18] | step_next[19] | step_next[26];
         end
     end
 
@@ -455,7 +470,6 @@ module rlm_smooth_inv (
     logic [35:0]      l32;
     logic [35:0]      numerator_a;
     logic [35:0]      numerator_b;
-    logic [35:0]      partial10;
     logic [35:0]      partial20;
     logic [35:0]      partial21;
     logic [35:0]      partial30;
@@ -466,17 +480,23 @@ module rlm_smooth_inv (
     logic [35:0]      w21;
     logic [35:0]      w30;
     logic [35:0]      w31;
-    logic [35:0]      w32;
     logic [39:0]      sum_d2;
     logic [39:0]      sum_d3;
     logic [37:0]      sum_32_real;
     logic [37:0]      sum_32_imag;
-    logic [42:0]      sum_w20_real;
     logic [42:0]      sum_w20_imag;
     logic [46:0]      sum_w30_real;
     logic [46:0]      sum_w30_imag;
     logic [42:0]      sum_w31_real;
     logic [42:0]      sum_w31_imag;
+
+    // Registered pair results
+    logic [1:0][1:0][46:0] exact;
+    logic [1:0][1:0][17:0] forward;
+    logic [1:0][35:0]      forward_pair;
+
+    assign forward_pair[0] = {forward[0][1], forward[0][0]};
+    assign forward_pair[1] = {forward[1][1], forward[1][0]};
 
     // Off-diagonal inputs in complex order
     logic [35:0] a10;
@@ -513,13 +533,13 @@ module rlm_smooth_inv (
 
     always_comb begin
         x[0] = '0;
+        x[0] = x[0] | ({36{pick_x0_forward0}} & forward_pair[0]);
+        x[0] = x[0] | ({36{pick_x0_forward1}} & forward_pair[1]);
         x[0] = x[0] | ({36{pick_x0_a10}} & a10);
         x[0] = x[0] | ({36{pick_x0_a30}} & a30);
-        x[0] = x[0] | ({36{pick_x0_l10}} & l10);
         x[0] = x[0] | ({36{pick_x0_l20}} & l20);
         x[0] = x[0] | ({36{pick_x0_l30}} & l30);
         x[0] = x[0] | ({36{pick_x0_numerator_a}} & numerator_a);
-        x[0] = x[0] | ({36{pick_x0_partial10}} & partial10);
         x[0] = x[0] | ({36{pick_x0_l21}} & l21);
         x[0] = x[0] | ({36{pick_x0_l31}} & l31);
         x[0] = x[0] | ({36{pick_x0_partial21}} & partial21);
@@ -528,6 +548,7 @@ module rlm_smooth_inv (
         x[0] = x[0] | ({36{pick_x0_partial32}} & partial32);
 
         y[0] = '0;
+        y[0] = y[0] | ({38{pick_y0_forward0}} & complex_y(forward_pair[0]));
         y[0] = y[0] | ({38{pick_y0_root}} & real_y(root));
         y[0] = y[0] | ({38{pick_y0_l10}} & complex_y(l10));
         y[0] = y[0] | ({38{pick_y0_l30}} & complex_y(l30));
@@ -535,7 +556,6 @@ module rlm_smooth_inv (
         y[0] = y[0] | ({38{pick_y0_l21}} & complex_y(l21));
         y[0] = y[0] | ({38{pick_y0_w10}} & complex_y(w10));
         y[0] = y[0] | ({38{pick_y0_quarter1}} & real_y({2'd0, quarter[1]}));
-        y[0] = y[0] | ({38{pick_y0_l32}} & complex_y(l32));
         y[0] = y[0] | ({38{pick_y0_w20}} & complex_y(w20));
         y[0] = y[0] | ({38{pick_y0_quarter2}} & real_y({2'd0, quarter[2]}));
 
@@ -550,12 +570,13 @@ module rlm_smooth_inv (
         addend[0] = addend[0] | ({50{pick_addend0_sum_32_imag}} & 50'($signed(sum_32_imag)));
         addend[0] = addend[0] | ({50{pick_addend0_sum_w20_imag}} & 50'($signed(sum_w20_imag)));
         addend[0] = addend[0] | ({50{pick_addend0_sum_d3}} & 50'($signed(sum_d3)));
-        addend[0] = addend[0] | ({50{pick_addend0_sum_w30_real}} & 50'($signed(sum_w30_real)));
-        addend[0] = addend[0] | ({50{pick_addend0_sum_w30_imag}} & 50'($signed(sum_w30_imag)));
+        addend[0] = addend[0] | ({50{pick_addend0_exact}} & 50'($signed(exact[1][0][46:0])));
     end
 
     always_comb begin
         x[1] = '0;
+        x[1] = x[1] | ({36{pick_x1_forward0}} & forward_pair[0]);
+        x[1] = x[1] | ({36{pick_x1_forward1}} & forward_pair[1]);
         x[1] = x[1] | ({36{pick_x1_a20}} & a20);
         x[1] = x[1] | ({36{pick_x1_l20}} & l20);
         x[1] = x[1] | ({36{pick_x1_l30}} & l30);
@@ -568,11 +589,11 @@ module rlm_smooth_inv (
         x[1] = x[1] | ({36{pick_x1_partial31}} & partial31);
 
         y[1] = '0;
+        y[1] = y[1] | ({38{pick_y1_forward0}} & complex_y(forward_pair[0]));
         y[1] = y[1] | ({38{pick_y1_root}} & real_y(root));
         y[1] = y[1] | ({38{pick_y1_l10}} & complex_y(l10));
         y[1] = y[1] | ({38{pick_y1_l20}} & complex_y(l20));
         y[1] = y[1] | ({38{pick_y1_quarter0}} & real_y({2'd0, quarter[0]}));
-        y[1] = y[1] | ({38{pick_y1_l21}} & complex_y(l21));
         y[1] = y[1] | ({38{pick_y1_w10}} & complex_y(w10));
         y[1] = y[1] | ({38{pick_y1_l31}} & complex_y(l31));
         y[1] = y[1] | ({38{pick_y1_w21}} & complex_y(w21));
@@ -584,12 +605,12 @@ module rlm_smooth_inv (
         addend[1] = addend[1] | ({50{pick_addend1_diagonal2}} & diagonal_addend(diagonal[2]));
         addend[1] = addend[1] | ({50{pick_addend1_element14}} & element_addend(stored[14]));
         addend[1] = addend[1] | ({50{pick_addend1_sum_32_real}} & 50'($signed(sum_32_real)));
-        addend[1] = addend[1] | ({50{pick_addend1_sum_w20_real}} & 50'($signed(sum_w20_real)));
         addend[1] = addend[1] | ({50{pick_addend1_sum_d3}} & 50'($signed(sum_d3)));
         addend[1] = addend[1] | ({50{pick_addend1_sum_w30_real}} & 50'($signed(sum_w30_real)));
         addend[1] = addend[1] | ({50{pick_addend1_sum_w30_imag}} & 50'($signed(sum_w30_imag)));
         addend[1] = addend[1] | ({50{pick_addend1_sum_w31_real}} & 50'($signed(sum_w31_real)));
         addend[1] = addend[1] | ({50{pick_addend1_sum_w31_imag}} & 50'($signed(sum_w31_imag)));
+        addend[1] = addend[1] | ({50{pick_addend1_exact}} & 50'($signed(exact[1][0][42:0])));
     end
 
     // ------------------------------------------------------------------
@@ -610,6 +631,9 @@ module rlm_smooth_inv (
         end
     end
 
+    // The mean operands are ORed into the inversion operands, because each
+    // side is zero while the other is in use (mean_group and every pick
+    // are clear outside their own steps).
     logic [1:0][1:0][49:0] total;
     logic [1:0][1:0][17:0] rounded;
     logic [1:0][17:0]      pivot_out;
@@ -643,14 +667,14 @@ module rlm_smooth_inv (
                 chosen_x[t] = chosen_x[t] | ({28{split_weight[p] | product_real[p] | product_imag[p]}} & (value << 9));
             end
 
-            assign multiplicand[t] = mean_phase ? mean_sum[2*p+t] : chosen_x[t];
-            assign multiplier[t] = mean_phase ? {1'b0, recip} : y_part[t];
-            assign addend_second[t] = mean_phase ? 50'((~50'($signed(mean_history[2*p+t]))) << 17) : 50'd0;
-            assign addend_third[t] = mean_phase ? {17'd0, mean_offset} : 50'd0;
+            assign multiplicand[t] = chosen_x[t] | mean_sum[2*p+t];
+            assign multiplier[t] = y_part[t] | ({19{mean_phase}} & {1'b0, recip});
+            assign addend_second[t] = {50{mean_phase}} & 50'((~50'($signed(mean_history[2*p+t]))) << 17);
+            assign addend_third[t] = {50{mean_phase}} & {17'd0, mean_offset};
         end
 
-        assign addend_first[0] = mean_phase ? 50'(50'($signed(mean_history[2*p])) << (6'd17 + 6'(shift))) : addend[p];
-        assign addend_first[1] = mean_phase ? 50'(50'($signed(mean_history[2*p+1])) << (6'd17 + 6'(shift))) : ({50{split[p]}} & HALF);
+        assign addend_first[0] = ({50{mean_phase}} & 50'(50'($signed(mean_history[2*p])) << (6'd17 + 6'(shift)))) | addend[p];
+        assign addend_first[1] = ({50{mean_phase}} & 50'(50'($signed(mean_history[2*p+1])) << (6'd17 + 6'(shift)))) | ({50{split[p]}} & HALF);
 
         rlm_inv_pair u_pair (
             .clk            (clk),
@@ -665,7 +689,9 @@ module rlm_smooth_inv (
             .addend_second  (addend_second),
             .addend_third   (addend_third),
             .total          (total[p]),
+            .exact          (exact[p]),
             .rounded        (rounded[p]),
+            .forward        (forward[p]),
             .pivot          (pivot_out[p])
         );
     end
@@ -690,48 +716,48 @@ module rlm_smooth_inv (
     // Result registers
     // ------------------------------------------------------------------
 
-    // Register groups, one clock gate each, named by the cycles that load them
-    logic [36:0] gated;
+    // Register groups, one clock gate each, named by the cycles that load
+    // them. Results of the pairs arrive here one cycle after the pair's
+    // result registers, so a value needed in that cycle is picked from
+    // the forwarding copy instead.
+    logic [33:0] gated;
 
-    localparam int G_STORED0   = 0;
-    localparam int G_STORED1   = 1;
-    localparam int G_STORED2   = 2;
-    localparam int G_STORED3   = 3;
-    localparam int G_DIAGONAL  = 4;
-    localparam int G_PIVOT     = 5;
-    localparam int G_QUARTER0  = 6;
-    localparam int G_QUARTER1  = 7;
-    localparam int G_QUARTER2  = 8;
-    localparam int G_L10_L20   = 9;
-    localparam int G_L30       = 10;
-    localparam int G_L21_L31   = 11;
-    localparam int G_L32       = 12;
-    localparam int G_NUM_A_RE  = 13;
-    localparam int G_NUM_A_IM  = 14;
-    localparam int G_NUM_B_RE  = 15;
-    localparam int G_NUM_B_IM  = 16;
-    localparam int G_SUM_D2    = 17;
-    localparam int G_SUM_D3    = 18;
-    localparam int G_SUM_32_RE = 19;
-    localparam int G_SUM_32_IM = 20;
-    localparam int G_P10       = 21;
-    localparam int G_W10       = 22;
-    localparam int G_SUM_W20   = 23;
-    localparam int G_P20_RE    = 24;
-    localparam int G_P20_IM    = 25;
-    localparam int G_P21       = 26;
-    localparam int G_SUM_W30_R = 27;
-    localparam int G_SUM_W30_I = 28;
-    localparam int G_SUM_W31   = 29;
-    localparam int G_W20       = 30;
-    localparam int G_W21       = 31;
-    localparam int G_P3X_RE    = 32;
-    localparam int G_P3X_IM    = 33;
-    localparam int G_P32       = 34;
-    localparam int G_W30_W31   = 35;
-    localparam int G_W32       = 36;
+    localparam int G_STORED0     = 0;
+    localparam int G_STORED1     = 1;
+    localparam int G_STORED2     = 2;
+    localparam int G_STORED3     = 3;
+    localparam int G_DIAGONAL    = 4;
+    localparam int G_PIVOT       = 5;
+    localparam int G_QUARTER0    = 6;
+    localparam int G_QUARTER1    = 7;
+    localparam int G_QUARTER2    = 8;
+    localparam int G_L10_L20     = 9;
+    localparam int G_L30         = 10;
+    localparam int G_L21_L31     = 11;
+    localparam int G_L32         = 12;
+    localparam int G_NUM_A_RE    = 13;
+    localparam int G_NUM_A_IM    = 14;
+    localparam int G_NUM_B_RE    = 15;
+    localparam int G_NUM_B_IM    = 16;
+    localparam int G_SUM_D2      = 17;
+    localparam int G_SUM_D3      = 18;
+    localparam int G_SUM_32_RE   = 19;
+    localparam int G_SUM_32_IM   = 20;
+    localparam int G_W10         = 21;
+    localparam int G_SUM_W20     = 22;
+    localparam int G_P20_RE      = 23;
+    localparam int G_P20_IM      = 24;
+    localparam int G_P21         = 25;
+    localparam int G_SUM_W30     = 26;
+    localparam int G_SUM_W31     = 27;
+    localparam int G_W20         = 28;
+    localparam int G_W21         = 29;
+    localparam int G_P3X_RE      = 30;
+    localparam int G_P3X_IM      = 31;
+    localparam int G_P32         = 32;
+    localparam int G_W30_W31     = 33;
 
-    logic [36:0] group_enable;
+    logic [33:0] group_enable;
 
     assign group_enable[G_STORED0] = step[4];
     assign group_enable[G_STORED1] = step[5];
@@ -742,36 +768,33 @@ module rlm_smooth_inv (
     assign group_enable[G_QUARTER0] = step[9];
     assign group_enable[G_QUARTER1] = step[16];
     assign group_enable[G_QUARTER2] = step[23];
-    assign group_enable[G_L10_L20] = step[10];
-    assign group_enable[G_L30] = step[11];
-    assign group_enable[G_L21_L31] = step[17];
-    assign group_enable[G_L32] = step[24];
-    assign group_enable[G_NUM_A_RE] = step[12] | step[19];
-    assign group_enable[G_NUM_A_IM] = step[13] | step[20];
-    assign group_enable[G_NUM_B_RE] = step[13];
-    assign group_enable[G_NUM_B_IM] = step[14];
-    assign group_enable[G_SUM_D2] = step[14];
-    assign group_enable[G_SUM_D3] = step[15] | step[21];
-    assign group_enable[G_SUM_32_RE] = step[15];
-    assign group_enable[G_SUM_32_IM] = step[16];
-    assign group_enable[G_P10] = step[16];
-    assign group_enable[G_W10] = step[18];
-    assign group_enable[G_SUM_W20] = step[18];
-    assign group_enable[G_P20_RE] = step[20];
-    assign group_enable[G_P20_IM] = step[21];
-    assign group_enable[G_P21] = step[22];
-    assign group_enable[G_SUM_W30_R] = step[22] | step[25];
-    assign group_enable[G_SUM_W30_I] = step[22] | step[26];
-    assign group_enable[G_SUM_W31] = step[23];
-    assign group_enable[G_W20] = step[24];
-    assign group_enable[G_W21] = step[25];
-    assign group_enable[G_P3X_RE] = step[27];
-    assign group_enable[G_P3X_IM] = step[28];
-    assign group_enable[G_P32] = step[29];
-    assign group_enable[G_W30_W31] = step[31];
-    assign group_enable[G_W32] = step[32];
+    assign group_enable[G_L10_L20] = step[11];
+    assign group_enable[G_L30] = step[12];
+    assign group_enable[G_L21_L31] = step[18];
+    assign group_enable[G_L32] = step[25];
+    assign group_enable[G_NUM_A_RE] = step[13] | step[20];
+    assign group_enable[G_NUM_A_IM] = step[14] | step[21];
+    assign group_enable[G_NUM_B_RE] = step[14];
+    assign group_enable[G_NUM_B_IM] = step[15];
+    assign group_enable[G_SUM_D2] = step[15];
+    assign group_enable[G_SUM_D3] = step[16] | step[22];
+    assign group_enable[G_SUM_32_RE] = step[16];
+    assign group_enable[G_SUM_32_IM] = step[17];
+    assign group_enable[G_W10] = step[19];
+    assign group_enable[G_SUM_W20] = step[19];
+    assign group_enable[G_P20_RE] = step[21];
+    assign group_enable[G_P20_IM] = step[22];
+    assign group_enable[G_P21] = step[23];
+    assign group_enable[G_SUM_W30] = step[23];
+    assign group_enable[G_SUM_W31] = step[24];
+    assign group_enable[G_W20] = step[25];
+    assign group_enable[G_W21] = step[26];
+    assign group_enable[G_P3X_RE] = step[28];
+    assign group_enable[G_P3X_IM] = step[29];
+    assign group_enable[G_P32] = step[30];
+    assign group_enable[G_W30_W31] = step[32];
 
-    for (genvar r = 0; r < 37; r++) begin : g_gate
+    for (genvar r = 0; r < 34; r++) begin : g_gate
         rlm_clock_gate u_gate (
             .clk        (clk),
             .enable     (advance & group_enable[r]),
@@ -875,33 +898,27 @@ module rlm_smooth_inv (
     assign numerator_b = {numerator_b_imag, numerator_b_real};
 
     // Exact running sums
-    always_ff @(posedge gated[G_SUM_D2]) sum_d2 <= total[1][0][39:0];
+    always_ff @(posedge gated[G_SUM_D2]) sum_d2 <= exact[1][0][39:0];
 
     always_ff @(posedge gated[G_SUM_D3]) begin
-        sum_d3 <= step[15] ? total[0][0][39:0] : total[1][0][39:0];
+        sum_d3 <= step[16] ? exact[0][0][39:0] : exact[1][0][39:0];
     end
 
-    always_ff @(posedge gated[G_SUM_32_RE]) sum_32_real <= total[1][0][37:0];
-    always_ff @(posedge gated[G_SUM_32_IM]) sum_32_imag <= total[0][0][37:0];
+    always_ff @(posedge gated[G_SUM_32_RE]) sum_32_real <= exact[1][0][37:0];
+    always_ff @(posedge gated[G_SUM_32_IM]) sum_32_imag <= exact[0][0][37:0];
+    always_ff @(posedge gated[G_SUM_W20]) sum_w20_imag <= exact[1][1][42:0];
 
-    always_ff @(posedge gated[G_SUM_W20]) begin
-        sum_w20_real <= total[1][0][42:0];
-        sum_w20_imag <= total[1][1][42:0];
-    end
-
-    always_ff @(posedge gated[G_SUM_W30_R]) sum_w30_real <= total[1][0][46:0];
-
-    always_ff @(posedge gated[G_SUM_W30_I]) begin
-        sum_w30_imag <= step[22] ? total[1][1][46:0] : total[1][0][46:0];
+    always_ff @(posedge gated[G_SUM_W30]) begin
+        sum_w30_real <= exact[1][0][46:0];
+        sum_w30_imag <= exact[1][1][46:0];
     end
 
     always_ff @(posedge gated[G_SUM_W31]) begin
-        sum_w31_real <= total[0][0][42:0];
-        sum_w31_imag <= total[0][1][42:0];
+        sum_w31_real <= exact[0][0][42:0];
+        sum_w31_imag <= exact[0][1][42:0];
     end
 
     // Rounded partial sums of the inverse
-    always_ff @(posedge gated[G_P10]) partial10 <= {rounded[1][1], rounded[1][0]};
     logic [17:0] partial20_real;
     logic [17:0] partial20_imag;
     logic [17:0] partial30_real;
@@ -939,8 +956,6 @@ module rlm_smooth_inv (
         w31 <= {rounded[1][1], rounded[1][0]};
     end
 
-    always_ff @(posedge gated[G_W32]) w32 <= {rounded[0][1], rounded[0][0]};
-
     // ------------------------------------------------------------------
     // Output register
     // ------------------------------------------------------------------
@@ -954,8 +969,10 @@ module rlm_smooth_inv (
         .gated_clk  (output_clk)
     );
 
+    // W32 is taken straight from the result register of pair 0, which
+    // holds it from the last issue until the next RB's mean.
     always_ff @(posedge output_clk) begin
-        factor <= {w32, w31, w30, w21, w20, w10,
+        factor <= {rounded[0][1], rounded[0][0], w31, w30, w21, w20, w10,
                    2'd0, root_quarter, 2'd0, quarter[2], 2'd0, quarter[1], 2'd0, quarter[0]};
         factor_count <= count;
     end

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 ROOT    := ../../..
-BUILD   := $(ROOT)/build/smooth_inv/unit
+BUILD   := $(ROOT)/build/smooth_fix/unit
 VECTORS := $(BUILD)/vectors.hex
 BINARY  := $(BUILD)/obj/Vsmooth_inv_tb
 
@@ -42,8 +42,8 @@ run_%: $(VECTORS) $(BINARY)
 
 # Stand-alone synthesis and register-to-register timing at SS
 synth:
-	mkdir -p $(ROOT)/build/smooth_inv/synth
-	TMPDIR=/tmp yosys -q -l $(ROOT)/build/smooth_inv/synth/yosys.log -c synth.tcl
-	sta -no_splash -exit sta.tcl | tee $(ROOT)/build/smooth_inv/synth/sta.txt
+	mkdir -p $(ROOT)/build/smooth_fix/synth
+	TMPDIR=/tmp yosys -q -l $(ROOT)/build/smooth_fix/synth/yosys.log -c synth.tcl
+	sta -no_splash -exit sta.tcl | tee $(ROOT)/build/smooth_fix/synth/sta.txt
 
 .PHONY: test synth

@@ -2,7 +2,7 @@
 # sta.tcl  Register-to-register timing of the stand-alone unit
 # ------------------------------------------------------------------
 
-set work ../../../build/smooth_inv/synth
+set work [expr {[info exists ::env(UNIT_WORK)] ? $::env(UNIT_WORK) : "../../../build/smooth_fix/synth"}]
 set kit  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 foreach name {SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122} {
@@ -29,5 +29,6 @@ set_load 3.898 [all_outputs]
 
 group_path -name reg2reg -from [all_registers] -to [all_registers]
 report_checks -path_group reg2reg -format full -fields {fanout} -digits 1
+report_checks -path_group reg2reg -group_path_count 400 -format end -digits 1
 report_wns
 report_tns

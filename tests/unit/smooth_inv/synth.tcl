@@ -5,7 +5,7 @@
 yosys -import
 
 set root   ../../..
-set work   $root/build/smooth_inv/synth
+set work   [expr {[info exists ::env(UNIT_WORK)] ? $::env(UNIT_WORK) : "$root/build/smooth_fix/synth"}]
 set kit    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner SS
 
@@ -55,6 +55,7 @@ hierarchy -check -top rlm_smooth_inv
 synth -top rlm_smooth_inv -flatten -booth -run :fine \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top rlm_smooth_inv -flatten -booth -run fine: -noabc
+yosys rename -wire
 opt -purge
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
