@@ -50,12 +50,12 @@
     "plusargs": [
       "+case=workload",
       "+case=workload12",
-      "+case=workload +stall=30 +seed=1",
+      "+case=workload12 +stall=40 +burst=500 +seed=1",
       "+case=falling",
       "+case=overlong +then=overlong_gap",
       "+case=bank",
       "+case=config",
-      "+case=unconfigured",
+      "+case=unconfigured +then=tables",
       "+case=extremes",
       "+case=reset_post +before=workload +reset_after=600 +sweep_reset=100",
       "+case=reset_post +before=config +reset_after=65 +stall=60 +seed=3",
