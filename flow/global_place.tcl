@@ -8,6 +8,10 @@ set_thread_count $thread_count
 read_db $flow_dir/scan.odb
 source flow/load_sta.tcl
 
+# Synthesis buffers go, and repair rebuilds them from placed wires
+remove_buffers
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 write_db $flow_dir/place_global.odb.part

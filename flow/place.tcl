@@ -7,15 +7,14 @@ set_thread_count $thread_count
 
 read_db $flow_dir/place_global.odb
 source flow/load_sta.tcl
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------
-# Ports and tie cells
+# Tie cells
 # ------------------------------------------------------------------
 
-buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1 $tie_low_cell/L
 repair_tie_fanout -separation 1 $tie_high_cell/H
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # Electrical repair
