@@ -20,7 +20,7 @@ ci:
 # ------------------------------------------------------------------
 
 ci-signoff:
-	signoff run $(CI_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_DIR)/signoff
+	signoff run $(CI_CONFIG) --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff
 
 # ------------------------------------------------------------------
 # Flow through placement and scan stitching
