@@ -130,6 +130,10 @@ module rlm_smooth_inv (
     end
 
     logic                 capture_clk;
+    logic                 sums_clk;
+    logic                 constants_clk;
+    logic                 mean_phase;
+    logic                 sums_load;
     logic [15:0][27:0]    sums;
     logic [17:0]          recip;
     logic [3:0]           shift;
@@ -146,13 +150,57 @@ module rlm_smooth_inv (
     );
 
     always_ff @(posedge capture_clk) begin
-        sums <= hold_sums;
-        recip <= recip_next;
         shift <= hold_shift;
         loading <= hold_loading;
         slot <= hold_slot;
         count <= hold_count;
-        mean_offset <= offset_next;
+    end
+
+    // The sums shift down by one group of four after each mean step, so
+    // the trees always read group 0 and the register is clear after the
+    // mean, as the operand OR below requires.
+    rlm_clock_gate u_sums_gate (
+        .clk        (clk),
+        .enable     (advance & (take | mean_phase)),
+        .scan_en    (scan_en),
+        .gated_clk  (sums_clk)
+    );
+
+    // The shift select is a flop of its own, the complement of mean_phase,
+    // which keeps its 448 loads off mean_phase.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sums_load <= 1'b1;
+        end else if (advance) begin
+            sums_load <= ~(|step_next[5:2]);
+        end
+    end
+
+    always_ff @(posedge sums_clk) begin
+        if (sums_load) begin
+            sums <= hold_sums;
+        end else begin
+            sums <= {112'd0, sums[15:4]};
+        end
+    end
+
+    // The reciprocal and the rounding constant are cleared after the mean
+    // for the same reason.
+    rlm_clock_gate u_constants_gate (
+        .clk        (clk),
+        .enable     (advance & (take | step[5])),
+        .scan_en    (scan_en),
+        .gated_clk  (constants_clk)
+    );
+
+    always_ff @(posedge constants_clk) begin
+        if (step[5]) begin
+            recip <= '0;
+            mean_offset <= '0;
+        end else begin
+            recip <= recip_next;
+            mean_offset <= offset_next;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -183,7 +231,6 @@ module rlm_smooth_inv (
     // Kinds of pair operation, one bit per pair. Splits multiply a complex
     // value by a real one on both trees. The others are dot products on
     // the first adder: re(X conj Y), im(X conj Y), re(XY) and im(XY).
-    logic       mean_phase;
     logic [3:0] mean_group;
     logic [1:0] split_scaled;
     logic [1:0] split_weight;
@@ -198,8 +245,6 @@ module rlm_smooth_inv (
     logic [1:0] dot;
     logic [1:0] issue;
     logic [1:0] swap_x;
-    logic [1:0] imag_y_first;
-    logic [1:0] real_y_second;
     logic [1:0] negate_first;
     logic [1:0] negate_second;
 
@@ -223,6 +268,7 @@ module rlm_smooth_inv (
     logic pick_y0_w10;
     logic pick_y0_quarter1;
     logic pick_y0_w20;
+    logic pick_y0_w20_swapped;
     logic pick_y0_quarter2;
     logic pick_addend0_diagonal1;
     logic pick_addend0_element9;
@@ -249,6 +295,7 @@ module rlm_smooth_inv (
     logic pick_y1_l20;
     logic pick_y1_quarter0;
     logic pick_y1_w10;
+    logic pick_y1_w10_swapped;
     logic pick_y1_l31;
     logic pick_y1_w21;
     logic pick_addend1_element8;
@@ -313,6 +360,7 @@ module rlm_smooth_inv (
             pick_y0_w10 <= 1'b0;
             pick_y0_quarter1 <= 1'b0;
             pick_y0_w20 <= 1'b0;
+            pick_y0_w20_swapped <= 1'b0;
             pick_y0_quarter2 <= 1'b0;
             pick_addend0_diagonal1 <= 1'b0;
             pick_addend0_element9 <= 1'b0;
@@ -339,6 +387,7 @@ module rlm_smooth_inv (
             pick_y1_l20 <= 1'b0;
             pick_y1_quarter0 <= 1'b0;
             pick_y1_w10 <= 1'b0;
+            pick_y1_w10_swapped <= 1'b0;
             pick_y1_l31 <= 1'b0;
             pick_y1_w21 <= 1'b0;
             pick_addend1_element8 <= 1'b0;
@@ -377,10 +426,10 @@ module rlm_smooth_inv (
             product_imag[1] <= step_next[25] | step_next[27];
             pick_x0_a10 <= step_next[9];
             pick_x0_a30 <= step_next[10];
-                        pick_x0_l20 <= step_next[12];
+            pick_x0_l20 <= step_next[12];
             pick_x0_l30 <= step_next[13] | step_next[14] | step_next[15];
             pick_x0_numerator_a <= step_next[16] | step_next[23];
-                        pick_x0_l21 <= step_next[20] | step_next[21];
+            pick_x0_l21 <= step_next[20] | step_next[21];
             pick_x0_l31 <= step_next[19] | step_next[22];
             pick_x0_partial21 <= step_next[24];
             pick_x0_l32 <= step_next[26] | step_next[27] | step_next[28];
@@ -393,7 +442,8 @@ module rlm_smooth_inv (
             pick_y0_l21 <= step_next[19];
             pick_y0_w10 <= step_next[20];
             pick_y0_quarter1 <= step_next[21] | step_next[22];
-                        pick_y0_w20 <= step_next[26] | step_next[27];
+            pick_y0_w20 <= step_next[26];
+            pick_y0_w20_swapped <= step_next[27];
             pick_y0_quarter2 <= step_next[28];
             pick_addend0_diagonal1 <= step_next[11];
             pick_addend0_element9 <= step_next[12];
@@ -419,7 +469,8 @@ module rlm_smooth_inv (
             pick_y1_l10 <= step_next[12];
             pick_y1_l20 <= step_next[13] | step_next[14];
             pick_y1_quarter0 <= step_next[15] | step_next[17] | step_next[21];
-                        pick_y1_w10 <= step_next[24] | step_next[25];
+            pick_y1_w10 <= step_next[24];
+            pick_y1_w10_swapped <= step_next[25];
             pick_y1_l31 <= step_next[20];
             pick_y1_w21 <= step_next[27];
             pick_addend1_element8 <= step_next[11];
@@ -427,7 +478,7 @@ module rlm_smooth_inv (
             pick_addend1_diagonal2 <= step_next[13];
             pick_addend1_element14 <= step_next[14];
             pick_addend1_sum_32_real <= step_next[18];
-                        pick_addend1_sum_d3 <= step_next[20];
+            pick_addend1_sum_d3 <= step_next[20];
             pick_addend1_sum_w30_real <= step_next[24];
             pick_addend1_sum_w30_imag <= step_next[25];
             pick_addend1_sum_w31_real <= step_next[26];
@@ -447,8 +498,6 @@ module rlm_smooth_inv (
     assign dot = conj_real | conj_imag | product_real | product_imag;
     assign issue = split | dot | {2{mean_phase}};
     assign swap_x = conj_imag;
-    assign imag_y_first = product_imag;
-    assign real_y_second = split | product_imag;
     assign negate_first = split_negated | conj_real | conj_imag;
     assign negate_second = split_negated | conj_real | product_real;
 
@@ -519,16 +568,16 @@ module rlm_smooth_inv (
         diagonal_addend = {{14{value[17]}}, value, 2'b01, 16'd0};
     endfunction
 
-    function automatic logic [37:0] complex_y(input logic [35:0] value);
-        complex_y = {value[35], value[35:18], value[17], value[17:0]};
+    function automatic logic [18:0] real_half(input logic [35:0] value);
+        real_half = {value[17], value[17:0]};
     endfunction
 
-    function automatic logic [37:0] real_y(input logic [17:0] value);
-        real_y = {19'd0, 1'b0, value};
+    function automatic logic [18:0] imag_half(input logic [35:0] value);
+        imag_half = {value[35], value[35:18]};
     endfunction
 
     logic [1:0][35:0] x;
-    logic [1:0][37:0] y;
+    logic [1:0][1:0][18:0] y_part;
     logic [1:0][49:0] addend;
 
     always_comb begin
@@ -547,17 +596,33 @@ module rlm_smooth_inv (
         x[0] = x[0] | ({36{pick_x0_partial30}} & partial30);
         x[0] = x[0] | ({36{pick_x0_partial32}} & partial32);
 
-        y[0] = '0;
-        y[0] = y[0] | ({38{pick_y0_forward0}} & complex_y(forward_pair[0]));
-        y[0] = y[0] | ({38{pick_y0_root}} & real_y(root));
-        y[0] = y[0] | ({38{pick_y0_l10}} & complex_y(l10));
-        y[0] = y[0] | ({38{pick_y0_l30}} & complex_y(l30));
-        y[0] = y[0] | ({38{pick_y0_l20}} & complex_y(l20));
-        y[0] = y[0] | ({38{pick_y0_l21}} & complex_y(l21));
-        y[0] = y[0] | ({38{pick_y0_w10}} & complex_y(w10));
-        y[0] = y[0] | ({38{pick_y0_quarter1}} & real_y({2'd0, quarter[1]}));
-        y[0] = y[0] | ({38{pick_y0_w20}} & complex_y(w20));
-        y[0] = y[0] | ({38{pick_y0_quarter2}} & real_y({2'd0, quarter[2]}));
+        // Tree 0 takes the real half and tree 1 the imaginary half, except
+        // for the swapped picks. Real operands go to both trees.
+        y_part[0][0] = {1'b0, recip};
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_forward0}} & real_half(forward_pair[0]));
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_root}} & {1'b0, root});
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_l10}} & real_half(l10));
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_l30}} & real_half(l30));
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_l20}} & real_half(l20));
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_l21}} & real_half(l21));
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_w10}} & imag_half(w10));
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_quarter1}} & {3'd0, quarter[1]});
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_w20}} & real_half(w20));
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_w20_swapped}} & imag_half(w20));
+        y_part[0][0] = y_part[0][0] | ({19{pick_y0_quarter2}} & {3'd0, quarter[2]});
+
+        y_part[0][1] = {1'b0, recip};
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_forward0}} & imag_half(forward_pair[0]));
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_root}} & {1'b0, root});
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_l10}} & imag_half(l10));
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_l30}} & imag_half(l30));
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_l20}} & imag_half(l20));
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_l21}} & imag_half(l21));
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_w10}} & real_half(w10));
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_quarter1}} & {3'd0, quarter[1]});
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_w20}} & imag_half(w20));
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_w20_swapped}} & real_half(w20));
+        y_part[0][1] = y_part[0][1] | ({19{pick_y0_quarter2}} & {3'd0, quarter[2]});
 
         addend[0] = '0;
         addend[0] = addend[0] | ({50{split[0]}} & HALF);
@@ -588,15 +653,27 @@ module rlm_smooth_inv (
         x[1] = x[1] | ({36{pick_x1_l32}} & l32);
         x[1] = x[1] | ({36{pick_x1_partial31}} & partial31);
 
-        y[1] = '0;
-        y[1] = y[1] | ({38{pick_y1_forward0}} & complex_y(forward_pair[0]));
-        y[1] = y[1] | ({38{pick_y1_root}} & real_y(root));
-        y[1] = y[1] | ({38{pick_y1_l10}} & complex_y(l10));
-        y[1] = y[1] | ({38{pick_y1_l20}} & complex_y(l20));
-        y[1] = y[1] | ({38{pick_y1_quarter0}} & real_y({2'd0, quarter[0]}));
-        y[1] = y[1] | ({38{pick_y1_w10}} & complex_y(w10));
-        y[1] = y[1] | ({38{pick_y1_l31}} & complex_y(l31));
-        y[1] = y[1] | ({38{pick_y1_w21}} & complex_y(w21));
+        y_part[1][0] = {1'b0, recip};
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_forward0}} & real_half(forward_pair[0]));
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_root}} & {1'b0, root});
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_l10}} & real_half(l10));
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_l20}} & real_half(l20));
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_quarter0}} & {3'd0, quarter[0]});
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_w10}} & real_half(w10));
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_w10_swapped}} & imag_half(w10));
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_l31}} & real_half(l31));
+        y_part[1][0] = y_part[1][0] | ({19{pick_y1_w21}} & imag_half(w21));
+
+        y_part[1][1] = {1'b0, recip};
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_forward0}} & imag_half(forward_pair[0]));
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_root}} & {1'b0, root});
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_l10}} & imag_half(l10));
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_l20}} & imag_half(l20));
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_quarter0}} & {3'd0, quarter[0]});
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_w10}} & imag_half(w10));
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_w10_swapped}} & real_half(w10));
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_l31}} & imag_half(l31));
+        y_part[1][1] = y_part[1][1] | ({19{pick_y1_w21}} & real_half(w21));
 
         addend[1] = '0;
         addend[1] = addend[1] | ({50{split[1]}} & HALF);
@@ -617,30 +694,26 @@ module rlm_smooth_inv (
     // Pairs of product trees
     // ------------------------------------------------------------------
 
-    logic [3:0][27:0] mean_sum;
     logic [3:0][15:0] mean_history;
 
     always_comb begin
         for (int t = 0; t < 4; t++) begin
-            mean_sum[t] = '0;
             mean_history[t] = '0;
             for (int g = 0; g < 4; g++) begin
-                mean_sum[t] = mean_sum[t] | ({28{mean_group[g]}} & sums[4*g+t]);
                 mean_history[t] = mean_history[t] | ({16{mean_group[g]}} & history[4*g+t]);
             end
         end
     end
 
     // The mean operands are ORed into the inversion operands, because each
-    // side is zero while the other is in use (mean_group and every pick
-    // are clear outside their own steps).
+    // side is zero while the other is in use. The sums are shifted out by
+    // then, and mean_group and every pick are clear outside their steps.
     logic [1:0][1:0][49:0] total;
     logic [1:0][1:0][17:0] rounded;
     logic [1:0][17:0]      pivot_out;
 
     for (genvar p = 0; p < 2; p++) begin : g_pair
         logic [1:0][17:0] x_part;
-        logic [1:0][18:0] y_part;
         logic [1:0][27:0] chosen_x;
         logic [1:0][27:0] multiplicand;
         logic [1:0][18:0] multiplier;
@@ -650,8 +723,6 @@ module rlm_smooth_inv (
 
         assign x_part[0] = swap_x[p] ? x[p][35:18] : x[p][17:0];
         assign x_part[1] = swap_x[p] ? x[p][17:0] : x[p][35:18];
-        assign y_part[0] = imag_y_first[p] ? y[p][37:19] : y[p][18:0];
-        assign y_part[1] = real_y_second[p] ? y[p][18:0] : y[p][37:19];
 
         for (genvar t = 0; t < 2; t++) begin : g_tree
             logic [27:0] value;
@@ -667,14 +738,14 @@ module rlm_smooth_inv (
                 chosen_x[t] = chosen_x[t] | ({28{split_weight[p] | product_real[p] | product_imag[p]}} & (value << 9));
             end
 
-            assign multiplicand[t] = chosen_x[t] | mean_sum[2*p+t];
-            assign multiplier[t] = y_part[t] | ({19{mean_phase}} & {1'b0, recip});
+            assign multiplicand[t] = chosen_x[t] | sums[2*p+t];
+            assign multiplier[t] = y_part[p][t];
             assign addend_second[t] = {50{mean_phase}} & 50'((~50'($signed(mean_history[2*p+t]))) << 17);
-            assign addend_third[t] = {50{mean_phase}} & {17'd0, mean_offset};
+            assign addend_third[t] = {17'd0, mean_offset};
         end
 
-        assign addend_first[0] = ({50{mean_phase}} & 50'(50'($signed(mean_history[2*p])) << (6'd17 + 6'(shift)))) | addend[p];
-        assign addend_first[1] = ({50{mean_phase}} & 50'(50'($signed(mean_history[2*p+1])) << (6'd17 + 6'(shift)))) | ({50{split[p]}} & HALF);
+        assign addend_first[0] = 50'(50'($signed(mean_history[2*p])) << (6'd17 + 6'(shift))) | addend[p];
+        assign addend_first[1] = 50'(50'($signed(mean_history[2*p+1])) << (6'd17 + 6'(shift))) | ({50{split[p]}} & HALF);
 
         rlm_inv_pair u_pair (
             .clk            (clk),
