@@ -8,6 +8,9 @@ set_thread_count $thread_count
 read_db $flow_dir/scan.odb
 source flow/load_sta.tcl
 
+# Signals stay on M1 to M7 from placement on
+set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+
 # Synthesis buffers go, and repair rebuilds them from placed wires
 remove_buffers
 buffer_ports -inputs -outputs

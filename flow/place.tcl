@@ -23,12 +23,20 @@ estimate_parasitics -placement
 repair_design
 
 # ------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------
+
+# Sizing, Vt swaps and buffering on the worst paths before the tree
+repair_timing -setup -repair_tns 20 -max_passes 4
+
+# ------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 write_db $flow_dir/placed.odb.part
 file rename -force $flow_dir/placed.odb.part $flow_dir/placed.odb

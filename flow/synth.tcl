@@ -40,9 +40,10 @@ foreach unit $unit_instances {
     setattr -set keep_hierarchy 1 $design_name/$unit
 }
 
-synth -top $design_name -flatten -booth -run :fine \
+# The adder map is used by the fine pass, so the second call carries it.
+synth -top $design_name -flatten -booth -run :fine
+synth -top $design_name -flatten -booth -run fine: -noabc \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design_name -flatten -booth -run fine: -noabc
 chformal -remove
 delete t:\$print
 yosys rename -wire
