@@ -152,7 +152,7 @@ dict for {name pins} $sram_pins {
 }
 
 set stage_delay 30.0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set moved 0
     dict for {name entry} $buffers {
@@ -174,6 +174,84 @@ dict for {name entry} $buffers {
     puts [format "cts: %s clocked from %s, %+.1f ps from the mean flop arrival" $name \
         [[[$buffer findITerm A] getNet] getName] [expr {[get_property $clock_pin arrival_max_rise] - $target}]]
 }
+
+# ------------------------------------------------------------------
+# Balance of the gated branches
+# ------------------------------------------------------------------
+
+# The tree builder balances the branches behind clock gates only
+# coarsely: their mean arrivals spread over about 80 ps, while each
+# branch holds within 20. Every branch, the free flops and each SRAM
+# (from the input of its own buffer) form a group with one pin at its
+# top, and delay buffers go in front of that pin until each group
+# arrives within half a buffer of the latest one. The SRAM groups sit
+# inside the free flops' tree, so they never set the target, and the
+# rounds stop if the target itself moves.
+proc clock_group_top {iterm} {
+    set net [$iterm getNet]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [[[net_driver $net] getInst] findITerm A]
+    }
+    set top $iterm
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst findITerm CLK]
+        }
+        set top [$inst findITerm A]
+        set net [$top getNet]
+    }
+    return $top
+}
+
+proc clock_groups {} {
+    set groups [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set top [clock_group_top $iterm]
+        dict lappend groups [[$top getInst] getName]/[[$top getMTerm] getName] \
+            [get_property $pin arrival_max_rise]
+    }
+    return $groups
+}
+
+set delay_buffer BUFx4_ASAP7_75t_$vt_suffix
+set delay_step 20.0
+set inserted 0
+set first_latest ""
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set means [dict create]
+    dict for {top arrivals} [clock_groups] {
+        dict set means $top [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    set latest ""
+    dict for {top mean} $means {
+        if {![string match clkbuf_sram* $top] && ($latest eq "" || $mean > $latest)} {
+            set latest $mean
+        }
+    }
+    if {$first_latest eq ""} {
+        set first_latest $latest
+    }
+    set early [dict filter $means script {top mean} {expr {$latest - $mean > $delay_step / 2}}]
+    puts [format "cts: balance round %d, %d groups, means %.1f to %.1f ps, %d early" $round \
+        [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [dict size $early]]
+    if {![dict size $early] || $latest > $first_latest + $delay_step} break
+    dict for {top mean} $early {
+        set count [expr {min(6, int(($latest - $mean) / $delay_step + 0.5))}]
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $top] \
+                -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
+            incr inserted
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $inserted delay buffers in front of early groups"
 
 report_backend_timing $report.pre_repair
 
