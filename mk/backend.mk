@@ -98,7 +98,7 @@ backend-checks: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.spef
 	    $(OPENROAD) -log $(LOGS)/check_utilization.log scripts/check_utilization.tcl
 	$(OPENROAD) -log $(LOGS)/check_slvt.log -db $(FLOW)/final.odb scripts/check_slvt.tcl
 	SPEF=$(FLOW)/final.spef $(OPENROAD) -log $(LOGS)/check_skew.log -db $(FLOW)/final.odb scripts/check_skew.tcl
-	scripts/scan_shift_sim $(FLOW)/final.v --out build/scan_sim 2>&1 | tee $(LOGS)/scan_shift_sim.log
+	set -o pipefail; scripts/scan_shift_sim $(FLOW)/final.v --out build/scan_sim 2>&1 | tee $(LOGS)/scan_shift_sim.log
 
 # Both halves run even when the first fails, and either failure fails.
 signoff:
