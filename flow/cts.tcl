@@ -102,15 +102,18 @@ puts [format "cts: flop clock arrival %.1f to %.1f ps, mean %.1f ps" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed first
-# from the net above the nearest leaf buffer. The long wire to the pin
-# makes that stage slow, so a feed moves up the tree while the SRAM is
-# clocked more than half a stage after the mean flop arrival.
+# from the net above the nearest leaf buffer through a tap buffer next
+# to that net's driver. The tap keeps the long wire to the SRAM off the
+# tree net, which otherwise slowed the whole register tree by 60 to 90
+# ps. The two stages are slow, so the tap moves up the tree while the
+# SRAM is clocked more than half a stage after the mean flop arrival.
 set sram_pins [dict create]
 foreach entry $sram_clocks {
     lassign $entry iterm source
     dict lappend sram_pins [[$iterm getInst] getName] $iterm $source
 }
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt_suffix]
+set tap_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_suffix]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_suffix]
 set offset [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
 set buffers [dict create]
 dict for {name pins} $sram_pins {
@@ -132,10 +135,19 @@ dict for {name pins} $sram_pins {
         error "cts: no leaf of $source near $name"
     }
 
+    set tap [odb::dbInst_create $block $tap_buffer "clkbuf_sram_tap_$name"]
+    set tap_net [odb::dbNet_create $block "clk_sram_tap_$name"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect [[$nearest findITerm A] getNet]
+    [$tap findITerm Y] connect $tap_net
+    lassign [$nearest getLocation] tap_x tap_y
+    $tap setLocation $tap_x $tap_y
+    $tap setPlacementStatus PLACED
+
     set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$name"]
     set net [odb::dbNet_create $block "clk_sram_$name"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $tap_net
     [$buffer findITerm Y] connect $net
     foreach {iterm source} $pins {
         $iterm connect $net
@@ -148,11 +160,11 @@ dict for {name pins} $sram_pins {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    dict set buffers $name [list $buffer $source [get_pins $name/[[$first_pin getMTerm] getName]]]
+    dict set buffers $name [list $tap $source [get_pins $name/[[$first_pin getMTerm] getName]]]
 }
 
 set stage_delay 30.0
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set moved 0
     dict for {name entry} $buffers {
@@ -162,6 +174,8 @@ for {set round 0} {$round < 8} {incr round} {
         set driver [net_driver $feed]
         if {$lateness > $stage_delay / 2 && [$feed getName] ne $source && $driver ne ""} {
             [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+            lassign [[$driver getInst] getLocation] tap_x tap_y
+            $buffer setLocation $tap_x $tap_y
             incr moved
         }
     }
@@ -241,7 +255,7 @@ for {set round 0} {$round < 4} {incr round} {
         [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [dict size $early]]
     if {![dict size $early] || $latest > $first_latest + $delay_step} break
     dict for {top mean} $early {
-        set count [expr {min(6, int(($latest - $mean) / $delay_step + 0.5))}]
+        set count [expr {max(1, min(6, int(($latest - $mean) / $delay_step)))}]
         for {set buffer 0} {$buffer < $count} {incr buffer} {
             insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $top] \
                 -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
