@@ -1,0 +1,67 @@
+.. ------------------------------------------------------------------
+.. place-1.rst  First full-size placement with setup repair
+.. ------------------------------------------------------------------
+
+####################################
+Run place-1: full-size placement
+####################################
+
+The full RTL at ``NUM_SLICES`` = 10 was taken through ``make
+place_report`` at commit 5f17436 on 4 threads: synthesis, floorplan at
+52% utilization, power grid, scan swap to SDFH, timing-driven global
+placement, electrical and setup repair, legalization and the SS report.
+It ran in 27 minutes.
+
+The floorplan is given in the following table, from
+``build/flow/reports/floorplan.txt``.
+
+==================================  ======================
+Item                                Value
+==================================  ======================
+Die                                 252.34 x 159.30 um
+Core                                248.02 x 154.98 um
+Cell area after the scan swap       13,785 um2
+Flip-flops swapped to SDFH          14,751
+Macros                              6,180 um2
+Utilization with taps               52.3%
+==================================  ======================
+
+Three changes separate this run from the flow's earlier placements. The
+adder map of the flow now reaches the pass that uses it, so adders are
+mapped as Kogge-Stone trees instead of Yosys's default. The routing
+layers are set before placement, so its wire estimates see M2 to M7
+only. The place stage runs ``repair_timing -setup`` on the worst 20% of
+the violating endpoints before legalization. The repair log shows the
+effect::
+
+    0*    |  -90.119 |  -17065.4 |  -34535.1 |   1452 | u_smooth_inv.g_pair\[0\].u_pair.joined_sum\[19\]
+    final |  -52.797 |  -10280.3 |   -3487.8 |    302 | u_smooth_inv.g_pair\[0\].u_pair.forward\[10\]
+
+The slack at SS after legalization, from
+``build/flow/reports/place_paths.txt``, is given by unit in the
+following table.
+
+==============  =========  ==========  ========  =========
+Unit            Endpoints  WNS (ps)    TNS (ps)  Failing
+==============  =========  ==========  ========  =========
+u_ingest        1,953      +106.7      0         0
+u_cov           4,659      +29.3       0         0
+u_smooth_inv    11,661     -55.8       -3,484.9  253
+u_engine        22,062     -51.0       -755.6    58
+u_eesm          3,717      +10.2       0         0
+u_output        399        +140.2      0         0
+top             684        +61.2       0         0
+==============  =========  ==========  ========  =========
+
+Placed cells are 99,968 (10,679 buffers), with 8.6% SLVT and 53.5%
+utilization. Hold with an ideal clock is +12.2 ps. Global placement ended
+with 130 overflowed tiles (0.11%) in its routability estimate.
+
+The worst path runs inside a product pair of the smoothing and inversion
+unit, from the carry word of the first stage through the final adder and
+the saturation of the second stage into the forwarding copy of the result
+(``forward[10]``), with about 770 ps of logic. The worst slice path is the
+accumulator's add or subtract of a product. Both miss the placed target
+of -45 ps by 6 to 11 ps. The next run repairs every violating endpoint
+instead of the worst 20%, and the RTL fix that would give margin is a
+third stage in the product pair, which the unit's latency allows.
