@@ -18,14 +18,14 @@ The cells per unit, as printed by the flow in
 =============  ==========  ==========  ==========
 Unit           Estimate    synth-12    synth-10
 =============  ==========  ==========  ==========
-u_ingest        3,000       2,634       2,634
+u_ingest       3,000       2,634       2,634
 u_cov          10,000      13,233      13,356
-u_smooth_inv    9,000      24,919      24,919
+u_smooth_inv   9,000       24,919      24,919
 u_engine       21,000      49,985      41,839
-u_eesm          4,000      11,436      11,492
-u_output        2,000         460         460
-top                 0         547         547
-Total          49,000     103,214      95,247
+u_eesm         4,000       11,436      11,492
+u_output       2,000       460         460
+top            0           547         547
+Total          49,000      103,214     95,247
 =============  ==========  ==========  ==========
 
 Flip-flops are 15,723 at 12 slices and 14,339 at 10, with 214 and 192
