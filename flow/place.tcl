@@ -27,7 +27,7 @@ repair_design
 # ------------------------------------------------------------------
 
 # Sizing, Vt swaps and buffering on the worst paths before the tree
-repair_timing -setup -repair_tns 20 -max_passes 4
+repair_timing -setup -repair_tns 100 -max_passes 10
 
 # ------------------------------------------------------------------
 # Legalization
