@@ -231,10 +231,13 @@ proc clock_groups {} {
     return $groups
 }
 
+# The first round puts one buffer in front of every early group and
+# measures what a buffer adds there. Later rounds use that figure.
 set delay_buffer BUFx4_ASAP7_75t_$vt_suffix
 set delay_step 20.0
 set inserted 0
 set first_latest ""
+set previous [dict create]
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
@@ -250,12 +253,26 @@ for {set round 0} {$round < 4} {incr round} {
     if {$first_latest eq ""} {
         set first_latest $latest
     }
+    if {$round == 1} {
+        set gains {}
+        dict for {top count} $previous {
+            if {[dict exists $means $top]} {
+                lappend gains [expr {([dict get $means $top] - [dict get $previous_means $top]) / $count}]
+            }
+        }
+        if {[llength $gains]} {
+            set delay_step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+        }
+    }
     set early [dict filter $means script {top mean} {expr {$latest - $mean > $delay_step / 2}}]
-    puts [format "cts: balance round %d, %d groups, means %.1f to %.1f ps, %d early" $round \
-        [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [dict size $early]]
+    puts [format "cts: balance round %d, %d groups, means %.1f to %.1f ps, %d early, %.1f ps a buffer" \
+        $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [dict size $early] $delay_step]
     if {![dict size $early] || $latest > $first_latest + $delay_step} break
+    set previous [dict create]
+    set previous_means $means
     dict for {top mean} $early {
-        set count [expr {max(1, min(6, int(($latest - $mean) / $delay_step)))}]
+        set count [expr {$round == 0 ? 1 : max(1, min(6, int(($latest - $mean) / $delay_step + 0.5)))}]
+        dict set previous $top $count
         for {set buffer 0} {$buffer < $count} {incr buffer} {
             insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $top] \
                 -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
