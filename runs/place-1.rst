@@ -65,3 +65,26 @@ accumulator's add or subtract of a product. Both miss the placed target
 of -45 ps by 6 to 11 ps. The next run repairs every violating endpoint
 instead of the worst 20%, and the RTL fix that would give margin is a
 third stage in the product pair, which the unit's latency allows.
+
+Run place-2
+===========
+
+Run place-2 repeated the place stage on the same global placement with
+the setup repair extended to every violating endpoint and 10 passes
+(commit ab0ad54). It took 9.5 minutes for the place stage and the report.
+The results are compared in the following table.
+
+=====================  ==========  ==========
+Figure                 place-1     place-2
+=====================  ==========  ==========
+WNS at SS (ps)         -55.8       -51.6
+TNS at SS (ps)         -4,308      -2,752
+u_smooth_inv WNS (ps)  -55.8       -51.6
+u_engine WNS (ps)      -51.0       -48.8
+Failing endpoints      311         184
+SLVT share             8.6%        8.9%
+Utilization            53.5%       53.6%
+=====================  ==========  ==========
+
+The repair cannot shorten the product pair's second stage further, so
+the remaining 7 ps of the target wait for the RTL change described above.

@@ -17,4 +17,5 @@ Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC   
 synth-12    73e24b3   synthesis    n/a       n/a        n/a     n/a       n/a    103,214      synth-slices.rst
 synth-10    31f6025   synthesis    n/a       n/a        n/a     n/a       n/a    95,247       synth-slices.rst
 place-1     5f17436   placement    -55.8     -4,308     +12.2   0.11%     n/a    99,968       place-1.rst
+place-2     ab0ad54   placement    -51.6     -2,752     +12.2   0.11%     n/a    100,038      place-1.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
