@@ -1,0 +1,100 @@
+# Secunda-RLM SINR estimator (`rlm_sinr`)
+
+`rlm_sinr` is the interference-whitened radio-link-monitoring SINR estimator
+of an NR handset modem, hardened as one flat ASAP7 block at 1.125 GHz
+(889 ps) with six SRAM macros. It takes one resource element per beat from
+the channel estimator on a 192-bit AXI4-Stream, accumulates the residual
+covariance of each RB, smooths it with the RB's history, whitens every
+channel estimate with the inverse Cholesky factor, and sends one effective
+SINR in dB per resource occasion (EESM) to the measurement DSP.
+
+![Placed layout](doc/images/placed.png)
+
+The picture shows the placed block coloured by unit: smoothing and
+inversion (red) between and below the four history SRAMs on the north
+edge, the SINR slices (green) beside the two RE buffer SRAMs on the east
+edge, covariance (orange) in the south-west, EESM (yellow) and output
+(purple) in the south-east, and ingest (blue) next to the south pins.
+
+## Status
+
+The block is not signed off. The RTL at full size passes its testbench,
+mutants and coverage, and the design is placed at full size. Clock tree,
+routing, GDS and the full sign-off run are the next work, and placed setup
+slack at SS still misses its target.
+
+The following table gives each target against its measured result. The
+figures come from commit ab0ad54, and each run is listed in
+[runs/runs.rst](runs/runs.rst).
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Throughput, equal RBs of 48 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload` | met |
+| Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` | met |
+| Results under random backpressure | bit-identical to the unstalled run | identical | bench `case=workload12,stall=40,burst=500,seed=1` | met |
+| Inverse factor latency | at most 57 cycles after the closing RE | at most 57 (RTL assertion, reached in `case=falling`) | bench, all runs | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` | met |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` (outside CI) | met |
+| Cells | about 50,000 (estimate) | 95,793 synthesized, 100,038 placed, at `NUM_SLICES` = 10 | place-2 | missed, see below |
+| Starting utilization | 52% | 52.3% with taps | place-2 floorplan | met |
+| Core outline | 1.6:1, long edge south | 248.02 x 154.98 um | place-2 floorplan | met, not frozen |
+| Placed setup slack at SS | within 45 ps of the period | -51.6 ps (TNS -2.75 ns) | place-2 | missed by 6.6 ps |
+| Setup and hold in both modes, SS and FF | met | not run | none | open |
+| Clock skew | 80 ps or less | not run | none | open |
+| SLVT share | at most 32% of cells | 8.9% after placement | place-2 | met so far |
+| Static IR drop per rail | 3% or less | not run | none | open |
+| Port budgets | 356 ps in, 400 ps out | in the SDCs, `signoff --early` passes sdc | CI | met in constraints |
+
+The placed slack is limited by the second stage of the product pairs in
+the smoothing and inversion unit (final adder and saturation, about 770 ps
+of logic) and by the slice accumulators. A third stage in the pair fits
+the unit's latency budget and is the next RTL change, see
+[runs/place-1.rst](runs/place-1.rst).
+
+The cell count is about twice the estimate at every slice count from 10 to
+13, so `NUM_SLICES` is set to 10, the nearest. The reasons are given in
+[runs/synth-slices.rst](runs/synth-slices.rst). The outline follows from
+52% utilization of the real netlist and is not frozen yet.
+
+Open items are listed with their figures in `signoff/pending`.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls on a fresh checkout.
+It runs `signoff run signoff/rlm_sinr.toml --only lock,design,bench,mutants`,
+the flow through placement and scan stitching, a check of the flow's logs,
+`signoff run --early` on the stitched database, the floorplan and scan
+check `scripts/check_floorplan.tcl`, and the fault tests of the project's
+own checks (`scripts/test_checks.sh`).
+
+| Target | What it does |
+|---|---|
+| `make sim` | builds the testbench with Verilator and runs the twelve runs of `design.json` |
+| `make synth` | Yosys synthesis at the SS corner (`flow/synth.tcl`) |
+| `make place_report` | floorplan, power grid, scan swap, placement and the SS timing report |
+| `make picture` | the placed layout picture in `doc/images/placed.png` |
+| `make ci` | the landing checks |
+
+Each stage saves its database under `build/flow/` and reruns only when
+the content of its scripts, settings or inputs changes.
+
+Tools needed on the machine: the `signoff` command (the project's sign-off,
+which nothing here replaces), Yosys with `read_slang`, OpenROAD and
+OpenSTA, Verilator, KLayout with its Python module, Python 3 with NumPy,
+and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, and the generated table ROMs |
+| `tb/` | top-level testbench and the behavioural models of the SRAM macros |
+| `model/` | bit-exact reference model, table and test-case generators |
+| `tests/cases/` | generated test vectors |
+| `tests/unit/` | unit testbenches |
+| `constraints/` | SDCs of the modes `func` and `shift` and of the flow |
+| `flow/` | Yosys and OpenROAD scripts by stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | run table and run records |
