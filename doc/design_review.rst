@@ -107,7 +107,9 @@ following table with the tests and runs that cover them.
        derived in the specification.
      - The ``ir`` check of the full sign-off run, 3% or less on both rails.
 
-The bench runs ``workload`` under random backpressure, ``config`` and
-``extremes`` cover no single finding. They check that stalls leave every
-result unchanged, the configuration rules of the interface document, and
-the saturation and clamp corners of the arithmetic.
+The bench runs ``workload12`` under bursts of backpressure, ``config``,
+``tables`` and ``extremes`` cover no single finding. They check that
+stalls of the whole pipeline leave every result unchanged, the
+configuration rules of the interface document, every table entry that a
+one-LSB change would show, and the saturation and clamp corners of the
+arithmetic.
