@@ -56,7 +56,17 @@ The cell count is about twice the estimate at every slice count from 10 to
 [runs/synth-slices.rst](runs/synth-slices.rst). The outline follows from
 52% utilization of the real netlist and is not frozen yet.
 
-Open items are listed with their figures in `signoff/pending`.
+Open items are listed with their figures in `signoff/pending`. The work
+still to do is, in order:
+
+- a third stage in the product pairs of the smoothing and inversion unit,
+  and placed setup slack at SS within 45 ps;
+- the clock tree, routing, GDS and ECO stages at full size (their scripts
+  in `flow/` and `mk/backend.mk` have run on scratch blocks only, and scan
+  stitching has run at full size in CI: 8 chains of 1,843 to 1,844 flops);
+- the first full `signoff run` in both modes, with power, IR drop, DRC
+  and LVS;
+- RTL freeze and the frozen outline, which are not declared yet.
 
 ## Building and testing
 
