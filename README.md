@@ -62,8 +62,9 @@ still to do is, in order:
 - a third stage in the product pairs of the smoothing and inversion unit,
   and placed setup slack at SS within 45 ps;
 - the clock tree, routing, GDS and ECO stages at full size (their scripts
-  in `flow/` and `mk/backend.mk` have run on scratch blocks only, and scan
-  stitching has run at full size in CI: 8 chains of 1,843 to 1,844 flops);
+  are in `flow/` and `mk/backend.mk`, and have been tried through global
+  route in a scratch build with no run record yet; scan stitching runs at
+  full size in CI and gives 8 chains of 1,843 to 1,844 flops);
 - the first full `signoff run` in both modes, with power, IR drop, DRC
   and LVS;
 - RTL freeze and the frozen outline, which are not declared yet.
