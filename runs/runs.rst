@@ -18,4 +18,5 @@ synth-12    73e24b3   synthesis    n/a       n/a        n/a     n/a       n/a   
 synth-10    31f6025   synthesis    n/a       n/a        n/a     n/a       n/a    95,247       synth-slices.rst
 place-1     5f17436   placement    -55.8     -4,308     +12.2   0.11%     n/a    99,968       place-1.rst
 place-2     ab0ad54   placement    -51.6     -2,752     +12.2   0.11%     n/a    100,038      place-1.rst
+trial-cts   f7d0d7c   CTS, GR      -76       -1,100     +9      0         n/a    about 60k    backend-trial.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
