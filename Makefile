@@ -13,7 +13,7 @@ export TMPDIR    := /tmp
 FLOW      := build/flow
 LOGS      := $(FLOW)/logs
 REPORTS   := $(FLOW)/reports
-THREADS   := 4
+export THREADS ?= 4
 YOSYS     := yosys -q
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 

@@ -10,7 +10,7 @@ set design_name     rlm_sinr
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set flow_dir        build/flow
 set report_dir      $flow_dir/reports
-set thread_count    4
+set thread_count    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs       [list \

@@ -290,7 +290,7 @@ report_backend_timing $report.pre_repair
 # Repair at SS and FF
 # ------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 detailed_placement

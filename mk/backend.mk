@@ -6,6 +6,7 @@
 
 BACKEND_COMMON := $(CONFIG) flow/backend_common.tcl
 SIGNOFF_CONFIG := signoff/rlm_sinr.toml
+SIGNOFF_FLAGS  ?=
 
 # Runs one stage script on the previous stage's database
 define backend_stage
@@ -91,7 +92,7 @@ eco: $(FLOW)/final.odb
 # ------------------------------------------------------------------
 
 signoff-run: $(FLOW)/final.odb $(FLOW)/final.gds $(FLOW)/synth.v
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
 
 backend-checks: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.spef
 	FLOORPLAN_DB=$(FLOW)/scan.odb FINAL_DB=$(FLOW)/final.odb \
