@@ -13,14 +13,14 @@ CI_LOGS    := $(addprefix build/flow/logs/,floorplan.log pdn.log scan_swap.log g
 # Every check runs even after another one fails, so that one landing
 # shows all its faults. The target still fails if any of them did.
 ci:
-	$(MAKE) -k ci-signoff ci-log ci-early ci-floorplan ci-faults
+	$(MAKE) -k -j 2 ci-signoff ci-log ci-early ci-floorplan ci-faults
 
 # ------------------------------------------------------------------
 # Sign-off front end
 # ------------------------------------------------------------------
 
 ci-signoff:
-	signoff run $(CI_CONFIG) --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff
 
 # ------------------------------------------------------------------
 # Flow through placement and scan stitching

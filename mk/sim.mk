@@ -84,3 +84,35 @@ sim: $(SIM_PROGRAM)
 
 sim_clean:
 	rm -rf $(SIM_DIR)/obj $(SIM_DIR)/build.log $(SIM_DIR)/run.*.log $(SIM_ICG)
+
+# ------------------------------------------------------------------
+# Factor latency
+# ------------------------------------------------------------------
+
+# The bench may not reach inside dut, because sign-off also runs it on
+# netlists, so its latency monitor is compiled in only here. The runs of
+# sim are built again in their own folder, with LATENCY_MONITOR defined
+# in a header ahead of the bench. Old logs are removed first, so that a
+# run that is not made again cannot pass on an earlier log.
+LATENCY_DIR    := $(SIM_DIR)/latency
+LATENCY_HEADER := $(LATENCY_DIR)/latency_monitor.vh
+
+.PHONY: latency reset-sim
+
+$(LATENCY_HEADER):
+	mkdir -p $(@D)
+	echo '`define LATENCY_MONITOR' > $@
+
+latency: $(LATENCY_HEADER)
+	rm -f $(LATENCY_DIR)/run.*.log
+	$(MAKE) --no-print-directory sim SIM_DIR=$(LATENCY_DIR) SIM_BENCH="$(LATENCY_HEADER) $(SIM_BENCH)"
+	python3 scripts/check_latency $(LATENCY_DIR)
+
+# ------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------
+
+RESET_SIM_DIR := build/reset_sim
+
+reset-sim:
+	bash scripts/reset_sim --out $(RESET_SIM_DIR)

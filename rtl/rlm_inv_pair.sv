@@ -102,19 +102,59 @@ module rlm_inv_pair (
         prefix_sum = x ^ y ^ {generate_bits[48:0], 1'b0};
     endfunction
 
-    assign total[0] = prefix_sum(merge_sum[1], merge_carry[1]);
-    assign total[1] = prefix_sum(held_sum[1], held_carry[1]);
+    // Carry into bit 34 of x + y
+    function automatic logic carry_34(input logic [49:0] x, input logic [49:0] y);
+        logic [33:0] generate_bits;
+        logic [33:0] propagate_bits;
+        generate_bits = x[33:0] & y[33:0];
+        propagate_bits = x[33:0] ^ y[33:0];
+        for (int distance = 1; distance < 34; distance = 2 * distance) begin
+            for (int i = 33; i >= distance; i--) begin
+                generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+            end
+        end
+        carry_34 = generate_bits[33];
+    endfunction
+
+    logic [1:0][49:0] final_x;
+    logic [1:0][49:0] final_y;
+
+    assign final_x[0] = merge_sum[1];
+    assign final_y[0] = merge_carry[1];
+    assign final_x[1] = held_sum[1];
+    assign final_y[1] = held_carry[1];
+
+    for (genvar t = 0; t < 2; t++) begin : g_total
+        assign total[t] = prefix_sum(final_x[t], final_y[t]);
+    end
 
     // ------------------------------------------------------------------
     // Rounded results, binary point at bit 17, 18-bit saturation
     // ------------------------------------------------------------------
 
+    // Bits 49 to 34 of the sum are tested for all zeros and all ones on
+    // the addends, bit by bit against the carry that each value needs,
+    // so the test does not wait for the sum. Only bit 34 needs the
+    // carry from below, which selects between the two outcomes.
     logic [1:0][17:0] rounded_next;
 
     for (genvar t = 0; t < 2; t++) begin : g_round
-        logic fits;
+        logic [15:0] half_sum;
+        logic [15:0] below_or;
+        logic [15:0] below_and;
+        logic        zeros_above;
+        logic        ones_above;
+        logic        carry_in;
+        logic        fits;
 
-        assign fits = (total[t][49:34] == 16'h0000) | (total[t][49:34] == 16'hFFFF);
+        assign half_sum = final_x[t][49:34] ^ final_y[t][49:34];
+        assign below_or = final_x[t][48:33] | final_y[t][48:33];
+        assign below_and = final_x[t][48:33] & final_y[t][48:33];
+        assign zeros_above = (half_sum[15:1] == below_or[15:1]);
+        assign ones_above = (half_sum[15:1] == ~below_and[15:1]);
+        assign carry_in = carry_34(final_x[t], final_y[t]);
+        assign fits = (zeros_above & (half_sum[0] == carry_in)) | (ones_above & (half_sum[0] != carry_in));
         assign rounded_next[t] = fits ? total[t][34:17] : {total[t][49], {17{~total[t][49]}}};
     end
 

@@ -243,12 +243,17 @@ module rlm_sinr_slice (
     // lower half, so each stage holds one 18x6 product and one add.
     logic signed [23:0] partial_high;
     logic signed [23:0] partial_low;
+    logic signed [29:0] product_sum;
     logic signed [29:0] product;
 
+    assign product_sum = (30'(partial_high) <<< 6) + 30'(partial_low);
+
+    // A product to subtract is stored inverted, and the accumulator adds
+    // the missing one as its carry in.
     always_ff @(posedge pipe_clk) begin
         partial_high <= operand_a * $signed(operand_b[11:6]);
         partial_low <= operand_a * $signed({1'b0, operand_b[5:0]});
-        product <= (30'(partial_high) <<< 6) + 30'(partial_low);
+        product <= partial_subtract ? ~product_sum : product_sum;
     end
 
     // ------------------------------------------------------------------
@@ -271,11 +276,7 @@ module rlm_sinr_slice (
     assign sum_base = product_first ? 32'sd0 : sum;
 
     always_ff @(posedge sum_clk) begin
-        if (product_subtract) begin
-            sum <= sum_base - 32'(product);
-        end else begin
-            sum <= sum_base + 32'(product);
-        end
+        sum <= sum_base + 32'(product) + 32'(product_subtract);
     end
 
     assign result = sum[25:0];

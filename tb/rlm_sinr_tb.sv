@@ -508,4 +508,31 @@ module rlm_sinr_tb;
         end
     end
 
+`ifdef LATENCY_MONITOR
+
+    // ------------------------------------------------------------------
+    // Factor latency monitor
+    // ------------------------------------------------------------------
+
+    // Samples the RTL's latency check under the condition of its
+    // assertion. Only the latency build defines LATENCY_MONITOR, because
+    // the sign-off runs of the bench on netlists have no such signals.
+    int             latency_max   = 0;
+    int             latency_loads = 0;
+
+    always @(posedge clk) begin
+        if (!dut.reset && dut.stamp_pop) begin
+            latency_loads++;
+            if (int'(dut.latency) > latency_max) begin
+                latency_max = int'(dut.latency);
+            end
+        end
+    end
+
+    final begin
+        $display("LATENCY factor_max %0d loads %0d", latency_max, latency_loads);
+    end
+
+`endif
+
 endmodule
