@@ -94,11 +94,26 @@ eco: $(FLOW)/final.odb
 signoff-run: $(FLOW)/final.odb $(FLOW)/final.gds $(FLOW)/synth.v
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG)
 
+# The project's own checks on the final database, each run even when
+# another one fails
+BACKEND_CHECKS := check-utilization check-slvt check-skew scan-shift-sim broadcast-report latency reset-sim
+
+.PHONY: $(filter check-%,$(BACKEND_CHECKS)) scan-shift-sim
+
 backend-checks: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.spef
+	$(MAKE) -k $(BACKEND_CHECKS)
+
+check-utilization:
 	FLOORPLAN_DB=$(FLOW)/scan.odb FINAL_DB=$(FLOW)/final.odb \
 	    $(OPENROAD) -log $(LOGS)/check_utilization.log scripts/check_utilization.tcl
+
+check-slvt:
 	$(OPENROAD) -log $(LOGS)/check_slvt.log -db $(FLOW)/final.odb scripts/check_slvt.tcl
+
+check-skew:
 	SPEF=$(FLOW)/final.spef $(OPENROAD) -log $(LOGS)/check_skew.log -db $(FLOW)/final.odb scripts/check_skew.tcl
+
+scan-shift-sim:
 	set -o pipefail; scripts/scan_shift_sim $(FLOW)/final.v --out build/scan_sim 2>&1 | tee $(LOGS)/scan_shift_sim.log
 
 # Both halves run even when the first fails, and either failure fails.

@@ -50,3 +50,5 @@ ci-floorplan: ci-place
 
 ci-faults: ci-place
 	bash scripts/test_checks.sh $(CI_PLACED) $(CI_DIR)/faults
+	bash scripts/test_sim_checks.sh $(CI_DIR)/sim_faults $(CI_DIR)/sim
+	bash scripts/test_handoff_checks.sh $(CI_PLACED) $(CI_DIR)/handoff_faults

@@ -88,3 +88,43 @@ Utilization            53.5%       53.6%
 
 The repair cannot shorten the product pair's second stage further, so
 the remaining 7 ps of the target wait for the RTL change described above.
+
+Run place-3
+===========
+
+Two RTL changes followed from the paths above (commit 4f75c07). In the
+product pair, the saturation test no longer waits for the sum. Bits 49 to
+34 are tested for all zeros and all ones on the two addends, each bit
+against the carry that the value needs, and only the carry into bit 34
+chooses between the two outcomes. The 50-bit sum then only feeds the
+final selection. A Yosys proof (``equiv_make``, ``equiv_simple``) showed
+the pair equal to the previous one, and failed on a copy with one
+comparison inverted. In the slice, a product to subtract is stored
+inverted and the accumulator adds the missing one as its carry in, so the
+accumulator is a plain add. The bench passed all twelve runs unchanged.
+
+The flow ran from synthesis to the SS report on 4 threads in about 25
+minutes. The synthesized netlist grew by 1,197 cells (96,990 in all),
+mostly in ``u_smooth_inv`` and ``u_engine``, and the core grew with it to
+249.75 x 156.06 um at 52.1% with taps. The results are compared in the
+following table.
+
+=====================  ==========  ==========
+Figure                 place-2     place-3
+=====================  ==========  ==========
+WNS at SS (ps)         -51.6       -4.2
+TNS at SS (ps)         -2,752      -17.6
+u_smooth_inv WNS (ps)  -51.6       -4.2
+u_engine WNS (ps)      -48.8       +13.4
+u_cov WNS (ps)         +29.3       +42.0
+u_eesm WNS (ps)        +10.2       +12.3
+Failing endpoints      184         8
+Placed cells           100,038     96,282
+SLVT share             8.9%        11.3%
+Hold, ideal clock      +12.2       +12.1
+=====================  ==========  ==========
+
+The eight failing endpoints are the first-stage registers of the product
+pair (``joined_sum`` and ``joined_carry``), reached from the operand
+selection flags (``pick_y0_forward0``, ``step``) through the product tree.
+They miss by at most 4.2 ps, well inside the 45 ps placed target.

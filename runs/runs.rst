@@ -19,4 +19,5 @@ synth-10    31f6025   synthesis    n/a       n/a        n/a     n/a       n/a   
 place-1     5f17436   placement    -55.8     -4,308     +12.2   0.11%     n/a    99,968       place-1.rst
 place-2     ab0ad54   placement    -51.6     -2,752     +12.2   0.11%     n/a    100,038      place-1.rst
 trial-cts   f7d0d7c   CTS, GR      -76       -1,100     +9      0         n/a    about 60k    backend-trial.rst
+place-3     4f75c07   placement    -4.2      -17.6      +12.1   n/a       n/a    96,282       place-1.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -19,12 +19,13 @@ edge, covariance (orange) in the south-west, EESM (yellow) and output
 ## Status
 
 The block is not signed off. The RTL at full size passes its testbench,
-mutants and coverage, and the design is placed at full size. Clock tree,
-routing, GDS and the full sign-off run are the next work, and placed setup
-slack at SS still misses its target.
+mutants and coverage, and the design is placed at full size within 4.2 ps
+of the period at SS. Clock tree, routing, GDS and the full sign-off run
+are the next work.
 
 The following table gives each target against its measured result. The
-figures come from commit ab0ad54, and each run is listed in
+figures come from commit 4f75c07 unless the row names another run, and
+each run is listed in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run | State |
@@ -32,23 +33,24 @@ figures come from commit ab0ad54, and each run is listed in
 | Throughput, equal RBs of 48 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload` | met |
 | Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` | met |
 | Results under random backpressure | bit-identical to the unstalled run | identical | bench `case=workload12,stall=40,burst=500,seed=1` | met |
-| Inverse factor latency | at most 57 cycles after the closing RE | at most 57 (RTL assertion, reached in `case=falling`) | bench, all runs | met |
+| Inverse factor latency | at most 57 cycles after the closing RE | 57 at most, over 931 loads in 12 runs | `make latency` | met, no margin |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` | met |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` (outside CI) | met |
-| Cells | about 50,000 (estimate) | 95,793 synthesized, 100,038 placed, at `NUM_SLICES` = 10 | place-2 | missed, see below |
-| Starting utilization | 52% | 52.3% with taps | place-2 floorplan | met |
-| Core outline | 1.6:1, long edge south | 248.02 x 154.98 um | place-2 floorplan | met, not frozen |
-| Placed setup slack at SS | within 45 ps of the period | -51.6 ps (TNS -2.75 ns) | place-2 | missed by 6.6 ps |
+| Coverage | 90% of lines and branches | 100% of 1,077 lines, 100% of 260 branches | `signoff --only coverage` (CI) | met |
+| Cells | about 50,000 (estimate) | 96,990 synthesized, 96,282 placed, at `NUM_SLICES` = 10 | place-3 | missed, see below |
+| Starting utilization | 52% | 52.1% with taps | place-3 floorplan | met |
+| Core outline | 1.6:1, long edge south | 249.75 x 156.06 um | place-3 floorplan | met, not frozen |
+| Placed setup slack at SS | within 45 ps of the period | -4.2 ps (TNS -17.6 ps) | place-3 | met |
 | Setup and hold in both modes, SS and FF | met | not run | none | open |
 | Clock skew | 80 ps or less | not run | none | open |
-| SLVT share | at most 32% of cells | 8.9% after placement | place-2 | met so far |
+| SLVT share | at most 32% of cells | 11.3% after placement | place-3 | met so far |
 | Static IR drop per rail | 3% or less | not run | none | open |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs, `signoff --early` passes sdc | CI | met in constraints |
 
-The placed slack is limited by the second stage of the product pairs in
-the smoothing and inversion unit (final adder and saturation, about 770 ps
-of logic) and by the slice accumulators. A third stage in the pair fits
-the unit's latency budget and is the next RTL change, see
+The placed slack was limited by the saturation of the product pairs in
+the smoothing and inversion unit and by the slice accumulators. The
+saturation test now works on the addends beside the final adder, and a
+subtracted product enters the accumulator inverted with a carry in, which
+took the placed slack from -51.6 to -4.2 ps, see
 [runs/place-1.rst](runs/place-1.rst).
 
 The cell count is about twice the estimate at every slice count from 10 to
@@ -59,8 +61,6 @@ The cell count is about twice the estimate at every slice count from 10 to
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- a third stage in the product pairs of the smoothing and inversion unit,
-  and placed setup slack at SS within 45 ps;
 - the clock tree, routing, GDS and ECO stages at full size (their scripts
   are in `flow/` and `mk/backend.mk`, and have been tried through global
   route in a scratch build with no run record yet; scan stitching runs at
