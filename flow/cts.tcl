@@ -194,39 +194,95 @@ dict for {name entry} $buffers {
 # ------------------------------------------------------------------
 
 # The tree builder balances the branches behind clock gates only
-# coarsely: their mean arrivals spread over about 80 ps, while each
-# branch holds within 20. Every branch, the free flops and each SRAM
-# (from the input of its own buffer) form a group with one pin at its
-# top, and delay buffers go in front of that pin until each group
-# arrives within half a buffer of the latest one. The SRAM groups sit
-# inside the free flops' tree, so they never set the target, and the
-# rounds stop if the target itself moves.
-proc clock_group_top {iterm} {
+# coarsely: their mean arrivals spread over about 100 ps, while each
+# branch holds within 20. The flops behind each gate, the free flops and
+# delay buffers go in front of the group's top pin until each group
+# arrives within half a buffer of the latest one. A group's top is the
+# highest pin on its path from the clock port whose net feeds that group
+# alone, so a buffer there delays no other group. The SRAMs were set to
+# the mean flop arrival above and hang inside the free flops' tree, so
+# they move with it and form no group of their own.
+proc clock_driver_input {iterm} {
     set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        return [$inst findITerm CLK]
+    }
+    if {[string match BUF* $master]} {
+        return [$inst findITerm A]
+    }
+    return ""
+}
+
+# Group label of a register clock pin: the nearest clock gate, else the
+# free tree
+proc clock_group_label {iterm} {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-        return [[[net_driver $net] getInst] findITerm A]
+        return [[$iterm getInst] getName]
     }
-    set top $iterm
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set driver [net_driver $net]
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return [$inst findITerm CLK]
+    set pin [clock_driver_input $iterm]
+    while {$pin ne ""} {
+        if {[[$pin getMTerm] getName] eq "CLK"} {
+            return [[$pin getInst] getName]
         }
-        set top [$inst findITerm A]
-        set net [$top getNet]
+        set pin [clock_driver_input $pin]
     }
-    return $top
+    return free
 }
 
 proc clock_groups {} {
-    set groups [dict create]
+    set labels [dict create]
+    set paths [dict create]
+    set member_paths [dict create]
+    set arrivals [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        set top [clock_group_top $iterm]
-        dict lappend groups [[$top getInst] getName]/[[$top getMTerm] getName] \
-            [get_property $pin arrival_max_rise]
+        if {[$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set label [clock_group_label $iterm]
+        dict lappend arrivals $label [get_property $pin arrival_max_rise]
+        if {![dict exists $paths $label]} {
+            set path {}
+            for {set up [clock_driver_input $iterm]} {$up ne ""} {set up [clock_driver_input $up]} {
+                lappend path $up
+            }
+            dict set paths $label $path
+        }
+        set members [list]
+        for {set up $iterm} {$up ne ""} {set up [clock_driver_input $up]} {
+            lappend members $up
+            set net [[$up getNet] getName]
+            if {![dict exists $labels $net] || [lsearch -exact [dict get $labels $net] $label] < 0} {
+                dict lappend labels $net $label
+            }
+        }
+        dict lappend member_paths $label $members
+    }
+    set groups [dict create]
+    dict for {label path} $paths {
+        set top ""
+        foreach up $path {
+            if {[llength [dict get $labels [[$up getNet] getName]]] > 1} {
+                set top $up
+                break
+            }
+        }
+        if {$top eq ""} {
+            error "cts: no pin of its own above clock group $label"
+        }
+        foreach members [dict get $member_paths $label] {
+            if {[lsearch -exact $members $top] < 0} {
+                error "cts: top pin of clock group $label is not above all its registers"
+            }
+        }
+        dict set groups $label [list $top [dict get $arrivals $label]]
     }
     return $groups
 }
@@ -241,12 +297,15 @@ set previous [dict create]
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
-    dict for {top arrivals} [clock_groups] {
-        dict set means $top [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set tops [dict create]
+    dict for {label group} [clock_groups] {
+        lassign $group top arrivals
+        dict set means $label [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict set tops $label $top
     }
     set latest ""
-    dict for {top mean} $means {
-        if {![string match clkbuf_sram* $top] && ($latest eq "" || $mean > $latest)} {
+    dict for {label mean} $means {
+        if {$latest eq "" || $mean > $latest} {
             set latest $mean
         }
     }
@@ -255,26 +314,31 @@ for {set round 0} {$round < 4} {incr round} {
     }
     if {$round == 1} {
         set gains {}
-        dict for {top count} $previous {
-            if {[dict exists $means $top]} {
-                lappend gains [expr {([dict get $means $top] - [dict get $previous_means $top]) / $count}]
+        dict for {label count} $previous {
+            if {[dict exists $means $label]} {
+                lappend gains [expr {([dict get $means $label] - [dict get $previous_means $label]) / $count}]
             }
         }
         if {[llength $gains]} {
             set delay_step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
         }
     }
-    set early [dict filter $means script {top mean} {expr {$latest - $mean > $delay_step / 2}}]
+    set early [dict filter $means script {label mean} {expr {$latest - $mean > $delay_step / 2}}]
     puts [format "cts: balance round %d, %d groups, means %.1f to %.1f ps, %d early, %.1f ps a buffer" \
         $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [dict size $early] $delay_step]
-    if {![dict size $early] || $latest > $first_latest + $delay_step} break
+    if {![dict size $early] || $latest > $first_latest + $delay_step / 2} break
     set previous [dict create]
     set previous_means $means
-    dict for {top mean} $early {
+    dict for {label mean} $early {
         set count [expr {$round == 0 ? 1 : max(1, min(6, int(($latest - $mean) / $delay_step + 0.5)))}]
-        dict set previous $top $count
+        dict set previous $label $count
+        set top [dict get $tops $label]
+        set top_pin [get_pins [[$top getInst] getName]/[[$top getMTerm] getName]]
+        if {[llength $top_pin] != 1} {
+            error "cts: top pin of clock group $label not found"
+        }
         for {set buffer 0} {$buffer < $count} {incr buffer} {
-            insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $top] \
+            insert_buffer -buffer_cell $delay_buffer -load_pins $top_pin \
                 -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
             incr inserted
         }
@@ -290,7 +354,7 @@ report_backend_timing $report.pre_repair
 # Repair at SS and FF
 # ------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+repair_timing -setup -repair_tns 25 -max_passes 5 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 detailed_placement

@@ -72,11 +72,14 @@ still to do is, in order:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a fresh checkout.
-It runs `signoff run signoff/rlm_sinr.toml --only lock,design,bench,mutants`,
-the flow through placement and scan stitching, a check of the flow's logs,
-`signoff run --early` on the stitched database, the floorplan and scan
-check `scripts/check_floorplan.tcl`, and the fault tests of the project's
-own checks (`scripts/test_checks.sh`).
+It runs `signoff run signoff/rlm_sinr.toml --only
+lock,design,bench,coverage,mutants`, the flow through placement and scan
+stitching, a check of the flow's logs, `signoff run --early` on the
+stitched database, the floorplan and scan check
+`scripts/check_floorplan.tcl`, and the fault tests of the project's own
+checks (`scripts/test_checks.sh`, `scripts/test_sim_checks.sh` and
+`scripts/test_handoff_checks.sh`), each of which must see every check
+fail on a broken input.
 
 | Target | What it does |
 |---|---|
@@ -84,6 +87,11 @@ own checks (`scripts/test_checks.sh`).
 | `make synth` | Yosys synthesis at the SS corner (`flow/synth.tcl`) |
 | `make place_report` | floorplan, power grid, scan swap, placement and the SS timing report |
 | `make picture` | the placed layout picture in `doc/images/placed.png` |
+| `make latency` | the bench runs again with the latency monitor, and `scripts/check_latency` over all of them |
+| `make reset-sim` | the four-state reset simulation in Icarus (`scripts/reset_sim`) |
+| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS and the ECO stage (`mk/backend.mk`) |
+| `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/` |
 | `make ci` | the landing checks |
 
 Each stage saves its database under `build/flow/` and reruns only when
