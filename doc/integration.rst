@@ -13,10 +13,9 @@ RLM SINR Estimator Integration Notes
 ``rlm_sinr`` is delivered as one flat hard block in ASAP7 with six SRAM
 macros inside. It has one clock, one synchronous reset and 8 scan chains,
 and it is signed off as a single level, so its flat timing is its
-sign-off timing. The core is 203 x 127 um. The die adds a margin of
-2.16 um on each side, about 207.3 x 131.3 um, and the LEF gives the exact
-outline. Both figures rest on the kit's abstract memory views and are
-estimates until the first routed run.
+sign-off timing. The outline is frozen at a core of 249.75 x 156.06 um.
+The die adds a margin of 2.16 um on each side, 254.07 x 160.38 um
+(40,748 um2), and the LEF gives the exact outline.
 
 1.1  Views
 ----------

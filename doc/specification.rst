@@ -18,6 +18,11 @@ SRAM macros and about 50,000 placed cells, clocked at 1.125 GHz (889 ps).
 There is one sign-off level, ``rlm_sinr``, so the flat timing of the block
 is its sign-off timing.
 
+The RTL is frozen at commit 4f75c07, with ``NUM_SLICES`` = 10 and the
+outline of section 8.1 (core 249.75 x 156.06 um, die 254.07 x 160.38 um).
+From then on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/`` with that reason.
+
 1.1  Function
 -------------
 
@@ -355,21 +360,33 @@ are counted in the size below.
 --------------
 
 The core follows from a starting utilization of 52%, counted as standard
-cells after scan insertion plus macros over the core area, which is the
-same quantity as sign-off's ``utilisation_pct``. The macro area is
-4 x 16.72 x 84.0 + 2 x 8.36 x 33.6 = 6,180 um2. With about 7,200 um2 of
-cells the core is
+cells after scan insertion plus taps and macros over the core area, which
+is the same quantity as sign-off's ``utilisation_pct``. The macro area is
+4 x 16.72 x 84.0 + 2 x 8.36 x 33.6 = 6,180 um2. The planning estimate of
+about 7,200 um2 of cells gave a core of 203 x 127 um. The netlist at RTL
+freeze has 96,990 cells, with 13,979 um2 of cells after the scan swap, so
+the core is
 
 ::
 
-    (7,200 + 6,180) / 0.52  =  25,730 um2
-    width   = sqrt(1.6 x 25,730)  =  202.9 um,  203 um
-    height  = sqrt(25,730 / 1.6)  =  126.8 um,  127 um
+    (13,979 + 6,180) / 0.52  =  38,766 um2
+    height  = sqrt(38,766 / 1.6)  =  155.7 um
+    width   = 1.6 x height        =  249.1 um
 
-The core is 203 x 127 um (25,781 um2) with the long edge south. The
-outline is fixed at RTL freeze from the real netlist and never grows.
-Because the macro sizes come from the kit's abstract memory views, the
-core size is an estimate until then.
+The floorplan script rounds the height up to a whole pair of rows and the
+width up to a whole site, which gives the frozen outline in the following
+table (run place-3, commit 4f75c07). The 146 um2 of taps then bring the
+utilization to 52.1%.
+
+==============  =====================  ==============
+Item            Width x height (um)    Area (um2)
+==============  =====================  ==============
+Core            249.75 x 156.06        38,976
+Die             254.07 x 160.38        40,748
+==============  =====================  ==============
+
+The die adds 2.16 um on each side for the pins and the grid's edge. The
+outline is fixed from RTL freeze on and never grows.
 
 8.2  Regions
 ------------
