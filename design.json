@@ -50,7 +50,7 @@
     "plusargs": [
       "+case=workload",
       "+case=workload12",
-      "+case=workload12 +stall=40 +burst=500 +seed=1",
+      "+case=workload12 +hold=8 +twin=6000 +seed=1",
       "+case=falling",
       "+case=overlong +then=overlong_gap",
       "+case=bank",

@@ -32,7 +32,7 @@ following table with the tests and runs that cover them.
      - Admission rule in the ingest. A closing RE is accepted only when the
        factor load stays within 57 cycles. Equal-length RBs are never held.
      - Bench run ``falling`` (96 then 12, 17 then 12, interleaved 24 and
-       12). RTL assertion of the 57-cycle bound on every RB.
+       12, 10 then 6). RTL assertion of the 57-cycle bound on every RB.
    * - DR-2
      - The 1-RE remainder of a 97-RE RB reads its slot before the first
        part's write-back, and the result depends on the gap before RE 97.
@@ -107,7 +107,7 @@ following table with the tests and runs that cover them.
        derived in the specification.
      - The ``ir`` check of the full sign-off run, 3% or less on both rails.
 
-The bench runs ``workload12`` under bursts of backpressure, ``config``,
+The bench runs ``workload12`` under held backpressure, ``config``,
 ``tables`` and ``extremes`` cover no single finding. They check that
 stalls of the whole pipeline leave every result unchanged, the
 configuration rules of the interface document, every table entry that a

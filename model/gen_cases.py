@@ -199,6 +199,11 @@ def case_falling():
     stream.rb(links[7], 7, 61, 48)
     for number in range(3):
         stream.rb(links[7], 7, 62, 13, last_rb=number == 2)
+
+    # RBs shorter than 12 REs, 10 then 6
+    for number in range(6):
+        stream.rb(links[2], 2, 70 + number, 10, last_rb=number == 5)
+        stream.rb(links[0], 0, 80 + number, 6, last_rb=number == 5)
     return stream
 
 

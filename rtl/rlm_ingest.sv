@@ -56,7 +56,7 @@ module rlm_ingest #(
     localparam logic [9:0]  LOAD_DELAY      = 10'(TAKE_TO_LOAD);
     localparam logic [9:0]  DISPATCH_TAIL   = 10'(FIRST_READ + 2);
     localparam logic [9:0]  SPACING_WIDE    = 10'(SPACING);
-    localparam logic [9:0]  ENGINE_LIMIT    = 10'(LATENCY_BOUND + 1);
+    localparam logic [9:0]  ENGINE_LIMIT    = 10'(LATENCY_BOUND);
     localparam logic [5:0]  WAIT_LIMIT_BITS = 6'(WAIT_LIMIT);
 
     // ------------------------------------------------------------------

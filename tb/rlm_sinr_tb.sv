@@ -17,6 +17,12 @@ module rlm_sinr_tb;
     localparam int WATCHDOG_CYCLES = 4000;
     localparam int DRAIN_CYCLES    = 400;
     localparam int KRE_LIMIT       = 4000;
+    localparam int STALL_SEEN      = 8;
+    localparam int HOLD_LIMIT      = 2000;
+    localparam int TWIN_RB         = 12;
+    localparam int TWIN_RB_IDLE    = 40;
+    localparam int TWIN_IDLE       = 10;
+    localparam int TWIN_QUIET      = 1500;
 
     // ------------------------------------------------------------------
     // Design under test
@@ -62,6 +68,8 @@ module rlm_sinr_tb;
     int             random_resets = 1;
     int             stall_percent = 0;
     int             stall_burst   = 1;
+    int             hold_mean     = 0;
+    int             twin_beats    = 0;
     int             seed          = 1;
     int             reset_after   = -1;
     int             reset_cycles  = RESET_CYCLES;
@@ -85,10 +93,12 @@ module rlm_sinr_tb;
     // ------------------------------------------------------------------
 
     typedef enum logic [1:0] {IN_RESET, RUNNING, DRAINING} phase_type;
+    typedef enum logic [1:0] {TWIN_OFF, TWIN_REFERENCE, TWIN_CHECK} twin_type;
 
     phase_type      phase         = IN_RESET;
     source_type     source        = SOURCE_CASE;
     source_type     next_source   = SOURCE_CASE;
+    twin_type       twin          = TWIN_OFF;
     int             cycle         = 0;
     int             reset_edges   = 0;
     int             since_release = -1;
@@ -105,6 +115,9 @@ module rlm_sinr_tb;
     int             drain_left    = 0;
     int             ready_left    = 0;
     int             ready_low     = 0;
+    int             tready_low    = 0;
+    int             hold_left     = 0;
+    int             hold_waited   = 0;
 
     int             random_left   = 0;
     logic   [2:0]   random_resource;
@@ -202,6 +215,8 @@ module rlm_sinr_tb;
         void'($value$plusargs("resets=%d", random_resets));
         void'($value$plusargs("stall=%d", stall_percent));
         void'($value$plusargs("burst=%d", stall_burst));
+        void'($value$plusargs("hold=%d", hold_mean));
+        void'($value$plusargs("twin=%d", twin_beats));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("reset_after=%d", reset_after));
         void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -247,6 +262,12 @@ module rlm_sinr_tb;
             fail($sformatf("+stall=%0d must lie in 0 to 90 and +burst=%0d must be 1 or more",
                            stall_percent, stall_burst));
         end
+        if (!done && (hold_mean < 0 || (hold_mean > 0 && stall_percent > 0))) begin
+            fail($sformatf("+hold=%0d must be 0 or more and cannot go with +stall", hold_mean));
+        end
+        if (!done && (twin_beats < 0 || twin_beats >= STIM_DEPTH)) begin
+            fail($sformatf("+twin=%0d must lie in 0 to %0d", twin_beats, STIM_DEPTH - 1));
+        end
         if (!done && reset_cycles < RESET_CYCLES) begin
             fail($sformatf("+reset_cycles=%0d is below the minimum of %0d", reset_cycles, RESET_CYCLES));
         end
@@ -254,8 +275,9 @@ module rlm_sinr_tb;
         next_source = before_name == "random" ? SOURCE_RANDOM : before_name != "" ? SOURCE_BEFORE : SOURCE_CASE;
         cycle_limit += 1600 * random_resets + 16 * (before_count + idle_total(before_count, 1'b1));
         if (!done) begin
-            $display("run: case %s, %0d beats, %0d results, before '%s', stall %0d%% in bursts of %0d, seed %0d, period %0d ps",
-                     case_name, case_count, expected_count, before_name, stall_percent, stall_burst, seed, period_ps);
+            $display("run: case %s, %0d beats, %0d results, before '%s', stall %0d%% in bursts of %0d, hold %0d, twin %0d, seed %0d, period %0d ps",
+                     case_name, case_count, expected_count, before_name, stall_percent, stall_burst, hold_mean, twin_beats,
+                     seed, period_ps);
         end
 
         forever begin
@@ -300,6 +322,36 @@ module rlm_sinr_tb;
         return {idle, user, data};
     endfunction
 
+    // The twin stream repeats the RE and configuration beats of the last
+    // case, with every RB of TWIN_RB REs closing its own occasion and
+    // random idle cycles ahead of each RB and of some beats. It has no
+    // model results, so it runs once without backpressure to record
+    // them and once more with the result hold, where every result stalls
+    // the pipeline in another phase of the slices and the inversion.
+    task automatic build_twin();
+        logic [207:0]   word;
+        int             left;
+
+        left = 0;
+        for (int beat = 1; beat <= twin_beats; beat++) begin
+            word = case_beats[1 + (beat - 1) % case_count];
+            word[207:200] = (next_random() % 100 < TWIN_IDLE) ? 8'(1 + next_random() % 4) : 8'd0;
+            if (!word[192]) begin
+                if (left == 0) begin
+                    left = TWIN_RB;
+                    word[207:200] = 8'(next_random() % TWIN_RB_IDLE);
+                end
+                left--;
+                word[193] = left == 0;
+                word[194] = left == 0;
+            end
+            case_beats[beat] = word;
+        end
+        case_count     = twin_beats;
+        expected_count = 0;
+        cycle_limit   += 2 * (20000 + 64 * twin_beats);
+    endtask
+
     function automatic logic [207:0] fetch_beat();
         case (source)
             SOURCE_CASE:   return case_beats[beat_number + 1];
@@ -320,7 +372,7 @@ module rlm_sinr_tb;
         int     figure;
         string  figure_name;
 
-        if (source == SOURCE_CASE && before_name == "" && stall_percent == 0
+        if (source == SOURCE_CASE && before_name == "" && stall_percent == 0 && hold_mean == 0 && twin_beats == 0
                 && (case_name == "workload" || case_name == "workload12")) begin
             if (re_accepted < 2) begin
                 fail("too few REs to measure the throughput");
@@ -388,7 +440,14 @@ module rlm_sinr_tb;
                                    result_number, expected[result_number + 1], m_axis_tdata,
                                    m_axis_tdata[15:0], m_axis_tdata[18:16], m_axis_tdata[31:19]));
                 end
-                if (checking) begin
+                if (twin == TWIN_REFERENCE && phase == RUNNING) begin
+                    if ($isunknown(m_axis_tdata) || result_number + 1 >= EXP_DEPTH) begin
+                        fail($sformatf("twin result %0d is %h, unknown or beyond the bench's array",
+                                       result_number, m_axis_tdata));
+                    end
+                    expected[result_number + 1] = m_axis_tdata;
+                end
+                if (checking || twin == TWIN_REFERENCE) begin
                     result_number++;
                 end
             end
@@ -418,7 +477,7 @@ module rlm_sinr_tb;
                         rst_n         <= 1'b1;
                         phase         = RUNNING;
                         source        = next_source;
-                        checking      = source == SOURCE_CASE;
+                        checking      = source == SOURCE_CASE && twin != TWIN_REFERENCE;
                         beat_number   = 0;
                         result_number = 0;
                         offering      = 1'b0;
@@ -442,7 +501,9 @@ module rlm_sinr_tb;
                         next_source   = source == SOURCE_RANDOM && random_resets > 0 ? SOURCE_RANDOM : SOURCE_CASE;
                         random_reset_cycle  = 400 + int'(next_random() % 1200);
                         offering      = beats_left();
-                    end else if (source == SOURCE_CASE && !beats_left() && result_number == expected_count) begin
+                    end else if (source == SOURCE_CASE && !beats_left()
+                            && (twin == TWIN_REFERENCE ? cycle - last_progress > TWIN_QUIET
+                                                       : result_number == expected_count)) begin
                         phase      = DRAINING;
                         drain_left = DRAIN_CYCLES;
                     end else if (cycle - last_progress > WATCHDOG_CYCLES) begin
@@ -459,6 +520,27 @@ module rlm_sinr_tb;
                         case_name = then_name;
                         then_name = "";
                         load_case(case_name);
+                        rst_n       <= 1'b0;
+                        phase       = IN_RESET;
+                        next_source = SOURCE_CASE;
+                        checking    = 1'b0;
+                    end else if (drain_left == 0 && twin == TWIN_OFF && twin_beats > 0) begin
+                        $display("case %s passed, %0d results; reset in cycle %0d, then the twin stream of %0d beats",
+                                 case_name, result_number, cycle, twin_beats);
+                        build_twin();
+                        twin        = TWIN_REFERENCE;
+                        rst_n       <= 1'b0;
+                        phase       = IN_RESET;
+                        next_source = SOURCE_CASE;
+                        checking    = 1'b0;
+                    end else if (drain_left == 0 && twin == TWIN_REFERENCE) begin
+                        $display("twin reference: %0d results; reset in cycle %0d, then the twin under backpressure",
+                                 result_number, cycle);
+                        if (result_number < twin_beats / 32) begin
+                            fail($sformatf("the twin stream of %0d beats gave only %0d results", twin_beats, result_number));
+                        end
+                        expected_count = result_number;
+                        twin        = TWIN_CHECK;
                         rst_n       <= 1'b0;
                         phase       = IN_RESET;
                         next_source = SOURCE_CASE;
@@ -493,14 +575,43 @@ module rlm_sinr_tb;
                 s_axis_tdata <= {next_random(), next_random(), next_random(), next_random(), next_random(), next_random()};
             end
 
-            // Backpressure
-            if (ready_left == 0 && stall_percent > 0) begin
+            // Backpressure in bursts
+            if (ready_left == 0 && stall_percent > 0 && twin != TWIN_REFERENCE) begin
                 ready_left = m_axis_tready ? random_length(stall_burst)
                                            : random_length(stall_burst * (100 - stall_percent) / stall_percent);
                 m_axis_tready <= !m_axis_tready;
             end
             if (ready_left > 0) begin
                 ready_left--;
+            end
+
+            // Result hold. Each result is taken alone, only after
+            // s_axis_tready has been low for STALL_SEEN cycles and then a
+            // random hold, so the output FIFO stays full and every further
+            // result stalls the pipeline. A result that waits HOLD_LIMIT
+            // cycles is taken anyway, because the last results of a case
+            // never fill the FIFO.
+            tready_low = (rst_n && !s_axis_tready) ? tready_low + 1 : 0;
+            if (twin == TWIN_REFERENCE) begin
+                m_axis_tready <= 1'b1;
+            end else if (hold_mean > 0) begin
+                if (m_axis_tready || !m_axis_tvalid) begin
+                    m_axis_tready <= 1'b0;
+                    tready_low  = 0;
+                    hold_left   = 0;
+                    hold_waited = 0;
+                end else begin
+                    hold_waited++;
+                    if (hold_left == 0 && (tready_low >= STALL_SEEN || hold_waited >= HOLD_LIMIT)) begin
+                        hold_left = random_length(hold_mean);
+                    end
+                    if (hold_left > 0) begin
+                        hold_left--;
+                        if (hold_left == 0) begin
+                            m_axis_tready <= 1'b1;
+                        end
+                    end
+                end
             end
             if (!m_axis_tready) begin
                 ready_low++;

@@ -32,9 +32,9 @@ each run is listed in
 |---|---|---|---|---|
 | Throughput, equal RBs of 48 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload` | met |
 | Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` | met |
-| Results under random backpressure | bit-identical to the unstalled run | identical | bench `case=workload12,stall=40,burst=500,seed=1` | met |
-| Inverse factor latency | at most 57 cycles after the closing RE | 57 at most, over 931 loads in 12 runs | `make latency` | met, no margin |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` | met |
+| Results under random backpressure | bit-identical to the unstalled run | identical, over about 500 stalls | bench `case=workload12,hold=8,twin=6000,seed=1` | met |
+| Inverse factor latency | at most 57 cycles after the closing RE | 57 at most, over 1,940 loads in 12 runs | `make latency` | met, no margin |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` | met |
 | Coverage | 90% of lines and branches | 100% of 1,077 lines, 100% of 260 branches | `signoff --only coverage` (CI) | met |
 | Cells | about 50,000 (estimate) | 96,990 synthesized, 96,282 placed, at `NUM_SLICES` = 10 | place-3 | missed, see below |
 | Starting utilization | 52% | 52.1% with taps | place-3 floorplan | met |
