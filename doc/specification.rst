@@ -21,7 +21,9 @@ is its sign-off timing.
 The RTL is frozen at commit 4f75c07, with ``NUM_SLICES`` = 10 and the
 outline of section 8.1 (core 249.75 x 156.06 um, die 254.07 x 160.38 um).
 From then on an RTL change needs a reason from a report, a review or a
-failing test, and is recorded in ``runs/`` with that reason.
+failing test, and is recorded in ``runs/`` with that reason. One such
+change has been made, a lower admission limit in the ingest for RBs of
+fewer than 12 REs (run record ``latency-fix``).
 
 1.1  Function
 -------------
