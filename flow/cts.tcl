@@ -354,7 +354,7 @@ report_backend_timing $report.pre_repair
 # Repair at SS and FF
 # ------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 0 -max_passes 2 -verbose
+repair_timing -setup -repair_tns 0 -max_passes 2 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 detailed_placement

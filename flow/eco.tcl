@@ -51,7 +51,7 @@ if {$violations} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -repair_tns 0 -max_passes 2 -verbose
+    repair_timing -setup -repair_tns 0 -max_passes 2 -skip_last_gasp -verbose
     repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
     # Only new and resized cells may move in legalization.

@@ -53,7 +53,7 @@ global_route -end_incremental -congestion_report_file $report.congestion_design.
 # repair on routed parasitics is slow and the rest was worked after the
 # tree.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 0 -max_passes 2 -verbose
+repair_timing -setup -repair_tns 0 -max_passes 2 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 global_route -start_incremental
 detailed_placement
