@@ -18,15 +18,16 @@ edge, covariance (orange) in the south-west, EESM (yellow) and output
 
 ## Status
 
-The block is not signed off. The RTL at full size passes its testbench,
-mutants and coverage, and the design is placed at full size within 4.2 ps
-of the period at SS. Clock tree, routing, GDS and the full sign-off run
-are the next work.
+The block is not signed off. The RTL is frozen at full size (commit
+4f75c07, one change since, see below), passes its testbench, mutants and
+coverage, and is placed within 4.2 ps of the period at SS. The first full
+pass through clock tree and routing (run signoff-1) is recorded in
+[runs/signoff-1.rst](runs/signoff-1.rst). Its clock tree misses the skew
+target, so its setup slack after the tree misses too.
 
 The following table gives each target against its measured result. The
-figures come from commit 4f75c07 unless the row names another run, and
-each run is listed in
-[runs/runs.rst](runs/runs.rst).
+figures come from the run that each row names, and each run is listed in
+[runs/runs.rst](runs/runs.rst) with its commit.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -34,16 +35,18 @@ each run is listed in
 | Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` | met |
 | Results under random backpressure | bit-identical to the unstalled run | identical, over about 500 stalls | bench `case=workload12,hold=8,twin=6000,seed=1` | met |
 | Inverse factor latency | at most 57 cycles after the closing RE | 57 at most, over 1,940 loads in 12 runs | `make latency` | met, no margin |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI) | met |
 | Coverage | 90% of lines and branches | 100% of 1,077 lines, 100% of 260 branches | `signoff --only coverage` (CI) | met |
 | Cells | about 50,000 (estimate) | 96,990 synthesized, 96,282 placed, at `NUM_SLICES` = 10 | place-3 | missed, see below |
 | Starting utilization | 52% | 52.1% with taps | place-3 floorplan | met |
-| Core outline | 1.6:1, long edge south | 249.75 x 156.06 um | place-3 floorplan | met, not frozen |
+| Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | place-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -4.2 ps (TNS -17.6 ps) | place-3 | met |
-| Setup and hold in both modes, SS and FF | met | not run | none | open |
-| Clock skew | 80 ps or less | not run | none | open |
+| Clock skew | 80 ps or less | 127.3 ps register clock spread after the tree (placement estimate) | signoff-1 | missed |
+| Setup at SS, functional mode | met | -117.3 ps after the tree (placement estimate) | signoff-1 | missed |
+| Hold at SS and FF | met | +17.7 and +9.4 ps after the tree, +15.5 and +9.8 ps at global route, 8,059 hold buffers | signoff-1 | met before routing |
+| Global route | no overflow | 0 on every layer | signoff-1 | met |
 | SLVT share | at most 32% of cells | 11.3% after placement | place-3 | met so far |
-| Static IR drop per rail | 3% or less | not run | none | open |
+| Static IR drop per rail | 3% or less | not measured yet | none | open |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs, `signoff --early` passes sdc | CI | met in constraints |
 
 The placed slack was limited by the saturation of the product pairs in
@@ -55,19 +58,41 @@ took the placed slack from -51.6 to -4.2 ps, see
 
 The cell count is about twice the estimate at every slice count from 10 to
 13, so `NUM_SLICES` is set to 10, the nearest. The reasons are given in
-[runs/synth-slices.rst](runs/synth-slices.rst). The outline follows from
-52% utilization of the real netlist and is not frozen yet.
+[runs/synth-slices.rst](runs/synth-slices.rst).
+
+RTL freeze is declared at commit 4f75c07 with the outline above, derived
+in section 8.1 of the specification from 52% utilization of the frozen
+netlist. One RTL change followed, for a failing test: the admission limit
+of the ingest was one cycle too high for RBs of fewer than 12 REs, which
+loaded their factor 58 cycles after close (run record
+[runs/latency-fix.rst](runs/latency-fix.rst)). The routed database of
+signoff-1 predates that change.
 
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- the clock tree, routing, GDS and ECO stages at full size (their scripts
-  are in `flow/` and `mk/backend.mk`, and have been tried through global
-  route in a scratch build with no run record yet; scan stitching runs at
-  full size in CI and gives 8 chains of 1,843 to 1,844 flops);
-- the first full `signoff run` in both modes, with power, IR drop, DRC
-  and LVS;
-- RTL freeze and the frozen outline, which are not declared yet.
+- the clock tree: the gated branches must be balanced within 80 ps (the
+  balance step stops after one round on the full run), and the clock
+  gates sit far above their registers, which costs the enable and
+  first-stage paths about 110 ps;
+- the flow SDC, whose free `scan_en` gives the worst setup paths after
+  the tree although both sign-off modes hold it constant;
+- a second full run with both, then the ECO stage, and `make signoff` to
+  a recorded verdict on every check.
+
+Known weaknesses:
+
+- Four mutants survive and are judged equivalent at the ports: the EESM
+  reads `resources[4]` in place of `resources[6]`, which hold the same tag
+  while REs are at least 4 cycles apart (`NUM_SLICES` = 10); a slice's
+  `partial_valid` without its reset, which the 4-cycle minimum reset clears
+  anyway; a slice's `operand_valid` stuck at 1 outside reset, which only
+  lets an idle slice accumulate a sum that the next RE clears; and history
+  reads in every cycle, whose data no output uses.
+- The four-state reset simulation also passes with 1 or 2 reset cycles,
+  so it does not show that the 4-cycle minimum is needed.
+- The factor latency reaches the 57-cycle bound exactly in nine of the
+  twelve runs, so there is no margin.
 
 ## Building and testing
 
