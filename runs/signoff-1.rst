@@ -79,5 +79,55 @@ FF hold WNS (ps)         -31.9           +9.8
 Detailed route
 ==============
 
-Detailed routing started at 14 threads on the global-route database. Its
-first pass took about 33 minutes at 27 GB.
+Detailed routing started at 14 threads on the global-route database.
+Pin access and track assignment took about 10 minutes, and the first
+pass 48.7 minutes of elapsed time (9 hours of CPU, 35.8 GB at peak). It
+left 28,412 violations, most of them on M2 (8,700 end-of-line keep-out,
+6,090 to recheck, 1,782 shorts, 1,331 end-of-line spacing) and M3
+(3,605 to recheck, 1,445 metal spacing). The wire came to 634,458 um with
+1,104,109 vias::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   1331      0    167      0    103      0     14
+    Metal Spacing      127    560      0   1445      0    436      0    161
+    Recheck             41   6090      0   3605      0    810      0    148
+    Short                0   1782     44    380     26    342     42    159
+    eolKeepOut           0   8700      0    612      0    584      0     75
+
+The pass was stopped in the second routing iteration, at the end of the
+working session, so no routed database, GDS, final netlist, ECO or
+sign-off run came from it. Every check of the sign-off command that reads
+those files stays open in ``signoff/pending``.
+
+What failed and what follows
+============================
+
+The run showed four faults, each with its fix for the next pass.
+
+* The clock tree spreads 127 ps over the registers. The balance step must
+  keep balancing when the latest group moves, and the clock gates should
+  sit nearer their registers, since the gated clock reaches the first
+  stage of the product pairs about 110 ps before its operands launch.
+* The flow SDC leaves ``scan_en`` free at the functional period, so the
+  paths from it to the SE pins of the clock gates are the worst after the
+  tree (-163 ps), though both sign-off modes hold ``scan_en`` constant.
+  They are timed for nothing and draw the setup repair.
+* Setup repair on thousands of skew-limited endpoints does not end in
+  reasonable time. It is now bounded to the worst path after the tree
+  and at global route.
+* M2 carries most of the routing violations at 44.7% global-route usage.
+  A stronger M2 adjustment in global route should come before the next
+  detailed route, which at this size needs about two hours at 14 threads.
+
+The following table compares the stages of the pass.
+
+=================  ==========  ==========  ==========  =============
+Figure             Placement   Tree        Global      Detailed
+                   (ideal)                 route       route
+=================  ==========  ==========  ==========  =============
+SS setup WNS (ps)  -4.2        -163.2      -203.1      not reached
+FF hold WNS (ps)   n/a         +9.4        +9.8        not reached
+Hold buffers       0           7,307       8,059       not reached
+Overflow           n/a         n/a         0           n/a
+Violations         n/a         n/a         n/a         28,412 (pass 1)
+=================  ==========  ==========  ==========  =============

@@ -10,7 +10,7 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed block coloured by unit: smoothing and
+The picture shows the placed block of run place-2 coloured by unit: smoothing and
 inversion (red) between and below the four history SRAMs on the north
 edge, the SINR slices (green) beside the two RE buffer SRAMs on the east
 edge, covariance (orange) in the south-west, EESM (yellow) and output
@@ -21,7 +21,9 @@ edge, covariance (orange) in the south-west, EESM (yellow) and output
 The block is not signed off. The RTL is frozen at full size (commit
 4f75c07, one change since, see below), passes its testbench, mutants and
 coverage, and is placed within 4.2 ps of the period at SS. The first full
-pass through clock tree and routing (run signoff-1) is recorded in
+pass (run signoff-1) reached detailed routing, where it was stopped
+after the first routing pass with 28,412 violations, so there is no GDS
+and no full sign-off run yet. It is recorded in
 [runs/signoff-1.rst](runs/signoff-1.rst). Its clock tree misses the skew
 target, so its setup slack after the tree misses too.
 
@@ -45,6 +47,7 @@ figures come from the run that each row names, and each run is listed in
 | Setup at SS, functional mode | met | -117.3 ps after the tree (placement estimate) | signoff-1 | missed |
 | Hold at SS and FF | met | +17.7 and +9.4 ps after the tree, +15.5 and +9.8 ps at global route, 8,059 hold buffers | signoff-1 | met before routing |
 | Global route | no overflow | 0 on every layer | signoff-1 | met |
+| Detailed route | no violation | 28,412 after the first pass, stopped there | signoff-1 | open |
 | SLVT share | at most 32% of cells | 11.3% after placement | place-3 | met so far |
 | Static IR drop per rail | 3% or less | not measured yet | none | open |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs, `signoff --early` passes sdc | CI | met in constraints |
@@ -77,8 +80,11 @@ still to do is, in order:
   first-stage paths about 110 ps;
 - the flow SDC, whose free `scan_en` gives the worst setup paths after
   the tree although both sign-off modes hold it constant;
-- a second full run with both, then the ECO stage, and `make signoff` to
-  a recorded verdict on every check.
+- M2 congestion in detailed routing (most of the 28,412 violations after
+  the first pass), to be eased in global route first;
+- a second full run with these fixes, the ECO stage, and `make signoff`
+  to a recorded verdict on every check. Detailed routing alone needs
+  about two hours at 14 threads at this size.
 
 Known weaknesses:
 
