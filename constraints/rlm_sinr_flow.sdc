@@ -24,6 +24,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # then see the functional and the shift paths at once, and the scan
 # hops between flops under different clock gates get their hold fixed.
 
+# Setup from scan_en is cut, because the port is a constant in both
+# sign-off modes (0 in func, 1 in shift) and never switches inside a
+# functional cycle. Timed at 889 ps its paths to the clock-gate and
+# scan-flop enables led the setup repair after the tree. Hold from the
+# port stays timed. The sign-off constraints carry no such exception.
+set_false_path -setup -from [get_ports scan_en]
+
 # ------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------

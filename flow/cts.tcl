@@ -288,13 +288,16 @@ proc clock_groups {} {
 }
 
 # The first round puts one buffer in front of every early group and
-# measures what a buffer adds there. Later rounds use that figure.
+# measures what a buffer adds there. Later rounds use that figure. The
+# latest group can itself move by a buffer's worth when the nets above
+# it change, so the rounds go on against the new latest mean while the
+# spread of the group means still shrinks after the measuring round.
 set delay_buffer BUFx4_ASAP7_75t_$vt_suffix
 set delay_step 20.0
 set inserted 0
-set first_latest ""
+set last_spread ""
 set previous [dict create]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
     set tops [dict create]
@@ -309,9 +312,7 @@ for {set round 0} {$round < 4} {incr round} {
             set latest $mean
         }
     }
-    if {$first_latest eq ""} {
-        set first_latest $latest
-    }
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
     if {$round == 1} {
         set gains {}
         dict for {label count} $previous {
@@ -326,7 +327,8 @@ for {set round 0} {$round < 4} {incr round} {
     set early [dict filter $means script {label mean} {expr {$latest - $mean > $delay_step / 2}}]
     puts [format "cts: balance round %d, %d groups, means %.1f to %.1f ps, %d early, %.1f ps a buffer" \
         $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [dict size $early] $delay_step]
-    if {![dict size $early] || $latest > $first_latest + $delay_step / 2} break
+    if {![dict size $early] || ($round > 1 && $spread > $last_spread - 2.0)} break
+    set last_spread $spread
     set previous [dict create]
     set previous_means $means
     dict for {label mean} $early {

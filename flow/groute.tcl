@@ -25,9 +25,11 @@ set_backend_dont_use
 set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
 
 # Less capacity on the crowded lower layers spreads the pin escapes.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.20
+# With 0.50 on M2 the first detailed-route pass left 28,412 violations,
+# mostly on M2, while M4 to M7 carried a tenth of the guides.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-$signal_layer_max 0.15
 
 # ------------------------------------------------------------------
