@@ -51,7 +51,7 @@
       "+case=workload",
       "+case=workload12",
       "+case=workload12 +hold=8 +twin=6000 +seed=1",
-      "+case=falling",
+      "+case=falling +then=mixed",
       "+case=overlong +then=overlong_gap",
       "+case=bank",
       "+case=config",

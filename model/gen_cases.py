@@ -207,6 +207,24 @@ def case_falling():
     return stream
 
 
+def case_mixed():
+    """Two resources at a time alternate long and short RBs, so every
+    second RB falls in length. The bench measures the throughput over it."""
+    stream = Stream(111)
+    links = setup_links(stream, WORKLOAD_LINKS)
+
+    # 96 and 12, occasions of 2 RBs
+    for number in range(8):
+        stream.rb(links[0], 0, number % 4, 96, last_rb=number % 2 == 1)
+        stream.rb(links[2], 2, 10 + number % 4, 12, last_rb=number % 2 == 1)
+
+    # 24 and 12, occasions of 4 RBs
+    for number in range(16):
+        stream.rb(links[5], 5, 20 + number % 4, 24, last_rb=number % 4 == 3)
+        stream.rb(links[7], 7, 30 + number % 4, 12, last_rb=number % 4 == 3)
+    return stream
+
+
 def overlong(gap):
     """gap: idle cycles before the first RE after every forced close."""
     stream = Stream(104)
@@ -612,6 +630,7 @@ CASES = {
     "unconfigured": case_unconfigured,
     "extremes":     case_extremes,
     "reset_post":   case_reset_post,
+    "mixed":        case_mixed,
     "tables":       case_tables,
 }
 

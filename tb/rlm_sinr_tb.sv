@@ -368,25 +368,35 @@ module rlm_sinr_tb;
         endcase
     endfunction
 
-    task automatic finish_run();
+    // Throughput of the sustained cases, from the first to the last RE
+    // accepted, on an unstalled run that starts from reset
+    task automatic check_throughput();
         int     figure;
         string  figure_name;
 
-        if (source == SOURCE_CASE && before_name == "" && stall_percent == 0 && hold_mean == 0 && twin_beats == 0
-                && (case_name == "workload" || case_name == "workload12")) begin
-            if (re_accepted < 2) begin
-                fail("too few REs to measure the throughput");
-                return;
-            end
-            figure = (2000 * (last_re_cycle - first_re_cycle) + re_accepted - 1) / (2 * (re_accepted - 1));
-            $display("throughput: %0d REs accepted over %0d cycles", re_accepted, last_re_cycle - first_re_cycle);
-            figure_name = case_name == "workload" ? "cycles_per_kre" : "cycles_per_kre_rb12";
-            $display("FIGURE %s %0d", figure_name, figure);
-            if (figure > KRE_LIMIT) begin
-                fail($sformatf("throughput of %0d cycles per 1000 REs is over the limit of %0d", figure, KRE_LIMIT));
-                return;
-            end
+        case (case_name)
+            "workload":   figure_name = "cycles_per_kre";
+            "workload12": figure_name = "cycles_per_kre_rb12";
+            "mixed":      figure_name = "cycles_per_kre_mixed";
+            default:      return;
+        endcase
+        if (source != SOURCE_CASE || before_name != "" || stall_percent != 0 || hold_mean != 0 || twin_beats != 0) begin
+            return;
         end
+
+        if (re_accepted < 2) begin
+            fail("too few REs to measure the throughput");
+            return;
+        end
+        figure = (2000 * (last_re_cycle - first_re_cycle) + re_accepted - 1) / (2 * (re_accepted - 1));
+        $display("throughput: %0d REs accepted over %0d cycles", re_accepted, last_re_cycle - first_re_cycle);
+        $display("FIGURE %s %0d", figure_name, figure);
+        if (figure > KRE_LIMIT) begin
+            fail($sformatf("throughput of %0d cycles per 1000 REs is over the limit of %0d", figure, KRE_LIMIT));
+        end
+    endtask
+
+    task automatic finish_run();
         $display("checked: %0d beats accepted, %0d results matched, %0d cycles, m_axis_tready low in %0d",
                  beat_number, result_number, cycle, ready_low);
         done = 1'b1;
@@ -478,6 +488,8 @@ module rlm_sinr_tb;
                         phase         = RUNNING;
                         source        = next_source;
                         checking      = source == SOURCE_CASE && twin != TWIN_REFERENCE;
+                        first_re_cycle = -1;
+                        re_accepted   = 0;
                         beat_number   = 0;
                         result_number = 0;
                         offering      = 1'b0;
@@ -506,6 +518,7 @@ module rlm_sinr_tb;
                                                        : result_number == expected_count)) begin
                         phase      = DRAINING;
                         drain_left = DRAIN_CYCLES;
+                        check_throughput();
                     end else if (cycle - last_progress > WATCHDOG_CYCLES) begin
                         fail($sformatf("watchdog: nothing accepted or delivered for %0d cycles, at beat %0d of %0d and result %0d of %0d",
                                        WATCHDOG_CYCLES, beat_number, source == SOURCE_CASE ? case_count : before_count,
