@@ -444,10 +444,35 @@ def case_extremes():
     return stream
 
 
+def case_reset_pre():
+    """Traffic ahead of a reset. Resource 3 is configured, ends one
+    occasion and sums half of the next, then the beats of config follow.
+    Its run resets after beat 138 (beat 65 of config), when a
+    configuration beat of resource 1 waits in the input register and the
+    terms of resource 3 have long been summed."""
+    stream = Stream(112)
+    link = Link(stream.rng, 10.0, 9.0, (0.0, 12.0))
+    stream.config(3, 3, 40, link.beta_inv)
+    for number in range(4):
+        stream.rb(link, 3, 8 + number, 12, last_rb=number == 3)
+    for number in range(2):
+        stream.rb(link, 3, 8 + number, 12)
+    stream.beats.extend(case_config().beats)
+    return stream
+
+
 def case_reset_post():
     stream = Stream(109)
     links = {resource: Link(stream.rng, noise, inr, sinr)
              for resource, noise, inr, sinr, _, _ in WORKLOAD_LINKS}
+    fresh = Link(stream.rng, 8.0, 9.0, (-8.0, 2.0))
+
+    # A fresh occasion of resource 3 at reset values. The traffic ahead
+    # of the reset can leave resource 3 configured and half an occasion
+    # summed, so any term, count or setting kept across the reset changes
+    # the result.
+    for number in range(4):
+        stream.rb(fresh, 3, 8 + number % 2, 12, last_rb=number == 3)
 
     # slots and resources of the workload, before any configuration
     for number in range(3):
@@ -629,6 +654,7 @@ CASES = {
     "config":       case_config,
     "unconfigured": case_unconfigured,
     "extremes":     case_extremes,
+    "reset_pre":    case_reset_pre,
     "reset_post":   case_reset_post,
     "mixed":        case_mixed,
     "tables":       case_tables,

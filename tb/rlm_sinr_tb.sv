@@ -74,6 +74,7 @@ module rlm_sinr_tb;
     int             reset_after   = -1;
     int             reset_cycles  = RESET_CYCLES;
     int             sweep_reset   = 0;
+    int             open_resource = -1;
     real            period_ns     = 0.889;
     int             period_ps     = 889;
 
@@ -127,6 +128,7 @@ module rlm_sinr_tb;
     int             first_re_cycle = -1;
     int             last_re_cycle  = 0;
     int             re_accepted    = 0;
+    bit             open_watch     = 1'b0;
 
     function automatic logic [31:0] next_random();
         random_state ^= random_state << 13;
@@ -221,6 +223,7 @@ module rlm_sinr_tb;
         void'($value$plusargs("reset_after=%d", reset_after));
         void'($value$plusargs("reset_cycles=%d", reset_cycles));
         void'($value$plusargs("sweep_reset=%d", sweep_reset));
+        void'($value$plusargs("open_resource=%d", open_resource));
         void'($value$plusargs("period_ns=%f", period_ns));
         period_ps = int'(period_ns * 1000.0);
         random_state = 32'(seed) * 32'h9E3779B9 ^ 32'h2545F491;
@@ -270,6 +273,9 @@ module rlm_sinr_tb;
         end
         if (!done && reset_cycles < RESET_CYCLES) begin
             fail($sformatf("+reset_cycles=%0d is below the minimum of %0d", reset_cycles, RESET_CYCLES));
+        end
+        if (!done && (open_resource > 7 || (open_resource >= 0 && before_name == ""))) begin
+            fail($sformatf("+open_resource=%0d must name a resource and needs +before", open_resource));
         end
 
         next_source = before_name == "random" ? SOURCE_RANDOM : before_name != "" ? SOURCE_BEFORE : SOURCE_CASE;
@@ -442,6 +448,9 @@ module rlm_sinr_tb;
                 last_progress = cycle;
                 if (checking && $isunknown(m_axis_tdata)) begin
                     fail($sformatf("unknown m_axis_tdata %h", m_axis_tdata));
+                end else if (open_watch && int'(m_axis_tdata[18:16]) == open_resource) begin
+                    fail($sformatf("result %h of resource %0d, whose occasion was open, in reset cycle %0d",
+                                   m_axis_tdata, open_resource, reset_edges));
                 end else if (checking && result_number >= expected_count) begin
                     fail($sformatf("extra result %0d: %h, after the %0d expected", result_number, m_axis_tdata,
                                    expected_count));
@@ -488,6 +497,7 @@ module rlm_sinr_tb;
                         phase         = RUNNING;
                         source        = next_source;
                         checking      = source == SOURCE_CASE && twin != TWIN_REFERENCE;
+                        open_watch    = 1'b0;
                         first_re_cycle = -1;
                         re_accepted   = 0;
                         beat_number   = 0;
@@ -510,6 +520,7 @@ module rlm_sinr_tb;
                         rst_n         <= 1'b0;
                         phase         = IN_RESET;
                         random_resets = random_resets - 1;
+                        open_watch    = source == SOURCE_BEFORE && open_resource >= 0;
                         next_source   = source == SOURCE_RANDOM && random_resets > 0 ? SOURCE_RANDOM : SOURCE_CASE;
                         random_reset_cycle  = 400 + int'(next_random() % 1200);
                         offering      = beats_left();
