@@ -106,6 +106,33 @@ following table with the tests and runs that cover them.
        under 16 um bump pads. The power density of each region is
        derived in the specification.
      - The ``ir`` check of the full sign-off run, 3% or less on both rails.
+   * - DR-10
+     - Two resources alternate RBs of 96 and 12 REs. Each short RB's
+       closing RE is held until the long RB before it is dispatched, so
+       108 REs take about 756 cycles (7.0 per RE), and 24 and 12 REs
+       alternating take about 5.0 per RE. The required rate of one RE
+       every four cycles has no exception for mixed lengths.
+     - High
+     - Open. With one broadcast register the admission rule of DR-1 keeps
+       the 57-cycle bound only by holding the input. The SINR engine must
+       take a short RB's factor while a longer RB is still dispatched.
+     - Bench run ``falling`` followed by ``mixed`` (96 and 12, then 24 and
+       12, two resources at a time). ``FIGURE cycles_per_kre_mixed`` must
+       be 4,000 or less. The run fails at 6,081 until the engine is
+       changed.
+   * - DR-11
+     - A register group behind a clock gate that only ``advance`` and the
+       group's own enable open gets no edge during reset, so its
+       synchronous reset never acts. A reset while resource 3 holds half
+       an occasion would add those terms and REs to its next result.
+     - Medium
+     - The gate of the EESM sums and counts also opens on ``reset``. The
+       configuration table is clocked without a gate.
+     - Bench run ``reset_post`` after ``reset_pre``. The reset lasts the
+       minimum 4 cycles while resource 3 holds 24 summed terms and its own
+       configuration, no result of resource 3 may leave during the reset,
+       and the next occasion of resource 3 must match a fresh one at reset
+       values.
 
 The bench runs ``workload12`` under held backpressure, ``config``,
 ``tables`` and ``extremes`` cover no single finding. They check that
