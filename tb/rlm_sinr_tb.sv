@@ -74,6 +74,7 @@ module rlm_sinr_tb;
     int             reset_after   = -1;
     int             reset_cycles  = RESET_CYCLES;
     int             sweep_reset   = 0;
+    int             open_resource = -1;
     real            period_ns     = 0.889;
     int             period_ps     = 889;
 
@@ -127,6 +128,7 @@ module rlm_sinr_tb;
     int             first_re_cycle = -1;
     int             last_re_cycle  = 0;
     int             re_accepted    = 0;
+    bit             open_watch     = 1'b0;
 
     function automatic logic [31:0] next_random();
         random_state ^= random_state << 13;
@@ -221,6 +223,7 @@ module rlm_sinr_tb;
         void'($value$plusargs("reset_after=%d", reset_after));
         void'($value$plusargs("reset_cycles=%d", reset_cycles));
         void'($value$plusargs("sweep_reset=%d", sweep_reset));
+        void'($value$plusargs("open_resource=%d", open_resource));
         void'($value$plusargs("period_ns=%f", period_ns));
         period_ps = int'(period_ns * 1000.0);
         random_state = 32'(seed) * 32'h9E3779B9 ^ 32'h2545F491;
@@ -270,6 +273,9 @@ module rlm_sinr_tb;
         end
         if (!done && reset_cycles < RESET_CYCLES) begin
             fail($sformatf("+reset_cycles=%0d is below the minimum of %0d", reset_cycles, RESET_CYCLES));
+        end
+        if (!done && (open_resource > 7 || (open_resource >= 0 && before_name == ""))) begin
+            fail($sformatf("+open_resource=%0d must name a resource and needs +before", open_resource));
         end
 
         next_source = before_name == "random" ? SOURCE_RANDOM : before_name != "" ? SOURCE_BEFORE : SOURCE_CASE;
@@ -368,25 +374,35 @@ module rlm_sinr_tb;
         endcase
     endfunction
 
-    task automatic finish_run();
+    // Throughput of the sustained cases, from the first to the last RE
+    // accepted, on an unstalled run that starts from reset
+    task automatic check_throughput();
         int     figure;
         string  figure_name;
 
-        if (source == SOURCE_CASE && before_name == "" && stall_percent == 0 && hold_mean == 0 && twin_beats == 0
-                && (case_name == "workload" || case_name == "workload12")) begin
-            if (re_accepted < 2) begin
-                fail("too few REs to measure the throughput");
-                return;
-            end
-            figure = (2000 * (last_re_cycle - first_re_cycle) + re_accepted - 1) / (2 * (re_accepted - 1));
-            $display("throughput: %0d REs accepted over %0d cycles", re_accepted, last_re_cycle - first_re_cycle);
-            figure_name = case_name == "workload" ? "cycles_per_kre" : "cycles_per_kre_rb12";
-            $display("FIGURE %s %0d", figure_name, figure);
-            if (figure > KRE_LIMIT) begin
-                fail($sformatf("throughput of %0d cycles per 1000 REs is over the limit of %0d", figure, KRE_LIMIT));
-                return;
-            end
+        case (case_name)
+            "workload":   figure_name = "cycles_per_kre";
+            "workload12": figure_name = "cycles_per_kre_rb12";
+            "mixed":      figure_name = "cycles_per_kre_mixed";
+            default:      return;
+        endcase
+        if (source != SOURCE_CASE || before_name != "" || stall_percent != 0 || hold_mean != 0 || twin_beats != 0) begin
+            return;
         end
+
+        if (re_accepted < 2) begin
+            fail("too few REs to measure the throughput");
+            return;
+        end
+        figure = (2000 * (last_re_cycle - first_re_cycle) + re_accepted - 1) / (2 * (re_accepted - 1));
+        $display("throughput: %0d REs accepted over %0d cycles", re_accepted, last_re_cycle - first_re_cycle);
+        $display("FIGURE %s %0d", figure_name, figure);
+        if (figure > KRE_LIMIT) begin
+            fail($sformatf("throughput of %0d cycles per 1000 REs is over the limit of %0d", figure, KRE_LIMIT));
+        end
+    endtask
+
+    task automatic finish_run();
         $display("checked: %0d beats accepted, %0d results matched, %0d cycles, m_axis_tready low in %0d",
                  beat_number, result_number, cycle, ready_low);
         done = 1'b1;
@@ -432,6 +448,9 @@ module rlm_sinr_tb;
                 last_progress = cycle;
                 if (checking && $isunknown(m_axis_tdata)) begin
                     fail($sformatf("unknown m_axis_tdata %h", m_axis_tdata));
+                end else if (open_watch && int'(m_axis_tdata[18:16]) == open_resource) begin
+                    fail($sformatf("result %h of resource %0d, whose occasion was open, in reset cycle %0d",
+                                   m_axis_tdata, open_resource, reset_edges));
                 end else if (checking && result_number >= expected_count) begin
                     fail($sformatf("extra result %0d: %h, after the %0d expected", result_number, m_axis_tdata,
                                    expected_count));
@@ -478,6 +497,9 @@ module rlm_sinr_tb;
                         phase         = RUNNING;
                         source        = next_source;
                         checking      = source == SOURCE_CASE && twin != TWIN_REFERENCE;
+                        open_watch    = 1'b0;
+                        first_re_cycle = -1;
+                        re_accepted   = 0;
                         beat_number   = 0;
                         result_number = 0;
                         offering      = 1'b0;
@@ -498,6 +520,7 @@ module rlm_sinr_tb;
                         rst_n         <= 1'b0;
                         phase         = IN_RESET;
                         random_resets = random_resets - 1;
+                        open_watch    = source == SOURCE_BEFORE && open_resource >= 0;
                         next_source   = source == SOURCE_RANDOM && random_resets > 0 ? SOURCE_RANDOM : SOURCE_CASE;
                         random_reset_cycle  = 400 + int'(next_random() % 1200);
                         offering      = beats_left();
@@ -506,6 +529,7 @@ module rlm_sinr_tb;
                                                        : result_number == expected_count)) begin
                         phase      = DRAINING;
                         drain_left = DRAIN_CYCLES;
+                        check_throughput();
                     end else if (cycle - last_progress > WATCHDOG_CYCLES) begin
                         fail($sformatf("watchdog: nothing accepted or delivered for %0d cycles, at beat %0d of %0d and result %0d of %0d",
                                        WATCHDOG_CYCLES, beat_number, source == SOURCE_CASE ? case_count : before_count,
