@@ -3,7 +3,8 @@
 // ------------------------------------------------------------------
 
 module rlm_ingest #(
-    parameter int NUM_SLICES = 12
+    parameter int NUM_SLICES    = 12,
+    parameter int FACTOR_DEPTH  = 8
 ) (
     input  logic            clk,
     input  logic            reset,
@@ -28,6 +29,7 @@ module rlm_ingest #(
     output logic    [127:0] buffer_write_data,
 
     input  logic            re_dispatch,
+    input  logic            broadcast_load,
     input  logic    [5:0]   take_wait,
     input  logic            rb_take,
     input  logic            sweep_busy,
@@ -38,26 +40,18 @@ module rlm_ingest #(
     // Admission constants
     // ------------------------------------------------------------------
 
-    // Cycles are counted from the one in which the closing RE is accepted.
-    // The covariance hold register is valid from cycle 6, the smoothing
-    // and inversion unit shows factor_valid 34 cycles after rb_take, and
-    // the engine reads the first RE of a loaded factor FIRST_READ cycles
-    // after the load and may load the next factor 3 cycles after the last
-    // read. A stage added in either unit must be added here too.
+    // The smoothing and inversion unit writes the factor into the bank
+    // 34 cycles after rb_take. A stage added in that unit must be taken
+    // off the wait limit.
     localparam int SPACING          = (40 + NUM_SLICES - 1) / NUM_SLICES;
     localparam int LATENCY_BOUND    = 57;
-    localparam int TAKE_EARLIEST    = 6;
-    localparam int TAKE_TO_LOAD     = 34;
-    localparam int FIRST_READ       = (SPACING > 4) ? SPACING - 3 : 1;
-    localparam int WAIT_LIMIT       = LATENCY_BOUND - TAKE_TO_LOAD;
+    localparam int TAKE_TO_WRITE    = 34;
+    localparam int WAIT_LIMIT       = LATENCY_BOUND - TAKE_TO_WRITE;
+    localparam int RESERVED_BITS    = $clog2(FACTOR_DEPTH + 1);
 
-    localparam logic [2:0]  GAP_RELOAD      = 3'(SPACING - 1);
-    localparam logic [5:0]  WAIT_FLOOR      = 6'(TAKE_EARLIEST);
-    localparam logic [9:0]  LOAD_DELAY      = 10'(TAKE_TO_LOAD);
-    localparam logic [9:0]  DISPATCH_TAIL   = 10'(FIRST_READ + 2);
-    localparam logic [9:0]  SPACING_WIDE    = 10'(SPACING);
-    localparam logic [9:0]  ENGINE_LIMIT    = 10'(LATENCY_BOUND);
-    localparam logic [5:0]  WAIT_LIMIT_BITS = 6'(WAIT_LIMIT);
+    localparam logic [2:0]                  GAP_RELOAD      = 3'(SPACING - 1);
+    localparam logic [5:0]                  WAIT_LIMIT_BITS = 6'(WAIT_LIMIT);
+    localparam logic [RESERVED_BITS-1:0]    RESERVED_LIMIT  = RESERVED_BITS'(FACTOR_DEPTH);
 
     // ------------------------------------------------------------------
     // Acceptance
@@ -131,32 +125,21 @@ module rlm_ingest #(
     // Admission state
     // ------------------------------------------------------------------
 
-    logic   [2:0]   gap;
-    logic   [7:0]   used;
-    logic           pending;
-    logic   [9:0]   engine_free;
-    logic   [5:0]   take_floor;
-    logic   [9:0]   factor_ready;
-    logic   [9:0]   factor_load_time;
-    logic   [9:0]   engine_after;
-    logic           close_fire;
-    logic           held_next;
+    logic   [2:0]                   gap;
+    logic   [7:0]                   used;
+    logic                           pending;
+    logic   [RESERVED_BITS-1:0]     reserved;
+    logic                           close_fire;
+    logic                           held_next;
 
     assign close_fire = beat_fire & beat_close;
-
-    // Predicted cycle of this RB's factor load, then the cycle from which
-    // the engine can load the next factor. The admission flag is taken
-    // from the state one cycle before the close leaves the register, and
-    // the cycles below count from that state.
-    assign take_floor = (take_wait > WAIT_FLOOR) ? take_wait : WAIT_FLOOR;
-    assign factor_ready = 10'(take_floor) + LOAD_DELAY;
-    assign factor_load_time = (engine_free > factor_ready) ? engine_free : factor_ready;
-    assign engine_after = factor_load_time + DISPATCH_TAIL + SPACING_WIDE * 10'(beat_count - 7'd1);
-
-    // A take in the cycle of the decision raises take_wait one cycle
-    // later, which is why a pending RB blocks the close.
     assign held_next = beat_valid & ~beat_fire;
 
+    // The admission flag is taken from the state one cycle before the
+    // close leaves the register. A take in that cycle raises take_wait
+    // one cycle later, which is why a pending RB blocks the close. An
+    // admitted RB keeps a bank entry reserved until its factor moves into
+    // the broadcast register.
     always_ff @(posedge clk) begin
         if (reset) begin
             ready <= 1'b0;
@@ -165,11 +148,11 @@ module rlm_ingest #(
             count <= 7'd0;
             used <= 8'd0;
             pending <= 1'b0;
-            engine_free <= 10'd0;
+            reserved <= '0;
         end
         else if (advance) begin
             ready <= ~accept & ~held_next & (gap <= 3'd1) & ~sweep_busy & ~used[7];
-            close_allowed <= ~close_fire & ~pending & (take_wait <= WAIT_LIMIT_BITS) & (engine_free <= ENGINE_LIMIT);
+            close_allowed <= ~close_fire & ~pending & (take_wait <= WAIT_LIMIT_BITS) & (reserved < RESERVED_LIMIT);
 
             if (accept) begin
                 gap <= GAP_RELOAD;
@@ -194,12 +177,7 @@ module rlm_ingest #(
                 pending <= 1'b0;
             end
 
-            if (close_fire) begin
-                engine_free <= engine_after;
-            end
-            else if (engine_free != 10'd0) begin
-                engine_free <= engine_free - 10'd1;
-            end
+            reserved <= reserved + RESERVED_BITS'(close_fire) - RESERVED_BITS'(broadcast_load);
         end
     end
 

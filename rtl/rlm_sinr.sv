@@ -19,6 +19,8 @@ module rlm_sinr #(
     output logic    [7:0]   scan_out
 );
 
+    localparam int FACTOR_DEPTH = 8;
+
     // Chains are stitched after placement.
     assign scan_out = 8'd0;
 
@@ -69,6 +71,7 @@ module rlm_sinr #(
     logic   [287:0] factor;
     logic   [6:0]   factor_count;
     logic           factor_load;
+    logic           broadcast_load;
 
     logic           sinr_valid;
     logic   [25:0]  sinr;
@@ -82,7 +85,8 @@ module rlm_sinr #(
     // ------------------------------------------------------------------
 
     rlm_ingest #(
-        .NUM_SLICES (NUM_SLICES)
+        .NUM_SLICES     (NUM_SLICES),
+        .FACTOR_DEPTH   (FACTOR_DEPTH)
     ) u_ingest (
         .clk                    (clk),
         .reset                  (reset),
@@ -103,6 +107,7 @@ module rlm_sinr #(
         .buffer_write_address   (buffer_write_address),
         .buffer_write_data      (buffer_write_data),
         .re_dispatch            (re_dispatch),
+        .broadcast_load         (broadcast_load),
         .take_wait              (take_wait),
         .rb_take                (rb_take),
         .sweep_busy             (sweep_busy),
@@ -170,7 +175,8 @@ module rlm_sinr #(
     );
 
     rlm_sinr_engine #(
-        .NUM_SLICES (NUM_SLICES)
+        .NUM_SLICES     (NUM_SLICES),
+        .FACTOR_DEPTH   (FACTOR_DEPTH)
     ) u_engine (
         .clk                    (clk),
         .reset                  (reset),
@@ -180,6 +186,7 @@ module rlm_sinr #(
         .factor                 (factor),
         .factor_count           (factor_count),
         .factor_load            (factor_load),
+        .broadcast_load         (broadcast_load),
         .buffer_read            (buffer_read),
         .buffer_read_address    (buffer_read_address),
         .buffer_read_data       (buffer_read_data),
@@ -221,9 +228,10 @@ module rlm_sinr #(
     // Latency check
     // ------------------------------------------------------------------
 
-    // Every factor load must come at most 57 advancing cycles after the
-    // closing RE of its RB was accepted. rb_close_accept is seen in the
-    // first advancing cycle after the acceptance, hence the added 1.
+    // Every factor must be written into the bank at most 57 advancing
+    // cycles after the closing RE of its RB was accepted. rb_close_accept
+    // is seen in the first advancing cycle after the acceptance, hence
+    // the added 1.
     localparam int LATENCY_BOUND = 57;
 
     logic   [15:0]  advancing_cycles;
@@ -262,13 +270,13 @@ module rlm_sinr #(
     always @(posedge clk) begin
         if (!reset && stamp_pop) begin
             assert (stamp_count != 4'd0)
-            else $error("factor load without an accepted RB close");
+            else $error("factor write without an accepted RB close");
             assert (latency <= 16'(LATENCY_BOUND))
-            else $error("factor load %0d advancing cycles after its RB close", latency);
+            else $error("factor write %0d advancing cycles after its RB close", latency);
         end
         if (!reset && stamp_push) begin
             assert (stamp_count != 4'd8)
-            else $error("more than 8 RBs between close and factor load");
+            else $error("more than 8 RBs between close and factor write");
         end
     end
 

@@ -3,7 +3,8 @@
 // ------------------------------------------------------------------
 
 module rlm_sinr_engine #(
-    parameter int NUM_SLICES = 12
+    parameter int NUM_SLICES    = 12,
+    parameter int FACTOR_DEPTH  = 8
 ) (
     input  logic            clk,
     input  logic            reset,
@@ -13,6 +14,7 @@ module rlm_sinr_engine #(
     input  logic    [287:0] factor,
     input  logic    [6:0]   factor_count,
     output logic            factor_load,
+    output logic            broadcast_load,
     output logic            buffer_read,
     output logic    [6:0]   buffer_read_address,
     input  logic    [127:0] buffer_read_data,
@@ -22,8 +24,75 @@ module rlm_sinr_engine #(
     output logic    [31:0]  sinr_tag
 );
 
-    localparam int          SPACING     = (40 + NUM_SLICES - 1) / NUM_SLICES;
-    localparam logic [2:0]  GAP_RELOAD  = 3'(SPACING - 1);
+    localparam int SPACING     = (40 + NUM_SLICES - 1) / NUM_SLICES;
+    localparam int STORED_BITS = $clog2(FACTOR_DEPTH + 1);
+
+    localparam logic [2:0]              GAP_RELOAD  = 3'(SPACING - 1);
+    localparam logic [STORED_BITS-1:0]  BANK_FULL   = STORED_BITS'(FACTOR_DEPTH);
+
+    // ------------------------------------------------------------------
+    // Factor bank
+    // ------------------------------------------------------------------
+
+    logic   [FACTOR_DEPTH-1:0]  write_select;
+    logic   [FACTOR_DEPTH-1:0]  read_select;
+    logic   [STORED_BITS-1:0]   stored;
+    logic   [FACTOR_DEPTH-1:0]  bank_clk;
+    logic   [287:0]             masked_factor   [FACTOR_DEPTH];
+    logic   [6:0]               masked_count    [FACTOR_DEPTH];
+    logic   [287:0]             oldest_factor;
+    logic   [6:0]               oldest_count;
+
+    // The ingest reserves an entry for every RB it admits, so the bank is
+    // never full when a factor arrives. The full test only keeps an entry
+    // from being overwritten should that rule ever be broken.
+    assign factor_load = advance & factor_valid & (stored != BANK_FULL);
+
+    for (genvar entry = 0; entry < FACTOR_DEPTH; entry++) begin : g_bank
+        logic   [287:0] entry_factor;
+        logic   [6:0]   entry_count;
+
+        rlm_clock_gate u_bank_gate (
+            .clk        (clk),
+            .enable     (factor_load & write_select[entry]),
+            .scan_en    (scan_en),
+            .gated_clk  (bank_clk[entry])
+        );
+
+        always_ff @(posedge bank_clk[entry]) begin
+            entry_factor <= factor;
+            entry_count <= factor_count;
+        end
+
+        assign masked_factor[entry] = entry_factor & {288{read_select[entry]}};
+        assign masked_count[entry] = entry_count & {7{read_select[entry]}};
+    end
+
+    // Oldest entry
+    always_comb begin
+        oldest_factor = 288'd0;
+        oldest_count = 7'd0;
+        for (int entry = 0; entry < FACTOR_DEPTH; entry++) begin
+            oldest_factor = oldest_factor | masked_factor[entry];
+            oldest_count = oldest_count | masked_count[entry];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_select <= FACTOR_DEPTH'(1);
+            read_select <= FACTOR_DEPTH'(1);
+            stored <= '0;
+        end else if (advance) begin
+            if (factor_load) begin
+                write_select <= {write_select[FACTOR_DEPTH-2:0], write_select[FACTOR_DEPTH-1]};
+            end
+            if (broadcast_load) begin
+                read_select <= {read_select[FACTOR_DEPTH-2:0], read_select[FACTOR_DEPTH-1]};
+            end
+            stored <= stored + STORED_BITS'(factor_load) - STORED_BITS'(broadcast_load);
+        end
+    end
 
     // ------------------------------------------------------------------
     // Dispatch control
@@ -39,7 +108,7 @@ module rlm_sinr_engine #(
     // The factor of the next RB is loaded no earlier than the cycle after
     // the last RE of the current RB was copied into its slice. That RE is
     // in flight while fetched or copying is set.
-    assign factor_load = advance & factor_valid & (remaining == 7'd0) & ~fetched & ~copying;
+    assign broadcast_load = advance & (stored != '0) & (remaining == 7'd0) & ~fetched & ~copying;
     assign buffer_read = advance & (remaining != 7'd0) & (gap == 3'd0);
     assign re_dispatch = buffer_read;
 
@@ -53,8 +122,8 @@ module rlm_sinr_engine #(
             fetch_slice <= NUM_SLICES'(1) << (NUM_SLICES - 1);
             copy_select <= '0;
         end else if (advance) begin
-            if (factor_load) begin
-                remaining <= factor_count;
+            if (broadcast_load) begin
+                remaining <= oldest_count;
             end else if (buffer_read) begin
                 remaining <= remaining - 7'd1;
             end
@@ -85,13 +154,13 @@ module rlm_sinr_engine #(
 
     rlm_clock_gate u_broadcast_gate (
         .clk        (clk),
-        .enable     (factor_load),
+        .enable     (broadcast_load),
         .scan_en    (scan_en),
         .gated_clk  (broadcast_clk)
     );
 
     always_ff @(posedge broadcast_clk) begin
-        broadcast <= factor;
+        broadcast <= oldest_factor;
     end
 
     // ------------------------------------------------------------------

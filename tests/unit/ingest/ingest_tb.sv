@@ -5,6 +5,7 @@
 module ingest_tb;
 
     localparam int NUM_SLICES   = 12;
+    localparam int FACTOR_DEPTH = 8;
     localparam int SPACING      = (40 + NUM_SLICES - 1) / NUM_SLICES;
     localparam int BOUND        = 57;
 
@@ -26,6 +27,7 @@ module ingest_tb;
     logic   [6:0]   buffer_write_address;
     logic   [127:0] buffer_write_data;
     logic           re_dispatch;
+    logic           broadcast_load;
     logic   [5:0]   take_wait;
     logic           rb_take;
     logic           sweep_busy;
@@ -36,7 +38,8 @@ module ingest_tb;
     always #0.5 clk = ~clk;
 
     rlm_ingest #(
-        .NUM_SLICES (NUM_SLICES)
+        .NUM_SLICES     (NUM_SLICES),
+        .FACTOR_DEPTH   (FACTOR_DEPTH)
     ) u_ingest (
         .clk                    (clk),
         .reset                  (reset),
@@ -57,6 +60,7 @@ module ingest_tb;
         .buffer_write_address   (buffer_write_address),
         .buffer_write_data      (buffer_write_data),
         .re_dispatch            (re_dispatch),
+        .broadcast_load         (broadcast_load),
         .take_wait              (take_wait),
         .rb_take                (rb_take),
         .sweep_busy             (sweep_busy),
@@ -76,8 +80,9 @@ module ingest_tb;
 
     // Same cycle numbers as the RTL of those units: hold valid four
     // advancing cycles after re_close, factor_valid 34 cycles after the
-    // take, reads every SPACING cycles, next load 3 cycles after the last
-    // read. engine_block stops factor loads to fill the buffer.
+    // take, bank write while an entry is free, reads every SPACING
+    // cycles, next broadcast load 3 cycles after the last read.
+    // engine_block stops broadcast loads to fill the buffer and the bank.
     logic   [3:0]   close_pipe;
     logic           hold_valid;
     logic   [6:0]   count_queue [$];
@@ -88,6 +93,8 @@ module ingest_tb;
     logic           factor_valid;
     logic   [6:0]   factor_count;
     logic           factor_load;
+    logic   [6:0]   bank_queue  [$];
+    int             bank_size;
     logic   [6:0]   remaining;
     logic   [2:0]   read_gap;
     logic           fetched;
@@ -99,7 +106,8 @@ module ingest_tb;
     assign take = hold_valid & (unit_gap == 0) & (unit_step == 0) & ~sweep_busy & ~reset;
     assign rb_take = take & advance;
     assign take_wait = sweep_busy ? 6'd63 : unit_gap;
-    assign factor_load = advance & factor_valid & (remaining == 0) & ~fetched & ~copying & ~engine_block;
+    assign factor_load = advance & factor_valid & (bank_size < FACTOR_DEPTH);
+    assign broadcast_load = advance & (bank_size != 0) & (remaining == 0) & ~fetched & ~copying & ~engine_block;
     assign re_dispatch = advance & (remaining != 0) & (read_gap == 0);
 
     always @(posedge clk) begin
@@ -111,6 +119,8 @@ module ingest_tb;
             unit_step <= 0;
             sweep_left <= 256;
             factor_valid <= 1'b0;
+            bank_queue.delete();
+            bank_size <= 0;
             remaining <= '0;
             read_gap <= '0;
             fetched <= 1'b0;
@@ -162,8 +172,14 @@ module ingest_tb;
                 factor_valid <= 1'b0;
             end
 
+            if (factor_valid & ~factor_load) begin
+                fail("factor refused by a full bank");
+            end
             if (factor_load) begin
-                remaining <= factor_count;
+                bank_queue.push_back(factor_count);
+            end
+            if (broadcast_load) begin
+                remaining <= bank_queue.pop_front();
             end
             else if (re_dispatch) begin
                 remaining <= remaining - 1;
@@ -174,6 +190,7 @@ module ingest_tb;
             else if (read_gap != 0) begin
                 read_gap <= read_gap - 1;
             end
+            bank_size <= bank_size + int'(factor_load) - int'(broadcast_load);
             fetched <= re_dispatch;
             copying <= fetched;
         end
@@ -298,6 +315,8 @@ module ingest_tb;
     int         close_times [$];
     int         worst_latency = 0;
     int         held_cycles = 0;
+    int         admitted = 0;
+    int         admitted_before;
     logic       accept;
 
     assign accept = s_axis_tvalid & s_axis_tready;
@@ -333,6 +352,7 @@ module ingest_tb;
             // wait in the input register.
             if (rb_close_accept) begin
                 close_times.push_back(now);
+                admitted++;
             end
             if (re_dispatch) begin
                 occupancy--;
@@ -347,11 +367,11 @@ module ingest_tb;
                 int latency;
 
                 latency = now - close_times.pop_front();
-                if (latency > worst_latency && !engine_block_seen) begin
+                if (latency > worst_latency) begin
                     worst_latency = latency;
                 end
-                if (latency > BOUND && !engine_block_seen) begin
-                    fail($sformatf("factor load %0d cycles after the close", latency));
+                if (latency > BOUND) begin
+                    fail($sformatf("factor write %0d cycles after the close", latency));
                 end
             end
             if (advance) begin
@@ -361,13 +381,9 @@ module ingest_tb;
     end
 
     // The ready flags see the end of the sweep one cycle late.
-    logic engine_block_seen = 1'b0;
     logic sweep_previous = 1'b0;
 
     always @(posedge clk) begin
-        if (engine_block) begin
-            engine_block_seen <= 1'b1;
-        end
         sweep_previous <= sweep_busy;
     end
 
@@ -515,27 +531,25 @@ module ingest_tb;
         add_rb(5, 43, 200, 1'b1);
         drain();
 
-        // Falling lengths
+        // Falling and mixed lengths are never held
         add_rb(1, 1, 17, 1'b0);
         add_rb(1, 2, 12, 1'b1);
-        held_cycles = 0;
-        drain();
-        $display("17 then 12 held %0d cycles", held_cycles);
-        if (held_cycles > 4 * 5 - 15) begin
-            fail("17 then 12 held longer than the stated cost");
-        end
         add_rb(1, 1, 96, 1'b0);
-        add_rb(1, 2, 12, 1'b1);
-        held_cycles = 0;
-        drain();
-        $display("96 then 12 held %0d cycles", held_cycles);
-        if (held_cycles > 4 * 84 - 15) begin
-            fail("96 then 12 held longer than the stated cost");
+        for (int number = 0; number < 20; number++) begin
+            add_rb(number % 8, number, 12, 1'b1);
+        end
+        for (int number = 0; number < 8; number++) begin
+            add_rb(number % 8, number, (number % 2 == 0) ? 96 : 12, 1'b1);
         end
         for (int number = 0; number < 12; number++) begin
             add_rb(number % 8, number, (number % 2 == 0) ? 24 : 12, 1'b1);
         end
+        held_cycles = 0;
         drain();
+        $display("falling and mixed lengths held %0d cycles", held_cycles);
+        if (held_cycles != 0) begin
+            fail($sformatf("falling and mixed lengths held for %0d cycles", held_cycles));
+        end
         add_rb(2, 20, 12, 1'b0);
         add_rb(2, 21, 1, 1'b0);
         add_rb(2, 22, 2, 1'b0);
@@ -575,6 +589,22 @@ module ingest_tb;
         repeat (2000) @(posedge clk);
         if (peak_occupancy != 128) begin
             fail($sformatf("buffer full at %0d REs", peak_occupancy));
+        end
+        engine_block = 1'b0;
+        drain();
+
+        // Every bank entry reserved while the engine loads nothing
+        engine_block = 1'b1;
+        admitted_before = admitted;
+        for (int number = 0; number < FACTOR_DEPTH + 4; number++) begin
+            add_rb(6, number, 12, 1'b0);
+        end
+        repeat (1500) @(posedge clk);
+        if (admitted - admitted_before != FACTOR_DEPTH) begin
+            fail($sformatf("%0d closes admitted with the broadcast register stopped", admitted - admitted_before));
+        end
+        if (occupancy >= 128) begin
+            fail("bank test held by a full buffer");
         end
         engine_block = 1'b0;
         drain();

@@ -4,7 +4,8 @@
 
 module engine_tb;
 
-    parameter int NUM_SLICES = 12;
+    parameter int NUM_SLICES    = 12;
+    parameter int FACTOR_DEPTH  = 8;
 
     localparam int SPACING     = (40 + NUM_SLICES - 1) / NUM_SLICES;
     localparam int MAX_BLOCKS  = 1024;
@@ -18,6 +19,7 @@ module engine_tb;
     logic   [287:0] factor = '0;
     logic   [6:0]   factor_count = '0;
     logic           factor_load;
+    logic           broadcast_load;
     logic           buffer_read;
     logic   [6:0]   buffer_read_address;
     logic   [127:0] buffer_read_data;
@@ -29,7 +31,8 @@ module engine_tb;
     always #0.5 clk = ~clk;
 
     rlm_sinr_engine #(
-        .NUM_SLICES (NUM_SLICES)
+        .NUM_SLICES     (NUM_SLICES),
+        .FACTOR_DEPTH   (FACTOR_DEPTH)
     ) dut (
         .clk                    (clk),
         .reset                  (reset),
@@ -39,6 +42,7 @@ module engine_tb;
         .factor                 (factor),
         .factor_count           (factor_count),
         .factor_load            (factor_load),
+        .broadcast_load         (broadcast_load),
         .buffer_read            (buffer_read),
         .buffer_read_address    (buffer_read_address),
         .buffer_read_data       (buffer_read_data),
@@ -124,6 +128,8 @@ module engine_tb;
     int     last_read_cycle = -100;
     int     loaded_entries = 0;
     int     tight_handovers = 0;
+    int     banked_counts [$];
+    int     full_waits = 0;
     int     first_read_cycle = -1;
     int     last_result_cycle = 0;
 
@@ -157,25 +163,46 @@ module engine_tb;
                 last_read_cycle = cycle;
             end
 
+            // Bank write
+            if (factor_valid && !factor_load) begin
+                if (banked_counts.size() != FACTOR_DEPTH) begin
+                    $display("FAIL factor refused with %0d of %0d entries used", banked_counts.size(), FACTOR_DEPTH);
+                    errors++;
+                end
+                full_waits++;
+            end
             if (factor_load) begin
                 if (!factor_valid) begin
-                    $display("FAIL factor loaded while none waits");
+                    $display("FAIL factor written while none waits");
+                    errors++;
+                end
+                if (banked_counts.size() >= FACTOR_DEPTH) begin
+                    $display("FAIL factor written into a full bank");
+                    errors++;
+                end
+                banked_counts.push_back(int'(factor_count));
+                block++;
+                delay = ($urandom_range(99) < wait_percent) ? 0 : $urandom_range(60);
+            end
+
+            // Broadcast load, which cannot see a write of the same cycle
+            if (broadcast_load) begin
+                if (banked_counts.size() == int'(factor_load)) begin
+                    $display("FAIL broadcast loaded from an empty bank");
                     errors++;
                 end
                 if (reads_issued != loaded_entries) begin
-                    $display("FAIL factor loaded with %0d entries left", loaded_entries - reads_issued);
+                    $display("FAIL broadcast loaded with %0d entries left", loaded_entries - reads_issued);
                     errors++;
                 end
                 if (cycle - last_read_cycle < 3) begin
-                    $display("FAIL factor loaded %0d cycles after the last read", cycle - last_read_cycle);
+                    $display("FAIL broadcast loaded %0d cycles after the last read", cycle - last_read_cycle);
                     errors++;
                 end
                 if (cycle - last_read_cycle == 3) begin
                     tight_handovers++;
                 end
-                loaded_entries += int'(factor_count);
-                block++;
-                delay = ($urandom_range(99) < wait_percent) ? 0 : $urandom_range(60);
+                loaded_entries += banked_counts.pop_front();
             end
 
             if (sinr_valid) begin
@@ -214,8 +241,12 @@ module engine_tb;
             $display("FAIL no factor loaded at the earliest cycle");
             errors++;
         end
-        $display("slices %0d entries %0d advancing cycles %0d handovers at 3 cycles %0d",
-                 NUM_SLICES, entries, last_result_cycle - first_read_cycle, tight_handovers);
+        if (full_waits == 0) begin
+            $display("FAIL the bank was never full");
+            errors++;
+        end
+        $display("slices %0d entries %0d advancing cycles %0d handovers at 3 cycles %0d full bank waits %0d",
+                 NUM_SLICES, entries, last_result_cycle - first_read_cycle, tight_handovers, full_waits);
         if (errors == 0) begin
             $display("PASS");
         end else begin
