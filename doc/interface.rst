@@ -198,28 +198,25 @@ Output stall                      While the internal ``advance`` is low, which
 7.2  Throughput
 ---------------
 
-A sustained stream of equal-length RBs of 12 REs or more, with no output
-backpressure, is accepted at one beat every C cycles. The workload run
+A sustained stream of RBs of 12 to 96 REs, in any order of lengths and
+with no output backpressure, is accepted at one beat every C cycles. The workload run
 must show 4,000 cycles or fewer per 1,000 REs at C = 4. Output backpressure stalls the
 whole pipeline, and the results of a stalled run are bit-identical to
 those of an unstalled run of the same beats.
 
-7.3  Admission on falling RB lengths
-------------------------------------
+7.3  Admission of short RBs
+---------------------------
 
 The inverse factor of every RB is ready at most 57 advancing cycles after
 its closing RE is admitted, which is the cycle after it is accepted
-unless it is held. To keep this bound, the closing RE of an RB that is
-shorter than the RB before it can be held in the input register, and no
-further beat is accepted while it waits. A drop of D REs between
-consecutive RBs holds the closing RE by C D - 17 cycles at C = 4,
-so a drop of up to 4 REs is free, and every further RE of the drop costs
-C cycles of input time (96 then 12 costs 319 cycles). The
-derivation is in the specification (section 4.4). Equal-length and
-rising RBs of 12 REs or more are never held. RBs of fewer than 12 REs can
-be held whatever their neighbours, because the smoothing and inversion
-unit takes at most one RB every 38 cycles. A hold never changes a
-result.
+unless it is held. To keep this bound, and to keep a factor register free
+for every RB in flight, the closing RE of an RB can be held in the input
+register, and no further beat is accepted while it waits. RBs of 12 to 96
+REs are never held, whatever the lengths of the RBs around them. RBs of
+fewer than 12 REs, among them the remainder of an overlong RB, can be
+held, because the smoothing and inversion unit takes at most one RB every
+38 cycles. The rule is given in the specification (section 4.4). A hold
+never changes a result.
 
 ==================================
 8  Requests that meet

@@ -21,9 +21,11 @@ is its sign-off timing.
 The RTL is frozen at commit 4f75c07, with ``NUM_SLICES`` = 10 and the
 outline of section 8.1 (core 249.75 x 156.06 um, die 254.07 x 160.38 um).
 From then on an RTL change needs a reason from a report, a review or a
-failing test, and is recorded in ``runs/`` with that reason. One such
-change has been made, a lower admission limit in the ingest for RBs of
-fewer than 12 REs (run record ``latency-fix``).
+failing test, and is recorded in ``runs/`` with that reason. Two such
+changes have been made: a lower admission limit in the ingest for RBs of
+fewer than 12 REs (run record ``latency-fix``), and a bank of factor
+registers in the SINR engine, so that RBs of mixed lengths are taken at
+the full rate (run record ``factor-bank``).
 
 1.1  Function
 -------------
@@ -80,10 +82,12 @@ An RE beat is registered at the input and split into its fields. The
 residuals go to the covariance engine and the channel estimate goes with
 its tag into the RE buffer. At the RB's closing RE the covariance sums
 move to a hold register, where the smoothing and inversion unit takes them
-and turns them into the 288-bit inverse factor. The SINR engine loads the
-factor into its broadcast register, dispatches the RB's buffered REs to
-the slices round robin, and each slice copies the broadcast factor with
-its RE. Results therefore leave the slices in RE order.
+and turns them into the 288-bit inverse factor. The factor is written into
+the factor bank of the SINR engine. When the engine moves on to the next
+RB it copies the oldest factor of the bank into its broadcast register,
+dispatches the RB's buffered REs to the slices round robin, and each slice
+copies the broadcast factor with its RE. Results therefore leave the
+slices in RE order.
 
 The units are listed in the following table. The cell counts are
 estimates from before synthesis.
@@ -97,8 +101,8 @@ Covariance                 ``rlm_cov``                       10,000  32 real 10x
                                                                      28-bit accumulators, hold register
 Smoothing and inversion    ``rlm_smooth_inv``                9,000   Mean, smoothing, history access, loading,
                                                                      Cholesky, rsqrt table, triangular inverse
-SINR engine                ``rlm_sinr_engine``,              21,000  Broadcast register, dispatch, one 18x12
-                           ``rlm_sinr_slice``                        multiplier per slice
+SINR engine                ``rlm_sinr_engine``,              21,000  Factor bank, broadcast register, dispatch,
+                           ``rlm_sinr_slice``                        one 18x12 multiplier per slice
 EESM                       ``rlm_eesm``                      4,000   1/beta scale, exp table, 8 sums and counts,
                                                                      log table, dB conversion
 Stall and output           ``rlm_output``                    2,000   Output FIFO, ``advance`` register
@@ -170,11 +174,12 @@ abstract views.
 4.1  Latency
 ------------
 
-The inverse factor of an RB must be in the broadcast register at most 57
-advancing cycles after the RB's closing RE is admitted by the ingest
-(section 4.4). The RE buffer
-depth is sized to this bound. The budget is given in the following table,
-in advancing cycles after the closing RE is admitted.
+The inverse factor of an RB must be in the broadcast register bank at
+most 57 advancing cycles after the RB's closing RE is admitted by the
+ingest (section 4.4). The broadcast register bank is the factor bank of
+section 4.3, so the bound applies to the write into the bank. The RE
+buffer depth is sized to this bound. The budget is given in the following
+table, in advancing cycles after the closing RE is admitted.
 
 =================================================================  ======
 Step                                                               Cycles
@@ -186,93 +191,162 @@ Smoothing, rounding to 16 bits, write-back issue                   2
 Loading and conversion to 18 bits                                  1
 Cholesky chain, 4 rsqrt steps of 3 cycles, 2-stage multipliers     27
 Inverse tail after the last rsqrt                                  4
-Broadcast register load                                            1
+Write into the factor bank                                         1
 Total                                                              43
 =================================================================  ======
 
 The history read overlaps the mean. The margin is 57 - 43 = 14 cycles.
 An RTL assertion checks the bound on every RB, from ``rb_close_accept``
-to ``factor_load``.
+to ``factor_load``, the cycle of the bank write.
 
 The RTL spends its cycles as follows. The covariance engine shares its
 product units over two phases of each RE, so the hold register is valid
 6 cycles after the closing RE is admitted. The smoothing and inversion
 unit presents the factor 34 cycles after it takes the RB and the engine
-loads it in that cycle, so the shortest time from a closing RE to its
-factor load is 6 + 34 = 40 cycles. The engine reads the RB's first RE in
-the cycle after the load.
+writes it into the bank in that cycle, so the shortest time from a
+closing RE to its bank write is 6 + 34 = 40 cycles. When the engine is
+idle, it copies the factor into the broadcast register in the next cycle
+and reads the RB's first RE one cycle after that.
 
 4.2  Occupancy of the smoothing and inversion unit
 --------------------------------------------------
 
 The shortest RBs (12 REs) arrive every 12C = 48 cycles, so the unit must
 be ready for a new RB within 48 cycles of taking one. Its steps from the
-mean to the broadcast load use 4 + 2 + 1 + 27 + 4 + 1 = 39 cycles. A stage
+mean to the bank write use 4 + 2 + 1 + 27 + 4 + 1 = 39 cycles. A stage
 added inside the unit during closure is charged against both budgets, so
 at most 48 - 39 = 9 cycles can go there. The other 5 cycles of latency
 margin belong to the input register and the covariance pipeline.
 
-4.3  Broadcast hand-over
-------------------------
+4.3  Factor bank and broadcast hand-over
+----------------------------------------
 
-A factor waits in the unit's output register until the engine loads it.
-The last RE of the previous RB is read from the buffer in cycle d,
-captured at d + 1 and copied into its slice at d + 2. The next factor is
-loaded no earlier than d + 3, so the last RE of an RB is always whitened
-with its own factor.
+The engine keeps the factors of up to ``FACTOR_DEPTH`` = 8 RBs (section
+4.5) in a bank ahead of the broadcast register. An entry holds the 288-bit
+factor and the RB's RE count. Each entry is clocked through its own
+``rlm_clock_gate``, whose enable is ``advance``, the bank write and the
+match of the write pointer, so the write side has no data mux. The write
+is the acknowledgement ``factor_load`` to the unit's output register.
+Because the ingest reserves an entry for every RB that it admits (section
+4.4), a free entry is always there, and the factor is written in the
+first cycle in which ``factor_valid`` is seen.
+
+Entries are read in the order in which they were written, which is RE
+order. A read mux selects the oldest entry, and the engine copies it into
+the broadcast register (``broadcast_load``) when it moves on to the next
+RB. The broadcast register remains the only source of the factor for the
+slices, so its 288 nets keep their ``NUM_SLICES`` loads each. The state of
+the bank is listed in the following table.
+
+========================  ======  ===========  ===========================================
+Register                  Bits    Reset value  Content
+========================  ======  ===========  ===========================================
+Entry 0 to 7              295     none         Factor [287:0] and RE count [294:288]
+``write_select``          8       entry 0      One-hot pointer of the next write
+``read_select``           8       entry 0      One-hot pointer of the oldest entry
+``stored``                4       0            Entries written and not yet read
+``reserved`` (ingest)     4       0            Entries held for admitted RBs
+``broadcast``             288     none         Factor of the RB in dispatch
+========================  ======  ===========  ===========================================
+
+The last RE of an RB is read from the buffer in cycle d, captured at
+d + 1 and copied into its slice at d + 2. The next factor is copied into
+the broadcast register no earlier than d + 3, so the last RE of an RB is
+always whitened with its own factor. At C = 4 the next RB's first RE is
+then read at d + 4, so the hand-over costs no dispatch slot when the next
+factor is already in the bank.
 
 4.4  Admission rule
 -------------------
 
-A factor can only be late when an RB is shorter than the RB before it,
-because the longer RB is still being dispatched. A closing RE is accepted
-at the port like any other beat and waits in the input register. The
-ingest admits it into the pipeline only when all of the following held in
-the cycle before, and accepts no further beat meanwhile:
+A closing RE is accepted at the port like any other beat and waits in the
+input register. The ingest admits it into the pipeline only when all of
+the following held in the cycle before, and accepts no further beat
+meanwhile:
 
 * no earlier RB waits between its close and its take by the unit,
-* ``take_wait`` shows that the unit will take the RB in time,
-* ``take_wait`` + C x (REs of earlier RBs not yet dispatched) + the
-  pipeline margin keeps the factor load within 57 cycles.
+* ``take_wait`` is at most 57 - 34 = 23, so that the unit takes the RB in
+  time to write its factor within 57 cycles,
+* fewer than ``FACTOR_DEPTH`` bank entries are reserved.
 
-Equal-length back-to-back RBs of 12 REs or more are never held, so a
-sustained stream of them runs at one RE every C cycles. Shorter RBs can
-be held whatever their neighbours, because the unit takes an RB at most
-every 38 cycles.
+An entry is reserved when a closing RE is admitted and released when its
+factor is copied into the broadcast register. The bank is therefore
+never full when a factor arrives, and the time to the bank write depends
+only on the smoothing and inversion unit, not on the RB in dispatch.
 
-The cost on falling lengths follows from the hand-over. Let RB A of N_A
-REs close at T and RB B of N_B = N_A - D REs follow it without gaps, and
-let L be the time from a closing RE to its factor load (40 in the RTL).
-A's first RE is read at T + L + 1 and its last at T + L + 1 + C(N_A - 1),
-so B's factor loads at T + L + 4 + C(N_A - 1) at the earliest. B closes
-at T + C N_B, and the bound requires
+RBs of 12 to 96 REs are never held, whatever the lengths of their
+neighbours (section 4.5), so a sustained stream of them runs at one RE
+every C cycles. RBs of fewer than 12 REs can be held whatever their
+neighbours, because the unit takes an RB at most every 38 cycles. The
+remainder of an overlong RB is such an RB.
+
+4.5  Factor bank depth
+----------------------
+
+RBs of 12 REs or more close at least 12C = 48 cycles apart and never wait
+for the unit, so each factor is written L = 40 cycles after its closing
+RE is accepted and can enter the broadcast register at L + 1. Let RB A of
+N_A REs close at T and start a stretch in which the engine dispatches
+without a break. A's factor enters the broadcast register at T + L + 1,
+and each later factor enters C N cycles after the one before, when the
+N REs of the RB before it have been read (at C = 4 the hand-over costs no
+slot). RB j therefore leaves the bank at
 
 ::
 
-    L + 4 + C(N_A - 1)  <=  C N_B + 57
-    C D                 <=  57 - L - 4 + C      = 17 at C = 4, L = 40
+    T + L + 1 + C (N_A + N_(A+1) + ... + N_(j-1))
 
-A drop of up to 4 REs is therefore free at C = 4. A larger drop holds
-B's closing RE by C D - 17 cycles, which is about C cycles of input time
-for each RE of the drop beyond 4. For example, 17 REs followed by 12
-costs 3 cycles, and 96 followed by 12 costs 319 cycles.
+The input takes at most one RE every C cycles, so a later RB m closes no
+earlier than T + C (N_(A+1) + ... + N_m). RBs j to m all hold an entry at
+the close of m only if
 
-4.5  RE buffer occupancy
+::
+
+    C (N_j + ... + N_m)  <=  L + 1 + C N_A
+
+With every RB at least 12 REs and N_A at most 96, the number k of RBs
+that hold an entry at once, the newly admitted one included, obeys
+
+::
+
+    12 C k  <=  L + 1 + 96 C
+    k       <=  (41 + 384) / 48  =  8.85, so k = 8 at C = 4
+
+An RB of 96 REs followed by a run of 12-RE RBs reaches this figure. The
+ninth short RB would close 432 cycles after the long one, 7 cycles after
+the first short RB's factor has left the bank. ``FACTOR_DEPTH`` is
+therefore 8, and the third condition of section 4.4 never holds an RB of
+12 to 96 REs. The same bound gives 8 at C = 5 and 9 at C = 3 or 2. In
+simulation a bank of 7 entries holds a run of 12-RE RBs after an RB of 96
+or 90 REs, while banks of 8 and 9 hold no RB of any tested mix.
+
+The bank costs 8 x 295 flip-flops, 8 clock gates and the 295-bit read
+mux. In synthesis ``u_engine`` grows by 3,872 cells (42,672 to 46,544),
+and ``u_ingest`` shrinks by 293, because its prediction of the engine's
+free cycle is gone. The netlist grows from 96,636 to 99,984 cells and
+from 12,916 to 13,739 um2, both from the same flow (run record
+``factor-bank``).
+
+4.6  RE buffer occupancy
 ------------------------
 
 The first RE of an RB waits in the buffer for the C(N - 1) cycles until
-the RB closes, then for up to 57 cycles until the factor loads. In that
-time the ingest writes one RE every C cycles, and two more entries are in
-the read pipeline. The buffer therefore holds at most
+the RB closes, then for up to 57 cycles until its factor is written into
+the bank and one more cycle until an idle engine copies it into the
+broadcast register. In that time the ingest writes one RE every C cycles,
+and two more entries are in the read pipeline. While the engine then
+dispatches without a break, it reads one RE every C cycles, as fast as
+the ingest writes them, so the buffer never holds more than at the start
+of the stretch. The buffer therefore holds at most
 
 ::
 
-    N + 57/C + 2  =  96 + 14.25 + 2  =  112.25, rounded up to 113 REs
+    N + 58/C + 2  =  96 + 14.5 + 2  =  112.5, rounded up to 113 REs
 
 at C = 4 and N = 96, against its 128 entries. A full buffer still
 deasserts ``s_axis_tready`` as a safeguard.
 
-4.6  Stall
+4.7  Stall
 ----------
 
 Output backpressure stalls the whole pipeline. The register ``advance`` in
@@ -310,20 +384,21 @@ reset-controlled registers clear, and the other two are margin.
 
 Reset clears the following state:
 
-* control state of every unit, including the ingest's open RB and beat
-  cadence, the hold register and factor valid flags, and dispatch state,
+* control state of every unit, including the ingest's open RB, beat
+  cadence and bank reservation count, the hold register and factor valid
+  flags, the bank pointers and dispatch state,
 * the output FIFO,
 * the configuration table, to k = 0, loading = 1 and 1/beta = 0x1000,
 * the EESM sums and RE counts of all 8 resources.
 
-RBs and occasions in flight are dropped. Datapath registers and the RE
-buffer contents are not reset, because no valid flag refers to them
-afterwards. When reset ends, the smoothing and inversion unit writes zero
-to every history address, one per advancing cycle, 256 writes in all.
-Each write goes to the same address in both bank pairs, so after the
-sweep every one of the 512 slots reads 0. ``s_axis_tready`` and
-``m_axis_tvalid`` are low during reset and during the sweep. A reset
-during the sweep starts it again.
+RBs and occasions in flight are dropped. Datapath registers, the factor
+bank entries and the RE buffer contents are not reset, because no valid
+flag refers to them afterwards. When reset ends, the smoothing and
+inversion unit writes zero to every history address, one per advancing
+cycle, 256 writes in all. Each write goes to the same address in both
+bank pairs, so after the sweep every one of the 512 slots reads 0.
+``s_axis_tready`` and ``m_axis_tvalid`` are low during reset and during
+the sweep. A reset during the sweep starts it again.
 
 ============================
 7  Scan and clock gating
