@@ -463,7 +463,9 @@ Die             254.07 x 160.38        40,748
 ==============  =====================  ==============
 
 The die adds 2.16 um on each side for the pins and the grid's edge. The
-outline is fixed from RTL freeze on and never grows.
+outline is fixed from RTL freeze on and never grows. The factor bank added
+after freeze (section 4.5) raises the cells after the scan swap to
+14,915 um2, so the frozen core is filled to 54.5% with taps.
 
 8.2  Regions
 ------------
