@@ -76,9 +76,11 @@ set abc_load_ff     3.898
 # Floorplan
 # ------------------------------------------------------------------
 
-# Standard cells after the scan swap plus macros, over the core
-set core_utilization    0.52
-set core_aspect         1.6
+# Core frozen at RTL freeze from 52% utilization at 1.6:1 (commit
+# 4f75c07). It is no longer derived from the netlist, so later RTL
+# changes fill it instead of growing it.
+set core_width          249.75
+set core_height         156.06
 set core_margin         2.16
 set site_name           asap7sc7p5t
 set tap_cell            TAPCELL_ASAP7_75t_$vt_suffix

@@ -52,10 +52,11 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Height in whole rail pairs, width in whole sites
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_aspect * $core_height / $site_width) * $site_width}]
+# The frozen core must hold whole rail pairs and whole sites.
+if {abs($core_height / (2 * $row_height) - round($core_height / (2 * $row_height))) > 1e-6
+        || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is off the row or site grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
