@@ -10,9 +10,10 @@ RLM SINR Estimator Design Review
 1  Findings
 ============
 
-The specification was reviewed before any design work. Every finding was
-shown with a concrete failing case, the specification was changed to fix
-it, and no requirement was eased. The findings are listed in the
+The specification was reviewed before any design work, and again for
+later findings and for the factor bank added after RTL freeze. Every
+finding was shown with a concrete failing case, the specification was
+changed to fix it, and no requirement was eased. The findings are listed in the
 following table with the tests and runs that cover them.
 
 .. list-table::
@@ -113,13 +114,14 @@ following table with the tests and runs that cover them.
        alternating take about 5.0 per RE. The required rate of one RE
        every four cycles has no exception for mixed lengths.
      - High
-     - Open. With one broadcast register the admission rule of DR-1 keeps
-       the 57-cycle bound only by holding the input. The SINR engine must
-       take a short RB's factor while a longer RB is still dispatched.
+     - A bank of 8 factor entries ahead of the broadcast register takes
+       each factor within the 57 cycles, and the admission rule reserves
+       an entry per RB in place of holding falling lengths (change record
+       factor-bank). RBs of 12 to 96 REs in any mix are never held.
      - Bench run ``falling`` followed by ``mixed`` (96 and 12, then 24 and
        12, two resources at a time). ``FIGURE cycles_per_kre_mixed`` must
-       be 4,000 or less. The run fails at 6,081 until the engine is
-       changed.
+       be 4,000 or less. It read 6,081 with one broadcast register and
+       reads 4,000 with the bank.
    * - DR-11
      - A register group behind a clock gate that only ``advance`` and the
        group's own enable open gets no edge during reset, so its
