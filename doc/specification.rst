@@ -178,7 +178,13 @@ The inverse factor of an RB must be in the broadcast register bank at
 most 57 advancing cycles after the RB's closing RE is admitted by the
 ingest (section 4.4). The broadcast register bank is the factor bank of
 section 4.3, so the bound applies to the write into the bank. The RE
-buffer depth is sized to this bound. The budget is given in the following
+buffer depth is sized to this bound, and that sizing holds with the bank
+(section 4.6). Note that the copy of a factor into the 288-bit register
+that drives the slices comes later when its RB waits behind a longer
+one, up to about 400 cycles after the close for a 12-RE RB behind a
+96-RE RB. One register that must hold every factor within 57 cycles
+cannot also keep one RE every C cycles on mixed RB lengths, because RBs
+are dispatched in order. The budget is given in the following
 table, in advancing cycles after the closing RE is admitted.
 
 =================================================================  ======
@@ -234,7 +240,12 @@ first cycle in which ``factor_valid`` is seen.
 Entries are read in the order in which they were written, which is RE
 order. A read mux selects the oldest entry, and the engine copies it into
 the broadcast register (``broadcast_load``) when it moves on to the next
-RB. The broadcast register remains the only source of the factor for the
+RB. Two copies are at least 38 advancing cycles apart, the spacing at
+which the smoothing and inversion unit delivers factors. The EESM keeps
+one waiting register for a finished occasion and relies on that spacing
+of occasion ends. Without it, factors that waited in the
+bank behind a long RB would start RBs of a few REs every C cycles. At
+C = 4 an RB of 10 REs or more never waits for the spacing. The broadcast register remains the only source of the factor for the
 slices, so its 288 nets keep their ``NUM_SLICES`` loads each. The state of
 the bank is listed in the following table.
 
@@ -245,6 +256,7 @@ Entry 0 to 7              295     none         Factor [287:0] and RE count [294:
 ``write_select``          8       entry 0      One-hot pointer of the next write
 ``read_select``           8       entry 0      One-hot pointer of the oldest entry
 ``stored``                4       0            Entries written and not yet read
+``load_wait``             6       0            Cycles until the next copy is allowed
 ``reserved`` (ingest)     4       0            Entries held for admitted RBs
 ``broadcast``             288     none         Factor of the RB in dispatch
 ========================  ======  ===========  ===========================================
@@ -274,11 +286,14 @@ factor is copied into the broadcast register. The bank is therefore
 never full when a factor arrives, and the time to the bank write depends
 only on the smoothing and inversion unit, not on the RB in dispatch.
 
-RBs of 12 to 96 REs are never held, whatever the lengths of their
-neighbours (section 4.5), so a sustained stream of them runs at one RE
-every C cycles. RBs of fewer than 12 REs can be held whatever their
-neighbours, because the unit takes an RB at most every 38 cycles. The
-remainder of an overlong RB is such an RB.
+In a stream in which every RB has 12 to 96 REs, in any mix of lengths,
+no RB is ever held (section 4.5), so such a stream runs at one RE every C
+cycles. RBs of fewer than 12 REs can be held, because the unit takes an
+RB at most every 38 cycles. The remainder of an overlong RB is such an
+RB. It also keeps its entry while the RB before it is dispatched, so the
+bound of section 4.5 does not hold behind it, and an RB of 12 REs or more
+that follows it can wait for an entry (23 cycles for twelve 12-RE RBs
+after an RB of 97 REs).
 
 4.5  Factor bank depth
 ----------------------
@@ -343,8 +358,11 @@ of the stretch. The buffer therefore holds at most
 
     N + 58/C + 2  =  96 + 14.5 + 2  =  112.5, rounded up to 113 REs
 
-at C = 4 and N = 96, against its 128 entries. A full buffer still
-deasserts ``s_axis_tready`` as a safeguard.
+at C = 4 and N = 96, against its 128 entries. The 38-cycle spacing of
+section 4.3 can delay dispatch only after an RB of fewer than 10 REs, by
+at most 38 - 4 = 34 cycles, and such an RB follows an RB of 96 REs only
+as the remainder of an overlong RB. A full buffer deasserts
+``s_axis_tready`` as a safeguard.
 
 4.7  Stall
 ----------

@@ -24,11 +24,13 @@ module rlm_sinr_engine #(
     output logic    [31:0]  sinr_tag
 );
 
-    localparam int SPACING     = (40 + NUM_SLICES - 1) / NUM_SLICES;
-    localparam int STORED_BITS = $clog2(FACTOR_DEPTH + 1);
+    localparam int SPACING      = (40 + NUM_SLICES - 1) / NUM_SLICES;
+    localparam int STORED_BITS  = $clog2(FACTOR_DEPTH + 1);
+    localparam int LOAD_SPACING = 38;
 
     localparam logic [2:0]              GAP_RELOAD  = 3'(SPACING - 1);
     localparam logic [STORED_BITS-1:0]  BANK_FULL   = STORED_BITS'(FACTOR_DEPTH);
+    localparam logic [5:0]              LOAD_RELOAD = 6'(LOAD_SPACING - 1);
 
     // ------------------------------------------------------------------
     // Factor bank
@@ -104,11 +106,18 @@ module rlm_sinr_engine #(
     logic                       copying;
     logic   [NUM_SLICES-1:0]    fetch_slice;
     logic   [NUM_SLICES-1:0]    copy_select;
+    logic   [5:0]               load_wait;
 
     // The factor of the next RB is loaded no earlier than the cycle after
     // the last RE of the current RB was copied into its slice. That RE is
     // in flight while fetched or copying is set.
-    assign broadcast_load = advance & (stored != '0) & (remaining == 7'd0) & ~fetched & ~copying;
+    //
+    // Loads are also kept at least 38 cycles apart, the spacing at which
+    // the smoothing unit delivers factors. Factors that waited in the bank
+    // behind a long RB would otherwise start RBs of a few REs every C
+    // cycles, and their occasion ends would overrun the single waiting
+    // register of the EESM. RBs of 10 REs or more never wait for it.
+    assign broadcast_load = advance & (stored != '0) & (remaining == 7'd0) & ~fetched & ~copying & (load_wait == 6'd0);
     assign buffer_read = advance & (remaining != 7'd0) & (gap == 3'd0);
     assign re_dispatch = buffer_read;
 
@@ -121,11 +130,18 @@ module rlm_sinr_engine #(
             copying <= 1'b0;
             fetch_slice <= NUM_SLICES'(1) << (NUM_SLICES - 1);
             copy_select <= '0;
+            load_wait <= 6'd0;
         end else if (advance) begin
             if (broadcast_load) begin
                 remaining <= oldest_count;
             end else if (buffer_read) begin
                 remaining <= remaining - 7'd1;
+            end
+
+            if (broadcast_load) begin
+                load_wait <= LOAD_RELOAD;
+            end else if (load_wait != 6'd0) begin
+                load_wait <= load_wait - 6'd1;
             end
 
             if (buffer_read) begin

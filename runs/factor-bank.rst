@@ -136,25 +136,51 @@ floorplan. Its report, ``build/flow/reports/floorplan.txt``, gives::
     flops to swap                     17122
     utilization with taps              52.3 %
 
-The floorplan script still sizes the core from the netlist at 52%, so on
-this netlist it grows the core beyond the frozen 249.75 x 156.06 um. In
-the frozen core the new cells give a utilization of
+The floorplan script then sized the core from the netlist at 52%, so on
+this netlist it grew the core beyond the frozen 249.75 x 156.06 um. The
+flow now takes the frozen outline from ``flow/config.tcl``. In the frozen
+core the new cells give a utilization of
 
 ::
 
     (14,915 + 6,180 + 146) / 38,976  =  54.5% with taps, against 52.1% at freeze
 
-which is at the edge of the 2.5-point tolerance of
-``scripts/check_floorplan.tcl``. The flow must hold the frozen outline
-before the next placement, and that placement will show whether the
-margin is enough.
+so the starting utilization is 2.5 points above its target of 52%. The
+outline stays frozen.
 
-5  Open points
+5  Review of the change and load spacing
+========================================
+
+The changed plan was reviewed as the first plan was, by working cases
+through it. Three faults were shown.
+
+* Factors that wait in the bank behind a long RB were copied into the
+  broadcast register C x N cycles apart, 4 cycles for 1-RE RBs. Three
+  occasion ends then reached the EESM within one dB conversion, and its
+  single waiting register lost a result. A 16-RE RB followed by three
+  1-RE RBs, each its own occasion, replaced resource 2's result by
+  resource 5's (assertion ``finish_while_full``), and so did a 96-RE RB
+  followed by seven RBs of 1 to 3 REs. The frozen engine passed both,
+  because the unit delivers factors at least 38 cycles apart. The engine
+  now keeps its copies into the broadcast register at least 38 cycles
+  apart (``load_wait``), which RBs of 10 REs or more never wait for. The
+  review's stimuli (leading RBs of 12 to 24 REs, short RBs of 1 to 5 REs)
+  all pass with the change, and the bench gained these sequences.
+* The 57-cycle bound now ends at the bank write, while the 288-bit
+  register that drives the slices receives a factor up to about 400
+  cycles after the close of an RB that waits behind a 96-RE RB. Section
+  4.1 of the specification states both, and why one register cannot meet
+  the bound and the rate on mixed lengths. The buffer sizing that the
+  bound protects still holds (106 REs at most, against 113).
+* The starting utilization is 54.5%, above the 52% target (section 4).
+
+A fourth point, that an RB of 12 REs or more can wait for an entry after
+the remainder of an overlong RB (23 cycles for twelve 12-RE RBs after 97
+REs), was a fault of the wording, which now says so.
+
+6  Open points
 ==============
 
-The following were not run for this change: placement and timing of the
-bank and its read mux, the advance and broadcast report, equivalence,
-coverage and mutants (``signoff run``). The bench has no mixed-length run
-of its own yet, so the measurement above rests on the stimulus described
-in section 3. The utilization of the frozen core rises to 54.5% (section
-4), and no floorplan in that outline has been made yet.
+Equivalence and mutants of the final RTL come from the landing checks,
+and placement from the flow run through placement (``make ci``). The
+full flow with the bank to a routed block has not been run yet.
