@@ -441,6 +441,24 @@ def case_extremes():
     stream.res(6, 21, res, last_rb=True)
     stream.config(6, 2, 4, 0x1000)
     stream.rb(quiet, 6, 22, 12, last_rb=True)
+
+    # occasion ends crowded behind a long RB
+    for resource in range(8):
+        stream.config(resource, 1 + resource % 3, 8 + 4 * resource, quiet.beta_inv)
+
+    # Each group starts after 254 idle cycles, so the engine is empty and
+    # the short RBs pile up in the factor bank while the long RB is
+    # dispatched. Their factors then leave the bank 4 to 12 cycles apart.
+    for count in (16, 20, 24):
+        stream.rb(quiet, 0, 50, count, last_rb=True, idle=254)
+        for resource in (2, 5, 7):
+            stream.rb(quiet, resource, 50, 1, last_rb=True)
+        stream.rb(quiet, 0, 51, 12, last_rb=True)
+    for count in (1, 2, 3):
+        stream.rb(quiet, 0, 52, 96, last_rb=True, idle=254)
+        for resource in range(1, 8):
+            stream.rb(quiet, resource, 52, count, last_rb=True)
+        stream.rb(quiet, 0, 53, 12, last_rb=True)
     return stream
 
 
