@@ -135,6 +135,19 @@ following table with the tests and runs that cover them.
        configuration, no result of resource 3 may leave during the reset,
        and the next occasion of resource 3 must match a fresh one at reset
        values.
+   * - DR-12
+     - A 16-RE RB that ends its occasion is followed by three 1-RE
+       occasions of resources 2, 5 and 7. Their factors leave the bank 4
+       cycles apart, so three occasion ends reach the EESM within one dB
+       conversion, and its single waiting register loses resource 2's
+       result to resource 5's. A 96-RE RB followed by seven occasions of
+       1 to 3 REs fails the same way.
+     - High
+     - Factor loads into the broadcast register are kept at least 38
+       cycles apart, as they were with one register, so occasion ends
+       reach the EESM no closer than before.
+     - Bench run ``extremes`` (RBs of 16, 20 and 24 REs and of 96 REs,
+       each followed by one-RB occasions of other resources).
 
 The bench runs ``workload12`` under held backpressure, ``config``,
 ``tables`` and ``extremes`` cover no single finding. They check that
