@@ -29,10 +29,44 @@ for {set bit 0} {$bit < 32} {incr bit} { lappend south_ports "m_axis_tdata\[$bit
 # ------------------------------------------------------------------
 
 set failures 0
+set opens 0
+
+# ------------------------------------------------------------------
+# Open items
+# ------------------------------------------------------------------
+
+# A known miss stands in signoff/pending as check_floorplan_ITEM. It is
+# still measured and printed as OPEN, and a row whose item passes must
+# be removed, so it fails. PENDING_FILE names another list for tests.
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+    set pending_file $::env(PENDING_FILE)
+}
+if {![file readable $pending_file]} {
+    puts "FAIL  pending        cannot read $pending_file"
+    exit 1
+}
+set pending_rows [dict create]
+set channel [open $pending_file]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(check_floorplan_\S+)\s+(.*)$} $line -> key reason]} {
+        dict set pending_rows $key $reason
+    }
+}
+close $channel
 
 proc verdict {name ok detail} {
-    global failures
-    if {$ok} {
+    global failures opens pending_rows
+    set key check_floorplan_$name
+    if {[dict exists $pending_rows $key]} {
+        if {$ok} {
+            puts "FAIL  [format %-14s $name] passes, so its row $key must leave the pending list: $detail"
+            incr failures
+        } else {
+            puts "OPEN  [format %-14s $name] $detail (pending: [dict get $pending_rows $key])"
+            incr opens
+        }
+    } elseif {$ok} {
         puts "PASS  [format %-14s $name] $detail"
     } else {
         puts "FAIL  [format %-14s $name] $detail"
@@ -461,4 +495,8 @@ if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1
 }
-puts "check_floorplan: all passed"
+if {$opens} {
+    puts "check_floorplan: passed but for $opens open items of the pending list"
+} else {
+    puts "check_floorplan: all passed"
+}

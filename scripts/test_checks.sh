@@ -19,7 +19,9 @@ failed=0
 
 # Runs check_floorplan.tcl after an edit of the database in memory, so
 # the placed database itself is never written. The check named must
-# pass without the edit and fail with it.
+# pass without the edit and fail with it. These runs read an empty
+# pending list, so that no known miss is printed as OPEN.
+export PENDING_FILE=/dev/null
 $openroad_run -db "$placed" scripts/check_floorplan.tcl > "$out/clean.log" 2>&1
 
 floorplan_fault() {
@@ -56,10 +58,40 @@ set square [odb::Rect]
 $square init $x0 $y0 [expr {$x0 + $y1 - $y0}] $y1
 $block setCoreArea $square'
 
-floorplan_fault unplaced_history utilization '
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { $inst setPlacementStatus NONE }
-}'
+# The factor bank, added after the outline was frozen, fills the core
+# above the target, so utilization fails on the clean database and
+# stands in signoff/pending. The check must report it without the row,
+# print it as OPEN with the row and exit cleanly, and fail on a row
+# whose item passes. Once utilization passes again, this block fails
+# and the fault with unplaced history macros comes back in its place.
+tested=$((tested + 1))
+if grep -q "^FAIL  utilization " "$out/clean.log"; then
+    echo "PASS  utilization_miss: $(grep "^FAIL  utilization " "$out/clean.log" | cut -c1-120)"
+else
+    echo "FAIL  utilization_miss: utilization passes on the clean database, so restore the unplaced_history fault"
+    failed=$((failed + 1))
+fi
+
+tested=$((tested + 1))
+PENDING_FILE=signoff/pending $openroad_run -db "$placed" scripts/check_floorplan.tcl > "$out/utilization_open.log" 2>&1
+status=$?
+if [ $status -eq 0 ] && grep -q "^OPEN  utilization " "$out/utilization_open.log"; then
+    echo "PASS  utilization_open: $(grep "^OPEN  utilization " "$out/utilization_open.log" | cut -c1-120)"
+else
+    echo "FAIL  utilization_open: the listed miss was not printed as OPEN with a clean exit (exit $status, see $out/utilization_open.log)"
+    failed=$((failed + 1))
+fi
+
+tested=$((tested + 1))
+echo "check_floorplan_aspect  a row under which nothing fails" > "$out/stale_pending"
+PENDING_FILE="$out/stale_pending" $openroad_run -db "$placed" scripts/check_floorplan.tcl > "$out/stale_row.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q "^FAIL  aspect .*must leave the pending list" "$out/stale_row.log"; then
+    echo "PASS  stale_row: $(grep "^FAIL  aspect " "$out/stale_row.log" | cut -c1-120)"
+else
+    echo "FAIL  stale_row: a pending row over a passing item did not fail (exit $status, see $out/stale_row.log)"
+    failed=$((failed + 1))
+fi
 
 floorplan_fault pin_on_north pin_sides '
 set die [$block getDieArea]
