@@ -54,23 +54,16 @@ puts $report [format "%-30s %10.1f %%" "utilization with taps" [expr {100 * ($ce
 # Timing at SS
 # ------------------------------------------------------------------
 
-# scan_en is left free for the shift paths, so at this stage its
-# paths are timed at the functional period. They are reported apart.
-set functional_starts [concat [all_registers -clock_pins] \
-    [get_ports {s_axis_tvalid s_axis_tuser* s_axis_tdata* m_axis_tready rst_n scan_in*}]]
-set functional_wns [get_property [find_timing_paths -from $functional_starts -path_delay max] slack]
-set scan_enable_wns [get_property [find_timing_paths -from [get_ports $scan_enable_port] -path_delay max] slack]
+# The flow SDC cuts setup from scan_en, so every setup path here is
+# functional.
 puts $report [format "%-30s %10.1f ps" "setup WNS" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $report [format "%-30s %10.1f ps" "setup TNS" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts $report [format "%-30s %10.1f ps" "setup WNS without scan_en" $functional_wns]
-puts $report [format "%-30s %10.1f ps" "setup WNS from scan_en" $scan_enable_wns]
 puts $report [format "%-30s %10.1f ps" "hold WNS (ideal clock)" [expr {1e12 * [sta::worst_slack_cmd min]}]]
 close $report
 
 check_setup -verbose >> $report_dir/place_timing.txt
-report_checks -path_delay max -from $functional_starts -group_path_count 5 -format full \
+report_checks -path_delay max -group_path_count 5 -format full \
     -fields {fanout cap slew} -digits 1 >> $report_dir/place_timing.txt
-report_checks -path_delay max -from [get_ports $scan_enable_port] -format end >> $report_dir/place_timing.txt
 
 # ------------------------------------------------------------------
 # Worst paths per unit
@@ -97,13 +90,13 @@ set summary [open $report_dir/place_paths.txt w]
 puts $summary [format "%-14s %10s %12s %12s %10s" unit endpoints "WNS (ps)" "TNS (ps)" failing]
 foreach group $groups {
     set pins [dict get $endpoints $group]
-    set failing [find_timing_paths -from $functional_starts -to $pins -path_delay max -group_path_count 1000000 \
+    set failing [find_timing_paths -to $pins -path_delay max -group_path_count 1000000 \
         -endpoint_path_count 1 -slack_max 0]
     set tns 0.0
     foreach path $failing {
         set tns [expr {$tns + [get_property $path slack]}]
     }
-    set worst [find_timing_paths -from $functional_starts -to $pins -path_delay max -group_path_count 1]
+    set worst [find_timing_paths -to $pins -path_delay max -group_path_count 1]
     set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
     puts $summary [format "%-14s %10d %12s %12.1f %10d" $group [llength $pins] \
         [expr {$wns eq "none" ? $wns : [format %.1f $wns]}] $tns [llength $failing]]
@@ -116,6 +109,6 @@ foreach group $groups {
     puts $channel "# Worst path into $group"
     puts $channel "# ------------------------------------------------------------------"
     close $channel
-    report_checks -path_delay max -from $functional_starts -to [dict get $endpoints $group] -format full -fields {fanout cap} -digits 1 \
+    report_checks -path_delay max -to [dict get $endpoints $group] -format full -fields {fanout cap} -digits 1 \
         >> $report_dir/place_paths.txt
 }
