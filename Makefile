@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place_report
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn scan gpl place place_report picture flow-clean
+.PHONY: FORCE synth floorplan pdn scan gpl place place_report picture picture-routed flow-clean
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    := /tmp
@@ -118,6 +118,14 @@ doc/images/placed.png: $(FLOW)/picture.stamp
 	klayout -zz -r flow/picture.py
 
 picture: doc/images/placed.png
+
+# The routed block, drawn the same way from the final database
+doc/images/routed.png: $(FLOW)/final.odb flow/picture.tcl flow/picture.py
+	@mkdir -p $(@D)
+	PICTURE_DB=$(FLOW)/final.odb $(OPENROAD) -log $(LOGS)/picture_routed.log flow/picture.tcl
+	PICTURE_FILE=$@ klayout -zz -r flow/picture.py
+
+picture-routed: doc/images/routed.png
 
 flow-clean:
 	rm -rf $(FLOW)

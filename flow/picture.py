@@ -1,12 +1,13 @@
 # ------------------------------------------------------------------
-# picture.py  KLayout drawing of the placed layout by unit
+# picture.py  KLayout drawing of a layout by unit
 # ------------------------------------------------------------------
 
+import os
 import sys
 import pya
 
 boxes_file = "build/flow/picture_boxes.txt"
-image_file = "doc/images/placed.png"
+image_file = os.environ.get("PICTURE_FILE", "doc/images/placed.png")
 
 colours = {
     "die":          0x404040,

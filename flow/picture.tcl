@@ -1,9 +1,13 @@
 # ------------------------------------------------------------------
-# picture.tcl  Instance boxes of the placed layout by unit
+# picture.tcl  Instance boxes of a layout by unit
 # ------------------------------------------------------------------
 
 source flow/config.tcl
-read_db $flow_dir/placed.odb
+set picture_db $flow_dir/placed.odb
+if {[info exists ::env(PICTURE_DB)]} {
+    set picture_db $::env(PICTURE_DB)
+}
+read_db $picture_db
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
