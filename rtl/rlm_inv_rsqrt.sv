@@ -36,6 +36,18 @@ module rlm_inv_rsqrt (
     assign normal = pivot << (5'd17 - position);
     assign index = {~position[0], normal[16:12]};
 
+    // Both roundings of the model fold into one constant: 64 for the
+    // slope product and 2**(scale+6) for the final shift when scale is
+    // not zero. It is decoded here, off the blend's adder tree.
+    logic [25:0] table_offset;
+
+    always_comb begin
+        table_offset = 26'd64;
+        if (position[4:1] != 4'd0) begin
+            table_offset = table_offset | (26'd1 << (5'(position[4:1]) + 5'd6));
+        end
+    end
+
     rlm_rsqrt_rom u_rom (
         .index  (index),
         .base   (table_base),
@@ -47,6 +59,7 @@ module rlm_inv_rsqrt (
     logic [12:0] slope;
     logic [6:0]  weight;
     logic [3:0]  scale;
+    logic [25:0] offset;
 
     rlm_clock_gate u_table_gate (
         .clk        (clk),
@@ -60,26 +73,21 @@ module rlm_inv_rsqrt (
         slope <= table_slope;
         weight <= normal[11:5];
         scale <= position[4:1];
+        offset <= table_offset;
     end
 
     // ------------------------------------------------------------------
     // Stage B: base plus slope times weight
     // ------------------------------------------------------------------
 
-    // Both roundings of the model fold into one constant here, so stage C
-    // only truncates: 64 for the slope product and 2**(scale+6) for the
-    // final shift when scale is not zero.
+    // The rounding constant comes in with the rows, so stage C only
+    // truncates.
     logic [8:0][25:0] rows;
-    logic [25:0]      offset;
     logic [25:0]      blend;
 
     always_comb begin
         for (int j = 0; j < 7; j++) begin
             rows[j] = weight[j] ? 26'($signed(slope)) << j : 26'd0;
-        end
-        offset = 26'd64;
-        if (scale != 4'd0) begin
-            offset = offset | (26'd1 << (5'(scale) + 5'd6));
         end
         rows[7] = {1'b0, base, 7'd0};
         rows[8] = offset;
