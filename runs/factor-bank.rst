@@ -178,9 +178,49 @@ A fourth point, that an RB of 12 REs or more can wait for an entry after
 the remainder of an overlong RB (23 cycles for twelve 12-RE RBs after 97
 REs), was a fault of the wording, which now says so.
 
-6  Open points
+6  Placement
+============
+
+The landing checks placed the bank netlist in the frozen outline (run
+place-4, commit cc89a84, 4 threads, ``make place_report``). The
+floorplan check then failed on utilization, 55.3% of the core on the
+placed database against 52% within 2.5 points, which now stands in
+``signoff/pending``. Setup at SS missed by far more than before::
+
+    Startpoint: u_smooth_inv.u_rsqrt.scale[1]$_DFF_P_
+    Endpoint:   u_smooth_inv.u_rsqrt.value[22]$_DFF_P_
+    -116.6   slack (VIOLATED)
+
+Every failing path started at ``scale``, whose decode into the rounding
+constant 2**(scale+6) sat ahead of the blend's adder tree. Every other
+start point was at -32 ps or better. The smoothing and inversion RTL did
+not change, but its synthesized netlist did (25,515 to 25,210 cells), and
+the decode no longer met. The constant is now decoded in the table stage
+from the pivot's position and registered, which costs no cycle. The
+twelve bench runs and the unit bench of the unit pass on the change.
+
+The slack by unit at SS (ideal clock) is given in the following table.
+
+==============  ===============  ===============
+Unit            place-4 (ps)     place-5 (ps)
+==============  ===============  ===============
+u_ingest        +111.7           +79.0
+u_cov           +63.6            +43.0
+u_smooth_inv    -116.6           -7.3
+u_engine        +11.0            -31.3
+u_eesm          -1.5             +3.2
+Whole block     -116.6           -31.3
+==============  ===============  ===============
+
+Run place-5 (commit e3d4ef8, 3 threads) has 99,779 synthesized and
+101,959 placed cells, 12.9% SLVT and TNS -164.8 ps over 45 endpoints,
+within the 45 ps allowed before routing. Its worst path ends in a slice
+accumulator (``u_engine.g_slice[9].u_slice.sum[30]``).
+
+7  Open points
 ==============
 
-Equivalence and mutants of the final RTL come from the landing checks,
-and placement from the flow run through placement (``make ci``). The
-full flow with the bank to a routed block has not been run yet.
+Equivalence and mutants of the final RTL come from the landing checks.
+The full flow with the bank to a routed block has not been run yet, so
+the read mux and the 295-load ``read_select`` nets have been timed only
+after placement.

@@ -22,4 +22,6 @@ place-2     ab0ad54   placement    -51.6     -2,752     +12.2   0.11%     n/a   
 trial-cts   f7d0d7c   CTS, GR      -76       -1,100     +9      0         n/a    about 60k    backend-trial.rst
 place-3     4f75c07   placement    -4.2      -17.6      +12.1   n/a       n/a    96,282       place-1.rst
 signoff-1   4f75c07   detail rte   -203.1    -370,330   +9.8    0         28412  n/a          signoff-1.rst
+place-4     cc89a84   placement    -116.6    -2,016     +12.1   n/a       n/a    101,991      factor-bank.rst
+place-5     e3d4ef8   placement    -31.3     -165       +12.1   n/a       n/a    101,959      factor-bank.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
