@@ -40,7 +40,11 @@ latency_fault() {
     tested=$((tested + 1))
     mkdir -p "$out/$name"
     cp "$logs"/run.*.log "$out/$name/"
-    (cd "$out/$name" && eval "$edit")
+    if ! (cd "$out/$name" && eval "$edit"); then
+        echo "FAIL  $name: the fault could not be planted (see $out/$name)"
+        failed=$((failed + 1))
+        return
+    fi
     python3 scripts/check_latency "$out/$name" > "$out/$name.check" 2>&1
     local status=$?
     if [ $status -eq 0 ] || ! grep -q "$expect" "$out/$name.check"; then
@@ -51,8 +55,8 @@ latency_fault() {
     fi
 }
 
-latency_fault latency_58 '^FAIL  case=falling .* max 58 ' \
-    "sed -i 's/^LATENCY factor_max [0-9]*/LATENCY factor_max 58/' 'run.case=falling.log'"
+latency_fault latency_58 '^FAIL  case=falling,then=mixed .* max 58 ' \
+    "sed -i 's/^LATENCY factor_max [0-9]*/LATENCY factor_max 58/' 'run.case=falling,then=mixed.log'"
 
 latency_fault line_deleted '^FAIL  case=bank .*no LATENCY line' \
     "sed -i '/^LATENCY /d' 'run.case=bank.log'"
