@@ -53,3 +53,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and the 8 chains stitched by location after placement"
+
+# ------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------
+
+# The interface ignores the RB index above bit 5 and the two reserved
+# TUSER bits, so these inputs have no load.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[6]", "s_axis_tdata[7]", "s_axis_tdata[8]", "s_axis_tdata[9]",
+          "s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]",
+          "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tuser[6]", "s_axis_tuser[7]"]
+reason = "RB index bits [15:6] and TUSER bits [7:6] are ignored by the interface"
