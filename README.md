@@ -8,24 +8,28 @@ covariance of each RB, smooths it with the RB's history, whitens every
 channel estimate with the inverse Cholesky factor, and sends one effective
 SINR in dB per resource occasion (EESM) to the measurement DSP.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed block of run place-2 coloured by unit: smoothing and
-inversion (red) between and below the four history SRAMs on the north
-edge, the SINR slices (green) beside the two RE buffer SRAMs on the east
-edge, covariance (orange) in the south-west, EESM (yellow) and output
-(purple) in the south-east, and ingest (blue) next to the south pins.
+The picture shows the routed block of run signoff-2 coloured
+by unit: smoothing and inversion (red) between and below the four
+history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
+covariance (orange) in the south-west, EESM (yellow) and output (purple)
+in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
 The block is not signed off. The RTL is frozen at full size (commit
-4f75c07, one change since, see below), passes its testbench, mutants and
-coverage, and is placed within 4.2 ps of the period at SS. The first full
-pass (run signoff-1) reached detailed routing, where it was stopped
-after the first routing pass with 28,412 violations, so there is no GDS
-and no full sign-off run yet. It is recorded in
-[runs/signoff-1.rst](runs/signoff-1.rst). Its clock tree misses the skew
-target, so its setup slack after the tree misses too.
+4f75c07) with four changes since, each for a failing test or report
+(see below), and passes its testbench, mutants and coverage. The current
+RTL is placed within 31.3 ps of the period at SS (run place-5). The
+second full pass (run signoff-2, commit 72bb9d3) was made from a clean
+checkout of the RTL before the factor bank, and is recorded in
+[runs/signoff-2.rst](runs/signoff-2.rst).
+
+It routed with no violation and wrote the first GDS. `signoff run` ended
+in SIGNOFF FAIL: setup misses by 246 ps at SS, the clock spreads 162 ps,
+and the static drop is 6.5% on VDD. The other real misses and every
+verdict are listed in `signoff/pending` and `runs/signoff.csv`.
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
@@ -35,21 +39,22 @@ figures come from the run that each row names, and each run is listed in
 |---|---|---|---|---|
 | Throughput, equal RBs of 48 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload` | met |
 | Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` | met |
+| Throughput, mixed RB lengths (96/12 and 24/12 alternating) | at most 4000 cycles per 1000 REs | 4000 (6,081 with one broadcast register) | bench `case=falling,then=mixed` | met |
 | Results under random backpressure | bit-identical to the unstalled run | identical, over about 500 stalls | bench `case=workload12,hold=8,twin=6000,seed=1` | met |
-| Inverse factor latency | at most 57 cycles after the closing RE | 57 at most, over 1,940 loads in 12 runs | `make latency` | met, no margin |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI) | met |
-| Coverage | 90% of lines and branches | 100% of 1,077 lines, 100% of 260 branches | `signoff --only coverage` (CI) | met |
-| Cells | about 50,000 (estimate) | 96,990 synthesized, 96,282 placed, at `NUM_SLICES` = 10 | place-3 | missed, see below |
-| Starting utilization | 52% | 52.1% with taps | place-3 floorplan | met |
-| Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | place-3 floorplan | frozen |
-| Placed setup slack at SS | within 45 ps of the period | -4.2 ps (TNS -17.6 ps) | place-3 | met |
-| Clock skew | 80 ps or less | 127.3 ps register clock spread after the tree (placement estimate) | signoff-1 | missed |
-| Setup at SS, functional mode | met | -117.3 ps after the tree (placement estimate) | signoff-1 | missed |
-| Hold at SS and FF | met | +17.7 and +9.4 ps after the tree, +15.5 and +9.8 ps at global route, 8,059 hold buffers | signoff-1 | met before routing |
-| Global route | no overflow | 0 on every layer | signoff-1 | met |
-| Detailed route | no violation | 28,412 after the first pass, stopped there | signoff-1 | open |
-| SLVT share | at most 32% of cells | 11.3% after placement | place-3 | met so far |
-| Static IR drop per rail | 3% or less | not measured yet | none | open |
+| Inverse factor latency | at most 57 cycles after the closing RE | 57 at most at the factor bank, over 2,051 writes in 12 runs; up to about 400 cycles to the register that drives the slices, for an RB behind a 96-RE RB | `make latency` | met at the bank, no margin |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI at 4e3392c) | met |
+| Coverage | 90% of lines and branches | 100% of 1,100 lines, 100% of 263 branches | `signoff --only coverage` (CI at 4e3392c) | met |
+| Cells | about 50,000 (estimate) | 99,779 synthesized, 101,959 placed, at `NUM_SLICES` = 10 | place-5 | missed, see below |
+| Starting utilization | 52% | 54.5% with taps at the floorplan, 55.3% placed (52.1% at freeze) | place-5 | missed, outline frozen |
+| Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | place-5 floorplan | frozen |
+| Placed setup slack at SS | within 45 ps of the period | -31.3 ps (TNS -164.8 ps) | place-5 | met |
+| Clock skew | 80 ps or less | 162.2 ps register spread on the routed block | signoff-2 | missed |
+| Setup at SS, functional mode | met | -246.0 ps, 921 endpoints | signoff-2 | missed |
+| Hold at SS and FF | met | +8.9 ps SS, -4.0 ps FF on two scan inputs | signoff-2 | missed |
+| Detailed route | no violation | 0 violations, 0 antenna nets | signoff-2 | met |
+| DRC and LVS | clean | pass | signoff-2 | met |
+| Static IR drop per rail | 3% or less | 6.50% VDD, 4.55% VSS | signoff-2 | missed |
+| SLVT share | at most 32% of cells | 12.9% after placement | place-5 | met so far |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs, `signoff --early` passes sdc | CI | met in constraints |
 
 The placed slack was limited by the saturation of the product pairs in
@@ -65,26 +70,36 @@ The cell count is about twice the estimate at every slice count from 10 to
 
 RTL freeze is declared at commit 4f75c07 with the outline above, derived
 in section 8.1 of the specification from 52% utilization of the frozen
-netlist. One RTL change followed, for a failing test: the admission limit
-of the ingest was one cycle too high for RBs of fewer than 12 REs, which
-loaded their factor 58 cycles after close (run record
-[runs/latency-fix.rst](runs/latency-fix.rst)). The routed database of
-signoff-1 predates that change.
+netlist. Four RTL changes followed, each with its reason:
+
+- the admission limit of the ingest was one cycle too high for RBs of
+  fewer than 12 REs, which loaded their factor 58 cycles after close
+  ([runs/latency-fix.rst](runs/latency-fix.rst));
+- RBs of 96 and 12 REs alternating ran at 6,081 cycles per 1000 REs,
+  because one broadcast register held the long RB's factor while the
+  short RB was held at the input. A bank of 8 factor entries now takes
+  every factor within the 57 cycles, and the ingest reserves an entry per
+  RB ([runs/factor-bank.rst](runs/factor-bank.rst));
+- a review of the bank showed factors that waited in it starting RBs of
+  a few REs every 4 cycles, so that three occasion ends overran the
+  EESM's single waiting register. Copies into the broadcast register are
+  now at least 38 cycles apart, as before the bank;
+- the bank netlist placed at -116.6 ps, all of it on the decode of the
+  reciprocal square root's rounding constant, which is now registered in
+  the table stage (place-4 to place-5).
+
+The bank adds about 3,350 cells and fills the frozen core to 54.5%, above
+the 52% target. The outline does not grow, so the miss is listed in
+`signoff/pending`.
 
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- the clock tree: the gated branches must be balanced within 80 ps (the
-  balance step stops after one round on the full run), and the clock
-  gates sit far above their registers, which costs the enable and
-  first-stage paths about 110 ps;
-- the flow SDC, whose free `scan_en` gives the worst setup paths after
-  the tree although both sign-off modes hold it constant;
-- M2 congestion in detailed routing (most of the 28,412 violations after
-  the first pass), to be eased in global route first;
-- a second full run with these fixes, the ECO stage, and `make signoff`
-  to a recorded verdict on every check. Detailed routing alone needs
-  about two hours at 14 threads at this size.
+- clock spread and setup: hold buffers driving far loads and a 162 ps
+  spread set the 246 ps miss;
+- the grid near the east RE buffer SRAMs (6.5% drop);
+- the scan shift simulation on the final netlist, which Icarus rejects;
+- a full pass with the factor bank RTL on the frozen outline.
 
 Known weaknesses:
 
@@ -95,10 +110,20 @@ Known weaknesses:
   anyway; a slice's `operand_valid` stuck at 1 outside reset, which only
   lets an idle slice accumulate a sum that the next RE clears; and history
   reads in every cycle, whose data no output uses.
+- The full-bank guard of the SINR engine cannot be reached at the top
+  level, because the ingest's reservation keeps the bank from filling.
+  Only the unit bench of the engine exercises it, so a mutant on it would
+  survive the top-level bench.
 - The four-state reset simulation also passes with 1 or 2 reset cycles,
   so it does not show that the 4-cycle minimum is needed.
-- The factor latency reaches the 57-cycle bound exactly in nine of the
-  twelve runs, so there is no margin.
+- The factor latency reaches the 57-cycle bound exactly in the runs with
+  RBs of fewer than 12 REs, which wait for the smoothing and inversion
+  unit, so there is no margin. RBs of 12 REs or more reach the bank in 40
+  cycles.
+- The model's own check `test_local_sinr` fails on one RE of a 6-RE RB in
+  the `falling` case, 0.60 dB from the float result against a tolerance
+  of 0.4 dB. The RTL matches the model on it bit for bit (see
+  `model/README.rst`). The self-test of the model is not part of CI.
 
 ## Building and testing
 
