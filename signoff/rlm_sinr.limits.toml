@@ -62,3 +62,13 @@ load_ff   = 10
 [[goal]]
 figure = "bench_cycles_per_kre"
 max    = 4000
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Frozen at RTL freeze from 52% utilization at 1.6:1
+# (die 254.07 x 160.38 um); the outline never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 40748
