@@ -110,8 +110,13 @@ set rail_pitch          0.54
 set m5_strap            {width 0.12  spacing 0.072 pitch 5.4   offset 0.300}
 set m6_strap            {width 0.288 spacing 0.096 pitch 5.4   offset 0.513}
 set m7_strap            {width 0.544 spacing 0.16  pitch 10.8  offset 2.0}
-set m8_strap            {width 1.6   spacing 1.6   pitch 21.6  offset 4.0}
-set m9_strap            {width 1.6   spacing 1.6   pitch 21.6  offset 4.0}
+set m8_strap            {width 1.8   spacing 2.2   pitch 8.0   offset 2.0}
+set m9_strap            {width 1.8   spacing 2.2   pitch 8.0   offset 2.0}
+
+# Straps over the SRAMs, which draw their current through M4 bars
+set macro_m5_strap      {width 0.12  spacing 0.072 pitch 1.08  offset 0.3}
+set macro_m6_strap      {width 0.288 spacing 0.096 pitch 2.16  offset 0.513}
+set macro_m7_strap      {width 0.544 spacing 0.16  pitch 2.7   offset 0.6}
 
 # Via arrays above M6 break V6 and V8 spacing at the default pitch
 set m6_m7_cut_pitch     {0.078 0.078}

@@ -39,11 +39,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Macro grid
 # ------------------------------------------------------------------
 
-# The SRAM supply pins are M4 bars across the whole macro. The core's
-# M5 straps run over the macros and pick them up.
+# The SRAM supply pins are M4 bars across the whole macro. With only
+# the core's straps above them, one M5 strap fed each RE buffer SRAM
+# and its drop reached 6.5%, so the macros get dense straps up to M7.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+foreach {layer strap} [list M5 $macro_m5_strap M6 $macro_m6_strap M7 $macro_m7_strap] {
+    add_pdn_stripe -grid macros -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
