@@ -148,6 +148,22 @@ following table with the tests and runs that cover them.
        reach the EESM no closer than before.
      - Bench run ``extremes`` (RBs of 16, 20 and 24 REs and of 96 REs,
        each followed by one-RB occasions of other resources).
+   * - DR-13
+     - One ``advance`` register in ``rlm_output`` drives 15 clock-gate
+       enables, 597 logic cells and 30 buffers in every unit. On the routed
+       block its worst SS path, to the enable of
+       ``u_smooth_inv.u_constants_gate``, has -75.5 ps of slack, because a
+       clock-gate enable is due before the gate's clock, which leads the
+       clock of its registers.
+     - High
+     - Every unit and the top register the stall condition
+       ``advance_next`` into their own copy of ``advance``, seven copies in
+       all, each one stage from the condition and placed near its loads.
+       Each copy sits in its own module, so that synthesis does not merge
+       them.
+     - The 12 bench runs, ``make latency`` and the unit benches, with
+       unchanged outcome. The broadcast report, which lists the loads and
+       slack of every copy and fails when a copy is missing.
 
 The bench runs ``workload12`` under held backpressure, ``config``,
 ``tables`` and ``extremes`` cover no single finding. They check that

@@ -105,7 +105,7 @@ SINR engine                ``rlm_sinr_engine``,              21,000  Factor bank
                            ``rlm_sinr_slice``                        one 18x12 multiplier per slice
 EESM                       ``rlm_eesm``                      4,000   1/beta scale, exp table, 8 sums and counts,
                                                                      log table, dB conversion
-Stall and output           ``rlm_output``                    2,000   Output FIFO, ``advance`` register
+Stall and output           ``rlm_output``                    2,000   Output FIFO, stall condition ``advance_next``
 =========================  ================================  ======  ===============================================
 
 Every multiplier has two pipeline stages and every table interpolation
@@ -367,18 +367,47 @@ as the remainder of an overlong RB. A full buffer deasserts
 4.7  Stall
 ----------
 
-Output backpressure stalls the whole pipeline. The register ``advance`` in
-``rlm_output`` feeds the clock-gate enables and load enables of every
-pipeline register of every unit. While it is low, every pipeline register,
-counter and state machine holds, no beat is accepted and no SRAM access is
-issued. The output FIFO absorbs the results that are produced while the
+Output backpressure stalls the whole pipeline. ``rlm_output`` forms the
+stall condition ``advance_next``, which is low when the last FIFO entry
+will be full after the current cycle. Every unit registers it into its
+own copy of ``advance``, which feeds the clock-gate enables and load
+enables of that unit's pipeline registers. Every copy resets to 1 and
+loads ``advance_next`` in every cycle, so all copies hold the same value
+in every cycle and each load is exactly one register stage from the stall
+condition. While ``advance`` is low, every pipeline register, counter and
+state machine holds, no beat is accepted and no SRAM access is issued. The output FIFO absorbs the results that are produced while the
 stall takes effect. Unit-to-unit transfers are one-cycle pulses qualified
 by ``advance``, so a stall never repeats or drops a transfer, and results
 under backpressure are bit-identical to those of an unstalled run.
 
-The two nets with the largest load are ``advance`` and the 288 bits of the
-broadcast register with ``NUM_SLICES`` loads per bit. Each gets its own
-report of loads and worst SS slack, which must be non-negative.
+The copies of ``advance`` are listed in the following table.
+
+=========================  ====================  ==========================================
+Copy                       Module                Loads
+=========================  ====================  ==========================================
+``u_ingest.advance``       ``rlm_ingest``        Ingest and configuration registers
+``u_cov.advance``          ``rlm_cov``           Covariance products, sums, hold register
+``u_smooth_inv.advance``   ``rlm_smooth_inv``    Smoothing, history wrapper, Cholesky, inverse
+``u_engine.advance``       ``rlm_sinr_engine``   Factor bank, broadcast register, dispatch,
+                                                 slices
+``u_eesm.advance``         ``rlm_eesm``          Exp terms, sums and counts, dB conversion
+``u_output.advance``       ``rlm_output``        FIFO push
+``advance``                ``rlm_sinr``          RE buffer wrapper
+=========================  ====================  ==========================================
+
+A single register would reach every unit across the whole core, and a
+clock-gate enable must arrive before the gate's clock, which leads the
+clock of its registers. Each copy is placed near its own loads, and only
+``advance_next`` crosses the core. Its path starts at ``m_axis_tready``
+with the 356 ps input delay and ends at the seven copies. The copies stay
+apart only because each is in its own module until after technology
+mapping, since Yosys merges equal registers within one module.
+
+The two risky nets are ``advance``, counted as its seven copies, and the
+288 bits of the broadcast register with ``NUM_SLICES`` loads per bit. Each
+gets its own report of loads and worst SS slack. The report lists every
+copy, fails when a copy is missing or duplicated, and every slack from
+and to a copy or the broadcast register must be non-negative.
 
 ============
 5  Clocking

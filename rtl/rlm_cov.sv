@@ -5,7 +5,7 @@
 module rlm_cov (
     input  logic            clk,
     input  logic            reset,
-    input  logic            advance,
+    input  logic            advance_next,
     input  logic            scan_en,
 
     input  logic            re_valid,
@@ -24,6 +24,21 @@ module rlm_cov (
     output logic    [15:0]  hold_loading,
     input  logic            rb_take
 );
+
+    // ------------------------------------------------------------------
+    // Advance copy
+    // ------------------------------------------------------------------
+
+    logic advance;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Element map

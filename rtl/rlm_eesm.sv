@@ -5,7 +5,7 @@
 module rlm_eesm (
     input  logic            clk,
     input  logic            reset,
-    input  logic            advance,
+    input  logic            advance_next,
     input  logic            scan_en,
     input  logic            sinr_valid,
     input  logic    [25:0]  sinr,
@@ -13,6 +13,21 @@ module rlm_eesm (
     output logic            result_valid,
     output logic    [31:0]  result
 );
+
+    // ------------------------------------------------------------------
+    // Advance copy
+    // ------------------------------------------------------------------
+
+    logic advance;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
+    end
 
     localparam logic [12:0] COUNT_CAP = 13'd8191;
 

@@ -8,7 +8,7 @@ module rlm_ingest #(
 ) (
     input  logic            clk,
     input  logic            reset,
-    input  logic            advance,
+    input  logic            advance_next,
     input  logic            scan_en,
 
     input  logic            s_axis_tvalid,
@@ -35,6 +35,21 @@ module rlm_ingest #(
     input  logic            sweep_busy,
     output logic            rb_close_accept
 );
+
+    // ------------------------------------------------------------------
+    // Advance copy
+    // ------------------------------------------------------------------
+
+    logic advance;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Admission constants

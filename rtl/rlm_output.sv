@@ -14,7 +14,7 @@ module rlm_output (
     input  logic            m_axis_tready,
     output logic    [31:0]  m_axis_tdata,
 
-    output logic            advance
+    output logic            advance_next
 );
 
     // Entry 0 is the head and drives the port. advance falls in the cycle
@@ -30,6 +30,7 @@ module rlm_output (
     logic   [DEPTH-1:0] fill;
     logic   [DEPTH-1:0] valid_next;
     logic   [DEPTH-1:0] load;
+    logic               advance;
 
     assign push = result_valid & advance;
     assign pop = m_axis_tvalid & m_axis_tready;
@@ -54,6 +55,12 @@ module rlm_output (
     assign valid_next = shifted | fill;
     assign load = fill | {DEPTH{pop}};
 
+    // Every unit registers advance_next into its own copy of advance, so
+    // that each copy is placed near its loads. The copies must sit in
+    // separate unit modules, because Yosys merges equal registers within
+    // one module.
+    assign advance_next = ~valid_next[DEPTH-1];
+
     always_ff @(posedge clk) begin
         if (reset) begin
             valid <= '0;
@@ -61,7 +68,7 @@ module rlm_output (
         end
         else begin
             valid <= valid_next;
-            advance <= ~valid_next[DEPTH-1];
+            advance <= advance_next;
         end
     end
 

@@ -38,6 +38,7 @@ module rlm_sinr #(
     // Unit connections
     // ------------------------------------------------------------------
 
+    logic           advance_next;
     logic           advance;
 
     logic           re_valid;
@@ -81,6 +82,21 @@ module rlm_sinr #(
     logic   [31:0]  result;
 
     // ------------------------------------------------------------------
+    // Advance copy
+    // ------------------------------------------------------------------
+
+    // The RE buffer wrapper and the latency check use this copy. Every
+    // unit holds its own, loaded from advance_next of u_output.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Ingest and covariance
     // ------------------------------------------------------------------
 
@@ -90,7 +106,7 @@ module rlm_sinr #(
     ) u_ingest (
         .clk                    (clk),
         .reset                  (reset),
-        .advance                (advance),
+        .advance_next           (advance_next),
         .scan_en                (scan_en),
         .s_axis_tvalid          (s_axis_tvalid),
         .s_axis_tready          (s_axis_tready),
@@ -117,7 +133,7 @@ module rlm_sinr #(
     rlm_cov u_cov (
         .clk            (clk),
         .reset          (reset),
-        .advance        (advance),
+        .advance_next   (advance_next),
         .scan_en        (scan_en),
         .re_valid       (re_valid),
         .re_residual    (re_residual),
@@ -142,7 +158,7 @@ module rlm_sinr #(
     rlm_smooth_inv u_smooth_inv (
         .clk            (clk),
         .reset          (reset),
-        .advance        (advance),
+        .advance_next   (advance_next),
         .scan_en        (scan_en),
         .hold_valid     (hold_valid),
         .hold_sums      (hold_sums),
@@ -180,7 +196,7 @@ module rlm_sinr #(
     ) u_engine (
         .clk                    (clk),
         .reset                  (reset),
-        .advance                (advance),
+        .advance_next           (advance_next),
         .scan_en                (scan_en),
         .factor_valid           (factor_valid),
         .factor                 (factor),
@@ -203,7 +219,7 @@ module rlm_sinr #(
     rlm_eesm u_eesm (
         .clk            (clk),
         .reset          (reset),
-        .advance        (advance),
+        .advance_next   (advance_next),
         .scan_en        (scan_en),
         .sinr_valid     (sinr_valid),
         .sinr           (sinr),
@@ -221,7 +237,7 @@ module rlm_sinr #(
         .m_axis_tvalid  (m_axis_tvalid),
         .m_axis_tready  (m_axis_tready),
         .m_axis_tdata   (m_axis_tdata),
-        .advance        (advance)
+        .advance_next   (advance_next)
     );
 
     // ------------------------------------------------------------------

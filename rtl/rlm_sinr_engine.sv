@@ -8,7 +8,7 @@ module rlm_sinr_engine #(
 ) (
     input  logic            clk,
     input  logic            reset,
-    input  logic            advance,
+    input  logic            advance_next,
     input  logic            scan_en,
     input  logic            factor_valid,
     input  logic    [287:0] factor,
@@ -23,6 +23,21 @@ module rlm_sinr_engine #(
     output logic    [25:0]  sinr,
     output logic    [31:0]  sinr_tag
 );
+
+    // ------------------------------------------------------------------
+    // Advance copy
+    // ------------------------------------------------------------------
+
+    logic advance;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
+    end
 
     localparam int SPACING      = (40 + NUM_SLICES - 1) / NUM_SLICES;
     localparam int STORED_BITS  = $clog2(FACTOR_DEPTH + 1);

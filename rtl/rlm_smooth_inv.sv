@@ -5,7 +5,7 @@
 module rlm_smooth_inv (
     input  logic            clk,
     input  logic            reset,
-    input  logic            advance,
+    input  logic            advance_next,
     input  logic            scan_en,
     input  logic            hold_valid,
     input  logic    [447:0] hold_sums,
@@ -21,6 +21,21 @@ module rlm_smooth_inv (
     output logic    [6:0]   factor_count,
     input  logic            factor_load
 );
+
+    // ------------------------------------------------------------------
+    // Advance copy
+    // ------------------------------------------------------------------
+
+    logic advance;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
+    end
 
     localparam logic [5:0]  TAKE_SPACING = 6'd38;
     localparam logic [49:0] HALF         = 50'd65536;

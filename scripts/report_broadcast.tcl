@@ -6,7 +6,8 @@ source flow/config.tcl
 source flow/backend_common.tcl
 
 set clock_port      clk
-set advance_pattern {^u_output\.advance\$}
+set advance_pattern {^((u_[a-z_]+)\.)?advance\$}
+set advance_copies  {advance u_ingest.advance u_cov.advance u_smooth_inv.advance u_engine.advance u_eesm.advance u_output.advance}
 set factor_pattern  {^u_engine\.broadcast\\\[([0-9]+)\\\]\$}
 set factor_bits     288
 
@@ -86,19 +87,32 @@ proc cell_kind {master} {
 # Registers
 # ------------------------------------------------------------------
 
-set advance {}
+# Every unit and the top hold their own copy of advance. A copy that is
+# missing or found twice was merged or split by a tool, and its loads
+# would be counted under another name.
+set advance [dict create]
 set factor [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[cell_kind [$inst getMaster]] ne "registers"} continue
-    if {[regexp $advance_pattern $name]} {
-        lappend advance $inst
+    if {[regexp $advance_pattern $name -> prefix]} {
+        dict lappend advance ${prefix}advance $inst
     } elseif {[regexp $factor_pattern $name -> bit]} {
         dict lappend factor $bit $inst
     }
 }
-if {[llength $advance] != 1} {
-    finish "FAIL  broadcast  [llength $advance] registers match u_output.advance, 1 expected"
+if {[dict size $advance] == 0} {
+    finish "FAIL  broadcast  no advance register found"
+}
+foreach copy [lsort [dict keys $advance]] {
+    if {$copy ni $advance_copies} {
+        finish "FAIL  broadcast  register $copy is not a known copy of advance"
+    }
+}
+foreach copy $advance_copies {
+    if {![dict exists $advance $copy] || [llength [dict get $advance $copy]] != 1} {
+        finish "FAIL  broadcast  copy $copy of advance not found exactly once"
+    }
 }
 for {set bit 0} {$bit < $factor_bits} {incr bit} {
     if {![dict exists $factor $bit] || [llength [dict get $factor $bit]] != 1} {
@@ -209,7 +223,11 @@ proc worst_path {side registers} {
 # Table
 # ------------------------------------------------------------------
 
-set rows [list u_output.advance $advance u_engine.broadcast [concat {*}[dict values $factor]]]
+set rows {}
+foreach copy $advance_copies {
+    lappend rows $copy [dict get $advance $copy]
+}
+lappend rows u_engine.broadcast [concat {*}[dict values $factor]]
 set format "%-20s %5s %10s %8s %12s %7s %8s %10s %10s %10s"
 say [format $format object bits registers scan_in clock_gates logic buffers inverters from_ps to_ps]
 

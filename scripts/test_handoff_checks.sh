@@ -45,15 +45,15 @@ expect_fail() {
 # Database as it is
 # ------------------------------------------------------------------
 
-# Both rows must hold figures, and the exit status must follow the sign
-# of the slack in them.
+# The seven advance copies and the broadcast must each hold a row with
+# figures, and the exit status must follow the sign of the slack in them.
 run_report clean ""
 status=$?
 tested=$((tested + 1))
-rows=$(awk '$1 == "u_output.advance" || $1 == "u_engine.broadcast"' "$out/clean/broadcast.txt" 2>/dev/null)
+rows=$(awk '$1 ~ /^(u_[a-z_]+\.)?advance$/ || $1 == "u_engine.broadcast"' "$out/clean/broadcast.txt" 2>/dev/null)
 negative=$(echo "$rows" | awk 'NF == 10 && ($9 < 0 || $10 < 0)' | wc -l)
 numeric=$(echo "$rows" | awk 'NF == 10 && $9 ~ /^-?[0-9]+\.[0-9]$/ && $10 ~ /^-?[0-9]+\.[0-9]$/' | wc -l)
-if [ "$numeric" -ne 2 ]; then
+if [ "$numeric" -ne 8 ]; then
     echo "FAIL  clean: the report lacks a row or a figure (see $out/clean.log)"
     failed=$((failed + 1))
 elif [ "$negative" -gt 0 ] && [ "$status" -ne 0 ] && grep -q '^FAIL  broadcast .*negative slack' "$out/clean.log"; then
@@ -96,7 +96,15 @@ foreach inst [$block getInsts] {
         $inst rename u_output.advance_moved
     }
 }'
-expect_fail advance_renamed $? "registers match u_output.advance"
+expect_fail advance_renamed $? "copy u_output.advance of advance not found exactly once"
+
+run_report advance_all_renamed '
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_[a-z_]+\.)?advance\$} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst rename [string map {advance advance_moved} [$inst getName]]
+    }
+}'
+expect_fail advance_all_renamed $? "no advance register found"
 
 run_report factor_bit_renamed '
 foreach inst [$block getInsts] {
@@ -108,13 +116,13 @@ expect_fail factor_bit_renamed $? "bit 100 of u_engine.broadcast"
 
 run_report advance_unloaded '
 foreach inst [$block getInsts] {
-    if {[string match {u_output.advance$*} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match {u_smooth_inv.advance$*} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} { $iterm disconnect }
         }
     }
 }'
-expect_fail advance_unloaded $? "no setup slack can be read for the paths from u_output.advance"
+expect_fail advance_unloaded $? "no setup slack can be read for the paths from u_smooth_inv.advance"
 
 run_report spef_missing "" SPEF="$out/missing.spef"
 expect_fail spef_missing $? "not readable"

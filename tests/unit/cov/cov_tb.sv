@@ -9,6 +9,7 @@ module cov_tb;
 
     logic           clk = 1'b0;
     logic           reset;
+    logic           advance_next;
     logic           advance;
     logic           re_valid;
     logic   [79:0]  re_residual;
@@ -39,7 +40,7 @@ module cov_tb;
     rlm_cov u_cov (
         .clk            (clk),
         .reset          (reset),
-        .advance        (advance),
+        .advance_next   (advance_next),
         .scan_en        (1'b0),
         .re_valid       (re_valid),
         .re_residual    (re_residual),
@@ -62,7 +63,17 @@ module cov_tb;
     // ------------------------------------------------------------------
 
     always @(negedge clk) begin
-        advance <= ($urandom_range(0, 3) != 0);
+        advance_next <= ($urandom_range(0, 3) != 0);
+    end
+
+    // Advance copy, registered as in every unit
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
     end
 
     // ------------------------------------------------------------------

@@ -10,7 +10,8 @@ module eesm_tb;
 
     logic           clk = 1'b0;
     logic           reset = 1'b1;
-    logic           advance = 1'b1;
+    logic           advance_next = 1'b1;
+    logic           advance;
     logic           scan_en = 1'b0;
     logic           offer = 1'b0;
     logic           sinr_valid;
@@ -23,10 +24,20 @@ module eesm_tb;
 
     assign sinr_valid = offer & advance;
 
+    // Advance copy, registered as in every unit
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
+    end
+
     rlm_eesm dut (
         .clk            (clk),
         .reset          (reset),
-        .advance        (advance),
+        .advance_next   (advance_next),
         .scan_en        (scan_en),
         .sinr_valid     (sinr_valid),
         .sinr           (sinr),
@@ -89,13 +100,15 @@ module eesm_tb;
     // every cycle.
     task automatic advancing_cycles(input int cycles);
         int done = 0;
+        logic advanced;
         while (done < cycles) begin
+            advanced = advance;
             @(posedge clk);
             #0.1;
-            if (advance) begin
+            if (advanced) begin
                 done++;
             end
-            advance = reset | ($urandom_range(99) >= stall_percent);
+            advance_next = reset | ($urandom_range(99) >= stall_percent);
         end
     endtask
 

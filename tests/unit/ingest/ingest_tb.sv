@@ -11,7 +11,8 @@ module ingest_tb;
 
     logic           clk = 1'b0;
     logic           reset;
-    logic           advance = 1'b1;
+    logic           advance_next = 1'b1;
+    logic           advance;
     logic           s_axis_tvalid;
     logic           s_axis_tready;
     logic   [7:0]   s_axis_tuser;
@@ -43,7 +44,7 @@ module ingest_tb;
     ) u_ingest (
         .clk                    (clk),
         .reset                  (reset),
-        .advance                (advance),
+        .advance_next           (advance_next),
         .scan_en                (1'b0),
         .s_axis_tvalid          (s_axis_tvalid),
         .s_axis_tready          (s_axis_tready),
@@ -449,7 +450,17 @@ module ingest_tb;
     end
 
     always @(negedge clk) begin
-        advance <= reset || ($urandom_range(0, 99) >= stall_percent);
+        advance_next <= reset || ($urandom_range(0, 99) >= stall_percent);
+    end
+
+    // Advance copy, registered as in every unit
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
     end
 
     // ------------------------------------------------------------------

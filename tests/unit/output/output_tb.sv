@@ -13,6 +13,7 @@ module output_tb;
     logic           m_axis_tvalid;
     logic           m_axis_tready;
     logic   [31:0]  m_axis_tdata;
+    logic           advance_next;
     logic           advance;
 
     logic   [31:0]  sent        [$];
@@ -35,8 +36,18 @@ module output_tb;
         .m_axis_tvalid  (m_axis_tvalid),
         .m_axis_tready  (m_axis_tready),
         .m_axis_tdata   (m_axis_tdata),
-        .advance        (advance)
+        .advance_next   (advance_next)
     );
+
+    // Advance copy, registered as in every unit
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
+    end
 
     task automatic fail(input string what);
         errors++;

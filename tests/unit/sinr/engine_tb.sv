@@ -13,7 +13,8 @@ module engine_tb;
 
     logic           clk = 1'b0;
     logic           reset = 1'b1;
-    logic           advance = 1'b1;
+    logic           advance_next = 1'b1;
+    logic           advance;
     logic           scan_en = 1'b0;
     logic           factor_valid = 1'b0;
     logic   [287:0] factor = '0;
@@ -36,7 +37,7 @@ module engine_tb;
     ) dut (
         .clk                    (clk),
         .reset                  (reset),
-        .advance                (advance),
+        .advance_next           (advance_next),
         .scan_en                (scan_en),
         .factor_valid           (factor_valid),
         .factor                 (factor),
@@ -112,10 +113,20 @@ module engine_tb;
 
     always @(posedge clk) begin
         #0.1;
-        advance <= reset | ($urandom_range(99) >= stall_percent);
+        advance_next <= reset | ($urandom_range(99) >= stall_percent);
         factor_valid <= ~reset & (block < blocks) & (delay == 0);
         factor <= factors[block][287:0];
         factor_count <= factors[block][294:288];
+    end
+
+    // Advance copy, registered as in every unit
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
+        end
     end
 
     // ------------------------------------------------------------------

@@ -8,6 +8,7 @@ module smooth_inv_tb;
 
     logic           clk;
     logic           reset;
+    logic           advance_next;
     logic           advance;
     logic           hold_valid;
     logic [447:0]   hold_sums;
@@ -26,7 +27,7 @@ module smooth_inv_tb;
     rlm_smooth_inv dut (
         .clk            (clk),
         .reset          (reset),
-        .advance        (advance),
+        .advance_next   (advance_next),
         .scan_en        (1'b0),
         .hold_valid     (hold_valid),
         .hold_sums      (hold_sums),
@@ -130,7 +131,7 @@ module smooth_inv_tb;
         end
 
         reset = 1'b1;
-        advance = 1'b0;
+        advance_next = 1'b1;
         hold_valid = 1'b0;
         factor_load = 1'b0;
         presented = 0;
@@ -179,9 +180,21 @@ module smooth_inv_tb;
         end
     end
 
-    always @(posedge clk) begin
+    // Drawn ahead of the edge, so that each copy loads the value that the
+    // stall condition has in that cycle.
+    always @(negedge clk) begin
         if (!reset) begin
-            advance <= ($urandom_range(99) >= stall_percent);
+            advance_next <= ($urandom_range(99) >= stall_percent);
+        end
+    end
+
+    // Advance copy, registered as in every unit
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            advance <= 1'b1;
+        end
+        else begin
+            advance <= advance_next;
         end
     end
 
