@@ -375,9 +375,10 @@ enables of that unit's pipeline registers. Every copy resets to 1 and
 loads ``advance_next`` in every cycle, so all copies hold the same value
 in every cycle and each load is exactly one register stage from the stall
 condition. While ``advance`` is low, every pipeline register, counter and
-state machine holds, no beat is accepted and no SRAM access is issued. The output FIFO absorbs the results that are produced while the
-stall takes effect. Unit-to-unit transfers are one-cycle pulses qualified
-by ``advance``, so a stall never repeats or drops a transfer, and results
+state machine holds, no beat is accepted and no SRAM access is issued.
+The output FIFO absorbs the results that are produced while the stall
+takes effect. Unit-to-unit transfers are one-cycle pulses qualified by
+``advance``, so a stall never repeats or drops a transfer, and results
 under backpressure are bit-identical to those of an unstalled run.
 
 The copies of ``advance`` are listed in the following table.
