@@ -31,6 +31,20 @@ setattr -unset init
 hierarchy -check -top $design_name
 
 # ------------------------------------------------------------------
+# Register arrays
+# ------------------------------------------------------------------
+
+# Arrays with write ports become flip-flops here, one word each. Left
+# to the memory passes, their ports are merged and the array widened,
+# so four words would share one name (u_cov.upper[0][100] instead of
+# u_cov.upper[3][16]) and no longer match the RTL register by register.
+# Tables without write ports stay for the ROM mapping in synth.
+yosys proc
+memory_collect
+memory_map t:\$mem_v2 r:WR_PORTS>0 %i
+opt_clean
+
+# ------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------
 
