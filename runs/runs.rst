@@ -25,4 +25,5 @@ signoff-1   4f75c07   detail rte   -203.1    -370,330   +9.8    0         28412 
 place-4     cc89a84   placement    -116.6    -2,016     +12.1   n/a       n/a    101,991      factor-bank.rst
 place-5     e3d4ef8   placement    -31.3     -165       +12.1   n/a       n/a    101,959      factor-bank.rst
 signoff-2   72bb9d3   sign-off     -246.0    -84,643    -7.8    0         0      108,845      signoff-2.rst
+synth-nm    2761715   synthesis    n/a       n/a        n/a     n/a       n/a    100,065      synth-names.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
