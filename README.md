@@ -98,7 +98,6 @@ still to do is, in order:
 - clock spread and setup: hold buffers driving far loads and a 162 ps
   spread set the 246 ps miss;
 - the grid near the east RE buffer SRAMs (6.5% drop);
-- the scan shift simulation on the final netlist, which Icarus rejects;
 - a full pass with the factor bank RTL on the frozen outline.
 
 Known weaknesses:
