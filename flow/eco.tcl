@@ -38,16 +38,6 @@ foreach kind {max_slew max_capacitance max_fanout} {
 }
 puts "eco: $violations corner and electrical misses on the routed block"
 
-# An ECO mends the last few misses. A block that misses setup by more
-# than the limit below needs its tree or placement redone instead, so
-# the round is left out and the views are written as they are.
-set eco_setup_limit_ps -30.0
-set worst_setup [sta::worst_slack -scene ss -max]
-if {$violations && $worst_setup < $eco_setup_limit_ps} {
-    puts [format "eco: SS setup slack %.1f ps is beyond the ECO limit of %.0f ps, no repair round" $worst_setup $eco_setup_limit_ps]
-    set violations 0
-}
-
 # ------------------------------------------------------------------
 # Repair round
 # ------------------------------------------------------------------
@@ -63,6 +53,9 @@ if {$violations} {
     repair_design
     repair_timing -setup -repair_tns 0 -max_passes 2 -skip_last_gasp -verbose
     repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+    # Hold buffers can land on long wires, so slew is repaired once more.
+    repair_design
 
     # Only new and resized cells may move in legalization.
     set changed {}
