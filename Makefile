@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place_report
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn scan gpl place place_report picture picture-routed flow-clean
+.PHONY: FORCE synth floorplan pdn bumps scan gpl place place_report picture picture-routed flow-clean
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR    := /tmp
@@ -67,6 +67,11 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.stamp
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 
 pdn: $(FLOW)/pdn.odb
+
+# The feed points follow the M9 straps, so they are written again after
+# a change of the grid and committed with it.
+bumps: $(FLOW)/pdn.odb
+	$(OPENROAD) -log $(LOGS)/bumps.log -db $(FLOW)/pdn.odb scripts/bump_sources.tcl
 
 $(FLOW)/scan.stamp: $(FLOW)/pdn.odb FORCE
 	$(call stamp,$(CONFIG) flow/scan_swap.tcl $(FLOW)/pdn.odb)
