@@ -57,6 +57,12 @@ global_route -end_incremental -congestion_report_file $report.congestion_design.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 0 -max_passes 2 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+# A hold buffer is placed between its loads and can be left driving a
+# long wire (HB4xp67 into 17 to 22 fF, 350 to 420 ps of slew, 200 to
+# 270 ps of delay on setup paths in signoff-2). Those nets are buffered
+# again here.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_timing.rpt
