@@ -25,4 +25,6 @@ signoff-1   4f75c07   detail rte   -203.1    -370,330   +9.8    0         28412 
 place-4     cc89a84   placement    -116.6    -2,016     +12.1   n/a       n/a    101,991      factor-bank.rst
 place-5     e3d4ef8   placement    -31.3     -165       +12.1   n/a       n/a    101,959      factor-bank.rst
 signoff-2   72bb9d3   sign-off     -246.0    -84,643    -7.8    0         0      108,845      signoff-2.rst
+cts-a       f52f94d   CTS          -81.3     -34,867    -10.6   n/a       n/a    n/a          cts-compare.rst
+cts-b       f52f94d   CTS          -91.9     -40,963    -16.9   n/a       n/a    n/a          cts-compare.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
