@@ -26,4 +26,6 @@ place-4     cc89a84   placement    -116.6    -2,016     +12.1   n/a       n/a   
 place-5     e3d4ef8   placement    -31.3     -165       +12.1   n/a       n/a    101,959      factor-bank.rst
 signoff-2   72bb9d3   sign-off     -246.0    -84,643    -7.8    0         0      108,845      signoff-2.rst
 synth-nm    2761715   synthesis    n/a       n/a        n/a     n/a       n/a    100,065      synth-names.rst
+cts-a       f52f94d   CTS          -81.3     -34,867    -10.6   n/a       n/a    n/a          cts-compare.rst
+cts-b       f52f94d   CTS          -91.9     -40,963    -16.9   n/a       n/a    n/a          cts-compare.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
