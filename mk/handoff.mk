@@ -2,15 +2,21 @@
 # handoff.mk  Hand-off views and the broadcast report
 # ------------------------------------------------------------------
 
-.PHONY: handoff broadcast-report test-handoff-checks
+.PHONY: handoff handoff-checks broadcast-report test-handoff-checks
 
 HANDOFF        := build/handoff
 VIEW_NAME      := rlm_sinr
 VIEW_CORNERS   := ss tt ff
 HANDOFF_SDC    := rlm_sinr_func.sdc rlm_sinr_shift.sdc rlm_sinr_common.sdc
-HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .spef .lef $(VIEW_CORNERS:%=_%.lib)) \
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef)) \
                   $(addprefix $(HANDOFF)/,$(HANDOFF_SDC))
 HANDOFF_FAULTS := build/handoff_faults
+
+# Final database of the run whose views are handed off. The netlist,
+# GDS and parasitics are taken from beside it.
+HANDOFF_DB     ?= $(FLOW)/final.odb
+HANDOFF_RUN    := $(patsubst %/,%,$(dir $(HANDOFF_DB)))
+HANDOFF_FILES  := $(addprefix $(HANDOFF_RUN)/final,.gds .v .spef)
 
 # The views and the report take the final stage's files as they stand.
 # Those files are never prerequisites here, since that would start the
@@ -26,12 +32,19 @@ endef
 # ------------------------------------------------------------------
 
 $(FLOW)/handoff_files.stamp: FORCE
-	$(call require,$(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef,eco)
-	$(call stamp,$(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef)
+	$(call require,$(HANDOFF_FILES),eco)
+	$(call stamp,$(HANDOFF_FILES))
 
-$(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .spef): $(HANDOFF)/$(VIEW_NAME).%: $(FLOW)/handoff_files.stamp
+$(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v): $(HANDOFF)/$(VIEW_NAME).%: $(FLOW)/handoff_files.stamp
 	@mkdir -p $(@D)
-	cp $(FLOW)/final.$* $@.part
+	cp $(HANDOFF_RUN)/final.$* $@.part
+	mv $@.part $@
+
+# The kit has one set of extraction rules, so the three corners share
+# the same parasitics.
+$(HANDOFF)/$(VIEW_NAME)_%.spef: $(FLOW)/handoff_files.stamp
+	@mkdir -p $(@D)
+	cp $(HANDOFF_RUN)/final.spef $@.part
 	mv $@.part $@
 
 # ------------------------------------------------------------------
@@ -39,12 +52,12 @@ $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .spef): $(HANDOFF)/$(VIEW_NAME).%: $
 # ------------------------------------------------------------------
 
 $(FLOW)/handoff_lef.stamp: FORCE
-	$(call require,$(FLOW)/final.odb,eco)
-	$(call stamp,$(CONFIG) flow/handoff_lef.tcl $(FLOW)/final.odb)
+	$(call require,$(HANDOFF_DB),eco)
+	$(call stamp,$(CONFIG) flow/handoff_lef.tcl $(HANDOFF_DB))
 
 $(HANDOFF)/$(VIEW_NAME).lef: $(FLOW)/handoff_lef.stamp
 	@mkdir -p $(@D)
-	INPUT_DB=$(FLOW)/final.odb OUTPUT=$@ \
+	INPUT_DB=$(HANDOFF_DB) OUTPUT=$@ \
 	    $(OPENROAD) -log $(LOGS)/handoff_lef.log flow/handoff_lef.tcl
 
 # ------------------------------------------------------------------
@@ -52,13 +65,13 @@ $(HANDOFF)/$(VIEW_NAME).lef: $(FLOW)/handoff_lef.stamp
 # ------------------------------------------------------------------
 
 $(FLOW)/handoff_lib.stamp: FORCE
-	$(call require,$(FLOW)/final.odb $(FLOW)/final.spef,eco)
-	$(call stamp,$(CONFIG) flow/backend_common.tcl flow/handoff.tcl $(SDC_FILES) $(FLOW)/final.odb $(FLOW)/final.spef)
+	$(call require,$(HANDOFF_DB) $(HANDOFF_RUN)/final.spef,eco)
+	$(call stamp,$(CONFIG) flow/backend_common.tcl flow/handoff.tcl $(SDC_FILES) $(HANDOFF_DB) $(HANDOFF_RUN)/final.spef)
 
 # One openroad session for each corner
 $(HANDOFF)/$(VIEW_NAME)_%.lib: $(FLOW)/handoff_lib.stamp
 	@mkdir -p $(@D)
-	INPUT_DB=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef VIEW_CORNER=$* OUTPUT=$@ \
+	INPUT_DB=$(HANDOFF_DB) SPEF=$(HANDOFF_RUN)/final.spef VIEW_CORNER=$* OUTPUT=$@ \
 	    $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
 
 # ------------------------------------------------------------------
@@ -72,6 +85,28 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+
+# ------------------------------------------------------------------
+# View checks
+# ------------------------------------------------------------------
+
+# Each view is compared with the database that it was written from.
+# Every check runs, and the target fails if any of them failed.
+HANDOFF_CHECK = DB=$(HANDOFF_DB) SPEF=$(HANDOFF_RUN)/final.spef \
+                $(OPENROAD) scripts/check_handoff.tcl
+
+handoff-checks: $(HANDOFF_VIEWS)
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	VIEW=lef VIEW_FILE=$(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF_CHECK) > $(LOGS)/check_handoff_lef.log 2>&1 || failed=1; \
+	VIEW=netlist VIEW_FILE=$(HANDOFF)/$(VIEW_NAME).v $(HANDOFF_CHECK) > $(LOGS)/check_handoff_netlist.log 2>&1 || failed=1; \
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW=liberty VIEW_CORNER=$$corner VIEW_FILE=$(HANDOFF)/$(VIEW_NAME)_$$corner.lib $(HANDOFF_CHECK) \
+	        > $(LOGS)/check_handoff_$$corner.log 2>&1 || failed=1; \
+	done; \
+	grep -h '^PASS\|^FAIL\|^check_handoff' $(LOGS)/check_handoff_lef.log $(LOGS)/check_handoff_netlist.log \
+	    $(VIEW_CORNERS:%=$(LOGS)/check_handoff_%.log); \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------
 # Advance and broadcast report
