@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views and the broadcast report
 # ------------------------------------------------------------------
 
-.PHONY: handoff handoff-checks broadcast-report test-handoff-checks
+.PHONY: handoff handoff-checks power-report broadcast-report test-handoff-checks
 
 HANDOFF        := build/handoff
 VIEW_NAME      := rlm_sinr
@@ -109,6 +109,21 @@ handoff-checks: $(HANDOFF_VIEWS)
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------
+# Power by group and corner
+# ------------------------------------------------------------------
+
+# The activity is that of the sustained workload on the final netlist.
+# A sign-off power run writes it as Tcl, and a VCD or SAIF of the same
+# run serves too.
+POWER_ACTIVITY ?= build/signoff/rlm_sinr/activity/activity.tcl
+
+power-report:
+	$(call require,$(HANDOFF_DB) $(HANDOFF_RUN)/final.spef $(POWER_ACTIVITY),signoff)
+	@mkdir -p $(LOGS)
+	DB=$(HANDOFF_DB) SPEF=$(HANDOFF_RUN)/final.spef ACTIVITY=$(POWER_ACTIVITY) REPORT_DIR=$(REPORTS) \
+	    $(OPENROAD) -log $(LOGS)/report_power.log scripts/report_power.tcl
+
+# ------------------------------------------------------------------
 # Advance and broadcast report
 # ------------------------------------------------------------------
 
@@ -118,6 +133,7 @@ broadcast-report:
 	DB=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef REPORT_DIR=$(REPORTS) \
 	    $(OPENROAD) -log $(LOGS)/report_broadcast.log scripts/report_broadcast.tcl
 
-test-handoff-checks:
-	$(call require,$(FLOW)/placed.odb,place)
-	bash scripts/test_handoff_checks.sh $(FLOW)/placed.odb $(HANDOFF_FAULTS)
+test-handoff-checks: $(HANDOFF_VIEWS)
+	$(call require,$(HANDOFF_RUN)/placed.odb,place)
+	FINAL_DB=$(HANDOFF_DB) FINAL_SPEF=$(HANDOFF_RUN)/final.spef VIEWS=$(HANDOFF) \
+	    bash scripts/test_handoff_checks.sh $(HANDOFF_RUN)/placed.odb $(HANDOFF_FAULTS)

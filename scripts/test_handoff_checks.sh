@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# test_handoff_checks.sh  Broadcast report must fail on broken inputs
+# test_handoff_checks.sh  Broadcast report and view checks on faults
 # ------------------------------------------------------------------
 
 set -uo pipefail
@@ -8,6 +8,9 @@ set -uo pipefail
 database=${1:?placed or final database}
 out=${2:-build/handoff_faults}
 spef=${3:-}
+final_db=${FINAL_DB:-}
+final_spef=${FINAL_SPEF:-}
+views=${VIEWS:-}
 rm -rf "$out"
 mkdir -p "$out"
 openroad_run="openroad -no_init -exit -threads 2"
@@ -126,6 +129,92 @@ expect_fail advance_unloaded $? "no setup slack can be read for the paths from u
 
 run_report spef_missing "" SPEF="$out/missing.spef"
 expect_fail spef_missing $? "not readable"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Runs check_handoff.tcl on one view file against the final database.
+run_view() {
+    local name=$1 view=$2 file=$3 corner=${4:-ss}
+    env DB="$final_db" SPEF="$final_spef" VIEW=$view VIEW_FILE="$file" VIEW_CORNER=$corner \
+        $openroad_run scripts/check_handoff.tcl > "$out/$name.log" 2>&1
+}
+
+expect_view() {
+    local name=$1 status=$2 verdict=$3 item=$4
+    tested=$((tested + 1))
+    if [ "$verdict" = PASS ] && [ "$status" -eq 0 ] && grep -q '^check_handoff: .* 0 failed' "$out/$name.log"; then
+        echo "PASS  $name: $(grep -m1 '^check_handoff' "$out/$name.log")"
+    elif [ "$verdict" = FAIL ] && [ "$status" -ne 0 ] && grep -q "^FAIL  [a-z]* *$item " "$out/$name.log"; then
+        echo "PASS  $name: $(grep -m1 "^FAIL  [a-z]* *$item " "$out/$name.log" | tr -s ' ' | cut -c1-140)"
+    else
+        echo "FAIL  $name: exit $status, expected $verdict on '$item' (see $out/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+lef=$views/rlm_sinr.lef
+netlist=$views/rlm_sinr.v
+liberty=$views/rlm_sinr_ss.lib
+if [ -z "$final_db" ] || [ -z "$views" ] || [ ! -s "$lef" ] || [ ! -s "$netlist" ] || [ ! -s "$liberty" ]; then
+    tested=$((tested + 1))
+    failed=$((failed + 1))
+    echo "FAIL  views: FINAL_DB, FINAL_SPEF and VIEWS must name the final database and the built views"
+else
+    run_view lef_clean lef "$lef"
+    expect_view lef_clean $? PASS ""
+
+    sed 's/^\(  SIZE \)[0-9.]*/\1250.000/' "$lef" > "$out/outline.lef"
+    run_view lef_outline lef "$out/outline.lef"
+    expect_view lef_outline $? FAIL outline
+
+    awk '/^  PIN s_axis_tdata\[5\]$/ {moved = 1} moved && /^ *RECT / {$2 += 0.048; $4 += 0.048; moved = 0; print "        " $0; next} {print}' \
+        "$lef" > "$out/pin_moved.lef"
+    run_view lef_pin_moved lef "$out/pin_moved.lef"
+    expect_view lef_pin_moved $? FAIL pin_shapes
+
+    awk '/^  PIN m_axis_tdata\[3\]$/ {layer = 1} layer && /LAYER M5/ {sub(/M5/, "M6"); layer = 0} {print}' \
+        "$lef" > "$out/pin_layer.lef"
+    run_view lef_pin_layer lef "$out/pin_layer.lef"
+    expect_view lef_pin_layer $? FAIL pin_shapes
+
+    # The blocks of scan_in[1] and scan_in[2] change places
+    awk '/^  PIN scan_in\[1\]$/ {held = 1} held {block = block $0 "\n"; if ($0 ~ /^  END scan_in\[1\]$/) held = 0; next}
+         {print} /^  END scan_in\[2\]$/ {printf "%s", block}' "$lef" > "$out/pin_order.lef"
+    run_view lef_pin_order lef "$out/pin_order.lef"
+    expect_view lef_pin_order $? FAIL pin_order
+
+    awk '/^  PIN VDD$/ {supply = 1} supply && /LAYER M8/ {skip = 1; next} skip && /LAYER/ {skip = 0}
+         skip {next} {print}' "$lef" > "$out/supply.lef"
+    run_view lef_supply lef "$out/supply.lef"
+    expect_view lef_supply $? FAIL supply_VDD
+
+    awk '{print} /^  OBS$/ {getline; print; getline; print; print "    LAYER M9 ;"; print $0}' "$lef" > "$out/obstruction.lef"
+    run_view lef_obstruction lef "$out/obstruction.lef"
+    expect_view lef_obstruction $? FAIL obstruction
+
+    run_view netlist_clean netlist "$netlist"
+    expect_view netlist_clean $? PASS ""
+
+    # One instance statement is dropped, from its cell name to the ');'
+    awk '!done && /^ [A-Za-z0-9_]+ [^ ]+ +\(/ && /_DFF|DFFHQN|SDFH/ {skip = 1} skip {if (/\);$/) {skip = 0; done = 1}; next} {print}' \
+        "$netlist" > "$out/instance.v"
+    run_view netlist_instance netlist "$out/instance.v"
+    expect_view netlist_instance $? FAIL instances
+
+    # The setup of s_axis_tvalid moves by 10 ps, past the tolerance
+    awk '/pin\("s_axis_tvalid"\)/ {port = 1} port && /setup_rising/ {setup = 1}
+         setup && /values\(/ {match($0, /-?[0-9.]+/); value = substr($0, RSTART, RLENGTH);
+                             sub(value, sprintf("%.5f", value + 10)); setup = 0; port = 0} {print}' \
+        "$liberty" > "$out/setup.lib"
+    run_view liberty_setup liberty "$out/setup.lib" ss
+    expect_view liberty_setup $? FAIL s_axis_tvalid
+
+    # The slow view handed off as the fast one
+    run_view liberty_corner liberty "$liberty" ff
+    expect_view liberty_corner $? FAIL corner
+fi
 
 # ------------------------------------------------------------------
 # Verdict

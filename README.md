@@ -147,7 +147,9 @@ fail on a broken input.
 | `make reset-sim` | the four-state reset simulation in Icarus (`scripts/reset_sim`) |
 | `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS and the ECO stage (`mk/backend.mk`) |
 | `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/`, from `HANDOFF_DB` (default `build/flow/final.odb`) |
+| `make handoff-checks` | LEF, netlist and each Liberty view compared with the database and its own timing (`scripts/check_handoff.tcl`) |
+| `make power-report` | power of the final netlist by group at SS, TT and FF on the workload's activity (`scripts/report_power.tcl`) |
 | `make ci` | the landing checks |
 
 Each stage saves its database under `build/flow/` and reruns only when
