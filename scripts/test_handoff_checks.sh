@@ -217,6 +217,36 @@ else
 fi
 
 # ------------------------------------------------------------------
+# Power report
+# ------------------------------------------------------------------
+
+# Both cases must stop the report before any figure is printed.
+run_power() {
+    local name=$1 activity=$2
+    env DB="$final_db" SPEF="$final_spef" ACTIVITY="$activity" CORNERS=tt REPORT_DIR="$out/$name" \
+        $openroad_run scripts/report_power.tcl > "$out/$name.log" 2>&1
+}
+
+expect_power_fail() {
+    local name=$1 status=$2 message=$3
+    tested=$((tested + 1))
+    if [ "$status" -ne 0 ] && grep -q "^FAIL  power .*$message" "$out/$name.log" && ! grep -q '^TT ' "$out/$name.log"; then
+        echo "PASS  $name: $(grep -m1 '^FAIL  power' "$out/$name.log" | cut -c1-120)"
+    else
+        echo "FAIL  $name: exit $status without a FAIL line on '$message' (see $out/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+run_power power_activity_missing "$out/missing_activity.tcl"
+expect_power_fail power_activity_missing $? "activity .* is not readable"
+
+# An activity file that sets nothing leaves every pin at a guess
+echo 'namespace eval ::so {}' > "$out/empty_activity.tcl"
+run_power power_activity_empty "$out/empty_activity.tcl"
+expect_power_fail power_activity_empty $? "have the workload's activity"
+
+# ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
