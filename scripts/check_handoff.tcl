@@ -12,6 +12,7 @@ set checked 0
 
 # Liberty figures may differ from the block's own timing by this much
 set timing_tolerance_ps 3.0
+# Outputs are loaded with the first index of the view's delay tables
 set timing_load_ff      1.44
 
 proc pass {item text} {
