@@ -2,15 +2,21 @@
 # handoff.mk  Hand-off views and the broadcast report
 # ------------------------------------------------------------------
 
-.PHONY: handoff broadcast-report test-handoff-checks
+.PHONY: handoff handoff-checks power-report broadcast-report test-handoff-checks
 
 HANDOFF        := build/handoff
 VIEW_NAME      := rlm_sinr
 VIEW_CORNERS   := ss tt ff
 HANDOFF_SDC    := rlm_sinr_func.sdc rlm_sinr_shift.sdc rlm_sinr_common.sdc
-HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .spef .lef $(VIEW_CORNERS:%=_%.lib)) \
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef)) \
                   $(addprefix $(HANDOFF)/,$(HANDOFF_SDC))
 HANDOFF_FAULTS := build/handoff_faults
+
+# Final database of the run whose views are handed off. The netlist,
+# GDS and parasitics are taken from beside it.
+HANDOFF_DB     ?= $(FLOW)/final.odb
+HANDOFF_RUN    := $(patsubst %/,%,$(dir $(HANDOFF_DB)))
+HANDOFF_FILES  := $(addprefix $(HANDOFF_RUN)/final,.gds .v .spef)
 
 # The views and the report take the final stage's files as they stand.
 # Those files are never prerequisites here, since that would start the
@@ -26,12 +32,19 @@ endef
 # ------------------------------------------------------------------
 
 $(FLOW)/handoff_files.stamp: FORCE
-	$(call require,$(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef,eco)
-	$(call stamp,$(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef)
+	$(call require,$(HANDOFF_FILES),eco)
+	$(call stamp,$(HANDOFF_FILES))
 
-$(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .spef): $(HANDOFF)/$(VIEW_NAME).%: $(FLOW)/handoff_files.stamp
+$(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v): $(HANDOFF)/$(VIEW_NAME).%: $(FLOW)/handoff_files.stamp
 	@mkdir -p $(@D)
-	cp $(FLOW)/final.$* $@.part
+	cp $(HANDOFF_RUN)/final.$* $@.part
+	mv $@.part $@
+
+# The kit has one set of extraction rules, so the three corners share
+# the same parasitics.
+$(HANDOFF)/$(VIEW_NAME)_%.spef: $(FLOW)/handoff_files.stamp
+	@mkdir -p $(@D)
+	cp $(HANDOFF_RUN)/final.spef $@.part
 	mv $@.part $@
 
 # ------------------------------------------------------------------
@@ -39,12 +52,12 @@ $(addprefix $(HANDOFF)/$(VIEW_NAME),.gds .v .spef): $(HANDOFF)/$(VIEW_NAME).%: $
 # ------------------------------------------------------------------
 
 $(FLOW)/handoff_lef.stamp: FORCE
-	$(call require,$(FLOW)/final.odb,eco)
-	$(call stamp,$(CONFIG) flow/handoff_lef.tcl $(FLOW)/final.odb)
+	$(call require,$(HANDOFF_DB),eco)
+	$(call stamp,$(CONFIG) flow/handoff_lef.tcl $(HANDOFF_DB))
 
 $(HANDOFF)/$(VIEW_NAME).lef: $(FLOW)/handoff_lef.stamp
 	@mkdir -p $(@D)
-	INPUT_DB=$(FLOW)/final.odb OUTPUT=$@ \
+	INPUT_DB=$(HANDOFF_DB) OUTPUT=$@ \
 	    $(OPENROAD) -log $(LOGS)/handoff_lef.log flow/handoff_lef.tcl
 
 # ------------------------------------------------------------------
@@ -52,13 +65,13 @@ $(HANDOFF)/$(VIEW_NAME).lef: $(FLOW)/handoff_lef.stamp
 # ------------------------------------------------------------------
 
 $(FLOW)/handoff_lib.stamp: FORCE
-	$(call require,$(FLOW)/final.odb $(FLOW)/final.spef,eco)
-	$(call stamp,$(CONFIG) flow/backend_common.tcl flow/handoff.tcl $(SDC_FILES) $(FLOW)/final.odb $(FLOW)/final.spef)
+	$(call require,$(HANDOFF_DB) $(HANDOFF_RUN)/final.spef,eco)
+	$(call stamp,$(CONFIG) flow/backend_common.tcl flow/handoff.tcl $(SDC_FILES) $(HANDOFF_DB) $(HANDOFF_RUN)/final.spef)
 
 # One openroad session for each corner
 $(HANDOFF)/$(VIEW_NAME)_%.lib: $(FLOW)/handoff_lib.stamp
 	@mkdir -p $(@D)
-	INPUT_DB=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef VIEW_CORNER=$* OUTPUT=$@ \
+	INPUT_DB=$(HANDOFF_DB) SPEF=$(HANDOFF_RUN)/final.spef VIEW_CORNER=$* OUTPUT=$@ \
 	    $(OPENROAD) -log $(LOGS)/handoff_$*.log flow/handoff.tcl
 
 # ------------------------------------------------------------------
@@ -74,6 +87,43 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 # ------------------------------------------------------------------
+# View checks
+# ------------------------------------------------------------------
+
+# Each view is compared with the database that it was written from.
+# Every check runs, and the target fails if any of them failed.
+HANDOFF_CHECK = DB=$(HANDOFF_DB) SPEF=$(HANDOFF_RUN)/final.spef \
+                $(OPENROAD) scripts/check_handoff.tcl
+
+handoff-checks: $(HANDOFF_VIEWS)
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	VIEW=lef VIEW_FILE=$(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF_CHECK) > $(LOGS)/check_handoff_lef.log 2>&1 || failed=1; \
+	VIEW=netlist VIEW_FILE=$(HANDOFF)/$(VIEW_NAME).v $(HANDOFF_CHECK) > $(LOGS)/check_handoff_netlist.log 2>&1 || failed=1; \
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW=liberty VIEW_CORNER=$$corner VIEW_FILE=$(HANDOFF)/$(VIEW_NAME)_$$corner.lib $(HANDOFF_CHECK) \
+	        > $(LOGS)/check_handoff_$$corner.log 2>&1 || failed=1; \
+	done; \
+	grep -h '^PASS\|^FAIL\|^check_handoff' $(LOGS)/check_handoff_lef.log $(LOGS)/check_handoff_netlist.log \
+	    $(VIEW_CORNERS:%=$(LOGS)/check_handoff_%.log); \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Power by group and corner
+# ------------------------------------------------------------------
+
+# The activity is that of the sustained workload on the final netlist.
+# A sign-off power run writes it as Tcl, and a VCD or SAIF of the same
+# run serves too.
+POWER_ACTIVITY ?= build/signoff/rlm_sinr/activity/activity.tcl
+
+power-report:
+	$(call require,$(HANDOFF_DB) $(HANDOFF_RUN)/final.spef $(POWER_ACTIVITY),signoff)
+	@mkdir -p $(LOGS)
+	DB=$(HANDOFF_DB) SPEF=$(HANDOFF_RUN)/final.spef ACTIVITY=$(POWER_ACTIVITY) REPORT_DIR=$(REPORTS) \
+	    $(OPENROAD) -log $(LOGS)/report_power.log scripts/report_power.tcl
+
+# ------------------------------------------------------------------
 # Advance and broadcast report
 # ------------------------------------------------------------------
 
@@ -83,6 +133,7 @@ broadcast-report:
 	DB=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef REPORT_DIR=$(REPORTS) \
 	    $(OPENROAD) -log $(LOGS)/report_broadcast.log scripts/report_broadcast.tcl
 
-test-handoff-checks:
-	$(call require,$(FLOW)/placed.odb,place)
-	bash scripts/test_handoff_checks.sh $(FLOW)/placed.odb $(HANDOFF_FAULTS)
+test-handoff-checks: $(HANDOFF_VIEWS)
+	$(call require,$(HANDOFF_RUN)/placed.odb,place)
+	FINAL_DB=$(HANDOFF_DB) FINAL_SPEF=$(HANDOFF_RUN)/final.spef VIEWS=$(HANDOFF) \
+	    bash scripts/test_handoff_checks.sh $(HANDOFF_RUN)/placed.odb $(HANDOFF_FAULTS)
