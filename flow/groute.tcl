@@ -15,6 +15,15 @@ read_sdc $flow_sdc
 set_backend_parasitics
 set_backend_dont_use
 
+# Layer RC fitted to the extraction of signoff-2. The platform's M2 at
+# 46 ohm/um read short nets heavy on global-route parasitics.
+set_layer_rc -layer M2 -resistance 3.06E-02 -capacitance 1.595E-01
+set_layer_rc -layer M3 -resistance 3.12E-02 -capacitance 1.514E-01
+set_layer_rc -layer M4 -resistance 1.78E-02 -capacitance 1.726E-01
+set_layer_rc -layer M5 -resistance 1.82E-02 -capacitance 1.737E-01
+set_layer_rc -layer M6 -resistance 1.11E-02 -capacitance 1.825E-01
+set_layer_rc -layer M7 -resistance 1.10E-02 -capacitance 2.088E-01
+
 # ------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------
@@ -55,7 +64,7 @@ global_route -end_incremental -congestion_report_file $report.congestion_design.
 # repair on routed parasitics is slow and the rest was worked after the
 # tree.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 0 -max_passes 2 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 25 -max_passes 2 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
 # A hold buffer is placed between its loads and can be left driving a
