@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
+source flow/clock_balance.tcl
 set_thread_count $thread_count
 file mkdir $::env(REPORT_DIR)
 set report $::env(REPORT_DIR)/groute
@@ -50,6 +51,22 @@ global_route -congestion_iterations 100 -congestion_report_file $report.congesti
 
 estimate_parasitics -global_routing
 report_backend_timing $report.pre_repair
+
+# ------------------------------------------------------------------
+# Clock groups on global-route parasitics
+# ------------------------------------------------------------------
+
+# The tree was balanced on the placement estimate, whose clock arrivals
+# differ from extraction by 16 ps (sd) and up to 62 ps, since clock nets
+# detour around the SRAM rows. Global-route parasitics follow extraction
+# to about 5 ps, so the groups are balanced again here.
+global_route -start_incremental
+set inserted [balance_clock_groups {estimate_parasitics -global_routing} groute]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_clock.rpt
+puts "groute: $inserted delay buffers in front of early clock groups"
+estimate_parasitics -global_routing
+report_backend_timing $report.balanced
 
 # ------------------------------------------------------------------
 # Repair on global-route parasitics
