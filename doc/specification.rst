@@ -420,6 +420,33 @@ registers use the rising edge. Clock gating is done only by the ``ICGx1``
 cells behind ``rlm_clock_gate`` (section 7). The clock tree must keep skew
 at 80 ps or less, and its flops and buffers are LVT.
 
+The tree is described in the following table, as built by the clock tree
+stage of run cts-a (placement parasitics, before routing).
+
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+Root                                One BUFx12 at ``clk``, two trees below it
+Clock gates                         203 ``ICGx1``, 12 to 448 registers each
+                                    (median 32, 16,141 registers)
+Ungated flops                       1,012
+Clock buffers                       3,609 LVT (1,230 BUFx12, 1,573 BUFx8,
+                                    806 BUFx4), 868 of them delay buffers
+Levels, port to flop                13 to 17 buffers, plus the gate
+Insertion delay at the flops        533 ps SS, 394 ps TT, 315 ps FF (mean)
+Register spread                     71.6 ps SS, 53.7 ps TT, 43.9 ps FF
+SRAM clock latency                  27 to 40 ps before the flop mean at SS
+==================================  ==========================================
+
+Each SRAM has a BUFx12 of its own beside its clock pins, fed through a
+BUFx4 tap from the register tree, so that its long wire stays off the tree
+nets. The tree builder balances the gated branches only coarsely, so
+delay buffers are put in front of early clock groups, first on placement
+parasitics after the tree and again on global-route parasitics. The
+second round is needed because clock nets detour around the SRAM rows,
+and in signoff-2 the spread on extracted parasitics was 162 ps where the
+placement estimate gave 80.
+
 =========
 6  Reset
 =========
@@ -616,6 +643,46 @@ window and raise this allowance to 0.78 W/mm2. The window around the
 buffer macros has 0.50 W/mm2 from the macros and leaves 1.16 W/mm2
 (9.3 mW) to the slices. These figures are estimates. The ``ir`` check of
 the full sign-off run is the measure.
+
+8.6  Grid straps
+----------------
+
+The straps are listed in the following table. Straps run in pairs, one
+of each rail, at the given pitch.
+
+=====  ===========  ============  ==========  ================================
+Layer  Width (um)   Spacing (um)  Pitch (um)  Extent
+=====  ===========  ============  ==========  ================================
+M1     0.018        rail          0.54        Cell rows
+M2     0.018        rail          0.54        Cell rows
+M5     0.12         0.072         5.4         Core, vertical
+M6     0.288        0.096         5.4         Core, horizontal
+M7     0.544        0.16          10.8        Core, vertical
+M5     0.12         0.072         1.08        Over each SRAM and its halo
+M6     0.288        0.096         2.16        Over each SRAM and its halo
+M7     0.544        0.16          2.7         Over each SRAM and its halo
+M8     1.8          2.2           8.0         Whole die, supply pins
+M9     1.8          2.2           8.0         Whole die, supply pins
+=====  ===========  ============  ==========  ================================
+
+The SRAMs take their supply through M4 bars that cross the whole macro
+every 0.768 um. With the core straps alone, one M5 strap of each rail
+lay over a 8.36 um wide RE buffer SRAM. In signoff-2 the whole current of
+that SRAM, 8.2 mW at the sign-off power run's activity (the Liberty view
+gives 4 times the planning figure of 2 mW), flowed through that strap and
+its M5 to M6 vias, and the drop reached 6.50% on VDD and 4.55% on VSS.
+The SRAM straps at a 1.08 um pitch give each macro 8 M5 straps of each
+rail, and each M5 strap crosses 22 bars. The drop of a 12 mA macro over
+its own straps then falls below 0.5%.
+
+M8 and M9 carry no signals, so their straps are as wide as the M8
+minimum-cut rule allows without two cuts (1.805 um) and cover 45% of each
+layer. A feed point then reaches the RE buffer SRAMs 20 um east of the
+last bump column through four M8 straps of each rail instead of one.
+With the macros alone drawing their sign-off power, the drop estimated
+on the pdn stage of signoff-3 is 1.77% (5.64% with the signoff-2 grid, by
+the same estimate). Each 16 um pad covers two M9 straps of its rail,
+which give six feed points (``make bumps``).
 
 =================
 9  Timing budgets
