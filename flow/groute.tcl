@@ -60,6 +60,10 @@ report_backend_timing $report.pre_repair
 # differ from extraction by 16 ps (sd) and up to 62 ps, since clock nets
 # detour around the SRAM rows. Global-route parasitics follow extraction
 # to about 5 ps, so the groups are balanced again here.
+# insert_buffer legalizes each buffer, and the legalizer crashes in
+# pointOffMacro (signal 8) unless it has been set up by a placement
+# call in this session.
+detailed_placement
 global_route -start_incremental
 set inserted [balance_clock_groups {estimate_parasitics -global_routing} groute]
 detailed_placement
