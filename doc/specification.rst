@@ -14,9 +14,9 @@ The block ``rlm_sinr`` estimates the post-IRC SINR of every radio-link
 monitoring and beam-failure resource of the modem, and reduces it to one
 effective SINR in dB per resource occasion. One instance serves every
 resource on all carriers. It is hardened as one flat ASAP7 block with six
-SRAM macros and about 50,000 placed cells, clocked at 1.125 GHz (889 ps).
-There is one sign-off level, ``rlm_sinr``, so the flat timing of the block
-is its sign-off timing.
+SRAM macros and about 100,000 placed cells (section 2.2), clocked at
+1.125 GHz (889 ps). There is one sign-off level, ``rlm_sinr``, so the
+flat timing of the block is its sign-off timing.
 
 The RTL is frozen at commit 4f75c07, with ``NUM_SLICES`` = 10 and the
 outline of section 8.1 (core 249.75 x 156.06 um, die 254.07 x 160.38 um).
@@ -89,24 +89,26 @@ dispatches the RB's buffered REs to the slices round robin, and each slice
 copies the broadcast factor with its RE. Results therefore leave the
 slices in RE order.
 
-The units are listed in the following table. The cell counts are
-estimates from before synthesis.
+The units are listed in the following table. The planned cells are
+those of section 2.2, which replace the estimates made before synthesis.
 
-=========================  ================================  ======  ===============================================
-Unit                       Module                            Cells   Contents
-=========================  ================================  ======  ===============================================
-Ingest and configuration   ``rlm_ingest``                    3,000   Input register, beat cadence, admission,
-                                                                     configuration table, RE count, buffer write
-Covariance                 ``rlm_cov``                       10,000  32 real 10x10 products per RE, 16 exact
-                                                                     28-bit accumulators, hold register
-Smoothing and inversion    ``rlm_smooth_inv``                9,000   Mean, smoothing, history access, loading,
-                                                                     Cholesky, rsqrt table, triangular inverse
-SINR engine                ``rlm_sinr_engine``,              21,000  Factor bank, broadcast register, dispatch,
-                           ``rlm_sinr_slice``                        one 18x12 multiplier per slice
-EESM                       ``rlm_eesm``                      4,000   1/beta scale, exp table, 8 sums and counts,
-                                                                     log table, dB conversion
-Stall and output           ``rlm_output``                    2,000   Output FIFO, stall condition ``advance_next``
-=========================  ================================  ======  ===============================================
+=========================  ================================  ========  ===============================================
+Unit                       Module                            Cells     Contents
+=========================  ================================  ========  ===============================================
+Ingest and configuration   ``rlm_ingest``                    2,400     Input register, beat cadence, admission,
+                                                                       configuration table, RE count, buffer write
+Covariance                 ``rlm_cov``                       13,500    32 real 10x10 products per RE, 16 exact
+                                                                       28-bit accumulators, hold register
+Smoothing and inversion    ``rlm_smooth_inv``                25,200    Mean, smoothing, history access, loading,
+                                                                       Cholesky, rsqrt table, triangular inverse
+SINR engine                ``rlm_sinr_engine``,              47,200    Factor bank, broadcast register, dispatch,
+                           ``rlm_sinr_slice``                          one 18x12 multiplier per slice
+EESM                       ``rlm_eesm``                      11,200    1/beta scale, exp table, 8 sums and counts,
+                                                                       log table, dB conversion
+Stall and output           ``rlm_output``                    500       Output FIFO, stall condition ``advance_next``
+Top level                  ``rlm_sinr``                      600       Reset register, ``advance`` copy, RE buffer
+                                                                       wrapper
+=========================  ================================  ========  ===============================================
 
 Every multiplier has two pipeline stages and every table interpolation
 three. At the SS corner this allows about 25 LVT gate levels per stage.
@@ -135,6 +137,106 @@ Covariance elements are numbered 0 to 3 for the diagonal of antennas 0 to
 (2,0), (2,1), (3,0), (3,1) and (3,2). Factor fields 0 to 3 hold W00, W11,
 W22 and W33, and fields 4 to 15 the real and imaginary parts of W10, W20,
 W21, W30, W31 and W32, all Q2.15 signed.
+
+2.2  Size
+---------
+
+The planned cells of each unit are the synthesized cells of run
+signoff-3 (commit 63c40f8, ``flow/synth.tcl`` at the SS corner,
+``NUM_SLICES`` = 10), rounded to the nearest 100. They replace the
+estimates made before synthesis, which added up to 49,000 cells. No
+logic was added or removed to reach either figure.
+
+The cells of each unit before the units are flattened are given in the
+following table, with their area after the scan swap and the cell groups
+that account for most of the excess. Area counts every flop at the size
+of its ``SDFHx1`` twin (0.3645 um2 against 0.2916 um2). Adder cells are
+the XOR, XNOR and MAJ cells.
+
+================  ========  ========  ========  ==========  ======  ==========  =======  ===========
+Unit              Estimate  Plan      Cells     Area (um2)  Flops   Inverters   Buffers  Adder cells
+================  ========  ========  ========  ==========  ======  ==========  =======  ===========
+``u_ingest``      3,000     2,400     2,428     409         646     343         240      12
+``u_cov``         10,000    13,500    13,502    1,876       1,554   1,387       912      3,401
+``u_smooth_inv``  9,000     25,200    25,238    3,797       3,729   1,884       1,601    6,613
+``u_engine``      21,000    47,200    47,188    7,367       9,921   4,824       3,189    4,924
+``u_eesm``        4,000     11,200    11,192    1,501       1,240   962         821      2,028
+``u_output``      2,000     500       460       76          133     73          25       0
+Top level         none      600       550       81          131     132         28       0
+Total             49,000    100,600   100,558   15,107      17,354  9,605       6,816    16,978
+================  ========  ========  ========  ==========  ======  ==========  =======  ===========
+
+After flattening and the final clean-up the netlist of run signoff-3 has
+100,157 standard cells and 15,019 um2 after the scan swap, the figure
+that section 8 uses. Its placed database has 100,403 standard cells
+besides 5,020 tap and end-cap cells.
+
+The SINR engine grows with the slice count. Between runs synth-12 and
+synth-10 (commits 73e24b3 and 31f6025) it changed by 8,146 cells for two
+slices, 4,073 cells a slice, so its plan is
+
+::
+
+    6,500 + 4,070 x NUM_SLICES  =  47,200 cells at NUM_SLICES = 10
+
+The fixed part is the factor bank (3,872 cells in run record
+``factor-bank``), the broadcast register with 10 loads on each of its
+288 nets, the dispatch and the tag delay.
+
+Three causes are common to every unit:
+
+* Registers. The netlist has 17,354 flops (17,159 after flattening),
+  where the estimates assumed 8 scan chains of about 1,300 flops, about
+  10,400 in all. Synthesis may use only flops that have a QN-only scan
+  twin, so every flop is a ``DFFHQNx1``, and 6,417 of the 9,506
+  inverters of the flat netlist sit at a flop's QN output or D input to
+  restore its polarity.
+* Arithmetic. Multipliers are radix-4 Booth arrays (``synth -booth`` and
+  the hand-written Booth rows of the covariance engine and of the
+  smoothing and inversion unit), and adders are Kogge-Stone prefix trees
+  (``lcu_kogge_stone``), so that each of the two stages of a multiplier
+  meets 889 ps at SS. They account for the 16,978 adder cells.
+* Buffers. ABC inserts 6,816 buffers for the SS delay target. Global
+  placement removes them and the repair after placement inserts its own,
+  and the placed database again holds 6,817. Clock tree and hold buffers
+  come on top of the plan (section 7).
+
+The units differ from their estimates for the following reasons.
+
+* ``u_ingest`` (2,428 against 3,000) and ``u_output`` (460 against
+  2,000) stay below their estimates. The output FIFO holds 4 entries of
+  32 bits, and the ingest lost its prediction of the engine's free cycle
+  (293 cells) when the factor bank came in.
+* ``u_cov`` (13,502 against 10,000) has 8 Booth product units, each
+  summing two 10x10 products in each of two phases per RE. Its 1,554
+  flops hold the product trees in carry-save form between their two
+  stages (408), the second-stage terms (168), the 16 accumulators of 28
+  bits (448) and the 448-bit hold register, which lets the next RB
+  accumulate while the closed one waits for the smoothing and inversion
+  unit.
+* ``u_smooth_inv`` (25,238 against 9,000) has four 28x19 Booth product
+  trees, each adding three 50-bit addends in a 3:2 compressor tree, in
+  two pairs with Kogge-Stone adders of 50 and 34 bits, the reciprocal
+  square root interpolation with its own tree and adder, and the
+  128-entry reciprocal and 64-entry rsqrt tables as logic. Its 3,729
+  flops include the pair pipelines (914), the element sums (448), the
+  factor output (280), the stored history (256), the history wrapper
+  (258) and the mean (132).
+* ``u_engine`` (47,188 against 21,000) holds 10 slices of about 4,070
+  cells. Each slice has 690 flops (the factor copy of 288 bits, the
+  estimate copy of 96 bits, the tag of 32 bits, the whitened components
+  of 96 bits and the operand, product and sum pipeline), the 16-to-1
+  operand select over the 288-bit factor, two 18x6 Booth partial
+  products and a Kogge-Stone accumulator. The estimate allowed about
+  1,750 cells a slice at 12 slices. The factor bank of 8 x 295 bits
+  (2,360 flops, 8 clock gates and the read select) was added after RTL
+  freeze (section 4.3).
+* ``u_eesm`` (11,192 against 4,000) multiplies every SINR by 1/beta as
+  two 26x8 products, multiplies by the constants log2(e), ln 2 and
+  10 log10(2), interpolates the exp and log2 tables, and
+  normalizes its operands for the logarithm. Its 1,240 flops include the
+  8 per-resource sums and counts (344), the exp term pipeline (302) and
+  the dB conversion (390).
 
 ============
 3  Memories
@@ -454,8 +556,8 @@ the sweep. A reset during the sweep starts it again.
 
 The block has full scan. After placement the team's own odb script swaps
 every flop for an ASAP7 ``SDFHx*`` cell and stitches 8 balanced chains of
-about 1,300 flops by location, from ``scan_in[i]`` to ``scan_out[i]``.
-These cells have only a QN output, so every chain inverts between
+about 2,150 flops (17,159 in run signoff-3) by location, from
+``scan_in[i]`` to ``scan_out[i]``. These cells have only a QN output, so every chain inverts between
 neighbours. Synthesis therefore uses only flops that have a QN-only scan
 equivalent. In
 the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. The SRAM
@@ -474,8 +576,9 @@ The flow's SDC leaves ``scan_en`` free, so that placement, clock tree
 synthesis and repair see the functional and the shift paths together and
 fix hold on the chain hops between flops under different gates. Only the
 sign-off SDCs set ``scan_en`` by case analysis, to 0 in ``func`` and 1 in
-``shift``. About 3,000 hold buffers on the chains are expected, and they
-are counted in the size below.
+``shift``. Hold buffers come after placement and are not part of the
+planned cells of section 2.2. Run signoff-2 added 902 of them with the
+clock tree and 421 at global routing.
 
 =============
 8  Floorplan
@@ -513,38 +616,87 @@ Die             254.07 x 160.38        40,748
 The die adds 2.16 um on each side for the pins and the grid's edge. The
 outline is fixed from RTL freeze on and never grows. The factor bank added
 after freeze (section 4.5) raises the cells after the scan swap to
-14,915 um2, so the frozen core is filled to 54.5% with taps.
+15,019 um2 in run signoff-3, so the frozen core is filled to 54.8% with
+taps.
 
 8.2  Regions
 ------------
 
-The placement follows the data flow. The history macros stand along the
-north edge, 84 um tall, which leaves a south strip 43 um high across the
-full width. The regions are listed in the following table from west to
-east.
+The placement follows the data flow. ``flow/floorplan.tcl`` places the
+macros at the positions in the following table (floorplan of run
+signoff-3). Coordinates are those of the lower left corner on the die,
+whose core starts at 2.16 um.
 
-========================  ============  ============================================
-Region                    Size (um)     Contents
-========================  ============  ============================================
-South strip               203 x 43      Ingest registers above their pins,
-                                        covariance engine in the west, EESM and
-                                        output in the east under the result pins
-West history pair         50.72 x 84    Banks of pair 0 (MY, R0)
-Smoothing and inversion   21.6 x 84     Unit between the pairs, spilling below them
-East history pair         50.72 x 84    Banks of pair 1 (MY, R0)
-Slices and buffer         80.0 x 84     Broadcast register and dispatch in the
-                                        west part, slices around the two buffer
-                                        macros, which stack on the east edge
-                                        (R0, pins facing west)
-========================  ============  ============================================
+=======================================  ========  ========  ===========
+Instance                                 x (um)    y (um)    Orientation
+=======================================  ========  ========  ===========
+``u_smooth_inv.u_history.u_pair0_high``  2.160     74.208    MY
+``u_smooth_inv.u_history.u_pair0_low``   36.126    74.208    R0
+``u_smooth_inv.u_history.u_pair1_high``  74.466    74.208    MY
+``u_smooth_inv.u_history.u_pair1_low``   108.432   74.208    R0
+``u_buffer.u_macro_high``                243.540   124.608   R0
+``u_buffer.u_macro_low``                 243.540   91.008    R0
+=======================================  ========  ========  ===========
 
-Each history pair stands face to face, with the western macro mirrored
-(MY) and the eastern one in R0, so that their pins face a 17.28 um channel
-between them. A pair is 2 x 16.72 + 17.28 = 50.72 um wide. The smoothing
-and inversion unit has about 1,220 um2 of cells (9,000 cells at 0.136 um2
-per cell), which would fill 67% of the 21.6 um gap, so it spills below
-the pairs. The flow settings hold these sizes, together with a 2.16 um
-halo around each macro and a 2.16 um margin between core and die.
+The history macros stand on the north edge from the west. In each pair
+the western macro is mirrored, so that the pins of both face a channel
+of 17.25 um (17.28 um rounded down to the site grid). A pair is 50.69 um
+wide, and the pairs are 21.62 um apart. The two buffer macros stack on
+the east edge with their pins facing west. The lower edge of the history
+macros, at y = 74.21 um, bounds the south strip, which is 72.05 um high
+across the full core width. The flow settings hold these sizes,
+together with a 2.16 um halo around each macro and a 2.16 um margin
+between core and die.
+
+The regions are listed in the following table from west to east, with
+the units planned in each. Cells are the synthesized unit areas of
+section 2.2 after the scan swap (run signoff-3), without the 146 um2 of
+taps. Utilization counts cells and macros over the region, as section
+8.1 does for the core.
+
+========================  ===============  ==========  ==========  ========================  ==========  ===========
+Region                    Size (um)        Area (um2)  Macros      Units                     Cells       Utilization
+                                                       (um2)                                 (um2)
+========================  ===============  ==========  ==========  ========================  ==========  ===========
+South strip               249.75 x 72.05   17,994      0           Ingest, covariance,       3,943       21.9%
+                                                                   EESM, output, top level
+West history pair         50.69 x 84.01    4,258       2,809       none                      0           66.0%
+Smoothing and inversion   21.62 x 84.01    1,816       0           Smoothing and inversion   3,797       209%
+East history pair         50.69 x 84.01    4,258       2,809       none                      0           66.0%
+Slices and buffer         126.76 x 84.01   10,649      562         SINR engine               7,367       74.5%
+Whole core                249.75 x 156.06  38,976      6,180       all                       15,107      54.6%
+========================  ===============  ==========  ==========  ========================  ==========  ===========
+
+The smoothing and inversion unit needs twice the gap. Even the gap and
+both pair channels together cannot hold it (5,618 um2 of macros and
+3,797 um2 of cells in 10,332 um2, 91%), so it spills below the pairs.
+The slices would fill their region to 74.5%, above the global placement
+density of 60%, so part of them moves south. The south strip, at 21.9%
+with its own units, takes both.
+
+The placed database of run signoff-3 distributes the cells as given in
+the following table. Its cells include the taps and the buffers and tie
+cells that the flow adds.
+
+========================  ==========  ========================================  ===========
+Region                    Cells       Largest shares (um2)                      Utilization
+                          (um2)
+========================  ==========  ========================================  ===========
+South strip               8,405       SINR engine 2,376, smoothing and          46.7%
+                                      inversion 1,901, covariance 1,798,
+                                      EESM 1,439, ingest 380, output 74
+West history pair         289         Smoothing and inversion 260               72.8%
+Smoothing and inversion   780         Smoothing and inversion 703               42.9%
+East history pair         589         Smoothing and inversion 513               79.8%
+Slices and buffer         5,205       SINR engine 4,682, smoothing and          54.2%
+                                      inversion 295
+Whole core                15,268      all                                       55.0%
+========================  ==========  ========================================  ===========
+
+A third of the SINR engine (2,376 of 7,058 um2) and half of the
+smoothing and inversion unit (1,901 of 3,672 um2) are placed in the
+south strip. The rest of the smoothing and inversion unit fills the gap
+and the two pair channels to between 18% and 39% of their free area.
 
 8.3  Macro rules
 ----------------
@@ -564,9 +716,11 @@ from west to east. Because ``s_axis_tdata`` lists the RB index and then
 each antenna's estimate I and Q and residual I and Q, LSB first, the
 ascending bit order is the estimator's order.
 
-The south pitch is 203 um / 236 = 0.86 um per pin. On M5 (48 nm tracks)
-this rounds down to 17 tracks, 0.816 um, and the 236 pins then span
-235 x 0.816 = 191.8 um, centred on the edge. ``clk``, ``rst_n``,
+The 236 south pins are spread evenly from 2 um inside each end of the
+die edge, at (254.07 - 4) / 235 = 1.064 um. Each is rounded to an M5
+track (48 nm), so neighbours are 22 or 23 tracks apart (1.056 or
+1.104 um), and the pins run from x = 1.98 to 252.06 um (floorplan of run
+signoff-3). ``clk``, ``rst_n``,
 ``scan_en``, ``scan_in`` and ``scan_out`` (19 pins) lie on the west edge
 on M4 at a pitch of 1.728 um (36 tracks), below y = 40 um and so below
 the west history pair.
@@ -581,19 +735,20 @@ on each rail, with each rail fed over the M9 strap segments under 16 um
 bump pads on a 50 um pitch per rail, not over whole straps. The macros
 count 2 mW per 128x64 and 3.5 mW per 256x128.
 
-The macro power of each region is given in the following table. The
-logic's share comes from the TT power run of the routed block, per
-instance, and is to be filled from the first routed run.
+The macro power of each region is given in the following table, on the
+region areas of section 8.2 (floorplan of run signoff-3). The logic's
+share comes from the TT power run of the routed block, per instance, and
+is to be filled from the first routed run.
 
 ========================  ========  ===========  ===========  ================
 Region                    um2       Macros       Macro mW     Macro W/mm2
 ========================  ========  ===========  ===========  ================
-South strip               8,729     none         0            0
-West history pair         4,260     2 x 256x128  7.0          1.64
-Smoothing and inversion   1,814     none         0            0
-East history pair         4,260     2 x 256x128  7.0          1.64
-Slices and buffer         6,717     2 x 128x64   4.0          0.60
-Whole core                25,781    6            18.0         0.70
+South strip               17,994    none         0            0
+West history pair         4,258     2 x 256x128  7.0          1.64
+Smoothing and inversion   1,816     none         0            0
+East history pair         4,258     2 x 256x128  7.0          1.64
+Slices and buffer         10,649    2 x 128x64   4.0          0.38
+Whole core                38,976    6            18.0         0.46
 ========================  ========  ===========  ===========  ================
 
 The drop is estimated by scaling the ASAP7 figure used in the design
