@@ -512,8 +512,12 @@ Die             254.07 x 160.38        40,748
 
 The die adds 2.16 um on each side for the pins and the grid's edge. The
 outline is fixed from RTL freeze on and never grows. The factor bank added
-after freeze (section 4.5) raises the cells after the scan swap to
-14,915 um2, so the frozen core is filled to 54.5% with taps.
+after freeze (section 4.5) raised the cells after the scan swap to
+14,915 um2, which filled the frozen core to 54.5% with taps. The units
+with slack (ingest, covariance and output) are therefore mapped for area,
+and the synthesis buffers, which placement rebuilds from placed wires,
+are removed before the core is measured. The cells after the scan swap
+are then 14,147 um2, and the core is filled to 52.5% with taps.
 
 8.2  Regions
 ------------

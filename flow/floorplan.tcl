@@ -17,6 +17,10 @@ foreach lib [corner_libs SS] {
 read_verilog $flow_dir/synth.v
 link_design $design_name
 
+# Synthesis buffers go before the core is measured, because placement
+# rebuilds every buffer tree from placed wires.
+remove_buffers
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

@@ -11,8 +11,7 @@ source flow/load_sta.tcl
 # Signals stay on M1 to M7 from placement on
 set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
 
-# Synthesis buffers go, and repair rebuilds them from placed wires
-remove_buffers
+# Port buffers
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven -density $place_density

@@ -56,6 +56,13 @@ foreach unit $unit_instances {
 
 # The adder map is used by the fine pass, so the second call carries it.
 synth -top $design_name -flatten -booth -run :fine
+
+# Units with slack keep the stock Brent-Kung carry tree, which needs
+# about 40% of the prefix cells of Kogge-Stone at 40 bits.
+foreach unit $relaxed_units {
+    techmap -map +/techmap.v *.$unit/t:\$alu *.$unit/t:\$lcu *.$unit/t:\$macc *.$unit/t:\$macc_v2
+}
+
 synth -top $design_name -flatten -booth -run fine: -noabc \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
@@ -78,7 +85,29 @@ puts $channel "set_driving_cell $abc_driver_cell"
 puts $channel "set_load $abc_load_ff"
 close $channel
 
-abc -D $clock_period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use_args \
+# Units with slack are mapped in one pass. The five restructuring
+# rounds of the speed script cost them area for depth they do not need,
+# and the other units keep that script.
+set script_file $flow_dir/abc_area.script
+set channel [open $script_file w]
+puts $channel "&get -n"
+puts $channel "&st"
+puts $channel "&dch"
+puts $channel "&nf"
+puts $channel "&put"
+puts $channel "buffer -c"
+puts $channel "topo"
+puts $channel "stime -c"
+puts $channel "upsize -c"
+puts $channel "dnsize -c"
+close $channel
+
+set relaxed_modules {}
+foreach unit $relaxed_units {
+    lappend relaxed_modules *.$unit
+}
+abc -constr $constraint_file {*}$liberty_args {*}$dont_use_args -script $script_file {*}$relaxed_modules
+abc -constr $constraint_file {*}$liberty_args {*}$dont_use_args \
     -script $::env(FLOW_HOME)/scripts/abc_speed.script
 splitnets
 opt_clean -purge
