@@ -26,4 +26,11 @@ place-4     cc89a84   placement    -116.6    -2,016     +12.1   n/a       n/a   
 place-5     e3d4ef8   placement    -31.3     -165       +12.1   n/a       n/a    101,959      factor-bank.rst
 signoff-2   72bb9d3   sign-off     -246.0    -84,643    -7.8    0         0      108,845      signoff-2.rst
 synth-nm    2761715   synthesis    n/a       n/a        n/a     n/a       n/a    100,065      synth-names.rst
+place-a0    a55e318   placement    -2.4      -4.8       +12.1   n/a       n/a    100,289      area-recovery.rst
+synth-a1    a55e318   synthesis    n/a       n/a        n/a     n/a       n/a    88,292       area-recovery.rst
+synth-a2    a55e318   synthesis    n/a       n/a        n/a     n/a       n/a    87,631       area-recovery.rst
+place-a2    a55e318   placement    -52.0     -792.8     +12.1   n/a       n/a    91,982       area-recovery.rst
+synth-a3    a55e318   floorplan    n/a       n/a        n/a     n/a       n/a    83,017       area-recovery.rst
+synth-a1b   5622e37   synthesis    n/a       n/a        n/a     n/a       n/a    96,394       area-recovery.rst
+place-a1b   5622e37   placement    +0.8      0.0        +12.1   n/a       n/a    96,310       area-recovery.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
