@@ -169,6 +169,15 @@ placed database standing in for the final one) printed::
     utilization_floorplan_pct 52.5 (94818 cells, core 38976.0 um2)
     utilization_final_pct 54.0 (101336 cells, core 38976.0 um2)
 
+The fault tests of ``scripts/test_checks.sh`` had used the miss itself.
+They now unplace the history macros for the utilization fault, and
+unplace the logic gates under a pending row of their own for the OPEN
+case. On the stitched database of place-a1b every floorplan item
+passed, and the tests printed::
+
+    PASS  unplaced_history: FAIL  utilization    39.6% of the core (target 52% within 2.5 points)
+    PASS  utilization_open: OPEN  utilization    37.8% of the core (target 52% within 2.5 points) (pending: logic gates unplaced for the test)
+
 The rest of attempt 1 is limited by timing. The speed script's
 restructuring and SLVT upsizing are what meet the EESM term, the
 smoothing unit and the slices, and a further 620 um2 lies there.

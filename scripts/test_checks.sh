@@ -58,22 +58,25 @@ set square [odb::Rect]
 $square init $x0 $y0 [expr {$x0 + $y1 - $y0}] $y1
 $block setCoreArea $square'
 
-# The factor bank, added after the outline was frozen, fills the core
-# above the target, so utilization fails on the clean database and
-# stands in signoff/pending. The check must report it without the row,
-# print it as OPEN with the row and exit cleanly, and fail on a row
-# whose item passes. Once utilization passes again, this block fails
-# and the fault with unplaced history macros comes back in its place.
-tested=$((tested + 1))
-if grep -q "^FAIL  utilization " "$out/clean.log"; then
-    echo "PASS  utilization_miss: $(grep "^FAIL  utilization " "$out/clean.log" | cut -c1-120)"
-else
-    echo "FAIL  utilization_miss: utilization passes on the clean database, so restore the unplaced_history fault"
-    failed=$((failed + 1))
-fi
+floorplan_fault unplaced_history utilization '
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { $inst setPlacementStatus NONE }
+}'
 
+# A listed miss is printed as OPEN and the check exits cleanly. The
+# miss is made by unplacing the logic gates, which no other item reads,
+# so that utilization alone fails.
 tested=$((tested + 1))
-PENDING_FILE=signoff/pending $openroad_run -db "$placed" scripts/check_floorplan.tcl > "$out/utilization_open.log" 2>&1
+echo "check_floorplan_utilization  logic gates unplaced for the test" > "$out/open_pending"
+cat > "$out/utilization_open.tcl" <<'TCL'
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(AO|OA|AND|NAND|OR|NOR|XOR|XNOR|MAJ)[0-9]} [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus NONE
+    }
+}
+source scripts/check_floorplan.tcl
+TCL
+PENDING_FILE="$out/open_pending" $openroad_run -db "$placed" "$out/utilization_open.tcl" > "$out/utilization_open.log" 2>&1
 status=$?
 if [ $status -eq 0 ] && grep -q "^OPEN  utilization " "$out/utilization_open.log"; then
     echo "PASS  utilization_open: $(grep "^OPEN  utilization " "$out/utilization_open.log" | cut -c1-120)"
