@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
+source flow/clock_balance.tcl
 set_thread_count $thread_count
 file mkdir $::env(REPORT_DIR)
 set report $::env(REPORT_DIR)/cts
@@ -52,15 +53,6 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 
 # Net at the top of the buffer chain above a net: the clock port's net
 # or the output of a clock gate.
@@ -202,150 +194,8 @@ dict for {name entry} $buffers {
 # alone, so a buffer there delays no other group. The SRAMs were set to
 # the mean flop arrival above and hang inside the free flops' tree, so
 # they move with it and form no group of their own.
-proc clock_driver_input {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        return ""
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-        return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-        return [$inst findITerm CLK]
-    }
-    if {[string match BUF* $master]} {
-        return [$inst findITerm A]
-    }
-    return ""
-}
 
-# Group label of a register clock pin: the nearest clock gate, else the
-# free tree
-proc clock_group_label {iterm} {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        return [[$iterm getInst] getName]
-    }
-    set pin [clock_driver_input $iterm]
-    while {$pin ne ""} {
-        if {[[$pin getMTerm] getName] eq "CLK"} {
-            return [[$pin getInst] getName]
-        }
-        set pin [clock_driver_input $pin]
-    }
-    return free
-}
-
-proc clock_groups {} {
-    set labels [dict create]
-    set paths [dict create]
-    set member_paths [dict create]
-    set arrivals [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-        set label [clock_group_label $iterm]
-        dict lappend arrivals $label [get_property $pin arrival_max_rise]
-        if {![dict exists $paths $label]} {
-            set path {}
-            for {set up [clock_driver_input $iterm]} {$up ne ""} {set up [clock_driver_input $up]} {
-                lappend path $up
-            }
-            dict set paths $label $path
-        }
-        set members [list]
-        for {set up $iterm} {$up ne ""} {set up [clock_driver_input $up]} {
-            lappend members $up
-            set net [[$up getNet] getName]
-            if {![dict exists $labels $net] || [lsearch -exact [dict get $labels $net] $label] < 0} {
-                dict lappend labels $net $label
-            }
-        }
-        dict lappend member_paths $label $members
-    }
-    set groups [dict create]
-    dict for {label path} $paths {
-        set top ""
-        foreach up $path {
-            if {[llength [dict get $labels [[$up getNet] getName]]] > 1} {
-                set top $up
-                break
-            }
-        }
-        if {$top eq ""} {
-            error "cts: no pin of its own above clock group $label"
-        }
-        foreach members [dict get $member_paths $label] {
-            if {[lsearch -exact $members $top] < 0} {
-                error "cts: top pin of clock group $label is not above all its registers"
-            }
-        }
-        dict set groups $label [list $top [dict get $arrivals $label]]
-    }
-    return $groups
-}
-
-# The first round puts one buffer in front of every early group and
-# measures what a buffer adds there. Later rounds use that figure. The
-# latest group can itself move by a buffer's worth when the nets above
-# it change, so the rounds go on against the new latest mean while the
-# spread of the group means still shrinks after the measuring round.
-set delay_buffer BUFx4_ASAP7_75t_$vt_suffix
-set delay_step 20.0
-set inserted 0
-set last_spread ""
-set previous [dict create]
-for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set means [dict create]
-    set tops [dict create]
-    dict for {label group} [clock_groups] {
-        lassign $group top arrivals
-        dict set means $label [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        dict set tops $label $top
-    }
-    set latest ""
-    dict for {label mean} $means {
-        if {$latest eq "" || $mean > $latest} {
-            set latest $mean
-        }
-    }
-    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
-    if {$round == 1} {
-        set gains {}
-        dict for {label count} $previous {
-            if {[dict exists $means $label]} {
-                lappend gains [expr {([dict get $means $label] - [dict get $previous_means $label]) / $count}]
-            }
-        }
-        if {[llength $gains]} {
-            set delay_step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
-        }
-    }
-    set early [dict filter $means script {label mean} {expr {$latest - $mean > $delay_step / 2}}]
-    puts [format "cts: balance round %d, %d groups, means %.1f to %.1f ps, %d early, %.1f ps a buffer" \
-        $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest [dict size $early] $delay_step]
-    if {![dict size $early] || ($round > 1 && $spread > $last_spread - 2.0)} break
-    set last_spread $spread
-    set previous [dict create]
-    set previous_means $means
-    dict for {label mean} $early {
-        set count [expr {$round == 0 ? 1 : max(1, min(6, int(($latest - $mean) / $delay_step + 0.5)))}]
-        dict set previous $label $count
-        set top [dict get $tops $label]
-        set top_pin [get_pins [[$top getInst] getName]/[[$top getMTerm] getName]]
-        if {[llength $top_pin] != 1} {
-            error "cts: top pin of clock group $label not found"
-        }
-        for {set buffer 0} {$buffer < $count} {incr buffer} {
-            insert_buffer -buffer_cell $delay_buffer -load_pins $top_pin \
-                -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
-            incr inserted
-        }
-    }
-}
+set inserted [balance_clock_groups {estimate_parasitics -placement} cts]
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $inserted delay buffers in front of early groups"
