@@ -10,19 +10,17 @@ sim_dir=${2:-build/sim}
 logs=$sim_dir/latency
 rm -rf "$out"
 mkdir -p "$out"
-tested=0
-failed=0
+source "$(dirname "$0")/fault_cases.sh"
 
 # Both checks must pass on the good inputs, or the faults show nothing
 clean() {
-    local name=$1 log=$2 summary=$3
-    shift 3
-    tested=$((tested + 1))
+    local name=$1 summary=$2
+    shift 2
+    local log=$out/$name/run.log
     "$@" > "$log" 2>&1
     local status=$?
     if [ $status -ne 0 ]; then
         echo "FAIL  $name: fails on the good input (exit $status, see $log)"
-        failed=$((failed + 1))
     else
         echo "PASS  $name: $(grep -m1 "$summary" "$log" | cut -c1-120)"
     fi
@@ -32,63 +30,72 @@ clean() {
 # Latency check
 # ------------------------------------------------------------------
 
-clean clean_latency "$out/latency_runs.log" '^latency:' make --no-print-directory latency SIM_DIR="$sim_dir"
+# The reset cases below need nothing from the latency runs, so they
+# take the other slots while the bench builds.
+run_case clean_latency clean clean_latency '^latency:' make --no-print-directory latency SIM_DIR="$sim_dir"
+latency_pid=$case_pid
 
 # Each fault edits a copy of the logs of the runs just made.
 latency_fault() {
     local name=$1 expect=$2 edit=$3
-    tested=$((tested + 1))
-    mkdir -p "$out/$name"
-    cp "$logs"/run.*.log "$out/$name/"
-    if ! (cd "$out/$name" && eval "$edit"); then
-        echo "FAIL  $name: the fault could not be planted (see $out/$name)"
-        failed=$((failed + 1))
+    local dir=$out/$name/logs
+    mkdir -p "$dir"
+    cp "$logs"/run.*.log "$dir/"
+    if ! (cd "$dir" && eval "$edit"); then
+        echo "FAIL  $name: the fault could not be planted (see $dir)"
         return
     fi
-    python3 scripts/check_latency "$out/$name" > "$out/$name.check" 2>&1
+    python3 scripts/check_latency "$dir" > "$out/$name/check" 2>&1
     local status=$?
-    if [ $status -eq 0 ] || ! grep -q "$expect" "$out/$name.check"; then
-        echo "FAIL  $name: check_latency did not report it (exit $status, see $out/$name.check)"
-        failed=$((failed + 1))
+    if [ $status -eq 0 ] || ! grep -q "$expect" "$out/$name/check"; then
+        echo "FAIL  $name: check_latency did not report it (exit $status, see $out/$name/check)"
     else
-        echo "PASS  $name: $(grep -m1 "$expect" "$out/$name.check" | cut -c1-120 | tr -s ' ')"
+        echo "PASS  $name: $(grep -m1 "$expect" "$out/$name/check" | cut -c1-120 | tr -s ' ')"
     fi
 }
-
-latency_fault latency_58 '^FAIL  case=falling,then=mixed .* max 58 ' \
-    "sed -i 's/^LATENCY factor_max [0-9]*/LATENCY factor_max 58/' 'run.case=falling,then=mixed.log'"
-
-latency_fault line_deleted '^FAIL  case=bank .*no LATENCY line' \
-    "sed -i '/^LATENCY /d' 'run.case=bank.log'"
-
-latency_fault line_garbled '^FAIL  case=config .*unreadable line' \
-    "sed -i 's/^LATENCY factor_max \\([0-9]*\\).*/LATENCY factor_max \\1/' 'run.case=config.log'"
-
-latency_fault log_missing '^FAIL  case=extremes .*no log' \
-    "rm 'run.case=extremes.log'"
-
-latency_fault no_loads '^FAIL  no run loaded a factor' \
-    "sed -i 's/^LATENCY factor_max [0-9]* loads [0-9]*/LATENCY factor_max 0 loads 0/' run.*.log"
 
 # ------------------------------------------------------------------
 # Reset simulation
 # ------------------------------------------------------------------
 
-clean clean_reset "$out/reset_sim.log" '^reset_sim PASS' bash scripts/reset_sim --out "$out/reset_sim"
+run_case clean_reset clean clean_reset '^reset_sim PASS' bash scripts/reset_sim --out "$out/clean_reset/sim"
 
-tested=$((tested + 1))
-bash scripts/reset_sim --out "$out/reset_never" +reset_cycles=0 > "$out/reset_never.log" 2>&1
-status=$?
-if [ $status -eq 0 ] || ! grep -q '^reset_sim FAIL' "$out/reset_never.log"; then
-    echo "FAIL  reset_never: reset_sim passed with rst_n never low (exit $status, see $out/reset_never.log)"
-    failed=$((failed + 1))
-else
-    echo "PASS  reset_never: $(grep -m1 '^fault:' "$out/reset_never.log" | cut -c1-120)"
-fi
+reset_never() {
+    local dir=$out/reset_never
+    bash scripts/reset_sim --out "$dir/sim" +reset_cycles=0 > "$dir/run.log" 2>&1
+    local status=$?
+    if [ $status -eq 0 ] || ! grep -q '^reset_sim FAIL' "$dir/run.log"; then
+        echo "FAIL  reset_never: reset_sim passed with rst_n never low (exit $status, see $dir/run.log)"
+    else
+        echo "PASS  reset_never: $(grep -m1 '^fault:' "$dir/run.log" | cut -c1-120)"
+    fi
+}
+
+run_case reset_never reset_never
+
+# ------------------------------------------------------------------
+# Latency faults
+# ------------------------------------------------------------------
+
+wait "$latency_pid"
+
+run_case latency_58 latency_fault latency_58 '^FAIL  case=falling,then=mixed .* max 58 ' \
+    "sed -i 's/^LATENCY factor_max [0-9]*/LATENCY factor_max 58/' 'run.case=falling,then=mixed.log'"
+
+run_case line_deleted latency_fault line_deleted '^FAIL  case=bank .*no LATENCY line' \
+    "sed -i '/^LATENCY /d' 'run.case=bank.log'"
+
+run_case line_garbled latency_fault line_garbled '^FAIL  case=config .*unreadable line' \
+    "sed -i 's/^LATENCY factor_max \\([0-9]*\\).*/LATENCY factor_max \\1/' 'run.case=config.log'"
+
+run_case log_missing latency_fault log_missing '^FAIL  case=extremes .*no log' \
+    "rm 'run.case=extremes.log'"
+
+run_case no_loads latency_fault no_loads '^FAIL  no run loaded a factor' \
+    "sed -i 's/^LATENCY factor_max [0-9]* loads [0-9]*/LATENCY factor_max 0 loads 0/' run.*.log"
 
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
-echo "$((tested - failed)) passed, $failed failed"
-[ $failed -eq 0 ]
+finish_cases

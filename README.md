@@ -134,7 +134,14 @@ stitched database, the floorplan and scan check
 `scripts/check_floorplan.tcl`, and the fault tests of the project's own
 checks (`scripts/test_checks.sh`, `scripts/test_sim_checks.sh` and
 `scripts/test_handoff_checks.sh`), each of which must see every check
-fail on a broken input.
+fail on a broken input. In CI the last one runs only its broadcast
+report cases, because its view and power cases need the routed
+database and run in `make test-handoff-checks`.
+
+The checks run side by side, with thread counts fixed in `mk/ci.mk` for
+a machine of 15 cores, and the fault cases of each script run several
+at a time (`FAULT_JOBS`), each in its own folder. The log gives the
+wall time of every check and flow stage on its `time` lines.
 
 | Target | What it does |
 |---|---|
