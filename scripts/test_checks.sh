@@ -138,23 +138,26 @@ set square [odb::Rect]
 $square init $x0 $y0 [expr {$x0 + $y1 - $y0}] $y1
 $block setCoreArea $square'
 
-# The factor bank, added after the outline was frozen, fills the core
-# above the target, so utilization fails on the clean database and
-# stands in signoff/pending. The check must report it without the row,
-# print it as OPEN with the row and exit cleanly, and fail on a row
-# whose item passes. Once utilization passes again, this block fails
-# and the fault with unplaced history macros comes back in its place.
-utilization_miss() {
-    if grep -q "^FAIL  utilization " "$out/clean/run.log"; then
-        echo "PASS  utilization_miss: $(grep "^FAIL  utilization " "$out/clean/run.log" | cut -c1-120)"
-    else
-        echo "FAIL  utilization_miss: utilization passes on the clean database, so restore the unplaced_history fault"
-    fi
-}
+run_case unplaced_history floorplan_fault unplaced_history utilization '
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { $inst setPlacementStatus NONE }
+}'
 
+# A listed miss is printed as OPEN and the check exits cleanly. The
+# miss is made by unplacing the logic gates, which no other item reads,
+# so that utilization alone fails.
 utilization_open() {
     local dir=$out/utilization_open
-    PENDING_FILE=signoff/pending $openroad_run -db "$placed" scripts/check_floorplan.tcl > "$dir/run.log" 2>&1
+    echo "check_floorplan_utilization  logic gates unplaced for the test" > "$dir/pending"
+    cat > "$dir/case.tcl" <<'TCL'
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(AO|OA|AND|NAND|OR|NOR|XOR|XNOR|MAJ)[0-9]} [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus NONE
+    }
+}
+source scripts/check_floorplan.tcl
+TCL
+    PENDING_FILE="$dir/pending" $openroad_run -db "$placed" "$dir/case.tcl" > "$dir/run.log" 2>&1
     local status=$?
     if [ $status -eq 0 ] && grep -q "^OPEN  utilization " "$dir/run.log"; then
         echo "PASS  utilization_open: $(grep "^OPEN  utilization " "$dir/run.log" | cut -c1-120)"
@@ -175,7 +178,6 @@ stale_row() {
     fi
 }
 
-run_case utilization_miss utilization_miss
 run_case utilization_open utilization_open
 run_case stale_row stale_row
 
