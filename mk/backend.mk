@@ -31,7 +31,7 @@ stitch: $(FLOW)/stitch.odb
 # ------------------------------------------------------------------
 
 $(FLOW)/cts.stamp: $(FLOW)/stitch.odb FORCE
-	$(call stamp,$(BACKEND_COMMON) flow/cts.tcl $(SDC_FILES) $(FLOW)/stitch.odb)
+	$(call stamp,$(BACKEND_COMMON) flow/cts.tcl flow/clock_balance.tcl $(SDC_FILES) $(FLOW)/stitch.odb)
 
 $(FLOW)/cts.odb: $(FLOW)/cts.stamp
 	$(call backend_stage,$(FLOW)/stitch.odb,cts)
