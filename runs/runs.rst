@@ -10,7 +10,9 @@ Each run that decided something is listed in the following table, with
 its record where one exists. Slack is at the SS corner with 5% OCV, 10%
 on the macros and 27 ps of setup uncertainty, with an ideal clock before
 the clock tree and the propagated clock of the flow SDC after it. Hold
-is the worse of SS and FF.
+is the worse of SS and FF. The grid runs tried settings that were not
+committed on the floorplan of signoff-3, so their commit reads trial,
+and their drop figures are given in their record.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -35,4 +37,9 @@ place-a2    a55e318   placement    -52.0     -792.8     +12.1   n/a       n/a   
 synth-a3    a55e318   floorplan    n/a       n/a        n/a     n/a       n/a    83,017       area-recovery.rst
 synth-a1b   5622e37   synthesis    n/a       n/a        n/a     n/a       n/a    96,394       area-recovery.rst
 place-a1b   5622e37   placement    +0.8      0.0        +12.1   n/a       n/a    96,310       area-recovery.rst
+grid-0      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-a      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-b      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-c      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+signoff-3   c200d23   global rte   -119.4    -43,036    n/a     0         n/a    n/a          signoff-3.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -1,0 +1,99 @@
+.. ------------------------------------------------------------------
+.. signoff-3.rst  Third pass, current RTL to global route
+.. ------------------------------------------------------------------
+
+##########################################
+Run signoff-3: current RTL to global route
+##########################################
+
+The third pass ran ``make`` stage by stage in a clone of main, with the
+build kept under ``/var/cache``, on the RTL with the factor bank, the
+advance copies and per-word register names, the frozen outline and the
+new power grid. Synthesis and placement ran at commit 6248d1a with 6
+threads, the clock tree at 2f3e264 with 8 threads, and global route at
+c200d23 (clock balance on global-route parasitics, layer RC fitted
+to extraction, setup repair of the worst quarter, ``repair_design`` after
+hold repair) with 10 threads. Detailed routing was not started, because
+setup at global route was far from met. The area mapping of place-a1b
+joined main after this run's synthesis, so its netlist is the one before
+it.
+
+1  Stages
+=========
+
+The figures of each stage are given in the following table (SS setup,
+FF hold, flow SDC).
+
+=======================  ==========  ============  ==========  ========================================
+Stage                    Setup (ps)  TNS (ns)      Hold (ps)   Notes
+=======================  ==========  ============  ==========  ========================================
+Synthesis                n/a         n/a           n/a         100,558 cells, 17.1% SLVT
+Floorplan                n/a         n/a           n/a         54.8% with taps (15,019 um2 of cells)
+Placement (place-a0)     -2.4        -0.005        +12.1       same netlist, placed alone with 1 thread
+Clock tree, before       -147.4      -47.5         -43.0       786 delay buffers in 5 balance rounds
+Clock tree               -93.9       -39.4         -9.3        4,356 hold buffers, RSZ-0064 left misses
+Global route, before     -255.9      -121.8        -44.2       0 overflow, M2 53.8%, M3 44.5%
+Clock balance at GR      -251.0      -118.2        -56.3       1,091 delay buffers in 6 rounds
+Setup repair at GR       -119.4      -43.0         n/a         2,545 resized (2,298 Vt swaps), 65 buffers
+=======================  ==========  ============  ==========  ========================================
+
+2  Clock balance at global route
+================================
+
+The balance rounds on global-route parasitics brought the group means
+from 538.6 to 659.8 ps down to 691.4 to 716.9 ps, a spread of 25.5 ps
+against 121.2 ps, but setup moved only from -255.9 to -251.0 ps. The
+worst path shows why. It runs from a late register in a large group to
+an early one in another, and the spread inside the groups, not between
+their means, sets it.
+
+::
+
+    763.48  clock network delay (propagated)   u_smooth_inv.step[12] (launch)
+    616.20  clock network delay (propagated)   u_smooth_inv.g_pair[1].u_pair.held_sum[44] (capture)
+    -251.01 slack (VIOLATED)
+
+The skew report at global route gives 771.4 ps at a register against
+493.8 ps at a clock gate's clock pin. The delay buffers also raised the
+insertion by about 60 ps, which costs 6 ps of OCV on every path. The
+balance of group means therefore does not serve, and the tree has to be
+built with arrivals that hold inside each group once routed.
+
+3  Data path
+============
+
+The same path has 958 ps from clock to data against 843 ps available,
+so it misses by 115 ps even without skew. The launching register
+``step[12]`` drives 83 loads through a tree of three buffers, and an
+``OA222x2`` in the selection of the product pairs takes 227 ps at SS.
+Setup repair at global route took the worst slack to -119.4 ps, mostly
+by moving 2,298 cells to SLVT.
+
+4  Hold repair
+==============
+
+Hold repair at global route found 3,141 endpoints, most of them scan
+inputs, and mended all but one within about 600 moves. It then stayed on
+``u_smooth_inv.g_stored[2].group[60]`` at -0.005 ps for more than 1,000
+further moves, adding a buffer in each. The run was stopped there, and
+its database was not written.
+
+5  Next
+=======
+
+* Build the tree so that arrivals hold within each clock group after
+  routing, for example from the global-route parasitics of the clock
+  nets, instead of balancing group means.
+* Stitch the scan chains in the order of the clock groups after the
+  tree, since hold buffers on the scan inputs are most of the hold
+  repair (10,394 of 10,921 in run cts-a).
+* Bound hold repair (buffer count, passes) so that one endpoint cannot
+  hold the stage.
+* Register the selection of the product pairs from ``step`` per pair,
+  where the report shows 958 ps of data path.
+
+6  Not checked
+==============
+
+Detailed route, extraction, the ECO stage, sign-off and the project's own
+checks on a routed database were not run on this pass.

@@ -18,18 +18,40 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off. The RTL is frozen at full size (commit
-4f75c07) with four changes since, each for a failing test or report
-(see below), and passes its testbench, mutants and coverage. The current
-RTL is placed within 31.3 ps of the period at SS (run place-5). The
-second full pass (run signoff-2, commit 72bb9d3) was made from a clean
-checkout of the RTL before the factor bank, and is recorded in
-[runs/signoff-2.rst](runs/signoff-2.rst).
+The block is not signed off. The last full pass to a routed GDS, run
+signoff-2 (commit 72bb9d3, the RTL before the factor bank), ended in
+SIGNOFF FAIL on setup, hold, slew, clocks, IR drop and the RTL
+comparison, see [runs/signoff-2.rst](runs/signoff-2.rst). Its misses are
+listed in `signoff/pending` and every verdict in `runs/signoff.csv`.
 
-It routed with no violation and wrote the first GDS. `signoff run` ended
-in SIGNOFF FAIL: setup misses by 246 ps at SS, the clock spreads 162 ps,
-and the static drop is 6.5% on VDD. The other real misses and every
-verdict are listed in `signoff/pending` and `runs/signoff.csv`.
+Since then the causes found in signoff-2 were worked on, and the third
+pass, run signoff-3, took the current RTL to global route
+([runs/signoff-3.rst](runs/signoff-3.rst)). It was not routed in detail,
+because setup at global route was still -119.4 ps after repair. The
+changes since signoff-2, each with its record:
+
+- the RE buffer SRAMs drew their current through one M5 strap each. The
+  grid now has dense M5 to M7 straps over every SRAM and M8/M9 straps of
+  1.8 um at an 8 um pitch, and the drop with the SRAMs alone fell from
+  5.64% to 1.77% ([runs/grid-ir.rst](runs/grid-ir.rst)). The `ir` check
+  has not yet judged it;
+- `advance` is registered in each unit from the stall condition, instead
+  of one register driving about 700 loads (-75.5 ps to a clock gate in
+  signoff-2, DR-13 in `doc/design_review.rst`);
+- register arrays keep one name per word through synthesis, and the RTL
+  comparison proves or passes every register of the synthesized netlist
+  ([runs/synth-names.rst](runs/synth-names.rst));
+- the units with slack are mapped for area, which brings the starting
+  utilization from 54.8% to 52.5% with no loss of placed slack
+  ([runs/area-recovery.rst](runs/area-recovery.rst));
+- the scan shift simulation passes through all 8 chains of signoff-2's
+  netlist, and fails on a chain with one gate's enable held low
+  ([runs/scan-shift.rst](runs/scan-shift.rst));
+- the ECO stage repairs the routed block whenever it misses, and slew is
+  repaired again after hold repair, at global route and in the ECO;
+- clock groups are balanced again on global-route parasitics, and the
+  layer RC of global route is fitted to extraction
+  ([runs/setup-gap.rst](runs/setup-gap.rst)).
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
@@ -37,25 +59,43 @@ figures come from the run that each row names, and each run is listed in
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, equal RBs of 48 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload` | met |
-| Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` | met |
-| Throughput, mixed RB lengths (96/12 and 24/12 alternating) | at most 4000 cycles per 1000 REs | 4000 (6,081 with one broadcast register) | bench `case=falling,then=mixed` | met |
+| Throughput, equal RBs of 48 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload` (CI at 32ab5ae) | met |
+| Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` (CI at 32ab5ae) | met |
+| Throughput, mixed RB lengths (96/12 and 24/12 alternating) | at most 4000 cycles per 1000 REs | 4000 (6,081 with one broadcast register) | bench `case=falling,then=mixed` (CI at 32ab5ae) | met |
 | Results under random backpressure | bit-identical to the unstalled run | identical, over about 500 stalls | bench `case=workload12,hold=8,twin=6000,seed=1` | met |
-| Inverse factor latency | at most 57 cycles after the closing RE | 57 at most at the factor bank, over 2,051 writes in 12 runs; up to about 400 cycles to the register that drives the slices, for an RB behind a 96-RE RB | `make latency` | met at the bank, no margin |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI at 4e3392c) | met |
-| Coverage | 90% of lines and branches | 100% of 1,100 lines, 100% of 263 branches | `signoff --only coverage` (CI at 4e3392c) | met |
-| Cells | about 50,000 (estimate) | 99,779 synthesized, 101,959 placed, at `NUM_SLICES` = 10 | place-5 | missed, see below |
-| Starting utilization | 52% | 52.5% with taps at the floorplan, 54.0% placed (52.1% at freeze) | place-a1b | met within the 2.5 points of `check_floorplan.tcl` |
-| Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | place-5 floorplan | frozen |
-| Placed setup slack at SS | within 45 ps of the period | -31.3 ps (TNS -164.8 ps) | place-5 | met |
-| Clock skew | 80 ps or less | 162.2 ps register spread on the routed block | signoff-2 | missed |
-| Setup at SS, functional mode | met | -246.0 ps, 921 endpoints | signoff-2 | missed |
+| Inverse factor latency | at most 57 cycles after the closing RE | 57 at most at the factor bank, over 2,051 writes in 12 runs | `make latency` | met at the bank, no margin |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI at 32ab5ae) | met |
+| Coverage | 90% of lines and branches | 100% of 1,130 lines, 100% of 275 branches | `signoff --only coverage` (CI at 32ab5ae) | met |
+| Cells | about 50,000 (estimate) | 96,394 synthesized (100,558 before area mapping) at `NUM_SLICES` = 10 | synth-a1b, signoff-3 | missed, plan corrected in section 2.2 of the specification |
+| Starting utilization | 52% | 52.5% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-a1b | met within the 2.5 points of `check_floorplan.tcl` |
+| Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
+| Placed setup slack at SS | within 45 ps of the period | +0.8 ps (-2.4 ps before area mapping) | place-a1b, place-a0 | met |
+| Clock skew | 80 ps or less | 162.2 ps register spread on the routed block; 71.6 ps at the clock tree stage | signoff-2, cts-a | missed |
+| Setup at SS, functional mode | met | -246.0 ps routed; -119.4 ps at global route after repair | signoff-2, signoff-3 | missed |
 | Hold at SS and FF | met | +8.9 ps SS, -4.0 ps FF on two scan inputs | signoff-2 | missed |
-| Detailed route | no violation | 0 violations, 0 antenna nets | signoff-2 | met |
-| DRC and LVS | clean | pass | signoff-2 | met |
-| Static IR drop per rail | 3% or less | 6.50% VDD, 4.55% VSS | signoff-2 | missed |
-| SLVT share | at most 32% of cells | 12.9% after placement | place-5 | met so far |
-| Port budgets | 356 ps in, 400 ps out | in the SDCs, `signoff --early` passes sdc | CI | met in constraints |
+| Detailed route | no violation | 0 violations, 0 antenna nets | signoff-2 | met on the old RTL |
+| DRC and LVS | clean | pass | signoff-2 | met on the old RTL |
+| Static IR drop per rail | 3% or less | 6.50% VDD, 4.55% VSS; 1.77% with the SRAMs alone on the new grid | signoff-2, grid-b | missed, new grid not yet judged |
+| SLVT share | at most 32% of cells | 13.0% routed | signoff-2 | met |
+| Port budgets | 356 ps in, 400 ps out | in the SDCs, `signoff --early` passes sdc | CI at 32ab5ae | met in constraints |
+
+The cell count is about twice the planning estimate at every slice count
+from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
+unit is corrected from the measured counts in section 2.2 of the
+specification, with the reasons per unit. The corrected plan and the
+measured count are given in the following table (cells after synthesis
+in run signoff-3, before the area mapping of place-a1b).
+
+| Unit | Estimate | Corrected plan | Measured (signoff-3) |
+|---|---|---|---|
+| Ingest and configuration (`u_ingest`) | 3,000 | 2,400 | 2,428 |
+| Covariance (`u_cov`) | 10,000 | 13,500 | 13,502 |
+| Smoothing and inversion (`u_smooth_inv`) | 9,000 | 25,200 | 25,238 |
+| SINR engine (`u_engine`, 10 slices) | 21,000 | 47,200 | 47,188 |
+| EESM (`u_eesm`) | 4,000 | 11,200 | 11,192 |
+| Stall and output (`u_output`) | 2,000 | 500 | 460 |
+| Top level (reset, `advance`, RE buffer wrapper) | none | 600 | 550 |
+| Total | 49,000 | 100,600 | 100,558 |
 
 The placed slack was limited by the saturation of the product pairs in
 the smoothing and inversion unit and by the slice accumulators. The
@@ -64,13 +104,9 @@ subtracted product enters the accumulator inverted with a carry in, which
 took the placed slack from -51.6 to -4.2 ps, see
 [runs/place-1.rst](runs/place-1.rst).
 
-The cell count is about twice the estimate at every slice count from 10 to
-13, so `NUM_SLICES` is set to 10, the nearest. The reasons are given in
-[runs/synth-slices.rst](runs/synth-slices.rst).
-
 RTL freeze is declared at commit 4f75c07 with the outline above, derived
 in section 8.1 of the specification from 52% utilization of the frozen
-netlist. Four RTL changes followed, each with its reason:
+netlist. Five RTL changes followed, each with its reason:
 
 - the admission limit of the ingest was one cycle too high for RBs of
   fewer than 12 REs, which loaded their factor 58 cycles after close
@@ -86,7 +122,10 @@ netlist. Four RTL changes followed, each with its reason:
   now at least 38 cycles apart, as before the bank;
 - the bank netlist placed at -116.6 ps, all of it on the decode of the
   reciprocal square root's rounding constant, which is now registered in
-  the table stage (place-4 to place-5).
+  the table stage (place-4 to place-5);
+- one `advance` register drove about 700 loads and missed a clock gate's
+  enable by 75.5 ps in signoff-2, so each unit now registers its own copy
+  from the stall condition.
 
 The bank adds about 3,350 cells and filled the frozen core to 54.8%, above
 the 52% target. The outline does not grow, so the area was recovered
@@ -98,10 +137,21 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- clock spread and setup: hold buffers driving far loads and a 162 ps
-  spread set the 246 ps miss;
-- the grid near the east RE buffer SRAMs (6.5% drop);
-- a full pass with the factor bank RTL on the frozen outline.
+- the clock tree: arrivals must hold inside each clock group once routed.
+  In signoff-3 the group means were balanced to 25.5 ps on global-route
+  parasitics, yet the worst path still had 147 ps of skew between a
+  late and an early register, and the balance rounds raise the insertion
+  delay by 20 to 25 ps a round;
+- the scan chains, stitched by location, need a hold buffer at almost
+  every hop (10,394 of 10,921 hold buffers in run cts-a). Stitching in
+  the order of the clock groups after the tree should remove most;
+- hold repair at global route stayed on one endpoint for over 1,000
+  moves in signoff-3 and must be bounded;
+- the data path from `step` to the product pairs (958 ps at global
+  route, with a 227 ps `OA222x2`);
+- a full pass of the current RTL through detailed route and `signoff
+  run`, which judges the new grid, the per-word register names, the
+  advance copies and the ECO stage.
 
 Known weaknesses:
 
