@@ -56,8 +56,25 @@ their means, sets it.
 The skew report at global route gives 771.4 ps at a register against
 493.8 ps at a clock gate's clock pin. The delay buffers also raised the
 insertion by about 60 ps, which costs 6 ps of OCV on every path. The
-balance of group means therefore does not serve, and the tree has to be
-built with arrivals that hold inside each group once routed.
+balance of group means alone therefore does not serve.
+
+The clock tree database was then routed globally once more in a
+separate session and its register arrivals read per clock group, on
+both estimates. The results are given in the following table.
+
+==========================  ===================  =====================
+Figure                      Placement estimate   Global-route estimate
+==========================  ===================  =====================
+Register arrivals (ps)      506.4 to 573.8       548.0 to 720.0
+Group means (ps)            532.3 to 564.4       550.8 to 678.2
+Groups over 40 ps inside    1 of 204             5 of 204
+Ungated flops (1,018)       34.0 ps inside       119.2 ps inside
+``u_cov`` hold_upper gate   51.2 ps inside       75.0 ps inside
+==========================  ===================  =====================
+
+Most gated groups hold within 30 ps once routed, but the 1,018 ungated
+flops form one group that spreads over 119 ps, and the balance of group
+means cannot narrow it.
 
 3  Data path
 ============
@@ -81,9 +98,9 @@ its database was not written.
 5  Next
 =======
 
-* Build the tree so that arrivals hold within each clock group after
-  routing, for example from the global-route parasitics of the clock
-  nets, instead of balancing group means.
+* Balance the ungated flops per leaf net, and build the tree so that
+  arrivals hold within each clock group after routing, instead of
+  balancing group means only.
 * Stitch the scan chains in the order of the clock groups after the
   tree, since hold buffers on the scan inputs are most of the hold
   repair (10,394 of 10,921 in run cts-a).
