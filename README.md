@@ -140,8 +140,10 @@ still to do is, in order:
 - the clock tree: arrivals must hold inside each clock group once routed.
   In signoff-3 the group means were balanced to 25.5 ps on global-route
   parasitics, yet the worst path still had 147 ps of skew between a
-  late and an early register, and the balance rounds raise the insertion
-  delay by 20 to 25 ps a round;
+  late and an early register. Most gated groups hold within 30 ps once
+  routed, but the 1,018 ungated flops spread over 119 ps as one group,
+  and the balance rounds raise the insertion delay by 20 to 25 ps a
+  round;
 - the scan chains, stitched by location, need a hold buffer at almost
   every hop (10,394 of 10,921 hold buffers in run cts-a). Stitching in
   the order of the clock groups after the tree should remove most;
