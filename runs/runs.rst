@@ -10,9 +10,10 @@ Each run that decided something is listed in the following table, with
 its record where one exists. Slack is at the SS corner with 5% OCV, 10%
 on the macros and 27 ps of setup uncertainty, with an ideal clock before
 the clock tree and the propagated clock of the flow SDC after it. Hold
-is the worse of SS and FF. The grid runs tried settings that were not
-committed on the floorplan of signoff-3, so their commit reads trial,
-and their drop figures are given in their record.
+is the worse of SS and FF. The grid and gr runs tried settings that were
+not committed, on the floorplan or the clock tree database of signoff-3,
+so their commit reads trial, and their figures are given in their
+record.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -42,4 +43,6 @@ grid-a      trial     power grid   n/a       n/a        n/a     n/a       n/a   
 grid-b      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
 grid-c      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
 signoff-3   c200d23   global rte   -119.4    -43,036    n/a     0         n/a    n/a          signoff-3.rst
+gr-mean     trial     global rte   -267.5    n/a        n/a     n/a       n/a    n/a          signoff-3.rst
+gr-leaf     trial     global rte   -245.7    n/a        n/a     n/a       n/a    n/a          signoff-3.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -76,6 +76,30 @@ Most gated groups hold within 30 ps once routed, but the 1,018 ungated
 flops form one group that spreads over 119 ps, and the balance of group
 means cannot narrow it.
 
+Two balances were then tried on this globally routed clock tree database,
+one with the groups as in the flow (gr-mean) and one with each leaf net
+of the ungated flops as a group of its own (gr-leaf). Both ran on
+global-route parasitics with the platform's layer RC. The results are
+given in the following table.
+
+==========================  ==============  ==============
+Figure                      gr-mean         gr-leaf
+==========================  ==============  ==============
+Groups                      204             340
+Rounds                      4               6
+Delay buffers               1,193           3,134
+Register arrivals (ps)      685.8 to 806.1  789.7 to 878.0
+Ungated flops (ps)          686.8 to 806.1  802.3 to 849.6
+SS setup slack (ps)         -267.5          -245.7
+==========================  ==============  ==============
+
+Balancing the leaves narrows the spread from 120 to 88 ps and gains 22
+ps of slack, but it costs 1,941 more buffers and 70 ps more insertion
+delay, because each buffer in front of a leaf also loads the net that
+feeds its neighbours, so the latest leaf moves up in every round. It was
+not kept. Delay added to early groups does not close the spread, and the
+tree itself must be built with arrivals that hold once routed.
+
 3  Data path
 ============
 
