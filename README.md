@@ -55,7 +55,9 @@ changes since signoff-2, each with its record:
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
-[runs/runs.rst](runs/runs.rst) with its commit.
+[runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
+clone of commit 32ab5ae in 25 min 39 s. The commits after it change only
+the README and the run records.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
