@@ -86,7 +86,10 @@ global_route -end_incremental -congestion_report_file $report.congestion_design.
 # tree.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 25 -max_passes 2 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+# One scan input at -0.005 ps took more than 1,000 passes in signoff-3
+# without gain, so the passes are bounded and the ECO stage takes what
+# is left on extracted parasitics.
+repair_timing -hold -hold_margin $hold_margin_ps -max_passes 200 -verbose
 
 # A hold buffer is placed between its loads and can be left driving a
 # long wire (HB4xp67 into 17 to 22 fF, 350 to 420 ps of slew, 200 to
