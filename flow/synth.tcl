@@ -40,6 +40,21 @@ hierarchy -check -top $design_name
 # u_cov.upper[3][16]) and no longer match the RTL register by register.
 # Tables without write ports stay for the ROM mapping in synth.
 yosys proc
+
+# The smoothing unit registers each operand select apart from the step
+# bit that it copies, so that the step register does not drive every
+# select (83 loads on step[12] in signoff-3). Synthesis merges equal
+# registers unless they are kept.
+set schedule_registers {step pick_* split_* conj_* product_* mean_phase mean_group swap_x negate_*}
+set schedule_selection {}
+foreach name $schedule_registers {
+    lappend schedule_selection rlm_smooth_inv*/w:$name
+    if {[llength $schedule_selection] > 1} {
+        lappend schedule_selection %u
+    }
+}
+select -set schedule {*}$schedule_selection %ci1 t:\$dff %i
+setattr -set keep 1 @schedule
 memory_collect
 memory_map t:\$mem_v2 r:WR_PORTS>0 %i
 opt_clean
