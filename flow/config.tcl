@@ -67,6 +67,9 @@ set unit_instances  {u_ingest u_cov u_smooth_inv u_engine u_eesm u_output}
 # Units with slack, mapped for area
 set relaxed_units   {u_ingest u_cov u_output}
 
+# Units mapped with one restructuring round of the speed script
+set one_round_units {u_smooth_inv}
+
 # DFFHQx4 has Q where every scan flop has QN only, so it is barred
 # to keep every register swappable for SDFH.
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}

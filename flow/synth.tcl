@@ -101,8 +101,7 @@ puts $channel "set_load $abc_load_ff"
 close $channel
 
 # Units with slack are mapped in one pass. The five restructuring
-# rounds of the speed script cost them area for depth they do not need,
-# and the other units keep that script.
+# rounds of the speed script cost them area for depth they do not need.
 set script_file $flow_dir/abc_area.script
 set channel [open $script_file w]
 puts $channel "&get -n"
@@ -122,6 +121,37 @@ foreach unit $relaxed_units {
     lappend relaxed_modules *.$unit
 }
 abc -constr $constraint_file {*}$liberty_args {*}$dont_use_args -script $script_file {*}$relaxed_modules
+
+# The smoothing unit stops after the first restructuring round. Each
+# later round starts again from the area-recovered map of the round
+# before, and the delay of the &nf map grew from 17 units after the
+# first round to 22 after the fifth. The pair's final adders came out
+# of the last round as carry chains 28 cells deep, which set the placed
+# WNS.
+set script_file $flow_dir/abc_one_round.script
+set channel [open $script_file w]
+puts $channel "&get -n"
+puts $channel "&st"
+puts $channel "&dch"
+puts $channel "&nf"
+puts $channel "&st"
+puts $channel "&syn2"
+puts $channel "&if -g -K 6"
+puts $channel "&synch2"
+puts $channel "&nf"
+puts $channel "&put"
+puts $channel "buffer -c"
+puts $channel "topo"
+puts $channel "stime -c"
+puts $channel "upsize -c"
+puts $channel "dnsize -c"
+close $channel
+
+set one_round_modules {}
+foreach unit $one_round_units {
+    lappend one_round_modules *.$unit
+}
+abc -constr $constraint_file {*}$liberty_args {*}$dont_use_args -script $script_file {*}$one_round_modules
 abc -constr $constraint_file {*}$liberty_args {*}$dont_use_args \
     -script $::env(FLOW_HOME)/scripts/abc_speed.script
 splitnets
