@@ -45,4 +45,8 @@ grid-c      trial     power grid   n/a       n/a        n/a     n/a       n/a   
 signoff-3   c200d23   global rte   -119.4    -43,036    n/a     0         n/a    n/a          signoff-3.rst
 gr-mean     trial     global rte   -267.5    n/a        n/a     n/a       n/a    n/a          signoff-3.rst
 gr-leaf     trial     global rte   -245.7    n/a        n/a     n/a       n/a    n/a          signoff-3.rst
+place-s0    00ff75b   placement    -0.8      -1.2       +12.1   n/a       n/a    96,314       select-registers.rst
+place-s1    e84c35a   placement    -21.1     -409.1     n/a     n/a       n/a    98,482       select-registers.rst
+place-s2    f0813a0   placement    -1.6      -2.2       +12.4   n/a       n/a    95,937       select-registers.rst
+place-s2b   f0813a0   placement    -2.1      -4.2       +12.1   n/a       n/a    95,685       select-registers.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
