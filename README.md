@@ -68,10 +68,10 @@ the README and the run records.
 | Inverse factor latency | at most 57 cycles after the closing RE | 57 at most at the factor bank, over 2,051 writes in 12 runs | `make latency` | met at the bank, no margin |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI at 32ab5ae) | met |
 | Coverage | 90% of lines and branches | 100% of 1,130 lines, 100% of 275 branches | `signoff --only coverage` (CI at 32ab5ae) | met |
-| Cells | about 50,000 (estimate) | 96,394 synthesized (100,558 before area mapping) at `NUM_SLICES` = 10 | synth-a1b, signoff-3 | missed, plan corrected in section 2.2 of the specification |
-| Starting utilization | 52% | 52.5% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-a1b | met within the 2.5 points of `check_floorplan.tcl` |
+| Cells | about 50,000 (estimate) | 96,357 synthesized (100,558 before area mapping) at `NUM_SLICES` = 10 | place-s2, signoff-3 | missed, plan corrected in section 2.2 of the specification |
+| Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
-| Placed setup slack at SS | within 45 ps of the period | +0.8 ps (-2.4 ps before area mapping) | place-a1b, place-a0 | met |
+| Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
 | Clock skew | 80 ps or less | 162.2 ps register spread on the routed block; 71.6 ps at the clock tree stage | signoff-2, cts-a | missed |
 | Setup at SS, functional mode | met | -246.0 ps routed; -119.4 ps at global route after repair | signoff-2, signoff-3 | missed |
 | Hold at SS and FF | met | +8.9 ps SS, -4.0 ps FF on two scan inputs | signoff-2 | missed |
