@@ -40,6 +40,21 @@ hierarchy -check -top $design_name
 # u_cov.upper[3][16]) and no longer match the RTL register by register.
 # Tables without write ports stay for the ROM mapping in synth.
 yosys proc
+
+# The smoothing unit registers each operand select apart from the step
+# bit that it copies, so that the step register does not drive every
+# select (83 loads on step[12] in signoff-3). Synthesis merges equal
+# registers unless they are kept.
+set schedule_registers {step pick_* split_* conj_* product_* mean_phase mean_group swap_x negate_*}
+set schedule_selection {}
+foreach name $schedule_registers {
+    lappend schedule_selection rlm_smooth_inv*/w:$name
+    if {[llength $schedule_selection] > 1} {
+        lappend schedule_selection %u
+    }
+}
+select -set schedule {*}$schedule_selection %ci1 t:\$dff %i
+setattr -set keep 1 @schedule
 memory_collect
 memory_map t:\$mem_v2 r:WR_PORTS>0 %i
 opt_clean
@@ -86,8 +101,7 @@ puts $channel "set_load $abc_load_ff"
 close $channel
 
 # Units with slack are mapped in one pass. The five restructuring
-# rounds of the speed script cost them area for depth they do not need,
-# and the other units keep that script.
+# rounds of the speed script cost them area for depth they do not need.
 set script_file $flow_dir/abc_area.script
 set channel [open $script_file w]
 puts $channel "&get -n"
@@ -107,6 +121,37 @@ foreach unit $relaxed_units {
     lappend relaxed_modules *.$unit
 }
 abc -constr $constraint_file {*}$liberty_args {*}$dont_use_args -script $script_file {*}$relaxed_modules
+
+# The smoothing unit stops after the first restructuring round. Each
+# later round starts again from the area-recovered map of the round
+# before, and the delay of the &nf map grew from 17 units after the
+# first round to 22 after the fifth. The pair's final adders came out
+# of the last round as carry chains 28 cells deep, which set the placed
+# WNS.
+set script_file $flow_dir/abc_one_round.script
+set channel [open $script_file w]
+puts $channel "&get -n"
+puts $channel "&st"
+puts $channel "&dch"
+puts $channel "&nf"
+puts $channel "&st"
+puts $channel "&syn2"
+puts $channel "&if -g -K 6"
+puts $channel "&synch2"
+puts $channel "&nf"
+puts $channel "&put"
+puts $channel "buffer -c"
+puts $channel "topo"
+puts $channel "stime -c"
+puts $channel "upsize -c"
+puts $channel "dnsize -c"
+close $channel
+
+set one_round_modules {}
+foreach unit $one_round_units {
+    lappend one_round_modules *.$unit
+}
+abc -constr $constraint_file {*}$liberty_args {*}$dont_use_args -script $script_file {*}$one_round_modules
 abc -constr $constraint_file {*}$liberty_args {*}$dont_use_args \
     -script $::env(FLOW_HOME)/scripts/abc_speed.script
 splitnets
