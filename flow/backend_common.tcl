@@ -6,6 +6,7 @@ set hold_margin_ps     10
 set hold_buffers       [list HB1xp67_ASAP7_75t_$vt_suffix HB2xp67_ASAP7_75t_$vt_suffix \
                              HB3xp67_ASAP7_75t_$vt_suffix HB4xp67_ASAP7_75t_$vt_suffix]
 set backend_corners    {ss SS ff FF}
+set clock_vt_suffix    SL
 
 # ------------------------------------------------------------------
 # Libraries

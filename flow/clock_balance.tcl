@@ -107,8 +107,8 @@ proc clock_groups {} {
 # and measures what it adds. The rounds stop once the spread of the
 # group means stops shrinking.
 proc balance_clock_groups {estimate prefix {rounds 6}} {
-    global vt_suffix
-    set delay_buffer BUFx4_ASAP7_75t_$vt_suffix
+    global clock_vt_suffix
+    set delay_buffer BUFx4_ASAP7_75t_$clock_vt_suffix
     set delay_step 20.0
     set inserted 0
     set last_spread ""

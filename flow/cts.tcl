@@ -41,9 +41,9 @@ puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 # Tree
 # ------------------------------------------------------------------
 
-set clock_buffers [list BUFx4_ASAP7_75t_$vt_suffix BUFx8_ASAP7_75t_$vt_suffix BUFx12_ASAP7_75t_$vt_suffix]
+set clock_buffers [list BUFx4_ASAP7_75t_$clock_vt_suffix BUFx8_ASAP7_75t_$clock_vt_suffix BUFx12_ASAP7_75t_$clock_vt_suffix]
 clock_tree_synthesis \
-    -root_buf            BUFx12_ASAP7_75t_$vt_suffix \
+    -root_buf            BUFx12_ASAP7_75t_$clock_vt_suffix \
     -buf_list            $clock_buffers \
     -sink_clustering_enable \
     -balance_levels \
@@ -104,8 +104,8 @@ foreach entry $sram_clocks {
     lassign $entry iterm source
     dict lappend sram_pins [[$iterm getInst] getName] $iterm $source
 }
-set tap_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_suffix]
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_suffix]
+set tap_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt_suffix]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt_suffix]
 set offset [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
 set buffers [dict create]
 dict for {name pins} $sram_pins {
@@ -180,6 +180,95 @@ dict for {name entry} $buffers {
     puts [format "cts: %s clocked from %s, %+.1f ps from the mean flop arrival" $name \
         [[[$buffer findITerm A] getNet] getName] [expr {[get_property $clock_pin arrival_max_rise] - $target}]]
 }
+
+# ------------------------------------------------------------------
+# Leaf nets across the SRAMs
+# ------------------------------------------------------------------
+
+# The global router treats a net into register clock pins as a signal,
+# so it keeps to M2 and M3 instead of the clock layers. A leaf cluster
+# with flops on both sides of an SRAM was routed round the macro's end,
+# at three to four times its length and 25 to 40 ps late. The flops on
+# the far side get a buffer of their own, fed from the leaf's input net,
+# which is routed over the macro on the clock layers.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+
+proc straddled_macro {net} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        set west 0
+        set east 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {$y < [$box yMin] || $y > [$box yMax]} continue
+            if {$x < [$box xMin]} { set west 1 }
+            if {$x > [$box xMax]} { set east 1 }
+        }
+        if {$west && $east} {
+            return $box
+        }
+    }
+    return ""
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaf_nets $net
+            break
+        }
+    }
+}
+
+set split_count 0
+while {[llength $leaf_nets]} {
+    set net [lindex $leaf_nets 0]
+    set leaf_nets [lrange $leaf_nets 1 end]
+    set box [straddled_macro $net]
+    if {$box eq ""} continue
+    set driver [net_driver $net]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_west [expr {$driver_x < $middle}]
+    set far_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {($x < $middle) != $driver_west} {
+            lappend far_pins $iterm
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    set leaf [$driver getInst]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_split_$split_count"]
+    set split_net [odb::dbNet_create $block "clknet_split_$split_count"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $far_pins {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $far_pins])}] [expr {round($sum_y / [llength $far_pins])}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+    lappend leaf_nets $net $split_net
+}
+detailed_placement
+puts "cts: $split_count leaf nets split at an SRAM"
 
 # ------------------------------------------------------------------
 # Balance of the gated branches
