@@ -52,7 +52,7 @@ if {$violations} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 0 -max_passes 2 -skip_last_gasp -verbose
-    repair_timing -hold -hold_margin $hold_margin_ps -verbose
+    repair_timing -hold -hold_margin $hold_margin_ps -max_passes 200 -verbose
 
     # Hold buffers can land on long wires, so slew is repaired once more.
     repair_design
