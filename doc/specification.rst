@@ -520,10 +520,12 @@ There is one clock, ``clk``, and no asynchronous domain. The functional
 mode runs at 889 ps and scan shift at 10 ns on the same port. All
 registers use the rising edge. Clock gating is done only by the ``ICGx1``
 cells behind ``rlm_clock_gate`` (section 7). The clock tree must keep skew
-at 80 ps or less, and its flops and buffers are LVT.
+at 80 ps or less. Its flops are LVT and its buffers SLVT, which cut the
+insertion delay by about 60 ps against LVT buffers, and with it the
+OCV on every path.
 
 The tree is described in the following table, as built by the clock tree
-stage of run cts-a (placement parasitics, before routing).
+stage of run signoff-4 (placement parasitics, before routing).
 
 ==================================  ==========================================
 Item                                Value
@@ -531,23 +533,26 @@ Item                                Value
 Root                                One BUFx12 at ``clk``, two trees below it
 Clock gates                         203 ``ICGx1``, 12 to 448 registers each
                                     (median 32, 16,141 registers)
-Ungated flops                       1,012
-Clock buffers                       3,609 LVT (1,230 BUFx12, 1,573 BUFx8,
-                                    806 BUFx4), 868 of them delay buffers
+Ungated flops                       1,072
+Clock buffers                       3,590 SLVT (1,290 BUFx12, 1,505 BUFx8,
+                                    793 BUFx4, 2 BUFx6f), 787 of them delay
+                                    buffers
 Levels, port to flop                13 to 17 buffers, plus the gate
-Insertion delay at the flops        533 ps SS, 394 ps TT, 315 ps FF (mean)
-Register spread                     71.6 ps SS, 53.7 ps TT, 43.9 ps FF
-SRAM clock latency                  27 to 40 ps before the flop mean at SS
+Insertion delay at the registers    482 ps SS, 367 ps TT, 304 ps FF (mean)
+Register spread                     56.2 ps SS, 47.8 ps TT, 42.8 ps FF
+SRAM clock latency                  3 to 12 ps after the flop mean at SS
 ==================================  ==========================================
 
 Each SRAM has a BUFx12 of its own beside its clock pins, fed through a
 BUFx4 tap from the register tree, so that its long wire stays off the tree
-nets. The tree builder balances the gated branches only coarsely, so
-delay buffers are put in front of early clock groups, first on placement
-parasitics after the tree and again on global-route parasitics. The
-second round is needed because clock nets detour around the SRAM rows,
-and in signoff-2 the spread on extracted parasitics was 162 ps where the
-placement estimate gave 80.
+nets. The global router routes a net that drives register clock pins as
+a signal from M2, so a leaf cluster with flops on both sides of an SRAM
+would run round the macro's end. Each such leaf (10 in signoff-4) gets a
+second buffer for its far flops, fed from the leaf's input net, which is
+routed over the macro on the clock layers (M4 to M7). The tree builder
+balances the gated branches only coarsely, so delay buffers are put in
+front of early clock groups, first on placement parasitics after the tree
+and again on global-route parasitics.
 
 =========
 6  Reset
@@ -865,8 +870,8 @@ Output delay, ``func``                 400 ps max, 0 ps min
 Port delays, ``shift``                 3 ns max, 0 ps min
 Port driver and load                   ``BUFx2_ASAP7_75t_R``, 10 fF
 Clock skew                             80 ps or less
-Vt mix                                 LVT for flops and the tree, SLVT at most
-                                       32% of cells
+Vt mix                                 LVT flops, SLVT clock buffers, SLVT at
+                                       most 32% of cells
 Placed slack before routing            within 45 ps at SS, with scan, gates,
                                        OCV and uncertainty
 =====================================  ==========================================
