@@ -98,7 +98,10 @@ GR means, before balance   558.9 to 662.6    480.2 to 549.3
 GR WNS after balance, SS   -198.9            -162.3
 =========================  ================  ================
 
-Global route of cts-c was stopped after the balance, since the same
+The global-route rows of cts-0 come from run gr-0, which went on
+through repair (commit 982dafa, hold repair bounded) and ended at
+-91.1 ps (TNS -26.3 ns) and -3.4 ps of hold at FF, with 2,016 hold
+buffers. Global route of cts-c was stopped after the balance, since the same
 flow then ran on the new netlist (signoff-4). Its worst paths still
 start at the merged ``step`` registers of the old netlist, with 56 to
 95 ps of skew.

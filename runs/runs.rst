@@ -49,4 +49,12 @@ place-s0    00ff75b   placement    -0.8      -1.2       +12.1   n/a       n/a   
 place-s1    e84c35a   placement    -21.1     -409.1     n/a     n/a       n/a    98,482       select-registers.rst
 place-s2    f0813a0   placement    -1.6      -2.2       +12.4   n/a       n/a    95,937       select-registers.rst
 place-s2b   f0813a0   placement    -2.1      -4.2       +12.1   n/a       n/a    95,685       select-registers.rst
+tree-a      trial     CTS, probe   -121.1    n/a        n/a     0         n/a    n/a          clock-leaves.rst
+tree-b      trial     CTS          -123.3    n/a        n/a     n/a       n/a    n/a          clock-leaves.rst
+tree-c      trial     CTS, probe   -95.6     n/a        n/a     0         n/a    n/a          clock-leaves.rst
+cts-0       00ff75b   CTS          -71.1     -19,916    +1.8    n/a       n/a    n/a          clock-leaves.rst
+gr-0        982dafa   global rte   -91.1     -26,345    -3.4    0         n/a    n/a          clock-leaves.rst
+cts-c       d1813d1   CTS          -58.3     -12,384    -1.0    n/a       n/a    n/a          clock-leaves.rst
+gr-c        d1813d1   global rte   -162.3    -68,557    n/a     0         n/a    n/a          clock-leaves.rst
+signoff-4   014781f   global rte   -83.3     -14,477    +5.9    0         n/a    n/a          signoff-4.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -1,0 +1,79 @@
+.. ------------------------------------------------------------------
+.. signoff-4.rst  Fourth pass, current RTL to global route
+.. ------------------------------------------------------------------
+
+##########################################
+Run signoff-4: current RTL to global route
+##########################################
+
+The fourth pass ran ``make`` stage by stage in the main checkout, with
+the build under ``/var/cache``, on the RTL of signoff-3. Synthesis and
+placement ran at commit 4f49e9c with 4 threads (select registers kept
+apart, the smoothing unit mapped with one restructuring round), the
+clock tree at 014781f with 6 threads (SLVT buffers, leaf nets split at
+the SRAMs), and global route at the same commit with 12 threads (hold
+repair bounded to 200 passes). Detailed routing was not started,
+because setup at global route was still -83.3 ps.
+
+1  Stages
+=========
+
+The figures of each stage are given in the following table (SS setup,
+FF hold, flow SDC).
+
+=======================  ==========  ============  ==========  ========================================
+Stage                    Setup (ps)  TNS (ns)      Hold (ps)   Notes
+=======================  ==========  ============  ==========  ========================================
+Synthesis                n/a         n/a           n/a         96,357 cells
+Floorplan                n/a         n/a           n/a         52.6% with taps
+Placement                +4.8        0.0           n/a         end of setup repair, before legalizing
+Clock tree, before       -93.2       -24.2         -68.1       787 delay buffers, 10 leaf nets split
+Clock tree               -59.4       -14.3         +4.0        384 hold buffers, spread 56.2 ps at SS
+Global route, before     -254.4      -98.2         -66.8       0 overflow, M2 52.0%, M3 43.8%
+Clock balance at GR      -219.5      -96.2         -44.3       692 delay buffers in 4 rounds
+After repair at GR       -83.3       -14.5         +5.9        2,147 hold buffers, 1,300 Vt swaps
+=======================  ==========  ============  ==========  ========================================
+
+Against signoff-3 the clock tree stage needs 384 hold buffers instead
+of 4,356, and global route ends at -83.3 ps (TNS -14.5 ns) instead of
+-119.4 ps (-43.0 ns), with hold met at both corners. Hold repair at
+global route ended by itself after 2,147 buffers. The same flow on the
+netlist of 00ff75b ended global route at -91.1 ps (TNS -26.3 ns), with
+the old tree and the hold bound.
+
+2  Worst path
+=============
+
+Before repair the worst path starts at a stored history register whose
+output runs to the product pairs at 33.8 fF (226 ps at 431 ps of slew),
+which ``repair_design`` buffers. After repair the worst paths run from
+the pair results to the pivot registers of the same unit.
+
+::
+
+    581.66  clock network delay (propagated)   u_smooth_inv.g_pair[0].u_pair.joined_sum[30] (launch)
+    510.57  clock network delay (propagated)   u_smooth_inv.pivot[17] (capture)
+    -83.31  slack (VIOLATED)
+
+The register arrivals on global-route parasitics, read again from the
+stage's database, run from 527.8 to 618.9 ps, and half of the 2,232
+leaf nets have their mean within 562.6 to 577.0 ps. The two registers
+above differ by about 16 ps at nominal delay. The rest of the 71 ps is
+the 5% OCV of each side on about 550 ps of clock path that the two
+share only near the root, so the depth of the tree (13 to 17 buffers
+and the gate, with the balance buffers) now costs more than its spread.
+
+3  Next
+=======
+
+* A shallower tree: fewer levels from the port to the gates, and less
+  delay added by the balance, since every picosecond of insertion below
+  the common point costs a tenth of it in OCV.
+* Detailed route, extraction, the ECO stage and ``signoff run`` on the
+  current RTL.
+
+4  Not checked
+==============
+
+Detailed route, extraction, the ECO stage, sign-off and the project's own
+checks on a routed database were not run on this pass.
