@@ -24,11 +24,14 @@ SIGNOFF FAIL on setup, hold, slew, clocks, IR drop and the RTL
 comparison, see [runs/signoff-2.rst](runs/signoff-2.rst). Its misses are
 listed in `signoff/pending` and every verdict in `runs/signoff.csv`.
 
-Since then the causes found in signoff-2 were worked on, and the third
+Since then the causes found in signoff-2 were worked on. The third
 pass, run signoff-3, took the current RTL to global route
-([runs/signoff-3.rst](runs/signoff-3.rst)). It was not routed in detail,
-because setup at global route was still -119.4 ps after repair. The
-changes since signoff-2, each with its record:
+([runs/signoff-3.rst](runs/signoff-3.rst)) and ended there at -119.4 ps
+after repair. The fourth pass, run signoff-4 (commit 014781f), reached
+global route at -83.3 ps (TNS -14.5 ns) with hold met at both corners
+([runs/signoff-4.rst](runs/signoff-4.rst)). Neither was routed in
+detail, because setup at global route was not nearly met. The changes
+since signoff-2, each with its record:
 
 - the RE buffer SRAMs drew their current through one M5 strap each. The
   grid now has dense M5 to M7 straps over every SRAM and M8/M9 straps of
@@ -44,6 +47,16 @@ changes since signoff-2, each with its record:
 - the units with slack are mapped for area, which brings the starting
   utilization from 54.8% to 52.5% with no loss of placed slack
   ([runs/area-recovery.rst](runs/area-recovery.rst));
+- the operand selects of the smoothing unit keep their own registers
+  instead of being merged into `step` (83 loads), and that unit is mapped
+  with one restructuring round of the speed script
+  ([runs/select-registers.rst](runs/select-registers.rst));
+- the clock tree uses SLVT buffers, and a leaf net with flops on both
+  sides of an SRAM is split, since the global router routes leaf nets as
+  signals on M2 and M3 round the macro. The register spread at the tree
+  stage fell from 71.6 to 56.2 ps and the hold buffers there from 4,356
+  to 384 ([runs/clock-leaves.rst](runs/clock-leaves.rst));
+- hold repair at global route and in the ECO is bounded to 200 passes;
 - the scan shift simulation passes through all 8 chains of signoff-2's
   netlist, and fails on a chain with one gate's enable held low
   ([runs/scan-shift.rst](runs/scan-shift.rst));
@@ -56,7 +69,7 @@ changes since signoff-2, each with its record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit 32ab5ae in 25 min 39 s. The commits after it change only
+clone of commit 1f75a25 in 12 min 58 s. The commits after it change only
 the README and the run records.
 
 | Target | Specification | Measured | Run | State |
@@ -72,9 +85,9 @@ the README and the run records.
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 162.2 ps register spread on the routed block; 71.6 ps at the clock tree stage | signoff-2, cts-a | missed |
-| Setup at SS, functional mode | met | -246.0 ps routed; -119.4 ps at global route after repair | signoff-2, signoff-3 | missed |
-| Hold at SS and FF | met | +8.9 ps SS, -4.0 ps FF on two scan inputs | signoff-2 | missed |
+| Clock skew | 80 ps or less | 162.2 ps register spread on the routed block; 56.2 ps at the clock tree stage, 91.1 ps on global-route parasitics | signoff-2, signoff-4 | missed |
+| Setup at SS, functional mode | met | -246.0 ps routed; -83.3 ps at global route after repair | signoff-2, signoff-4 | missed |
+| Hold at SS and FF | met | +8.9 ps SS, -4.0 ps FF on two scan inputs routed; +11.6 ps SS, +5.9 ps FF at global route | signoff-2, signoff-4 | missed routed |
 | Detailed route | no violation | 0 violations, 0 antenna nets | signoff-2 | met on the old RTL |
 | DRC and LVS | clean | pass | signoff-2 | met on the old RTL |
 | Static IR drop per rail | 3% or less | 6.50% VDD, 4.55% VSS; 1.77% with the SRAMs alone on the new grid | signoff-2, grid-b | missed, new grid not yet judged |
@@ -139,20 +152,15 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- the clock tree: arrivals must hold inside each clock group once routed.
-  In signoff-3 the group means were balanced to 25.5 ps on global-route
-  parasitics, yet the worst path still had 147 ps of skew between a
-  late and an early register. Most gated groups hold within 30 ps once
-  routed, but the 1,018 ungated flops spread over 119 ps as one group,
-  and the balance rounds raise the insertion delay by 20 to 25 ps a
-  round;
-- the scan chains, stitched by location, need a hold buffer at almost
-  every hop (10,394 of 10,921 hold buffers in run cts-a). Stitching in
-  the order of the clock groups after the tree should remove most;
-- hold repair at global route stayed on one endpoint for over 1,000
-  moves in signoff-3 and must be bounded;
-- the data path from `step` to the product pairs (958 ps at global
-  route, with a 227 ps `OA222x2`);
+- the depth of the clock tree. At global route of signoff-4 the two
+  registers of the worst path differ by about 16 ps at nominal delay,
+  but 5% OCV on each side of about 550 ps of clock path, shared only
+  near the root, adds about 55 ps. The tree has 13 to 17 buffers from
+  the port to a flop, and every clock gate's branch has at least two
+  levels even for 12 registers;
+- the scan chains, stitched by location, still take most hold buffers
+  (2,147 at global route in signoff-4). Stitching in the order of the
+  clock groups after the tree may remove some;
 - a full pass of the current RTL through detailed route and `signoff
   run`, which judges the new grid, the per-word register names, the
   advance copies and the ECO stage.
