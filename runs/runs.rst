@@ -57,4 +57,8 @@ gr-0        982dafa   global rte   -91.1     -26,345    -3.4    0         n/a   
 cts-c       d1813d1   CTS          -58.3     -12,384    -1.0    n/a       n/a    n/a          clock-leaves.rst
 gr-c        d1813d1   global rte   -162.3    -68,557    n/a     0         n/a    n/a          clock-leaves.rst
 signoff-4   014781f   global rte   -83.3     -14,477    +5.9    0         n/a    n/a          signoff-4.rst
+tree-d      trial     CTS          -83.9     -19,139    n/a     n/a       n/a    n/a          signoff-4.rst
+tree-e      trial     CTS          -94.9     -25,314    n/a     n/a       n/a    n/a          signoff-4.rst
+tree-f      trial     CTS          -86.5     -15,861    n/a     n/a       n/a    n/a          signoff-4.rst
+tree-g      trial     CTS          -90.6     -13,422    n/a     n/a       n/a    n/a          signoff-4.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

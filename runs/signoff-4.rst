@@ -63,7 +63,33 @@ the 5% OCV of each side on about 550 ps of clock path that the two
 share only near the root, so the depth of the tree (13 to 17 buffers
 and the gate, with the balance buffers) now costs more than its spread.
 
-3  Next
+3  Tree settings tried for depth
+===============================
+
+Four settings of the tree builder were tried on signoff-4's stitched
+database, each built with the SRAM hookup, the leaf split and the
+balance of ``flow/cts.tcl`` but without repair, at SS alone (runs tree-d
+to tree-g, trial scripts). The builder puts at least two buffers behind
+every clock gate, even for 12 registers, and stops clustering at 15
+sinks. The results are given in the following table, with the
+builder's flop arrivals, the delay buffers of the balance and the SS
+slack before repair.
+
+=====================================  ==============  ===========  =============  ==============
+Settings                               Builder (ps)    Balance      WNS (ps)       TNS (ns)
+=====================================  ==============  ===========  =============  ==============
+As committed (signoff-4)               342.0 to 440.5  787          -93.2          -24.2
+Buffers every 100 um (tree-d)          326.8 to 431.1  891          -83.9          -19.1
+Buffers every 50 um (tree-e)           342.0 to 440.5  972          -94.9          -25.3
+Clusters of 30 within 60 um (tree-f)   356.0 to 440.6  777          -86.5          -15.9
+Both of d and f (tree-g)               331.8 to 430.9  750          -90.6          -13.4
+=====================================  ==============  ===========  =============  ==============
+
+None moves the mean insertion by more than 9 ps, so none was taken into
+the flow. The depth must come from the tree's structure (the levels
+behind the gates and the balance buffers), not from these settings.
+
+4  Next
 =======
 
 * A shallower tree: fewer levels from the port to the gates, and less
@@ -72,7 +98,7 @@ and the gate, with the balance buffers) now costs more than its spread.
 * Detailed route, extraction, the ECO stage and ``signoff run`` on the
   current RTL.
 
-4  Not checked
+5  Not checked
 ==============
 
 Detailed route, extraction, the ECO stage, sign-off and the project's own
