@@ -89,16 +89,41 @@ None moves the mean insertion by more than 9 ps, so none was taken into
 the flow. The depth must come from the tree's structure (the levels
 behind the gates and the balance buffers), not from these settings.
 
-4  Next
-=======
+4  Skew in favour of the capture
+===============================
 
+The failing endpoints at global route were grouped by the leaf net of
+the capturing register, to see whether delaying a leaf's clock could
+close them. They are 575 endpoints on 153 leaf nets. On most of the
+worst leaves the same registers also launch failing paths (launch slack
+-2.8 to -56.4 ps on ``g_gate[5]`` and the ``stage_clk`` leaves of pair 1),
+so a later clock moves the miss one stage on. Where the launch side has
+slack (the term pipeline of the EESM, 82 to 508 ps), the hold slack at
+FF of the same registers is 10 to 35 ps, which allows about 20 ps of
+delay against misses of 52 to 77 ps. Skew alone therefore does not
+close the stage, and no such delay was added.
+
+::
+
+    leaf {clknet_1_1__leaf_u_smooth_inv.g_gate[5].u_gate.gated_clk} 10 -83.3 -13.4 20.8
+    leaf {clknet_leaf_13_u_smooth_inv.g_pair[1].u_pair.stage_clk} 9 -68.9 -56.4 13.5
+    leaf clknet_leaf_19_u_eesm.u_term.pipe_clk 10 -76.6 111.9 16.5
+
+(leaf net, registers, worst setup slack at its D pins, worst slack
+launched from its registers, worst hold slack at FF, all in ps)
+
+5  Next
+======
+
+* The data paths of pair 1's product stage and of the EESM's term
+  pipeline, which miss on both sides of their registers at global route.
 * A shallower tree: fewer levels from the port to the gates, and less
   delay added by the balance, since every picosecond of insertion below
   the common point costs a tenth of it in OCV.
 * Detailed route, extraction, the ECO stage and ``signoff run`` on the
   current RTL.
 
-5  Not checked
+6  Not checked
 ==============
 
 Detailed route, extraction, the ECO stage, sign-off and the project's own
