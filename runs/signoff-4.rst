@@ -117,6 +117,11 @@ launched from its registers, worst hold slack at FF, all in ps)
 
 * The data paths of pair 1's product stage and of the EESM's term
   pipeline, which miss on both sides of their registers at global route.
+  The worst path into the term pipeline starts in the SINR engine
+  (``u_engine.sinr_tag[10]``), whose buffer drives 58 loads at 47.9 fF
+  (111 ps of slew) across the unit boundary into the product of the
+  term, with 846 ps of data path and 86 ps between the two clock
+  arrivals once OCV is applied (-76.6 ps).
 * A shallower tree: fewer levels from the port to the gates, and less
   delay added by the balance, since every picosecond of insertion below
   the common point costs a tenth of it in OCV.
