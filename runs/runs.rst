@@ -61,4 +61,5 @@ tree-d      trial     CTS          -83.9     -19,139    n/a     n/a       n/a   
 tree-e      trial     CTS          -94.9     -25,314    n/a     n/a       n/a    n/a          signoff-4.rst
 tree-f      trial     CTS          -86.5     -15,861    n/a     n/a       n/a    n/a          signoff-4.rst
 tree-g      trial     CTS          -90.6     -13,422    n/a     n/a       n/a    n/a          signoff-4.rst
+gr-crit     trial     global rte   -219.5    -96,188    n/a     0         n/a    n/a          signoff-4.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

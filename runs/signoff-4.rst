@@ -112,6 +112,12 @@ close the stage, and no such delay was added.
 (leaf net, registers, worst setup slack at its D pins, worst slack
 launched from its registers, worst hold slack at FF, all in ps)
 
+A second global route of the same clock tree database with
+``-critical_nets_percentage 10`` (run gr-crit, trial) gave exactly the
+same slack before repair (-254.4 ps, TNS -98.2 ns) and after the
+balance (-219.5 ps), so the option changed no route here. It was
+stopped there and not taken.
+
 5  Next
 ======
 
