@@ -69,7 +69,7 @@ since signoff-2, each with its record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit 1f75a25 in 12 min 58 s. The commits after it change only
+clone of commit ea62467 in 9 min 37 s. The commits after it change only
 the README and the run records.
 
 | Target | Specification | Measured | Run | State |
