@@ -88,7 +88,23 @@ if {$violations} {
         }
     }
     global_route -end_incremental -congestion_report_file $report.congestion.rpt
-    puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets routed again"
+    puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new guides"
+
+    # With the other wires kept, detailed routing stopped in signoff-5 in
+    # its second optimization pass with DRT-1231 (a pin without access
+    # point) on a scan flop's enable, a net that the round had not
+    # touched. Every signal and clock wire is therefore taken out, and
+    # the block is routed again from its global-route guides.
+    set unwired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    puts "eco: $unwired nets routed again from their guides"
 
     set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
     detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
