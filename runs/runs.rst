@@ -62,4 +62,5 @@ tree-e      trial     CTS          -94.9     -25,314    n/a     n/a       n/a   
 tree-f      trial     CTS          -86.5     -15,861    n/a     n/a       n/a    n/a          signoff-4.rst
 tree-g      trial     CTS          -90.6     -13,422    n/a     n/a       n/a    n/a          signoff-4.rst
 gr-crit     trial     global rte   -219.5    -96,188    n/a     0         n/a    n/a          signoff-4.rst
+signoff-5   73b56fb   sign-off     -79.0     -9,608     +4.0    0         0      113,529      signoff-5.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

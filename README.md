@@ -10,7 +10,7 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-2 coloured
+The picture shows the routed block of run signoff-5 coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
 covariance (orange) in the south-west, EESM (yellow) and output (purple)
@@ -18,20 +18,37 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off. The last full pass to a routed GDS, run
-signoff-2 (commit 72bb9d3, the RTL before the factor bank), ended in
-SIGNOFF FAIL on setup, hold, slew, clocks, IR drop and the RTL
-comparison, see [runs/signoff-2.rst](runs/signoff-2.rst). Its misses are
-listed in `signoff/pending` and every verdict in `runs/signoff.csv`.
+The block is not signed off. The last full pass, run signoff-5, took the
+current RTL through detailed route, the ECO and `signoff run`
+([runs/signoff-5.rst](runs/signoff-5.rst)). It ended in SIGNOFF FAIL
+with 23 checks passed and five classes open, each listed with its figure
+in `signoff/pending`:
 
-Since then the causes found in signoff-2 were worked on. The third
-pass, run signoff-3, took the current RTL to global route
-([runs/signoff-3.rst](runs/signoff-3.rst)) and ended there at -119.4 ps
-after repair. The fourth pass, run signoff-4 (commit 014781f), reached
-global route at -83.3 ps (TNS -14.5 ns) with hold met at both corners
-([runs/signoff-4.rst](runs/signoff-4.rst)). Neither was routed in
-detail, because setup at global route was not nearly met. The changes
-since signoff-2, each with its record:
+- setup at SS: -79.0 ps on 526 of 35,232 endpoints (TNS -9.6 ns), on the
+  product stages of the smoothing and inversion unit; hold is met at
+  both corners;
+- electrical: slew over 320 ps at SS on 14 pins;
+- clocks: clock-pin slew over 60 ps at TT on 85 pins (port skew passes);
+- IR drop: 3.18% on VSS against 3% at the east RE buffer SRAM (VDD
+  passes);
+- RTL comparison: 48 registers through 37 RTL registers that synthesis
+  merged with equal ones.
+
+The sixth failure, `record`, was a pending row left from signoff-2 and
+is removed. Routing, DRC, LVS, gate-level simulation, equivalence, the
+grid and power now pass on the current RTL. Of the project's own checks
+the utilization (59.3% final), SLVT share (17.2%), scan shift simulation
+(8 chains, 17,213 flops) and the advance and broadcast report pass, and
+the register clock spread fails at 104.4 ps against 80 ps. The verdicts
+are in `runs/signoff.csv`.
+
+The passes before it: signoff-2 (commit 72bb9d3, the RTL before the
+factor bank) routed the block and failed at -246.0 ps
+([runs/signoff-2.rst](runs/signoff-2.rst)); signoff-3 and signoff-4
+took the current RTL to global route ([runs/signoff-3.rst](runs/signoff-3.rst),
+[runs/signoff-4.rst](runs/signoff-4.rst)), and signoff-5 continued from
+signoff-4's global route. The changes since signoff-2, each with its
+record:
 
 - the RE buffer SRAMs drew their current through one M5 strap each. The
   grid now has dense M5 to M7 straps over every SRAM and M8/M9 straps of
@@ -64,7 +81,10 @@ since signoff-2, each with its record:
   repaired again after hold repair, at global route and in the ECO;
 - clock groups are balanced again on global-route parasitics, and the
   layer RC of global route is fitted to extraction
-  ([runs/setup-gap.rst](runs/setup-gap.rst)).
+  ([runs/setup-gap.rst](runs/setup-gap.rst));
+- the ECO routes the whole block again from its guides after its repair
+  round, since a route that kept the other wires stopped with DRT-1231
+  in signoff-5 (commit 73b56fb).
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
@@ -85,14 +105,17 @@ the README and the run records.
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 162.2 ps register spread on the routed block; 56.2 ps at the clock tree stage, 91.1 ps on global-route parasitics | signoff-2, signoff-4 | missed |
-| Setup at SS, functional mode | met | -246.0 ps routed; -83.3 ps at global route after repair | signoff-2, signoff-4 | missed |
-| Hold at SS and FF | met | +8.9 ps SS, -4.0 ps FF on two scan inputs routed; +11.6 ps SS, +5.9 ps FF at global route | signoff-2, signoff-4 | missed routed |
-| Detailed route | no violation | 0 violations, 0 antenna nets | signoff-2 | met on the old RTL |
-| DRC and LVS | clean | pass | signoff-2 | met on the old RTL |
-| Static IR drop per rail | 3% or less | 6.50% VDD, 4.55% VSS; 1.77% with the SRAMs alone on the new grid | signoff-2, grid-b | missed, new grid not yet judged |
-| SLVT share | at most 32% of cells | 13.0% routed | signoff-2 | met |
-| Port budgets | 356 ps in, 400 ps out | in the SDCs, `signoff --early` passes sdc | CI at 32ab5ae | met in constraints |
+| Clock skew | 80 ps or less | 104.4 ps register spread at SS on the routed block (162.2 ps in signoff-2) | signoff-5 | missed |
+| Setup at SS, functional mode | met | -79.0 ps routed, 526 of 35,232 endpoints, TNS -9.6 ns | signoff-5 | missed |
+| Hold at SS and FF | met | +19.6 ps SS, +4.0 ps FF (flow SDC); `slack` passes hold in both modes | signoff-5 | met |
+| Detailed route | no violation | 0 violations after the ECO's route, 1 h 20 min at 12 threads | signoff-5 | met |
+| DRC and LVS | clean | pass | signoff-5 | met |
+| Static IR drop per rail | 3% or less | VDD passes, VSS 3.18% at the east RE buffer SRAM | signoff-5 | missed on VSS |
+| SLVT share | at most 32% of cells | 17.2% routed | signoff-5 | met |
+| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-5 | met |
+| Advance and broadcast slack at SS | non-negative | all non-negative (least +77.4 ps, to `u_engine.advance`), functional mode | signoff-5, `make broadcast-report` | met in func; shift not reported |
+| Power at SS, TT and FF | reported by group | 62.4 / 65.5 / 79.6 mW (SRAMs 25.0 mW, an estimate); 83.5 mW by `signoff run` | signoff-5, `make power-report` | reported |
+| Final utilization | reported | 59.3% of the core | signoff-5 | reported |
 
 The cell count is about twice the planning estimate at every slice count
 from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
@@ -152,18 +175,31 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- the depth of the clock tree. At global route of signoff-4 the two
-  registers of the worst path differ by about 16 ps at nominal delay,
-  but 5% OCV on each side of about 550 ps of clock path, shared only
-  near the root, adds about 55 ps. The tree has 13 to 17 buffers from
-  the port to a flop, and every clock gate's branch has at least two
-  levels even for 12 registers;
+- a full pass with the new clock balance (commit 8059ca0, taken into the
+  flow after signoff-5, [runs/clock-balance.rst](runs/clock-balance.rst)).
+  In signoff-4 every clock group carried 160 to 270 ps of delay buffers,
+  from the tree builder's own latency balancing and from a balance
+  target that rose with each overshoot. The balance now removes the
+  builder's delay buffers and pads to a fixed target: at the tree stage
+  -59.4 to -50.3 ps (TNS -14.3 to -7.7 ns), before repair at global route
+  -254.4 to -204.9 ps. Its global route was stopped by the memory limit,
+  so it has no final figure, and its group means spread over 93 ps on
+  global-route parasitics against 25 ps on the placement estimate;
+- the product stages of the smoothing and inversion unit: the worst
+  paths run about 860 ps of logic from the operand select registers
+  through the product trees, so they miss even with an ideal clock;
+- the RTL comparison: registers that synthesis merges with equal ones
+  (`u_eesm.u_term.log_low` holds 20x where `log_middle` holds 5x) need
+  their names kept or the redundancy taken out of the RTL;
+- clock-pin slew at TT, slew at SS behind repair buffers, and the VSS
+  drop at the east RE buffer SRAM, 0.18 points over;
 - the scan chains, stitched by location, still take most hold buffers
-  (2,147 at global route in signoff-4). Stitching in the order of the
-  clock groups after the tree may remove some;
-- a full pass of the current RTL through detailed route and `signoff
-  run`, which judges the new grid, the per-word register names, the
-  advance copies and the ECO stage.
+  (2,147 at global route in signoff-4, 2,753 at the tree stage of
+  cts-b5). Stitching in the order of the clock groups after the tree may
+  remove some;
+- the Liberty views: `make handoff-checks` passes the LEF and netlist,
+  but each Liberty view misses on the clock-to-output of
+  `m_axis_tdata[31]` by 4.1 to 8.4 ps against the 3 ps tolerance.
 
 Known weaknesses:
 
