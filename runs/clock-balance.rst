@@ -1,0 +1,128 @@
+.. ------------------------------------------------------------------
+.. clock-balance.rst  Clock groups balanced to a fixed target
+.. ------------------------------------------------------------------
+
+###############################################
+Runs bal-0 to bal-5, cts-b5 and gr-b5: clock balance
+####################################################
+
+The probes bal-0 to bal-5 start from the scan-stitched database of run
+signoff-4 (synthesis and placement at commit 4f49e9c). Each built the
+clock tree as ``flow/cts.tcl`` does, with the variant named below, at
+the SS corner alone and without timing repair, and reported setup on
+the placement estimate. The variants were scratch scripts, and only the
+last one is committed. Run cts-b5 is the clock tree stage of commit
+8059ca0, with repair at SS and FF, on the same database, and gr-b5 its
+global route stage.
+
+1  Cause
+========
+
+At global route of signoff-4 the worst path was launched at 581.7 ps
+and captured at 510.6 ps, and both clock paths carried chains of delay
+buffers: 8 BUFx4 (185 ps) in front of the launching clock gate. A trace
+of every register's clock path on global-route parasitics gave the
+delay of these chains per register:
+
+* every one of the 204 clock groups had at least 7 delay buffers
+  (160 ps), and their mean was 209 ps per register;
+* the tree builder's own latency balancing (CTS-0033) had put 11 delay
+  buffers, 250 ps at global route, in front of the free flops' tree;
+* without the delay buffers the latest group would arrive at about
+  410 ps, and the balanced tree arrived at 560 to 580 ps.
+
+Two mechanisms added the surplus. The builder's chain made the free
+flops the latest group, and the flow's balance then padded every gated
+group up to them. The balance also aimed at the latest group mean of
+each round, so each group that overshot became the new target: in
+signoff-4 the target rose from 442.9 to 491.0 ps in the five rounds at
+the tree stage and from 548.0 to 580.1 ps at global route.
+
+With 5% OCV on each side of the paths below the common point, each
+100 ps of clock path that two registers do not share costs about 10 ps
+of setup.
+
+2  Probes
+=========
+
+========  ===============================================  ========  =========  ========  =========
+Probe     Variant                                          WNS (ps)  TNS (ns)   Hold SS   Latest mean
+========  ===============================================  ========  =========  ========  =========
+cts-4     signoff-4's tree (its pre-repair report)         -93.2     -24.2      -68.1     491.0
+bal-0     target fixed at the first round's latest group   -69.3     -16.6      -45.5     459.1
+bal-2     bal-0 and the builder's 60 delay buffers removed -86.6     -24.2      -65.5     430.4
+bal-3     bal-2, late groups lose delay buffers            -86.1     -18.6      -43.4     421.1
+bal-4     bal-3, SRAMs hung on the tree after the balance  -65.0     -14.6      -43.3     421.1
+bal-5     bal-4 as committed (no group moved back)         -64.2     -14.5      -40.9     420.6
+========  ===============================================  ========  =========  ========  =========
+
+The latest mean is that of the last balance round. A probe bal-1 with
+the builder's option ``-delay_buffer_derate 0`` still reported 60 delay
+buffers (CTS-0036) and was stopped there, so the flow removes them by
+name instead. In bal-2 the free
+flops' tree lost its 250 ps chain, the balance gave it 110 ps of its
+own, and the SRAMs, hung on that tree before the balance, arrived 60 to
+80 ps after the flops (477 to 492 ps), which set the worst paths. In
+bal-3 about 40 groups were swung round the target in every round, 0.6
+of a buffer early and late in turn. bal-4 hangs the SRAMs on the tree
+after the balance, at the mean flop arrival of the balanced tree
+(-0.6 to +15.1 ps from it), and bal-5 keeps a group that lost buffers
+from gaining them again, which ends the balance after four rounds.
+
+3  Change
+=========
+
+Commit 8059ca0 takes the builder's delay buffers out right after the
+tree is built, balances the groups to the latest group mean of the first
+round, takes delay buffers of the flow out of groups that overshoot by
+more than 0.6 of a buffer, and hangs the SRAMs on the tree after the
+balance. The same balance runs again at global route.
+
+Run cts-b5, the tree stage with repair:
+
+=============================  =====================  =====================
+Figure                         signoff-4 (014781f)    cts-b5 (8059ca0)
+=============================  =====================  =====================
+Setup before repair, SS        -93.2 ps               -64.2 ps
+Setup after repair, SS         -59.4 ps, TNS -14.3 ns -50.3 ps, TNS -7.7 ns
+Hold after repair, SS and FF   +16.4 ps, +4.0 ps      +16.2 ps, +1.0 ps
+Delay buffers (builder, flow)  60, 787                0, 585
+Hold buffers                   384                    2,753
+Flop clock arrival, SS         not recorded           372.2 to 428.2 ps
+=============================  =====================  =====================
+
+Hold repair at the tree stage of signoff-4 stopped short of its margin
+(RSZ-0064) after 384 buffers and left 2,147 to global route. In cts-b5
+it reached the margin with 2,753.
+
+4  Global route
+==============
+
+Run gr-b5 ran ``flow/groute.tcl`` on the database of cts-b5 with 3
+threads beside the ECO of signoff-5. It was stopped by the kernel's
+out-of-memory killer in hold repair, after setup repair, when the ECO's
+detailed route reached 44 GB, so it has no final figures and no
+database.
+
+=============================  =====================  =====================
+Figure (SS)                    signoff-4 (014781f)    gr-b5 (8059ca0)
+=============================  =====================  =====================
+Before repair                  -254.4 ps, -98.2 ns    -204.9 ps, -78.1 ns
+After the balance              -219.5 ps, -96.2 ns    -193.3 ps, -79.6 ns
+Group means, first round       472.9 to 548.0 ps      401.1 to 494.2 ps
+Delay buffers of the balance   692                    674
+After setup repair             not reported           -91.8 ps, -13.3 ns
+After hold repair              -83.3 ps, -14.5 ns     not reached
+=============================  =====================  =====================
+
+The tree is about 80 ps shorter at global route too, but its group
+means spread over 93 ps there, against 25 ps on the placement estimate
+at the end of the tree stage: the latest group arrives about 75 ps
+later on global-route parasitics than the tree stage saw. That group
+sets the target at global route, so the second balance pads the others
+by 674 buffers again. Which groups these are, and why the estimate
+misses them, is the next question for the tree. The flow change is
+taken on the figures of cts-b5 and the first two rows above. Setup
+repair at global route ended 8.5 ps short of signoff-4's final figure,
+whose repair also included the hold round, so the two are not the same
+measure; the full pass with this tree has not been run.
