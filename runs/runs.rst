@@ -63,4 +63,11 @@ tree-f      trial     CTS          -86.5     -15,861    n/a     n/a       n/a   
 tree-g      trial     CTS          -90.6     -13,422    n/a     n/a       n/a    n/a          signoff-4.rst
 gr-crit     trial     global rte   -219.5    -96,188    n/a     0         n/a    n/a          signoff-4.rst
 signoff-5   73b56fb   sign-off     -79.0     -9,608     +4.0    0         0      113,529      signoff-5.rst
+bal-0       trial     CTS          -69.3     -16,558    n/a     n/a       n/a    n/a          clock-balance.rst
+bal-2       trial     CTS          -86.6     -24,245    n/a     n/a       n/a    n/a          clock-balance.rst
+bal-3       trial     CTS          -86.1     -18,626    n/a     n/a       n/a    n/a          clock-balance.rst
+bal-4       trial     CTS          -65.0     -14,592    n/a     n/a       n/a    n/a          clock-balance.rst
+bal-5       trial     CTS          -64.2     -14,504    n/a     n/a       n/a    n/a          clock-balance.rst
+cts-b5      8059ca0   CTS          -50.3     -7,716     +1.0    n/a       n/a    n/a          clock-balance.rst
+gr-b5       8059ca0   global rte   -91.8     -13,306    n/a     n/a       n/a    n/a          clock-balance.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
