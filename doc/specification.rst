@@ -552,7 +552,15 @@ second buffer for its far flops, fed from the leaf's input net, which is
 routed over the macro on the clock layers (M4 to M7). The tree builder
 balances the gated branches only coarsely, so delay buffers are put in
 front of early clock groups, first on placement parasitics after the tree
-and again on global-route parasitics.
+and again on global-route parasitics. The figures above are those of
+signoff-4. Since commit 8059ca0 the builder's own delay buffers are
+removed, each group is padded to the latest group of the first balance
+round rather than of each round, groups that overshoot lose delay
+buffers, and the SRAMs are hung on the balanced tree. At the tree stage
+of run cts-b5 that gave 585 delay buffers and flop clock arrivals of
+372.2 to 428.2 ps at SS on placement parasitics
+(``runs/clock-balance.rst``); the routed figures of that tree are not
+yet measured.
 
 =========
 6  Reset
