@@ -75,7 +75,8 @@ record:
   to 384 ([runs/clock-leaves.rst](runs/clock-leaves.rst));
 - hold repair at global route and in the ECO is bounded to 200 passes;
 - the scan shift simulation passes through all 8 chains of signoff-2's
-  netlist, and fails on a chain with one gate's enable held low
+  netlist and of signoff-5's (17,213 flops), and fails on a chain with
+  one gate's enable held low
   ([runs/scan-shift.rst](runs/scan-shift.rst));
 - the ECO stage repairs the routed block whenever it misses, and slew is
   repaired again after hold repair, at global route and in the ECO;
@@ -89,8 +90,8 @@ record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit ea62467 in 9 min 37 s. The commits after it change only
-the README and the run records.
+clone of commit 9000c8a in 15 min 31 s (`env -i`, empty HOME). The
+commits after it change only the README.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -197,6 +198,9 @@ still to do is, in order:
   (2,147 at global route in signoff-4, 2,753 at the tree stage of
   cts-b5). Stitching in the order of the clock groups after the tree may
   remove some;
+- the integration notes (`doc/integration.rst`) still give signoff-2's
+  port timing, clock latency and grid figures; signoff-5's views are
+  built but the notes are not yet taken from them;
 - the Liberty views: `make handoff-checks` passes the LEF and netlist,
   but each Liberty view misses on the clock-to-output of
   `m_axis_tdata[31]` by 4.1 to 8.4 ps against the 3 ps tolerance.
