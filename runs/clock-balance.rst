@@ -98,11 +98,13 @@ it reached the margin with 2,753.
 4  Global route
 ==============
 
-Run gr-b5 ran ``flow/groute.tcl`` on the database of cts-b5 with 3
-threads beside the ECO of signoff-5. It was stopped by the kernel's
-out-of-memory killer in hold repair, after setup repair, when the ECO's
-detailed route reached 44 GB, so it has no final figures and no
-database.
+Run gr-b5 first ran ``flow/groute.tcl`` on the database of cts-b5 with 3
+threads beside the ECO of signoff-5, and was stopped by the kernel's
+out-of-memory killer in hold repair. It ran again at the merged commit
+0108629 with 12 threads in the main checkout, on the same tree database
+(the tree stage's stamp matched), and the figures below are from that
+run. Its database is the cached ``build/flow/groute.odb`` for the next
+pass.
 
 =============================  =====================  =====================
 Figure (SS)                    signoff-4 (014781f)    gr-b5 (8059ca0)
@@ -112,17 +114,20 @@ After the balance              -219.5 ps, -96.2 ns    -193.3 ps, -79.6 ns
 Group means, first round       472.9 to 548.0 ps      401.1 to 494.2 ps
 Delay buffers of the balance   692                    674
 After setup repair             not reported           -91.8 ps, -13.3 ns
-After hold repair              -83.3 ps, -14.5 ns     not reached
+After hold repair              -83.3 ps, -14.5 ns     -90.5 ps, -14.7 ns
+Hold, SS and FF                +11.6 ps, +5.9 ps      +12.4 ps, +2.8 ps
+Hold buffers at global route   2,147                  2,165
 =============================  =====================  =====================
 
-The tree is about 80 ps shorter at global route too, but its group
-means spread over 93 ps there, against 25 ps on the placement estimate
-at the end of the tree stage: the latest group arrives about 75 ps
-later on global-route parasitics than the tree stage saw. That group
-sets the target at global route, so the second balance pads the others
-by 674 buffers again. Which groups these are, and why the estimate
-misses them, is the next question for the tree. The flow change is
-taken on the figures of cts-b5 and the first two rows above. Setup
-repair at global route ended 8.5 ps short of signoff-4's final figure,
-whose repair also included the hold round, so the two are not the same
-measure; the full pass with this tree has not been run.
+The tree is about 80 ps shorter at global route too, and the slack
+before repair is 50 ps better, but after repair the worst slack is
+7.2 ps worse than signoff-4's and the TNS is the same. The change is
+therefore not a gain at global route. Its group means spread over 93 ps
+there, against 25 ps on the placement estimate at the end of the tree
+stage: the latest group arrives about 75 ps later on global-route
+parasitics than the tree stage saw, it sets the target of the second
+balance, and the others are padded by 674 buffers again. Which groups
+these are, and why the estimate misses them, is the next question for
+the tree. The change stays in the flow for the routed judgement of the
+next pass, whose global-route database this is; if the routed block is
+not better than signoff-5, it is to be taken out.

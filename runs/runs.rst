@@ -69,5 +69,5 @@ bal-3       trial     CTS          -86.1     -18,626    n/a     n/a       n/a   
 bal-4       trial     CTS          -65.0     -14,592    n/a     n/a       n/a    n/a          clock-balance.rst
 bal-5       trial     CTS          -64.2     -14,504    n/a     n/a       n/a    n/a          clock-balance.rst
 cts-b5      8059ca0   CTS          -50.3     -7,716     +1.0    n/a       n/a    n/a          clock-balance.rst
-gr-b5       8059ca0   global rte   -91.8     -13,306    n/a     n/a       n/a    n/a          clock-balance.rst
+gr-b5       0108629   global rte   -90.5     -14,667    +2.8    n/a       n/a    n/a          clock-balance.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -91,7 +91,7 @@ The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
 clone of commit 9000c8a in 15 min 31 s (`env -i`, empty HOME). The
-commits after it change only the README.
+commits after it change only the README and the run records.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -183,9 +183,12 @@ still to do is, in order:
   target that rose with each overshoot. The balance now removes the
   builder's delay buffers and pads to a fixed target: at the tree stage
   -59.4 to -50.3 ps (TNS -14.3 to -7.7 ns), before repair at global route
-  -254.4 to -204.9 ps. Its global route was stopped by the memory limit,
-  so it has no final figure, and its group means spread over 93 ps on
-  global-route parasitics against 25 ps on the placement estimate;
+  -254.4 to -204.9 ps. After repair at global route (gr-b5) it ends at
+  -90.5 ps (TNS -14.7 ns) against signoff-4's -83.3 ps (-14.5 ns), so it
+  is not yet a gain there: its group means spread over 93 ps on
+  global-route parasitics against 25 ps on the placement estimate. The
+  next pass routes it from the cached global route and keeps it only if
+  the routed block beats signoff-5;
 - the product stages of the smoothing and inversion unit: the worst
   paths run about 860 ps of logic from the operand select registers
   through the product trees, so they miss even with an ideal clock;
