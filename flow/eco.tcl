@@ -42,6 +42,7 @@ puts "eco: $violations corner and electrical misses on the routed block"
 # Repair round
 # ------------------------------------------------------------------
 
+set eco_slew_margin 15
 if {$violations} {
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -50,12 +51,21 @@ if {$violations} {
 
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -repair_tns 0 -max_passes 2 -skip_last_gasp -verbose
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+    # Every violating endpoint is worked. With -repair_tns 0 the round
+    # sized the worst path alone and ended at -71.5 ps on signoff-5's
+    # routed block, against -31.1 ps with all 597 endpoints. The changes
+    # are sizes and Vt swaps almost only, so the routed parasitics of the
+    # other nets stay valid for the round.
+    repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
     repair_timing -hold -hold_margin $hold_margin_ps -max_passes 200 -verbose
 
     # Hold buffers can land on long wires, so slew is repaired once more.
-    repair_design
+    # The block is routed again after the round, and 14 pins of
+    # signoff-5 came out of that route between 320 and 360 ps, so the
+    # repair keeps a margin below the limit.
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
     # Only new and resized cells may move in legalization.
     set changed {}
