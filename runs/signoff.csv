@@ -2,15 +2,15 @@ name,figure,value
 rlm_sinr,bench_cycles_per_kre,4000
 rlm_sinr,bench_cycles_per_kre_mixed,4000
 rlm_sinr,bench_cycles_per_kre_rb12,4000
-rlm_sinr,cell_area_um2,16800.2
+rlm_sinr,cell_area_um2,16651.7
 rlm_sinr,core_area_um2,38976
 rlm_sinr,die_area_um2,40747.7
 rlm_sinr,excepted_endpoints,0
 rlm_sinr,exceptions,2
-rlm_sinr,hold_slack_ns,0.003959
+rlm_sinr,hold_slack_ns,-0.014188
 rlm_sinr,period_ns,0.889
-rlm_sinr,power_mw,83.5265
-rlm_sinr,setup_slack_ns,-0.079032
+rlm_sinr,power_mw,82.1139
+rlm_sinr,setup_slack_ns,-0.067181
 rlm_sinr,synth_cells,95982
 rlm_sinr,timed_endpoints,70548
-rlm_sinr,wire_length_um,672483
+rlm_sinr,wire_length_um,666131
