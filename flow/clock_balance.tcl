@@ -100,45 +100,18 @@ proc clock_groups {} {
 # Balance rounds
 # ------------------------------------------------------------------
 
-# Delay buffers are taken out with the resizer, which keeps the
-# parasitics and timing graph in step. Each name is checked first,
-# since remove_buffers with no name or an unknown one strips every
-# buffer of the block, the clock tree too.
-proc remove_clock_buffers {names} {
-    set block [ord::get_db_block]
-    foreach name $names {
-        if {[$block findInst $name] eq "NULL"} {
-            error "clock balance: buffer $name not found"
-        }
-    }
-    if {![llength $names]} return
-    remove_buffers {*}$names
-    foreach name $names {
-        if {[$block findInst $name] ne "NULL"} {
-            error "clock balance: buffer $name was not removed"
-        }
-    }
-}
-
 # Each round measures the mean clock arrival of every group with the
-# parasitics that the estimate command gives. The target is the latest
-# group mean of the first round, and it stays there. A target that
-# followed the latest group rose by 48 ps at the tree and by 32 ps at
-# global route in signoff-4, since each overshoot made a new latest
-# group. A group more than 0.6 of a buffer early gets delay buffers in
-# front of its top pin, and a group more than 0.6 of a buffer late loses
-# delay buffers of this flow from there. A group that has lost buffers
-# gets none back, so that no group swings round the target. The first
-# round puts one buffer in front of each early group and measures what
-# it adds. The rounds stop when no group changes.
-proc balance_clock_groups {estimate prefix {rounds 8}} {
+# parasitics that the estimate command gives, and puts delay buffers in
+# front of the top pin of each group that arrives more than half a
+# buffer before the latest one. The first round puts one buffer there
+# and measures what it adds. The rounds stop once the spread of the
+# group means stops shrinking.
+proc balance_clock_groups {estimate prefix {rounds 6}} {
     global clock_vt_suffix
     set delay_buffer BUFx4_ASAP7_75t_$clock_vt_suffix
     set delay_step 20.0
     set inserted 0
-    set removed 0
-    set target ""
-    set settled [dict create]
+    set last_spread ""
     set previous [dict create]
     set previous_means [dict create]
     for {set round 0} {$round < $rounds} {incr round} {
@@ -151,9 +124,7 @@ proc balance_clock_groups {estimate prefix {rounds 8}} {
             dict set tops $label $top
         }
         set latest [tcl::mathfunc::max {*}[dict values $means]]
-        if {$target eq ""} {
-            set target $latest
-        }
+        set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
         if {$round == 1} {
             set gains {}
             dict for {label count} $previous {
@@ -165,42 +136,16 @@ proc balance_clock_groups {estimate prefix {rounds 8}} {
                 set delay_step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
             }
         }
-        set early [dict filter $means script {label mean} {
-            expr {$target - $mean > 0.6 * $delay_step && ![dict exists $settled $label]}
-        }]
-        set late [dict filter $means script {label mean} {expr {$mean - $target > 0.6 * $delay_step}}]
-        puts [format "%s: balance round %d, %d groups, means %.1f to %.1f ps, target %.1f ps, %d early, %d late, %.1f ps a buffer" \
-            $prefix $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest $target \
-            [dict size $early] [dict size $late] $delay_step]
-
-        # Late groups: the delay buffers of this flow at the top of the
-        # group's path go, nearest the root first.
-        set changes 0
-        dict for {label mean} $late {
-            set top [dict get $tops $label]
-            set count [expr {max(1, int(($mean - $target) / $delay_step + 0.4))}]
-            for {set buffer 0} {$buffer < $count} {incr buffer} {
-                set inst [$top getInst]
-                if {![regexp {^(cts|groute)_clkdelay_} [$inst getName]]} break
-                set loads {}
-                foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-                    if {[$iterm getInst] ne $inst} {
-                        lappend loads $iterm
-                    }
-                }
-                if {[llength $loads] != 1} break
-                remove_clock_buffers [list [$inst getName]]
-                set top [lindex $loads 0]
-                dict set settled $label 1
-                incr removed
-                incr changes
-            }
-        }
-
+        set early [dict filter $means script {label mean} {expr {$latest - $mean > $delay_step / 2}}]
+        puts [format "%s: balance round %d, %d groups, means %.1f to %.1f ps, %d early, %.1f ps a buffer" \
+            $prefix $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest \
+            [dict size $early] $delay_step]
+        if {![dict size $early] || ($round > 1 && $spread > $last_spread - 2.0)} break
+        set last_spread $spread
         set previous [dict create]
         set previous_means $means
         dict for {label mean} $early {
-            set count [expr {$round == 0 ? 1 : max(1, int(($target - $mean) / $delay_step + 0.4))}]
+            set count [expr {$round == 0 ? 1 : max(1, min(6, int(($latest - $mean) / $delay_step + 0.5)))}]
             dict set previous $label $count
             set top [dict get $tops $label]
             set top_pin [get_pins [[$top getInst] getName]/[[$top getMTerm] getName]]
@@ -211,11 +156,8 @@ proc balance_clock_groups {estimate prefix {rounds 8}} {
                 insert_buffer -buffer_cell $delay_buffer -load_pins $top_pin \
                     -buffer_name ${prefix}_clkdelay_$inserted -net_name ${prefix}_clkdelay_net_$inserted
                 incr inserted
-                incr changes
             }
         }
-        if {!$changes} break
     }
-    puts "$prefix: $inserted delay buffers inserted, $removed removed"
-    return [expr {$inserted - $removed}]
+    return $inserted
 }

@@ -50,134 +50,6 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# The builder balances the free flops against the gated branches with
-# chains of delay buffers of its own. In signoff-4 it put 11 of them,
-# 250 ps at global route, in front of the free flops' tree alone, which
-# made those flops the latest group, and every gated group was then
-# padded up to them. They are taken out, and the balance below pads each
-# group to the latest gated branch instead.
-set builder_delays {}
-foreach inst [$block getInsts] {
-    if {[string match delaybuf_* [$inst getName]]} {
-        lappend builder_delays [$inst getName]
-    }
-}
-remove_clock_buffers $builder_delays
-puts "cts: [llength $builder_delays] delay buffers of the tree builder removed"
-
-# The port budgets move to a reference pin once the tree exists.
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------
-# Leaf nets across the SRAMs
-# ------------------------------------------------------------------
-
-# The global router treats a net into register clock pins as a signal,
-# so it keeps to M2 and M3 instead of the clock layers. A leaf cluster
-# with flops on both sides of an SRAM was routed round the macro's end,
-# at three to four times its length and 25 to 40 ps late. The flops on
-# the far side get a buffer of their own, fed from the leaf's input net,
-# which is routed over the macro on the clock layers.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
-    }
-}
-
-proc straddled_macro {net} {
-    global macro_boxes
-    foreach box $macro_boxes {
-        set west 0
-        set east 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [$iterm getAvgXY] found x y
-            if {$y < [$box yMin] || $y > [$box yMax]} continue
-            if {$x < [$box xMin]} { set west 1 }
-            if {$x > [$box xMax]} { set east 1 }
-        }
-        if {$west && $east} {
-            return $box
-        }
-    }
-    return ""
-}
-
-set leaf_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaf_nets $net
-            break
-        }
-    }
-}
-
-set split_count 0
-while {[llength $leaf_nets]} {
-    set net [lindex $leaf_nets 0]
-    set leaf_nets [lrange $leaf_nets 1 end]
-    set box [straddled_macro $net]
-    if {$box eq ""} continue
-    set driver [net_driver $net]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    set driver_west [expr {$driver_x < $middle}]
-    set far_pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {($x < $middle) != $driver_west} {
-            lappend far_pins $iterm
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-    }
-    set leaf [$driver getInst]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_split_$split_count"]
-    set split_net [odb::dbNet_create $block "clknet_split_$split_count"]
-    $split_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm Y] connect $split_net
-    foreach iterm $far_pins {
-        $iterm disconnect
-        $iterm connect $split_net
-    }
-    $buffer setLocation [expr {round($sum_x / [llength $far_pins])}] [expr {round($sum_y / [llength $far_pins])}]
-    $buffer setPlacementStatus PLACED
-    incr split_count
-    lappend leaf_nets $net $split_net
-}
-detailed_placement
-puts "cts: $split_count leaf nets split at an SRAM"
-
-# ------------------------------------------------------------------
-# Balance of the gated branches
-# ------------------------------------------------------------------
-
-# The tree builder balances the branches behind clock gates only
-# coarsely: their mean arrivals spread over about 100 ps, while each
-# branch holds within 20. The flops behind each gate and the free flops
-# form groups, and delay buffers go in front of each group's top pin
-# until it arrives within 0.6 of a buffer of the latest group of the
-# first round. A group's top is the highest pin on its path from the
-# clock port whose net feeds that group alone, so a buffer there delays
-# no other group. The SRAMs are hung on the tree after this, at the mean
-# flop arrival of the balanced tree.
-
-set inserted [balance_clock_groups {estimate_parasitics -placement} cts]
-detailed_placement
-estimate_parasitics -placement
-puts "cts: $inserted delay buffers in front of early groups"
-
 # ------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------
@@ -192,6 +64,11 @@ proc tree_source {net} {
     }
     return [$net getName]
 }
+
+# The port budgets move to a reference pin once the tree exists.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
 
 # Leaf buffers of the register tree with the top of their chain
 set leaves {}
@@ -303,6 +180,114 @@ dict for {name entry} $buffers {
     puts [format "cts: %s clocked from %s, %+.1f ps from the mean flop arrival" $name \
         [[[$buffer findITerm A] getNet] getName] [expr {[get_property $clock_pin arrival_max_rise] - $target}]]
 }
+
+# ------------------------------------------------------------------
+# Leaf nets across the SRAMs
+# ------------------------------------------------------------------
+
+# The global router treats a net into register clock pins as a signal,
+# so it keeps to M2 and M3 instead of the clock layers. A leaf cluster
+# with flops on both sides of an SRAM was routed round the macro's end,
+# at three to four times its length and 25 to 40 ps late. The flops on
+# the far side get a buffer of their own, fed from the leaf's input net,
+# which is routed over the macro on the clock layers.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+
+proc straddled_macro {net} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        set west 0
+        set east 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {$y < [$box yMin] || $y > [$box yMax]} continue
+            if {$x < [$box xMin]} { set west 1 }
+            if {$x > [$box xMax]} { set east 1 }
+        }
+        if {$west && $east} {
+            return $box
+        }
+    }
+    return ""
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaf_nets $net
+            break
+        }
+    }
+}
+
+set split_count 0
+while {[llength $leaf_nets]} {
+    set net [lindex $leaf_nets 0]
+    set leaf_nets [lrange $leaf_nets 1 end]
+    set box [straddled_macro $net]
+    if {$box eq ""} continue
+    set driver [net_driver $net]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_west [expr {$driver_x < $middle}]
+    set far_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {($x < $middle) != $driver_west} {
+            lappend far_pins $iterm
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    set leaf [$driver getInst]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_split_$split_count"]
+    set split_net [odb::dbNet_create $block "clknet_split_$split_count"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $far_pins {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $far_pins])}] [expr {round($sum_y / [llength $far_pins])}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+    lappend leaf_nets $net $split_net
+}
+detailed_placement
+puts "cts: $split_count leaf nets split at an SRAM"
+
+# ------------------------------------------------------------------
+# Balance of the gated branches
+# ------------------------------------------------------------------
+
+# The tree builder balances the branches behind clock gates only
+# coarsely: their mean arrivals spread over about 100 ps, while each
+# branch holds within 20. The flops behind each gate, the free flops and
+# delay buffers go in front of the group's top pin until each group
+# arrives within half a buffer of the latest one. A group's top is the
+# highest pin on its path from the clock port whose net feeds that group
+# alone, so a buffer there delays no other group. The SRAMs were set to
+# the mean flop arrival above and hang inside the free flops' tree, so
+# they move with it and form no group of their own.
+
+set inserted [balance_clock_groups {estimate_parasitics -placement} cts]
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $inserted delay buffers in front of early groups"
 
 report_backend_timing $report.pre_repair
 
