@@ -380,7 +380,9 @@ meanwhile:
 
 * no earlier RB waits between its close and its take by the unit,
 * ``take_wait`` is at most 57 - 34 = 23, so that the unit takes the RB in
-  time to write its factor within 57 cycles,
+  time to write its factor within 57 cycles. The unit sends only bits 5:3
+  of the wait, and because 23 ends in three ones the ingest compares them
+  with 2,
 * fewer than ``FACTOR_DEPTH`` bank entries are reserved.
 
 An entry is reserved when a closing RE is admitted and released when its

@@ -153,8 +153,11 @@ module rlm_cov (
     // Products, first stage
     // ------------------------------------------------------------------
 
+    // The tree leaves bit 20 of the sum word at one and bit 19 at zero for
+    // every operand, so sum_a holds bits 18:0 and the two are wired in
+    // the second stage.
     logic           product_clk;
-    logic   [20:0]  sum_a   [8];
+    logic   [18:0]  sum_a   [8];
     logic   [20:0]  carry_a [8];
     logic   [20:0]  spare_a [8];
 
@@ -220,7 +223,7 @@ module rlm_cov (
         assign level4 = carry_save(level3[0][20:0], level3[0][41:21], level3[1][20:0]);
 
         always_ff @(posedge product_clk) begin
-            sum_a[unit] <= level4[20:0];
+            sum_a[unit] <= level4[18:0];
             carry_a[unit] <= level4[41:21];
             spare_a[unit] <= level3[1][41:21];
         end
@@ -243,7 +246,7 @@ module rlm_cov (
     for (genvar unit = 0; unit < 8; unit++) begin : g_second
         logic [41:0] level5;
 
-        assign level5 = carry_save(sum_a[unit], carry_a[unit], spare_a[unit]);
+        assign level5 = carry_save({2'b10, sum_a[unit]}, carry_a[unit], spare_a[unit]);
 
         always_ff @(posedge term_clk) begin
             term_b[unit] <= level5[20:0] + level5[41:21];

@@ -174,21 +174,26 @@ module rlm_eesm_db (
 
     // level = log2(y) - 4 - log2(1/beta), with the 16 of the Q16 exp sum
     // and the 12 fraction bits of 1/beta folded into the 4. 10 log10(2)
-    // in Q16 is 197283 = (48 * 64 + 10) * 64 + 35.
+    // in Q16 is 197283 = (48 * 64 + 10) * 64 + 35. Bits 6:0 of the low
+    // product are alone in their columns of the sum (db_middle is even)
+    // and carry into nothing, so they are not registered.
     logic signed [21:0] level;
     logic signed [27:0] db_high;
     logic signed [25:0] db_middle;
-    logic signed [27:0] db_low;
+    logic signed [27:0] low_product;
+    logic signed [27:7] db_low;
     logic signed [39:0] db_sum;
+
+    assign low_product = level * $signed(7'd35);
 
     always_ff @(posedge pipe_clk) begin
         level <= $signed({1'b0, logarithm}) - $signed(log_beta);
         db_high <= level * $signed(7'd48);
         db_middle <= (26'(level) <<< 3) + (26'(level) <<< 1);
-        db_low <= level * $signed(7'd35);
+        db_low <= low_product[27:7];
     end
 
-    assign db_sum = {db_high, 12'd0} + (40'(db_middle) <<< 6) + 40'(db_low) + 40'sh8000000;
+    assign db_sum = {db_high, 12'd0} + (40'(db_middle) <<< 6) + 40'($signed({db_low, 7'd0})) + 40'sh8000000;
 
     // ------------------------------------------------------------------
     // Result

@@ -86,20 +86,25 @@ module rlm_eesm_term (
     // u = x log2(e), two stages
     // ------------------------------------------------------------------
 
-    // log2(e) in Q16 is 94548 = (23 * 64 + 5) * 64 + 20.
-    logic   [24:0]  log_high;
+    // log2(e) in Q16 is 94548 = (23 * 64 + 5) * 64 + 5 * 4, so the low
+    // term is log_middle shifted by two, and bit 0 of x * 23 is x[0] like
+    // log_middle[0]. Both are wired from log_middle instead of registered,
+    // because synthesis merges equal flops and the RTL comparison then
+    // finds no partner for the copy.
+    logic   [24:0]  high_product;
+    logic   [24:1]  log_high;
     logic   [22:0]  log_middle;
-    logic   [24:0]  log_low;
     logic   [36:0]  exponent;
     logic   [20:0]  u;
 
+    assign high_product = x * 5'd23;
+
     always_ff @(posedge pipe_clk) begin
-        log_high <= x * 5'd23;
+        log_high <= high_product[24:1];
         log_middle <= x * 3'd5;
-        log_low <= x * 5'd20;
     end
 
-    assign exponent = {log_high, 12'd0} + {8'd0, log_middle, 6'd0} + 37'(log_low) + 37'd32768;
+    assign exponent = {log_high, log_middle[0], 12'd0} + {8'd0, log_middle, 6'd0} + {12'd0, log_middle, 2'd0} + 37'd32768;
 
     always_ff @(posedge pipe_clk) begin
         u <= exponent[36:16];

@@ -30,7 +30,7 @@ module rlm_ingest #(
 
     input  logic            re_dispatch,
     input  logic            broadcast_load,
-    input  logic    [5:0]   take_wait,
+    input  logic    [5:3]   take_wait,
     input  logic            rb_take,
     input  logic            sweep_busy,
     output logic            rb_close_accept
@@ -65,8 +65,14 @@ module rlm_ingest #(
     localparam int RESERVED_BITS    = $clog2(FACTOR_DEPTH + 1);
 
     localparam logic [2:0]                  GAP_RELOAD      = 3'(SPACING - 1);
-    localparam logic [5:0]                  WAIT_LIMIT_BITS = 6'(WAIT_LIMIT);
+    localparam logic [5:3]                  WAIT_LIMIT_BITS = 3'(WAIT_LIMIT / 8);
     localparam logic [RESERVED_BITS-1:0]    RESERVED_LIMIT  = RESERVED_BITS'(FACTOR_DEPTH);
+
+    // The smoothing unit sends only take_wait[5:3]. Comparing those bits
+    // with the limit's is exact only while the limit ends in three ones.
+    if (WAIT_LIMIT % 8 != 7) begin : g_wait_limit_check
+        $error("wait limit %0d is not a multiple of 8 minus 1", WAIT_LIMIT);
+    end
 
     // ------------------------------------------------------------------
     // Acceptance

@@ -54,12 +54,15 @@ module rlm_inv_rsqrt (
         .slope  (table_slope)
     );
 
+    // Every slope of the table is negative, so the sign bit is a constant
+    // one and only bits 11:0 are registered. Of the offset only the
+    // decoded bits 14:7 vary, since position[4:1] is at most 8.
     logic        table_clk;
     logic [17:0] base;
-    logic [12:0] slope;
+    logic [11:0] slope;
     logic [6:0]  weight;
     logic [3:0]  scale;
-    logic [25:0] offset;
+    logic [14:7] offset;
 
     rlm_clock_gate u_table_gate (
         .clk        (clk),
@@ -70,10 +73,10 @@ module rlm_inv_rsqrt (
 
     always_ff @(posedge table_clk) begin
         base <= table_base;
-        slope <= table_slope;
+        slope <= table_slope[11:0];
         weight <= normal[11:5];
         scale <= position[4:1];
-        offset <= table_offset;
+        offset <= table_offset[14:7];
     end
 
     // ------------------------------------------------------------------
@@ -87,10 +90,10 @@ module rlm_inv_rsqrt (
 
     always_comb begin
         for (int j = 0; j < 7; j++) begin
-            rows[j] = weight[j] ? 26'($signed(slope)) << j : 26'd0;
+            rows[j] = weight[j] ? 26'($signed({1'b1, slope})) << j : 26'd0;
         end
         rows[7] = {1'b0, base, 7'd0};
-        rows[8] = offset;
+        rows[8] = {11'd0, offset, 7'd64};
     end
 
     function automatic logic [25:0] majority(input logic [25:0] x, input logic [25:0] y, input logic [25:0] z);
@@ -137,8 +140,10 @@ module rlm_inv_rsqrt (
 
     assign blend = prefix_sum(level4[0], level4[1]);
 
+    // Bits 6:0 of the blend are below both results and take no carry
+    // from the quarter's rounding, so they are not registered.
     logic        blend_clk;
-    logic [25:0] value;
+    logic [25:7] value;
     logic [3:0]  value_scale;
 
     rlm_clock_gate u_blend_gate (
@@ -149,7 +154,7 @@ module rlm_inv_rsqrt (
     );
 
     always_ff @(posedge blend_clk) begin
-        value <= blend;
+        value <= blend[25:7];
         value_scale <= scale;
     end
 
@@ -161,8 +166,8 @@ module rlm_inv_rsqrt (
     logic [25:0] root_next;
     logic [25:0] quarter_next;
 
-    assign quarter_sum = value + (26'd256 << value_scale);
-    assign root_next = value >> (5'(value_scale) + 5'd7);
+    assign quarter_sum = {value, 7'd0} + (26'd256 << value_scale);
+    assign root_next = {value, 7'd0} >> (5'(value_scale) + 5'd7);
     assign quarter_next = quarter_sum >> (5'(value_scale) + 5'd9);
 
     logic scale_clk;

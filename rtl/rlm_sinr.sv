@@ -65,7 +65,7 @@ module rlm_sinr #(
     logic   [3:0]   hold_shift;
     logic   [15:0]  hold_loading;
     logic           rb_take;
-    logic   [5:0]   take_wait;
+    logic   [5:3]   take_wait;
     logic           sweep_busy;
 
     logic           factor_valid;

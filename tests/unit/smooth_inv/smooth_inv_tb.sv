@@ -17,7 +17,7 @@ module smooth_inv_tb;
     logic [3:0]     hold_shift;
     logic [15:0]    hold_loading;
     logic           rb_take;
-    logic [5:0]     take_wait;
+    logic [5:3]     take_wait;
     logic           sweep_busy;
     logic           factor_valid;
     logic [287:0]   factor;
@@ -204,7 +204,7 @@ module smooth_inv_tb;
             if (rb_take) begin
                 if (!hold_valid) fail("take without a valid hold register");
                 if (sweep_busy) fail("take during the sweep");
-                if (take_wait != 0) fail("take with take_wait not zero");
+                if (take_wait != 0 || !dut.idle) fail("take while the unit is not idle");
                 if (dut.u_history.request !== 1'b1 || dut.u_history.write !== 1'b0 || dut.u_history.slot !== hold_slot) begin
                     fail("history read not issued with the take");
                 end
@@ -217,8 +217,8 @@ module smooth_inv_tb;
                 taken <= taken + 1;
                 hold_valid <= 1'b0;
                 gap_count <= (hold_gap > 0) ? $urandom_range(hold_gap) : 0;
-            end else if (hold_valid && advance && take_wait == 0 && !sweep_busy && !factor_valid) begin
-                fail("no take although take_wait is zero");
+            end else if (hold_valid && advance && dut.idle && !sweep_busy && !factor_valid) begin
+                fail("no take although the unit is idle");
             end else if (!hold_valid && presented < blocks && advance) begin
                 if (gap_count > 0) begin
                     gap_count <= gap_count - 1;
