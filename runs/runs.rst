@@ -70,4 +70,5 @@ bal-4       trial     CTS          -65.0     -14,592    n/a     n/a       n/a   
 bal-5       trial     CTS          -64.2     -14,504    n/a     n/a       n/a    n/a          clock-balance.rst
 cts-b5      8059ca0   CTS          -50.3     -7,716     +1.0    n/a       n/a    n/a          clock-balance.rst
 gr-b5       0108629   global rte   -90.5     -14,667    +2.8    n/a       n/a    n/a          clock-balance.rst
+synth-rm    f2f949b   synthesis    n/a       n/a        n/a     n/a       n/a    95,127       register-merges.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
