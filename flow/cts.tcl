@@ -267,8 +267,49 @@ while {[llength $leaf_nets]} {
     incr split_count
     lappend leaf_nets $net $split_net
 }
-detailed_placement
 puts "cts: $split_count leaf nets split at an SRAM"
+
+# A leaf buffer that the builder put over an SRAM is legalized to the
+# macro's edge, and all its flops can then lie across the macro. In
+# signoff-6 such nets in the smoothing unit ran 40 to 60 um round the
+# history SRAMs, with 36 fF and 4.7 kohm, and 104 clock pins there
+# reached 64 to 231 ps of slew at TT against 60. The buffer is moved to
+# the centroid of its flops.
+set moved_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set sinks 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    if {!$sinks} continue
+    set center_x [expr {round($sum_x / $sinks)}]
+    set center_y [expr {round($sum_y / $sinks)}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach box $macro_boxes {
+        set west [expr {min($driver_x, $center_x)}]
+        set east [expr {max($driver_x, $center_x)}]
+        if {$west > [$box xMin] || $east < [$box xMax]} continue
+        if {$center_y < [$box yMin] || $center_y > [$box yMax]} continue
+        [$driver getInst] setLocation $center_x $center_y
+        incr moved_leaves
+        break
+    }
+}
+detailed_placement
+puts "cts: $moved_leaves leaf buffers moved across an SRAM to their flops"
 
 # ------------------------------------------------------------------
 # Balance of the gated branches

@@ -81,11 +81,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_design.rpt
 
-# The worst quarter of the setup endpoints is repaired here, because
-# repair on routed parasitics is slow and the rest was worked after the
-# tree.
+# Every violating endpoint is repaired here. On signoff-5's routed
+# block the same round over all endpoints reached -31.1 ps, against
+# -71.5 ps for the worst path alone, and sizing on global-route
+# parasitics is cheaper than after detailed route.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 25 -max_passes 2 -skip_last_gasp -verbose
+repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
 # One scan input at -0.005 ps took more than 1,000 passes in signoff-3
 # without gain, so the passes are bounded and the ECO stage takes what
 # is left on extracted parasitics.
