@@ -116,8 +116,11 @@ set rail_pitch          0.54
 set m5_strap            {width 0.12  spacing 0.072 pitch 5.4   offset 0.300}
 set m6_strap            {width 0.288 spacing 0.096 pitch 5.4   offset 0.513}
 set m7_strap            {width 0.544 spacing 0.16  pitch 10.8  offset 2.0}
-set m8_strap            {width 1.8   spacing 2.2   pitch 8.0   offset 2.0}
-set m9_strap            {width 1.8   spacing 2.2   pitch 8.0   offset 2.0}
+# The M9 offset puts at least two whole straps of each rail under every
+# bump pad of scripts/bump_sources.tcl. Check the pad count again after
+# a change of pitch or offset.
+set m8_strap            {width 1.8   spacing 1.2   pitch 6.0   offset 2.0}
+set m9_strap            {width 1.8   spacing 1.2   pitch 6.0   offset 3.0}
 
 # Straps over the SRAMs, which draw their current through M4 bars
 set macro_m5_strap      {width 0.12  spacing 0.072 pitch 1.08  offset 0.3}

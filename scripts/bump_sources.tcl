@@ -3,10 +3,13 @@
 # ------------------------------------------------------------------
 
 # Bump plan (um)
+# The east VDD pads end at the die edge and the VSS pads stand 25 um
+# west of them, so both rails have a pad column beside the RE buffer
+# SRAMs on the east edge.
 set bump_pitch   50.0
 set pad_size     16.0
 set feed_layer   M9
-set first_bump   {VDD {25.0 25.0} VSS {50.0 50.0}}
+set first_bump   {VDD {46.0 50.0} VSS {21.0 25.0}}
 
 set output [expr {[info exists ::env(BUMPS_TOML)] ? $::env(BUMPS_TOML) : "signoff/rlm_sinr.bumps.toml"}]
 set block [ord::get_db_block]
@@ -44,15 +47,17 @@ foreach {net_name origin} $first_bump {
             set found 0
             foreach strap $straps {
                 lassign $strap sx0 sy0 sx1 sy1
-                set x0 [expr {max($px0, $sx0)}]
+
+                # A strap that the pad covers only in part takes no via
+                # array from it, so it gives no feed point.
+                if {$sx0 < $px0 || $sx1 > $px1} continue
                 set y0 [expr {max($py0, $sy0)}]
-                set x1 [expr {min($px1, $sx1)}]
                 set y1 [expr {min($py1, $sy1)}]
-                if {$x0 >= $x1 || $y0 >= $y1} continue
+                if {$y0 >= $y1} continue
                 incr found
 
                 # Three points along the segment that the pad covers
-                set centre [expr {($x0 + $x1) / 2.0 / $dbu}]
+                set centre [expr {($sx0 + $sx1) / 2.0 / $dbu}]
                 foreach along [list $y0 [expr {($y0 + $y1) / 2}] $y1] {
                     lappend points [format {["%s", %.3f, %.3f]} $feed_layer $centre [expr {double($along) / $dbu}]]
                 }
@@ -66,7 +71,7 @@ foreach {net_name origin} $first_bump {
 }
 
 if {[llength $empty]} {
-    puts "bump_sources: no $feed_layer strap of the pad's net under: [join $empty {; }]"
+    puts "bump_sources: no $feed_layer strap of the pad's net wholly under: [join $empty {; }]"
     exit 1
 }
 
