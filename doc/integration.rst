@@ -252,8 +252,8 @@ following table.
 Grid            signoff-2                      Release run
 ==============  =============================  ===================================
 M8 and M9       1.6 um straps, each rail       1.8 um straps, each rail every
-straps          every 21.6 um                  8.0 um, so the two rails alternate
-                                               every 4.0 um
+straps          every 21.6 um                  6.0 um, so the two rails alternate
+                                               every 3.0 um
 Over the SRAMs  core straps only               dense M5 to M7 straps on each SRAM
 ==============  =============================  ===================================
 
@@ -263,22 +263,24 @@ net for net.
 7.2  Feed points
 ----------------
 
-The static drop is signed off with each rail fed only over the M9 strap
-segments that lie under its own bump pads. The pads are 16 um squares on
-a 50 um pitch per rail, and every pad that fits wholly inside the die is
-used. Their centres on the frozen outline are given in the following
-table, measured from the block's lower-left corner.
+The static drop is signed off with each rail fed only over the M9 straps
+that lie with their whole width under its own bump pads. The pads are
+16 um squares on a 50 um pitch per rail, and every pad that fits wholly
+inside the die is used. Their centres on the frozen outline are given in
+the following table, measured from the block's lower-left corner.
 
-======  ==============================================  ====
-Rail    Centres (um)                                    Pads
-======  ==============================================  ====
-VDD     x = 25, 75, 125, 175, 225 and y = 25, 75, 125   15
-VSS     x = 50, 100, 150, 200 and y = 50, 100, 150      12
-======  ==============================================  ====
+======  ======================================================  ====
+Rail    Centres (um)                                            Pads
+======  ======================================================  ====
+VDD     x = 46, 96, 146, 196, 246 and y = 50, 100, 150          15
+VSS     x = 21, 71, 121, 171, 221 and y = 25, 75, 125           15
+======  ======================================================  ====
 
-``scripts/bump_sources.tcl`` writes the feed points from the built grid
-and fails if a pad covers no M9 strap of its own rail. The chip's bump
-map must give each rail pads at these places, or denser.
+Runs up to signoff-5 used VDD pads from (25, 25) and VSS pads from
+(50, 50), which gave VSS only 12 pads. ``scripts/bump_sources.tcl``
+writes the feed points from the built grid and fails if a pad holds no
+whole M9 strap of its own rail. The chip's bump map must give each rail
+pads at these places, or denser.
 
 7.3  Static drop
 ----------------
@@ -296,9 +298,12 @@ VSS     4.55%                152%                  to be measured on the release
 ======  ===================  ====================  =====================================
 
 The worst point on signoff-2 was the east RE buffer SRAM
-(``u_buffer.u_macro_high``), which one M5 strap fed. The present grid
-was changed for it, and a drop of about 1.6% is estimated for the
-macros alone. That figure is an estimate, not a measurement.
+(``u_buffer.u_macro_high``), which one M5 strap fed. After the SRAM
+straps were added, signoff-5 measured 1.87% on VDD and 3.18% on VSS at
+the same SRAM, because the last VSS pad column stood 48 um west of it.
+With the present pads and M8/M9 straps the drop is estimated at 1.09% on
+VDD and 1.59% on VSS on signoff-5's routed block and power (run grid-j).
+These figures are estimates, not measurements.
 
 7.4  Power
 ----------

@@ -775,8 +775,8 @@ the west history pair.
 Signals route on M1 to M7. The grid uses the M1 and M2 rails, straps on
 M5 to M7, and M8 and M9 straps, which are the block's supply pins
 (``VDD``, ``VSS``). The static drop must stay at or below 3% of the supply
-on each rail, with each rail fed over the M9 strap segments under 16 um
-bump pads on a 50 um pitch per rail, not over whole straps. The macros
+on each rail, with each rail fed only over the M9 strap segments under
+its own bump pads (section 8.7), not over whole straps. The macros
 count 2 mW per 128x64 and 3.5 mW per 256x128.
 
 The macro power of each region is given in the following table, on the
@@ -833,8 +833,8 @@ M7     0.544        0.16          10.8        Core, vertical
 M5     0.12         0.072         1.08        Over each SRAM and its halo
 M6     0.288        0.096         2.16        Over each SRAM and its halo
 M7     0.544        0.16          2.7         Over each SRAM and its halo
-M8     1.8          2.2           8.0         Whole die, supply pins
-M9     1.8          2.2           8.0         Whole die, supply pins
+M8     1.8          1.2           6.0         Whole die, supply pins
+M9     1.8          1.2           6.0         Whole die, supply pins
 =====  ===========  ============  ==========  ================================
 
 The SRAMs take their supply through M4 bars that cross the whole macro
@@ -848,13 +848,61 @@ rail, and each M5 strap crosses 22 bars. The drop of a 12 mA macro over
 its own straps then falls below 0.5%.
 
 M8 and M9 carry no signals, so their straps are as wide as the M8
-minimum-cut rule allows without two cuts (1.805 um) and cover 45% of each
-layer. A feed point then reaches the RE buffer SRAMs 20 um east of the
-last bump column through four M8 straps of each rail instead of one.
-With the macros alone drawing their sign-off power, the drop estimated
-on the pdn stage of signoff-3 is 1.77% (5.64% with the signoff-2 grid, by
-the same estimate). Each 16 um pad covers two M9 straps of its rail,
-which give six feed points (``make bumps``).
+minimum-cut rule allows without two cuts (1.805 um). Straps of 1.8 um
+need 1.0 um to a parallel neighbour, and the two rails alternate every
+3.0 um, which leaves 1.2 um and covers 60% of each layer. A feed point
+reaches the RE buffer SRAMs on the east edge through five or six M8
+straps of each rail.
+
+8.7  Bump pads and feed points
+------------------------------
+
+Each rail is fed over 16 um bump pads on a 50 um pitch, and every pad
+that fits wholly inside the die is used. The VDD pad columns are placed
+from the east die edge, because the RE buffer SRAMs stand there. The
+last pad centre that fits is
+
+::
+
+    254.07 - 16 / 2  =  246.07 um, so VDD columns at x = 246, 196, ... 46 um
+
+The VSS columns lie 25 um west of them, and the VSS rows 25 um south of
+the VDD rows, so neighbouring pads of the two rails are 35.4 um apart.
+Both rails then have 15 pads, and each rail has a column within 27 um of
+the SRAM pins (x = 247.7 um). The pad centres are given in the following
+table, measured from the lower-left corner of the die.
+
+======  ===========================  ==================  ====
+Rail    Columns x (um)               Rows y (um)         Pads
+======  ===========================  ==================  ====
+VDD     46, 96, 146, 196, 246        50, 100, 150        15
+VSS     21, 71, 121, 171, 221        25, 75, 125         15
+======  ===========================  ==================  ====
+
+A feed point lies on an M9 strap of the pad's rail whose whole width is
+under the pad, which holds the strap centre within 8 - 0.9 = 7.1 um of
+the pad centre. That window of 14.2 um holds two or three straps of each
+rail at the 6.0 um pitch. The M9 offset of 3.0 um gives three straps to
+the VSS pads at x = 221 um, and the counts do not change for offsets
+from 2.0 to 3.6 um. Each strap segment gives three feed points (its two
+ends under the pad and its middle). ``make bumps`` writes them to
+``signoff/rlm_sinr.bumps.toml`` and fails if a pad holds no whole strap
+of its rail.
+
+The static drop of each rail is given in the following table. The
+``ir`` check of signoff-5 used the pad plan of that run, with VSS pads
+from (50, 50) and so only four VSS columns, the last one at x = 200 um,
+and 8.0 um M8/M9 pitch. The figures of run grid-j are estimates on
+signoff-5's routed block and power with the present grid and pads
+(``runs/grid-ir.rst``). The ``ir`` check of the next routed block is the
+measure.
+
+======  =============================  =============================
+Rail    signoff-5, ``ir`` check        grid-j, estimate
+======  =============================  =============================
+VDD     1.87% (13.1 mV), 108 points    1.09% (7.6 mV), 99 points
+VSS     3.18% (22.3 mV), 81 points     1.59% (11.1 mV), 108 points
+======  =============================  =============================
 
 =================
 9  Timing budgets

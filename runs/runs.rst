@@ -13,7 +13,8 @@ the clock tree and the propagated clock of the flow SDC after it. Hold
 is the worse of SS and FF. The grid and gr runs tried settings that were
 not committed, on the floorplan or the clock tree database of signoff-3,
 so their commit reads trial, and their figures are given in their
-record.
+record. Runs grid-5 to grid-j rebuilt the grid on signoff-5's routed
+database, and grid-j's settings were committed.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -70,4 +71,13 @@ bal-4       trial     CTS          -65.0     -14,592    n/a     n/a       n/a   
 bal-5       trial     CTS          -64.2     -14,504    n/a     n/a       n/a    n/a          clock-balance.rst
 cts-b5      8059ca0   CTS          -50.3     -7,716     +1.0    n/a       n/a    n/a          clock-balance.rst
 gr-b5       0108629   global rte   -90.5     -14,667    +2.8    n/a       n/a    n/a          clock-balance.rst
+grid-5      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-s      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-d      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-e      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-f      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-g      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-h      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-i      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+grid-j      4d28427   power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

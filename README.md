@@ -30,7 +30,10 @@ in `signoff/pending`:
 - electrical: slew over 320 ps at SS on 14 pins;
 - clocks: clock-pin slew over 60 ps at TT on 85 pins (port skew passes);
 - IR drop: 3.18% on VSS against 3% at the east RE buffer SRAM (VDD
-  passes);
+  passes). The last VSS pad column stood 48 um west of it. The bump plan
+  and the M8/M9 straps have changed since, with an estimate of 1.59% on
+  VSS and 1.09% on VDD on signoff-5's block, which the `ir` check judges
+  on the next routed block;
 - RTL comparison: 48 registers through 37 RTL registers that synthesis
   merged with equal ones.
 
@@ -53,8 +56,13 @@ record:
 - the RE buffer SRAMs drew their current through one M5 strap each. The
   grid now has dense M5 to M7 straps over every SRAM and M8/M9 straps of
   1.8 um at an 8 um pitch, and the drop with the SRAMs alone fell from
-  5.64% to 1.77% ([runs/grid-ir.rst](runs/grid-ir.rst)). The `ir` check
-  has not yet judged it;
+  5.64% to 1.77% ([runs/grid-ir.rst](runs/grid-ir.rst)). Signoff-5
+  measured it at 1.87% on VDD and 3.18% on VSS;
+- after signoff-5 the VSS pads gained a fifth column 27 um west of the
+  RE buffer SRAMs, the M8/M9 pitch went from 8 to 6 um and only straps
+  wholly under a pad give feed points. The estimate on signoff-5's
+  routed block is 1.59% on VSS and 1.09% on VDD (run grid-j in
+  [runs/grid-ir.rst](runs/grid-ir.rst)), not yet judged by the `ir` check;
 - `advance` is registered in each unit from the stall condition, instead
   of one register driving about 700 loads (-75.5 ps to a clock gate in
   signoff-2, DR-13 in `doc/design_review.rst`);
