@@ -12,7 +12,7 @@ set checked 0
 
 # Liberty figures may differ from the block's own timing by this much
 set timing_tolerance_ps 3.0
-# Outputs are loaded with the first index of the view's delay tables
+# External load on outputs, the first index of the view's delay tables
 set timing_load_ff      1.44
 
 proc pass {item text} {
@@ -236,30 +236,64 @@ proc check_netlist {} {
 # Liberty
 # ------------------------------------------------------------------
 
-# First value of each table of a pin's timing groups, keyed by
-# timing type and table name (setup_rising rise_constraint).
+# Tables of a pin's timing groups, keyed by timing type and table
+# name (setup_rising rise_constraint), each as {index values}. A
+# scalar table has an empty index.
 proc liberty_arcs {text pin} {
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        return {}
-    }
-    set end [string first "pin(" $text [expr {$start + 4}]]
-    set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+    set body [liberty_pin $text $pin]
     set arcs [dict create]
     set type ""
+    set index {}
     foreach line [split $body \n] {
         if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
             continue
         }
         if {[regexp {^\s*(\w+)\((scalar|template_\d+)\)} $line -> table]} {
             set current $table
+            set index {}
             continue
         }
-        if {$type ne "" && [regexp {values\("([-0-9.]+)} $line -> value]} {
-            dict set arcs "$type $current" $value
+        if {[regexp {index_1\("([^"]*)"} $line -> numbers]} {
+            set index [regexp -all -inline {[-0-9.]+} $numbers]
+            continue
+        }
+        if {$type ne "" && [regexp {values\("([^"]*)"} $line -> numbers]} {
+            dict set arcs "$type $current" [list $index [regexp -all -inline {[-0-9.]+} $numbers]]
         }
     }
     return $arcs
+}
+
+proc liberty_pin {text pin} {
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        return ""
+    }
+    set end [string first "pin(" $text [expr {$start + 4}]]
+    return [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+}
+
+# Table value at one load, linear between the two nearest indices and
+# beyond the ends, as STA interpolates it
+proc table_value {table load} {
+    lassign $table index values
+    if {[llength $index] < 2} {
+        return [lindex $values 0]
+    }
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc arc_value {arcs key {load 0}} {
+    if {![dict exists $arcs $key]} {
+        return ""
+    }
+    return [table_value [dict get $arcs $key] $load]
 }
 
 proc path_time {direction port edge min_max what} {
@@ -329,15 +363,26 @@ proc check_liberty {} {
             set hold_slack [path_time from $port $edge min slack]
             set setup [expr {$setup_slack eq "" ? "" : $period - $setup_slack}]
             set hold [expr {$hold_slack eq "" ? "" : -$hold_slack}]
-            compare $port "setup $edge" [expr {[dict exists $arcs "setup_rising ${edge}_constraint"] ? [dict get $arcs "setup_rising ${edge}_constraint"] : ""}] $setup
-            compare $port "hold $edge" [expr {[dict exists $arcs "hold_rising ${edge}_constraint"] ? [dict get $arcs "hold_rising ${edge}_constraint"] : ""}] $hold
+            compare $port "setup $edge" [arc_value $arcs "setup_rising ${edge}_constraint"] $setup
+            compare $port "hold $edge" [arc_value $arcs "hold_rising ${edge}_constraint"] $hold
         }
     }
+
+    # The output tables are indexed by the whole load on the port net.
+    # The view gives the block's own wire to the pin as the output pin
+    # capacitance, which STA at the top adds to the external load, so
+    # the arc is read at that sum. The table index alone leaves out up
+    # to 3 fF (8 ps at SS) on a pin with a long wire.
     foreach port $outputs {
         set arcs [liberty_arcs $text $port]
+        if {![regexp -line {^\s*capacitance\s*:\s*([0-9.]+)} [liberty_pin $text $port] -> pin_load]} {
+            fail $port "no pin capacitance in the view"
+            continue
+        }
+        set load [expr {$timing_load_ff + $pin_load}]
         foreach edge {rise fall} {
             set arrival [path_time to $port $edge max data_arrival_time]
-            compare $port "clock to $edge" [expr {[dict exists $arcs "rising_edge cell_$edge"] ? [dict get $arcs "rising_edge cell_$edge"] : ""}] $arrival
+            compare $port [format "clock to %s at %.2f fF" $edge $load] [arc_value $arcs "rising_edge cell_$edge" $load] $arrival
         }
     }
 }

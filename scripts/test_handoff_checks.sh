@@ -216,6 +216,11 @@ elif wanted views; then
         "$liberty" > "$files/setup.lib"
     run_case liberty_setup view_case liberty_setup FAIL s_axis_tvalid liberty "$files/setup.lib" ss
 
+    # m_axis_tdata[31] loses its wire load, which moves its arc by 8 ps
+    awk '/pin\("m_axis_tdata\[31\]"\)/ {port = 1} port && /capacitance :/ {sub(/[0-9.]+;/, "0.0000;"); port = 0} {print}' \
+        "$liberty" > "$files/pin_load.lib"
+    run_case liberty_pin_load view_case liberty_pin_load FAIL 'm_axis_tdata\[31\]' liberty "$files/pin_load.lib" ss
+
     # The slow view handed off as the fast one
     run_case liberty_corner view_case liberty_corner FAIL corner liberty "$liberty" ff
 fi
