@@ -127,11 +127,21 @@ power-report:
 # Advance and broadcast report
 # ------------------------------------------------------------------
 
+# Both sign-off modes are reported, each in its own session, and the
+# target fails if either of them failed.
+BROADCAST_MODES := func shift
+
 broadcast-report:
-	$(call require,$(FLOW)/final.odb $(FLOW)/final.spef,eco)
+	$(call require,$(HANDOFF_DB) $(HANDOFF_RUN)/final.spef,eco)
 	@mkdir -p $(LOGS)
-	DB=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef REPORT_DIR=$(REPORTS) \
-	    $(OPENROAD) -log $(LOGS)/report_broadcast.log scripts/report_broadcast.tcl
+	@rm -f $(BROADCAST_MODES:%=$(REPORTS)/broadcast_%.txt); \
+	failed=0; \
+	for mode in $(BROADCAST_MODES); do \
+	    DB=$(HANDOFF_DB) SPEF=$(HANDOFF_RUN)/final.spef MODE=$$mode REPORT_DIR=$(REPORTS) \
+	        $(OPENROAD) -log $(LOGS)/report_broadcast_$$mode.log scripts/report_broadcast.tcl > /dev/null || failed=1; \
+	done; \
+	cat $(BROADCAST_MODES:%=$(REPORTS)/broadcast_%.txt); \
+	test $$failed -eq 0
 
 test-handoff-checks: $(HANDOFF_VIEWS)
 	$(call require,$(HANDOFF_RUN)/placed.odb,place)

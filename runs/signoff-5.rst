@@ -91,8 +91,9 @@ latency                pass    57 cycles at most over 12 runs and 2,051 loads
 reset_sim              pass    1,175 ms of simulation
 =====================  ======  ==================================================
 
-Excerpt of the output of ``make broadcast-report`` (SS,
-propagated clock, final SPEF, functional SDC; worst slack in ps)::
+Excerpt of the output of ``make broadcast-report`` (SS, propagated
+clock, final SPEF, worst setup slack in ps), first in the ``func`` mode
+as the sign-off run wrote it::
 
     object                bits  registers  scan_in  clock_gates   logic  buffers  inverters    from_ps      to_ps
     advance                  1          0        1            0       2        1          1      553.1      167.4
@@ -104,8 +105,43 @@ propagated clock, final SPEF, functional SDC; worst slack in ps)::
     u_output.advance         1          0        1            0       2        1          1      396.3      177.3
     u_engine.broadcast     288       2880      288            0       0      198        288      539.4      188.9
 
-The report covers the functional mode only; the shift mode is not
-reported yet.
+The report now runs the ``shift`` mode as well, in a session of its own.
+Read with the shift SDC alone, the broadcast row
+had no timed path at all::
+
+    u_engine.broadcast     288       2880      288            0       0      198        288        n/a        n/a
+    FAIL  broadcast  shift mode: no setup slack can be read for the paths from u_engine.broadcast; ...
+
+The shift SDC holds ``scan_en`` at 1, and the constant also reaches the
+SE pin of every ``ICGx1``. STA then disables the gate's rising CLK to
+GCLK arc, so the registers behind a gate see only the falling edge and
+launch and capture nothing. ``report_edges`` on
+``u_engine.u_broadcast_gate.u_icg`` shows it::
+
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 736.70:1012.07
+      v -> v 831.46:1148.40
+
+In the report the constant is moved from the port to the SE pins of the
+17,213 scan flops, which keeps them on SI and leaves the gates' SE free.
+The ``shift`` rows on signoff-5's database are then::
+
+    advance                  1          0        1            0       2        1          1     9664.1     6583.5
+    u_ingest.advance         1          0        1            0      36        2          1     6747.7     6495.7
+    u_cov.advance            1          0        1            0      19        1          1     9487.4     6495.6
+    u_smooth_inv.advance     1          0        1            0     234        8          1     9199.4     6495.7
+    u_engine.advance         1          0        1           11     331       12          1     9250.9     6493.5
+    u_eesm.advance           1          0        1            4      34        3          1     9392.6     6591.3
+    u_output.advance         1          0        1            0       2        1          1     9507.3     6593.4
+    u_engine.broadcast     288       2880      288            0       0      198        288     9650.4     9299.9
+    PASS  broadcast  shift mode: every setup slack from and to advance and broadcast is non-negative at SS
+
+The sign-off run's own ``shift`` timing reads the shift SDC as it
+stands, with the same constant on ``scan_en``. Its ``shift`` figures
+therefore leave out the registers behind clock gates, among them the
+scan hops between gated flops. This has not been checked inside the
+sign-off command.
 
 4  Hand-off views and power
 ===========================
@@ -117,8 +153,32 @@ obstructions on M1 to M7) and the netlist (113,535 instances, 137 cell
 types) pass. Each Liberty view passes 31 of 33 items and misses on the
 clock-to-output of ``m_axis_tdata[31]``: 585.2 against 593.6 ps at SS,
 444.3 against 449.8 ps at TT and 365.5 against 369.6 ps at FF, over the
-3 ps tolerance. The other outputs agree within 0.5 ps. The cause is not
-yet known.
+3 ps tolerance. The other outputs agree within 0.5 ps.
+
+The port is driven by ``output222`` (``BUFx2``) over a net that runs to
+the east corner of the south edge, 2.876 fF in the SPEF. The view gives
+that wire as the pin's capacitance (2.8757 fF), and its tables are
+indexed by the whole load on the net. STA at the top adds the pin
+capacitance to the external load, so the check compared the table at
+1.44 fF with the block timed at 1.44 fF plus 2.88 fF. Read in OpenSTA
+inside a one-instance wrapper with 1.44 fF on the port and a propagated
+clock, the SS view gives 593.25 ps, against 593.6 ps in the block.
+Commit 57ac09c reads each output arc at the external load plus the pin
+capacitance. The view itself is unchanged.
+
+=====================  ==================  ==================
+Liberty view           Before (ps)         After (ps)
+=====================  ==================  ==================
+SS                     585.2 / 593.6       593.2 / 593.6
+TT                     444.3 / 449.8       449.5 / 449.8
+FF                     365.5 / 369.6       369.2 / 369.6
+=====================  ==================  ==================
+
+Every Liberty view now passes 33 of 33 items. The fault case
+``liberty_pin_load`` sets the pin capacitance of ``m_axis_tdata[31]``
+to 0 and fails as it should (585.2 against 593.6 ps). The check still
+compares only ``m_axis_tdata[0]`` and ``[31]`` of the data bits. The
+latest bit is ``[24]`` at 624.0 ps (``make port-report``).
 
 ``make power-report`` on the sign-off run's activity of the sustained
 workload (98.5% of pins annotated), in mW; the SRAM figures rest on

@@ -11,7 +11,13 @@ set advance_copies  {advance u_ingest.advance u_cov.advance u_smooth_inv.advance
 set factor_pattern  {^u_engine\.broadcast\\\[([0-9]+)\\\]\$}
 set factor_bits     288
 
-set report_path [file join [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : $report_dir}] broadcast.txt]
+# One sign-off mode a session. The SDCs set input delays against a
+# reference pin, which OpenSTA cannot replace safely, so the second
+# mode is never read over the first.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc  [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rlm_sinr_$mode.sdc"}]
+
+set report_path [file join [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : $report_dir}] broadcast_$mode.txt]
 set lines {}
 
 # ------------------------------------------------------------------
@@ -40,6 +46,10 @@ proc finish {verdict} {
 # ------------------------------------------------------------------
 # Database and SS corner
 # ------------------------------------------------------------------
+
+if {$mode ni {func shift}} {
+    finish "FAIL  broadcast  unknown mode $mode (func or shift)"
+}
 
 # A block loaded beforehand (openroad -db) is taken as it is.
 if {[ord::get_db_block] eq "NULL"} {
@@ -140,14 +150,16 @@ foreach iterm [[$clock_term getNet] getITerms] {
 }
 set ::clock_tree_built [expr {$tree_loads > 0 && $other_loads == 0}]
 
-# The functional sign-off SDC holds scan_en low. The flow SDC leaves it
-# free, and its scan_en paths at the functional period would then be
-# the worst into every register of both groups.
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rlm_sinr_func.sdc"}]
+# Each sign-off SDC holds scan_en at its mode's value. The flow SDC
+# leaves it free, and its scan_en paths at the functional period would
+# then be the worst into every register of both groups.
 if {![file readable $sdc]} {
     finish "FAIL  broadcast  SDC $sdc is not readable"
 }
 read_sdc $sdc
+if {$mode eq "shift"} {
+    set shift_flops [set_shift_case_at_flops]
+}
 if {$spef ne ""} {
     read_spef -corner ss $spef
     set parasitics "SPEF [file tail $spef]"
@@ -156,8 +168,12 @@ if {$spef ne ""} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
-say [format "rlm_sinr advance and broadcast at SS, %s clock, %s, %s" \
+say [format "rlm_sinr advance and broadcast at SS, %s mode, period %.0f ps, %s clock, %s, %s" \
+    $mode [expr {[[sta::find_clock clk] period] * 1e12}] \
     [expr {$::clock_tree_built ? "propagated" : "ideal"}] $parasitics [file tail $sdc]]
+if {$mode eq "shift"} {
+    say "scan_en held at 1 on the SE pins of $shift_flops scan flops, the clock gates' SE left free"
+}
 
 # ------------------------------------------------------------------
 # Fan-out trees
@@ -263,6 +279,6 @@ foreach line $details {
 # ------------------------------------------------------------------
 
 if {[llength $failures]} {
-    finish "FAIL  broadcast  [join $failures {; }]"
+    finish "FAIL  broadcast  $mode mode: [join $failures {; }]"
 }
-finish "PASS  broadcast  every setup slack from and to advance and broadcast is non-negative at SS"
+finish "PASS  broadcast  $mode mode: every setup slack from and to advance and broadcast is non-negative at SS"

@@ -68,20 +68,22 @@ expect_fail() {
 # The seven advance copies and the broadcast must each hold a row with
 # figures, and the exit status must follow the sign of the slack in them.
 clean() {
-    run_report clean ""
+    local name=$1 mode=$2
+    run_report "$name" "" MODE="$mode"
     local status=$?
+    local log=$out/$name/run.log
     local rows negative numeric
-    rows=$(awk '$1 ~ /^(u_[a-z_]+\.)?advance$/ || $1 == "u_engine.broadcast"' "$out/clean/broadcast.txt" 2>/dev/null)
+    rows=$(awk '$1 ~ /^(u_[a-z_]+\.)?advance$/ || $1 == "u_engine.broadcast"' "$out/$name/broadcast_$mode.txt" 2>/dev/null)
     negative=$(echo "$rows" | awk 'NF == 10 && ($9 < 0 || $10 < 0)' | wc -l)
     numeric=$(echo "$rows" | awk 'NF == 10 && $9 ~ /^-?[0-9]+\.[0-9]$/ && $10 ~ /^-?[0-9]+\.[0-9]$/' | wc -l)
-    if [ "$numeric" -ne 8 ]; then
-        echo "FAIL  clean: the report lacks a row or a figure (see $out/clean/run.log)"
-    elif [ "$negative" -gt 0 ] && [ "$status" -ne 0 ] && grep -q '^FAIL  broadcast .*negative slack' "$out/clean/run.log"; then
-        echo "PASS  clean: negative slack reported, exit $status: $(grep -m1 '^FAIL' "$out/clean/run.log" | cut -c1-100)"
-    elif [ "$negative" -eq 0 ] && [ "$status" -eq 0 ] && grep -q '^PASS  broadcast' "$out/clean/run.log"; then
-        echo "PASS  clean: every slack non-negative, exit 0"
+    if [ "$numeric" -ne 8 ] || ! grep -q "^rlm_sinr .* $mode mode" "$log"; then
+        echo "FAIL  $name: the $mode report lacks a row or a figure (see $log)"
+    elif [ "$negative" -gt 0 ] && [ "$status" -ne 0 ] && grep -q "^FAIL  broadcast  $mode mode: .*negative slack" "$log"; then
+        echo "PASS  $name: negative slack reported, exit $status: $(grep -m1 '^FAIL' "$log" | cut -c1-100)"
+    elif [ "$negative" -eq 0 ] && [ "$status" -eq 0 ] && grep -q "^PASS  broadcast  $mode mode" "$log"; then
+        echo "PASS  $name: every $mode slack non-negative, exit 0"
     else
-        echo "FAIL  clean: $negative rows with negative slack but exit $status (see $out/clean/run.log)"
+        echo "FAIL  $name: $negative rows with negative slack but exit $status (see $log)"
     fi
 }
 
@@ -103,12 +105,16 @@ if wanted broadcast; then
     cp constraints/*.sdc "$out/tight_sdc/"
     sed -i 's/-period 889/-period 5000/' "$out/loose_sdc/rlm_sinr_func.sdc"
     sed -i 's/-period 889/-period 150/' "$out/tight_sdc/rlm_sinr_func.sdc"
+    sed -i 's/-period 10000/-period 150/' "$out/tight_sdc/rlm_sinr_shift.sdc"
 
-    run_case clean clean
+    run_case clean clean clean func
+    run_case clean_shift clean clean_shift shift
     run_case loose_clock loose_clock
 
     # Broken inputs
-    run_case tight_clock expect_fail tight_clock "negative slack" "" SDC="$out/tight_sdc/rlm_sinr_func.sdc"
+    run_case tight_clock expect_fail tight_clock "func mode: .*negative slack" "" SDC="$out/tight_sdc/rlm_sinr_func.sdc"
+    run_case tight_shift_clock expect_fail tight_shift_clock "shift mode: .*negative slack" "" \
+        MODE=shift SDC="$out/tight_sdc/rlm_sinr_shift.sdc"
 
     run_case advance_renamed expect_fail advance_renamed "copy u_output.advance of advance not found exactly once" '
 foreach inst [$block getInsts] {
