@@ -16,12 +16,10 @@ and it is signed off as a single level, so its flat timing is its
 sign-off timing. The block is not yet signed off. The open items are
 listed in section 10.
 
-Figures in this document name the run that measured them. Run signoff-2
-(commit 72bb9d3) is the last routed database. It was built from the RTL
-before the factor bank and the per-unit advance copies, and before the
-present power grid, on a core derived from the netlist. Its ports and pin
-scheme are those of the delivered block. A figure that depends on the
-next full run is marked "to be measured on the release run".
+Every figure in this document comes from run signoff-5 (synthesis and
+placement at commit 4f49e9c, ECO and sign-off at 73b56fb), the first
+routed block of the current RTL, and from the views and reports that
+were made from its final database.
 
 1.1  Views
 ----------
@@ -51,36 +49,39 @@ File                                 Content
 ===================================  ============================================================
 
 The corners of the Liberty views are SS (0.63 V, 100 C), TT (0.70 V,
-25 C) and FF (0.77 V, 0 C).
+25 C) and FF (0.77 V, 0 C). An output pin of a view carries the
+capacitance of the block's own wire to the pin, and its delay tables are
+indexed by the whole load on the net. STA adds that capacitance to the
+external load, so the tables must not be read at the external load
+alone. ``m_axis_tdata[31]`` has the longest such wire (2.88 fF).
 
 1.2  View checks
 ----------------
 
 ``make handoff-checks`` compares each view with the database it was
 written from, using ``scripts/check_handoff.tcl``. The items and their
-result on signoff-2 are given in the following table.
+results on signoff-5 are given in the following table.
 
 =========  ==========================================================  ======================================
-View       Compared with the database                                  signoff-2
+View       Compared with the database                                  signoff-5
 =========  ==========================================================  ======================================
-LEF        Parses, size equals the die                                 253.206 x 159.840 um
+LEF        Parses, size equals the die                                 254.070 x 160.380 um
 LEF        Pin order, south edge west to east, then west edge          255 pins in order
            north to south
-LEF        Layer and rectangle of every signal pin                     255 of 255 equal
+LEF        Layer and rectangle of every signal pin                     met
 LEF        Supply pins on M8 and M9, obstructions on M1 to M7 only     met
-Netlist    Instance count, and count by cell type                      108,851 instances, 136 cell types
+Netlist    Instance count, and count by cell type                      113,535 instances, 137 cell types
 Liberty    Nominal voltage of the corner                               0.63, 0.70, 0.77 V
-Liberty    Setup and hold of 6 inputs, rise and fall, and clock to     all within 3 ps at SS, TT and FF
-           output of 4 outputs against the block's own timing
+Liberty    Setup and hold of 6 inputs, rise and fall, and clock to     33 of 33 items within 3 ps at SS,
+           output of 4 outputs against the block's own timing          TT and FF
 =========  ==========================================================  ======================================
 
 The block's own timing is read from the routed database with its SPEF
 at one corner and the ``func`` SDC without port drivers, derates and
 clock uncertainty, with ports timed against an ideal edge at ``clk``.
-Setup and hold agree exactly, and clock to output agrees within 2.2 ps
-(the model's load index is 1.44 fF). ``scripts/test_handoff_checks.sh``
-plants a fault in each view and requires the check to fail on it
-(section 11).
+Setup and hold agree exactly. Clock to output is compared at 1.44 fF of
+external load, and agrees within 0.4 ps (``m_axis_tdata[31]`` at SS:
+593.2 ps in the view, 593.6 ps in the block).
 
 ====================
 2  Outline and pins
@@ -88,20 +89,21 @@ plants a fault in each view and requires the check to fail on it
 
 The outline is frozen at a core of 249.75 x 156.06 um. The die adds a
 margin of 2.16 um on each side, so it is 254.07 x 160.38 um (40,748 um2).
-The die of signoff-2 was derived from its netlist and is 253.206 x
-159.84 um. Signals route on M1 to M7, and M8 and M9 carry the grid.
+Signals route on M1 to M7, and M8 and M9 carry the grid.
 
 The pins on each edge are listed in the following table, in order.
+Positions are pin centres from the block's lower-left corner.
 
 ====  =====  ====================================================  ========================================
 Edge  Layer  Pins in order                                         Placement
 ====  =====  ====================================================  ========================================
-S     M5     ``s_axis_tvalid``, ``s_axis_tready``,                 236 pins, west to east, from x = 2.0 um
-             ``s_axis_tuser[0]`` to ``[7]``, ``s_axis_tdata[0]``   to 2.0 um from the east corner, evenly
-             to ``[191]``, ``m_axis_tvalid``, ``m_axis_tready``,   spread (about 1.06 um) and snapped to
-             ``m_axis_tdata[0]`` to ``[31]``                       the 48 nm grid
+S     M5     ``s_axis_tvalid``, ``s_axis_tready``,                 236 pins, west to east, from
+             ``s_axis_tuser[0]`` to ``[7]``, ``s_axis_tdata[0]``   x = 1.980 to 252.060 um, at a pitch of
+             to ``[191]``, ``m_axis_tvalid``, ``m_axis_tready``,   1.056 um (1.104 um at 40 steps) on the
+             ``m_axis_tdata[0]`` to ``[31]``                       48 nm grid
 W     M4     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[0]`` to    19 pins, north to south, from
-             ``[7]``, ``scan_out[0]`` to ``[7]``                   y = 40.0 um at a pitch of 1.728 um
+             ``[7]``, ``scan_out[0]`` to ``[7]``                   y = 39.996 to 8.892 um, at a pitch of
+                                                                   1.728 um
 ====  =====  ====================================================  ========================================
 
 The ``s_axis_tdata`` bits follow the field order of the interface
@@ -114,33 +116,53 @@ pins 0.192 x 0.024 um. The LEF gives every position exactly.
 =================
 
 ``clk`` is the only clock. It runs at 889 ps (1.125 GHz) in ``func``
-and at 10 ns (100 MHz) in ``shift``, with a 50% duty cycle. The clock
-gates are ``ICGx1`` cells, which need a clean low phase.
+and at 10 ns (100 MHz) in ``shift``, with a 50% duty cycle. All
+registers use the rising edge. The clock gates are ``ICGx1`` cells,
+which need a clean low phase.
+
+3.1  Insertion delay
+--------------------
 
 The insertion delay from the ``clk`` pin to the block's registers is
-given in the following table. The mean is taken midway between early and
-late arrival, over every register, and is the reference of the port
-budgets in section 5. The range is the ``min_clock_tree_path`` and
-``max_clock_tree_path`` of the Liberty views.
+given in the following table. The mean is taken by the sign-off run
+midway between early and late arrival, over every register, and is the
+reference of the port budgets in section 5. The range is the rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty
+views.
 
-======  ===================  =====================  =========
-Corner  Mean arrival (ps)    Range in Liberty (ps)  Run
-======  ===================  =====================  =========
-SS      477.6                405.5 to 619.3         signoff-2
-TT      357.6                311.7 to 470.2         signoff-2
-FF      289.2                259.2 to 388.4         signoff-2
-======  ===================  =====================  =========
+======  ===================  =====================  ========================
+Corner  Mean arrival (ps)    Range in Liberty (ps)  Port register skew (ps)
+======  ===================  =====================  ========================
+SS      503.6                441.7 to 549.3         31.8
+TT      387.9                343.3 to 441.5         39.5
+FF      324.4                288.8 to 382.5         43.5
+======  ===================  =====================  ========================
 
-The register clock spread inside the block was 162.2 ps at SS on
-signoff-2, against the 80 ps limit, so these figures will change. They
-are to be measured on the release run.
+The port register skew is the largest distance of a register behind a
+port from the mean, against a limit of 44.45 ps. The spread over all
+registers is 104.4 ps at SS (493.4 to 597.8 ps), over the 80 ps limit
+(section 10).
 
-The top must treat the block's ``clk`` pin as a sink with the mean
-arrival as its insertion delay, so that its own registers that talk to
-the block are clocked that much after the block's pin. Before the top's
-tree is built, the same value must be applied as ``set_clock_latency`` to
-those registers. The Liberty views hold the block's arcs without derates
-and clock uncertainty, which the top applies once to the whole path.
+3.2  Latency at the top
+-----------------------
+
+The Liberty arcs include the block's clock tree. The top must handle
+them as follows:
+
+* Before the top's tree is built, with an ideal clock, no latency is
+  set on the block's ``clk`` pin or on the top's registers. STA takes
+  the clock tree paths of the view off each arc, so the block is timed
+  as if its registers were on the ideal clock. For ``m_axis_tdata[31]``
+  at SS with 1.44 fF, OpenSTA reports 43.9 ps with an ideal clock,
+  which is 593.2 ps less the 549.3 ps of ``max_clock_tree_path``.
+* For the top's clock tree, the block's ``clk`` pin is a sink with an
+  insertion delay of 503.6 ps at SS (387.9 ps TT, 324.4 ps FF), so that
+  the pin is reached that much earlier than the top's own registers.
+* With a propagated clock the arcs apply as they stand, and the same
+  port gives 593.2 ps.
+
+The Liberty views hold the block's arcs without derates and clock
+uncertainty, which the top applies once to the whole path.
 
 =========
 4  Reset
@@ -150,13 +172,16 @@ and clock uncertainty, which the top applies once to the whole path.
 inside the block and has no synchronizer, so the chip must drive it from
 logic clocked by ``clk`` and time it like a data input (section 5). It
 must be low at 4 or more consecutive rising edges. After it is released,
-the block clears its history memory for 256 cycles or more, and
-``s_axis_tready`` stays low until that ends. The interface document gives
-the full reset behaviour.
+the block clears its history memory in 256 advancing cycles, and
+``s_axis_tready`` and ``m_axis_tvalid`` stay low until that ends. The
+interface document gives the full reset behaviour.
 
 =================
 5  Port timing
 =================
+
+5.1  Budgets
+------------
 
 The budgets of each mode are given in the following table. They count
 from the mean clock arrival at the block's registers (section 3), with a
@@ -176,30 +201,44 @@ chip side of every functional port must fit in the other 356 ps or
 400 ps. A minimum of 0 ps means that the block meets hold by itself when
 an input changes right at the mean arrival.
 
-The port timing of the ``func`` views, taken against an edge at the
-``clk`` pin, is listed in the following table for the worst bit of each
-port. Setup and hold include the insertion delay, so setup is negative
-and hold is large. Clock to output is read at 11.52 fF.
+5.2  Timing at the clock pin
+----------------------------
 
-===================  ===============  ===============  ===============  =========
-Port                 Figure           SS (ps)          FF (ps)          Run
-===================  ===============  ===============  ===============  =========
-``s_axis_tvalid``    setup / hold     -60 / 290        -45 / 178        signoff-2
-``s_axis_tuser``     setup / hold     -157 / 343       -100 / 223       signoff-2
-``s_axis_tdata``     setup / hold     -196 / 339       -149 / 224       signoff-2
-``m_axis_tready``    setup / hold     -32 / 313        -31 / 208        signoff-2
-``rst_n``            setup / hold     -237 / 326       -165 / 200       signoff-2
-``scan_in``          setup / hold     -176 / 377       -143 / 242       signoff-2
-``s_axis_tready``    clock to output  833              501              signoff-2
-``m_axis_tvalid``    clock to output  757              437              signoff-2
-``m_axis_tdata``     clock to output  592              347              signoff-2
-``scan_out``         clock to output  737              442              signoff-2
-===================  ===============  ===============  ===============  =========
+The port timing against a rising edge at the ``clk`` pin is given in
+the following table for the worst bit of each port, as
+``make port-report`` reads it from the routed block (no derates or
+uncertainty, 1.44 fF on outputs). For inputs the figures are setup and
+hold, and for outputs the latest and earliest clock to output. Setup
+and hold include the insertion delay, so setup is negative and hold is
+large. The ``func`` figures equal those of the Liberty views.
 
-``scan_en`` has no arc in the ``func`` views, because it is held at 0 there. In
-``shift`` the block is timed only by its own SDC, whose 3 ns budgets
-leave several nanoseconds on every port. Hold at FF missed by 4.0 ps on
-two scan inputs in both modes on signoff-2.
+===================  ==================  ==================  ==================
+Port                 SS (ps)             TT (ps)             FF (ps)
+===================  ==================  ==================  ==================
+``s_axis_tvalid``    -120.9 / 325.6      -107.3 / 259.5      -100.6 / 227.0
+``s_axis_tuser``     -107.5 / 333.1      -108.0 / 271.9      -106.8 / 238.4
+``s_axis_tdata``     -204.6 / 355.4      -190.5 / 285.3      -179.7 / 250.2
+``m_axis_tready``    -30.1 / 342.5       -42.1 / 274.0       -46.2 / 240.3
+``rst_n``            -171.4 / 272.3      -171.8 / 235.5      -169.8 / 215.3
+``scan_in``          -214.4 / 340.8      -197.2 / 275.5      -185.2 / 241.2
+``s_axis_tready``    831.3 / 677.2       627.8 / 517.6       513.8 / 426.8
+``m_axis_tvalid``    789.9 / 584.7       608.0 / 446.7       506.1 / 369.7
+``m_axis_tdata``     624.0 / 565.6       470.2 / 430.5       384.6 / 355.0
+``scan_out``         700.7 / 608.0       540.9 / 464.0       451.9 / 383.4
+===================  ==================  ==================  ==================
+
+The ``shift`` mode gives the same figures at every port in the table
+(``scan_in`` at TT -197.1 ps). ``scan_en`` is held at 0 in ``func`` and
+at 1 in ``shift``, so neither mode times it, and it has no arc in the
+views. It must be settled before the first shift edge and before the
+capture edge. With the gates' test inputs left free, as
+``scripts/report_ports.tcl`` times ``shift``, ``scan_en`` needs
+3,418.2 ps of setup and -511.5 ps of hold at SS (2,031.2 / -289.4 ps at
+FF).
+
+When the top's registers are clocked at the mean arrival, an input
+changes no earlier than 503.6 ps after the edge at the pin at SS
+(324.4 ps at FF), which is above the largest hold figure of its corner.
 
 ========
 6  Scan
@@ -217,24 +256,23 @@ Port                Dir   Width  Use
 ``scan_out``        out   8      Chain outputs
 ==================  ====  =====  ====================================================
 
-The chains are given in the following table. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``, and the flops are stitched by
-location after placement. Every scan flop is an ``SDFH`` cell whose
-``QN`` feeds the next ``SI``, so the data is inverted once per flop. The
-SRAMs are not on the chains.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the flops are
+stitched by location after placement. Every scan flop is an ``SDFH``
+cell whose ``QN`` feeds the next ``SI``, so the data is inverted once
+per flop. The SRAMs are not on the chains. The chains of signoff-5's
+netlist, as the scan shift simulation traced them, are given in the
+following table. The simulation passed through all 8 chains at 10 ns.
 
-=======================  ============================  =====================================
-Figure                   signoff-2                     Release run
-=======================  ============================  =====================================
-Chains                   8                             8
-Flops                    14,751                        to be measured on the release run
-Length                   1,844 (chains 0 to 6), 1,843  to be measured on the release run
-Shift clock              10 ns (100 MHz)               10 ns (100 MHz)
-=======================  ============================  =====================================
+================  ==============  ==========================
+Chains            Flops each      Data at ``scan_out``
+================  ==============  ==========================
+0, 1, 3, 4, 6     2,152           not inverted
+2, 5, 7           2,151           inverted
+================  ==============  ==========================
 
+The chains hold 17,213 flops in all. They shift at 100 MHz (10 ns).
 Capture uses the functional clock with ``scan_en`` at 0 and is covered
-by the ``func`` timing. A shift simulation through every chain has not
-yet run on a routed netlist.
+by the ``func`` timing.
 
 =========
 7  Power
@@ -245,20 +283,18 @@ yet run on a routed netlist.
 
 The block has two supply nets, ``VDD`` and ``VSS``. Their pins in the
 LEF are the block's M8 straps, which run east to west, and M9 straps,
-which run north to south. The grids of the two runs are given in the
-following table.
+which run north to south, over the whole outline. The straps are given
+in the following table.
 
-==============  =============================  ===================================
-Grid            signoff-2                      Release run
-==============  =============================  ===================================
-M8 and M9       1.6 um straps, each rail       1.8 um straps, each rail every
-straps          every 21.6 um                  8.0 um, so the two rails alternate
-                                               every 4.0 um
-Over the SRAMs  core straps only               dense M5 to M7 straps on each SRAM
-==============  =============================  ===================================
+======  ===========  ===========  ==========================================
+Net     M8 straps    M9 straps    Geometry
+======  ===========  ===========  ==========================================
+VDD     19           31           1.8 um wide, every 8.0 um, first at 7.26 um
+VSS     20           31           1.8 um wide, every 8.0 um, first at 3.26 um
+======  ===========  ===========  ==========================================
 
-The chip's M8 and M9 grid over the block must line up with these straps,
-net for net.
+The two rails alternate every 4.0 um on both layers. The chip's M8 and
+M9 grid over the block must line up with these straps, net for net.
 
 7.2  Feed points
 ----------------
@@ -266,78 +302,71 @@ net for net.
 The static drop is signed off with each rail fed only over the M9 strap
 segments that lie under its own bump pads. The pads are 16 um squares on
 a 50 um pitch per rail, and every pad that fits wholly inside the die is
-used. Their centres on the frozen outline are given in the following
-table, measured from the block's lower-left corner.
+used. Their centres are given in the following table.
 
-======  ==============================================  ====
-Rail    Centres (um)                                    Pads
-======  ==============================================  ====
-VDD     x = 25, 75, 125, 175, 225 and y = 25, 75, 125   15
-VSS     x = 50, 100, 150, 200 and y = 50, 100, 150      12
-======  ==============================================  ====
+======  ==============================================  ====  ============
+Rail    Centres (um)                                    Pads  Feed points
+======  ==============================================  ====  ============
+VDD     x = 25, 75, 125, 175, 225 and y = 25, 75, 125   15    108
+VSS     x = 50, 100, 150, 200 and y = 50, 100, 150      12    81
+======  ==============================================  ====  ============
 
 ``scripts/bump_sources.tcl`` writes the feed points from the built grid
-and fails if a pad covers no M9 strap of its own rail. The chip's bump
-map must give each rail pads at these places, or denser.
+into ``signoff/rlm_sinr.bumps.toml`` and fails if a pad covers no M9
+strap of its own rail. The chip's bump map must give each rail pads at
+these places, or denser.
 
 7.3  Static drop
 ----------------
 
-The 3% limit of the specification covers the block's own drop from the
-feed points above. The drop of the package, the bumps and the chip grid
-adds to it, and the chip must budget it outside the block. The measured
-drop is given in the following table.
+The 3% limit of the specification applies to the whole supply path, and
+the drops of the block, the chip grid, the bumps and the package add.
+The block's own drop from the feed points above, at 0.70 V, is given in
+the following table with the share of the limit that it uses.
 
-======  ===================  ====================  =====================================
-Rail    signoff-2 drop       Share of the 3%       Release run
-======  ===================  ====================  =====================================
-VDD     6.50%                217%                  to be measured on the release run
-VSS     4.55%                152%                  to be measured on the release run
-======  ===================  ====================  =====================================
+======  ==============  ==============  ===============================
+Rail    Drop            Share of 3%     Worst point
+======  ==============  ==============  ===============================
+VDD     1.87% (13.1 mV) 62%             ``u_buffer.u_macro_high``
+VSS     3.18% (22.3 mV) 106%            ``u_buffer.u_macro_high``
+======  ==============  ==============  ===============================
 
-The worst point on signoff-2 was the east RE buffer SRAM
-(``u_buffer.u_macro_high``), which one M5 strap fed. The present grid
-was changed for it, and a drop of about 1.6% is estimated for the
-macros alone. That figure is an estimate, not a measurement.
+The chip can take at most 38% of the limit (1.13%, 7.9 mV) on VDD. On
+VSS the block alone is over the limit, which is an open item
+(section 10).
 
 7.4  Power
 ----------
 
 ``make power-report`` gives the power of the final netlist with its
-parasitics on the activity of the sustained-workload run (test case
-``workload``, 2,304 REs in 9,212 cycles) at 889 ps, by group and corner.
-The activity is that of the final netlist's simulation in the sign-off
-power run. The figures of signoff-2 are given in the following table,
-in mW.
+parasitics on the activity of the sustained-workload run at 889 ps, by
+group and corner. The activity was set on 98.5% of the pins. The
+figures of signoff-5 are given in the following table, in mW.
 
 ======================  ========  ========  ========
 Group                   SS        TT        FF
 ======================  ========  ========  ========
-Clock tree              7.60      9.23      12.60
-Registers               7.52      8.83      11.40
-Logic                   16.16     17.44     23.39
+Clock tree              13.96     14.71     20.52
+Registers               7.65      8.91      11.50
+Logic                   15.77     16.89     22.62
 SRAMs (estimate)        25.01     25.01     25.01
-Total                   56.29     60.50     72.40
-Leakage in the total    3.03      1.08      0.96
+Total                   62.39     65.52     79.64
+Leakage in the total    4.12      1.24      1.06
 ======================  ========  ========  ========
 
-The activity was set on 98.8% of the pins. At TT the groups equal those
-of the sign-off power run. That run adds the specification's SRAM
-figures (2 mW per 128x64 macro and 3.5 mW per 256x128 macro, 18 mW in
-all) to the SRAM models' own 25.0 mW, so it reports 43.0 mW for the
-SRAMs and 78.5 mW in all. The SRAM figures come from the typical-only
-models at every corner and are estimates. The power of the release
-run's netlist, with the factor bank, is to be measured on the release
-run.
+The sign-off power run adds the specification's SRAM figures (2 mW per
+128x64 macro and 3.5 mW per 256x128 macro, 18 mW in all) and reports
+83.5 mW. The SRAM figures come from the typical-only models at every
+corner and are estimates.
 
 ==============
 8  Free layers
 ==============
 
-The block obstructs M1 to M7 over its whole outline, so no chip signal
-can route over it. M8 and M9 carry the block's grid, which the chip
-continues (section 7.1). No layer above the block is left free for
-signals.
+The block obstructs M1 to M7 over its whole outline, and its signal
+routing stays on M2 to M7 (no net above M7). M8 and M9 carry the
+block's grid over the whole outline, which the chip continues
+(section 7.1). No layer above the block is left free for chip signals.
 
 ====================
 9  SRAM estimates
@@ -352,26 +381,32 @@ the SRAM arcs without that derate.
 10  Known limits
 =================
 
-The block is not signed off. The misses of signoff-2 are listed in the
-following table. They are open items of the block, and each must be
-measured again on the release run.
+The block is not signed off. The misses of signoff-5 are listed in the
+following table.
 
-===========================  ===============================  ===========================================
-Item                         signoff-2                        Limit
-===========================  ===============================  ===========================================
-Setup, ``func`` at SS        -246.0 ps, 921 endpoints         0 ps
-Hold at FF, both modes       -4.0 ps on two scan inputs       0 ps
-Register clock spread        162.2 ps                         80 ps
-Port register skew           58.1 ps                          44.5 ps
-Clock pin slew at TT         162 ps                           60 ps
-Slew at SS                   432.6 ps on 44 pins              320 ps
-Static drop                  6.50% VDD, 4.55% VSS             3%
-Advance enable slack at SS   -75.5 ps                         0 ps
-===========================  ===============================  ===========================================
+===========================  ====================================  ===========================================
+Item                         signoff-5                             Limit
+===========================  ====================================  ===========================================
+Setup, ``func`` at SS        -79.0 ps, 526 of 35,232 endpoints,    0 ps
+                             TNS -9.6 ns
+Register clock spread        104.4 ps                              80 ps
+Clock pin slew at TT         173.3 ps, 85 of 17,213 pins           60 ps
+Slew at SS                   359.6 ps, 14 pins                     320 ps
+Static drop, VSS             3.18%                                 3%
+RTL comparison               48 of 17,545 registers differ         every register proved equal
+===========================  ====================================  ===========================================
 
-The utilization of the frozen core is 55.3% after placement with the
-factor bank, against a starting target of 52%. The outline does not
-grow.
+Hold is met at SS and FF in both modes as the sign-off run times them,
+and the advance and broadcast slack is non-negative in both modes. The RTL comparison differs only through
+37 RTL registers that synthesis merged with equal ones.
+
+The sign-off run times the ``shift`` mode with ``scan_en`` held at 1 on
+the port. That constant also reaches the test input of every clock gate,
+and STA then disables the gate's rising clock arc, so the registers
+behind clock gates are not timed in ``shift`` there. Only the project's
+reports time them, with the constant on the scan flops alone. The
+chip's own shift timing of the block must not rely on the sign-off
+``shift`` figures for those registers.
 
 =================
 11  Fault cases
@@ -379,7 +414,7 @@ grow.
 
 ``make test-handoff-checks`` plants the faults in the following table
 and requires each view check, and the power report, to fail on its own
-item. The results are those on signoff-2's views.
+item. The results are those on signoff-5's views.
 
 =====================  ==================================================  ================
 Case                   Fault                                               Result
@@ -392,6 +427,9 @@ Case                   Fault                                               Resul
 ``lef_obstruction``    M9 added to the obstructions                        fails, obstruction
 ``netlist_instance``   One flop removed from the netlist                   fails, instances
 ``liberty_setup``      Setup of ``s_axis_tvalid`` moved by 10 ps           fails, timing
+``liberty_pin_load``   Pin capacitance of ``m_axis_tdata[31]`` set to 0    fails, timing
 ``liberty_corner``     SS view checked as the FF view                      fails, corner
-``power_activity_*``   Activity file missing, or one that sets no pin      fails, activity
 =====================  ==================================================  ================
+
+The power cases (``power_activity_*``, an activity file missing or one
+that sets no pin) were not run on signoff-5.

@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views and the broadcast report
 # ------------------------------------------------------------------
 
-.PHONY: handoff handoff-checks power-report broadcast-report test-handoff-checks
+.PHONY: handoff handoff-checks power-report broadcast-report port-report test-handoff-checks
 
 HANDOFF        := build/handoff
 VIEW_NAME      := rlm_sinr
@@ -141,6 +141,29 @@ broadcast-report:
 	        $(OPENROAD) -log $(LOGS)/report_broadcast_$$mode.log scripts/report_broadcast.tcl > /dev/null || failed=1; \
 	done; \
 	cat $(BROADCAST_MODES:%=$(REPORTS)/broadcast_%.txt); \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# Port timing at the clock pin
+# ------------------------------------------------------------------
+
+# The figures of the integration notes, in both modes at each corner,
+# one session each
+PORT_MODES   := func shift
+PORT_REPORTS := $(foreach mode,$(PORT_MODES),$(VIEW_CORNERS:%=$(REPORTS)/ports_$(mode)_%.txt))
+
+port-report:
+	$(call require,$(HANDOFF_DB) $(HANDOFF_RUN)/final.spef,eco)
+	@mkdir -p $(LOGS)
+	@rm -f $(PORT_REPORTS); \
+	failed=0; \
+	for mode in $(PORT_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        DB=$(HANDOFF_DB) SPEF=$(HANDOFF_RUN)/final.spef MODE=$$mode CORNER=$$corner REPORT_DIR=$(REPORTS) \
+	            $(OPENROAD) -log $(LOGS)/report_ports_$${mode}_$$corner.log scripts/report_ports.tcl > /dev/null || failed=1; \
+	    done; \
+	done; \
+	cat $(PORT_REPORTS); \
 	test $$failed -eq 0
 
 test-handoff-checks: $(HANDOFF_VIEWS)
