@@ -114,7 +114,7 @@ commits after it change only the README and the run records.
 | Static IR drop per rail | 3% or less | VDD passes, VSS 3.18% at the east RE buffer SRAM | signoff-5 | missed on VSS |
 | SLVT share | at most 32% of cells | 17.2% routed | signoff-5 | met |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-5 | met |
-| Advance and broadcast slack at SS | non-negative | all non-negative (least +77.4 ps, to `u_engine.advance`), functional mode | signoff-5, `make broadcast-report` | met in func; shift not reported |
+| Advance and broadcast slack at SS | non-negative | all non-negative, least +77.4 ps in func and +6,493.5 ps in shift (to `u_engine.advance`) | signoff-5, `make broadcast-report` | met |
 | Power at SS, TT and FF | reported by group | 62.4 / 65.5 / 79.6 mW (SRAMs 25.0 mW, an estimate); 83.5 mW by `signoff run` | signoff-5, `make power-report` | reported |
 | Final utilization | reported | 59.3% of the core | signoff-5 | reported |
 
@@ -201,12 +201,11 @@ still to do is, in order:
   (2,147 at global route in signoff-4, 2,753 at the tree stage of
   cts-b5). Stitching in the order of the clock groups after the tree may
   remove some;
-- the integration notes (`doc/integration.rst`) still give signoff-2's
-  port timing, clock latency and grid figures; signoff-5's views are
-  built but the notes are not yet taken from them;
-- the Liberty views: `make handoff-checks` passes the LEF and netlist,
-  but each Liberty view misses on the clock-to-output of
-  `m_axis_tdata[31]` by 4.1 to 8.4 ps against the 3 ps tolerance.
+- the sign-off run times the `shift` mode with `scan_en` held at 1 on the
+  port, which disables the rising clock arc of every clock gate in STA,
+  so the registers behind gates are not timed in `shift` there. The
+  broadcast and port reports move the constant to the scan flops' SE
+  pins; the shift SDC itself is unchanged.
 
 Known weaknesses:
 
@@ -263,6 +262,8 @@ wall time of every check and flow stage on its `time` lines.
 | `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/`, from `HANDOFF_DB` (default `build/flow/final.odb`) |
 | `make handoff-checks` | LEF, netlist and each Liberty view compared with the database and its own timing (`scripts/check_handoff.tcl`) |
+| `make broadcast-report` | loads and worst SS setup slack of `advance` and the factor broadcast, in `func` and `shift` (`scripts/report_broadcast.tcl`) |
+| `make port-report` | port timing at the `clk` pin in both modes at SS, TT and FF (`scripts/report_ports.tcl`), the figures of `doc/integration.rst` |
 | `make power-report` | power of the final netlist by group at SS, TT and FF on the workload's activity (`scripts/report_power.tcl`) |
 | `make ci` | the landing checks |
 
