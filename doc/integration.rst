@@ -324,12 +324,12 @@ the drops of the block, the chip grid, the bumps and the package add.
 The block's own drop from the feed points above, at 0.70 V, is given in
 the following table with the share of the limit that it uses.
 
-======  ==============  ==============  ===============================
-Rail    Drop            Share of 3%     Worst point
-======  ==============  ==============  ===============================
-VDD     1.87% (13.1 mV) 62%             ``u_buffer.u_macro_high``
-VSS     3.18% (22.3 mV) 106%            ``u_buffer.u_macro_high``
-======  ==============  ==============  ===============================
+======  ================  ==============  ===============================
+Rail    Drop              Share of 3%     Worst point
+======  ================  ==============  ===============================
+VDD     1.87% (13.1 mV)   62%             ``u_buffer.u_macro_high``
+VSS     3.18% (22.3 mV)   106%            ``u_buffer.u_macro_high``
+======  ================  ==============  ===============================
 
 The chip can take at most 38% of the limit (1.13%, 7.9 mV) on VDD. On
 VSS the block alone is over the limit, which is an open item
