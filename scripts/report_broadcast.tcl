@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
+source scripts/shift_case.tcl
 
 set clock_port      clk
 set advance_pattern {^((u_[a-z_]+)\.)?advance\$}

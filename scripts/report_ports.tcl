@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
+source scripts/shift_case.tcl
 set_thread_count $thread_count
 
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
