@@ -81,4 +81,7 @@ grid-g      trial     power grid   n/a       n/a        n/a     n/a       n/a   
 grid-h      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
 grid-i      trial     power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
 grid-j      4d28427   power grid   n/a       n/a        n/a     n/a       n/a    n/a          grid-ir.rst
+signoff-6   9333813   sign-off     -67.2     -8,959     -14.2   0         0      112,048      signoff-6.rst
+cts-n1      7d79bf0   CTS          -51.9     -7,797     -0.1    n/a       n/a    n/a          signoff-6.rst
+gr-n1       7d79bf0   global rte   failed    n/a        n/a     GRT-0116  n/a    n/a          signoff-6.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -18,32 +18,38 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off. The last full pass, run signoff-5, took the
-current RTL through detailed route, the ECO and `signoff run`
-([runs/signoff-5.rst](runs/signoff-5.rst)). It ended in SIGNOFF FAIL
-with 23 checks passed and five classes open, each listed with its figure
-in `signoff/pending`:
+The block is not signed off. The last full pass, run signoff-6, routed
+the clock tree of the fixed-target balance and ran the ECO with setup
+repair over every endpoint ([runs/signoff-6.rst](runs/signoff-6.rst)).
+It ended in SIGNOFF FAIL with 23 checks passed and four classes open,
+each listed with its figure in `signoff/pending`:
 
-- setup at SS: -79.0 ps on 526 of 35,232 endpoints (TNS -9.6 ns), on the
-  product stages of the smoothing and inversion unit; hold is met at
-  both corners;
-- electrical: slew over 320 ps at SS on 14 pins;
-- clocks: clock-pin slew over 60 ps at TT on 85 pins (port skew passes);
-- IR drop: 3.18% on VSS against 3% at the east RE buffer SRAM (VDD
-  passes). The last VSS pad column stood 48 um west of it. The bump plan
-  and the M8/M9 straps have changed since, with an estimate of 1.59% on
-  VSS and 1.09% on VDD on signoff-5's block, which the `ir` check judges
-  on the next routed block;
-- RTL comparison: 48 registers through 37 RTL registers that synthesis
-  merged with equal ones.
+- slack: setup at SS -67.2 ps on 364 of 35,232 endpoints (TNS -9.0 ns).
+  The ECO closed setup on the routed parasitics and lost 67 ps in its
+  full reroute, because it times the nets that it changes with no wire.
+  Hold misses by 14.2 ps at FF on 5 endpoints after that reroute;
+- electrical: slew over 320 ps at SS on 13 pins, and one pin 0.2 fF over
+  its capacitance limit;
+- clocks: clock-pin slew over 60 ps at TT on 98 pins, at leaf buffers
+  that stand across a history SRAM from their flops;
+- IR drop: 3.17% on VSS against 3% (VDD passes).
 
-The sixth failure, `record`, was a pending row left from signoff-2 and
-is removed. Routing, DRC, LVS, gate-level simulation, equivalence, the
-grid and power now pass on the current RTL. Of the project's own checks
-the utilization (59.3% final), SLVT share (17.2%), scan shift simulation
-(8 chains, 17,213 flops) and the advance and broadcast report pass, and
-the register clock spread fails at 104.4 ps against 80 ps. The verdicts
-are in `runs/signoff.csv`.
+The `rtl` check now matches every register (the pending row is
+removed). Of the project's own checks the utilization, SLVT share
+(16.5%), scan shift simulation, broadcast report, latency and reset
+simulation pass, and the register clock spread fails at 100.0 ps
+against 80 ps.
+
+Signoff-5 (setup -79.0 ps, hold met, [runs/signoff-5.rst](runs/signoff-5.rst))
+remains the block with hold met, and the integration notes and hand-off
+view checks use its database. Signoff-6's routed block was 23.5 ps worse
+than signoff-5's before the ECO, so the fixed-target balance is taken out
+again. The current commit also holds the RTL without redundant registers
+([runs/register-merges.rst](runs/register-merges.rst)), the grid and pad
+plan of grid-j, and the move of leaf buffers to their flops. Its pass
+reached the tree stage at -51.9 ps (cts-n1) and its global route stopped
+with congestion (gr-n1, cause not yet found), so none of these has a
+routed block yet.
 
 The passes before it: signoff-2 (commit 72bb9d3, the RTL before the
 factor bank) routed the block and failed at -246.0 ps
@@ -114,13 +120,13 @@ commits after it change only the README and the run records.
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 104.4 ps register spread at SS on the routed block (162.2 ps in signoff-2) | signoff-5 | missed |
-| Setup at SS, functional mode | met | -79.0 ps routed, 526 of 35,232 endpoints, TNS -9.6 ns | signoff-5 | missed |
-| Hold at SS and FF | met | +19.6 ps SS, +4.0 ps FF (flow SDC); `slack` passes hold in both modes | signoff-5 | met |
+| Clock skew | 80 ps or less | 100.0 ps register spread at SS on the routed block (104.4 ps in signoff-5) | signoff-6 | missed |
+| Setup at SS, functional mode | met | -67.2 ps routed, 364 of 35,232 endpoints, TNS -9.0 ns (-79.0 ps in signoff-5) | signoff-6 | missed |
+| Hold at SS and FF | met | -14.2 ps at FF on 5 endpoints after the ECO's reroute; +4.0 ps FF and `slack` passing hold in signoff-5 | signoff-6 | missed |
 | Detailed route | no violation | 0 violations after the ECO's route, 1 h 20 min at 12 threads | signoff-5 | met |
 | DRC and LVS | clean | pass | signoff-5 | met |
-| Static IR drop per rail | 3% or less | VDD passes, VSS 3.18% at the east RE buffer SRAM | signoff-5 | missed on VSS |
-| SLVT share | at most 32% of cells | 17.2% routed | signoff-5 | met |
+| Static IR drop per rail | 3% or less | VDD passes, VSS 3.17% at the east RE buffer SRAM; 1.59% estimated for the grid of grid-j | signoff-6 | missed on VSS |
+| SLVT share | at most 32% of cells | 16.5% routed | signoff-6 | met |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-5 | met |
 | Advance and broadcast slack at SS | non-negative | all non-negative, least +77.4 ps in func and +6,493.5 ps in shift (to `u_engine.advance`) | signoff-5, `make broadcast-report` | met |
 | Power at SS, TT and FF | reported by group | 62.4 / 65.5 / 79.6 mW (SRAMs 25.0 mW, an estimate); 83.5 mW by `signoff run` | signoff-5, `make power-report` | reported |
@@ -184,27 +190,27 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- a full pass with the new clock balance (commit 8059ca0, taken into the
-  flow after signoff-5, [runs/clock-balance.rst](runs/clock-balance.rst)).
-  In signoff-4 every clock group carried 160 to 270 ps of delay buffers,
-  from the tree builder's own latency balancing and from a balance
-  target that rose with each overshoot. The balance now removes the
-  builder's delay buffers and pads to a fixed target: at the tree stage
-  -59.4 to -50.3 ps (TNS -14.3 to -7.7 ns), before repair at global route
-  -254.4 to -204.9 ps. After repair at global route (gr-b5) it ends at
-  -90.5 ps (TNS -14.7 ns) against signoff-4's -83.3 ps (-14.5 ns), so it
-  is not yet a gain there: its group means spread over 93 ps on
-  global-route parasitics against 25 ps on the placement estimate. The
-  next pass routes it from the cached global route and keeps it only if
-  the routed block beats signoff-5;
+- the global route of the current commit, which stopped with GRT-0116
+  in the incremental route after the clock balance rounds (gr-n1,
+  [runs/signoff-6.rst](runs/signoff-6.rst)); its tree stage reached
+  -51.9 ps with hold met;
+- the ECO's repair model: it closed setup on signoff-6's routed
+  parasitics and lost 67 ps and 14 ps of hold in the full reroute,
+  because the nets that it changes are timed with no wire. A round on
+  global-route estimates with a margin, or a last Vt-swap round after the
+  reroute that changes no wire, are the candidates;
 - the product stages of the smoothing and inversion unit: the worst
   paths run about 860 ps of logic from the operand select registers
-  through the product trees, so they miss even with an ideal clock;
-- the RTL comparison: registers that synthesis merges with equal ones
-  (`u_eesm.u_term.log_low` holds 20x where `log_middle` holds 5x) need
-  their names kept or the redundancy taken out of the RTL;
-- clock-pin slew at TT, slew at SS behind repair buffers, and the VSS
-  drop at the east RE buffer SRAM, 0.18 points over;
+  through the product trees;
+- the shift SDC holds `scan_en` at 1, which also reaches every clock
+  gate's SE pin, and STA then disables the gates' rising CLK to GCLK arc,
+  so the shift mode of `signoff run` does not time the registers behind
+  clock gates. The broadcast report moves the constant to the scan flops
+  (`scripts/shift_case.tcl`); the shift SDC itself is unchanged;
+- the integration notes' pad plan (section 7) still describes signoff-5's
+  bumps, not the pad plan of grid-j;
+- clock-pin slew at TT and slew at SS: the leaf-buffer move and the slew
+  margin of the ECO are not yet routed;
 - the scan chains, stitched by location, still take most hold buffers
   (2,147 at global route in signoff-4, 2,753 at the tree stage of
   cts-b5). Stitching in the order of the clock groups after the tree may
