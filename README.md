@@ -104,7 +104,7 @@ record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit 9000c8a in 15 min 31 s (`env -i`, empty HOME). The
+clone of commit a0fd3a3 in 12 min 35 s (`env -i`, empty HOME). The
 commits after it change only the README and the run records.
 
 | Target | Specification | Measured | Run | State |
