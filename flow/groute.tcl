@@ -67,8 +67,14 @@ detailed_placement
 global_route -start_incremental
 set inserted [balance_clock_groups {estimate_parasitics -global_routing} groute]
 detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_clock.rpt
+# The incremental route reroutes the new clock nets only, with few
+# congestion iterations. In gr-n1 (904 delay buffers, the first route
+# needed 10 extra iterations to reach 0 overflow) it stopped with
+# GRT-0116. The block is therefore routed again in full, with the
+# iterations of the first route, and that route must end clean.
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion_clock_incremental.rpt
 puts "groute: $inserted delay buffers in front of early clock groups"
+global_route -congestion_iterations 100 -congestion_report_file $report.congestion_clock.rpt -verbose
 estimate_parasitics -global_routing
 report_backend_timing $report.balanced
 
