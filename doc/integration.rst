@@ -17,9 +17,12 @@ sign-off timing. The block is not yet signed off. The open items are
 listed in section 10.
 
 Every figure in this document comes from run signoff-5 (synthesis and
-placement at commit 4f49e9c, ECO and sign-off at 73b56fb), the first
-routed block of the current RTL, and from the views and reports that
-were made from its final database.
+placement at commit 4f49e9c, ECO and sign-off at 73b56fb) and from the
+views and reports that were made from its final database, except the
+supply straps and feed points of sections 7.1 and 7.2. Those are the
+grid and pad plan of the current commit, from its ``pdn`` stage and
+``signoff/rlm_sinr.bumps.toml``; the routed block of signoff-5 had
+straps at an 8 um pitch and 12 VSS pads.
 
 1.1  Views
 ----------
@@ -283,38 +286,46 @@ by the ``func`` timing.
 
 The block has two supply nets, ``VDD`` and ``VSS``. Their pins in the
 LEF are the block's M8 straps, which run east to west, and M9 straps,
-which run north to south, over the whole outline. The straps are given
-in the following table.
+which run north to south, over the whole outline. The straps of the
+grid that ``flow/pdn.tcl`` builds at the current commit (read from its
+``pdn.odb``) are given in the following table; the positions are strap
+centres.
 
-======  ===========  ===========  ==========================================
+======  ===========  ===========  ================================================
 Net     M8 straps    M9 straps    Geometry
-======  ===========  ===========  ==========================================
-VDD     19           31           1.8 um wide, every 8.0 um, first at 7.26 um
-VSS     20           31           1.8 um wide, every 8.0 um, first at 3.26 um
-======  ===========  ===========  ==========================================
+======  ===========  ===========  ================================================
+VDD     26           41           1.8 um wide, every 6.0 um; M8 from y = 7.16 um,
+                                  M9 from x = 8.16 um
+VSS     26           42           1.8 um wide, every 6.0 um; M8 from y = 4.16 um,
+                                  M9 from x = 5.16 um
+======  ===========  ===========  ================================================
 
-The two rails alternate every 4.0 um on both layers. The chip's M8 and
+The two rails alternate every 3.0 um on both layers. The chip's M8 and
 M9 grid over the block must line up with these straps, net for net.
 
 7.2  Feed points
 ----------------
 
 The static drop is signed off with each rail fed only over the M9 strap
-segments that lie under its own bump pads. The pads are 16 um squares on
-a 50 um pitch per rail, and every pad that fits wholly inside the die is
-used. Their centres are given in the following table.
+segments that lie wholly under one of its own bump pads. A strap that a
+pad covers only in part gives no feed point. The pads are 16 um squares
+on a 50 um pitch per rail, and every pad that fits wholly inside the die
+(254.07 x 160.38 um) is used. The VSS pads stand 25 um south-west of the
+VDD pads, so both rails have a pad column beside the RE buffer SRAMs on
+the east edge. The pad centres are given in the following table.
 
-======  ==============================================  ====  ============
-Rail    Centres (um)                                    Pads  Feed points
-======  ==============================================  ====  ============
-VDD     x = 25, 75, 125, 175, 225 and y = 25, 75, 125   15    108
-VSS     x = 50, 100, 150, 200 and y = 50, 100, 150      12    81
-======  ==============================================  ====  ============
+======  ===================================================  ====  ============
+Rail    Centres (um)                                         Pads  Feed points
+======  ===================================================  ====  ============
+VDD     x = 46, 96, 146, 196, 246 and y = 50, 100, 150       15    99
+VSS     x = 21, 71, 121, 171, 221 and y = 25, 75, 125        15    108
+======  ===================================================  ====  ============
 
-``scripts/bump_sources.tcl`` writes the feed points from the built grid
-into ``signoff/rlm_sinr.bumps.toml`` and fails if a pad covers no M9
-strap of its own rail. The chip's bump map must give each rail pads at
-these places, or denser.
+Each feed point is one of three along a strap segment under a pad (33
+segments for VDD, 36 for VSS). ``scripts/bump_sources.tcl`` writes them
+from the built grid into ``signoff/rlm_sinr.bumps.toml`` and fails if a
+pad covers no M9 strap of its own rail. The chip's bump map must give
+each rail pads at these places, or denser.
 
 7.3  Static drop
 ----------------
@@ -400,13 +411,14 @@ Hold is met at SS and FF in both modes as the sign-off run times them,
 and the advance and broadcast slack is non-negative in both modes. The RTL comparison differs only through
 37 RTL registers that synthesis merged with equal ones.
 
-The sign-off run times the ``shift`` mode with ``scan_en`` held at 1 on
-the port. That constant also reaches the test input of every clock gate,
-and STA then disables the gate's rising clock arc, so the registers
-behind clock gates are not timed in ``shift`` there. Only the project's
-reports time them, with the constant on the scan flops alone. The
-chip's own shift timing of the block must not rely on the sign-off
-``shift`` figures for those registers.
+The ``shift`` SDC holds ``scan_en`` at 1 on the port. That constant
+also reaches the test input of every clock gate, and OpenSTA then
+passes no rising edge through the gate, so an OpenSTA run of the chip
+with that SDC leaves the registers behind the clock gates untimed in
+``shift``. The sign-off tool times them itself. The project's broadcast
+and port reports put the constant on the scan flops' SE pins alone
+(``scripts/shift_case.tcl``), and a chip-level OpenSTA run of ``shift``
+should do the same.
 
 =================
 11  Fault cases

@@ -311,7 +311,10 @@ proc path_time {direction port edge min_max what} {
 
 proc compare {port item liberty block} {
     global timing_tolerance_ps
-    if {$liberty eq "" || $block eq ""} {
+    if {$liberty eq "" && $block eq ""} {
+        # A port bit that the block never reads has neither
+        pass "$port" "$item: no path in the block and no arc in the view"
+    } elseif {$liberty eq "" || $block eq ""} {
         fail "$port" "$item: Liberty '$liberty', block '$block'"
     } elseif {abs($liberty - $block) > $timing_tolerance_ps} {
         fail "$port" [format "%s: Liberty %.1f ps, block %.1f ps" $item $liberty $block]
@@ -350,8 +353,13 @@ proc check_liberty {} {
     # against an ideal edge at clk.
     unset_timing_derate
     set_clock_uncertainty 0 [get_clocks clk]
-    set inputs {s_axis_tvalid s_axis_tdata[0] s_axis_tdata[191] s_axis_tuser[0] m_axis_tready rst_n}
-    set outputs {s_axis_tready m_axis_tvalid m_axis_tdata[0] m_axis_tdata[31]}
+    # Every functional port bit is compared. The scan ports are held
+    # or cut by the func SDC and have no arcs in the view.
+    set inputs {s_axis_tvalid m_axis_tready rst_n}
+    for {set bit 0} {$bit < 192} {incr bit} { lappend inputs "s_axis_tdata\[$bit\]" }
+    for {set bit 0} {$bit < 8} {incr bit} { lappend inputs "s_axis_tuser\[$bit\]" }
+    set outputs {s_axis_tready m_axis_tvalid}
+    for {set bit 0} {$bit < 32} {incr bit} { lappend outputs "m_axis_tdata\[$bit\]" }
     set_input_delay 0 -clock clk [get_ports $inputs]
     set_output_delay 0 -clock clk [get_ports $outputs]
 

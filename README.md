@@ -202,11 +202,6 @@ still to do is, in order:
 - the product stages of the smoothing and inversion unit: the worst
   paths run about 860 ps of logic from the operand select registers
   through the product trees;
-- the shift SDC holds `scan_en` at 1, which also reaches every clock
-  gate's SE pin, and STA then disables the gates' rising CLK to GCLK arc,
-  so the shift mode of `signoff run` does not time the registers behind
-  clock gates. The broadcast report moves the constant to the scan flops
-  (`scripts/shift_case.tcl`); the shift SDC itself is unchanged;
 - the integration notes' pad plan (section 7) still describes signoff-5's
   bumps, not the pad plan of grid-j;
 - clock-pin slew at TT and slew at SS: the leaf-buffer move and the slew
@@ -215,11 +210,6 @@ still to do is, in order:
   (2,147 at global route in signoff-4, 2,753 at the tree stage of
   cts-b5). Stitching in the order of the clock groups after the tree may
   remove some;
-- the sign-off run times the `shift` mode with `scan_en` held at 1 on the
-  port, which disables the rising clock arc of every clock gate in STA,
-  so the registers behind gates are not timed in `shift` there. The
-  broadcast and port reports move the constant to the scan flops' SE
-  pins; the shift SDC itself is unchanged.
 
 Known weaknesses:
 
