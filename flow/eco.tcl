@@ -43,6 +43,15 @@ puts "eco: $violations corner and electrical misses on the routed block"
 # ------------------------------------------------------------------
 
 set eco_slew_margin 15
+
+# The round times every net of a changed cell with the placement
+# estimate (EST-0027), and the block is routed again after it. In
+# signoff-6 the round reached +0.03 ps and the rerouted block -67.2 ps,
+# and hold at FF fell from the round's 10 ps margin to -14.2 ps on five
+# endpoints. The round therefore aims above both, and the final stage
+# swaps Vt on the extracted block for what is left of setup.
+set eco_setup_margin 20
+set eco_hold_margin  25
 if {$violations} {
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -58,8 +67,8 @@ if {$violations} {
     # routed block, against -31.1 ps with all 597 endpoints. The changes
     # are sizes and Vt swaps almost only, so the routed parasitics of the
     # other nets stay valid for the round.
-    repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
-    repair_timing -hold -hold_margin $hold_margin_ps -max_passes 200 -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -max_passes 200 -verbose
 
     # Hold buffers can land on long wires, so slew is repaired once more.
     # The block is routed again after the round, and 14 pins of

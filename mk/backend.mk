@@ -76,11 +76,18 @@ finish: $(FLOW)/finish.odb
 $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
 	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl $(SDC_FILES) $(FLOW)/finish.odb)
 
-# The ECO stage writes the sign-off views whether or not it had a
-# violation to mend, so the final files always come from it.
-$(FLOW)/final.odb: $(FLOW)/eco.stamp
+# The ECO stage writes its views whether or not it had a violation to
+# mend, and the final stage always writes the sign-off views from them.
+$(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	$(call backend_stage,$(FLOW)/finish.odb,eco)
 	@cat $(REPORTS)/eco.timing.txt
+
+$(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/final.tcl flow/vt_swap.tcl $(SDC_FILES) $(FLOW)/eco.odb)
+
+$(FLOW)/final.odb: $(FLOW)/final.stamp
+	$(call backend_stage,$(FLOW)/eco.odb,final)
+	@cat $(REPORTS)/final.timing.txt
 
 $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.odb
 	@test -s $@

@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# final.tcl  Vt swaps on the extracted ECO block and the final views
+# ------------------------------------------------------------------
+
+source flow/config.tcl
+source flow/backend_common.tcl
+source flow/vt_swap.tcl
+set_thread_count $thread_count
+file mkdir $::env(REPORT_DIR)
+set report $::env(REPORT_DIR)/final
+set input  [file rootname $::env(INPUT_DB)]
+set output [file rootname $::env(OUTPUT_DB)]
+
+read_db $::env(INPUT_DB)
+load_corners
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_backend_parasitics
+set_backend_dont_use
+proc read_block_spef {path} {
+    foreach corner [dict keys $::backend_corners] {
+        read_spef -corner $corner $path
+    }
+}
+read_block_spef $input.spef
+report_backend_timing $report.before
+
+# ------------------------------------------------------------------
+# Vt swaps
+# ------------------------------------------------------------------
+
+# The ECO's repair round times every net of a changed cell with the
+# placement estimate, and the block is routed again after it, so setup
+# on the extracted block differs from what the round reached. Swaps
+# here are timed on the extracted parasitics themselves, and no hold
+# path at FF that ends below 0 ps keeps a swap.
+set swaps 0
+if {[sta::worst_slack -scene ss -max] < 0} {
+    # The global router's callbacks on a cell swap need its state.
+    global_route -start_incremental
+    set swaps [vt_swap_setup ss ff 0.0]
+}
+puts "final: $swaps cells swapped to SLVT"
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+write_stage_db $::env(OUTPUT_DB)
+write_def $output.def
+write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $output.v
+if {$swaps} {
+    stream_gds $output.def $output.gds
+} else {
+    file copy -force $input.gds $output.gds
+}
+file copy -force $input.spef $output.spef
+
+# The swaps move no wire, so the block's parasitics are read again and
+# give its final timing.
+read_block_spef $output.spef
+report_backend_timing $report
