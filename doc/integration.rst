@@ -75,16 +75,21 @@ LEF        Layer and rectangle of every signal pin                     met
 LEF        Supply pins on M8 and M9, obstructions on M1 to M7 only     met
 Netlist    Instance count, and count by cell type                      113,535 instances, 137 cell types
 Liberty    Nominal voltage of the corner                               0.63, 0.70, 0.77 V
-Liberty    Setup and hold of 6 inputs, rise and fall, and clock to     33 of 33 items within 3 ps at SS,
-           output of 4 outputs against the block's own timing          TT and FF
+Liberty    Setup and hold of every functional input bit (203), rise    880 of 880 items within 3 ps at SS,
+           and fall, and clock to output of every output bit (34)      TT and FF
+           against the block's own timing
 =========  ==========================================================  ======================================
 
 The block's own timing is read from the routed database with its SPEF
 at one corner and the ``func`` SDC without port drivers, derates and
 clock uncertainty, with ports timed against an ideal edge at ``clk``.
-Setup and hold agree exactly. Clock to output is compared at 1.44 fF of
-external load, and agrees within 0.4 ps (``m_axis_tdata[31]`` at SS:
-593.2 ps in the view, 593.6 ps in the block).
+Setup and hold agree within 0.1 ps. Clock to output is compared at
+1.44 fF of external load plus the pin's capacitance in the view, and
+agrees within 0.4 ps (``m_axis_tdata[31]`` at SS: 593.2 ps in the view,
+593.6 ps in the block). The 12 input bits that the block never reads
+(``s_axis_tdata[15:6]``, ``s_axis_tuser[7:6]``) have neither a path in
+the block nor an arc in the view, and pass as such. The scan ports are
+held or cut by the ``func`` SDC and are not compared.
 
 ====================
 2  Outline and pins
