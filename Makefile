@@ -30,7 +30,7 @@ CONFIG    := flow/config.tcl
 # reruns on a change of content and never on a bare change of date.
 define stamp
 	@mkdir -p $(@D) $(LOGS)
-	@{ echo '$(RTL_FILES)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(RTL_FILES)$(if $(2), $(2))'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 

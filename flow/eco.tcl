@@ -38,6 +38,14 @@ foreach kind {max_slew max_capacitance max_fanout} {
 }
 puts "eco: $violations corner and electrical misses on the routed block"
 
+# The round and its reroute take about two and a half hours on this
+# block. With ECO_REPAIR = 0 they are left out, and the routed block
+# goes to the final stage as it is.
+if {$violations && [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+    puts "eco: repair round left out (ECO_REPAIR = 0)"
+    set violations 0
+}
+
 # ------------------------------------------------------------------
 # Repair round
 # ------------------------------------------------------------------

@@ -73,13 +73,17 @@ $(FLOW)/finish.odb: $(FLOW)/finish.stamp
 
 finish: $(FLOW)/finish.odb
 
+# ECO_REPAIR = 0 leaves out the ECO's repair round and its reroute, so
+# that the routed block goes to the final stage's Vt swaps as it is.
+ECO_REPAIR ?= 1
+
 $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
-	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl $(SDC_FILES) $(FLOW)/finish.odb)
+	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl $(SDC_FILES) $(FLOW)/finish.odb,ECO_REPAIR=$(ECO_REPAIR))
 
 # The ECO stage writes its views whether or not it had a violation to
 # mend, and the final stage always writes the sign-off views from them.
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
-	$(call backend_stage,$(FLOW)/finish.odb,eco)
+	ECO_REPAIR=$(ECO_REPAIR) $(call backend_stage,$(FLOW)/finish.odb,eco)
 	@cat $(REPORTS)/eco.timing.txt
 
 $(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
