@@ -34,13 +34,28 @@ report_backend_timing $report.before
 # on the extracted block differs from what the round reached. Swaps
 # here are timed on the extracted parasitics themselves, and no hold
 # path at FF that ends below 0 ps keeps a swap.
+#
+# Slew works the same way on the drivers of nets with a pin over the
+# limit, and hold takes SLVT cells on missed hold paths back to LVT
+# where setup through them stays met.
 set swaps 0
-if {[sta::worst_slack -scene ss -max] < 0} {
+set setup_missed [expr {[sta::worst_slack -scene ss -max] < 0}]
+set slew_missed [expr {[sta::max_slew_violation_count] > 0}]
+set hold_missed [expr {[sta::worst_slack -scene ff -min] < 0}]
+if {$setup_missed || $slew_missed || $hold_missed} {
     # The global router's callbacks on a cell swap need its state.
     global_route -start_incremental
-    set swaps [vt_swap_setup ss ff 0.0]
 }
-puts "final: $swaps cells swapped to SLVT"
+if {$setup_missed} {
+    incr swaps [vt_swap_setup ss ff 0.0]
+}
+if {$slew_missed} {
+    incr swaps [vt_swap_slew ff 0.0]
+}
+if {$hold_missed} {
+    incr swaps [vt_swap_hold ss ff]
+}
+puts "final: $swaps cells swapped"
 
 # ------------------------------------------------------------------
 # Views

@@ -98,3 +98,109 @@ proc vt_swap_setup {setup_scene hold_scene hold_floor_ps {rounds 8} {endpoints 2
     }
     return $total
 }
+
+# ------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------
+
+proc vt_pin_pattern {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# Pins over their slew limit, read from the violator report
+proc vt_slew_pins {} {
+    set path [file join $::env(REPORT_DIR) vt_slew.[pid].txt]
+    report_check_types -max_slew -violators > $path
+    set channel [open $path]
+    set pins {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    file delete $path
+    return [lsort -unique $pins]
+}
+
+# The driver of every net with a pin over its slew limit is swapped to
+# SLVT, whose output transition is shorter. A swap on a hold path at
+# the hold scene that ends below the floor is taken back.
+proc vt_swap_slew {hold_scene hold_floor} {
+    set block [ord::get_db_block]
+    set swapped [dict create]
+    foreach pin_name [vt_slew_pins] {
+        set pin [get_pins -quiet [vt_pin_pattern $pin_name]]
+        if {[llength $pin] != 1} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            set name [get_full_name $cell]
+            if {[dict exists $swapped $name]} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+            set from [[$inst getMaster] getName]
+            set to [vt_twin $from L SL]
+            if {$to eq ""} continue
+            vt_replace $cell $to
+            dict set swapped $name [list $from $cell]
+        }
+    }
+    set back 0
+    if {[dict size $swapped]} {
+        set holds [find_timing_paths -path_delay min -scenes $hold_scene -slack_max $hold_floor \
+                       -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+        foreach path_end $holds {
+            if {[get_property $path_end slack] >= $hold_floor} continue
+            dict for {name cell} [vt_path_instances $path_end] {
+                if {![dict exists $swapped $name]} continue
+                vt_replace $cell [lindex [dict get $swapped $name] 0]
+                dict unset swapped $name
+                incr back
+            }
+        }
+    }
+    puts [format "vt_swap: %d slew drivers to SLVT, %d taken back for hold, %d slew pins left" \
+        [dict size $swapped] $back [sta::max_slew_violation_count]]
+    return [dict size $swapped]
+}
+
+# ------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------
+
+# Each SLVT cell on a hold path at the hold scene that misses is swapped
+# back to LVT, which is slower, and kept only if setup at the setup
+# scene through that cell stays at or above 0 ps.
+proc vt_swap_hold {setup_scene hold_scene} {
+    set kept 0
+    set tried 0
+    set paths [find_timing_paths -path_delay min -scenes $hold_scene -slack_max 0 \
+                   -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+    set block [ord::get_db_block]
+    foreach path_end $paths {
+        dict for {name cell} [vt_path_instances $path_end] {
+            set inst [$block findInst $name]
+            set from [[$inst getMaster] getName]
+            set to [vt_twin $from SL L]
+            if {$to eq "" || [$inst isDoNotTouch]} continue
+            incr tried
+            vt_replace $cell $to
+            set worst 0.0
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                foreach setup_path [find_timing_paths -through $pin -path_delay max -scenes $setup_scene -group_path_count 1] {
+                    set worst [expr {min($worst, [get_property $setup_path slack])}]
+                }
+            }
+            if {$worst < 0} {
+                vt_replace $cell $from
+            } else {
+                incr kept
+            }
+        }
+    }
+    puts [format "vt_swap: %d of %d SLVT cells on missed hold paths back to LVT, hold %.1f ps" \
+        $kept $tried [vt_worst $hold_scene min]]
+    return $kept
+}
