@@ -25,6 +25,7 @@ Run    Step                                         Setup      TNS (ns)    Hold 
 start  signoff-6 as routed                          -67.2      -9.0        -14.2      n/a
 vt-1   ``repair_timing -setup -sequence vt_swap``   -11.9      -0.02       -20.8      -21.2
 vt-2   ``vt_swap_setup`` (``flow/vt_swap.tcl``)     -35.1      -0.71       -14.2      -35.1
+vt-3   ``flow/final.tcl`` (setup, slew, hold)       -35.1      -0.71       -14.2      -35.1
 =====  ===========================================  =========  ==========  =========  ==========
 
 Setup is the resizer's or STA's figure right after the step, and Reread
@@ -47,10 +48,19 @@ took 23 s; the third gained nothing, since the remaining worst paths are
 SLVT already. STA keeps the extracted parasitics through the swaps, and
 reading them again gave the same figures.
 
+vt-3 ran the whole final stage of commit 95fdd94 on the same block. After
+the setup rounds of vt-2 it swapped the drivers of 6 nets with a pin over
+the slew limit to SLVT, which took the slew pins in the flow's report
+from 13 to 3 (worst 451.3 to 392.4 ps, the enable of
+``u_smooth_inv.g_gate[3].u_gate.u_icg``, driven by ``load_slew31607``).
+The hold paths that miss at FF (history SRAM write data, one scan input)
+held no SLVT cell, so the hold step changed nothing. The stage wrote the
+database, DEF, netlist and GDS in about 6 min at 3 threads.
+
 3  Kept
 =======
 
-Commit 2196c3e adds the final stage, ``flow/final.tcl``, which runs
-``vt_swap_setup`` on the ECO's database and parasitics and writes the
-sign-off views. The ECO's repair round aims at +20 ps setup and 25 ps
+Commits 2196c3e and 95fdd94 add the final stage, ``flow/final.tcl``,
+which runs the setup, slew and hold swaps on the ECO's database and
+parasitics and writes the sign-off views. The ECO's repair round aims at +20 ps setup and 25 ps
 hold, so that the reroute's loss lands partly inside the margins.

@@ -99,7 +99,14 @@ record:
   ([runs/setup-gap.rst](runs/setup-gap.rst));
 - the ECO routes the whole block again from its guides after its repair
   round, since a route that kept the other wires stopped with DRT-1231
-  in signoff-5 (commit 73b56fb).
+  in signoff-5 (commit 73b56fb);
+- a final stage swaps LVT cells to their SLVT twins on the extracted
+  block, for setup and slew, and SLVT cells back to LVT for hold. A swap
+  moves no pin, so the extracted parasitics stay exact. On signoff-6's
+  block it took setup from -67.2 to -35.1 ps and the slew pins from 13
+  to 3 (runs vt-2 and vt-3 in [runs/vt-swap.rst](runs/vt-swap.rst));
+- after the clock balance rounds global route runs again in full, since
+  the incremental route stopped with GRT-0116 in gr-n1.
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
@@ -262,7 +269,7 @@ wall time of every check and flow stage on its `time` lines.
 | `make picture` | the placed layout picture in `doc/images/placed.png` |
 | `make latency` | the bench runs again with the latency monitor, and `scripts/check_latency` over all of them |
 | `make reset-sim` | the four-state reset simulation in Icarus (`scripts/reset_sim`) |
-| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS and the ECO stage (`mk/backend.mk`) |
+| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); `ECO_REPAIR=0` leaves out the ECO's repair round and reroute |
 | `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/`, from `HANDOFF_DB` (default `build/flow/final.odb`) |
 | `make handoff-checks` | LEF, netlist and each Liberty view compared with the database and its own timing (`scripts/check_handoff.tcl`) |
