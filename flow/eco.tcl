@@ -55,11 +55,13 @@ set eco_slew_margin 15
 # The round times every net of a changed cell with the placement
 # estimate (EST-0027), and the block is routed again after it. In
 # signoff-6 the round reached +0.03 ps and the rerouted block -67.2 ps,
-# and hold at FF fell from the round's 10 ps margin to -14.2 ps on five
-# endpoints. The round therefore aims above both, and the final stage
-# swaps Vt on the extracted block for what is left of setup.
+# so setup is repaired to a margin, and the final stage swaps Vt on the
+# extracted block for what is left. Hold at FF fell there from the
+# round's 10 ps margin to -14.2 ps on five endpoints, but a margin of
+# 20 ps found 7,722 endpoints below it on signoff-6's routed block and
+# inserted 5,324 hold buffers (run patch-1), so hold keeps 10 ps.
 set eco_setup_margin 20
-set eco_hold_margin  25
+set eco_hold_margin  $hold_margin_ps
 if {$violations} {
     set before [dict create]
     foreach inst [$block getInsts] {
