@@ -2,7 +2,7 @@
 # backend.mk  Scan stitch through GDS, ECO and sign-off
 # ------------------------------------------------------------------
 
-.PHONY: stitch cts groute route finish eco signoff-run signoff backend-checks test-backend-checks
+.PHONY: stitch cts groute grepair route finish eco signoff-run signoff backend-checks test-backend-checks
 
 BACKEND_COMMON := $(CONFIG) flow/backend_common.tcl
 SIGNOFF_CONFIG := signoff/rlm_sinr.toml
@@ -52,11 +52,20 @@ $(FLOW)/groute.odb: $(FLOW)/groute.stamp
 
 groute: $(FLOW)/groute.odb
 
-$(FLOW)/route.stamp: $(FLOW)/groute.odb FORCE
-	$(call stamp,$(BACKEND_COMMON) flow/droute.tcl $(FLOW)/groute.odb)
+$(FLOW)/grepair.stamp: $(FLOW)/groute.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/grepair.tcl flow/groute_layers.tcl $(SDC_FILES) $(FLOW)/groute.odb)
+
+$(FLOW)/grepair.odb: $(FLOW)/grepair.stamp
+	$(call backend_stage,$(FLOW)/groute.odb,grepair)
+	@cat $(REPORTS)/grepair.timing.txt
+
+grepair: $(FLOW)/grepair.odb
+
+$(FLOW)/route.stamp: $(FLOW)/grepair.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/droute.tcl $(FLOW)/grepair.odb)
 
 $(FLOW)/route.odb: $(FLOW)/route.stamp
-	$(call backend_stage,$(FLOW)/groute.odb,droute)
+	$(call backend_stage,$(FLOW)/grepair.odb,droute)
 
 route: $(FLOW)/route.odb
 

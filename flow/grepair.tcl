@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------
+# grepair.tcl  Second repair round on global-route parasitics
+# ------------------------------------------------------------------
+
+# The global-route stage repairs with the placement estimate on every
+# net that a repair changes, and legalization and the incremental route
+# then move those cells and wires. In run gr-n2 its setup repair ended
+# at -45.1 ps as the resizer saw it, and the stage's own report after
+# the incremental route read -100.3 ps, with an SDFHx1 history register
+# driving 29.3 fF at 377 ps of slew on the worst path. This round routes
+# the block again, so that every net has global-route parasitics, and
+# repairs once more.
+
+source flow/config.tcl
+source flow/backend_common.tcl
+set_thread_count $thread_count
+file mkdir $::env(REPORT_DIR)
+set report $::env(REPORT_DIR)/grepair
+
+read_db $::env(INPUT_DB)
+load_corners
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_backend_parasitics
+set_backend_dont_use
+source flow/groute_layers.tcl
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_backend_timing $report.pre_repair
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 5 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -max_passes 20 -verbose
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+
+# ------------------------------------------------------------------
+# Antennas and reports
+# ------------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $report.antenna.rpt]
+if {$antenna_nets} {
+    repair_antennas -iterations 5 -ratio_margin 20
+    check_placement
+    set antenna_nets [check_antennas -report_file $report.antenna.rpt]
+}
+puts "grepair: $antenna_nets nets break an antenna rule"
+
+check_placement
+estimate_parasitics -global_routing
+report_backend_timing $report
+global_connect
+write_stage_db $::env(OUTPUT_DB)
