@@ -14,7 +14,10 @@ is the worse of SS and FF. The grid and gr runs tried settings that were
 not committed, on the floorplan or the clock tree database of signoff-3,
 so their commit reads trial, and their figures are given in their
 record. Runs grid-5 to grid-j rebuilt the grid on signoff-5's routed
-database, and grid-j's settings were committed.
+database, and grid-j's settings were committed. Runs vt-1 to vt-3 and
+patch-1 read signoff-6's routed database (its final and its detailed
+route database); vt-1 and patch-1 tried settings that were not
+committed.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -84,4 +87,10 @@ grid-j      4d28427   power grid   n/a       n/a        n/a     n/a       n/a   
 signoff-6   9333813   sign-off     -67.2     -8,959     -14.2   0         0      112,048      signoff-6.rst
 cts-n1      7d79bf0   CTS          -51.9     -7,797     -0.1    n/a       n/a    n/a          signoff-6.rst
 gr-n1       7d79bf0   global rte   failed    n/a        n/a     GRT-0116  n/a    n/a          signoff-6.rst
+vt-1        trial     Vt swaps     -21.2     -194       -20.8   n/a       n/a    n/a          vt-swap.rst
+vt-2        2196c3e   Vt swaps     -35.1     -708       -14.2   n/a       n/a    n/a          vt-swap.rst
+vt-3        95fdd94   final stage  -35.1     -708       -14.2   n/a       n/a    n/a          vt-swap.rst
+patch-1     trial     ECO          stopped   n/a        n/a     n/a       n/a    n/a          signoff-7.rst
+gr-n2       dac1827   global rte   -100.3    -19,248    -15.7   0         n/a    n/a          signoff-7.rst
+grepair-n2  fbe661c   GR repair    -65.0     -9,018     +0.9    0         n/a    n/a          signoff-7.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
