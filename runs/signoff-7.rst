@@ -65,8 +65,38 @@ of the changed cells only, and a detailed route of their nets.
 * Hold repair found 7,722 endpoints below the 20 ps margin and inserted
   5,324 hold buffers (192 at 10 ps in signoff-6's ECO), so the changed
   cells came to 6,380 and the rerouted nets to 12,740. The ECO's hold
-  margin stays at 10 ps (commit after 95fdd94).
+  margin stays at 10 ps (commit 2d14c91).
 * The detailed router's set-up with the kept wires ran for more than
   25 min and reached 37 GB at 4 threads without starting its first
   pass. The run was stopped so that the second repair round of this
   pass had the memory; whether such a route ends clean is not known.
+
+3  Detailed route and final stage
+=================================
+
+=========================  ==========  ==========  ==========  =================================================
+Stage                      Setup (ps)  TNS (ns)    Hold (ps)   Notes
+=========================  ==========  ==========  ==========  =================================================
+Detailed route, filled     -97.8       -19.2       -6.5        0 violations after 8 passes, 1 h 24 min, 42.7 GB
+ECO                        n/a         n/a         n/a         left out (``ECO_REPAIR=0``)
+Final stage                -78.1       -11.0       -6.5        582 setup and 9 slew swaps to SLVT; 43 slew pins
+=========================  ==========  ==========  ==========  =================================================
+
+Detailed route (commit fbe661c) ended with 0 violations and 656,659 um
+of wire. Setup on extracted parasitics came out 32.8 ps worse than on
+global-route parasitics, against 11.9 ps in signoff-5. On the worst
+path, from ``u_smooth_inv.pick_y0_root`` to
+``u_smooth_inv.g_pair[0].u_pair.joined_sum[32]`` in both, the launch
+clock moved from 678.2 to 655.4 ps and the capture clock from 537.2 to
+503.6 ps, so 10.7 ps of the loss is clock skew and the rest is in the
+data wires. The capture clock arrives 151.8 ps before the launch clock
+on that path, which is most of the miss.
+
+The ECO's repair round and its reroute (about two and a half hours)
+were left out by ``ECO_REPAIR=0`` so that the pass reached ``signoff
+run`` within the session. The final stage (commit fbe661c) swapped 441
+and 141 cells to SLVT in two rounds (-97.8 to -78.1 ps, TNS -19.2 to
+-11.0 ns), and the drivers of 9 nets over the slew limit. No swap was
+taken back for hold, and the missed hold paths at FF held no SLVT cell.
+43 pins stay over the 320 ps slew limit in the flow's report, worst
+339.1 ps, all in ``u_smooth_inv``.
