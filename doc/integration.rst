@@ -18,11 +18,11 @@ listed in section 10.
 
 Every figure in this document comes from run signoff-5 (synthesis and
 placement at commit 4f49e9c, ECO and sign-off at 73b56fb) and from the
-views and reports that were made from its final database, except the
-supply straps and feed points of sections 7.1 and 7.2. Those are the
-grid and pad plan of the current commit, from its ``pdn`` stage and
-``signoff/rlm_sinr.bumps.toml``; the routed block of signoff-5 had
-straps at an 8 um pitch and 12 VSS pads.
+views and reports that were made from its final database, except
+sections 7.1 to 7.3. Those give the grid and pad plan of the current
+commit, from its ``pdn`` stage and ``signoff/rlm_sinr.bumps.toml``, and
+the static drop that run signoff-7 measured on them; the routed block of
+signoff-5 had straps at an 8 um pitch and 12 VSS pads.
 
 1.1  Views
 ----------
@@ -337,19 +337,22 @@ each rail pads at these places, or denser.
 
 The 3% limit of the specification applies to the whole supply path, and
 the drops of the block, the chip grid, the bumps and the package add.
-The block's own drop from the feed points above, at 0.70 V, is given in
-the following table with the share of the limit that it uses.
+The block's own drop from the feed points above, at 0.70 V, as the
+``ir`` check of run signoff-7 read it on the grid and pad plan of
+sections 7.1 and 7.2, is given in the following table with the share of
+the limit that it uses.
 
-======  ================  ==============  ===============================
+======  ================  ==============  =====================================
 Rail    Drop              Share of 3%     Worst point
-======  ================  ==============  ===============================
-VDD     1.87% (13.1 mV)   62%             ``u_buffer.u_macro_high``
-VSS     3.18% (22.3 mV)   106%            ``u_buffer.u_macro_high``
-======  ================  ==============  ===============================
+======  ================  ==============  =====================================
+VDD     1.37% (9.6 mV)    46%             north edge at x = 33.5 um (a filler)
+VSS     1.58% (11.1 mV)   53%             ``u_buffer.u_macro_high``
+======  ================  ==============  =====================================
 
-The chip can take at most 38% of the limit (1.13%, 7.9 mV) on VDD. On
-VSS the block alone is over the limit, which is an open item
-(section 10).
+The chip can take at most 1.42% (10.0 mV) of the limit on VSS and 1.63%
+(11.4 mV) on VDD. Signoff-5's block, on its own grid and 12 VSS pads,
+read 3.18% on VSS and 1.87% on VDD. The SRAMs' power in the check is
+the specification's figure and is an estimate.
 
 7.4  Power
 ----------
@@ -412,7 +415,13 @@ Static drop, VSS             3.18%                                 3%
 RTL comparison               48 of 17,545 registers differ         every register proved equal
 ===========================  ====================================  ===========================================
 
-Hold is met at SS and FF in both modes as the sign-off run times them,
+The current grid and pad plan pass the static drop (section 7.3), and
+the leaf-buffer move of the current flow passes clock-pin slew at TT, in
+run signoff-7. That run misses setup by 78.1 ps, hold at FF by 1.5 ps
+on 3 endpoints, slew on 28 pins and port skew on 2 port registers
+(59.1 ps against 44.45 ps); its views are not handed off.
+
+In signoff-5, hold is met at SS and FF in both modes as the sign-off run times them,
 and the advance and broadcast slack is non-negative in both modes. The RTL comparison differs only through
 37 RTL registers that synthesis merged with equal ones.
 

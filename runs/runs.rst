@@ -93,4 +93,5 @@ vt-3        95fdd94   final stage  -35.1     -708       -14.2   n/a       n/a   
 patch-1     trial     ECO          stopped   n/a        n/a     n/a       n/a    n/a          signoff-7.rst
 gr-n2       dac1827   global rte   -100.3    -19,248    -15.7   0         n/a    n/a          signoff-7.rst
 grepair-n2  fbe661c   GR repair    -65.0     -9,018     +0.9    0         n/a    n/a          signoff-7.rst
+signoff-7   fbe661c   sign-off     -78.1     -10,990    -1.5    0         0      113,364      signoff-7.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

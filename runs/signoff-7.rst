@@ -100,3 +100,83 @@ and 141 cells to SLVT in two rounds (-97.8 to -78.1 ps, TNS -19.2 to
 taken back for hold, and the missed hold paths at FF held no SLVT cell.
 43 pins stay over the 320 ps slew limit in the flow's report, worst
 339.1 ps, all in ``u_smooth_inv``.
+
+4  Sign-off
+===========
+
+``make signoff THREADS=12 ECO_REPAIR=0 SIGNOFF_FLAGS=--record`` ran
+``signoff run`` (signoff 1.6d) on the final database in 30 min. It ended
+in SIGNOFF FAIL with 24 checks passed: lock, size, coverage, bench,
+structure, placement, design, crossings, equiv, mutants, gatesim, lvs,
+grid, power, rtl, macros, parasitics, corners, drc, exceptions,
+constrained, sdc, routing and goals. Frozen, antenna, rebuilt, levels
+and faults are not applicable, and record wrote 15 figures to
+``runs/signoff.csv``. The misses:
+
+* slack: setup/func/SS -78.1 ps, 334 of 35,215 endpoints, 11.0 ns in
+  all, from ``u_smooth_inv.pick_y0_root`` to
+  ``u_smooth_inv.g_pair[0].u_pair.joined_sum[32]``; hold/func/FF and
+  hold/shift/FF -1.5 ps on 3 endpoints, from
+  ``u_smooth_inv.g_pair[0].u_pair.exact[65]`` to
+  ``u_smooth_inv.sum_w31_imag[18]``;
+* electrical: slew over 320 ps on 15 pins at SS and 28 at FF in both
+  modes, worst 339.1 ps at ``u_smooth_inv.n32777/B``; all but one
+  (``place18464/A``, 323.3 ps) in the smoothing unit;
+* clocks: port skew 59.1 ps at SS against 44.45 ps on 2 of 324 port
+  registers (``u_smooth_inv.u_history.read_data[145]`` at 596.6 ps
+  against a mean of 537.5 ps), and at TT and FF alike. Clock-pin slew
+  at TT passes: the leaf buffers moved to their flops' centroid removed
+  the 98 pins of signoff-6;
+* ir: both rails pass, VSS 1.58% (11.1 mV at ``u_buffer.u_macro_high``)
+  and VDD 1.37%, on the grid and pad plan of grid-j (estimate 1.59% on
+  VSS). The check failed only because its pending row had nothing left
+  under it; the row is removed.
+
+The run's figures: 95,127 synthesized cells, cell area 16,806 um2 in a
+core of 38,976 um2, 656,659 um of wire, 84.4 mW, setup -0.078 ns and hold
+-0.002 ns.
+
+5  Own checks
+=============
+
+``make signoff`` then ran the project's own checks on the final
+database:
+
+==================  ======  ==================================================
+Check               Result  Figure
+==================  ======  ==================================================
+check_skew          fail    143.0 ps register clock spread at SS (limit 80 ps),
+                            512.6 ps at ``u_buffer.u_macro_high/rclk`` to
+                            655.7 ps at ``u_smooth_inv.step[25]``
+check_utilization   pass    52.4% at the floorplan, 59.3% final
+check_slvt          pass    18.3% (20,714 of 113,364 cells)
+scan_shift_sim      pass    8 chains, 17,196 flops
+broadcast report    pass    every setup slack from and to advance and the
+                            broadcast is non-negative in both modes
+latency             pass    factor latency at most 57 cycles over 12 runs
+reset_sim           pass    4 reset edges, result in cycle 466
+==================  ======  ==================================================
+
+6  What it shows
+================
+
+* The full global route after the balance rounds ends the GRT-0116 stop.
+* The second repair round closes the gap between what the resizer sees
+  and the stage's own report at global route (-45.1 against -100.3 ps
+  before, -65.2 against -65.0 ps after), and leaves hold met.
+* Detailed route lost 32.8 ps against the global-route parasitics, three
+  times signoff-5's loss; 10.7 ps of it is clock skew on the worst path.
+* The worst paths are set by clock skew between the smoothing unit's
+  control registers and the product pairs: on the worst path the
+  capture clock arrives 151.8 ps before the launch clock. The balance
+  rounds level the mean of each clock group, while the registers of one
+  group spread widely (``check_skew`` 143.0 ps).
+* The final stage's Vt swaps took 19.7 ps of setup on exact parasitics.
+
+7  Not checked
+==============
+
+The ECO's repair round with its 20 ps setup margin has not run on this
+block, and its views were not handed off. Whether hold repair after the
+reroute or a route that keeps the unchanged wires would do better is
+open.

@@ -10,7 +10,8 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-5 coloured
+The picture shows the routed block of run signoff-5 (signoff-7's is not
+yet drawn) coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
 covariance (orange) in the south-west, EESM (yellow) and output (purple)
@@ -18,38 +19,39 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off. The last full pass, run signoff-6, routed
-the clock tree of the fixed-target balance and ran the ECO with setup
-repair over every endpoint ([runs/signoff-6.rst](runs/signoff-6.rst)).
-It ended in SIGNOFF FAIL with 23 checks passed and four classes open,
-each listed with its figure in `signoff/pending`:
+The block is not signed off. The last full pass, run signoff-7, is the
+first routed block of the current RTL, grid and clock tree
+([runs/signoff-7.rst](runs/signoff-7.rst)). It ran global route with a
+full route after the clock balance rounds, a second repair round on
+global-route parasitics, detailed route and the new final stage's Vt
+swaps; the ECO's repair round and reroute were left out
+(`ECO_REPAIR=0`) so that the pass reached `signoff run` within the
+session. It ended in SIGNOFF FAIL with 24 checks passed and three
+classes open, each listed with its figure in `signoff/pending`:
 
-- slack: setup at SS -67.2 ps on 364 of 35,232 endpoints (TNS -9.0 ns).
-  The ECO closed setup on the routed parasitics and lost 67 ps in its
-  full reroute, because it times the nets that it changes with no wire.
-  Hold misses by 14.2 ps at FF on 5 endpoints after that reroute;
-- electrical: slew over 320 ps at SS on 13 pins, and one pin 0.2 fF over
-  its capacitance limit;
-- clocks: clock-pin slew over 60 ps at TT on 98 pins, at leaf buffers
-  that stand across a history SRAM from their flops;
-- IR drop: 3.17% on VSS against 3% (VDD passes).
+- slack: setup at SS -78.1 ps on 334 of 35,215 endpoints (TNS -11.0 ns),
+  from `u_smooth_inv.pick_y0_root` to pair 0's `joined_sum`, whose
+  capture clock arrives 151.8 ps before the launch clock. Hold misses
+  by 1.5 ps at FF on 3 endpoints;
+- electrical: slew over 320 ps on 28 pins at FF and 15 at SS (worst
+  339.1 ps), all but one in the smoothing unit;
+- clocks: port skew 59.1 ps against 44.45 ps on 2 of 324 port registers.
+  Clock-pin slew at TT now passes, after the move of leaf buffers to
+  their flops.
 
-The `rtl` check now matches every register (the pending row is
-removed). Of the project's own checks the utilization, SLVT share
-(16.5%), scan shift simulation, broadcast report, latency and reset
-simulation pass, and the register clock spread fails at 100.0 ps
-against 80 ps.
+The `ir` check passes on both rails with the grid and pad plan of
+grid-j (VSS 1.58%, VDD 1.37%; signoff-6 read 3.17% on VSS); it failed
+only on its stale pending row, which is removed. Of the project's own
+checks the utilization, SLVT share (18.3%), scan shift simulation,
+broadcast report, latency and reset simulation pass, and the register
+clock spread fails at 143.0 ps against 80 ps.
 
 Signoff-5 (setup -79.0 ps, hold met, [runs/signoff-5.rst](runs/signoff-5.rst))
 remains the block with hold met, and the integration notes and hand-off
-view checks use its database. Signoff-6's routed block was 23.5 ps worse
-than signoff-5's before the ECO, so the fixed-target balance is taken out
-again. The current commit also holds the RTL without redundant registers
-([runs/register-merges.rst](runs/register-merges.rst)), the grid and pad
-plan of grid-j, and the move of leaf buffers to their flops. Its pass
-reached the tree stage at -51.9 ps (cts-n1) and its global route stopped
-with congestion (gr-n1, cause not yet found), so none of these has a
-routed block yet.
+view checks use its database, except the grid, pad plan and static drop
+of their section 7, which are the current ones. Signoff-6
+([runs/signoff-6.rst](runs/signoff-6.rst)) ran the full ECO on the
+previous RTL and ended at -67.2 ps with hold missed by 14.2 ps.
 
 The passes before it: signoff-2 (commit 72bb9d3, the RTL before the
 factor bank) routed the block and failed at -246.0 ps
@@ -67,8 +69,9 @@ record:
 - after signoff-5 the VSS pads gained a fifth column 27 um west of the
   RE buffer SRAMs, the M8/M9 pitch went from 8 to 6 um and only straps
   wholly under a pad give feed points. The estimate on signoff-5's
-  routed block is 1.59% on VSS and 1.09% on VDD (run grid-j in
-  [runs/grid-ir.rst](runs/grid-ir.rst)), not yet judged by the `ir` check;
+  routed block was 1.59% on VSS and 1.09% on VDD (run grid-j in
+  [runs/grid-ir.rst](runs/grid-ir.rst)), and the `ir` check of
+  signoff-7 read 1.58% and 1.37%;
 - `advance` is registered in each unit from the stall condition, instead
   of one register driving about 700 loads (-75.5 ps to a clock gate in
   signoff-2, DR-13 in `doc/design_review.rst`);
@@ -106,13 +109,20 @@ record:
   block it took setup from -67.2 to -35.1 ps and the slew pins from 13
   to 3 (runs vt-2 and vt-3 in [runs/vt-swap.rst](runs/vt-swap.rst));
 - after the clock balance rounds global route runs again in full, since
-  the incremental route stopped with GRT-0116 in gr-n1.
+  the incremental route stopped with GRT-0116 in gr-n1;
+- a second repair round (`flow/grepair.tcl`) routes the block again and
+  repairs on global-route parasitics only, since the first round's
+  repairs are timed with the placement estimate: -100.3 ps and hold
+  -15.7 ps became -65.0 ps with hold met in signoff-7;
+- leaf clock buffers legalized across an SRAM from their flops are moved
+  to the flops' centroid, which passed clock-pin slew in signoff-7.
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit a0fd3a3 in 12 min 35 s (`env -i`, empty HOME). The
-commits after it change only the README and the run records.
+clone of commit 7acb3a4 in 12 min 4 s (`env -i`, empty HOME). The
+commits after it change only the README, the integration notes and the
+run records.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -127,17 +137,17 @@ commits after it change only the README and the run records.
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 100.0 ps register spread at SS on the routed block (104.4 ps in signoff-5) | signoff-6 | missed |
-| Setup at SS, functional mode | met | -67.2 ps routed, 364 of 35,232 endpoints, TNS -9.0 ns (-79.0 ps in signoff-5) | signoff-6 | missed |
-| Hold at SS and FF | met | -14.2 ps at FF on 5 endpoints after the ECO's reroute; +4.0 ps FF and `slack` passing hold in signoff-5 | signoff-6 | missed |
-| Detailed route | no violation | 0 violations after the ECO's route, 1 h 20 min at 12 threads | signoff-5 | met |
-| DRC and LVS | clean | pass | signoff-5 | met |
-| Static IR drop per rail | 3% or less | VDD passes, VSS 3.17% at the east RE buffer SRAM; 1.59% estimated for the grid of grid-j | signoff-6 | missed on VSS |
-| SLVT share | at most 32% of cells | 16.5% routed | signoff-6 | met |
+| Clock skew | 80 ps or less | 143.0 ps register spread at SS on the routed block (100.0 ps in signoff-6, 104.4 ps in signoff-5) | signoff-7 | missed |
+| Setup at SS, functional mode | met | -78.1 ps routed without the ECO round, 334 of 35,215 endpoints, TNS -11.0 ns (-67.2 ps with the ECO in signoff-6) | signoff-7 | missed |
+| Hold at SS and FF | met | -1.5 ps at FF on 3 endpoints; +4.0 ps FF and `slack` passing hold in signoff-5 | signoff-7 | missed |
+| Detailed route | no violation | 0 violations after 8 passes, 1 h 24 min at 12 threads (peak 42.7 GB) | signoff-7 | met |
+| DRC and LVS | clean | pass | signoff-7 | met |
+| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6) | signoff-7 | met |
+| SLVT share | at most 32% of cells | 18.3% routed | signoff-7 | met |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-5 | met |
 | Advance and broadcast slack at SS | non-negative | all non-negative, least +77.4 ps in func and +6,493.5 ps in shift (to `u_engine.advance`) | signoff-5, `make broadcast-report` | met |
 | Power at SS, TT and FF | reported by group | 62.4 / 65.5 / 79.6 mW (SRAMs 25.0 mW, an estimate); 83.5 mW by `signoff run` | signoff-5, `make power-report` | reported |
-| Final utilization | reported | 59.3% of the core | signoff-5 | reported |
+| Final utilization | reported | 59.3% of the core | signoff-7 | reported |
 
 The cell count is about twice the planning estimate at every slice count
 from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
@@ -197,26 +207,32 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- the global route of the current commit, which stopped with GRT-0116
-  in the incremental route after the clock balance rounds (gr-n1,
-  [runs/signoff-6.rst](runs/signoff-6.rst)); its tree stage reached
-  -51.9 ps with hold met;
-- the ECO's repair model: it closed setup on signoff-6's routed
-  parasitics and lost 67 ps and 14 ps of hold in the full reroute,
-  because the nets that it changes are timed with no wire. A round on
-  global-route estimates with a margin, or a last Vt-swap round after the
-  reroute that changes no wire, are the candidates;
+- the clock groups of the smoothing unit: on the worst path the capture
+  clock (pair 0's `joined_sum`) arrives 151.8 ps before the launch clock
+  (`pick_y0_root`), and the register spread is 143.0 ps. The balance
+  rounds level each group's mean (485.8 to 615.0 ps, 904 delay buffers
+  at global route) but not the registers inside a group, nor the pairs
+  of groups that talk;
+- the ECO's repair round (setup margin 20 ps) on signoff-7's routed
+  block, which was left out there; signoff-6's ECO lost 67 ps in its
+  full reroute, and a route that keeps the unchanged wires (patch-1)
+  was stopped in its set-up at 37 GB;
+- slew on 28 pins and hold at FF on 3 endpoints after detailed route,
+  which only the ECO round repairs with buffers;
+- detailed route lost 32.8 ps against global-route parasitics in
+  signoff-7, against 11.9 ps in signoff-5;
 - the product stages of the smoothing and inversion unit: the worst
   paths run about 860 ps of logic from the operand select registers
   through the product trees;
-- the integration notes' pad plan (section 7) still describes signoff-5's
-  bumps, not the pad plan of grid-j;
-- clock-pin slew at TT and slew at SS: the leaf-buffer move and the slew
-  margin of the ECO are not yet routed;
+- `flow/groute.tcl` still repeats the layer settings of
+  `flow/groute_layers.tcl` and the repair steps of `flow/grepair.tcl`,
+  and `flow/vt_swap.tcl` repeats its hold take-back loop; they are
+  merged at the next change of the global-route stage;
+- the hand-off views and the integration notes (outside section 7) are
+  still signoff-5's;
 - the scan chains, stitched by location, still take most hold buffers
-  (2,147 at global route in signoff-4, 2,753 at the tree stage of
-  cts-b5). Stitching in the order of the clock groups after the tree may
-  remove some;
+  (784 at global route in signoff-7). Stitching in the order of the
+  clock groups after the tree may remove some.
 
 Known weaknesses:
 
