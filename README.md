@@ -10,8 +10,8 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-5 (signoff-7's is not
-yet drawn) coloured
+The picture shows the routed block of run signoff-7 (`make
+picture-routed`) coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
 covariance (orange) in the south-west, EESM (yellow) and output (purple)
