@@ -121,7 +121,7 @@ The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
 clone of commit 7acb3a4 in 12 min 4 s (`env -i`, empty HOME). The
-commits after it change only the README, the integration notes and the
+commits after it change only the README, its picture, the integration notes and the
 run records.
 
 | Target | Specification | Measured | Run | State |
