@@ -349,7 +349,7 @@ VDD     1.37% (9.6 mV)    46%             north edge at x = 33.5 um (a filler)
 VSS     1.58% (11.1 mV)   53%             ``u_buffer.u_macro_high``
 ======  ================  ==============  =====================================
 
-The chip can take at most 1.42% (10.0 mV) of the limit on VSS and 1.63%
+The chip can take at most 1.42% (9.9 mV) of the limit on VSS and 1.63%
 (11.4 mV) on VDD. Signoff-5's block, on its own grid and 12 VSS pads,
 read 3.18% on VSS and 1.87% on VDD. The SRAMs' power in the check is
 the specification's figure and is an estimate.
