@@ -100,17 +100,48 @@ proc clock_groups {} {
 # Balance rounds
 # ------------------------------------------------------------------
 
+# Delay buffers at the top of a clock group that can come out without
+# touching another group: from the top pin down, each buffer of the
+# tree builder's or of an earlier round whose output feeds the next
+# cell of the chain alone
+proc removable_delay_buffers {top} {
+    set found {}
+    set iterm $top
+    while 1 {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        if {![string match *clkdelay_* $name] && ![string match delaybuf_* $name]} break
+        set loads {}
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] != 1} break
+        lappend found $inst
+        set iterm [lindex $loads 0]
+    }
+    return $found
+}
+
 # Each round measures the mean clock arrival of every group with the
-# parasitics that the estimate command gives, and puts delay buffers in
-# front of the top pin of each group that arrives more than half a
-# buffer before the latest one. The first round puts one buffer there
-# and measures what it adds. The rounds stop once the spread of the
-# group means stops shrinking.
+# parasitics that the estimate command gives. The target is the lowest
+# level that every group can reach by giving up its removable delay
+# buffers; a group more than half a buffer before it gets delay buffers
+# in front of its top pin, and one more than half a buffer after it
+# loses some of its own. With delay buffers only, the target was the
+# latest group, and that group came out later each round, since the
+# buffers of the round before overshot: in gr-n2 the group means rose
+# from 485.8 to 615.0 ps over four rounds. The first round puts one
+# buffer in front of each early group and measures what it adds. The
+# rounds stop once the spread of the group means stops shrinking.
 proc balance_clock_groups {estimate prefix {rounds 6}} {
     global clock_vt_suffix
     set delay_buffer BUFx4_ASAP7_75t_$clock_vt_suffix
     set delay_step 20.0
     set inserted 0
+    set removed 0
     set last_spread ""
     set previous [dict create]
     set previous_means [dict create]
@@ -118,10 +149,12 @@ proc balance_clock_groups {estimate prefix {rounds 6}} {
         {*}$estimate
         set means [dict create]
         set tops [dict create]
+        set removable [dict create]
         dict for {label group} [clock_groups] {
             lassign $group top arrivals
             dict set means $label [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
             dict set tops $label $top
+            dict set removable $label [removable_delay_buffers $top]
         }
         set latest [tcl::mathfunc::max {*}[dict values $means]]
         set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $means]]}]
@@ -136,16 +169,26 @@ proc balance_clock_groups {estimate prefix {rounds 6}} {
                 set delay_step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
             }
         }
-        set early [dict filter $means script {label mean} {expr {$latest - $mean > $delay_step / 2}}]
-        puts [format "%s: balance round %d, %d groups, means %.1f to %.1f ps, %d early, %.1f ps a buffer" \
-            $prefix $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest \
-            [dict size $early] $delay_step]
-        if {![dict size $early] || ($round > 1 && $spread > $last_spread - 2.0)} break
+        set target ""
+        dict for {label mean} $means {
+            set floor [expr {$mean - [llength [dict get $removable $label]] * $delay_step}]
+            if {$target eq "" || $floor > $target} {
+                set target $floor
+            }
+        }
+        set early [dict filter $means script {label mean} {expr {$target - $mean > $delay_step / 2}}]
+        set late [dict filter $means script {label mean} {
+            expr {$mean - $target > $delay_step / 2 && [llength [dict get $removable $label]]}
+        }]
+        puts [format "%s: balance round %d, %d groups, means %.1f to %.1f ps, target %.1f ps, %d early, %d late, %.1f ps a buffer" \
+            $prefix $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $latest $target \
+            [dict size $early] [dict size $late] $delay_step]
+        if {(![dict size $early] && ![dict size $late]) || ($round > 1 && $spread > $last_spread - 2.0)} break
         set last_spread $spread
         set previous [dict create]
         set previous_means $means
         dict for {label mean} $early {
-            set count [expr {$round == 0 ? 1 : max(1, min(6, int(($latest - $mean) / $delay_step + 0.5)))}]
+            set count [expr {$round == 0 ? 1 : max(1, min(6, int(($target - $mean) / $delay_step + 0.5)))}]
             dict set previous $label $count
             set top [dict get $tops $label]
             set top_pin [get_pins [[$top getInst] getName]/[[$top getMTerm] getName]]
@@ -158,6 +201,19 @@ proc balance_clock_groups {estimate prefix {rounds 6}} {
                 incr inserted
             }
         }
+        # remove_buffers with an empty or unmatched list strips every
+        # buffer of the block, so each call names instances found here.
+        dict for {label mean} $late {
+            set buffers [dict get $removable $label]
+            set count [expr {min([llength $buffers], max(1, int(($mean - $target) / $delay_step + 0.5)))}]
+            set names [lmap inst [lrange $buffers 0 [expr {$count - 1}]] {$inst getName}]
+            if {![llength $names]} {
+                error "$prefix: no delay buffer to remove from clock group $label"
+            }
+            remove_buffers {*}$names
+            incr removed [llength $names]
+        }
     }
-    return $inserted
+    puts "$prefix: $inserted delay buffers inserted, $removed removed"
+    return [expr {$inserted - $removed}]
 }

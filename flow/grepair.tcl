@@ -34,10 +34,15 @@ report_backend_timing $report.pre_repair
 # Repair
 # ------------------------------------------------------------------
 
-repair_design
+# Slew on global-route parasitics is no guide to the routed block: in
+# signoff-7 no pin was over the 320 ps limit here, and 43 were after
+# detailed route, up to 348 ps (9% over). Slew and capacitance are
+# therefore repaired with the ECO's margin of 15%.
+set grepair_slew_margin 15
+repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_slew_margin
 repair_timing -setup -repair_tns 100 -max_passes 5 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -max_passes 20 -verbose
-repair_design
+repair_design -slew_margin $grepair_slew_margin -cap_margin $grepair_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
