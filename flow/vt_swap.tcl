@@ -51,7 +51,7 @@ proc vt_worst {scene min_max} {
 # the round loses its swaps too, so no hold slack below the floor gets
 # worse. The rounds stop when the worst
 # setup slack gains less than 0.5 ps or nothing is left to swap.
-proc vt_swap_setup {setup_scene hold_scene hold_floor_ps {rounds 8} {endpoints 2000}} {
+proc vt_swap_setup {setup_scene hold_scene hold_floor_ps {rounds 16} {endpoints 2000}} {
     set block [ord::get_db_block]
     set total 0
     set reverted 0
@@ -202,5 +202,164 @@ proc vt_swap_hold {setup_scene hold_scene} {
     }
     puts [format "vt_swap: %d of %d SLVT cells on missed hold paths back to LVT, hold %.1f ps" \
         $kept $tried [vt_worst $hold_scene min]]
+    return $kept
+}
+
+# ------------------------------------------------------------------
+# Clock trim
+# ------------------------------------------------------------------
+
+# Clock buffers and gates from a register's clock pin up to the port,
+# nearest first, as STA instances
+proc vt_clock_chain {pin} {
+    set chain {}
+    while 1 {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match BUF* $master]} {
+            set pin [get_pins -of_objects $cell -filter "direction == input"]
+        } elseif {[string match ICG* $master]} {
+            set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+        } else {
+            break
+        }
+        lappend chain $cell
+    }
+    return $chain
+}
+
+# Clock pin of the register of a path's start or end pin
+proc vt_clock_pin {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] != 1} {
+        return ""
+    }
+    return [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+}
+
+# Candidates of the clock trim on the violating paths of a scene, one
+# list a path of STA instance, name, and Vt from and to. A setup path
+# gains from a later capture clock or an earlier launch clock, a hold
+# path from the opposite, and a cell that both clocks pass changes
+# nothing. The list is collected before any swap, since a path end is
+# freed once the timing is updated.
+proc vt_clock_candidates {scene min_max endpoints} {
+    if {$min_max eq "max"} {
+        set capture_vt {SL L}
+        set launch_vt {L SL}
+    } else {
+        set capture_vt {L SL}
+        set launch_vt {SL L}
+    }
+    set path_candidates {}
+    foreach path_end [find_timing_paths -path_delay $min_max -scenes $scene -slack_max 0 \
+                          -group_path_count $endpoints -endpoint_path_count 1 -sort_by_slack] {
+        set launch_clock [vt_clock_pin [get_property $path_end startpoint]]
+        set capture_clock [vt_clock_pin [get_property $path_end endpoint]]
+        if {[llength $launch_clock] != 1 || [llength $capture_clock] != 1} continue
+        set launch_cells [vt_clock_chain $launch_clock]
+        set launch_names [lmap cell $launch_cells {get_full_name $cell}]
+        set capture_cells [vt_clock_chain $capture_clock]
+        set capture_names [lmap cell $capture_cells {get_full_name $cell}]
+        set candidates {}
+        foreach cell $capture_cells name $capture_names {
+            if {[lsearch -exact $launch_names $name] < 0} {
+                lappend candidates $cell $name {*}$capture_vt
+            }
+        }
+        foreach cell $launch_cells name $launch_names {
+            if {[lsearch -exact $capture_names $name] < 0} {
+                lappend candidates $cell $name {*}$launch_vt
+            }
+        }
+        lappend path_candidates $candidates
+    }
+    return $path_candidates
+}
+
+# Slacks that a clock trim weighs: worst and total setup slack of the
+# slow scene, worst hold slack of the fast and of the slow scene, and
+# total hold slack of the fast scene
+proc vt_trim_state {setup_scene hold_scene} {
+    return [list [vt_worst $setup_scene max] [sta::total_negative_slack -scene $setup_scene -max] \
+                [vt_worst $hold_scene min] [vt_worst $setup_scene min] \
+                [sta::total_negative_slack -scene $hold_scene -min]]
+}
+
+# A setup trim keeps a swap that gains at least half a picosecond of
+# total negative setup slack; a hold trim one that gains a tenth of a
+# picosecond of total hold slack at the fast scene and costs at most
+# half a picosecond of total setup slack. (Worst hold slack alone kept
+# none of 63 trials in run trim-3, where three endpoints missed alike.) Neither lets the worst setup
+# slack get worse, nor a worst hold slack fall below its value before
+# the swap or 0 ps, whichever is lower.
+proc vt_trim_better {goal before after} {
+    lassign $before wns tns hold setup_hold hold_tns
+    lassign $after new_wns new_tns new_hold new_setup_hold new_hold_tns
+    if {$new_wns < $wns - 0.05 || $new_hold < min($hold, 0.0) || $new_setup_hold < min($setup_hold, 0.0)} {
+        return 0
+    }
+    if {$goal eq "max"} {
+        return [expr {$new_tns > $tns + 0.5}]
+    }
+    return [expr {$new_hold_tns > $hold_tns + 0.1 && $new_tns > $tns - 0.5}]
+}
+
+# The clock arrivals of the routed block differ from those that the
+# tree was balanced on, and a path between two clock groups can see
+# most of that spread as skew. For goal max, each clock buffer or gate
+# that only the capture clock of a violating setup path passes is tried
+# at LVT, which delays that clock, and each that only the launch clock
+# passes at SLVT, which speeds it; for goal min, the same on violating
+# hold paths the other way round. vt_trim_better decides what is kept.
+# The swaps move no pin, so the timing is that of the extracted block.
+# Passes over the violating paths repeat while a pass gains a
+# picosecond of worst slack or 1 ns of total (hold: a tenth of a
+# picosecond), within the trial budget.
+proc vt_trim_clock {goal setup_scene hold_scene {endpoints 400} {trials 400}} {
+    set scene [expr {$goal eq "max" ? $setup_scene : $hold_scene}]
+    set state [vt_trim_state $setup_scene $hold_scene]
+    set start $state
+    set tried [dict create]
+    set kept 0
+    set count 0
+    for {set pass 0} {$count < $trials && [vt_worst $scene $goal] < 0} {incr pass} {
+        set pass_state $state
+        foreach candidates [vt_clock_candidates $scene $goal $endpoints] {
+            if {$count >= $trials} break
+            foreach {cell name from_vt to_vt} $candidates {
+                if {$count >= $trials} break
+                if {[dict exists $tried $name]} continue
+                set inst [sta::sta_to_db_inst $cell]
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+                set from [[$inst getMaster] getName]
+                set to [vt_twin $from $from_vt $to_vt]
+                if {$to eq ""} continue
+                dict set tried $name 1
+                incr count
+                vt_replace $cell $to
+                set new_state [vt_trim_state $setup_scene $hold_scene]
+                if {[vt_trim_better $goal $state $new_state]} {
+                    set state $new_state
+                    incr kept
+                } else {
+                    vt_replace $cell $from
+                }
+            }
+        }
+        lassign $state wns tns hold
+        puts [format "vt_swap: %s clock trim pass %d, %d trials, setup %.1f ps, TNS %.1f ns, hold %.1f ps" \
+            $goal $pass $count $wns [expr {$tns / 1000.0}] $hold]
+        lassign $pass_state pass_wns pass_tns pass_hold
+        if {$goal eq "max" && $wns < $pass_wns + 1.0 && $tns < $pass_tns + 1000.0} break
+        if {$goal eq "min" && [lindex $state 4] < [lindex $pass_state 4] + 0.1} break
+    }
+    lassign $start start_wns start_tns start_hold
+    puts [format "vt_swap: %s clock trim kept %d of %d swaps, setup %.1f to %.1f ps, TNS %.1f to %.1f ns, hold %.1f to %.1f ps" \
+        $goal $kept $count $start_wns $wns [expr {$start_tns / 1000.0}] [expr {$tns / 1000.0}] $start_hold $hold]
     return $kept
 }
