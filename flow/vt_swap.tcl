@@ -45,6 +45,26 @@ proc vt_worst {scene min_max} {
     return [sta::worst_slack -scene $scene [expr {$min_max eq "max" ? "-max" : "-min"}]]
 }
 
+# Takes back the swaps, a dict of instance name and {master cell} in the
+# caller's variable, on every hold path of the scene that ends below the
+# floor, and returns how many were taken back.
+proc vt_take_back {swapped_var hold_scene hold_floor endpoints} {
+    upvar $swapped_var swapped
+    set back 0
+    set holds [find_timing_paths -path_delay min -scenes $hold_scene -slack_max $hold_floor \
+                   -group_path_count $endpoints -endpoint_path_count 1 -sort_by_slack]
+    foreach path_end $holds {
+        if {[get_property $path_end slack] >= $hold_floor} continue
+        dict for {name cell} [vt_path_instances $path_end] {
+            if {![dict exists $swapped $name]} continue
+            vt_replace $cell [lindex [dict get $swapped $name] 0]
+            dict unset swapped $name
+            incr back
+        }
+    }
+    return $back
+}
+
 # Rounds: swap every LVT cell on the violating setup paths of the slow
 # scene to SLVT, then take back the swaps on any hold path of the fast
 # scene that ends below the hold floor. A hold path that missed before
@@ -77,18 +97,7 @@ proc vt_swap_setup {setup_scene hold_scene hold_floor_ps {rounds 16} {endpoints 
         if {![dict size $swapped]} break
 
         # Hold paths that the swaps made too fast lose their swaps.
-        set back 0
-        set holds [find_timing_paths -path_delay min -scenes $hold_scene -slack_max $hold_floor \
-                       -group_path_count $endpoints -endpoint_path_count 1 -sort_by_slack]
-        foreach path_end $holds {
-            if {[get_property $path_end slack] >= $hold_floor} continue
-            dict for {name cell} [vt_path_instances $path_end] {
-                if {![dict exists $swapped $name]} continue
-                vt_replace $cell [lindex [dict get $swapped $name] 0]
-                dict unset swapped $name
-                incr back
-            }
-        }
+        set back [vt_take_back swapped $hold_scene $hold_floor $endpoints]
         incr total [dict size $swapped]
         incr reverted $back
         set new_wns [vt_worst $setup_scene max]
@@ -149,17 +158,7 @@ proc vt_swap_slew {hold_scene hold_floor} {
     }
     set back 0
     if {[dict size $swapped]} {
-        set holds [find_timing_paths -path_delay min -scenes $hold_scene -slack_max $hold_floor \
-                       -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
-        foreach path_end $holds {
-            if {[get_property $path_end slack] >= $hold_floor} continue
-            dict for {name cell} [vt_path_instances $path_end] {
-                if {![dict exists $swapped $name]} continue
-                vt_replace $cell [lindex [dict get $swapped $name] 0]
-                dict unset swapped $name
-                incr back
-            }
-        }
+        set back [vt_take_back swapped $hold_scene $hold_floor 2000]
     }
     puts [format "vt_swap: %d slew drivers to SLVT, %d taken back for hold, %d slew pins left" \
         [dict size $swapped] $back [sta::max_slew_violation_count]]
