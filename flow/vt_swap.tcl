@@ -286,20 +286,74 @@ proc vt_clock_candidates {scene min_max endpoints} {
 proc vt_trim_state {setup_scene hold_scene} {
     return [list [vt_worst $setup_scene max] [sta::total_negative_slack -scene $setup_scene -max] \
                 [vt_worst $hold_scene min] [vt_worst $setup_scene min] \
-                [sta::total_negative_slack -scene $hold_scene -min]]
+                [sta::total_negative_slack -scene $hold_scene -min] [vt_port_skew]]
+}
+
+# Clock pins of the port registers: the flops that an input reaches or
+# that reach an output, as the sign-off check 'clocks' counts them in the
+# functional mode, where scan_en is 0 and the scan inputs reach no flop
+proc vt_port_clock_pins {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {$name ne "scan_en" && ![string match scan_in* $name]} {
+            lappend inputs $port
+        }
+    }
+    set pins [dict create]
+    foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                      [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+        if {![string match *DFF* [get_property $cell ref_name]] && ![string match SDF* [get_property $cell ref_name]]} continue
+        foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    return [dict values $pins]
+}
+
+# Port skew as the trim weighs it: the largest distance of a port
+# register's late clock arrival from the mean late arrival of all flops,
+# which is measured at the start of each pass. The late arrival carries
+# the 5% derate, so the figure reads about 5% above the sign-off check's,
+# which takes the midpoint of early and late.
+set vt_port_pins {}
+set vt_flop_mean 0.0
+proc vt_measure_flop_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match *DFF* $ref] && ![string match SDF* $ref]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set ::vt_flop_mean [expr {$count ? $sum / $count : 0.0}]
+}
+proc vt_port_skew {} {
+    set worst 0.0
+    foreach pin $::vt_port_pins {
+        set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $::vt_flop_mean))}]
+    }
+    return $worst
 }
 
 # A setup trim keeps a swap that gains at least half a picosecond of
 # total negative setup slack; a hold trim one that gains a tenth of a
 # picosecond of total hold slack at the fast scene and costs at most
 # half a picosecond of total setup slack. (Worst hold slack alone kept
-# none of 63 trials in run trim-3, where three endpoints missed alike.) Neither lets the worst setup
+# none of 63 trials in run trim-3, where three endpoints missed alike.)
+# Port skew may not rise above the specification's 5% of the period, or
+# above its value before the swap where it was over already: in
+# signoff-8 the trim left five port registers of pair 0 up to 56.6 ps
+# from the mean at SS. Neither lets the worst setup
 # slack get worse, nor a worst hold slack fall below its value before
 # the swap or 0 ps, whichever is lower.
 proc vt_trim_better {goal before after} {
-    lassign $before wns tns hold setup_hold hold_tns
-    lassign $after new_wns new_tns new_hold new_setup_hold new_hold_tns
-    if {$new_wns < $wns - 0.05 || $new_hold < min($hold, 0.0) || $new_setup_hold < min($setup_hold, 0.0)} {
+    global vt_port_skew_limit
+    lassign $before wns tns hold setup_hold hold_tns port_skew
+    lassign $after new_wns new_tns new_hold new_setup_hold new_hold_tns new_port_skew
+    if {$new_wns < $wns - 0.05 || $new_hold < min($hold, 0.0) || $new_setup_hold < min($setup_hold, 0.0)
+        || $new_port_skew > max($port_skew, $vt_port_skew_limit)} {
         return 0
     }
     if {$goal eq "max"} {
@@ -320,13 +374,19 @@ proc vt_trim_better {goal before after} {
 # picosecond of worst slack or 1 ns of total (hold: a tenth of a
 # picosecond), within the trial budget.
 proc vt_trim_clock {goal setup_scene hold_scene {endpoints 400} {trials 400}} {
+    global vt_port_pins vt_port_skew_limit clock_period_ps
     set scene [expr {$goal eq "max" ? $setup_scene : $hold_scene}]
+    set vt_port_skew_limit [expr {0.05 * $clock_period_ps}]
+    set vt_port_pins [vt_port_clock_pins]
+    vt_measure_flop_mean
     set state [vt_trim_state $setup_scene $hold_scene]
     set start $state
     set tried [dict create]
     set kept 0
     set count 0
     for {set pass 0} {$count < $trials && [vt_worst $scene $goal] < 0} {incr pass} {
+        vt_measure_flop_mean
+        set state [vt_trim_state $setup_scene $hold_scene]
         set pass_state $state
         foreach candidates [vt_clock_candidates $scene $goal $endpoints] {
             if {$count >= $trials} break
@@ -357,8 +417,9 @@ proc vt_trim_clock {goal setup_scene hold_scene {endpoints 400} {trials 400}} {
         if {$goal eq "max" && $wns < $pass_wns + 1.0 && $tns < $pass_tns + 1000.0} break
         if {$goal eq "min" && [lindex $state 4] < [lindex $pass_state 4] + 0.1} break
     }
-    lassign $start start_wns start_tns start_hold
-    puts [format "vt_swap: %s clock trim kept %d of %d swaps, setup %.1f to %.1f ps, TNS %.1f to %.1f ns, hold %.1f to %.1f ps" \
-        $goal $kept $count $start_wns $wns [expr {$start_tns / 1000.0}] [expr {$tns / 1000.0}] $start_hold $hold]
+    lassign $start start_wns start_tns start_hold - - start_port
+    puts [format "vt_swap: %s clock trim kept %d of %d swaps, setup %.1f to %.1f ps, TNS %.1f to %.1f ns, hold %.1f to %.1f ps, port skew %.1f to %.1f ps on %d port registers" \
+        $goal $kept $count $start_wns $wns [expr {$start_tns / 1000.0}] [expr {$tns / 1000.0}] $start_hold $hold \
+        $start_port [lindex $state 5] [llength $vt_port_pins]]
     return $kept
 }
