@@ -131,3 +131,53 @@ these are, and why the estimate misses them, is the next question for
 the tree. The change stays in the flow for the routed judgement of the
 next pass, whose global-route database this is; if the routed block is
 not better than signoff-5, it is to be taken out.
+
+5  Two-sided balance (cts-t1, gr-t1)
+====================================
+
+Signoff-7's tree showed how the one-sided rounds end: clock paths 17 to
+22 cells deep and 550 to 660 ps long at SS, of which the delay buffers
+of the rounds (5 to 9 of them, about 22 ps each) and the tree builder's
+own (up to 6) make about half. Each round padded every group to the
+latest one, and the latest came out later each round, because the
+buffers of the round before overshot: the means at global route rose
+from 485.8 to 615.0 ps over four rounds. The 5% derates count on the
+whole of a path's clock below the point where launch and capture part,
+so every picosecond of that padding costs about a tenth of a picosecond
+of setup on paths between groups.
+
+From commit 97d6048 the rounds aim at the lowest level that every group
+can reach by giving up its removable delay buffers: the buffers of an
+earlier round or of the tree builder at the top of the group, each
+feeding the next cell of the chain alone. A group more than half a
+buffer before that level gets delay buffers as before, and a group more
+than half a buffer after it loses some of its own (``remove_buffers``
+with the names found; with an empty list it would strip every buffer of
+the block). The tree stage ran from signoff-7's placed and stitched
+database at 4 threads, and global route from it at 6.
+
+=============================  =====================  =====================
+Figure                         signoff-7 (one-sided)  cts-t1, gr-t1
+=============================  =====================  =====================
+Tree: group means, end         484.9 to 506.6 ps      436.1 to 465.9 ps
+Tree: delay buffers            726                    351 in, 32 out
+Tree: before repair            -73.0 ps, hold -57.5   -69.6 ps, hold -52.7
+Tree: after repair             -51.9 ps, -7.8 ns      -48.4 ps, -5.9 ns
+Tree: hold, SS and FF          +11.7, -0.1 ps         +18.7, +1.9 ps
+GR: group means, first round   485.8 to 575.7 ps      438.8 to 532.0 ps
+GR: group means, last round    592.7 to 615.0 ps      499.5 to 521.1 ps
+GR: delay buffers              904                    453 in, 11 out
+GR: after the balance          -191.5 ps, -75.1 ns    -147.4 ps, -56.9 ns
+GR: end of stage               -100.3 ps, -19.2 ns    -56.8 ps, -5.0 ns
+GR: hold at FF, end            -15.7 ps               0.0 ps
+GR: hold buffers               784                    1,736
+GR: stage time                 1 h 33 min (12 thr.)   1 h 19 min (6 thr.)
+=============================  =====================  =====================
+
+The group means at the end of global route sit about 95 ps lower, and
+the rounds converge: the last round found one group early and none late.
+Setup at the end of the stage is 43.5 ps better and its TNS a quarter of
+signoff-7's. Hold repair needed 1,736 buffers, twice signoff-7's; where
+they sit (scan paths or functional paths) is not yet read. Whether the
+gain survives detailed route and extraction is judged on the routed
+block of this tree.

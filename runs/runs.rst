@@ -17,7 +17,10 @@ record. Runs grid-5 to grid-j rebuilt the grid on signoff-5's routed
 database, and grid-j's settings were committed. Runs vt-1 to vt-3 and
 patch-1 read signoff-6's routed database (its final and its detailed
 route database); vt-1 and patch-1 tried settings that were not
-committed.
+committed. Runs trim-1 to trim-4 and signoff-8 read signoff-7's routed
+database; trim-1 to trim-3 ran versions of the clock trim before its
+commit. The hold of trim-3 (-11.9 ps at SS) is on ``scan_en``, which
+the flow SDC leaves free and both sign-off modes hold constant.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -94,4 +97,11 @@ patch-1     trial     ECO          stopped   n/a        n/a     n/a       n/a   
 gr-n2       dac1827   global rte   -100.3    -19,248    -15.7   0         n/a    n/a          signoff-7.rst
 grepair-n2  fbe661c   GR repair    -65.0     -9,018     +0.9    0         n/a    n/a          signoff-7.rst
 signoff-7   fbe661c   sign-off     -78.1     -10,990    -1.5    0         0      113,364      signoff-7.rst
+trim-1      trial     clock trim   -57.4     -1,500     -3.6    n/a       n/a    n/a          clock-trim.rst
+trim-2      trial     clock trim   -35.4     -707       -1.4    n/a       n/a    n/a          clock-trim.rst
+trim-3      trial     clock trim   -29.8     -572       -11.9   n/a       n/a    n/a          clock-trim.rst
+signoff-8   48b159b   sign-off     -35.4     -617       +0.1    0         0      113,364      signoff-8.rst
+trim-4      54be0c9   clock trim   -63.2     -7,000     -3.9    n/a       n/a    n/a          clock-trim.rst
+cts-t1      97d6048   CTS          -48.4     -5,875     +1.9    n/a       n/a    n/a          clock-balance.rst
+gr-t1       97d6048   global rte   -56.8     -5,001     0.0     0         n/a    n/a          clock-balance.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -7,10 +7,10 @@ rlm_sinr,core_area_um2,38976
 rlm_sinr,die_area_um2,40747.7
 rlm_sinr,excepted_endpoints,0
 rlm_sinr,exceptions,2
-rlm_sinr,hold_slack_ns,-0.00152
+rlm_sinr,hold_slack_ns,0.000127
 rlm_sinr,period_ns,0.889
-rlm_sinr,power_mw,84.3916
-rlm_sinr,setup_slack_ns,-0.078123
+rlm_sinr,power_mw,84.3134
+rlm_sinr,setup_slack_ns,-0.035428
 rlm_sinr,synth_cells,95127
 rlm_sinr,timed_endpoints,70514
 rlm_sinr,wire_length_um,656659

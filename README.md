@@ -10,8 +10,8 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-7 (`make
-picture-routed`) coloured
+The picture shows the routed block of runs signoff-7 and signoff-8 (`make
+picture-routed`; the final stage of signoff-8 swaps Vt only) coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
 covariance (orange) in the south-west, EESM (yellow) and output (purple)
@@ -19,37 +19,47 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off. The last full pass, run signoff-7, is the
-first routed block of the current RTL, grid and clock tree
-([runs/signoff-7.rst](runs/signoff-7.rst)). It ran global route with a
-full route after the clock balance rounds, a second repair round on
-global-route parasitics, detailed route and the new final stage's Vt
-swaps; the ECO's repair round and reroute were left out
-(`ECO_REPAIR=0`) so that the pass reached `signoff run` within the
-session. It ended in SIGNOFF FAIL with 24 checks passed and three
-classes open, each listed with its figure in `signoff/pending`:
+The block is not signed off. The last sign-off run, signoff-8
+([runs/signoff-8.rst](runs/signoff-8.rst)), read the routed block of
+signoff-7 ([runs/signoff-7.rst](runs/signoff-7.rst): the current RTL,
+grid and clock tree, global route, a second repair round, detailed route,
+the ECO's repair round left out with `ECO_REPAIR=0`) and ran the final
+stage of commit 48b159b, which now trims the clock by Vt swaps before the
+data-path swaps ([runs/clock-trim.rst](runs/clock-trim.rst)). It ended in
+SIGNOFF OPEN with 25 checks passed and three classes open, each listed
+with its figure in `signoff/pending`:
 
-- slack: setup at SS -78.1 ps on 334 of 35,215 endpoints (TNS -11.0 ns),
-  from `u_smooth_inv.pick_y0_root` to pair 0's `joined_sum`, whose
-  capture clock arrives 151.8 ps before the launch clock. Hold misses
-  by 1.5 ps at FF on 3 endpoints;
+- slack: setup at SS -35.4 ps on 50 of 35,215 endpoints (TNS -0.62 ns),
+  from pair 0's `held_carry[26]` to `u_smooth_inv.pivot[1]`; signoff-7's
+  final stage reached -78.1 ps on the same wires. Hold passes at SS and
+  FF in both modes;
 - electrical: slew over 320 ps on 28 pins at FF and 15 at SS (worst
-  339.1 ps), all but one in the smoothing unit;
-- clocks: port skew 59.1 ps against 44.45 ps on 2 of 324 port registers.
-  Clock-pin slew at TT now passes, after the move of leaf buffers to
-  their flops.
+  339.1 ps), all but one in the smoothing unit, unchanged: their drivers
+  are SLVT already, and only the ECO round's buffers mend them;
+- clocks: port skew 56.6 ps at SS on 5 of 324 port registers (pair 0's,
+  moved there by the trim), 50.4 ps at TT and 54.0 ps at FF
+  (`u_history.read_data[145]`, as in signoff-7), against 44.45 ps. The
+  trim now keeps port skew inside the window (commit 54be0c9, run
+  trim-4).
 
-The `ir` check passes on both rails with the grid and pad plan of
-grid-j (VSS 1.58%, VDD 1.37%; signoff-6 read 3.17% on VSS); it failed
-only on its stale pending row, which is removed. Of the project's own
-checks the utilization, SLVT share (18.3%), scan shift simulation,
-broadcast report, latency and reset simulation pass, and the register
-clock spread fails at 143.0 ps against 80 ps.
+Of the project's own checks the utilization, SLVT share (17.8%), scan
+shift simulation, broadcast report, latency and reset simulation pass,
+and the register clock spread fails at 146.7 ps against 80 ps.
 
-Signoff-5 (setup -79.0 ps, hold met, [runs/signoff-5.rst](runs/signoff-5.rst))
-remains the block with hold met, and the integration notes and hand-off
-view checks use its database, except the grid, pad plan and static drop
-of their section 7, which are the current ones. Signoff-6
+A new tree is on its way through the flow: the clock balance rounds now
+remove delay buffers from late groups as well as adding them to early
+ones (commit 97d6048), and the second repair round repairs slew with a
+15% margin. At the end of global route (run gr-t1) the group means lie
+at 499.5 to 521.1 ps, about 95 ps below signoff-7's, and setup reads
+-56.8 ps with hold met, against -100.3 ps and -15.7 ps in signoff-7
+([runs/clock-balance.rst](runs/clock-balance.rst), section 5). Its
+routed block has not reached sign-off yet.
+
+Signoff-8 is the first block since signoff-5 (setup -79.0 ps, hold met,
+[runs/signoff-5.rst](runs/signoff-5.rst)) with hold met at sign-off.
+The integration notes and hand-off view checks still use signoff-5's
+database, except the grid, pad plan and static drop of their section 7,
+which are the current ones. Signoff-6
 ([runs/signoff-6.rst](runs/signoff-6.rst)) ran the full ECO on the
 previous RTL and ended at -67.2 ps with hold missed by 14.2 ps.
 
@@ -115,7 +125,16 @@ record:
   repairs are timed with the placement estimate: -100.3 ps and hold
   -15.7 ps became -65.0 ps with hold met in signoff-7;
 - leaf clock buffers legalized across an SRAM from their flops are moved
-  to the flops' centroid, which passed clock-pin slew in signoff-7.
+  to the flops' centroid, which passed clock-pin slew in signoff-7;
+- the final stage trims the clock on the extracted block: a clock buffer
+  or gate that only the capture clock of a violating path passes is
+  swapped to LVT, one that only the launch clock passes to SLVT, where
+  setup gains and hold and port skew hold. With the same wires as
+  signoff-7 it took the final setup from -78.1 to -35.4 ps (signoff-8,
+  [runs/clock-trim.rst](runs/clock-trim.rst));
+- the clock balance rounds take delay buffers out of late groups too,
+  which lowered the group means at global route by about 95 ps (run
+  gr-t1, [runs/clock-balance.rst](runs/clock-balance.rst)).
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
@@ -137,17 +156,17 @@ run records.
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 143.0 ps register spread at SS on the routed block (100.0 ps in signoff-6, 104.4 ps in signoff-5) | signoff-7 | missed |
-| Setup at SS, functional mode | met | -78.1 ps routed without the ECO round, 334 of 35,215 endpoints, TNS -11.0 ns (-67.2 ps with the ECO in signoff-6) | signoff-7 | missed |
-| Hold at SS and FF | met | -1.5 ps at FF on 3 endpoints; +4.0 ps FF and `slack` passing hold in signoff-5 | signoff-7 | missed |
+| Clock skew | 80 ps or less | 146.7 ps register spread at SS on the routed block (143.0 ps in signoff-7 before the clock trim, 104.4 ps in signoff-5) | signoff-8 | missed |
+| Setup at SS, functional mode | met | -35.4 ps routed without the ECO round, 50 of 35,215 endpoints, TNS -0.62 ns (-78.1 ps in signoff-7 before the clock trim) | signoff-8 | missed |
+| Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+0.1 ps at FF in the record) | signoff-8 | met |
 | Detailed route | no violation | 0 violations after 8 passes, 1 h 24 min at 12 threads (peak 42.7 GB) | signoff-7 | met |
-| DRC and LVS | clean | pass | signoff-7 | met |
-| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6) | signoff-7 | met |
-| SLVT share | at most 32% of cells | 18.3% routed | signoff-7 | met |
+| DRC and LVS | clean | pass | signoff-8 | met |
+| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6); `ir` passes in signoff-8 | signoff-7 | met |
+| SLVT share | at most 32% of cells | 17.8% routed | signoff-8 | met |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-5 | met |
 | Advance and broadcast slack at SS | non-negative | all non-negative, least +77.4 ps in func and +6,493.5 ps in shift (to `u_engine.advance`) | signoff-5, `make broadcast-report` | met |
 | Power at SS, TT and FF | reported by group | 62.4 / 65.5 / 79.6 mW (SRAMs 25.0 mW, an estimate); 83.5 mW by `signoff run` | signoff-5, `make power-report` | reported |
-| Final utilization | reported | 59.3% of the core | signoff-7 | reported |
+| Final utilization | reported | 59.3% of the core | signoff-8 | reported |
 
 The cell count is about twice the planning estimate at every slice count
 from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
@@ -207,32 +226,35 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- the clock groups of the smoothing unit: on the worst path the capture
-  clock (pair 0's `joined_sum`) arrives 151.8 ps before the launch clock
-  (`pick_y0_root`), and the register spread is 143.0 ps. The balance
-  rounds level each group's mean (485.8 to 615.0 ps, 904 delay buffers
-  at global route) but not the registers inside a group, nor the pairs
-  of groups that talk;
-- the ECO's repair round (setup margin 20 ps) on signoff-7's routed
-  block, which was left out there; signoff-6's ECO lost 67 ps in its
-  full reroute, and a route that keeps the unchanged wires (patch-1)
-  was stopped in its set-up at 37 GB;
-- slew on 28 pins and hold at FF on 3 endpoints after detailed route,
-  which only the ECO round repairs with buffers;
+- the routed block of the two-sided balance (gr-t1): its second repair
+  round, detailed route, final stage with the port-skew guard and
+  sign-off;
+- the register spread (146.7 ps against 80 ps) and the port skew at TT
+  and FF: both come from the tree itself. Three level-4 nets of the free
+  register tree carry 130 to 160 um of wire, mostly on M5, and delay
+  their last leaf buffers by 43 to 61 ps (`u_history.read_data[145]`
+  sits behind one of them); the clock trim can only delay, not speed,
+  SLVT clock cells;
+- the ECO's repair round on a routed block, which was left out in
+  signoff-7 and signoff-8; signoff-6's ECO lost 67 ps in its full
+  reroute, and a route that keeps the unchanged wires (patch-1) was
+  stopped in its set-up at 37 GB;
+- slew on 28 pins after detailed route, which only buffers mend; the
+  second repair round now repairs slew with a 15% margin;
 - detailed route lost 32.8 ps against global-route parasitics in
   signoff-7, against 11.9 ps in signoff-5;
 - the product stages of the smoothing and inversion unit: the worst
   paths run about 860 ps of logic from the operand select registers
   through the product trees;
 - `flow/groute.tcl` still repeats the layer settings of
-  `flow/groute_layers.tcl` and the repair steps of `flow/grepair.tcl`,
-  and `flow/vt_swap.tcl` repeats its hold take-back loop; they are
-  merged at the next change of the global-route stage;
+  `flow/groute_layers.tcl` and the repair steps of `flow/grepair.tcl`;
+  they are merged at the next change of the global-route stage;
 - the hand-off views and the integration notes (outside section 7) are
   still signoff-5's;
-- the scan chains, stitched by location, still take most hold buffers
-  (784 at global route in signoff-7). Stitching in the order of the
-  clock groups after the tree may remove some.
+- the scan chains, stitched by location, took most hold buffers (784 at
+  global route in signoff-7). Global route of gr-t1 needed 1,736, whose
+  paths are not yet read. Stitching in the order of the clock groups
+  after the tree may remove some.
 
 Known weaknesses:
 
