@@ -18,8 +18,10 @@ listed in section 10.
 
 Every figure in this document comes from run signoff-5 (synthesis and
 placement at commit 4f49e9c, ECO and sign-off at 73b56fb) and from the
-views and reports that were made from its final database, except
-sections 7.1 to 7.3. Those give the grid and pad plan of the current
+views and reports that were made from its final database, except the
+signoff-8 column of section 1.2 and sections 7.1 to 7.3. Section 1.2
+also checks the views of signoff-8 (largest difference between a Liberty
+arc and the block 0.4 ps). Sections 7.1 to 7.3 give the grid and pad plan of the current
 commit, from its ``pdn`` stage and ``signoff/rlm_sinr.bumps.toml``, and
 the static drop that run signoff-7 measured on them; the routed block of
 signoff-5 had straps at an 8 um pitch and 12 VSS pads.
@@ -63,22 +65,27 @@ alone. ``m_axis_tdata[31]`` has the longest such wire (2.88 fF).
 
 ``make handoff-checks`` compares each view with the database it was
 written from, using ``scripts/check_handoff.tcl``. The items and their
-results on signoff-5 are given in the following table.
+results on the views of signoff-5 and of signoff-8 (signoff-7's routed
+block after the final stage's clock trim, whose views were built with
+``make handoff`` from its final database) are given in the following
+table.
 
-=========  ==========================================================  ======================================
-View       Compared with the database                                  signoff-5
-=========  ==========================================================  ======================================
-LEF        Parses, size equals the die                                 254.070 x 160.380 um
-LEF        Pin order, south edge west to east, then west edge          255 pins in order
+=========  ====================================================  ============================  ============================
+View       Compared with the database                            signoff-5                     signoff-8
+=========  ====================================================  ============================  ============================
+LEF        Parses, size equals the die                           254.070 x 160.380 um          254.070 x 160.380 um
+LEF        Pin order, south edge west to east, then west edge    255 pins in order             255 pins in order
            north to south
-LEF        Layer and rectangle of every signal pin                     met
-LEF        Supply pins on M8 and M9, obstructions on M1 to M7 only     met
-Netlist    Instance count, and count by cell type                      113,535 instances, 137 cell types
-Liberty    Nominal voltage of the corner                               0.63, 0.70, 0.77 V
-Liberty    Setup and hold of every functional input bit (203), rise    880 of 880 items within 3 ps at SS,
-           and fall, and clock to output of every output bit (34)      TT and FF
-           against the block's own timing
-=========  ==========================================================  ======================================
+LEF        Layer and rectangle of every signal pin               met                           met
+LEF        Supply pins on M8 and M9, obstructions on M1 to M7    met                           met
+           only
+Netlist    Instance count, and count by cell type                113,535 instances, 137 cell   113,370 instances, 146 cell
+                                                                 types                         types
+Liberty    Nominal voltage of the corner                         0.63, 0.70, 0.77 V            0.63, 0.70, 0.77 V
+Liberty    Setup and hold of every functional input bit (203),   880 of 880 items within 3 ps  880 of 880 items within 3 ps
+           rise and fall, and clock to output of every output    at SS, TT and FF              at SS, TT and FF
+           bit (34) against the block's own timing
+=========  ====================================================  ============================  ============================
 
 The block's own timing is read from the routed database with its SPEF
 at one corner and the ``func`` SDC without port drivers, derates and
@@ -417,9 +424,12 @@ RTL comparison               48 of 17,545 registers differ         every registe
 
 The current grid and pad plan pass the static drop (section 7.3), and
 the leaf-buffer move of the current flow passes clock-pin slew at TT, in
-run signoff-7. That run misses setup by 78.1 ps, hold at FF by 1.5 ps
-on 3 endpoints, slew on 28 pins and port skew on 2 port registers
-(59.1 ps against 44.45 ps); its views are not handed off.
+run signoff-7. Run signoff-8 (signoff-7's routed block with the final
+stage's clock trim) meets hold at SS and FF in both modes and misses
+setup by 35.4 ps on 50 endpoints, slew on 28 pins at FF and port skew on
+5 port registers at SS (56.6 ps against 44.45 ps; 50.4 ps at TT, 54.0 ps
+at FF). Its register spread is 146.7 ps. Its views pass the checks of
+section 1.2; the figures of sections 2 to 6 are not yet taken from it.
 
 In signoff-5, hold is met at SS and FF in both modes as the sign-off run times them,
 and the advance and broadcast slack is non-negative in both modes. The RTL comparison differs only through

@@ -139,8 +139,8 @@ record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit 7acb3a4 in 12 min 4 s (`env -i`, empty HOME). The
-commits after it change only the README, its picture, the integration notes and the
+clone of commit 72af0fa in 11 min 43 s (`env -i`, empty HOME). The
+commits after it change only the README, the integration notes and the
 run records.
 
 | Target | Specification | Measured | Run | State |
@@ -249,8 +249,11 @@ still to do is, in order:
 - `flow/groute.tcl` still repeats the layer settings of
   `flow/groute_layers.tcl` and the repair steps of `flow/grepair.tcl`;
   they are merged at the next change of the global-route stage;
-- the hand-off views and the integration notes (outside section 7) are
-  still signoff-5's;
+- the integration notes: sections 2 to 6 still give signoff-5's
+  figures. The hand-off views of signoff-8 are built and pass their
+  checks (LEF 7 items, netlist 2, Liberty 881 at each of SS, TT and FF,
+  largest arc difference 0.4 ps; `make handoff handoff-checks` on its
+  final database), and section 1.2 gives them;
 - the scan chains, stitched by location, took most hold buffers (784 at
   global route in signoff-7). Global route of gr-t1 needed 1,736, whose
   paths are not yet read. Stitching in the order of the clock groups
