@@ -57,9 +57,9 @@ routed block has not reached sign-off yet.
 
 Signoff-8 is the first block since signoff-5 (setup -79.0 ps, hold met,
 [runs/signoff-5.rst](runs/signoff-5.rst)) with hold met at sign-off.
-The integration notes and hand-off view checks still use signoff-5's
-database, except the grid, pad plan and static drop of their section 7,
-which are the current ones. Signoff-6
+The integration notes still give signoff-5's figures, except the view
+checks of section 1.2, which also give signoff-8's views, and the grid,
+pad plan and static drop of section 7, which are the current ones. Signoff-6
 ([runs/signoff-6.rst](runs/signoff-6.rst)) ran the full ECO on the
 previous RTL and ended at -67.2 ps with hold missed by 14.2 ps.
 
