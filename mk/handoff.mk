@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views and the broadcast report
 # ------------------------------------------------------------------
 
-.PHONY: handoff handoff-checks power-report broadcast-report port-report test-handoff-checks
+.PHONY: handoff handoff-checks power-report broadcast-report port-report clock-tree-report test-handoff-checks
 
 HANDOFF        := build/handoff
 VIEW_NAME      := rlm_sinr
@@ -116,6 +116,16 @@ handoff-checks: $(HANDOFF_VIEWS)
 # A sign-off power run writes it as Tcl, and a VCD or SAIF of the same
 # run serves too.
 POWER_ACTIVITY ?= build/signoff/rlm_sinr/activity/activity.tcl
+
+# Structure and arrivals of the clock tree at each corner, for the
+# specification's clocking section
+clock-tree-report:
+	$(call require,$(HANDOFF_DB) $(HANDOFF_RUN)/final.spef,signoff)
+	@mkdir -p $(LOGS)
+	for corner in SS TT FF; do \
+	    CORNER=$$corner SPEF=$(HANDOFF_RUN)/final.spef $(OPENROAD) -log $(LOGS)/clock_tree_$$corner.log \
+	        -db $(HANDOFF_DB) scripts/report_clock_tree.tcl || exit 1; \
+	done
 
 power-report:
 	$(call require,$(HANDOFF_DB) $(HANDOFF_RUN)/final.spef $(POWER_ACTIVITY),signoff)
