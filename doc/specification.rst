@@ -526,24 +526,43 @@ at 80 ps or less. Its flops are LVT and its buffers SLVT, which cut the
 insertion delay by about 60 ps against LVT buffers, and with it the
 OCV on every path.
 
-The tree is described in the following table, as built by the clock tree
-stage of run signoff-4 (placement parasitics, before routing).
+The tree is described in the following table, as routed and extracted
+in run signoff-8 (the tree of cts-n1 with the balance rounds of global
+route and the final stage's clock trim), from ``make clock-tree-report``
+at commit abc6bf7. The arrivals are midway between early and late, as the
+sign-off run takes them; its own means at SS, TT and FF are the same.
 
 ==================================  ==========================================
 Item                                Value
 ==================================  ==========================================
-Root                                One BUFx12 at ``clk``, two trees below it
+Root                                One BUFx12 at ``clk`` after two repair
+                                    buffers on the port's wire, two trees
+                                    below it
 Clock gates                         203 ``ICGx1``, 12 to 448 registers each
-                                    (median 32, 16,141 registers)
+                                    (median 32, 16,124 registers)
 Ungated flops                       1,072
-Clock buffers                       3,590 SLVT (1,290 BUFx12, 1,505 BUFx8,
-                                    793 BUFx4, 2 BUFx6f), 787 of them delay
-                                    buffers
-Levels, port to flop                13 to 17 buffers, plus the gate
-Insertion delay at the registers    482 ps SS, 367 ps TT, 304 ps FF (mean)
-Register spread                     56.2 ps SS, 47.8 ps TT, 42.8 ps FF
-SRAM clock latency                  3 to 12 ps after the flop mean at SS
+Clock buffers                       4,385 (1,284 BUFx12, 1,463 BUFx8, 1,636
+                                    BUFx4, 2 on the port's wire), 1,693 of
+                                    them delay buffers; 108 are LVT after the
+                                    trim, the rest SLVT
+Levels, port to flop                16 to 22 buffers (median 20), plus the
+                                    gate
+Insertion delay at the flops        550.7 ps SS, 421.3 ps TT, 349.2 ps FF
+                                    (mean)
+Flop spread                         101.0 ps SS, 92.8 ps TT, 90.3 ps FF
+SRAM clock arrival                  66.1 ps before to 8.8 ps after the flop
+                                    mean at SS (``u_buffer.u_macro_high``
+                                    earliest)
 ==================================  ==========================================
+
+Half of the depth is delay buffers: the balance rounds padded each clock
+group to the latest one, at the tree stage and again at global route.
+From commit 97d6048 the rounds also take delay buffers out of late
+groups, and the group means at the end of global route came out about
+95 ps lower (run gr-t1, ``runs/clock-balance.rst``); that tree is not
+yet routed. The late end of the spread is behind three level-4 nets of
+the ungated tree with 130 to 160 um of wire, mostly on M5, which delay
+their last leaf buffers by 43 to 61 ps.
 
 Each SRAM has a BUFx12 of its own beside its clock pins, fed through a
 BUFx4 tap from the register tree, so that its long wire stays off the tree
@@ -554,15 +573,11 @@ second buffer for its far flops, fed from the leaf's input net, which is
 routed over the macro on the clock layers (M4 to M7). The tree builder
 balances the gated branches only coarsely, so delay buffers are put in
 front of early clock groups, first on placement parasitics after the tree
-and again on global-route parasitics. The figures above are those of
-signoff-4. Since commit 8059ca0 the builder's own delay buffers are
-removed, each group is padded to the latest group of the first balance
-round rather than of each round, groups that overshoot lose delay
-buffers, and the SRAMs are hung on the balanced tree. At the tree stage
-of run cts-b5 that gave 585 delay buffers and flop clock arrivals of
-372.2 to 428.2 ps at SS on placement parasitics
-(``runs/clock-balance.rst``); the routed figures of that tree are not
-yet measured.
+and again on global-route parasitics. The final stage then trims the
+routed tree (``runs/clock-trim.rst``): clock cells that only the capture
+clock of a violating setup path passes go to LVT, and cells that only
+its launch clock passes to SLVT, where setup gains and hold and the port
+skew window hold.
 
 =========
 6  Reset
