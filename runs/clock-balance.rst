@@ -172,7 +172,19 @@ GR: end of stage               -100.3 ps, -19.2 ns    -56.8 ps, -5.0 ns
 GR: hold at FF, end            -15.7 ps               0.0 ps
 GR: hold buffers               784                    1,736
 GR: stage time                 1 h 33 min (12 thr.)   1 h 19 min (6 thr.)
+Second repair: route again     -92.3 ps, hold -25.4   -84.5 ps, hold -36.5
+Second repair: end             -65.0 ps, -9.0 ns      -45.8 ps, -4.5 ns
+Second repair: hold at FF      +0.9 ps                +2.7 ps
+Second repair: hold buffers    323                    272
+Second repair: slew pins       0                      8, up to 390.5 ps
 =============================  =====================  =====================
+
+The second repair round (grepair-t1, 22 min at 10 threads) repaired slew
+and capacitance with a 15% margin (commit 97d6048), yet its own report
+after the last incremental route shows 8 pins over the 320 ps limit, up
+to 390.5 ps at the input of a long-wire buffer (``wire30016``), where
+signoff-7's round showed none; the margin applies to what the resizer
+sees before legalization and the incremental route.
 
 The group means at the end of global route sit about 95 ps lower, and
 the rounds converge: the last round found one group early and none late.
