@@ -430,6 +430,10 @@ setup by 35.4 ps on 50 endpoints, slew on 28 pins at FF and port skew on
 5 port registers at SS (56.6 ps against 44.45 ps; 50.4 ps at TT, 54.0 ps
 at FF). Its register spread is 146.7 ps. Its views pass the checks of
 section 1.2; the figures of sections 2 to 6 are not yet taken from it.
+Run signoff-9 (the two-sided clock balance, routed, with the guarded
+clock trim) meets hold and port skew (39.4 ps) and misses setup by
+26.5 ps on 86 endpoints and slew on up to 54 pins at FF; its views are
+not yet built.
 
 In signoff-5, hold is met at SS and FF in both modes as the sign-off run times them,
 and the advance and broadcast slack is non-negative in both modes. The RTL comparison differs only through

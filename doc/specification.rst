@@ -559,8 +559,9 @@ Half of the depth is delay buffers: the balance rounds padded each clock
 group to the latest one, at the tree stage and again at global route.
 From commit 97d6048 the rounds also take delay buffers out of late
 groups, and the group means at the end of global route came out about
-95 ps lower (run gr-t1, ``runs/clock-balance.rst``); that tree is not
-yet routed. The late end of the spread is behind three level-4 nets of
+95 ps lower (run gr-t1, ``runs/clock-balance.rst``). Routed in run
+signoff-9, that tree's register clock arrivals at SS end at 557.3 ps,
+against 659.3 ps in signoff-8, with a spread of 132.6 ps. The late end of the spread is behind three level-4 nets of
 the ungated tree with 130 to 160 um of wire, mostly on M5, which delay
 their last leaf buffers by 43 to 61 ps.
 

@@ -105,4 +105,5 @@ trim-4      54be0c9   clock trim   -63.2     -7,000     -3.9    n/a       n/a   
 cts-t1      97d6048   CTS          -48.4     -5,875     +1.9    n/a       n/a    n/a          clock-balance.rst
 gr-t1       97d6048   global rte   -56.8     -5,001     0.0     0         n/a    n/a          clock-balance.rst
 grepair-t1  97d6048   GR repair    -45.8     -4,467     +2.7    0         n/a    n/a          clock-balance.rst
+signoff-9   54be0c9   sign-off     -26.5     -727       +1.3    0         0      111,395      signoff-9.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

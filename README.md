@@ -11,7 +11,8 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 ![Routed layout](doc/images/routed.png)
 
 The picture shows the routed block of runs signoff-7 and signoff-8 (`make
-picture-routed`; the final stage of signoff-8 swaps Vt only) coloured
+picture-routed`; the final stage of signoff-8 swaps Vt only), not yet
+signoff-9's, coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
 covariance (orange) in the south-west, EESM (yellow) and output (purple)
@@ -19,44 +20,40 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off. The last sign-off run, signoff-8
-([runs/signoff-8.rst](runs/signoff-8.rst)), read the routed block of
-signoff-7 ([runs/signoff-7.rst](runs/signoff-7.rst): the current RTL,
-grid and clock tree, global route, a second repair round, detailed route,
-the ECO's repair round left out with `ECO_REPAIR=0`) and ran the final
-stage of commit 48b159b, which now trims the clock by Vt swaps before the
-data-path swaps ([runs/clock-trim.rst](runs/clock-trim.rst)). It ended in
-SIGNOFF OPEN with 25 checks passed and three classes open, each listed
-with its figure in `signoff/pending`:
+The block is not signed off. The last full pass, run signoff-9
+([runs/signoff-9.rst](runs/signoff-9.rst)), routed the tree of the
+two-sided clock balance (commit 97d6048: the balance rounds take delay
+buffers out of late clock groups as well as adding them to early ones)
+and ran the final stage of commit 54be0c9, which trims the clock by Vt
+swaps on the extracted block with a guard on port skew
+([runs/clock-trim.rst](runs/clock-trim.rst)); the ECO's repair round was
+left out (`ECO_REPAIR=0`). It ended in SIGNOFF FAIL with 25 checks
+passed; the `clocks` check failed only on its stale pending row, since
+every item under it passes, and that row is removed. Two classes stay
+open, each listed with its figure in `signoff/pending`:
 
-- slack: setup at SS -35.4 ps on 50 of 35,215 endpoints (TNS -0.62 ns),
-  from pair 0's `held_carry[26]` to `u_smooth_inv.pivot[1]`; signoff-7's
-  final stage reached -78.1 ps on the same wires. Hold passes at SS and
-  FF in both modes;
-- electrical: slew over 320 ps on 28 pins at FF and 15 at SS (worst
-  339.1 ps), all but one in the smoothing unit, unchanged: their drivers
-  are SLVT already, and only the ECO round's buffers mend them;
-- clocks: port skew 56.6 ps at SS on 5 of 324 port registers (pair 0's,
-  moved there by the trim), 50.4 ps at TT and 54.0 ps at FF
-  (`u_history.read_data[145]`, as in signoff-7), against 44.45 ps. The
-  trim now keeps port skew inside the window (commit 54be0c9, run
-  trim-4).
+- slack: setup at SS -26.5 ps on 86 of 35,215 endpoints (TNS -0.73 ns),
+  from pair 0's `held_sum[52]` to its `forward[21]`. Hold passes at SS
+  and FF in both modes;
+- electrical: slew over 320 ps on 21 pins at SS, 15 at TT and 54 at FF
+  (worst 360.3 ps), all in the smoothing unit, after detailed route
+  without the ECO round, whose buffers are what mends them.
 
-Of the project's own checks the utilization, SLVT share (17.8%), scan
-shift simulation, broadcast report, latency and reset simulation pass,
-and the register clock spread fails at 146.7 ps against 80 ps.
+Port skew and clock-pin slew pass at every corner. Of the project's own
+checks the utilization, SLVT share (17.1%), scan shift simulation,
+broadcast report, latency and reset simulation pass, and the register
+clock spread fails at 132.6 ps against 80 ps (146.7 ps in signoff-8). The stages on the
+way: -56.8 ps at the end of global route (signoff-7: -100.3 ps), -45.8 ps
+after the second repair round, -71.5 ps extracted, and -26.5 ps after
+the final stage's clock trim (-71.5 to -39.3 ps) and data swaps.
 
-A new tree is on its way through the flow: the clock balance rounds now
-remove delay buffers from late groups as well as adding them to early
-ones (commit 97d6048), and the second repair round repairs slew with a
-15% margin. At the end of global route (run gr-t1) the group means lie
-at 499.5 to 521.1 ps, about 95 ps below signoff-7's, and setup reads
--56.8 ps with hold met, against -100.3 ps and -15.7 ps in signoff-7
-([runs/clock-balance.rst](runs/clock-balance.rst), section 5). Its
-routed block has not reached sign-off yet.
+Run signoff-8 ([runs/signoff-8.rst](runs/signoff-8.rst)) had shown the
+trim on signoff-7's routed block: -78.1 to -35.4 ps with the same wires,
+hold met, but port skew 56.6 ps at SS, which the guard now prevents.
 
-Signoff-8 is the first block since signoff-5 (setup -79.0 ps, hold met,
-[runs/signoff-5.rst](runs/signoff-5.rst)) with hold met at sign-off.
+Signoff-8 and signoff-9 are the first blocks since signoff-5 (setup
+-79.0 ps, hold met, [runs/signoff-5.rst](runs/signoff-5.rst)) with hold
+met at sign-off.
 The integration notes still give signoff-5's figures, except the view
 checks of section 1.2, which also give signoff-8's views, and the grid,
 pad plan and static drop of section 7, which are the current ones. Signoff-6
@@ -156,17 +153,18 @@ run records.
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 146.7 ps register spread at SS on the routed block (143.0 ps in signoff-7 before the clock trim, 104.4 ps in signoff-5) | signoff-8 | missed |
-| Setup at SS, functional mode | met | -35.4 ps routed without the ECO round, 50 of 35,215 endpoints, TNS -0.62 ns (-78.1 ps in signoff-7 before the clock trim) | signoff-8 | missed |
-| Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+0.1 ps at FF in the record) | signoff-8 | met |
-| Detailed route | no violation | 0 violations after 8 passes, 1 h 24 min at 12 threads (peak 42.7 GB) | signoff-7 | met |
-| DRC and LVS | clean | pass | signoff-8 | met |
-| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6); `ir` passes in signoff-8 | signoff-7 | met |
-| SLVT share | at most 32% of cells | 17.8% routed | signoff-8 | met |
+| Clock skew | 80 ps or less | 132.6 ps register spread at SS on the routed block (146.7 ps in signoff-8, 104.4 ps in signoff-5) | signoff-9 | missed |
+| Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 39.4 ps (56.6 ps in signoff-8); 38.7 ps | signoff-9 | met |
+| Setup at SS, functional mode | met | -26.5 ps routed without the ECO round, 86 of 35,215 endpoints, TNS -0.73 ns (-35.4 ps in signoff-8, -78.1 ps in signoff-7) | signoff-9 | missed |
+| Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+1.3 ps in the record) | signoff-9 | met |
+| Detailed route | no violation | 0 violations after 7 passes, 1 h 24 min at 12 threads (peak 42.1 GB) | signoff-9 | met |
+| DRC and LVS | clean | pass | signoff-9 | met |
+| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6); `ir` passes in signoff-8 and signoff-9 | signoff-7 | met |
+| SLVT share | at most 32% of cells | 17.1% routed | signoff-9 | met |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-5 | met |
 | Advance and broadcast slack at SS | non-negative | all non-negative, least +77.4 ps in func and +6,493.5 ps in shift (to `u_engine.advance`) | signoff-5, `make broadcast-report` | met |
 | Power at SS, TT and FF | reported by group | 62.4 / 65.5 / 79.6 mW (SRAMs 25.0 mW, an estimate); 83.5 mW by `signoff run` | signoff-5, `make power-report` | reported |
-| Final utilization | reported | 59.3% of the core | signoff-8 | reported |
+| Final utilization | reported | 58.8% of the core | signoff-9 | reported |
 
 The cell count is about twice the planning estimate at every slice count
 from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
@@ -226,23 +224,26 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- the routed block of the two-sided balance (gr-t1): its second repair
-  round, detailed route, final stage with the port-skew guard and
-  sign-off;
-- the register spread (146.7 ps against 80 ps) and the port skew at TT
-  and FF: both come from the tree itself. Three level-4 nets of the free
-  register tree carry 130 to 160 um of wire, mostly on M5, and delay
-  their last leaf buffers by 43 to 61 ps (`u_history.read_data[145]`
-  sits behind one of them); the clock trim can only delay, not speed,
-  SLVT clock cells;
+- setup: -26.5 ps on 86 endpoints after the trim, worst from pair 0's
+  `held_sum[52]` to its `forward[21]` in the smoothing unit; the ECO
+  round's setup repair on extracted parasitics and the product stages
+  (below) are the next levers;
+- slew after detailed route, which the second repair round's margin did
+  not prevent (signoff-9: 71 pins in the flow's report, against 64 in
+  signoff-7): the margin holds before legalization and the incremental
+  route, not after them. A repair loop after that route, or the ECO
+  round, is next;
+- the register spread (`check_skew`, against 80 ps): the late end is
+  behind long level-4 nets of the ungated register tree (130 to 160 um,
+  mostly on M5, 43 to 61 ps of wire delay in signoff-7), and the RE
+  buffer SRAM's clock arrives about 66 ps before the flop mean. The
+  clock trim can only delay, not speed, SLVT clock cells;
 - the ECO's repair round on a routed block, which was left out in
-  signoff-7 and signoff-8; signoff-6's ECO lost 67 ps in its full
+  signoff-7 to signoff-9; signoff-6's ECO lost 67 ps in its full
   reroute, and a route that keeps the unchanged wires (patch-1) was
   stopped in its set-up at 37 GB;
-- slew on 28 pins after detailed route, which only buffers mend; the
-  second repair round now repairs slew with a 15% margin;
-- detailed route lost 32.8 ps against global-route parasitics in
-  signoff-7, against 11.9 ps in signoff-5;
+- detailed route lost 25.7 ps against global-route parasitics in
+  signoff-9 (32.8 ps in signoff-7, 11.9 ps in signoff-5);
 - the product stages of the smoothing and inversion unit: the worst
   paths run about 860 ps of logic from the operand select registers
   through the product trees;
@@ -250,7 +251,8 @@ still to do is, in order:
   `flow/groute_layers.tcl` and the repair steps of `flow/grepair.tcl`;
   they are merged at the next change of the global-route stage;
 - the integration notes: sections 2 to 6 still give signoff-5's
-  figures. The hand-off views of signoff-8 are built and pass their
+  figures, and signoff-9's views are not yet built. The hand-off views
+  of signoff-8 are built and pass their
   checks (LEF 7 items, netlist 2, Liberty 881 at each of SS, TT and FF,
   largest arc difference 0.4 ps; `make handoff handoff-checks` on its
   final database), and section 1.2 gives them;
