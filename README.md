@@ -10,9 +10,8 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of runs signoff-7 and signoff-8 (`make
-picture-routed`; the final stage of signoff-8 swaps Vt only), not yet
-signoff-9's, coloured
+The picture shows the routed block of run signoff-9 (`make
+picture-routed`) coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
 covariance (orange) in the south-west, EESM (yellow) and output (purple)
