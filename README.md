@@ -135,9 +135,8 @@ record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit 72af0fa in 11 min 43 s (`env -i`, empty HOME). The
-commits after it change only the README, the integration notes and the
-run records.
+clone of commit 888f9a0 in 11 min 16 s (`env -i`, empty HOME). The
+commits after it change only the README and its picture.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
