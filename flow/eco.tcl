@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl  Repair round on the routed block and final views
+# eco.tcl  Repair round on the routed block
 # ------------------------------------------------------------------
 
 source flow/config.tcl
@@ -8,7 +8,6 @@ set_thread_count $thread_count
 file mkdir $::env(REPORT_DIR)
 set report $::env(REPORT_DIR)/eco
 set input  [file rootname $::env(INPUT_DB)]
-set output [file rootname $::env(OUTPUT_DB)]
 
 read_db $::env(INPUT_DB)
 load_corners
@@ -22,6 +21,36 @@ foreach corner [dict keys $backend_corners] {
 report_backend_timing $report.before
 
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Connectivity signatures
+# ------------------------------------------------------------------
+
+proc eco_instance_signatures {block} {
+    set signatures [dict create]
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set signatures [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $signatures
+}
+
+proc eco_net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
 
 # ------------------------------------------------------------------
 # Violations left after routing
@@ -63,10 +92,8 @@ set eco_slew_margin 15
 set eco_setup_margin 20
 set eco_hold_margin  $hold_margin_ps
 if {$violations} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-    }
+    set before [eco_instance_signatures $block]
+    set nets_before [eco_net_signatures $block]
 
     remove_fillers
     global_route -start_incremental
@@ -90,7 +117,7 @@ if {$violations} {
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
             lappend changed $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -103,71 +130,37 @@ if {$violations} {
         }
     }
 
-    # Nets of changed cells lose their wires and are routed again.
+    # Every net whose pins changed or moved loses its wires. Pin swaps,
+    # clones and split loads change nets without resizing a cell, and a
+    # stale wire on such a net left the router of an earlier attempt
+    # with a pin that had no access point (DRT-1231).
+    set after [eco_instance_signatures $block]
     set rerouted [dict create]
-    foreach inst $changed {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-            dict set rerouted [$net getName] 1
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set rerouted [$net getName] $net
             }
+        }
+    }
+    dict for {name signature} [eco_net_signatures $block] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $signature} {
+            dict set rerouted $name [$block findNet $name]
+        }
+    }
+    dict for {name net} $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
     global_route -end_incremental -congestion_report_file $report.congestion.rpt
     puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new guides"
-
-    # With the other wires kept, detailed routing stopped in signoff-5 in
-    # its second optimization pass with DRT-1231 (a pin without access
-    # point) on a scan flop's enable, a net that the round had not
-    # touched. Every signal and clock wire is therefore taken out, and
-    # the block is routed again from its global-route guides.
-    set unwired 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unwired
-        }
-    }
-    puts "eco: $unwired nets routed again from their guides"
-
-    set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
-    detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
-
-    set fillers {}
-    foreach vt $vt_flavours {
-        set suffix [string map {VT ""} $vt]
-        lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
-    }
-    filler_placement $fillers
-    global_connect
-    check_placement
-    if {![design_is_routed]} {
-        error "eco: unrouted nets"
-    }
 }
 
-# ------------------------------------------------------------------
-# Final views
-# ------------------------------------------------------------------
-
+# The changed nets are routed by flow/eco_route.tcl in a session of its
+# own, so that a stopped route can start again from this database.
 write_stage_db $::env(OUTPUT_DB)
-write_def $output.def
-write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $output.v
-if {$violations} {
-    stream_gds $output.def $output.gds
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $output.spef
-    foreach corner [dict keys $backend_corners] {
-        read_spef -corner $corner $output.spef
-    }
-} else {
-    file copy -force $input.gds $output.gds
-    file copy -force $input.spef $output.spef
-}
-report_backend_timing $report
