@@ -98,8 +98,14 @@ reset_sim           pass    4 reset edges
 * The clock trim took 32.2 ps on the extracted block, and the port-skew
   guard kept ``clocks`` passing: port skew 39.4 ps, where signoff-8's
   unguarded trim ended at 56.6 ps.
-* The register spread is still 52.6 ps over the 80 ps target; its ends
-  are an RE buffer SRAM's clock and pair 0's registers, which the trim
-  delayed for setup.
+* The register spread is still 52.6 ps over the 80 ps target. Its ends
+  are an RE buffer SRAM's clock and pair 0's registers, and both stood
+  there before the trim: on the extracted block ahead of the final stage
+  the arrivals already ran from 424.8 to 557.4 ps. The late end is the
+  result gate's subtree of pair 0 (122 registers, 498.2 to 557.4 ps,
+  where every other gated group spans less than 30 ps) and 36 ungated
+  registers of the smoothing unit (``step``, ``pick_*``) at 551 to
+  554 ps. The early end is three SRAM clocks (424.8, 446.9 and
+  448.3 ps), ahead of the earliest flop at 449.1 ps.
 * Slew is the class that grew, and the second repair round's margin is
   not the way to hold it.
