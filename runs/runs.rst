@@ -20,7 +20,10 @@ route database); vt-1 and patch-1 tried settings that were not
 committed. Runs trim-1 to trim-4 and signoff-8 read signoff-7's routed
 database; trim-1 to trim-3 ran versions of the clock trim before its
 commit. The hold of trim-3 (-11.9 ps at SS) is on ``scan_en``, which
-the flow SDC leaves free and both sign-off modes hold constant.
+the flow SDC leaves free and both sign-off modes hold constant. Runs
+eco-r1 and eco-r2 read signoff-9's filled block; their figures are the
+repair round's own, on the routed parasitics with new nets unannotated,
+since neither route has ended.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -106,4 +109,6 @@ cts-t1      97d6048   CTS          -48.4     -5,875     +1.9    n/a       n/a   
 gr-t1       97d6048   global rte   -56.8     -5,001     0.0     0         n/a    n/a          clock-balance.rst
 grepair-t1  97d6048   GR repair    -45.8     -4,467     +2.7    0         n/a    n/a          clock-balance.rst
 signoff-9   54be0c9   sign-off     -26.5     -727       +1.3    0         0      111,395      signoff-9.rst
+eco-r1      trial     ECO round    -46.9     -2,026     +8.8    n/a       n/a    n/a          eco-route.rst
+eco-r2      07f0580   ECO round    -46.9     -2,026     +8.8    n/a       n/a    n/a          eco-route.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -46,6 +46,19 @@ way: -56.8 ps at the end of global route (signoff-7: -100.3 ps), -45.8 ps
 after the second repair round, -71.5 ps extracted, and -26.5 ps after
 the final stage's clock trim (-71.5 to -39.3 ps) and data swaps.
 
+After signoff-9 the ECO's repair round was run on its routed block with
+a route of the changed nets only (runs eco-r1 and eco-r2,
+[runs/eco-route.rst](runs/eco-route.rst)). The round took the worst
+setup from -71.5 to -46.9 ps on the routed parasitics, mended the 21
+slew misses and added 230 hold buffers, but the route that keeps the
+other wires stopped three times with DRT-1231 on slice registers that
+the round had not changed, and each attempt took about an hour. No
+attempt has ended, so signoff-9 stays the best routed block. The
+register spread is no effect of the final stage's clock trim: on the
+extracted block before it, the arrivals already ran from 424.8 ps (an
+RE buffer SRAM) to 557.4 ps (pair 0's result-gate subtree and 36
+ungated registers of the smoothing unit).
+
 Run signoff-8 ([runs/signoff-8.rst](runs/signoff-8.rst)) had shown the
 trim on signoff-7's routed block: -78.1 to -35.4 ps with the same wires,
 hold met, but port skew 56.6 ps at SS, which the guard now prevents.
@@ -106,9 +119,12 @@ record:
 - clock groups are balanced again on global-route parasitics, and the
   layer RC of global route is fitted to extraction
   ([runs/setup-gap.rst](runs/setup-gap.rst));
-- the ECO routes the whole block again from its guides after its repair
-  round, since a route that kept the other wires stopped with DRT-1231
-  in signoff-5 (commit 73b56fb);
+- the ECO's repair round takes the wires off only the nets whose pins
+  changed or moved, and routes them in a session of its own. A route
+  that stops with DRT-1231 (a pin without access point, as in signoff-5
+  and in runs eco-r1 and eco-r2) names the pin, and the stage unwires
+  the nets round it and starts the route again
+  ([runs/eco-route.rst](runs/eco-route.rst));
 - a final stage swaps LVT cells to their SLVT twins on the extracted
   block, for setup and slew, and SLVT cells back to LVT for hold. A swap
   moves no pin, so the extracted parasitics stay exact. On signoff-6's
@@ -310,7 +326,7 @@ wall time of every check and flow stage on its `time` lines.
 | `make picture` | the placed layout picture in `doc/images/placed.png` |
 | `make latency` | the bench runs again with the latency monitor, and `scripts/check_latency` over all of them |
 | `make reset-sim` | the four-state reset simulation in Icarus (`scripts/reset_sim`) |
-| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); `ECO_REPAIR=0` leaves out the ECO's repair round and reroute |
+| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); `ECO_REPAIR=0` leaves out the ECO's repair round and its route |
 | `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/`, from `HANDOFF_DB` (default `build/flow/final.odb`) |
 | `make handoff-checks` | LEF, netlist and each Liberty view compared with the database and its own timing (`scripts/check_handoff.tcl`) |
