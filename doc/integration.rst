@@ -16,15 +16,14 @@ and it is signed off as a single level, so its flat timing is its
 sign-off timing. The block is not yet signed off. The open items are
 listed in section 10.
 
-Every figure in this document comes from run signoff-5 (synthesis and
-placement at commit 4f49e9c, ECO and sign-off at 73b56fb) and from the
-views and reports that were made from its final database, except the
-signoff-8 column of section 1.2 and sections 7.1 to 7.3. Section 1.2
-also checks the views of signoff-8 (largest difference between a Liberty
-arc and the block 0.4 ps). Sections 7.1 to 7.3 give the grid and pad plan of the current
-commit, from its ``pdn`` stage and ``signoff/rlm_sinr.bumps.toml``, and
-the static drop that run signoff-7 measured on them; the routed block of
-signoff-5 had straps at an 8 um pitch and 12 VSS pads.
+Every figure in this document comes from run signoff-9 (tree, global
+route and second repair round at commit 97d6048, detailed route, ECO
+stage without its repair round and final stage at 54be0c9) and from the
+views and reports that were made from its final database, except where
+a section names another run. Sections 7.1 to 7.3 give the grid and pad
+plan of the current commit, from its ``pdn`` stage and
+``signoff/rlm_sinr.bumps.toml``, and the static drop that run signoff-7
+measured on them. Signoff-8 and signoff-9 were built on that grid.
 
 1.1  Views
 ----------
@@ -65,13 +64,13 @@ alone. ``m_axis_tdata[31]`` has the longest such wire (2.88 fF).
 
 ``make handoff-checks`` compares each view with the database it was
 written from, using ``scripts/check_handoff.tcl``. The items and their
-results on the views of signoff-5 and of signoff-8 (signoff-7's routed
-block after the final stage's clock trim, whose views were built with
-``make handoff`` from its final database) are given in the following
-table.
+results on the views of signoff-8 (signoff-7's routed block after the
+final stage's clock trim) and of signoff-9 are given in the following
+table. Both sets were built with ``make handoff`` from the run's final
+database.
 
 =========  ====================================================  ============================  ============================
-View       Compared with the database                            signoff-5                     signoff-8
+View       Compared with the database                            signoff-8                     signoff-9
 =========  ====================================================  ============================  ============================
 LEF        Parses, size equals the die                           254.070 x 160.380 um          254.070 x 160.380 um
 LEF        Pin order, south edge west to east, then west edge    255 pins in order             255 pins in order
@@ -79,7 +78,7 @@ LEF        Pin order, south edge west to east, then west edge    255 pins in ord
 LEF        Layer and rectangle of every signal pin               met                           met
 LEF        Supply pins on M8 and M9, obstructions on M1 to M7    met                           met
            only
-Netlist    Instance count, and count by cell type                113,535 instances, 137 cell   113,370 instances, 146 cell
+Netlist    Instance count, and count by cell type                113,370 instances, 146 cell   111,401 instances, 149 cell
                                                                  types                         types
 Liberty    Nominal voltage of the corner                         0.63, 0.70, 0.77 V            0.63, 0.70, 0.77 V
 Liberty    Setup and hold of every functional input bit (203),   880 of 880 items within 3 ps  880 of 880 items within 3 ps
@@ -92,8 +91,7 @@ at one corner and the ``func`` SDC without port drivers, derates and
 clock uncertainty, with ports timed against an ideal edge at ``clk``.
 Setup and hold agree within 0.1 ps. Clock to output is compared at
 1.44 fF of external load plus the pin's capacitance in the view, and
-agrees within 0.4 ps (``m_axis_tdata[31]`` at SS: 593.2 ps in the view,
-593.6 ps in the block). The 12 input bits that the block never reads
+agrees within 0.3 ps on signoff-9's views (0.4 ps on signoff-8's). The 12 input bits that the block never reads
 (``s_axis_tdata[15:6]``, ``s_axis_tuser[7:6]``) have neither a path in
 the block nor an arc in the view, and pass as such. The scan ports are
 held or cut by the ``func`` SDC and are not compared.
@@ -148,15 +146,15 @@ views.
 ======  ===================  =====================  ========================
 Corner  Mean arrival (ps)    Range in Liberty (ps)  Port register skew (ps)
 ======  ===================  =====================  ========================
-SS      503.6                441.7 to 549.3         31.8
-TT      387.9                343.3 to 441.5         39.5
-FF      324.4                288.8 to 382.5         43.5
+SS      447.9                381.9 to 513.7         39.4
+TT      343.7                298.1 to 408.6         28.8
+FF      286.1                251.9 to 352.6         29.1
 ======  ===================  =====================  ========================
 
 The port register skew is the largest distance of a register behind a
-port from the mean, against a limit of 44.45 ps. The spread over all
-registers is 104.4 ps at SS (493.4 to 597.8 ps), over the 80 ps limit
-(section 10).
+port from the mean, against a limit of 44.45 ps. Over all registers the
+late arrivals at SS with the 5% derate spread over 132.6 ps (424.8 to
+557.3 ps), over the 80 ps limit (section 10).
 
 3.2  Latency at the top
 -----------------------
@@ -167,14 +165,15 @@ them as follows:
 * Before the top's tree is built, with an ideal clock, no latency is
   set on the block's ``clk`` pin or on the top's registers. STA takes
   the clock tree paths of the view off each arc, so the block is timed
-  as if its registers were on the ideal clock. For ``m_axis_tdata[31]``
-  at SS with 1.44 fF, OpenSTA reports 43.9 ps with an ideal clock,
-  which is 593.2 ps less the 549.3 ps of ``max_clock_tree_path``.
+  as if its registers were on the ideal clock. On signoff-5's views,
+  ``m_axis_tdata[31]`` at SS with 1.44 fF gave 43.9 ps with an ideal
+  clock, which is its arc of 593.2 ps less the 549.3 ps of
+  ``max_clock_tree_path``. This was not measured again on signoff-9's
+  views.
 * For the top's clock tree, the block's ``clk`` pin is a sink with an
-  insertion delay of 503.6 ps at SS (387.9 ps TT, 324.4 ps FF), so that
+  insertion delay of 447.9 ps at SS (343.7 ps TT, 286.1 ps FF), so that
   the pin is reached that much earlier than the top's own registers.
-* With a propagated clock the arcs apply as they stand, and the same
-  port gives 593.2 ps.
+* With a propagated clock the arcs apply as they stand.
 
 The Liberty views hold the block's arcs without derates and clock
 uncertainty, which the top applies once to the whole path.
@@ -230,30 +229,31 @@ large. The ``func`` figures equal those of the Liberty views.
 ===================  ==================  ==================  ==================
 Port                 SS (ps)             TT (ps)             FF (ps)
 ===================  ==================  ==================  ==================
-``s_axis_tvalid``    -120.9 / 325.6      -107.3 / 259.5      -100.6 / 227.0
-``s_axis_tuser``     -107.5 / 333.1      -108.0 / 271.9      -106.8 / 238.4
-``s_axis_tdata``     -204.6 / 355.4      -190.5 / 285.3      -179.7 / 250.2
-``m_axis_tready``    -30.1 / 342.5       -42.1 / 274.0       -46.2 / 240.3
-``rst_n``            -171.4 / 272.3      -171.8 / 235.5      -169.8 / 215.3
-``scan_in``          -214.4 / 340.8      -197.2 / 275.5      -185.2 / 241.2
-``s_axis_tready``    831.3 / 677.2       627.8 / 517.6       513.8 / 426.8
-``m_axis_tvalid``    789.9 / 584.7       608.0 / 446.7       506.1 / 369.7
-``m_axis_tdata``     624.0 / 565.6       470.2 / 430.5       384.6 / 355.0
-``scan_out``         700.7 / 608.0       540.9 / 464.0       451.9 / 383.4
+``s_axis_tvalid``    -64.0 / 287.3       -65.2 / 232.2       -66.0 / 205.6
+``s_axis_tuser``     -75.1 / 378.6       -83.4 / 289.1       -86.8 / 242.5
+``s_axis_tdata``     -176.6 / 328.2      -162.2 / 262.4      -151.8 / 231.1
+``m_axis_tready``    -11.7 / 323.5       -27.9 / 255.1       -34.7 / 221.0
+``rst_n``            -194.1 / 275.9      -175.4 / 226.3      -160.7 / 200.9
+``scan_in``          -199.4 / 318.4      -174.4 / 251.7      -160.2 / 220.5
+``s_axis_tready``    777.6 / 622.5       581.3 / 476.3       470.3 / 393.1
+``m_axis_tvalid``    721.7 / 540.8       541.0 / 411.9       439.3 / 340.2
+``m_axis_tdata``     565.1 / 506.8       425.1 / 384.8       346.9 / 316.6
+``scan_out``         660.4 / 543.9       509.8 / 415.2       425.1 / 342.7
 ===================  ==================  ==================  ==================
 
-The ``shift`` mode gives the same figures at every port in the table
-(``scan_in`` at TT -197.1 ps). ``scan_en`` is held at 0 in ``func`` and
+The ``shift`` mode gives the same figures at every port in the table.
+``scan_en`` is held at 0 in ``func`` and
 at 1 in ``shift``, so neither mode times it, and it has no arc in the
 views. It must be settled before the first shift edge and before the
 capture edge. With the gates' test inputs left free, as
 ``scripts/report_ports.tcl`` times ``shift``, ``scan_en`` needs
-3,418.2 ps of setup and -511.5 ps of hold at SS (2,031.2 / -289.4 ps at
-FF).
+2,960.4 ps of setup and -278.1 ps of hold at SS (2,165.3 / -203.1 ps at
+TT, 1,814.5 / -161.2 ps at FF).
 
 When the top's registers are clocked at the mean arrival, an input
-changes no earlier than 503.6 ps after the edge at the pin at SS
-(324.4 ps at FF), which is above the largest hold figure of its corner.
+changes no earlier than 447.9 ps after the edge at the pin at SS
+(286.1 ps at FF), which is above the largest hold figure of its corner
+(378.6 ps and 242.5 ps).
 
 ========
 6  Scan
@@ -274,18 +274,18 @@ Port                Dir   Width  Use
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the flops are
 stitched by location after placement. Every scan flop is an ``SDFH``
 cell whose ``QN`` feeds the next ``SI``, so the data is inverted once
-per flop. The SRAMs are not on the chains. The chains of signoff-5's
+per flop. The SRAMs are not on the chains. The chains of signoff-9's
 netlist, as the scan shift simulation traced them, are given in the
 following table. The simulation passed through all 8 chains at 10 ns.
 
 ================  ==============  ==========================
 Chains            Flops each      Data at ``scan_out``
 ================  ==============  ==========================
-0, 1, 3, 4, 6     2,152           not inverted
-2, 5, 7           2,151           inverted
+0, 2, 4, 6        2,150           not inverted
+1, 3, 5, 7        2,149           inverted
 ================  ==============  ==========================
 
-The chains hold 17,213 flops in all. They shift at 100 MHz (10 ns).
+The chains hold 17,196 flops in all. They shift at 100 MHz (10 ns).
 Capture uses the functional clock with ``scan_en`` at 0 and is covered
 by the ``func`` timing.
 
@@ -366,23 +366,23 @@ the specification's figure and is an estimate.
 
 ``make power-report`` gives the power of the final netlist with its
 parasitics on the activity of the sustained-workload run at 889 ps, by
-group and corner. The activity was set on 98.5% of the pins. The
-figures of signoff-5 are given in the following table, in mW.
+group and corner. The activity was set on 98.8% of the pins. The
+figures of signoff-9 are given in the following table, in mW.
 
 ======================  ========  ========  ========
 Group                   SS        TT        FF
 ======================  ========  ========  ========
-Clock tree              13.96     14.71     20.52
-Registers               7.65      8.91      11.50
-Logic                   15.77     16.89     22.62
+Clock tree              11.53     12.18     16.96
+Registers               7.71      8.96      11.57
+Logic                   15.74     16.84     22.52
 SRAMs (estimate)        25.01     25.01     25.01
-Total                   62.39     65.52     79.64
-Leakage in the total    4.12      1.24      1.06
+Total                   60.00     62.98     76.05
+Leakage in the total    4.14      1.25      1.06
 ======================  ========  ========  ========
 
 The sign-off power run adds the specification's SRAM figures (2 mW per
 128x64 macro and 3.5 mW per 256x128 macro, 18 mW in all) and reports
-83.5 mW. The SRAM figures come from the typical-only models at every
+81.0 mW. The SRAM figures come from the typical-only models at every
 corner and are estimates.
 
 ==============
@@ -407,37 +407,24 @@ the SRAM arcs without that derate.
 10  Known limits
 =================
 
-The block is not signed off. The misses of signoff-5 are listed in the
+The block is not signed off. The misses of signoff-9 are listed in the
 following table.
 
 ===========================  ====================================  ===========================================
-Item                         signoff-5                             Limit
+Item                         signoff-9                             Limit
 ===========================  ====================================  ===========================================
-Setup, ``func`` at SS        -79.0 ps, 526 of 35,232 endpoints,    0 ps
-                             TNS -9.6 ns
-Register clock spread        104.4 ps                              80 ps
-Clock pin slew at TT         173.3 ps, 85 of 17,213 pins           60 ps
-Slew at SS                   359.6 ps, 14 pins                     320 ps
-Static drop, VSS             3.18%                                 3%
-RTL comparison               48 of 17,545 registers differ         every register proved equal
+Setup, ``func`` at SS        -26.5 ps, 86 of 35,215 endpoints,     0 ps
+                             TNS -0.73 ns
+Slew                         360.3 ps at SS; 21 pins at SS, 15 at  320 ps
+                             TT, 54 at FF
+Register clock spread        132.6 ps (late arrivals at SS)        80 ps
 ===========================  ====================================  ===========================================
 
-The current grid and pad plan pass the static drop (section 7.3), and
-the leaf-buffer move of the current flow passes clock-pin slew at TT, in
-run signoff-7. Run signoff-8 (signoff-7's routed block with the final
-stage's clock trim) meets hold at SS and FF in both modes and misses
-setup by 35.4 ps on 50 endpoints, slew on 28 pins at FF and port skew on
-5 port registers at SS (56.6 ps against 44.45 ps; 50.4 ps at TT, 54.0 ps
-at FF). Its register spread is 146.7 ps. Its views pass the checks of
-section 1.2; the figures of sections 2 to 6 are not yet taken from it.
-Run signoff-9 (the two-sided clock balance, routed, with the guarded
-clock trim) meets hold and port skew (39.4 ps) and misses setup by
-26.5 ps on 86 endpoints and slew on up to 54 pins at FF; its views are
-not yet built.
-
-In signoff-5, hold is met at SS and FF in both modes as the sign-off run times them,
-and the advance and broadcast slack is non-negative in both modes. The RTL comparison differs only through
-37 RTL registers that synthesis merged with equal ones.
+Hold is met at SS and FF in both modes, and so are port skew, clock-pin
+slew, the static drop and the RTL comparison, as the sign-off run times
+them. The advance and broadcast slack is non-negative in both modes.
+The repair round of the ECO stage, which mends the slew misses, was run
+on this block, but its route did not end (runs eco-r1 and eco-r2).
 
 The ``shift`` SDC holds ``scan_en`` at 1 on the port. That constant
 also reaches the test input of every clock gate, and OpenSTA then
@@ -454,7 +441,7 @@ should do the same.
 
 ``make test-handoff-checks`` plants the faults in the following table
 and requires each view check, and the power report, to fail on its own
-item. The results are those on signoff-5's views.
+item. The results are those on signoff-9's views.
 
 =====================  ==================================================  ================
 Case                   Fault                                               Result
@@ -471,5 +458,7 @@ Case                   Fault                                               Resul
 ``liberty_corner``     SS view checked as the FF view                      fails, corner
 =====================  ==================================================  ================
 
-The power cases (``power_activity_*``, an activity file missing or one
-that sets no pin) were not run on signoff-5.
+The power cases (``power_activity_missing`` and ``power_activity_empty``,
+an activity file missing or one that sets no pin) fail the power report
+as well. All 24 cases of ``make test-handoff-checks``, the broadcast
+report cases among them, passed on signoff-9's views.
