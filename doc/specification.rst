@@ -527,9 +527,9 @@ insertion delay by about 60 ps against LVT buffers, and with it the
 OCV on every path.
 
 The tree is described in the following table, as routed and extracted
-in run signoff-8 (the tree of cts-n1 with the balance rounds of global
-route and the final stage's clock trim), from ``make clock-tree-report``
-at commit abc6bf7. The arrivals are midway between early and late, as the
+in run signoff-9 (the tree of cts-t1 with the two-sided balance rounds
+and the final stage's clock trim), from ``make clock-tree-report`` at
+commit acbad58. The arrivals are midway between early and late, as the
 sign-off run takes them; its own means at SS, TT and FF are the same.
 
 ==================================  ==========================================
@@ -541,29 +541,30 @@ Root                                One BUFx12 at ``clk`` after two repair
 Clock gates                         203 ``ICGx1``, 12 to 448 registers each
                                     (median 32, 16,124 registers)
 Ungated flops                       1,072
-Clock buffers                       4,385 (1,284 BUFx12, 1,463 BUFx8, 1,636
-                                    BUFx4, 2 on the port's wire), 1,693 of
-                                    them delay buffers; 108 are LVT after the
+Clock buffers                       3,516 (1,284 BUFx12, 1,463 BUFx8, 767
+                                    BUFx4, 2 on the port's wire), 824 of
+                                    them delay buffers; 80 are LVT after the
                                     trim, the rest SLVT
-Levels, port to flop                16 to 22 buffers (median 20), plus the
+Levels, port to flop                12 to 18 buffers (median 15), plus the
                                     gate
-Insertion delay at the flops        550.7 ps SS, 421.3 ps TT, 349.2 ps FF
+Insertion delay at the flops        447.9 ps SS, 343.7 ps TT, 286.1 ps FF
                                     (mean)
-Flop spread                         101.0 ps SS, 92.8 ps TT, 90.3 ps FF
-SRAM clock arrival                  66.1 ps before to 8.8 ps after the flop
-                                    mean at SS (``u_buffer.u_macro_high``
+Flop spread                         93.8 ps SS, 86.3 ps TT, 85.3 ps FF
+SRAM clock arrival                  46.5 ps before to 32.7 ps after the
+                                    flop mean at SS (``u_buffer.u_macro_high``
                                     earliest)
 ==================================  ==========================================
 
-Half of the depth is delay buffers: the balance rounds padded each clock
-group to the latest one, at the tree stage and again at global route.
-From commit 97d6048 the rounds also take delay buffers out of late
-groups, and the group means at the end of global route came out about
-95 ps lower (run gr-t1, ``runs/clock-balance.rst``). Routed in run
-signoff-9, that tree's register clock arrivals at SS end at 557.3 ps,
-against 659.3 ps in signoff-8, with a spread of 132.6 ps. The late end of the spread is behind three level-4 nets of
-the ungated tree with 130 to 160 um of wire, mostly on M5, which delay
-their last leaf buffers by 43 to 61 ps.
+The balance rounds put delay buffers in front of early clock groups and,
+from commit 97d6048, take them out of late groups, which cut the tree
+from 4,385 buffers and 16 to 22 levels in signoff-8 to the figures above
+(``runs/clock-balance.rst``). With the late arrivals and 5% derate of
+the flow's check, the registers at SS spread from 424.8 to 557.3 ps
+(132.6 ps), and so did they before the final stage's trim. The late end
+is pair 0's result-gate subtree (122 registers from 498.2 to 557.4 ps,
+where every other gated group spans less than 30 ps) and 36 ungated
+registers of the smoothing unit at 551 to 554 ps. The early end is
+three SRAM clocks.
 
 Each SRAM has a BUFx12 of its own beside its clock pins, fed through a
 BUFx4 tap from the register tree, so that its long wire stays off the tree
