@@ -2,7 +2,7 @@
 .. clock-balance.rst  Clock groups balanced to a fixed target
 .. ------------------------------------------------------------------
 
-###############################################
+####################################################
 Runs bal-0 to bal-5, cts-b5 and gr-b5: clock balance
 ####################################################
 
@@ -45,16 +45,16 @@ of setup.
 2  Probes
 =========
 
-========  ===============================================  ========  =========  ========  =========
-Probe     Variant                                          WNS (ps)  TNS (ns)   Hold SS   Latest mean
-========  ===============================================  ========  =========  ========  =========
-cts-4     signoff-4's tree (its pre-repair report)         -93.2     -24.2      -68.1     491.0
-bal-0     target fixed at the first round's latest group   -69.3     -16.6      -45.5     459.1
-bal-2     bal-0 and the builder's 60 delay buffers removed -86.6     -24.2      -65.5     430.4
-bal-3     bal-2, late groups lose delay buffers            -86.1     -18.6      -43.4     421.1
-bal-4     bal-3, SRAMs hung on the tree after the balance  -65.0     -14.6      -43.3     421.1
-bal-5     bal-4 as committed (no group moved back)         -64.2     -14.5      -40.9     420.6
-========  ===============================================  ========  =========  ========  =========
+========  ================================================  ========  =========  ========  ===========
+Probe     Variant                                           WNS (ps)  TNS (ns)   Hold SS   Latest mean
+========  ================================================  ========  =========  ========  ===========
+cts-4     signoff-4's tree (its pre-repair report)          -93.2     -24.2      -68.1     491.0
+bal-0     target fixed at the first round's latest group    -69.3     -16.6      -45.5     459.1
+bal-2     bal-0 and the builder's 60 delay buffers removed  -86.6     -24.2      -65.5     430.4
+bal-3     bal-2, late groups lose delay buffers             -86.1     -18.6      -43.4     421.1
+bal-4     bal-3, SRAMs hung on the tree after the balance   -65.0     -14.6      -43.3     421.1
+bal-5     bal-4 as committed (no group moved back)          -64.2     -14.5      -40.9     420.6
+========  ================================================  ========  =========  ========  ===========
 
 The latest mean is that of the last balance round. A probe bal-1 with
 the builder's option ``-delay_buffer_derate 0`` still reported 60 delay
@@ -80,16 +80,16 @@ balance. The same balance runs again at global route.
 
 Run cts-b5, the tree stage with repair:
 
-=============================  =====================  =====================
-Figure                         signoff-4 (014781f)    cts-b5 (8059ca0)
-=============================  =====================  =====================
-Setup before repair, SS        -93.2 ps               -64.2 ps
-Setup after repair, SS         -59.4 ps, TNS -14.3 ns -50.3 ps, TNS -7.7 ns
-Hold after repair, SS and FF   +16.4 ps, +4.0 ps      +16.2 ps, +1.0 ps
-Delay buffers (builder, flow)  60, 787                0, 585
-Hold buffers                   384                    2,753
-Flop clock arrival, SS         not recorded           372.2 to 428.2 ps
-=============================  =====================  =====================
+=============================  ======================  =====================
+Figure                         signoff-4 (014781f)     cts-b5 (8059ca0)
+=============================  ======================  =====================
+Setup before repair, SS        -93.2 ps                -64.2 ps
+Setup after repair, SS         -59.4 ps, TNS -14.3 ns  -50.3 ps, TNS -7.7 ns
+Hold after repair, SS and FF   +16.4 ps, +4.0 ps       +16.2 ps, +1.0 ps
+Delay buffers (builder, flow)  60, 787                 0, 585
+Hold buffers                   384                     2,753
+Flop clock arrival, SS         not recorded            372.2 to 428.2 ps
+=============================  ======================  =====================
 
 Hold repair at the tree stage of signoff-4 stopped short of its margin
 (RSZ-0064) after 384 buffers and left 2,147 to global route. In cts-b5
@@ -106,18 +106,18 @@ out-of-memory killer in hold repair. It ran again at the merged commit
 run. Its database is the cached ``build/flow/groute.odb`` for the next
 pass.
 
-=============================  =====================  =====================
-Figure (SS)                    signoff-4 (014781f)    gr-b5 (8059ca0)
-=============================  =====================  =====================
-Before repair                  -254.4 ps, -98.2 ns    -204.9 ps, -78.1 ns
-After the balance              -219.5 ps, -96.2 ns    -193.3 ps, -79.6 ns
-Group means, first round       472.9 to 548.0 ps      401.1 to 494.2 ps
-Delay buffers of the balance   692                    674
-After setup repair             not reported           -91.8 ps, -13.3 ns
-After hold repair              -83.3 ps, -14.5 ns     -90.5 ps, -14.7 ns
-Hold, SS and FF                +11.6 ps, +5.9 ps      +12.4 ps, +2.8 ps
-Hold buffers at global route   2,147                  2,165
-=============================  =====================  =====================
+=============================  ======================  =====================
+Figure (SS)                    signoff-4 (014781f)     gr-b5 (8059ca0)
+=============================  ======================  =====================
+Before repair                  -254.4 ps, -98.2 ns     -204.9 ps, -78.1 ns
+After the balance              -219.5 ps, -96.2 ns     -193.3 ps, -79.6 ns
+Group means, first round       472.9 to 548.0 ps       401.1 to 494.2 ps
+Delay buffers of the balance   692                     674
+After setup repair             not reported            -91.8 ps, -13.3 ns
+After hold repair              -83.3 ps, -14.5 ns      -90.5 ps, -14.7 ns
+Hold, SS and FF                +11.6 ps, +5.9 ps       +12.4 ps, +2.8 ps
+Hold buffers at global route   2,147                   2,165
+=============================  ======================  =====================
 
 The tree is about 80 ps shorter at global route too, and the slack
 before repair is 50 ps better, but after repair the worst slack is
@@ -156,28 +156,28 @@ with the names found; with an empty list it would strip every buffer of
 the block). The tree stage ran from signoff-7's placed and stitched
 database at 4 threads, and global route from it at 6.
 
-=============================  =====================  =====================
-Figure                         signoff-7 (one-sided)  cts-t1, gr-t1
-=============================  =====================  =====================
-Tree: group means, end         484.9 to 506.6 ps      436.1 to 465.9 ps
-Tree: delay buffers            726                    351 in, 32 out
-Tree: before repair            -73.0 ps, hold -57.5   -69.6 ps, hold -52.7
-Tree: after repair             -51.9 ps, -7.8 ns      -48.4 ps, -5.9 ns
-Tree: hold, SS and FF          +11.7, -0.1 ps         +18.7, +1.9 ps
-GR: group means, first round   485.8 to 575.7 ps      438.8 to 532.0 ps
-GR: group means, last round    592.7 to 615.0 ps      499.5 to 521.1 ps
-GR: delay buffers              904                    453 in, 11 out
-GR: after the balance          -191.5 ps, -75.1 ns    -147.4 ps, -56.9 ns
-GR: end of stage               -100.3 ps, -19.2 ns    -56.8 ps, -5.0 ns
-GR: hold at FF, end            -15.7 ps               0.0 ps
-GR: hold buffers               784                    1,736
-GR: stage time                 1 h 33 min (12 thr.)   1 h 19 min (6 thr.)
-Second repair: route again     -92.3 ps, hold -25.4   -84.5 ps, hold -36.5
-Second repair: end             -65.0 ps, -9.0 ns      -45.8 ps, -4.5 ns
-Second repair: hold at FF      +0.9 ps                +2.7 ps
-Second repair: hold buffers    323                    272
-Second repair: slew pins       0                      8, up to 390.5 ps
-=============================  =====================  =====================
+=============================  ======================  =====================
+Figure                         signoff-7 (one-sided)   cts-t1, gr-t1
+=============================  ======================  =====================
+Tree: group means, end         484.9 to 506.6 ps       436.1 to 465.9 ps
+Tree: delay buffers            726                     351 in, 32 out
+Tree: before repair            -73.0 ps, hold -57.5    -69.6 ps, hold -52.7
+Tree: after repair             -51.9 ps, -7.8 ns       -48.4 ps, -5.9 ns
+Tree: hold, SS and FF          +11.7, -0.1 ps          +18.7, +1.9 ps
+GR: group means, first round   485.8 to 575.7 ps       438.8 to 532.0 ps
+GR: group means, last round    592.7 to 615.0 ps       499.5 to 521.1 ps
+GR: delay buffers              904                     453 in, 11 out
+GR: after the balance          -191.5 ps, -75.1 ns     -147.4 ps, -56.9 ns
+GR: end of stage               -100.3 ps, -19.2 ns     -56.8 ps, -5.0 ns
+GR: hold at FF, end            -15.7 ps                0.0 ps
+GR: hold buffers               784                     1,736
+GR: stage time                 1 h 33 min (12 thr.)    1 h 19 min (6 thr.)
+Second repair: route again     -92.3 ps, hold -25.4    -84.5 ps, hold -36.5
+Second repair: end             -65.0 ps, -9.0 ns       -45.8 ps, -4.5 ns
+Second repair: hold at FF      +0.9 ps                 +2.7 ps
+Second repair: hold buffers    323                     272
+Second repair: slew pins       0                       8, up to 390.5 ps
+=============================  ======================  =====================
 
 The second repair round (grepair-t1, 22 min at 10 threads) repaired slew
 and capacitance with a 15% margin (commit 97d6048), yet its own report

@@ -19,14 +19,14 @@ later. The verdicts are in ``runs/signoff.csv``.
 The figures of each stage are given in the following table (SS setup,
 worse hold of SS and FF, flow SDC).
 
-=============  ==========  ==========  ==========================================
-Stage          Setup (ps)  Hold (ps)   Notes
-=============  ==========  ==========  ==========================================
-Placement      -5.5        +12.1       96,636 synthesized cells
-Clock tree     -105.7      +9.5        5 balance rounds, 721 delay buffers, 902 hold buffers
-Global route   -258.6      +9.8        0 overflow, M2 49.9%, M4 31.7%, 421 hold buffers
-Detailed route -246.0      -7.8        26,298 violations after pass 0, 0 at the end, 0 antenna nets
-=============  ==========  ==========  ==========================================
+==============  ==========  ==========  ==========================================
+Stage           Setup (ps)  Hold (ps)   Notes
+==============  ==========  ==========  ==========================================
+Placement       -5.5        +12.1       96,636 synthesized cells
+Clock tree      -105.7      +9.5        5 balance rounds, 721 delay buffers, 902 hold buffers
+Global route    -258.6      +9.8        0 overflow, M2 49.9%, M4 31.7%, 421 hold buffers
+Detailed route  -246.0      -7.8        26,298 violations after pass 0, 0 at the end, 0 antenna nets
+==============  ==========  ==========  ==========================================
 
 The clock balance now runs while the spread of group means shrinks and
 reached 25 ps between group means, but the register spread on the

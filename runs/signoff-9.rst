@@ -17,18 +17,18 @@ port-skew guard, data swaps), then ``signoff run`` and the own checks.
 1  Stages
 =========
 
-=========================  ==========  ==========  ==========  =================================================
-Stage                      Setup (ps)  TNS (ns)    Hold (ps)   Notes
-=========================  ==========  ==========  ==========  =================================================
-Tree (cts-t1)              -48.4       -5.9        +1.9        319 net delay buffers (signoff-7: 726)
-Global route (gr-t1)       -56.8       -5.0        0.0         group means 499.5 to 521.1 ps (signoff-7:
-                                                               592.7 to 615.0); 1,736 hold buffers
-Second repair (grepair-t1) -45.8       -4.5        +2.7        272 hold buffers; 8 slew pins after its route
-Detailed route, filled     -71.5       -13.3       -1.0        0 violations after 7 passes, 1 h 24 min, peak
-                                                               42.1 GB; 654,130 um of wire
-Final stage                -26.5       -0.73       -1.0        81 of 155 trim trials kept (-71.5 to -39.3 ps),
-                                                               111 data swaps, 4 slew swaps; 68 slew pins
-=========================  ==========  ==========  ==========  =================================================
+==========================  ==========  ==========  ==========  =================================================
+Stage                       Setup (ps)  TNS (ns)    Hold (ps)   Notes
+==========================  ==========  ==========  ==========  =================================================
+Tree (cts-t1)               -48.4       -5.9        +1.9        319 net delay buffers (signoff-7: 726)
+Global route (gr-t1)        -56.8       -5.0        0.0         group means 499.5 to 521.1 ps (signoff-7:
+                                                                592.7 to 615.0); 1,736 hold buffers
+Second repair (grepair-t1)  -45.8       -4.5        +2.7        272 hold buffers; 8 slew pins after its route
+Detailed route, filled      -71.5       -13.3       -1.0        0 violations after 7 passes, 1 h 24 min, peak
+                                                                42.1 GB; 654,130 um of wire
+Final stage                 -26.5       -0.73       -1.0        81 of 155 trim trials kept (-71.5 to -39.3 ps),
+                                                                111 data swaps, 4 slew swaps; 68 slew pins
+==========================  ==========  ==========  ==========  =================================================
 
 Setup and hold are at SS and FF with the flow SDC; from detailed route
 on, on extracted parasitics. Detailed route lost 25.7 ps against the

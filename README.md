@@ -66,9 +66,11 @@ hold met, but port skew 56.6 ps at SS, which the guard now prevents.
 Signoff-8 and signoff-9 are the first blocks since signoff-5 (setup
 -79.0 ps, hold met, [runs/signoff-5.rst](runs/signoff-5.rst)) with hold
 met at sign-off.
-The integration notes still give signoff-5's figures, except the view
-checks of section 1.2, which also give signoff-8's views, and the grid,
-pad plan and static drop of section 7, which are the current ones. Signoff-6
+The integration notes give signoff-9's figures, from its views (`make
+handoff handoff-checks`, every item passes, Liberty within 0.3 ps of the
+block) and from `make port-report`, `make clock-tree-report` and `make
+power-report` on its final database; the grid, pad plan and static drop
+of section 7 are the current ones. Signoff-6
 ([runs/signoff-6.rst](runs/signoff-6.rst)) ran the full ECO on the
 previous RTL and ended at -67.2 ps with hold missed by 14.2 ps.
 
@@ -151,8 +153,8 @@ record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit 888f9a0 in 11 min 16 s (`env -i`, empty HOME). The
-commits after it change only the README and its picture.
+clone of commit acbad58 in 10 min 40 s (`env -i`, empty HOME). The
+commits after it change only documents.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -175,9 +177,9 @@ commits after it change only the README and its picture.
 | DRC and LVS | clean | pass | signoff-9 | met |
 | Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6); `ir` passes in signoff-8 and signoff-9 | signoff-7 | met |
 | SLVT share | at most 32% of cells | 17.1% routed | signoff-9 | met |
-| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-5 | met |
-| Advance and broadcast slack at SS | non-negative | all non-negative, least +77.4 ps in func and +6,493.5 ps in shift (to `u_engine.advance`) | signoff-5, `make broadcast-report` | met |
-| Power at SS, TT and FF | reported by group | 62.4 / 65.5 / 79.6 mW (SRAMs 25.0 mW, an estimate); 83.5 mW by `signoff run` | signoff-5, `make power-report` | reported |
+| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-9 | met |
+| Advance and broadcast slack at SS | non-negative | all non-negative, least +49.9 ps in func (`u_smooth_inv.advance` to a result gate's enable) and +6,556.8 ps in shift | signoff-9, `make broadcast-report` | met |
+| Power at SS, TT and FF | reported by group | 60.0 / 63.0 / 76.1 mW (SRAMs 25.0 mW, an estimate); 81.0 mW by `signoff run` | signoff-9, `make power-report` | reported |
 | Final utilization | reported | 58.8% of the core | signoff-9 | reported |
 
 The cell count is about twice the planning estimate at every slice count
