@@ -104,7 +104,8 @@ attempt costs 4 min of pin access and about 24 min a pass, about as
 much as the full route from guides, because the router's first passes
 cover the whole block whatever the number of unwired nets. Attempt 3 was
 stopped to leave memory for the landing checks, since its route and the
-final stage after it could not have ended in the time left.
+final stage after it could not have ended in the time left. A second
+start of attempt 3 was stopped in its pin access for the same reason.
 
 5  Open
 =======
