@@ -113,8 +113,11 @@ start of attempt 3 was stopped in its pin access for the same reason.
 * No attempt has ended, so the round's effect on extracted timing and
   slew is not known, and signoff-9 stays the best routed block.
 * Each DRT-1231 comes on an unchanged flop of a SINR slice (SI in
-  attempt 1, D in attempt 2, SE in signoff-5). Why those pins lose their
-  access points in a route that keeps wires is not found. A route from
-  guides of the whole block has never stopped so.
+  attempt 1, D in attempt 2, SE in signoff-5). Within 2 um of either
+  pin of eco-r2, the round moved, resized or added no cell (placement of
+  the filled block and of ``eco_round.odb`` compared), so the stops do
+  not come from the round's own changes nearby. Why those pins lose
+  their access points in a route that keeps wires is not found. A route
+  from guides of the whole block has never stopped so.
 * The round's buffering fails on 127 drivers (RSZ-0075), which leaves
   the worst endpoint at -46.9 ps before routing.
