@@ -161,6 +161,6 @@ if {$violations} {
     puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new guides"
 }
 
-# The changed nets are routed by flow/eco_route.tcl in a session of its
-# own, so that a stopped route can start again from this database.
+# The block is routed by flow/eco_route.tcl in a session of its own, so
+# that the round's memory is free for the router.
 write_stage_db $::env(OUTPUT_DB)

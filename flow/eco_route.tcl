@@ -9,7 +9,6 @@ file mkdir $::env(REPORT_DIR)
 set report $::env(REPORT_DIR)/eco
 set routed [file rootname $::env(ROUTED_DB)]
 set output [file rootname $::env(OUTPUT_DB)]
-set unwire_file $::env(UNWIRE)
 
 read_db $::env(INPUT_DB)
 load_corners
@@ -20,90 +19,43 @@ set_backend_parasitics
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------
-# Nets named by an earlier stop
-# ------------------------------------------------------------------
-
-set unwired 0
-if {[file exists $unwire_file]} {
-    set channel [open $unwire_file]
-    foreach name [split [string trim [read $channel]] "\n"] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco_route: no net $name"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unwired
-        }
-    }
-    close $channel
-}
-puts "eco_route: $unwired nets named by earlier stops lose their wires"
-
-# ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
 
-# A route that stops on DRT-1231 (a pin without access point) names the
-# pin. Its net is written to the list, and the stage starts this script
-# again from the round's database, since the stopped router keeps its
-# memory.
-proc eco_detailed_route {block unwire_file route_args} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        return
-    }
-    if {$message ne "DRT-1231"} {
-        error $message
-    }
-    # The access points of the pin depend on the wires round it, so the
-    # nets of every cell within a micron of its cell go too.
-    set names [dict create]
-    foreach line [split $text "\n"] {
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "eco_route: no pin $pin"
-        }
-        set margin [$block getDbUnitsPerMicron]
-        set box [[$iterm getInst] getBBox]
-        foreach inst [$block getInsts] {
-            set other [$inst getBBox]
-            if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} continue
-            if {[$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
-            foreach neighbour [$inst getITerms] {
-                set net [$neighbour getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set names [$net getName] 1
-                }
-            }
+# The round keeps the global-route guides of every net. A route that
+# kept the unchanged nets' wires stopped with DRT-1231 (a pin without
+# access point) on flops that the round had not changed, four times in
+# four attempts (signoff-5, eco-r1, eco-r2 attempts 1 and 2), and each
+# attempt cost as long as a full route: its track assignment and first
+# passes covered every guide of the block (about 900,000 wires, 657 mm
+# of wire after the first pass). Every signal and clock wire is
+# therefore taken out and the block is routed again from its guides,
+# which has never stopped so.
+proc eco_unwire_all {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
         }
     }
-    set names [dict keys $names]
-    if {![llength $names]} {
-        error "eco_route: DRT-1231 without a pin"
-    }
-    set channel [open $unwire_file a]
-    puts $channel [join $names "\n"]
-    close $channel
-    puts "eco_route: route stopped on [join $names {, }]"
-    exit 3
+    return $count
 }
 
 set repaired [expr {![design_is_routed]}]
 if {$repaired} {
     set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+    puts "eco_route: [eco_unwire_all $block] nets lose their wires"
     set route_args [list -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1]
-    eco_detailed_route $block $unwire_file $route_args
+    detailed_route {*}$route_args
 
     # Rerouted nets can break the antenna rule again.
     set round 0
     while {[check_antennas -report_file $report.antenna.rpt] && $round < 3} {
         repair_antennas -iterations 5 -ratio_margin 20
-        eco_detailed_route $block $unwire_file $route_args
+        detailed_route {*}$route_args
         incr round
     }
     set antenna_nets [check_antennas -report_file $report.antenna.rpt]

@@ -91,24 +91,13 @@ $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
 
 # The ECO stage writes its views whether or not it had a violation to
 # mend, and the final stage always writes the sign-off views from them.
-# A route that stops on a pin without access point exits with status 3
-# after naming the pin's net, and starts again from the round's database.
-ECO_ROUTE_ATTEMPTS := 1 2 3 4
-
+# The round writes eco_round.odb, and the route of its block runs in a
+# session of its own.
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
-	rm -f $(FLOW)/eco.unwire
 	ECO_REPAIR=$(ECO_REPAIR) INPUT_DB=$(FLOW)/finish.odb OUTPUT_DB=$(FLOW)/eco_round.odb REPORT_DIR=$(REPORTS) \
 	    $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
-	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
-	    echo "eco route, attempt $$attempt"; \
-	    INPUT_DB=$(FLOW)/eco_round.odb ROUTED_DB=$(FLOW)/finish.odb UNWIRE=$(FLOW)/eco.unwire \
-	        OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) \
-	        $(OPENROAD) -log $(LOGS)/eco_route_$$attempt.log flow/eco_route.tcl; \
-	    status=$$?; \
-	    test $$status -eq 3 || exit $$status; \
-	done; \
-	echo "eco route stopped $(words $(ECO_ROUTE_ATTEMPTS)) times"; \
-	exit 1
+	INPUT_DB=$(FLOW)/eco_round.odb ROUTED_DB=$(FLOW)/finish.odb OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) \
+	    $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
 	@cat $(REPORTS)/eco.timing.txt
 
 $(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
