@@ -82,9 +82,12 @@ $(FLOW)/finish.odb: $(FLOW)/finish.stamp
 
 finish: $(FLOW)/finish.odb
 
-# ECO_REPAIR = 0 leaves out the ECO's repair round and its reroute, so
-# that the routed block goes to the final stage's Vt swaps as it is.
-ECO_REPAIR ?= 1
+# The repair round's gain does not survive the route of its block, which
+# moves every wire: signoff-10 went from the round's -46.9 ps to -86.7 ps
+# extracted and ended at -35.5 ps with a hold miss, where signoff-9
+# without the round ended at -26.5 ps with hold met. The round is
+# therefore left out unless ECO_REPAIR = 1.
+ECO_REPAIR ?= 0
 
 $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
 	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(FLOW)/finish.odb,ECO_REPAIR=$(ECO_REPAIR))

@@ -121,3 +121,14 @@ start of attempt 3 was stopped in its pin access for the same reason.
   from guides of the whole block has never stopped so.
 * The round's buffering fails on 127 drivers (RSZ-0075), which leaves
   the worst endpoint at -46.9 ps before routing.
+
+6  Afterwards
+=============
+
+The logs of both runs show that the route which keeps the other wires
+costs as much as a full route: its track assignment took every guide of
+the block (894,931 wires in attempt 2 against 901,324 in signoff-6's
+full route), and its first pass ended at 657 mm of wire. Commit 1ff3e37
+therefore routes the round's block from its guides in one session. That
+route (run eco-r3) ended with 0 violations in 59 min, and the block
+lost the round's gain. ``runs/signoff-10.rst`` has the figures.

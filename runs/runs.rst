@@ -23,7 +23,12 @@ commit. The hold of trim-3 (-11.9 ps at SS) is on ``scan_en``, which
 the flow SDC leaves free and both sign-off modes hold constant. Runs
 eco-r1 and eco-r2 read signoff-9's filled block; their figures are the
 repair round's own, on the routed parasitics with new nets unannotated,
-since neither route has ended.
+since neither route has ended. Run eco-r3 routed eco-r2's round from its
+guides, and signoff-10 is that block after the final stage. Run keep-1
+tried, on signoff-10's final database, a route that keeps the wires of
+unchanged nets by clearing their guides, and was stopped in its second
+pass. Signoff-11 runs the flow's default again on signoff-9's routed
+block.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -111,4 +116,7 @@ grepair-t1  97d6048   GR repair    -45.8     -4,467     +2.7    0         n/a   
 signoff-9   54be0c9   sign-off     -26.5     -727       +1.3    0         0      111,395      signoff-9.rst
 eco-r1      trial     ECO round    -46.9     -2,026     +8.8    n/a       n/a    n/a          eco-route.rst
 eco-r2      07f0580   ECO round    -46.9     -2,026     +8.8    n/a       n/a    n/a          eco-route.rst
+eco-r3      1ff3e37   ECO route    -86.7     -17,288    -11.2   n/a       0      n/a          signoff-10.rst
+signoff-10  1ff3e37   sign-off     -35.5     -879       -7.9    n/a       0      111,738      signoff-10.rst
+keep-1      trial     ECO route    n/a       n/a        n/a     n/a       1,203  n/a          signoff-10.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
