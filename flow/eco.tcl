@@ -15,9 +15,17 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_backend_parasitics
 set_backend_dont_use
+
 foreach corner [dict keys $backend_corners] {
     read_spef -corner $corner $input.spef
 }
+
+# Nets that the round changes are estimated from their placement. With
+# no source set they had no wire at all (EST-0027, wire load models), so
+# the round's timing was optimistic and its rebuffering failed
+# (RSZ-0075). A full estimate_parasitics here stops the repair with
+# EST-0104.
+est::set_parasitics_src placement
 report_backend_timing $report.before
 
 set block [ord::get_db_block]
