@@ -46,18 +46,24 @@ way: -56.8 ps at the end of global route (signoff-7: -100.3 ps), -45.8 ps
 after the second repair round, -71.5 ps extracted, and -26.5 ps after
 the final stage's clock trim (-71.5 to -39.3 ps) and data swaps.
 
-After signoff-9 the ECO's repair round was run on its routed block with
-a route of the changed nets only (runs eco-r1 and eco-r2,
-[runs/eco-route.rst](runs/eco-route.rst)). The round took the worst
-setup from -71.5 to -46.9 ps on the routed parasitics, mended the 21
-slew misses and added 230 hold buffers, but the route that keeps the
-other wires stopped three times with DRT-1231 on slice registers that
-the round had not changed, and each attempt took about an hour. No
-attempt has ended, so signoff-9 stays the best routed block. The
-register spread is no effect of the final stage's clock trim: on the
-extracted block before it, the arrivals already ran from 424.8 ps (an
-RE buffer SRAM) to 557.4 ps (pair 0's result-gate subtree and 36
-ungated registers of the smoothing unit).
+After signoff-9 the ECO's repair round was run on its routed block
+(runs eco-r1 to eco-r3, [runs/eco-route.rst](runs/eco-route.rst) and
+[runs/signoff-10.rst](runs/signoff-10.rst)). A route that keeps the
+other wires stopped with DRT-1231 in every attempt and cost as long as a
+full route, so the stage now routes the round's block from its guides.
+That pass, signoff-10, mended slew to one pin at SS (329.3 ps), but
+the route took the round's -46.9 ps to -86.7 ps, and the block ended in
+SIGNOFF OPEN at -35.5 ps with one hold miss of -7.9 ps at FF on a scan
+path. Signoff-9 therefore stays the best routed block, and the flow's
+default is `ECO_REPAIR=0`. The round's estimate was optimistic for a
+reason found since: the nets that it changed had no parasitics source,
+so they were timed without wire (EST-0027) and its rebuffering failed
+on 1,001 tries (RSZ-0075). With the placement estimate as their source
+(commit 56d2846) the round inserts buffers and ends at -59.8 ps on a
+realistic view. The register spread is no effect of the final stage's
+clock trim: on the extracted block before it, the arrivals already ran
+from 424.8 ps (an RE buffer SRAM) to 557.4 ps (pair 0's result-gate
+subtree and 36 ungated registers of the smoothing unit).
 
 Run signoff-8 ([runs/signoff-8.rst](runs/signoff-8.rst)) had shown the
 trim on signoff-7's routed block: -78.1 to -35.4 ps with the same wires,
@@ -121,12 +127,10 @@ record:
 - clock groups are balanced again on global-route parasitics, and the
   layer RC of global route is fitted to extraction
   ([runs/setup-gap.rst](runs/setup-gap.rst));
-- the ECO's repair round takes the wires off only the nets whose pins
-  changed or moved, and routes them in a session of its own. A route
-  that stops with DRT-1231 (a pin without access point, as in signoff-5
-  and in runs eco-r1 and eco-r2) names the pin, and the stage unwires
-  the nets round it and starts the route again
-  ([runs/eco-route.rst](runs/eco-route.rst));
+- the ECO's repair round times the nets that it changes by the
+  placement estimate, and its block is routed from the guides in a
+  session of its own; the round is left out unless `ECO_REPAIR=1`
+  ([runs/signoff-10.rst](runs/signoff-10.rst));
 - a final stage swaps LVT cells to their SLVT twins on the extracted
   block, for setup and slew, and SLVT cells back to LVT for hold. A swap
   moves no pin, so the extracted parasitics stay exact. On signoff-6's
@@ -171,8 +175,9 @@ commits after it change only documents.
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
 | Clock skew | 80 ps or less | 132.6 ps register spread at SS on the routed block (146.7 ps in signoff-8, 104.4 ps in signoff-5) | signoff-9 | missed |
 | Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 39.4 ps (56.6 ps in signoff-8); 38.7 ps | signoff-9 | met |
-| Setup at SS, functional mode | met | -26.5 ps routed without the ECO round, 86 of 35,215 endpoints, TNS -0.73 ns (-35.4 ps in signoff-8, -78.1 ps in signoff-7) | signoff-9 | missed |
-| Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+1.3 ps in the record) | signoff-9 | met |
+| Setup at SS, functional mode | met | -26.5 ps routed without the ECO round, 86 of 35,215 endpoints, TNS -0.73 ns (-35.5 ps with the round in signoff-10, -35.4 ps in signoff-8) | signoff-9 | missed |
+| Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+1.3 ps in the record); -7.9 ps at FF on one scan path in signoff-10 | signoff-9 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | slew over 320 ps on 21 pins at SS, 15 at TT and 54 at FF (worst 360.3 ps); 1 pin at SS (329.3 ps) with the ECO round in signoff-10 | signoff-9 | missed |
 | Detailed route | no violation | 0 violations after 7 passes, 1 h 24 min at 12 threads (peak 42.1 GB) | signoff-9 | met |
 | DRC and LVS | clean | pass | signoff-9 | met |
 | Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6); `ir` passes in signoff-8 and signoff-9 | signoff-7 | met |
@@ -328,7 +333,7 @@ wall time of every check and flow stage on its `time` lines.
 | `make picture` | the placed layout picture in `doc/images/placed.png` |
 | `make latency` | the bench runs again with the latency monitor, and `scripts/check_latency` over all of them |
 | `make reset-sim` | the four-state reset simulation in Icarus (`scripts/reset_sim`) |
-| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); `ECO_REPAIR=0` leaves out the ECO's repair round and its route |
+| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); the ECO's repair round and its route run only with `ECO_REPAIR=1` |
 | `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/`, from `HANDOFF_DB` (default `build/flow/final.odb`) |
 | `make handoff-checks` | LEF, netlist and each Liberty view compared with the database and its own timing (`scripts/check_handoff.tcl`) |
