@@ -27,8 +27,7 @@ since neither route has ended. Run eco-r3 routed eco-r2's round from its
 guides, and signoff-10 is that block after the final stage. Run keep-1
 tried, on signoff-10's final database, a route that keeps the wires of
 unchanged nets by clearing their guides, and was stopped in its second
-pass. Signoff-11 runs the flow's default again on signoff-9's routed
-block.
+pass.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record

@@ -135,4 +135,4 @@ Signoff-10 is not the better block. It mends slew almost fully but
 misses hold at FF on one scan endpoint, which no clock period can
 recover, and setup by 9 ps more than signoff-9. The flow's default is
 now ``ECO_REPAIR = 0`` (``mk/backend.mk``), so that ``make signoff``
-gives signoff-9's flow again (run signoff-11).
+gives signoff-9's flow again.
