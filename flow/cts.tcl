@@ -344,5 +344,29 @@ check_placement
 estimate_parasitics -placement
 
 report_backend_timing $report
+
+# ------------------------------------------------------------------
+# Register clock spread
+# ------------------------------------------------------------------
+
+# Same pins and arrivals as scripts/check_skew.tcl (flops and SRAM clock
+# pins, late arrival, SS), here on the placement estimate.
+set earliest ""
+set latest ""
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival [get_full_name $pin]]
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival [get_full_name $pin]]
+    }
+    incr count
+}
+puts [format "cts: register clock spread %.1f ps over %d clock pins, %.1f ps at %s to %.1f ps at %s" \
+    [expr {[lindex $latest 0] - [lindex $earliest 0]}] $count \
+    [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
+
 global_connect
 write_stage_db $::env(OUTPUT_DB)
