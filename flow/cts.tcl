@@ -50,140 +50,18 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-# ------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ------------------------------------------------------------------
-
-# Net at the top of the buffer chain above a net: the clock port's net
-# or the output of a clock gate.
-proc tree_source {net} {
-    while {![llength [$net getBTerms]]} {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return [$net getName]
-}
-
 # The port budgets move to a reference pin once the tree exists.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
-# Leaf buffers of the register tree with the top of their chain
-set leaves {}
-foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves [list [$driver getInst] [tree_source $net]]
-            break
-        }
-    }
-}
+# ------------------------------------------------------------------
+# Clock nets across the SRAMs
+# ------------------------------------------------------------------
 
-set arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
-}
-set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "cts: flop clock arrival %.1f to %.1f ps, mean %.1f ps" \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
-
-# Each SRAM gets a buffer of its own beside its clock pins, fed first
-# from the net above the nearest leaf buffer through a tap buffer next
-# to that net's driver. The tap keeps the long wire to the SRAM off the
-# tree net, which otherwise slowed the whole register tree by 60 to 90
-# ps. The two stages are slow, so the tap moves up the tree while the
-# SRAM is clocked more than half a stage after the mean flop arrival.
-set sram_pins [dict create]
-foreach entry $sram_clocks {
-    lassign $entry iterm source
-    dict lappend sram_pins [[$iterm getInst] getName] $iterm $source
-}
-set tap_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt_suffix]
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt_suffix]
-set offset [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
-set buffers [dict create]
-dict for {name pins} $sram_pins {
-    lassign $pins first_pin source
-    lassign [$first_pin getAvgXY] found x y
-    set nearest ""
-    set nearest_distance 0
-    foreach leaf $leaves {
-        lassign $leaf inst leaf_source
-        if {$leaf_source ne $source} continue
-        lassign [$inst getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $inst
-            set nearest_distance $distance
-        }
-    }
-    if {$nearest eq ""} {
-        error "cts: no leaf of $source near $name"
-    }
-
-    set tap [odb::dbInst_create $block $tap_buffer "clkbuf_sram_tap_$name"]
-    set tap_net [odb::dbNet_create $block "clk_sram_tap_$name"]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect [[$nearest findITerm A] getNet]
-    [$tap findITerm Y] connect $tap_net
-    lassign [$nearest getLocation] tap_x tap_y
-    $tap setLocation $tap_x $tap_y
-    $tap setPlacementStatus PLACED
-
-    set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$name"]
-    set net [odb::dbNet_create $block "clk_sram_$name"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm Y] connect $net
-    foreach {iterm source} $pins {
-        $iterm connect $net
-    }
-    set macro_box [[$first_pin getInst] getBBox]
-    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set x [expr {[$macro_box xMin] - $offset}]
-    } else {
-        set x [expr {[$macro_box xMax] + $offset}]
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set buffers $name [list $tap $source [get_pins $name/[[$first_pin getMTerm] getName]]]
-}
-
-set stage_delay 30.0
-for {set round 0} {$round < 12} {incr round} {
-    estimate_parasitics -placement
-    set moved 0
-    dict for {name entry} $buffers {
-        lassign $entry buffer source clock_pin
-        set lateness [expr {[get_property $clock_pin arrival_max_rise] - $target}]
-        set feed [[$buffer findITerm A] getNet]
-        set driver [net_driver $feed]
-        if {$lateness > $stage_delay / 2 && [$feed getName] ne $source && $driver ne ""} {
-            [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-            lassign [[$driver getInst] getLocation] tap_x tap_y
-            $buffer setLocation $tap_x $tap_y
-            incr moved
-        }
-    }
-    if {!$moved} break
-}
+# The builder leaves some branch buffers over an SRAM. The steps below
+# read the positions that legalization gives them at the macro's edges.
 detailed_placement
-estimate_parasitics -placement
-dict for {name entry} $buffers {
-    lassign $entry buffer source clock_pin
-    puts [format "cts: %s clocked from %s, %+.1f ps from the mean flop arrival" $name \
-        [[[$buffer findITerm A] getNet] getName] [expr {[get_property $clock_pin arrival_max_rise] - $target}]]
-}
-
-# ------------------------------------------------------------------
-# Leaf nets across the SRAMs
-# ------------------------------------------------------------------
 
 # The global router treats a net into register clock pins as a signal,
 # so it keeps to M2 and M3 instead of the clock layers. A leaf cluster
@@ -311,6 +189,78 @@ foreach net [$block getNets] {
 detailed_placement
 puts "cts: $moved_leaves leaf buffers moved across an SRAM to their flops"
 
+# A net above the leaves gets the clock layers, but an SRAM blocks M4,
+# and in signoff-9 most of those that crossed a history SRAM went round
+# its south end on M4 and M5 instead of over it on M6, at 1.5 to 3.4
+# times their length. The longest detours fed pair 0's result registers
+# east of SRAM u_pair1_high from a buffer that legalization had put on
+# the macro's west edge, with all four of its loads across. A buffer
+# whose loads all lie across an SRAM is moved to their centroid, which
+# leaves one crossing on the net above, nearer the macro's end. A move
+# changes the net above, so the passes repeat until no buffer moves.
+proc crossed_macro {net} {
+    global macro_boxes
+    lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+    foreach box $macro_boxes {
+        if {$driver_y < [$box yMin] || $driver_y > [$box yMax]} continue
+        set driver_west [expr {$driver_x < ([$box xMin] + [$box xMax]) / 2}]
+        set across 0
+        set beside 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {$y >= [$box yMin] && $y <= [$box yMax] && ($driver_west ? $x > [$box xMax] : $x < [$box xMin])} {
+                incr across
+            } else {
+                incr beside
+            }
+        }
+        if {$across} {
+            return $beside
+        }
+    }
+    return ""
+}
+
+set centred 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set moves 0
+    set crossings 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![string match ICG* $master]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[lsearch -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] SDFH*] >= 0} continue
+        set beside [crossed_macro $net]
+        if {$beside eq ""} continue
+        if {$beside || [string match ICG* $master]} {
+            incr crossings
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        [$driver getInst] setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+        incr centred
+        incr moves
+    }
+    if {!$moves} break
+}
+detailed_placement
+puts "cts: $centred clock buffers moved to their loads across an SRAM, $crossings nets above the leaves still cross one"
+
 # ------------------------------------------------------------------
 # Balance of the gated branches
 # ------------------------------------------------------------------
@@ -321,14 +271,160 @@ puts "cts: $moved_leaves leaf buffers moved across an SRAM to their flops"
 # delay buffers go in front of the group's top pin until each group
 # arrives within half a buffer of the latest one. A group's top is the
 # highest pin on its path from the clock port whose net feeds that group
-# alone, so a buffer there delays no other group. The SRAMs were set to
-# the mean flop arrival above and hang inside the free flops' tree, so
-# they move with it and form no group of their own.
+# alone, so a buffer there delays no other group. The SRAMs form no
+# group and are hung on the balanced tree below.
 
 set inserted [balance_clock_groups {estimate_parasitics -placement} cts]
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $inserted delay buffers in front of early groups"
+
+# ------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------
+
+# Net at the top of the buffer chain above a net: the clock port's net
+# or the output of a clock gate.
+proc tree_source {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+# Leaf buffers of the register tree with the top of their chain
+set leaves {}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves [list [$driver getInst] [tree_source $net]]
+            break
+        }
+    }
+}
+
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: flop clock arrival %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed first
+# from the net above the nearest leaf buffer through a tap buffer next
+# to that net's driver. The tap keeps the long wire to the SRAM off the
+# tree net, which otherwise slowed the whole register tree by 60 to 90
+# ps. The two stages are slow, so the tap moves up the tree while the
+# SRAM is clocked more than half a stage after the mean flop arrival.
+# This follows the balance, which lifted the flop mean of cts-t1 from
+# 406.0 to 453.0 ps. Hung before it, the SRAMs there ended 10 to 38 ps
+# before the balanced mean and were the early end of the spread, as in
+# signoff-9.
+set sram_pins [dict create]
+foreach entry $sram_clocks {
+    lassign $entry iterm source
+    dict lappend sram_pins [[$iterm getInst] getName] $iterm $source
+}
+set tap_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt_suffix]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt_suffix]
+set offset [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+set buffers [dict create]
+dict for {name pins} $sram_pins {
+    lassign $pins first_pin source
+    lassign [$first_pin getAvgXY] found x y
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf $leaves {
+        lassign $leaf inst leaf_source
+        if {$leaf_source ne $source} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no leaf of $source near $name"
+    }
+
+    set tap [odb::dbInst_create $block $tap_buffer "clkbuf_sram_tap_$name"]
+    set tap_net [odb::dbNet_create $block "clk_sram_tap_$name"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect [[$nearest findITerm A] getNet]
+    [$tap findITerm Y] connect $tap_net
+    lassign [$nearest getLocation] tap_x tap_y
+    $tap setLocation $tap_x $tap_y
+    $tap setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$name"]
+    set net [odb::dbNet_create $block "clk_sram_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    foreach {iterm source} $pins {
+        $iterm connect $net
+    }
+    set macro_box [[$first_pin getInst] getBBox]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $offset}]
+    } else {
+        set x [expr {[$macro_box xMax] + $offset}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set buffers $name [list $tap $source [get_pins $name/[[$first_pin getMTerm] getName]]]
+}
+
+set stage_delay 30.0
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {name entry} $buffers {
+        lassign $entry buffer source clock_pin
+        set lateness [expr {[get_property $clock_pin arrival_max_rise] - $target}]
+        set feed [[$buffer findITerm A] getNet]
+        set driver [net_driver $feed]
+        if {$lateness > $stage_delay / 2 && [$feed getName] ne $source && $driver ne ""} {
+            [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+            lassign [[$driver getInst] getLocation] tap_x tap_y
+            $buffer setLocation $tap_x $tap_y
+            incr moved
+        }
+    }
+    if {!$moved} break
+}
+
+# One step up the tree moves an SRAM by a whole stage, so it can end
+# early. It then gets delay buffers in front of its own buffer.
+set delay_buffer BUFx4_ASAP7_75t_$clock_vt_suffix
+set delay_step 20.0
+set padded 0
+estimate_parasitics -placement
+dict for {name entry} $buffers {
+    lassign $entry buffer source clock_pin
+    set count [expr {int(($target - [get_property $clock_pin arrival_max_rise]) / $delay_step + 0.5)}]
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins clkbuf_sram_$name/A] \
+            -buffer_name sram_clkdelay_$padded -net_name sram_clkdelay_net_$padded
+        incr padded
+    }
+}
+puts "cts: $padded delay buffers in front of early SRAMs"
+detailed_placement
+estimate_parasitics -placement
+dict for {name entry} $buffers {
+    lassign $entry buffer source clock_pin
+    puts [format "cts: %s clocked from %s, %+.1f ps from the mean flop arrival" $name \
+        [[[$buffer findITerm A] getNet] getName] [expr {[get_property $clock_pin arrival_max_rise] - $target}]]
+}
 
 report_backend_timing $report.pre_repair
 
