@@ -189,15 +189,16 @@ foreach net [$block getNets] {
 detailed_placement
 puts "cts: $moved_leaves leaf buffers moved across an SRAM to their flops"
 
-# A net above the leaves gets the clock layers, but an SRAM blocks M4,
-# and in signoff-9 most of those that crossed a history SRAM went round
+# A net above the leaves gets the clock layers, but an SRAM blocks M4.
+# Of the 29 such nets that crossed an SRAM in signoff-9, 14 went round
 # its south end on M4 and M5 instead of over it on M6, at 1.5 to 3.4
-# times their length. The longest detours fed pair 0's result registers
-# east of SRAM u_pair1_high from a buffer that legalization had put on
-# the macro's west edge, with all four of its loads across. A buffer
-# whose loads all lie across an SRAM is moved to their centroid, which
-# leaves one crossing on the net above, nearer the macro's end. A move
-# changes the net above, so the passes repeat until no buffer moves.
+# times their bounding box. The longest detours fed pair 0's result
+# registers east of SRAM u_pair1_high from a buffer that legalization
+# had put on the macro's west edge, with all four of its loads across.
+# A buffer whose loads all lie across an SRAM is moved to their
+# centroid, which leaves one crossing on the net above, nearer the
+# macro's end. A move changes the net above, so the passes repeat until
+# no buffer moves.
 proc crossed_macro {net} {
     global macro_boxes
     lassign [[net_driver $net] getAvgXY] found driver_x driver_y
