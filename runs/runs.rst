@@ -23,7 +23,10 @@ commit. The hold of trim-3 (-11.9 ps at SS) is on ``scan_en``, which
 the flow SDC leaves free and both sign-off modes hold constant. Runs
 eco-r1 and eco-r2 read signoff-9's filled block; their figures are the
 repair round's own, on the routed parasitics with new nets unannotated,
-since neither route has ended.
+since neither route has ended. Runs cts-s0 to cts-s2 rebuilt the tree
+from signoff-9's placed and stitched database. The probes gr-p0 and
+gr-p2 routed two of those trees globally without repair, so they have
+no slack figures.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -111,4 +114,9 @@ grepair-t1  97d6048   GR repair    -45.8     -4,467     +2.7    0         n/a   
 signoff-9   54be0c9   sign-off     -26.5     -727       +1.3    0         0      111,395      signoff-9.rst
 eco-r1      trial     ECO round    -46.9     -2,026     +8.8    n/a       n/a    n/a          eco-route.rst
 eco-r2      07f0580   ECO round    -46.9     -2,026     +8.8    n/a       n/a    n/a          eco-route.rst
+cts-s0      fac6bbd   CTS          -48.4     -5,875     +1.9    n/a       n/a    n/a          clock-spread.rst
+cts-s1      trial     CTS          -65.4     -18,781    -15.5   n/a       n/a    n/a          clock-spread.rst
+cts-s2      0cb1795   CTS          -52.0     -7,048     +1.9    n/a       n/a    n/a          clock-spread.rst
+gr-p0       fac6bbd   GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
+gr-p2       0cb1795   GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
