@@ -15,9 +15,17 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_backend_parasitics
 set_backend_dont_use
+
 foreach corner [dict keys $backend_corners] {
     read_spef -corner $corner $input.spef
 }
+
+# Nets that the round changes are estimated from their placement. With
+# no source set they had no wire at all (EST-0027, wire load models), so
+# the round's timing was optimistic and its rebuffering failed
+# (RSZ-0075). A full estimate_parasitics here stops the repair with
+# EST-0104.
+est::set_parasitics_src placement
 report_backend_timing $report.before
 
 set block [ord::get_db_block]
@@ -161,6 +169,6 @@ if {$violations} {
     puts "eco: [llength $changed] cells changed, [dict size $rerouted] nets with new guides"
 }
 
-# The changed nets are routed by flow/eco_route.tcl in a session of its
-# own, so that a stopped route can start again from this database.
+# The block is routed by flow/eco_route.tcl in a session of its own, so
+# that the round's memory is free for the router.
 write_stage_db $::env(OUTPUT_DB)

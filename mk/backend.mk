@@ -82,33 +82,25 @@ $(FLOW)/finish.odb: $(FLOW)/finish.stamp
 
 finish: $(FLOW)/finish.odb
 
-# ECO_REPAIR = 0 leaves out the ECO's repair round and its reroute, so
-# that the routed block goes to the final stage's Vt swaps as it is.
-ECO_REPAIR ?= 1
+# The repair round's gain does not survive the route of its block, which
+# moves every wire: signoff-10 went from the round's -46.9 ps to -86.7 ps
+# extracted and ended at -35.5 ps with a hold miss, where signoff-9
+# without the round ended at -26.5 ps with hold met. The round is
+# therefore left out unless ECO_REPAIR = 1.
+ECO_REPAIR ?= 0
 
 $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
 	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(FLOW)/finish.odb,ECO_REPAIR=$(ECO_REPAIR))
 
 # The ECO stage writes its views whether or not it had a violation to
 # mend, and the final stage always writes the sign-off views from them.
-# A route that stops on a pin without access point exits with status 3
-# after naming the pin's net, and starts again from the round's database.
-ECO_ROUTE_ATTEMPTS := 1 2 3 4
-
+# The round writes eco_round.odb, and the route of its block runs in a
+# session of its own.
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
-	rm -f $(FLOW)/eco.unwire
 	ECO_REPAIR=$(ECO_REPAIR) INPUT_DB=$(FLOW)/finish.odb OUTPUT_DB=$(FLOW)/eco_round.odb REPORT_DIR=$(REPORTS) \
 	    $(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
-	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
-	    echo "eco route, attempt $$attempt"; \
-	    INPUT_DB=$(FLOW)/eco_round.odb ROUTED_DB=$(FLOW)/finish.odb UNWIRE=$(FLOW)/eco.unwire \
-	        OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) \
-	        $(OPENROAD) -log $(LOGS)/eco_route_$$attempt.log flow/eco_route.tcl; \
-	    status=$$?; \
-	    test $$status -eq 3 || exit $$status; \
-	done; \
-	echo "eco route stopped $(words $(ECO_ROUTE_ATTEMPTS)) times"; \
-	exit 1
+	INPUT_DB=$(FLOW)/eco_round.odb ROUTED_DB=$(FLOW)/finish.odb OUTPUT_DB=$@ REPORT_DIR=$(REPORTS) \
+	    $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
 	@cat $(REPORTS)/eco.timing.txt
 
 $(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
