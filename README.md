@@ -19,8 +19,8 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off. The last full pass, run signoff-9
-([runs/signoff-9.rst](runs/signoff-9.rst)), routed the tree of the
+The block is not signed off. The best routed block is that of run
+signoff-9 ([runs/signoff-9.rst](runs/signoff-9.rst)), which routed the tree of the
 two-sided clock balance (commit 97d6048: the balance rounds take delay
 buffers out of late clock groups as well as adding them to early ones)
 and ran the final stage of commit 54be0c9, which trims the clock by Vt
@@ -152,7 +152,15 @@ record:
   [runs/clock-trim.rst](runs/clock-trim.rst));
 - the clock balance rounds take delay buffers out of late groups too,
   which lowered the group means at global route by about 95 ps (run
-  gr-t1, [runs/clock-balance.rst](runs/clock-balance.rst)).
+  gr-t1, [runs/clock-balance.rst](runs/clock-balance.rst));
+- the SRAM clock pins are hung on the tree after the balance, and a
+  branch buffer whose loads all lie across an SRAM is moved to them.
+  The register spread at the tree stage fell from 52.8 to 38.2 ps, but
+  on global-route parasitics before the balance only from 116.1 to
+  113.8 ps, because clock nets that cross the history SRAM `u_pair1_high`
+  still detour round it (runs cts-s0 to gr-p2,
+  [runs/clock-spread.rst](runs/clock-spread.rst)). No routed block has
+  this tree yet.
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
