@@ -27,7 +27,8 @@ since neither route has ended. Run eco-r3 routed eco-r2's round from its
 guides, and signoff-10 is that block after the final stage. Run keep-1
 tried, on signoff-10's final database, a route that keeps the wires of
 unchanged nets by clearing their guides, and was stopped in its second
-pass. Runs cts-s0 to cts-s2 rebuilt the tree from signoff-9's placed
+pass. Signoff-11 repeated signoff-10 with the round's changed nets
+estimated from their placement. Runs cts-s0 to cts-s2 rebuilt the tree from signoff-9's placed
 and stitched database. The probes gr-p0 and gr-p2 routed two of those
 trees globally without repair, so they have no slack figures.
 
@@ -120,6 +121,7 @@ eco-r2      07f0580   ECO round    -46.9     -2,026     +8.8    n/a       n/a   
 eco-r3      1ff3e37   ECO route    -86.7     -17,288    -11.2   n/a       0      n/a          signoff-10.rst
 signoff-10  1ff3e37   sign-off     -35.5     -879       -7.9    n/a       0      111,738      signoff-10.rst
 keep-1      trial     ECO route    n/a       n/a        n/a     n/a       1,203  n/a          signoff-10.rst
+signoff-11  56d2846   sign-off     -31.1     -498       +3.5    n/a       1      111,828      signoff-11.rst
 cts-s0      fac6bbd   CTS          -48.4     -5,875     +1.9    n/a       n/a    n/a          clock-spread.rst
 cts-s1      trial     CTS          -65.4     -18,781    -15.5   n/a       n/a    n/a          clock-spread.rst
 cts-s2      0cb1795   CTS          -52.0     -7,048     +1.9    n/a       n/a    n/a          clock-spread.rst

@@ -60,7 +60,11 @@ reason found since: the nets that it changed had no parasitics source,
 so they were timed without wire (EST-0027) and its rebuffering failed
 on 1,001 tries (RSZ-0075). With the placement estimate as their source
 (commit 56d2846) the round inserts buffers and ends at -59.8 ps on a
-realistic view. The register spread is no effect of the final stage's
+realistic view. That pass, signoff-11
+([runs/signoff-11.rst](runs/signoff-11.rst)), ended with hold met, one
+slew pin at SS (335.5 ps) and setup -31.1 ps on 53 endpoints (TNS
+-0.50 ns), but one DRC marker (M2.S.6, corner spacing) and a register
+spread of 175.4 ps, so the default stays as it is. The register spread is no effect of the final stage's
 clock trim: on the extracted block before it, the arrivals already ran
 from 424.8 ps (an RE buffer SRAM) to 557.4 ps (pair 0's result-gate
 subtree and 36 ungated registers of the smoothing unit).
@@ -165,8 +169,8 @@ record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit acbad58 in 10 min 40 s (`env -i`, empty HOME). The
-commits after it change only documents.
+clone of commit 7bf07aa in 10 min 43 s (`env -i`, empty HOME). The
+commits after it change only documents and the pending rows.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -183,11 +187,11 @@ commits after it change only documents.
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
 | Clock skew | 80 ps or less | 132.6 ps register spread at SS on the routed block (146.7 ps in signoff-8, 104.4 ps in signoff-5) | signoff-9 | missed |
 | Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 39.4 ps (56.6 ps in signoff-8); 38.7 ps | signoff-9 | met |
-| Setup at SS, functional mode | met | -26.5 ps routed without the ECO round, 86 of 35,215 endpoints, TNS -0.73 ns (-35.5 ps with the round in signoff-10, -35.4 ps in signoff-8) | signoff-9 | missed |
+| Setup at SS, functional mode | met | -26.5 ps routed without the ECO round, 86 of 35,215 endpoints, TNS -0.73 ns (-31.1 ps on 53 endpoints with the round in signoff-11, -35.5 ps in signoff-10) | signoff-9 | missed |
 | Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+1.3 ps in the record); -7.9 ps at FF on one scan path in signoff-10 | signoff-9 | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | slew over 320 ps on 21 pins at SS, 15 at TT and 54 at FF (worst 360.3 ps); 1 pin at SS (329.3 ps) with the ECO round in signoff-10 | signoff-9 | missed |
+| Slew, capacitance and fanout | Liberty and SDC limits | slew over 320 ps on 21 pins at SS, 15 at TT and 54 at FF (worst 360.3 ps); 1 pin at SS with the ECO round (329.3 ps in signoff-10, 335.5 ps in signoff-11) | signoff-9 | missed |
 | Detailed route | no violation | 0 violations after 7 passes, 1 h 24 min at 12 threads (peak 42.1 GB) | signoff-9 | met |
-| DRC and LVS | clean | pass | signoff-9 | met |
+| DRC and LVS | clean | pass; one M2.S.6 marker in signoff-11 with the ECO round | signoff-9 | met |
 | Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6); `ir` passes in signoff-8 and signoff-9 | signoff-7 | met |
 | SLVT share | at most 32% of cells | 17.1% routed | signoff-9 | met |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-9 | met |
