@@ -59,7 +59,8 @@ and the final stage's swap mended the second.
 3  Sign-off
 ===========
 
-``signoff run -j 12`` (signoff 1.6d) reads:
+``signoff run -j 12`` (signoff 1.6d) ended in SIGNOFF FAIL with 25
+checks passed, routing and drc failed, and slack and electrical open:
 
 * slack: setup/func/SS -31.1 ps on 53 of 35,215 endpoints, 0.50 ns in
   all, from ``u_smooth_inv.g_pair[0].u_pair.held_sum[60]`` to
@@ -67,10 +68,9 @@ and the final stage's swap mended the second.
   FF in both modes (35 of 36 items);
 * electrical: slew 335.5 ps at ``wire30016/A`` at SS in both modes, the
   only pin over the limit;
-* drc: one marker of M2.S.6 (corner-to-corner spacing between two M2
-  shapes, 20 nm) at (144.17, 119.28) um, in the windows that the deck
-  drew. Signoff-10's windows had none, and the marker's net was not
-  read.
+* drc and routing: one marker of M2.S.6 (corner-to-corner spacing
+  between two M2 shapes, 20 nm) at (144.17, 119.28) um, which the
+  routing check places on ``net18809``. Signoff-10 had none.
 
 Clocks, IR, LVS, equivalence and the rest pass. Of the own checks, run
 one by one on the final database, ``check_skew`` fails at 175.4 ps

@@ -63,7 +63,8 @@ on 1,001 tries (RSZ-0075). With the placement estimate as their source
 realistic view. That pass, signoff-11
 ([runs/signoff-11.rst](runs/signoff-11.rst)), ended with hold met, one
 slew pin at SS (335.5 ps) and setup -31.1 ps on 53 endpoints (TNS
--0.50 ns), but one DRC marker (M2.S.6, corner spacing) and a register
+-0.50 ns), but in SIGNOFF FAIL, since `routing` and `drc` both fail
+on one M2 corner-spacing marker on `net18809`, and with a register
 spread of 175.4 ps, so the default stays as it is. The register spread is no effect of the final stage's
 clock trim: on the extracted block before it, the arrivals already ran
 from 424.8 ps (an RE buffer SRAM) to 557.4 ps (pair 0's result-gate
