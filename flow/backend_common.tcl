@@ -9,6 +9,24 @@ set backend_corners    {ss SS ff FF}
 set clock_vt_suffix    SL
 
 # ------------------------------------------------------------------
+# Stage sessions
+# ------------------------------------------------------------------
+
+# Opens the previous stage's database for a stage after the clock tree,
+# with both corners and the flow's constraints, and returns the prefix
+# of the stage's reports.
+proc open_stage {stage} {
+    global thread_count flow_sdc
+    set_thread_count $thread_count
+    file mkdir $::env(REPORT_DIR)
+    read_db $::env(INPUT_DB)
+    load_corners
+    set ::clock_tree_built 1
+    read_sdc $flow_sdc
+    return $::env(REPORT_DIR)/$stage
+}
+
+# ------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------
 
@@ -79,12 +97,71 @@ proc report_backend_timing {prefix} {
 }
 
 # ------------------------------------------------------------------
+# Antennas on global route
+# ------------------------------------------------------------------
+
+# Diodes are put in on the global route, and the count that is left is
+# printed for the flow log check.
+proc repair_stage_antennas {report stage} {
+    set antenna_nets [check_antennas -report_file $report.antenna.rpt]
+    if {$antenna_nets} {
+        repair_antennas -iterations 5 -ratio_margin 20
+        check_placement
+        set antenna_nets [check_antennas -report_file $report.antenna.rpt]
+    }
+    puts "$stage: $antenna_nets nets break an antenna rule"
+}
+
+# ------------------------------------------------------------------
+# Fill and parasitics of the routed block
+# ------------------------------------------------------------------
+
+# Plain fillers of each flavour, since the placer matches the implant
+# of the neighbours, and decap cells put in after routing can break
+# spacing to the wires beside them.
+proc place_block_fillers {} {
+    global vt_flavours
+    set fillers {}
+    foreach vt $vt_flavours {
+        set suffix [string map {VT ""} $vt]
+        lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement
+}
+
+# The kit has one set of extraction rules, so both corners read the
+# same parasitics.
+proc extract_block {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
+
+proc read_block_spef {spef} {
+    global backend_corners
+    foreach corner [dict keys $backend_corners] {
+        read_spef -corner $corner $spef
+    }
+}
+
+# ------------------------------------------------------------------
 # Stage outputs
 # ------------------------------------------------------------------
 
 proc write_stage_db {path} {
     write_db $path.part
     file rename -force $path.part $path
+}
+
+# The database, its DEF and its netlist without physical-only cells
+proc write_block_views {path} {
+    set output [file rootname $path]
+    write_stage_db $path
+    write_def $output.def
+    write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $output.v
 }
 
 # ------------------------------------------------------------------

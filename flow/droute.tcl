@@ -4,14 +4,7 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
-set_thread_count $thread_count
-file mkdir $::env(REPORT_DIR)
-set report $::env(REPORT_DIR)/droute
-
-read_db $::env(INPUT_DB)
-load_corners
-set ::clock_tree_built 1
-read_sdc $flow_sdc
+set report [open_stage droute]
 set_backend_parasitics
 
 if {![grt::have_routes]} {

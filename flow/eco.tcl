@@ -4,21 +4,12 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
-set_thread_count $thread_count
-file mkdir $::env(REPORT_DIR)
-set report $::env(REPORT_DIR)/eco
+set report [open_stage eco]
 set input  [file rootname $::env(INPUT_DB)]
-
-read_db $::env(INPUT_DB)
-load_corners
-set ::clock_tree_built 1
-read_sdc $flow_sdc
 set_backend_parasitics
 set_backend_dont_use
 
-foreach corner [dict keys $backend_corners] {
-    read_spef -corner $corner $input.spef
-}
+read_block_spef $input.spef
 
 # Nets that the round changes are estimated from their placement. With
 # no source set they had no wire at all (EST-0027, wire load models), so

@@ -4,16 +4,9 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
-set_thread_count $thread_count
-file mkdir $::env(REPORT_DIR)
-set report $::env(REPORT_DIR)/eco
+set report [open_stage eco]
 set routed [file rootname $::env(ROUTED_DB)]
 set output [file rootname $::env(OUTPUT_DB)]
-
-read_db $::env(INPUT_DB)
-load_corners
-set ::clock_tree_built 1
-read_sdc $flow_sdc
 set_backend_parasitics
 
 set block [ord::get_db_block]
@@ -61,14 +54,7 @@ if {$repaired} {
     set antenna_nets [check_antennas -report_file $report.antenna.rpt]
     puts "eco_route: $antenna_nets antenna nets after $round repair rounds"
 
-    set fillers {}
-    foreach vt $vt_flavours {
-        set suffix [string map {VT ""} $vt]
-        lappend fillers FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
-    }
-    filler_placement $fillers
-    global_connect
-    check_placement
+    place_block_fillers
     if {![design_is_routed]} {
         error "eco_route: unrouted nets"
     }
@@ -78,19 +64,13 @@ if {$repaired} {
 # Final views
 # ------------------------------------------------------------------
 
-write_stage_db $::env(OUTPUT_DB)
-write_def $output.def
-write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $output.v
+write_block_views $::env(OUTPUT_DB)
 if {$repaired} {
     stream_gds $output.def $output.gds
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $output.spef
+    extract_block $output.spef
 } else {
     file copy -force $routed.gds $output.gds
     file copy -force $routed.spef $output.spef
 }
-foreach corner [dict keys $backend_corners] {
-    read_spef -corner $corner $output.spef
-}
+read_block_spef $output.spef
 report_backend_timing $report

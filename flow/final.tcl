@@ -5,23 +5,11 @@
 source flow/config.tcl
 source flow/backend_common.tcl
 source flow/vt_swap.tcl
-set_thread_count $thread_count
-file mkdir $::env(REPORT_DIR)
-set report $::env(REPORT_DIR)/final
+set report [open_stage final]
 set input  [file rootname $::env(INPUT_DB)]
 set output [file rootname $::env(OUTPUT_DB)]
-
-read_db $::env(INPUT_DB)
-load_corners
-set ::clock_tree_built 1
-read_sdc $flow_sdc
 set_backend_parasitics
 set_backend_dont_use
-proc read_block_spef {path} {
-    foreach corner [dict keys $::backend_corners] {
-        read_spef -corner $corner $path
-    }
-}
 read_block_spef $input.spef
 report_backend_timing $report.before
 
@@ -78,9 +66,7 @@ puts "final: $swaps cells swapped"
 # Views
 # ------------------------------------------------------------------
 
-write_stage_db $::env(OUTPUT_DB)
-write_def $output.def
-write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $output.v
+write_block_views $::env(OUTPUT_DB)
 if {$swaps} {
     stream_gds $output.def $output.gds
 } else {

@@ -13,14 +13,7 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
-set_thread_count $thread_count
-file mkdir $::env(REPORT_DIR)
-set report $::env(REPORT_DIR)/grepair
-
-read_db $::env(INPUT_DB)
-load_corners
-set ::clock_tree_built 1
-read_sdc $flow_sdc
+set report [open_stage grepair]
 set_backend_parasitics
 set_backend_dont_use
 source flow/groute_layers.tcl
@@ -51,13 +44,7 @@ global_route -end_incremental -congestion_report_file $report.congestion_repair.
 # Antennas and reports
 # ------------------------------------------------------------------
 
-set antenna_nets [check_antennas -report_file $report.antenna.rpt]
-if {$antenna_nets} {
-    repair_antennas -iterations 5 -ratio_margin 20
-    check_placement
-    set antenna_nets [check_antennas -report_file $report.antenna.rpt]
-}
-puts "grepair: $antenna_nets nets break an antenna rule"
+repair_stage_antennas $report grepair
 
 check_placement
 estimate_parasitics -global_routing

@@ -5,42 +5,13 @@
 source flow/config.tcl
 source flow/backend_common.tcl
 source flow/clock_balance.tcl
-set_thread_count $thread_count
-file mkdir $::env(REPORT_DIR)
-set report $::env(REPORT_DIR)/groute
-
-read_db $::env(INPUT_DB)
-load_corners
-set ::clock_tree_built 1
-read_sdc $flow_sdc
+set report [open_stage groute]
 set_backend_parasitics
 set_backend_dont_use
 
-# Layer RC fitted to the extraction of signoff-2. The platform's M2 at
-# 46 ohm/um read short nets heavy on global-route parasitics.
-set_layer_rc -layer M2 -resistance 3.06E-02 -capacitance 1.595E-01
-set_layer_rc -layer M3 -resistance 3.12E-02 -capacitance 1.514E-01
-set_layer_rc -layer M4 -resistance 1.78E-02 -capacitance 1.726E-01
-set_layer_rc -layer M5 -resistance 1.82E-02 -capacitance 1.737E-01
-set_layer_rc -layer M6 -resistance 1.11E-02 -capacitance 1.825E-01
-set_layer_rc -layer M7 -resistance 1.10E-02 -capacitance 2.088E-01
-
-# ------------------------------------------------------------------
-# Layers
-# ------------------------------------------------------------------
-
-# M1 carries the cell pins and rails, so signals start on M2. M8 and
-# M9 hold only the grid. The clock keeps to M4 and above, as its wire
-# estimate assumed.
-set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
-
-# Less capacity on the crowded lower layers spreads the pin escapes.
-# With 0.50 on M2 the first detailed-route pass left 28,412 violations,
-# mostly on M2, while M4 to M7 carried a tenth of the guides.
-set_global_routing_layer_adjustment M2 0.65
-set_global_routing_layer_adjustment M3 0.50
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-$signal_layer_max 0.15
+# Layer RC, routing layers and capacities, shared with the second
+# repair round
+source flow/groute_layers.tcl
 
 # ------------------------------------------------------------------
 # Global route
@@ -111,13 +82,7 @@ global_route -end_incremental -congestion_report_file $report.congestion_timing.
 # Antennas
 # ------------------------------------------------------------------
 
-set antenna_nets [check_antennas -report_file $report.antenna.rpt]
-if {$antenna_nets} {
-    repair_antennas -iterations 5 -ratio_margin 20
-    check_placement
-    set antenna_nets [check_antennas -report_file $report.antenna.rpt]
-}
-puts "groute: $antenna_nets nets break an antenna rule"
+repair_stage_antennas $report groute
 
 # ------------------------------------------------------------------
 # Reports

@@ -17,6 +17,8 @@ set_layer_rc -layer M7 -resistance 1.10E-02 -capacitance 2.088E-01
 set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
 
 # Less capacity on the crowded lower layers spreads the pin escapes.
+# With 0.50 on M2 the first detailed-route pass left 28,412 violations,
+# mostly on M2, while M4 to M7 carried a tenth of the guides.
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.50
 set_global_routing_layer_adjustment M4 0.25

@@ -44,7 +44,7 @@ cts: $(FLOW)/cts.odb
 # ------------------------------------------------------------------
 
 $(FLOW)/groute.stamp: $(FLOW)/cts.odb FORCE
-	$(call stamp,$(BACKEND_COMMON) flow/groute.tcl flow/clock_balance.tcl $(SDC_FILES) $(FLOW)/cts.odb)
+	$(call stamp,$(BACKEND_COMMON) flow/groute.tcl flow/groute_layers.tcl flow/clock_balance.tcl $(SDC_FILES) $(FLOW)/cts.odb)
 
 $(FLOW)/groute.odb: $(FLOW)/groute.stamp
 	$(call backend_stage,$(FLOW)/cts.odb,groute)
