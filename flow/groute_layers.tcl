@@ -23,3 +23,13 @@ set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.50
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-$signal_layer_max 0.15
+
+# M6 is the only east-west layer above the SRAMs (they block M1 to M4),
+# and clock nets that cross a history SRAM detoured round its south end
+# when the 15% cut left no room there. On the tree of cts-s2, with no
+# cut on M6 the global route needed 4 extra iterations instead of 11,
+# its wire fell from 850,580 to 804,148 um, the nets with an M6 guide
+# over u_pair1_high fell from up to 82 to up to 56 per 5.4 um row, and
+# the register spread on its parasitics fell from 113.8 to 70.0 ps
+# (runs gr-b0 and gr-m6, runs/clock-spread.rst).
+set_global_routing_layer_adjustment M6 0.0
