@@ -161,14 +161,64 @@ and ``pick`` registers still arrive 44 ps after the free flops' mean.
 The pair 1 SRAMs come out 31 to 34 ps late there, which was not
 traced.
 
-5  Not checked
+5  Room on M6 over the SRAMs
+============================
+
+The probes below route the tree database of cts-s2 globally as gr-p2
+did (``flow/groute_layers.tcl``, 4 threads, no balance) and differ only
+in the capacity cut of the upper layers. Run gr-b0 repeats gr-p2 on
+commit bd29aa6 and reads the same 113.8 ps. It also counts, for each
+SRAM, the nets with an M6 guide over it in each 5.4 um row, and the
+clock nets whose pins lie on both sides of an SRAM.
+
+The cause is the capacity of M6 over the SRAMs. The macros block M1 to
+M4, and the macro grid puts a VDD and VSS pair of 0.288 um M6 straps
+every 2.16 um over them, so M6, the only east-west layer left there,
+has few tracks a global-route cell, and the 15% cut that
+``set_global_routing_layer_adjustment`` takes from M5 to M7 rounds
+down on each cell. In gr-b0 up to 82 nets cross ``u_pair1_high`` on M6
+in one 5.4 um row, and the clock nets that could not get in went round
+the macro's south end on M4 and M5. ``delaynet_40_clk``, for example,
+joins (71.8, 89.8) um to (95.7, 87.3) um, 26.3 um of box, with 132.8 um
+of guides down to y = 69 um and back. Signal nets do the same: in
+signoff-9's routed DEF the net ``u_smooth_inv.n4771`` (an AO21x1 with
+loads on both sides of the same SRAM, 40.1 um of box) runs down to
+y = 55.8 um on M2 to M6, and its slew of 360.3 ps at SS, the worst
+pin of signoff-9, is 125.4 ps on the placement estimate.
+
+==============================  ==============  ==============  ==============
+Figure (SS, global route)       gr-b0           gr-m6           gr-m567
+==============================  ==============  ==============  ==============
+Cut on M6                       15%             none            none
+Cut on M5 and M7                15%             15%             none
+Extra iterations for overflow   11              4               4
+Wire length                     850,580 um      804,148 um      803,741 um
+M7 demand                       29,236          9,500           7,834
+M6 nets a row, u_pair1_high     16 to 82        13 to 56        16 to 59
+Crossing clock nets, 2x box     16 of 35        10 of 35        9 of 35
+Group means                     438.6 to 544.7  438.6 to 498.9  438.5 to 474.5
+Register spread                 113.8 ps        70.0 ps         47.1 ps
+==============================  ==============  ==============  ==============
+
+Commit 408c63d takes the cut off M6 alone, which was the change
+measured when the full pass signoff-12 was started from the tree of
+cts-s2. Run gr-m567, which also takes it off M5 and M7, finished after
+that pass had started and is not in it; its 47.1 ps is the next change
+to judge at global route. Every probe still has 9 to 16 clock nets over
+twice their box: ``delaynet_40_clk`` keeps its detour in all three. The
+remedy left is a sparser M6 macro grid over the history SRAMs. That
+grid was made dense for the IR drop of the RE buffer SRAMs
+(runs/grid-ir.rst), and each history SRAM draws 6.6 mW, so a sparser
+one needs its own IR run, and then a pass from the power grid on.
+
+6  Not checked
 ==============
 
-Neither tree went through ``flow/groute.tcl``, detailed route or
-sign-off, so the routed spread of cts-s2 is not known. The 26 nets that
-still cross an SRAM with loads on both sides need a different remedy,
-such as a branch for each side fed from below the macro's end, or room
-for the clock on M6 over the history SRAMs in global route. The balance
+The probes of sections 4 and 5 stop before the balance of
+``flow/groute.tcl``; the tree of cts-s2 goes through it, detailed route
+and sign-off in run signoff-12 (runs/signoff-12.rst). The 26 nets that
+still cross an SRAM with loads on both sides could also take a branch
+for each side fed from below the macro's end, which was not tried. The balance
 in ``flow/groute.tcl`` levels flop groups only and leaves the SRAMs
 where the tree stage put them. Hold at SS and FF was read from the
 stage's own report only.

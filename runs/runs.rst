@@ -30,7 +30,10 @@ unchanged nets by clearing their guides, and was stopped in its second
 pass. Signoff-11 repeated signoff-10 with the round's changed nets
 estimated from their placement. Runs cts-s0 to cts-s2 rebuilt the tree from signoff-9's placed
 and stitched database. The probes gr-p0 and gr-p2 routed two of those
-trees globally without repair, so they have no slack figures.
+trees globally without repair, so they have no slack figures; gr-b0,
+gr-m6 and gr-m567 routed the tree of cts-s2 the same way with and
+without the capacity cut on M5 to M7, and gr-m6's setting was committed
+in 408c63d.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -127,4 +130,7 @@ cts-s1      trial     CTS          -65.4     -18,781    -15.5   n/a       n/a   
 cts-s2      0cb1795   CTS          -52.0     -7,048     +1.9    n/a       n/a    n/a          clock-spread.rst
 gr-p0       fac6bbd   GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
 gr-p2       0cb1795   GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
+gr-b0       bd29aa6   GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
+gr-m6       trial     GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
+gr-m567     trial     GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
