@@ -203,8 +203,15 @@ Register spread                 113.8 ps        70.0 ps         47.1 ps
 Commit 408c63d takes the cut off M6 alone, which was the change
 measured when the full pass signoff-12 was started from the tree of
 cts-s2. Run gr-m567, which also takes it off M5 and M7, finished after
-that pass had started and is not in it; its 47.1 ps is the next change
-to judge at global route. Every probe still has 9 to 16 clock nets over
+that pass had started and is not in it. Its tree went on through
+``flow/groute.tcl`` and ``flow/grepair.tcl`` (3 threads, trial): group
+means 441.8 to 465.7 ps after the balance (443.5 to 474.7 ps in
+signoff-12), but setup -1.7 ps at the end of global route and -21.3 ps
+(TNS -0.13 ns) after the second repair round, against -7.9 and -5.7 ps
+(TNS -0.03 ns) in signoff-12. The trial ran at 3 threads where
+signoff-12 ran at 6, so part of the difference may come from the thread
+count; the cut stays on M5 and M7 until a pass at the flow's own count
+shows a gain. Every probe still has 9 to 16 clock nets over
 twice their box: ``delaynet_40_clk`` keeps its detour in all three. The
 remedy left is a sparser M6 macro grid over the history SRAMs. That
 grid was made dense for the IR drop of the RE buffer SRAMs
@@ -215,8 +222,9 @@ one needs its own IR run, and then a pass from the power grid on.
 ==============
 
 The probes of sections 4 and 5 stop before the balance of
-``flow/groute.tcl``; the tree of cts-s2 goes through it, detailed route
-and sign-off in run signoff-12 (runs/signoff-12.rst). The 26 nets that
+``flow/groute.tcl``. The tree of cts-s2 went through it, detailed route
+and sign-off in run signoff-12 (runs/signoff-12.rst), where the routed
+register spread is 72.7 ps. The 26 nets that
 still cross an SRAM with loads on both sides could also take a branch
 for each side fed from below the macro's end, which was not tried. The balance
 in ``flow/groute.tcl`` levels flop groups only and leaves the SRAMs

@@ -133,4 +133,5 @@ gr-p2       0cb1795   GR, probe    n/a       n/a        n/a     0         n/a   
 gr-b0       bd29aa6   GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
 gr-m6       trial     GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
 gr-m567     trial     GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
+signoff-12  408c63d   sign-off     +1.2      0          +0.5    0         0      109,141      signoff-12.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

@@ -10,7 +10,7 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-9 (`make
+The picture shows the routed block of run signoff-12 (`make
 picture-routed`) coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
@@ -19,64 +19,48 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off. The best routed block is that of run
-signoff-9 ([runs/signoff-9.rst](runs/signoff-9.rst)), which routed the tree of the
-two-sided clock balance (commit 97d6048: the balance rounds take delay
-buffers out of late clock groups as well as adding them to early ones)
-and ran the final stage of commit 54be0c9, which trims the clock by Vt
-swaps on the extracted block with a guard on port skew
-([runs/clock-trim.rst](runs/clock-trim.rst)); the ECO's repair round was
-left out (`ECO_REPAIR=0`). It ended in SIGNOFF FAIL with 25 checks
-passed; the `clocks` check failed only on its stale pending row, since
-every item under it passes, and that row is removed. Two classes stay
-open, each listed with its figure in `signoff/pending`:
+The block is not signed off: one class is open. The best routed block
+is that of run signoff-12 ([runs/signoff-12.rst](runs/signoff-12.rst),
+flow of commit 408c63d), whose `signoff run` ended with every check
+passed but two. `slack` failed only on its stale pending row, which is
+removed: setup passes at SS (+1.2 ps) and hold at SS and FF (+0.5 ps)
+in both modes. Open, in `signoff/pending`:
 
-- slack: setup at SS -26.5 ps on 86 of 35,215 endpoints (TNS -0.73 ns),
-  from pair 0's `held_sum[52]` to its `forward[21]`. Hold passes at SS
-  and FF in both modes;
-- electrical: slew over 320 ps on 21 pins at SS, 15 at TT and 54 at FF
-  (worst 360.3 ps), all in the smoothing unit, after detailed route
-  without the ECO round, whose buffers are what mends them.
+- electrical: slew over 320 ps on 32 pins at FF in both modes (worst
+  334.9 ps), all loads of one net: the BUFx10 `place18212` carries the
+  history's `read_pending` to 102 gates (88.8 fF), and its wire takes the
+  slew from 106 ps at the driver to 335 ps at the far loads. SS and TT
+  pass. Only new buffers on that net mend it, and the ECO's repair round
+  that would add them is off by default, since every ECO so far has
+  cost a full route from guides.
 
-Port skew and clock-pin slew pass at every corner. Of the project's own
-checks the utilization, SLVT share (17.1%), scan shift simulation,
-broadcast report, latency and reset simulation pass, and the register
-clock spread fails at 132.6 ps against 80 ps (146.7 ps in signoff-8). The stages on the
-way: -56.8 ps at the end of global route (signoff-7: -100.3 ps), -45.8 ps
-after the second repair round, -71.5 ps extracted, and -26.5 ps after
-the final stage's clock trim (-71.5 to -39.3 ps) and data swaps.
+Every project check passes on signoff-12's final database: register
+clock spread 72.7 ps against 80 ps (132.6 ps in signoff-9), SLVT share
+16.1%, utilization 52.4% at the floorplan, the scan shift simulation,
+the advance and broadcast report (least slack +69.5 ps), the latency
+check and the reset simulation. The size row stays open (95,127
+synthesized cells against the 50,000-cell estimate, with the plan
+corrected in the specification).
 
-After signoff-9 the ECO's repair round was run on its routed block
-(runs eco-r1 to eco-r3, [runs/eco-route.rst](runs/eco-route.rst) and
-[runs/signoff-10.rst](runs/signoff-10.rst)). A route that keeps the
-other wires stopped with DRT-1231 in every attempt and cost as long as a
-full route, so the stage now routes the round's block from its guides.
-That pass, signoff-10, mended slew to one pin at SS (329.3 ps), but
-the route took the round's -46.9 ps to -86.7 ps, and the block ended in
-SIGNOFF OPEN at -35.5 ps with one hold miss of -7.9 ps at FF on a scan
-path. Signoff-9 therefore stays the best routed block, and the flow's
-default is `ECO_REPAIR=0`. The round's estimate was optimistic for a
-reason found since: the nets that it changed had no parasitics source,
-so they were timed without wire (EST-0027) and its rebuffering failed
-on 1,001 tries (RSZ-0075). With the placement estimate as their source
-(commit 56d2846) the round inserts buffers and ends at -59.8 ps on a
-realistic view. That pass, signoff-11
-([runs/signoff-11.rst](runs/signoff-11.rst)), ended with hold met, one
-slew pin at SS (335.5 ps) and setup -31.1 ps on 53 endpoints (TNS
--0.50 ns), but in SIGNOFF FAIL, since `routing` and `drc` both fail
-on one M2 corner-spacing marker on `net18809`, and with a register
-spread of 175.4 ps, so the default stays as it is. The register spread is no effect of the final stage's
-clock trim: on the extracted block before it, the arrivals already ran
-from 424.8 ps (an RE buffer SRAM) to 557.4 ps (pair 0's result-gate
-subtree and 36 ungated registers of the smoothing unit).
+Two changes made the difference against signoff-9 (setup -26.5 ps, a
+spread of 132.6 ps). The tree stage hangs the SRAM clock pins on the
+tree after its balance (commit 0cb1795). And global route no longer
+cuts 15% of M6's capacity (commit 408c63d): M6 is the only east-west
+layer over the SRAMs, and with the cut it was full over the history
+SRAM `u_pair1_high`, so clock and signal nets crossing it went round
+its south end. Without the cut the clock group means at global route
+span 60 ps instead of 106 ps before the balance, and setup is -7.9 ps
+at the end of global route (-56.8 ps in signoff-9), -21.9 ps extracted
+(-71.5 ps) and +1.2 ps after the final stage's clock trim and Vt swaps
+([runs/clock-spread.rst](runs/clock-spread.rst), section 5). The same
+detours had set signoff-9's worst slew pins.
 
-Run signoff-8 ([runs/signoff-8.rst](runs/signoff-8.rst)) had shown the
-trim on signoff-7's routed block: -78.1 to -35.4 ps with the same wires,
-hold met, but port skew 56.6 ps at SS, which the guard now prevents.
+Earlier passes, each with its record: signoff-9 (-26.5 ps, slew on 21
+pins at SS), signoff-10 and signoff-11 (the ECO's repair round and a
+route of its block from guides: -35.5 and -31.1 ps, slew down to one
+pin, a hold miss in signoff-10 and one DRC marker in signoff-11), and
+signoff-2 to signoff-8 before them ([runs/runs.rst](runs/runs.rst)).
 
-Signoff-8 and signoff-9 are the first blocks since signoff-5 (setup
--79.0 ps, hold met, [runs/signoff-5.rst](runs/signoff-5.rst)) with hold
-met at sign-off.
 The integration notes give signoff-9's figures, from its views (`make
 handoff handoff-checks`, every item passes, Liberty within 0.3 ps of the
 block) and from `make port-report`, `make clock-tree-report` and `make
@@ -164,14 +148,18 @@ record:
   on global-route parasitics before the balance only from 116.1 to
   113.8 ps, because clock nets that cross the history SRAM `u_pair1_high`
   still detour round it (runs cts-s0 to gr-p2,
-  [runs/clock-spread.rst](runs/clock-spread.rst)). No routed block has
-  this tree yet.
+  [runs/clock-spread.rst](runs/clock-spread.rst));
+- global route keeps the whole capacity of M6, the only east-west layer
+  over the SRAMs, which took that spread from 113.8 to 70.0 ps before
+  the balance (runs gr-b0 and gr-m6) and the routed spread of
+  signoff-12 to 72.7 ps.
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit 7bf07aa in 10 min 43 s (`env -i`, empty HOME). The
-commits after it change only documents and the pending rows.
+clone of commit 7bf07aa in 10 min 43 s (`env -i`, empty HOME); the
+commit that lands signoff-12's figures is checked the same way before it
+lands.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -182,23 +170,23 @@ commits after it change only documents and the pending rows.
 | Inverse factor latency | at most 57 cycles after the closing RE | 57 at most at the factor bank, over 2,051 writes in 12 runs | `make latency` | met at the bank, no margin |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI at 32ab5ae) | met |
 | Coverage | 90% of lines and branches | 100% of 1,130 lines, 100% of 275 branches | `signoff --only coverage` (CI at 32ab5ae) | met |
-| Cells | about 50,000 (estimate) | 96,357 synthesized (100,558 before area mapping) at `NUM_SLICES` = 10 | place-s2, signoff-3 | missed, plan corrected in section 2.2 of the specification |
+| Cells | about 50,000 (estimate) | 95,127 synthesized at `NUM_SLICES` = 10 (96,357 in place-s2, 100,558 before area mapping) | signoff-12, place-s2, signoff-3 | missed, plan corrected in section 2.2 of the specification |
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 132.6 ps register spread at SS on the routed block (146.7 ps in signoff-8, 104.4 ps in signoff-5) | signoff-9 | missed |
-| Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 39.4 ps (56.6 ps in signoff-8); 38.7 ps | signoff-9 | met |
-| Setup at SS, functional mode | met | -26.5 ps routed without the ECO round, 86 of 35,215 endpoints, TNS -0.73 ns (-31.1 ps on 53 endpoints with the round in signoff-11, -35.5 ps in signoff-10) | signoff-9 | missed |
-| Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+1.3 ps in the record); -7.9 ps at FF on one scan path in signoff-10 | signoff-9 | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | slew over 320 ps on 21 pins at SS, 15 at TT and 54 at FF (worst 360.3 ps); 1 pin at SS with the ECO round (329.3 ps in signoff-10, 335.5 ps in signoff-11) | signoff-9 | missed |
-| Detailed route | no violation | 0 violations after 7 passes, 1 h 24 min at 12 threads (peak 42.1 GB) | signoff-9 | met |
-| DRC and LVS | clean | pass; one M2.S.6 marker in signoff-11 with the ECO round | signoff-9 | met |
-| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.37% (VSS 3.17% in signoff-6); `ir` passes in signoff-8 and signoff-9 | signoff-7 | met |
-| SLVT share | at most 32% of cells | 17.1% routed | signoff-9 | met |
-| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-9 | met |
-| Advance and broadcast slack at SS | non-negative | all non-negative, least +49.9 ps in func (`u_smooth_inv.advance` to a result gate's enable) and +6,556.8 ps in shift | signoff-9, `make broadcast-report` | met |
+| Clock skew | 80 ps or less | 72.7 ps register spread at SS on the routed block (132.6 ps in signoff-9) | signoff-12 | met |
+| Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 21.6 ps at SS (39.4 ps in signoff-9); 37.9 ps | signoff-12 | met |
+| Setup at SS, functional mode | met | +1.2 ps after the final stage (-21.9 ps extracted before it); -26.5 ps in signoff-9 | signoff-12 | met |
+| Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+0.5 ps in the record) | signoff-12 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | slew over 320 ps on 32 pins at FF (worst 334.9 ps), all on `net18180`; SS and TT pass; capacitance passes | signoff-12 | missed |
+| Detailed route | no violation | 0 violations after 7 passes, 1 h 9 min at 12 threads (peak 40.9 GB), 615,553 um of wire | signoff-12 | met |
+| DRC and LVS | clean | pass | signoff-12 | met |
+| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.08% | signoff-12 | met |
+| SLVT share | at most 32% of cells | 16.1% routed | signoff-12 | met |
+| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-12 | met |
+| Advance and broadcast slack at SS | non-negative | all non-negative, least +69.5 ps in func (`u_smooth_inv.advance` to pair 0's result gate enable) | signoff-12, `make broadcast-report` | met |
 | Power at SS, TT and FF | reported by group | 60.0 / 63.0 / 76.1 mW (SRAMs 25.0 mW, an estimate); 81.0 mW by `signoff run` | signoff-9, `make power-report` | reported |
-| Final utilization | reported | 58.8% of the core | signoff-9 | reported |
+| Final utilization | reported | 58.2% of the core | signoff-12 | reported |
 
 The cell count is about twice the planning estimate at every slice count
 from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
