@@ -16,14 +16,14 @@ and it is signed off as a single level, so its flat timing is its
 sign-off timing. The block is not yet signed off. The open items are
 listed in section 10.
 
-Every figure in this document comes from run signoff-9 (tree, global
-route and second repair round at commit 97d6048, detailed route, ECO
-stage without its repair round and final stage at 54be0c9) and from the
-views and reports that were made from its final database, except where
-a section names another run. Sections 7.1 to 7.3 give the grid and pad
-plan of the current commit, from its ``pdn`` stage and
-``signoff/rlm_sinr.bumps.toml``, and the static drop that run signoff-7
-measured on them. Signoff-8 and signoff-9 were built on that grid.
+Every figure in this document comes from run signoff-12 (the flow of
+commit 408c63d from signoff-9's placed and scan-stitched database: tree,
+global route, second repair round, detailed route, ECO stage without its
+repair round and final stage) and from the views and reports that were
+made from its final database, except where a section names another run.
+Sections 7.1 and 7.2 give the grid and pad plan of the current commit,
+from its ``pdn`` stage and ``signoff/rlm_sinr.bumps.toml``, on which
+signoff-7 to signoff-12 were built.
 
 1.1  Views
 ----------
@@ -64,13 +64,12 @@ alone. ``m_axis_tdata[31]`` has the longest such wire (2.88 fF).
 
 ``make handoff-checks`` compares each view with the database it was
 written from, using ``scripts/check_handoff.tcl``. The items and their
-results on the views of signoff-8 (signoff-7's routed block after the
-final stage's clock trim) and of signoff-9 are given in the following
-table. Both sets were built with ``make handoff`` from the run's final
-database.
+results on the views of signoff-9 and of signoff-12 are given in the
+following table. Both sets were built with ``make handoff`` from the
+run's final database.
 
 =========  ====================================================  ============================  ============================
-View       Compared with the database                            signoff-8                     signoff-9
+View       Compared with the database                            signoff-9                     signoff-12
 =========  ====================================================  ============================  ============================
 LEF        Parses, size equals the die                           254.070 x 160.380 um          254.070 x 160.380 um
 LEF        Pin order, south edge west to east, then west edge    255 pins in order             255 pins in order
@@ -78,7 +77,7 @@ LEF        Pin order, south edge west to east, then west edge    255 pins in ord
 LEF        Layer and rectangle of every signal pin               met                           met
 LEF        Supply pins on M8 and M9, obstructions on M1 to M7    met                           met
            only
-Netlist    Instance count, and count by cell type                113,370 instances, 146 cell   111,401 instances, 149 cell
+Netlist    Instance count, and count by cell type                111,401 instances, 149 cell   109,147 instances, 144 cell
                                                                  types                         types
 Liberty    Nominal voltage of the corner                         0.63, 0.70, 0.77 V            0.63, 0.70, 0.77 V
 Liberty    Setup and hold of every functional input bit (203),   880 of 880 items within 3 ps  880 of 880 items within 3 ps
@@ -91,7 +90,7 @@ at one corner and the ``func`` SDC without port drivers, derates and
 clock uncertainty, with ports timed against an ideal edge at ``clk``.
 Setup and hold agree within 0.1 ps. Clock to output is compared at
 1.44 fF of external load plus the pin's capacitance in the view, and
-agrees within 0.3 ps on signoff-9's views (0.4 ps on signoff-8's). The 12 input bits that the block never reads
+agrees within 0.4 ps on signoff-12's views (0.3 ps on signoff-9's). The 12 input bits that the block never reads
 (``s_axis_tdata[15:6]``, ``s_axis_tuser[7:6]``) have neither a path in
 the block nor an arc in the view, and pass as such. The scan ports are
 held or cut by the ``func`` SDC and are not compared.
@@ -146,15 +145,15 @@ views.
 ======  ===================  =====================  ========================
 Corner  Mean arrival (ps)    Range in Liberty (ps)  Port register skew (ps)
 ======  ===================  =====================  ========================
-SS      447.9                381.9 to 513.7         39.4
-TT      343.7                298.1 to 408.6         28.8
-FF      286.1                251.9 to 352.6         29.1
+SS      400.7                351.9 to 428.3         21.6
+TT      305.6                272.8 to 338.4         13.0
+FF      252.9                226.8 to 291.0         11.6
 ======  ===================  =====================  ========================
 
 The port register skew is the largest distance of a register behind a
-port from the mean, against a limit of 44.45 ps. Over all registers the
-late arrivals at SS with the 5% derate spread over 132.6 ps (424.8 to
-557.3 ps), over the 80 ps limit (section 10).
+port from the mean, against a limit of 44.45 ps. Over all registers and
+SRAM clock pins the late arrivals at SS with the 5% derate spread over
+72.7 ps (395.0 to 467.7 ps), inside the 80 ps limit.
 
 3.2  Latency at the top
 -----------------------
@@ -168,10 +167,10 @@ them as follows:
   as if its registers were on the ideal clock. On signoff-5's views,
   ``m_axis_tdata[31]`` at SS with 1.44 fF gave 43.9 ps with an ideal
   clock, which is its arc of 593.2 ps less the 549.3 ps of
-  ``max_clock_tree_path``. This was not measured again on signoff-9's
+  ``max_clock_tree_path``. This was not measured again on signoff-12's
   views.
 * For the top's clock tree, the block's ``clk`` pin is a sink with an
-  insertion delay of 447.9 ps at SS (343.7 ps TT, 286.1 ps FF), so that
+  insertion delay of 400.7 ps at SS (305.6 ps TT, 252.9 ps FF), so that
   the pin is reached that much earlier than the top's own registers.
 * With a propagated clock the arcs apply as they stand.
 
@@ -223,22 +222,22 @@ the following table for the worst bit of each port, as
 ``make port-report`` reads it from the routed block (no derates or
 uncertainty, 1.44 fF on outputs). For inputs the figures are setup and
 hold, and for outputs the latest and earliest clock to output. Setup
-and hold include the insertion delay, so setup is negative and hold is
-large. The ``func`` figures equal those of the Liberty views.
+and hold include the insertion delay, so setup is small or negative and
+hold is large. The ``func`` figures equal those of the Liberty views.
 
 ===================  ==================  ==================  ==================
 Port                 SS (ps)             TT (ps)             FF (ps)
 ===================  ==================  ==================  ==================
-``s_axis_tvalid``    -64.0 / 287.3       -65.2 / 232.2       -66.0 / 205.6
-``s_axis_tuser``     -75.1 / 378.6       -83.4 / 289.1       -86.8 / 242.5
-``s_axis_tdata``     -176.6 / 328.2      -162.2 / 262.4      -151.8 / 231.1
-``m_axis_tready``    -11.7 / 323.5       -27.9 / 255.1       -34.7 / 221.0
-``rst_n``            -194.1 / 275.9      -175.4 / 226.3      -160.7 / 200.9
-``scan_in``          -199.4 / 318.4      -174.4 / 251.7      -160.2 / 220.5
-``s_axis_tready``    777.6 / 622.5       581.3 / 476.3       470.3 / 393.1
-``m_axis_tvalid``    721.7 / 540.8       541.0 / 411.9       439.3 / 340.2
-``m_axis_tdata``     565.1 / 506.8       425.1 / 384.8       346.9 / 316.6
-``scan_out``         660.4 / 543.9       509.8 / 415.2       425.1 / 342.7
+``s_axis_tvalid``    5.3 / 216.1         -8.3 / 176.2        -16.3 / 158.3
+``s_axis_tuser``     -86.6 / 321.2       -84.2 / 244.1       -82.2 / 204.0
+``s_axis_tdata``     -123.0 / 279.5      -120.8 / 224.6      -109.6 / 198.6
+``m_axis_tready``    -27.3 / 282.8       -38.7 / 223.2       -43.5 / 195.6
+``rst_n``            -214.1 / 274.3      -181.3 / 220.6      -161.9 / 192.4
+``scan_in``          -165.3 / 303.4      -145.0 / 238.0      -124.1 / 203.0
+``s_axis_tready``    720.8 / 549.0       533.9 / 418.4       428.3 / 343.9
+``m_axis_tvalid``    672.1 / 477.5       502.4 / 363.0       407.5 / 299.3
+``m_axis_tdata``     517.8 / 466.3       387.6 / 352.2       314.3 / 288.1
+``scan_out``         599.6 / 486.4       449.5 / 367.7       366.5 / 301.4
 ===================  ==================  ==================  ==================
 
 The ``shift`` mode gives the same figures at every port in the table.
@@ -247,13 +246,13 @@ at 1 in ``shift``, so neither mode times it, and it has no arc in the
 views. It must be settled before the first shift edge and before the
 capture edge. With the gates' test inputs left free, as
 ``scripts/report_ports.tcl`` times ``shift``, ``scan_en`` needs
-2,960.4 ps of setup and -278.1 ps of hold at SS (2,165.3 / -203.1 ps at
-TT, 1,814.5 / -161.2 ps at FF).
+3,008.7 ps of setup and -320.0 ps of hold at SS (2,188.6 / -235.5 ps at
+TT, 1,832.0 / -188.4 ps at FF).
 
 When the top's registers are clocked at the mean arrival, an input
-changes no earlier than 447.9 ps after the edge at the pin at SS
-(286.1 ps at FF), which is above the largest hold figure of its corner
-(378.6 ps and 242.5 ps).
+changes no earlier than 400.7 ps after the edge at the pin at SS
+(252.9 ps at FF), which is above the largest hold figure of its corner
+(321.2 ps and 204.0 ps).
 
 ========
 6  Scan
@@ -274,7 +273,7 @@ Port                Dir   Width  Use
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the flops are
 stitched by location after placement. Every scan flop is an ``SDFH``
 cell whose ``QN`` feeds the next ``SI``, so the data is inverted once
-per flop. The SRAMs are not on the chains. The chains of signoff-9's
+per flop. The SRAMs are not on the chains. The chains of signoff-12's
 netlist, as the scan shift simulation traced them, are given in the
 following table. The simulation passed through all 8 chains at 10 ns.
 
@@ -345,19 +344,21 @@ each rail pads at these places, or denser.
 The 3% limit of the specification applies to the whole supply path, and
 the drops of the block, the chip grid, the bumps and the package add.
 The block's own drop from the feed points above, at 0.70 V, as the
-``ir`` check of run signoff-7 read it on the grid and pad plan of
+``ir`` check of run signoff-12 read it on the grid and pad plan of
 sections 7.1 and 7.2, is given in the following table with the share of
 the limit that it uses.
 
-======  ================  ==============  =====================================
+======  ================  ==============  ==============================================
 Rail    Drop              Share of 3%     Worst point
-======  ================  ==============  =====================================
-VDD     1.37% (9.6 mV)    46%             north edge at x = 33.5 um (a filler)
-VSS     1.58% (11.1 mV)   53%             ``u_buffer.u_macro_high``
-======  ================  ==============  =====================================
+======  ================  ==============  ==============================================
+VDD     1.08% (7.6 mV)    36%             north edge at (33.4, 158.0) um, the SRAM clock
+                                          buffer of ``u_pair0_low``
+VSS     1.58% (11.0 mV)   53%             ``u_buffer.u_macro_high``
+======  ================  ==============  ==============================================
 
-The chip can take at most 1.42% (9.9 mV) of the limit on VSS and 1.63%
-(11.4 mV) on VDD. Signoff-5's block, on its own grid and 12 VSS pads,
+The chip can take at most 1.42% (9.9 mV) of the limit on VSS and 1.92%
+(13.4 mV) on VDD. Signoff-7 read 1.58% on VSS and 1.37% on VDD on the
+same grid. Signoff-5's block, on its own grid and 12 VSS pads,
 read 3.18% on VSS and 1.87% on VDD. The SRAMs' power in the check is
 the specification's figure and is an estimate.
 
@@ -366,23 +367,23 @@ the specification's figure and is an estimate.
 
 ``make power-report`` gives the power of the final netlist with its
 parasitics on the activity of the sustained-workload run at 889 ps, by
-group and corner. The activity was set on 98.8% of the pins. The
-figures of signoff-9 are given in the following table, in mW.
+group and corner. The activity was set on 99.0% of the pins. The
+figures of signoff-12 are given in the following table, in mW.
 
 ======================  ========  ========  ========
 Group                   SS        TT        FF
 ======================  ========  ========  ========
-Clock tree              11.53     12.18     16.96
-Registers               7.71      8.96      11.57
-Logic                   15.74     16.84     22.52
+Clock tree              9.94      10.42     14.45
+Registers               7.69      8.94      11.54
+Logic                   15.52     16.70     22.35
 SRAMs (estimate)        25.01     25.01     25.01
-Total                   60.00     62.98     76.05
-Leakage in the total    4.14      1.25      1.06
+Total                   58.16     61.06     73.35
+Leakage in the total    3.98      1.22      1.04
 ======================  ========  ========  ========
 
 The sign-off power run adds the specification's SRAM figures (2 mW per
 128x64 macro and 3.5 mW per 256x128 macro, 18 mW in all) and reports
-81.0 mW. The SRAM figures come from the typical-only models at every
+79.1 mW. The SRAM figures come from the typical-only models at every
 corner and are estimates.
 
 ==============
@@ -407,24 +408,24 @@ the SRAM arcs without that derate.
 10  Known limits
 =================
 
-The block is not signed off. The misses of signoff-9 are listed in the
+The block is not signed off. The one miss of signoff-12 is given in the
 following table.
 
 ===========================  ====================================  ===========================================
-Item                         signoff-9                             Limit
+Item                         signoff-12                            Limit
 ===========================  ====================================  ===========================================
-Setup, ``func`` at SS        -26.5 ps, 86 of 35,215 endpoints,     0 ps
-                             TNS -0.73 ns
-Slew                         360.3 ps at SS; 21 pins at SS, 15 at  320 ps
-                             TT, 54 at FF
-Register clock spread        132.6 ps (late arrivals at SS)        80 ps
+Slew at FF, both modes       334.9 ps at ``u_smooth_inv.n32257/A1``;  320 ps
+                             32 pins, all loads of ``net18180``
 ===========================  ====================================  ===========================================
 
-Hold is met at SS and FF in both modes, and so are port skew, clock-pin
-slew, the static drop and the RTL comparison, as the sign-off run times
-them. The advance and broadcast slack is non-negative in both modes.
-The repair round of the ECO stage, which mends the slew misses, was run
-on this block, but its route did not end (runs eco-r1 and eco-r2).
+The 32 pins are the far loads of one net of 102 loads (88.8 fF) inside
+the smoothing unit, which the sign-off run reads over the limit at FF
+only; SS and TT pass. Setup and hold are met at SS and FF in both
+modes, and so are the register clock spread (72.7 ps), port skew,
+clock-pin slew, the static drop and the RTL comparison, as the sign-off
+run and the project's checks time them. The advance and broadcast slack
+is non-negative in both modes. Setup passes by 1.2 ps and hold by
+0.5 ps in the sign-off record, so the margins are thin.
 
 The ``shift`` SDC holds ``scan_en`` at 1 on the port. That constant
 also reaches the test input of every clock gate, and OpenSTA then

@@ -527,10 +527,10 @@ insertion delay by about 60 ps against LVT buffers, and with it the
 OCV on every path.
 
 The tree is described in the following table, as routed and extracted
-in run signoff-9 (the tree of cts-t1 with the two-sided balance rounds
-and the final stage's clock trim), from ``make clock-tree-report`` at
-commit acbad58. The arrivals are midway between early and late, as the
-sign-off run takes them; its own means at SS, TT and FF are the same.
+in run signoff-12 (the tree of cts-s2, the balance rounds at global
+route and the final stage's clock trim), from ``make clock-tree-report``
+at commit 28a1d93. The arrivals are midway between early and late, as
+the sign-off run takes them; its own means at SS, TT and FF are the same.
 
 ==================================  ==========================================
 Item                                Value
@@ -541,30 +541,31 @@ Root                                One BUFx12 at ``clk`` after two repair
 Clock gates                         203 ``ICGx1``, 12 to 448 registers each
                                     (median 32, 16,124 registers)
 Ungated flops                       1,072
-Clock buffers                       3,516 (1,284 BUFx12, 1,463 BUFx8, 767
-                                    BUFx4, 2 on the port's wire), 824 of
-                                    them delay buffers; 80 are LVT after the
+Clock buffers                       3,062 (1,284 BUFx12, 1,463 BUFx8, 313
+                                    BUFx4, 2 on the port's wire), 370 of
+                                    them delay buffers; 18 are LVT after the
                                     trim, the rest SLVT
-Levels, port to flop                12 to 18 buffers (median 15), plus the
+Levels, port to flop                11 to 15 buffers (median 13), plus the
                                     gate
-Insertion delay at the flops        447.9 ps SS, 343.7 ps TT, 286.1 ps FF
+Insertion delay at the flops        400.7 ps SS, 305.6 ps TT, 252.9 ps FF
                                     (mean)
-Flop spread                         93.8 ps SS, 86.3 ps TT, 85.3 ps FF
-SRAM clock arrival                  46.5 ps before to 32.7 ps after the
+Flop spread                         65.8 ps SS, 58.1 ps TT, 57.5 ps FF
+SRAM clock arrival                  14.8 ps before to 7.5 ps after the
                                     flop mean at SS (``u_buffer.u_macro_high``
                                     earliest)
 ==================================  ==========================================
 
 The balance rounds put delay buffers in front of early clock groups and,
-from commit 97d6048, take them out of late groups, which cut the tree
-from 4,385 buffers and 16 to 22 levels in signoff-8 to the figures above
-(``runs/clock-balance.rst``). With the late arrivals and 5% derate of
-the flow's check, the registers at SS spread from 424.8 to 557.3 ps
-(132.6 ps), and so did they before the final stage's trim. The late end
-is pair 0's result-gate subtree (122 registers from 498.2 to 557.4 ps,
-where every other gated group spans less than 30 ps) and 36 ungated
-registers of the smoothing unit at 551 to 554 ps. The early end is
-three SRAM clocks.
+from commit 97d6048, take them out of late groups. From commit 0cb1795
+the SRAM clock pins are hung on the tree after the balance, at the mean
+flop arrival, and from commit 408c63d global route keeps the whole
+capacity of M6, the only east-west layer over the SRAMs, so that clock
+nets crossing a history SRAM no longer detour round its end
+(``runs/clock-spread.rst``). Against signoff-9 (3,516 buffers, 824 of
+them delay buffers, 12 to 18 levels) the tree has 454 fewer buffers. With
+the late arrivals and 5% derate of the flow's check, the registers and
+SRAM clock pins at SS spread from 395.0 to 467.7 ps (72.7 ps, against
+132.6 ps in signoff-9).
 
 Each SRAM has a BUFx12 of its own beside its clock pins, fed through a
 BUFx4 tap from the register tree, so that its long wire stays off the tree

@@ -61,13 +61,11 @@ route of its block from guides: -35.5 and -31.1 ps, slew down to one
 pin, a hold miss in signoff-10 and one DRC marker in signoff-11), and
 signoff-2 to signoff-8 before them ([runs/runs.rst](runs/runs.rst)).
 
-The integration notes give signoff-9's figures, from its views (`make
-handoff handoff-checks`, every item passes, Liberty within 0.3 ps of the
+The integration notes give signoff-12's figures, from its views (`make
+handoff handoff-checks`, every item passes, Liberty within 0.4 ps of the
 block) and from `make port-report`, `make clock-tree-report` and `make
-power-report` on its final database; the grid, pad plan and static drop
-of section 7 are the current ones. Signoff-6
-([runs/signoff-6.rst](runs/signoff-6.rst)) ran the full ECO on the
-previous RTL and ended at -67.2 ps with hold missed by 14.2 ps.
+power-report` on its final database; the grid and pad plan of section 7
+are the current ones.
 
 The passes before it: signoff-2 (commit 72bb9d3, the RTL before the
 factor bank) routed the block and failed at -246.0 ps
@@ -185,7 +183,7 @@ lands.
 | SLVT share | at most 32% of cells | 16.1% routed | signoff-12 | met |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-12 | met |
 | Advance and broadcast slack at SS | non-negative | all non-negative, least +69.5 ps in func (`u_smooth_inv.advance` to pair 0's result gate enable) | signoff-12, `make broadcast-report` | met |
-| Power at SS, TT and FF | reported by group | 60.0 / 63.0 / 76.1 mW (SRAMs 25.0 mW, an estimate); 81.0 mW by `signoff run` | signoff-9, `make power-report` | reported |
+| Power at SS, TT and FF | reported by group | 58.2 / 61.1 / 73.3 mW (SRAMs 25.0 mW, an estimate); 79.1 mW by `signoff run` | signoff-12, `make power-report` | reported |
 | Final utilization | reported | 58.2% of the core | signoff-12 | reported |
 
 The cell count is about twice the planning estimate at every slice count
@@ -246,42 +244,26 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 Open items are listed with their figures in `signoff/pending`. The work
 still to do is, in order:
 
-- setup: -26.5 ps on 86 endpoints after the trim, worst from pair 0's
-  `held_sum[52]` to its `forward[21]` in the smoothing unit; the ECO
-  round's setup repair on extracted parasitics and the product stages
-  (below) are the next levers;
-- slew after detailed route, which the second repair round's margin did
-  not prevent (signoff-9: 71 pins in the flow's report, against 64 in
-  signoff-7): the margin holds before legalization and the incremental
-  route, not after them. A repair loop after that route, or the ECO
-  round, is next;
-- the register spread (`check_skew`, against 80 ps): the late end is
-  behind long level-4 nets of the ungated register tree (130 to 160 um,
-  mostly on M5, 43 to 61 ps of wire delay in signoff-7), and the RE
-  buffer SRAM's clock arrives about 66 ps before the flop mean. The
-  clock trim can only delay, not speed, SLVT clock cells;
-- the ECO's repair round on a routed block, which was left out in
-  signoff-7 to signoff-9; signoff-6's ECO lost 67 ps in its full
-  reroute, and a route that keeps the unchanged wires (patch-1) was
-  stopped in its set-up at 37 GB;
-- detailed route lost 25.7 ps against global-route parasitics in
-  signoff-9 (32.8 ps in signoff-7, 11.9 ps in signoff-5);
-- the product stages of the smoothing and inversion unit: the worst
-  paths run about 860 ps of logic from the operand select registers
-  through the product trees;
-- `flow/groute.tcl` still repeats the layer settings of
-  `flow/groute_layers.tcl` and the repair steps of `flow/grepair.tcl`;
-  they are merged at the next change of the global-route stage;
-- the integration notes: sections 2 to 6 still give signoff-5's
-  figures, and signoff-9's views are not yet built. The hand-off views
-  of signoff-8 are built and pass their
-  checks (LEF 7 items, netlist 2, Liberty 881 at each of SS, TT and FF,
-  largest arc difference 0.4 ps; `make handoff handoff-checks` on its
-  final database), and section 1.2 gives them;
-- the scan chains, stitched by location, took most hold buffers (784 at
-  global route in signoff-7). Global route of gr-t1 needed 1,736, whose
-  paths are not yet read. Stitching in the order of the clock groups
-  after the tree may remove some.
+- slew at FF on `net18180` (32 pins, 334.9 ps): the net needs a buffer
+  tree, which only a repair after detailed route gives it, and every
+  route of an ECO so far has been a full route from guides that moves
+  setup by 5 to 15 ps, where signoff-12 passes by 1.2 ps. A repair round
+  on slew alone, with the final stage to take setup back, is the next
+  try; a fanout limit at placement would keep the net from forming;
+- margins: setup passes by 1.2 ps and hold by 0.5 ps in the sign-off
+  record. The worst paths before the final stage still have the launch
+  clock of the `pick` registers about 100 ps after the capture clock of
+  pair 0's `joined_sum`;
+- nine clock nets still run over twice their box round a history SRAM
+  in global route (`delaynet_40_clk` among them). The M6 straps of the
+  macro grid, a pair every 2.16 um, are what leave little room there;
+  a sparser grid over the history SRAMs needs its own IR run first;
+- the run without the cut on M5 and M7 (gr-m567) spread the clock
+  groups less at global route but ended the second repair round at
+  -21.3 ps, at another thread count; it is not adopted;
+- the scan chains, stitched by location, took most hold buffers in
+  earlier passes (1,736 at global route in gr-t1); signoff-12 needed 464
+  and 130, whose paths are not yet read.
 
 Known weaknesses:
 
