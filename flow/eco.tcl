@@ -69,9 +69,27 @@ puts "eco: $violations corner and electrical misses on the routed block"
 # The round and its reroute take about two and a half hours on this
 # block. With ECO_REPAIR = 0 they are left out, and the routed block
 # goes to the final stage as it is.
-if {$violations && [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+set eco_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+if {$eco_mode ni {0 1 slew}} {
+    error "eco: ECO_REPAIR must be 0, 1 or slew, not $eco_mode"
+}
+if {$violations && $eco_mode eq "0"} {
     puts "eco: repair round left out (ECO_REPAIR = 0)"
     set violations 0
+}
+
+# With ECO_REPAIR = slew the round mends slew and capacitance alone and
+# leaves setup and hold to the final stage's swaps. On signoff-12's
+# routed block the final stage took setup from -21.9 to +1.2 ps and
+# left 32 pins over the slew limit, all on one net of 102 loads
+# (88.8 fF) whose wire alone takes the slew from 106 ps at its driver to
+# 335 ps, which only new buffers mend.
+if {$eco_mode eq "slew"} {
+    set violations 0
+    foreach kind {max_slew max_capacitance max_fanout} {
+        incr violations [sta::${kind}_violation_count]
+    }
+    puts "eco: $violations electrical misses for the slew round"
 }
 
 # ------------------------------------------------------------------
@@ -103,8 +121,10 @@ if {$violations} {
     # routed block, against -31.1 ps with all 597 endpoints. The changes
     # are sizes and Vt swaps almost only, so the routed parasitics of the
     # other nets stay valid for the round.
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 -verbose
-    repair_timing -hold -hold_margin $eco_hold_margin -max_passes 200 -verbose
+    if {$eco_mode eq "1"} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 -verbose
+        repair_timing -hold -hold_margin $eco_hold_margin -max_passes 200 -verbose
+    }
 
     # Hold buffers can land on long wires, so slew is repaired once more.
     # The block is routed again after the round, and 14 pins of
