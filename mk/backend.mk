@@ -86,7 +86,9 @@ finish: $(FLOW)/finish.odb
 # moves every wire: signoff-10 went from the round's -46.9 ps to -86.7 ps
 # extracted and ended at -35.5 ps with a hold miss, where signoff-9
 # without the round ended at -26.5 ps with hold met. The round is
-# therefore left out unless ECO_REPAIR = 1.
+# therefore left out unless ECO_REPAIR = 1. ECO_REPAIR = slew runs the
+# round on slew and capacitance alone, without setup and hold repair,
+# and routes its block the same way.
 ECO_REPAIR ?= 0
 
 $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE

@@ -106,6 +106,22 @@ latency             pass    57 cycles at most over 12 runs, 2,051 loads
 reset_sim           pass    700 cycles checked after 4 edges of reset
 ==================  ======  ==================================================
 
+The advance and broadcast report (``make broadcast-report``) at SS in
+``func`` mode, the worst setup slack from and to each object in the last
+two columns::
+
+    object                bits  registers  scan_in  clock_gates   logic  buffers  inverters    from_ps      to_ps
+    advance                  1          0        1            0       2        1          1      511.1      150.6
+    u_ingest.advance         1          0        1            0      36        1          1      143.0      167.8
+    u_cov.advance            1          0        1            0      19        0          1      409.2      167.7
+    u_smooth_inv.advance     1          0        1            0     233       10          1       69.5      167.3
+    u_engine.advance         1          0        1           11     326       15          1      132.8      164.3
+    u_eesm.advance           1          0        1            4      34        3          1      342.6      179.6
+    u_output.advance         1          0        1            0       2        1          1      483.3      233.1
+    u_engine.broadcast     288       2880      288            0       0      207        288      542.0      333.6
+
+In ``shift`` mode the least slack is 6,634.3 ps (to ``advance``).
+
 4  Outcome
 ==========
 

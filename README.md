@@ -182,7 +182,7 @@ lands.
 | Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.08% | signoff-12 | met |
 | SLVT share | at most 32% of cells | 16.1% routed | signoff-12 | met |
 | Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-12 | met |
-| Advance and broadcast slack at SS | non-negative | all non-negative, least +69.5 ps in func (`u_smooth_inv.advance` to pair 0's result gate enable) | signoff-12, `make broadcast-report` | met |
+| Advance and broadcast slack at SS | non-negative | all non-negative, least +69.5 ps in func (`u_smooth_inv.advance` to pair 0's result gate enable) and +6,634.3 ps in shift | signoff-12, `make broadcast-report` | met |
 | Power at SS, TT and FF | reported by group | 58.2 / 61.1 / 73.3 mW (SRAMs 25.0 mW, an estimate); 79.1 mW by `signoff run` | signoff-12, `make power-report` | reported |
 | Final utilization | reported | 58.2% of the core | signoff-12 | reported |
 
@@ -316,7 +316,7 @@ wall time of every check and flow stage on its `time` lines.
 | `make picture` | the placed layout picture in `doc/images/placed.png` |
 | `make latency` | the bench runs again with the latency monitor, and `scripts/check_latency` over all of them |
 | `make reset-sim` | the four-state reset simulation in Icarus (`scripts/reset_sim`) |
-| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); the ECO's repair round and its route run only with `ECO_REPAIR=1` |
+| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); the ECO's repair round and its route run only with `ECO_REPAIR=1`, or on slew and capacitance alone with `ECO_REPAIR=slew` |
 | `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/`, from `HANDOFF_DB` (default `build/flow/final.odb`) |
 | `make handoff-checks` | LEF, netlist and each Liberty view compared with the database and its own timing (`scripts/check_handoff.tcl`) |
