@@ -442,7 +442,7 @@ should do the same.
 
 ``make test-handoff-checks`` plants the faults in the following table
 and requires each view check, and the power report, to fail on its own
-item. The results are those on signoff-9's views.
+item. The results are those on signoff-12's views.
 
 =====================  ==================================================  ================
 Case                   Fault                                               Result
@@ -462,4 +462,4 @@ Case                   Fault                                               Resul
 The power cases (``power_activity_missing`` and ``power_activity_empty``,
 an activity file missing or one that sets no pin) fail the power report
 as well. All 24 cases of ``make test-handoff-checks``, the broadcast
-report cases among them, passed on signoff-9's views.
+report cases among them, passed on signoff-12's views.
