@@ -122,6 +122,17 @@ two columns::
 
 In ``shift`` mode the least slack is 6,634.3 ps (to ``advance``).
 
+Hold buffers: the final database holds 10,675 (10,674 HB4xp67 and one
+HB1xp67, most of them from the tree stage, which repairs hold with a
+10 ps margin). Following each chain of hold buffers to the pins it
+drives, 9,796 of them (92%) end at a scan input (``SI``) and 879 at
+other pins, none at a port. Hold on the scan paths, where one flop's
+``QN`` feeds the next flop's ``SI`` with no logic between, is what the
+buffers pay for, so stitching the chains in the order of the clock
+groups is the lever on their count and area. This count was taken with
+a script outside the flow (an ``odb`` walk on signoff-12's
+``final.odb``) and is not repeated by any target.
+
 4  Outcome
 ==========
 

@@ -260,9 +260,10 @@ still to do is, in order:
 - the run without the cut on M5 and M7 (gr-m567) spread the clock
   groups less at global route but ended the second repair round at
   -21.3 ps, at another thread count; it is not adopted;
-- the scan chains, stitched by location, took most hold buffers in
-  earlier passes (1,736 at global route in gr-t1); signoff-12 needed 464
-  and 130, whose paths are not yet read.
+- hold buffers: signoff-12's final database holds 10,675, and 9,796 of
+  them (92%) end at a scan input, so the chains, stitched by location,
+  are what they pay for; stitching in the order of the clock groups is
+  the lever (runs/signoff-12.rst, section 3).
 
 Known weaknesses:
 
