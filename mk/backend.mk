@@ -86,10 +86,13 @@ finish: $(FLOW)/finish.odb
 # moves every wire: signoff-10 went from the round's -46.9 ps to -86.7 ps
 # extracted and ended at -35.5 ps with a hold miss, where signoff-9
 # without the round ended at -26.5 ps with hold met. The round is
-# therefore left out unless ECO_REPAIR = 1. ECO_REPAIR = slew runs the
-# round on slew and capacitance alone, without setup and hold repair,
-# and routes its block the same way.
-ECO_REPAIR ?= 0
+# therefore not run for setup and hold unless ECO_REPAIR = 1. The default,
+# ECO_REPAIR = slew, runs the round on slew and capacitance alone, without
+# setup and hold repair, and routes its block the same way: on signoff-12's
+# block it put 11 buffers on 9 nets and took the 32 pins of slew over
+# 320 ps at FF to none (run eco-s1, runs/signoff-13.rst). ECO_REPAIR = 0
+# leaves the round out.
+ECO_REPAIR ?= slew
 
 $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
 	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(FLOW)/finish.odb,ECO_REPAIR=$(ECO_REPAIR))
