@@ -33,7 +33,9 @@ and stitched database. The probes gr-p0 and gr-p2 routed two of those
 trees globally without repair, so they have no slack figures; gr-b0,
 gr-m6 and gr-m567 routed the tree of cts-s2 the same way with and
 without the capacity cut on M5 to M7, and gr-m6's setting was committed
-in 408c63d.
+in 408c63d. Run eco-s1 took signoff-12's filled block through the ECO
+stage's slew-only repair round (``ECO_REPAIR = slew``) and the route of
+its block from guides; signoff-13 is its final stage and sign-off.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -134,4 +136,6 @@ gr-b0       bd29aa6   GR, probe    n/a       n/a        n/a     0         n/a   
 gr-m6       trial     GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
 gr-m567     trial     GR, probe    n/a       n/a        n/a     0         n/a    n/a          clock-spread.rst
 signoff-12  408c63d   sign-off     +1.2      0          +0.5    0         0      109,141      signoff-12.rst
+eco-s1      e083a87   ECO route    -23.7     -1,717     +1.7    n/a       0      n/a          signoff-13.rst
+signoff-13  c0b98d3   sign-off     +0.1      0          +2.8    0         0      109,152      signoff-13.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

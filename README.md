@@ -19,28 +19,32 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is not signed off: one class is open. The best routed block
-is that of run signoff-12 ([runs/signoff-12.rst](runs/signoff-12.rst),
-flow of commit 408c63d), whose `signoff run` ended with every check
-passed but two. `slack` failed only on its stale pending row, which is
-removed: setup passes at SS (+1.2 ps) and hold at SS and FF (+0.5 ps)
-in both modes. Open, in `signoff/pending`:
+The block is signed off: run signoff-13
+([runs/signoff-13.rst](runs/signoff-13.rst), flow of commit c0b98d3)
+ended in **SIGNOFF PASS**, with all 28 checks of `signoff run` passed
+and the other six not applicable, and every project check passes on its
+final database. Setup passes at SS by +0.1 ps and hold by +2.8 ps (+3.4
+ps at FF) in both modes; no pin is over the slew or capacitance limit
+at any corner. The margins are thin: the final stage's clock trim won
+the last 23.8 ps. Release 1.0, from one clean `make signoff`, is not
+recorded yet (see below).
 
-- electrical: slew over 320 ps on 32 pins at FF in both modes (worst
-  334.9 ps), all loads of one net: the BUFx10 `place18212` carries the
-  history's `read_pending` to 102 gates (88.8 fF), and its wire takes the
-  slew from 106 ps at the driver to 335 ps at the far loads. SS and TT
-  pass. Only new buffers on that net mend it, and the ECO's repair round
-  that would add them is off by default, since every ECO so far has
-  cost a full route from guides.
+Signoff-13 is signoff-12's routed block (the flow of commit 408c63d)
+after the ECO stage's slew-only repair round (`ECO_REPAIR = slew`, the
+default since c0b98d3, run eco-s1): 11 buffers on 9 nets took the 32
+pins of slew over 320 ps at FF (worst 334.9 ps, all loads of the
+history's `read_pending`, `net18180`) to none. Its block was routed
+again from guides (0 violations, 58 min at 12 threads), which moved
+setup from -21.9 to -23.7 ps before the final stage.
 
-Every project check passes on signoff-12's final database: register
-clock spread 72.7 ps against 80 ps (132.6 ps in signoff-9), SLVT share
+Every project check passes on signoff-13's final database: register
+clock spread 70.9 ps against 80 ps (132.6 ps in signoff-9), SLVT share
 16.1%, utilization 52.4% at the floorplan, the scan shift simulation,
-the advance and broadcast report (least slack +69.5 ps), the latency
-check and the reset simulation. The size row stays open (95,127
-synthesized cells against the 50,000-cell estimate, with the plan
-corrected in the specification).
+the advance and broadcast report (least slack +62.9 ps), the latency
+check and the reset simulation. The size row stays open in
+`signoff/pending` as a project target (95,127 synthesized cells against
+the 50,000-cell estimate, with the plan corrected in the specification);
+it is not a check of `signoff run`.
 
 Two changes made the difference against signoff-9 (setup -26.5 ps, a
 spread of 132.6 ps). The tree stage hangs the SRAM clock pins on the
