@@ -13,17 +13,20 @@ RLM SINR Estimator Integration Notes
 ``rlm_sinr`` is delivered as one flat hard block in ASAP7 with six SRAM
 macros inside. It has one clock, one synchronous reset and 8 scan chains,
 and it is signed off as a single level, so its flat timing is its
-sign-off timing. The block is not yet signed off. The open items are
-listed in section 10.
+sign-off timing. It is signed off in run signoff-13, whose ``signoff
+run`` ended in SIGNOFF PASS; its known limits are listed in section 10.
 
-Every figure in this document comes from run signoff-12 (the flow of
-commit 408c63d from signoff-9's placed and scan-stitched database: tree,
-global route, second repair round, detailed route, ECO stage without its
-repair round and final stage) and from the views and reports that were
-made from its final database, except where a section names another run.
+Every figure in this document comes from run signoff-13 and from the
+views and reports that were made from its final database, except where
+a section names another run. Signoff-13 is the routed block of run
+signoff-12 (the flow of commit 408c63d from signoff-9's placed and
+scan-stitched database: tree, global route, second repair round,
+detailed route) after the ECO stage's slew-only repair round, the route
+of its block from guides and the final stage, with the flow of commit
+c0b98d3.
 Sections 7.1 and 7.2 give the grid and pad plan of the current commit,
 from its ``pdn`` stage and ``signoff/rlm_sinr.bumps.toml``, on which
-signoff-7 to signoff-12 were built.
+signoff-7 to signoff-13 were built.
 
 1.1  Views
 ----------
@@ -64,12 +67,12 @@ alone. ``m_axis_tdata[31]`` has the longest such wire (2.88 fF).
 
 ``make handoff-checks`` compares each view with the database it was
 written from, using ``scripts/check_handoff.tcl``. The items and their
-results on the views of signoff-9 and of signoff-12 are given in the
+results on the views of signoff-12 and of signoff-13 are given in the
 following table. Both sets were built with ``make handoff`` from the
 run's final database.
 
 =========  ====================================================  ============================  ============================
-View       Compared with the database                            signoff-9                     signoff-12
+View       Compared with the database                            signoff-12                    signoff-13
 =========  ====================================================  ============================  ============================
 LEF        Parses, size equals the die                           254.070 x 160.380 um          254.070 x 160.380 um
 LEF        Pin order, south edge west to east, then west edge    255 pins in order             255 pins in order
@@ -77,7 +80,7 @@ LEF        Pin order, south edge west to east, then west edge    255 pins in ord
 LEF        Layer and rectangle of every signal pin               met                           met
 LEF        Supply pins on M8 and M9, obstructions on M1 to M7    met                           met
            only
-Netlist    Instance count, and count by cell type                111,401 instances, 149 cell   109,147 instances, 144 cell
+Netlist    Instance count, and count by cell type                109,147 instances, 144 cell   109,158 instances, 142 cell
                                                                  types                         types
 Liberty    Nominal voltage of the corner                         0.63, 0.70, 0.77 V            0.63, 0.70, 0.77 V
 Liberty    Setup and hold of every functional input bit (203),   880 of 880 items within 3 ps  880 of 880 items within 3 ps
@@ -90,7 +93,7 @@ at one corner and the ``func`` SDC without port drivers, derates and
 clock uncertainty, with ports timed against an ideal edge at ``clk``.
 Setup and hold agree within 0.1 ps. Clock to output is compared at
 1.44 fF of external load plus the pin's capacitance in the view, and
-agrees within 0.4 ps on signoff-12's views (0.3 ps on signoff-9's). The 12 input bits that the block never reads
+agrees within 0.4 ps on signoff-13's views (0.4 ps on signoff-12's). The 12 input bits that the block never reads
 (``s_axis_tdata[15:6]``, ``s_axis_tuser[7:6]``) have neither a path in
 the block nor an arc in the view, and pass as such. The scan ports are
 held or cut by the ``func`` SDC and are not compared.
@@ -145,15 +148,15 @@ views.
 ======  ===================  =====================  ========================
 Corner  Mean arrival (ps)    Range in Liberty (ps)  Port register skew (ps)
 ======  ===================  =====================  ========================
-SS      400.7                351.9 to 428.3         21.6
-TT      305.6                272.8 to 338.4         13.0
-FF      252.9                226.8 to 291.0         11.6
+SS      401.0                352.0 to 426.8         22.2
+TT      305.8                273.3 to 339.1         13.2
+FF      253.0                227.6 to 291.7         11.1
 ======  ===================  =====================  ========================
 
 The port register skew is the largest distance of a register behind a
 port from the mean, against a limit of 44.45 ps. Over all registers and
 SRAM clock pins the late arrivals at SS with the 5% derate spread over
-72.7 ps (395.0 to 467.7 ps), inside the 80 ps limit.
+70.9 ps (395.1 to 466.0 ps), inside the 80 ps limit.
 
 3.2  Latency at the top
 -----------------------
@@ -167,10 +170,10 @@ them as follows:
   as if its registers were on the ideal clock. On signoff-5's views,
   ``m_axis_tdata[31]`` at SS with 1.44 fF gave 43.9 ps with an ideal
   clock, which is its arc of 593.2 ps less the 549.3 ps of
-  ``max_clock_tree_path``. This was not measured again on signoff-12's
+  ``max_clock_tree_path``. This was not measured again on signoff-13's
   views.
 * For the top's clock tree, the block's ``clk`` pin is a sink with an
-  insertion delay of 400.7 ps at SS (305.6 ps TT, 252.9 ps FF), so that
+  insertion delay of 401.0 ps at SS (305.8 ps TT, 253.0 ps FF), so that
   the pin is reached that much earlier than the top's own registers.
 * With a propagated clock the arcs apply as they stand.
 
@@ -228,16 +231,16 @@ hold is large. The ``func`` figures equal those of the Liberty views.
 ===================  ==================  ==================  ==================
 Port                 SS (ps)             TT (ps)             FF (ps)
 ===================  ==================  ==================  ==================
-``s_axis_tvalid``    5.3 / 216.1         -8.3 / 176.2        -16.3 / 158.3
-``s_axis_tuser``     -86.6 / 321.2       -84.2 / 244.1       -82.2 / 204.0
-``s_axis_tdata``     -123.0 / 279.5      -120.8 / 224.6      -109.6 / 198.6
-``m_axis_tready``    -27.3 / 282.8       -38.7 / 223.2       -43.5 / 195.6
-``rst_n``            -214.1 / 274.3      -181.3 / 220.6      -161.9 / 192.4
-``scan_in``          -165.3 / 303.4      -145.0 / 238.0      -124.1 / 203.0
-``s_axis_tready``    720.8 / 549.0       533.9 / 418.4       428.3 / 343.9
-``m_axis_tvalid``    672.1 / 477.5       502.4 / 363.0       407.5 / 299.3
-``m_axis_tdata``     517.8 / 466.3       387.6 / 352.2       314.3 / 288.1
-``scan_out``         599.6 / 486.4       449.5 / 367.7       366.5 / 301.4
+``s_axis_tvalid``    5.5 / 215.9         -8.2 / 176.0        -16.3 / 158.1
+``s_axis_tuser``     -85.8 / 322.4       -83.5 / 245.2       -81.8 / 205.0
+``s_axis_tdata``     -122.8 / 279.9      -120.6 / 224.5      -109.4 / 198.6
+``m_axis_tready``    -26.5 / 282.5       -38.0 / 223.0       -43.1 / 195.6
+``rst_n``            -214.2 / 274.4      -181.4 / 220.6      -161.9 / 192.4
+``scan_in``          -164.9 / 308.2      -144.7 / 240.1      -123.0 / 204.1
+``s_axis_tready``    720.2 / 548.1       533.4 / 417.4       427.9 / 343.1
+``m_axis_tvalid``    672.4 / 476.4       503.0 / 362.2       408.2 / 298.7
+``m_axis_tdata``     518.3 / 466.4       387.9 / 352.3       314.7 / 288.3
+``scan_out``         601.3 / 486.6       453.2 / 367.7       369.6 / 301.4
 ===================  ==================  ==================  ==================
 
 The ``shift`` mode gives the same figures at every port in the table.
@@ -246,13 +249,13 @@ at 1 in ``shift``, so neither mode times it, and it has no arc in the
 views. It must be settled before the first shift edge and before the
 capture edge. With the gates' test inputs left free, as
 ``scripts/report_ports.tcl`` times ``shift``, ``scan_en`` needs
-3,008.7 ps of setup and -320.0 ps of hold at SS (2,188.6 / -235.5 ps at
-TT, 1,832.0 / -188.4 ps at FF).
+3,027.6 ps of setup and -314.3 ps of hold at SS (2,177.0 / -230.1 ps at
+TT, 1,815.2 / -182.6 ps at FF).
 
 When the top's registers are clocked at the mean arrival, an input
-changes no earlier than 400.7 ps after the edge at the pin at SS
-(252.9 ps at FF), which is above the largest hold figure of its corner
-(321.2 ps and 204.0 ps).
+changes no earlier than 401.0 ps after the edge at the pin at SS
+(253.0 ps at FF), which is above the largest hold figure of its corner
+(322.4 ps and 205.0 ps).
 
 ========
 6  Scan
@@ -273,7 +276,7 @@ Port                Dir   Width  Use
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the flops are
 stitched by location after placement. Every scan flop is an ``SDFH``
 cell whose ``QN`` feeds the next ``SI``, so the data is inverted once
-per flop. The SRAMs are not on the chains. The chains of signoff-12's
+per flop. The SRAMs are not on the chains. The chains of signoff-13's
 netlist, as the scan shift simulation traced them, are given in the
 following table. The simulation passed through all 8 chains at 10 ns.
 
@@ -344,7 +347,7 @@ each rail pads at these places, or denser.
 The 3% limit of the specification applies to the whole supply path, and
 the drops of the block, the chip grid, the bumps and the package add.
 The block's own drop from the feed points above, at 0.70 V, as the
-``ir`` check of run signoff-12 read it on the grid and pad plan of
+``ir`` check of run signoff-13 read it on the grid and pad plan of
 sections 7.1 and 7.2, is given in the following table with the share of
 the limit that it uses.
 
@@ -368,16 +371,16 @@ the specification's figure and is an estimate.
 ``make power-report`` gives the power of the final netlist with its
 parasitics on the activity of the sustained-workload run at 889 ps, by
 group and corner. The activity was set on 99.0% of the pins. The
-figures of signoff-12 are given in the following table, in mW.
+figures of signoff-13 are given in the following table, in mW.
 
 ======================  ========  ========  ========
 Group                   SS        TT        FF
 ======================  ========  ========  ========
-Clock tree              9.94      10.42     14.45
+Clock tree              9.94      10.42     14.44
 Registers               7.69      8.94      11.54
-Logic                   15.52     16.70     22.35
+Logic                   15.52     16.70     22.34
 SRAMs (estimate)        25.01     25.01     25.01
-Total                   58.16     61.06     73.35
+Total                   58.15     61.05     73.32
 Leakage in the total    3.98      1.22      1.04
 ======================  ========  ========  ========
 
@@ -408,24 +411,24 @@ the SRAM arcs without that derate.
 10  Known limits
 =================
 
-The block is not signed off. The one miss of signoff-12 is given in the
-following table.
+The block is signed off: every check of the sign-off run passes on
+signoff-13, and so do the project's own checks. Its margins are thin,
+as the following table gives.
 
 ===========================  ====================================  ===========================================
-Item                         signoff-12                            Limit
+Item                         signoff-13                            Limit
 ===========================  ====================================  ===========================================
-Slew at FF, both modes       334.9 ps at ``u_smooth_inv.n32257/A1``;  320 ps
-                             32 pins, all loads of ``net18180``
+Setup at SS, ``func``        +0.1 ps                               0 ps
+Hold at SS and FF            +2.8 ps at SS, +3.4 ps at FF          0 ps
+Slew, any corner             263.8 ps at FF, 271.8 ps at SS        320 ps
+Register clock spread        70.9 ps at SS                         80 ps
+Port register skew           22.2 ps at SS                         44.45 ps
 ===========================  ====================================  ===========================================
 
-The 32 pins are the far loads of one net of 102 loads (88.8 fF) inside
-the smoothing unit, which the sign-off run reads over the limit at FF
-only; SS and TT pass. Setup and hold are met at SS and FF in both
-modes, and so are the register clock spread (72.7 ps), port skew,
-clock-pin slew, the static drop and the RTL comparison, as the sign-off
-run and the project's checks time them. The advance and broadcast slack
-is non-negative in both modes. Setup passes by 1.2 ps and hold by
-0.5 ps in the sign-off record, so the margins are thin.
+Setup and hold rest on the typical-only SRAM models on the paths that
+touch the SRAMs (section 9). Hold inside a block can read a few
+picoseconds worse in a flat chip-level run than alone, so a chip-level
+run should check the block's hold paths again; the block keeps 2.8 ps.
 
 The ``shift`` SDC holds ``scan_en`` at 1 on the port. That constant
 also reaches the test input of every clock gate, and OpenSTA then
@@ -442,7 +445,7 @@ should do the same.
 
 ``make test-handoff-checks`` plants the faults in the following table
 and requires each view check, and the power report, to fail on its own
-item. The results are those on signoff-12's views.
+item. The results are those on signoff-13's views.
 
 =====================  ==================================================  ================
 Case                   Fault                                               Result
@@ -462,4 +465,4 @@ Case                   Fault                                               Resul
 The power cases (``power_activity_missing`` and ``power_activity_empty``,
 an activity file missing or one that sets no pin) fail the power report
 as well. All 24 cases of ``make test-handoff-checks``, the broadcast
-report cases among them, passed on signoff-12's views.
+report cases among them, passed on signoff-13's views.

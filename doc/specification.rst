@@ -527,9 +527,9 @@ insertion delay by about 60 ps against LVT buffers, and with it the
 OCV on every path.
 
 The tree is described in the following table, as routed and extracted
-in run signoff-12 (the tree of cts-s2, the balance rounds at global
+in run signoff-13 (the tree of cts-s2, the balance rounds at global
 route and the final stage's clock trim), from ``make clock-tree-report``
-at commit 28a1d93. The arrivals are midway between early and late, as
+at commit 837b8df. The arrivals are midway between early and late, as
 the sign-off run takes them; its own means at SS, TT and FF are the same.
 
 ==================================  ==========================================
@@ -543,13 +543,13 @@ Clock gates                         203 ``ICGx1``, 12 to 448 registers each
 Ungated flops                       1,072
 Clock buffers                       3,062 (1,284 BUFx12, 1,463 BUFx8, 313
                                     BUFx4, 2 on the port's wire), 370 of
-                                    them delay buffers; 18 are LVT after the
+                                    them delay buffers; 17 are LVT after the
                                     trim, the rest SLVT
 Levels, port to flop                11 to 15 buffers (median 13), plus the
                                     gate
-Insertion delay at the flops        400.7 ps SS, 305.6 ps TT, 252.9 ps FF
+Insertion delay at the flops        401.0 ps SS, 305.8 ps TT, 253.0 ps FF
                                     (mean)
-Flop spread                         65.8 ps SS, 58.1 ps TT, 57.5 ps FF
+Flop spread                         65.3 ps SS, 58.7 ps TT, 57.4 ps FF
 SRAM clock arrival                  14.8 ps before to 7.5 ps after the
                                     flop mean at SS (``u_buffer.u_macro_high``
                                     earliest)
@@ -564,7 +564,7 @@ nets crossing a history SRAM no longer detour round its end
 (``runs/clock-spread.rst``). Against signoff-9 (3,516 buffers, 824 of
 them delay buffers, 12 to 18 levels) the tree has 454 fewer buffers. With
 the late arrivals and 5% derate of the flow's check, the registers and
-SRAM clock pins at SS spread from 395.0 to 467.7 ps (72.7 ps, against
+SRAM clock pins at SS spread from 395.1 to 466.0 ps (70.9 ps, against
 132.6 ps in signoff-9).
 
 Each SRAM has a BUFx12 of its own beside its clock pins, fed through a

@@ -67,7 +67,7 @@ setup/func/TT, FF  +176.9 ps, +242.6 ps
 slew, FF           worst 263.8 ps (limit 320 ps), 0 pins over in both modes
 slew, SS           worst 271.8 ps, 0 pins over
 capacitance        worst 13.86 fF (limit 23.04 fF), FF
-clock latency      400.0 / 305.8 / 253.0 ps (SS / TT / FF)
+clock latency      401.0 / 305.8 / 253.0 ps (SS / TT / FF)
 port skew          22.2 ps at SS (limit 44.45 ps), 324 port registers
 clock slew         37.7 ps at TT (limit 60 ps)
 IR drop            VSS 1.58%, VDD 1.08% (limit 3%)

@@ -10,7 +10,7 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-12 (`make
+The picture shows the routed block of run signoff-13 (`make
 picture-routed`) coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
@@ -62,12 +62,13 @@ detours had set signoff-9's worst slew pins.
 Earlier passes, each with its record: signoff-9 (-26.5 ps, slew on 21
 pins at SS), signoff-10 and signoff-11 (the ECO's repair round and a
 route of its block from guides: -35.5 and -31.1 ps, slew down to one
-pin, a hold miss in signoff-10 and one DRC marker in signoff-11), and
-signoff-2 to signoff-8 before them ([runs/runs.rst](runs/runs.rst)).
+pin, a hold miss in signoff-10 and one DRC marker in signoff-11),
+signoff-12 (+1.2 ps, slew at FF on one net) and signoff-2 to signoff-8
+before them ([runs/runs.rst](runs/runs.rst)).
 
-The integration notes give signoff-12's figures, from its views (`make
+The integration notes give signoff-13's figures, from its views (`make
 handoff handoff-checks`, every item passes, Liberty within 0.4 ps of the
-block) and from `make port-report`, `make clock-tree-report` and `make
+block; all 24 cases of `make test-handoff-checks` fail as they should) and from `make port-report`, `make clock-tree-report` and `make
 power-report` on its final database; the grid and pad plan of section 7
 are the current ones.
 
@@ -171,23 +172,23 @@ commits after it change only documents.
 | Inverse factor latency | at most 57 cycles after the closing RE | 57 at most at the factor bank, over 2,051 writes in 12 runs | `make latency` | met at the bank, no margin |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI at 32ab5ae) | met |
 | Coverage | 90% of lines and branches | 100% of 1,130 lines, 100% of 275 branches | `signoff --only coverage` (CI at 32ab5ae) | met |
-| Cells | about 50,000 (estimate) | 95,127 synthesized at `NUM_SLICES` = 10 (96,357 in place-s2, 100,558 before area mapping) | signoff-12, place-s2, signoff-3 | missed, plan corrected in section 2.2 of the specification |
+| Cells | about 50,000 (estimate) | 95,127 synthesized at `NUM_SLICES` = 10 (96,357 in place-s2, 100,558 before area mapping) | signoff-13, place-s2, signoff-3 | missed, plan corrected in section 2.2 of the specification |
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 72.7 ps register spread at SS on the routed block (132.6 ps in signoff-9) | signoff-12 | met |
-| Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 21.6 ps at SS (39.4 ps in signoff-9); 37.9 ps | signoff-12 | met |
-| Setup at SS, functional mode | met | +1.2 ps after the final stage (-21.9 ps extracted before it); -26.5 ps in signoff-9 | signoff-12 | met |
-| Hold at SS and FF | met | `slack` passes hold at SS and FF in both modes (+0.5 ps in the record) | signoff-12 | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | slew over 320 ps on 32 pins at FF (worst 334.9 ps), all on `net18180`; SS and TT pass; capacitance passes | signoff-12 | missed |
-| Detailed route | no violation | 0 violations after 7 passes, 1 h 9 min at 12 threads (peak 40.9 GB), 615,553 um of wire | signoff-12 | met |
-| DRC and LVS | clean | pass | signoff-12 | met |
-| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.08% | signoff-12 | met |
-| SLVT share | at most 32% of cells | 16.1% routed | signoff-12 | met |
-| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-12 | met |
-| Advance and broadcast slack at SS | non-negative | all non-negative, least +69.5 ps in func (`u_smooth_inv.advance` to pair 0's result gate enable) and +6,634.3 ps in shift | signoff-12, `make broadcast-report` | met |
-| Power at SS, TT and FF | reported by group | 58.2 / 61.1 / 73.3 mW (SRAMs 25.0 mW, an estimate); 79.1 mW by `signoff run` | signoff-12, `make power-report` | reported |
-| Final utilization | reported | 58.2% of the core | signoff-12 | reported |
+| Clock skew | 80 ps or less | 70.9 ps register spread at SS on the routed block (132.6 ps in signoff-9) | signoff-13 | met |
+| Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 22.2 ps at SS (39.4 ps in signoff-9); 37.7 ps | signoff-13 | met |
+| Setup at SS, functional mode | met | +0.1 ps after the final stage (-23.7 ps extracted before it); +1.2 ps in signoff-12, -26.5 ps in signoff-9 | signoff-13 | met, no margin |
+| Hold at SS and FF | met | +2.8 ps at SS, +3.4 ps at FF, in both modes | signoff-13 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner: worst slew 271.8 ps at SS, 263.8 ps at FF; 32 pins over 320 ps at FF in signoff-12 | signoff-13 | met |
+| Detailed route | no violation | 0 violations after 7 passes; the ECO's route from guides 58 min at 12 threads (peak 42.1 GB), 615,390 um of wire | signoff-13 (eco-s1) | met |
+| DRC and LVS | clean | pass | signoff-13 | met |
+| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.08% | signoff-13 | met |
+| SLVT share | at most 32% of cells | 16.1% routed | signoff-13 | met |
+| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-13 | met |
+| Advance and broadcast slack at SS | non-negative | all non-negative, least +62.9 ps in func (`u_smooth_inv.advance` to pair 0's result gate enable) and +6,634.8 ps in shift | signoff-13, `make broadcast-report` | met |
+| Power at SS, TT and FF | reported by group | 58.2 / 61.1 / 73.3 mW (SRAMs 25.0 mW, an estimate); 79.1 mW by `signoff run` | signoff-13, `make power-report` | reported |
+| Final utilization | reported | 58.2% of the core | signoff-13 | reported |
 
 The cell count is about twice the planning estimate at every slice count
 from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
@@ -244,19 +245,22 @@ are removed before the core is measured. The core is now filled to 52.5%
 at the floorplan and 54.0% placed, with no loss of placed slack
 (`runs/area-recovery.rst`).
 
-Open items are listed with their figures in `signoff/pending`. The work
-still to do is, in order:
+The one open item in `signoff/pending` is the project's size target
+(cells). The work still to do is, in order:
 
-- slew at FF on `net18180` (32 pins, 334.9 ps): the net needs a buffer
-  tree, which only a repair after detailed route gives it, and every
-  route of an ECO so far has been a full route from guides that moves
-  setup by 5 to 15 ps, where signoff-12 passes by 1.2 ps. A repair round
-  on slew alone, with the final stage to take setup back, is the next
-  try; a fanout limit at placement would keep the net from forming;
-- margins: setup passes by 1.2 ps and hold by 0.5 ps in the sign-off
-  record. The worst paths before the final stage still have the launch
-  clock of the `pick` registers about 100 ps after the capture clock of
-  pair 0's `joined_sum`;
+- margins: setup passes by 0.1 ps and hold by 2.8 ps in the sign-off
+  record of signoff-13. The final stage's clock trim wins the last
+  20 to 25 ps in each run, so a change upstream moves the result by
+  about the margin. The worst paths before the final stage still have
+  the launch clock of the `pick` registers about 100 ps after the
+  capture clock of a pair's `joined_sum`;
+- the ECO's route from guides destroys every wire (58 min at 12
+  threads in eco-s1) for a round of 11 buffers; a route that keeps the
+  wires of unchanged nets (run keep-1) was stopped in its second pass
+  with 1,203 violations;
+- the trim's port-skew guard counts 316 port registers where `signoff
+  run` counts 324, and reads SS only; `signoff run` passes port skew at
+  22.2 ps against 44.45 ps, so the gap has not cost a miss;
 - nine clock nets still run over twice their box round a history SRAM
   in global route (`delaynet_40_clk` among them). The M6 straps of the
   macro grid, a pair every 2.16 um, are what leave little room there;
@@ -264,7 +268,8 @@ still to do is, in order:
 - the run without the cut on M5 and M7 (gr-m567) spread the clock
   groups less at global route but ended the second repair round at
   -21.3 ps, at another thread count; it is not adopted;
-- hold buffers: signoff-12's final database holds 10,675, and 9,796 of
+- hold buffers: signoff-12's final database holds 10,675 (signoff-13 adds
+  none), and 9,796 of
   them (92%) end at a scan input, so the chains, stitched by location,
   are what they pay for; stitching in the order of the clock groups is
   the lever (runs/signoff-12.rst, section 3).
