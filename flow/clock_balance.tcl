@@ -217,3 +217,113 @@ proc balance_clock_groups {estimate prefix {rounds 6}} {
     puts "$prefix: $inserted delay buffers inserted, $removed removed"
     return [expr {$inserted - $removed}]
 }
+
+# ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+
+# The clock tree stage hangs each SRAM on the register tree through a
+# tap buffer and a buffer of its own (clkbuf_sram_NAME) beside its clock
+# pins, at the mean flop arrival of the placement estimate. That
+# estimate is pessimistic for the long tap wire: in the clean pass of
+# commit c0b98d3 the tree stage put u_buffer.u_macro_high 5.5 ps before
+# the mean, and the routed block had it 52.4 ps before the mean (339.1
+# ps against 391.5 ps at SS, midway), so that its clock pin set the
+# early end of a register spread of 89.7 ps against the 80 ps limit.
+# The SRAMs form no clock group, so the balance rounds above leave them.
+# Here each SRAM clock pin is measured against the mean flop arrival
+# with the parasitics that the estimate command gives. An SRAM more
+# than half a delay buffer early gets delay buffers in front of its own
+# buffer; one more than half a buffer late loses delay buffers that an
+# earlier step put there, if it has any.
+
+# Delay buffers between an SRAM's tap and its own buffer that can come
+# out, nearest the SRAM first
+proc sram_delay_buffers {sram_buffer} {
+    set found {}
+    set iterm [$sram_buffer findITerm A]
+    while 1 {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match *sram_clkdelay_* [$inst getName]]} break
+        set loads 0
+        foreach load [[$driver getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1} break
+        lappend found $inst
+        set iterm [$inst findITerm A]
+    }
+    return $found
+}
+
+proc balance_sram_clocks {estimate prefix delay_step} {
+    global clock_vt_suffix
+    set delay_buffer BUFx4_ASAP7_75t_$clock_vt_suffix
+    set block [ord::get_db_block]
+    {*}$estimate
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "$prefix: no flop clock pins to balance the SRAMs against"
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set srams [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_sram_* $name] || [string match clkbuf_sram_tap_* $name]} continue
+        set clock_pin ""
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                set clock_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                break
+            }
+        }
+        if {$clock_pin eq ""} {
+            error "$prefix: $name drives no SRAM clock pin"
+        }
+        dict set srams [string range $name 12 end] [list $inst $clock_pin]
+    }
+    if {![dict size $srams]} {
+        error "$prefix: no SRAM clock buffer (clkbuf_sram_*) found"
+    }
+    set inserted 0
+    set removed 0
+    dict for {name entry} $srams {
+        lassign $entry inst clock_pin
+        set lateness [expr {[get_property $clock_pin arrival_max_rise] - $target}]
+        if {-$lateness > $delay_step / 2} {
+            set count [expr {min(6, int(-$lateness / $delay_step + 0.5))}]
+            for {set step 0} {$step < $count} {incr step} {
+                insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$inst getName]/A] \
+                    -buffer_name ${prefix}_sram_clkdelay_$inserted -net_name ${prefix}_sram_clkdelay_net_$inserted
+                incr inserted
+            }
+        } elseif {$lateness > $delay_step / 2} {
+            set buffers [sram_delay_buffers $inst]
+            set count [expr {min([llength $buffers], int($lateness / $delay_step + 0.5))}]
+            set names [lmap buffer [lrange $buffers 0 [expr {$count - 1}]] {$buffer getName}]
+            # remove_buffers with an empty list strips every buffer
+            if {[llength $names]} {
+                remove_buffers {*}$names
+                incr removed [llength $names]
+            }
+        }
+        puts [format "%s: SRAM %s %+.1f ps from the mean flop arrival %.1f ps" $prefix $name $lateness $target]
+    }
+    {*}$estimate
+    dict for {name entry} $srams {
+        lassign $entry inst clock_pin
+        puts [format "%s: SRAM %s now %+.1f ps from the mean flop arrival" $prefix $name \
+            [expr {[get_property $clock_pin arrival_max_rise] - $target}]]
+    }
+    puts "$prefix: $inserted SRAM delay buffers inserted, $removed removed"
+    return [expr {$inserted - $removed}]
+}

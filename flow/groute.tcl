@@ -37,6 +37,7 @@ report_backend_timing $report.pre_repair
 detailed_placement
 global_route -start_incremental
 set inserted [balance_clock_groups {estimate_parasitics -global_routing} groute]
+set sram_inserted [balance_sram_clocks {estimate_parasitics -global_routing} groute 20.0]
 detailed_placement
 # The incremental route reroutes the new clock nets only, with few
 # congestion iterations. In gr-n1 (904 delay buffers, the first route
