@@ -36,6 +36,8 @@ without the capacity cut on M5 to M7, and gr-m6's setting was committed
 in 408c63d. Run eco-s1 took signoff-12's filled block through the ECO
 stage's slew-only repair round (``ECO_REPAIR = slew``) and the route of
 its block from guides; signoff-13 is its final stage and sign-off.
+Run clean-1 is the first ``make signoff`` of the whole flow from an
+empty build folder, on a clean checkout.
 
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run         Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -138,4 +140,5 @@ gr-m567     trial     GR, probe    n/a       n/a        n/a     0         n/a   
 signoff-12  408c63d   sign-off     +1.2      0          +0.5    0         0      109,141      signoff-12.rst
 eco-s1      e083a87   ECO route    -23.7     -1,717     +1.7    n/a       0      n/a          signoff-13.rst
 signoff-13  c0b98d3   sign-off     +0.1      0          +2.8    0         0      109,152      signoff-13.rst
+clean-1     c0b98d3   sign-off     +0.2      0          +3.0    0         0      109,335      clean-1.rst
 ==========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
