@@ -26,8 +26,18 @@ and the other six not applicable, and every project check passes on its
 final database. Setup passes at SS by +0.1 ps and hold by +2.8 ps (+3.4
 ps at FF) in both modes; no pin is over the slew or capacitance limit
 at any corner. The margins are thin: the final stage's clock trim won
-the last 23.8 ps. Release 1.0, from one clean `make signoff`, is not
-recorded yet (see below).
+the last 23.8 ps.
+
+The first `make signoff` from a clean checkout and an empty build
+folder (run clean-1, commit c0b98d3, 2 h 30 min at 12 threads,
+[runs/clean-1.rst](runs/clean-1.rst)) also ended in SIGNOFF PASS
+(setup +0.2 ps, hold +3.0 ps), but the project's `check_skew` failed
+there: 89.7 ps against 80 ps, with the clock pin of the RE buffer SRAM
+`u_buffer.u_macro_high` 52.4 ps before the mean flop arrival, since the
+tree stage hangs the SRAMs on the placement estimate and nothing
+corrected them later. Commit d8182f8 balances the SRAM clock pins
+again at global route. Release 1.0 needs a clean pass of that flow with
+every own check passing, and is not recorded yet.
 
 Signoff-13 is signoff-12's routed block (the flow of commit 408c63d)
 after the ECO stage's slew-only repair round (`ECO_REPAIR = slew`, the
@@ -155,7 +165,14 @@ record:
 - global route keeps the whole capacity of M6, the only east-west layer
   over the SRAMs, which took that spread from 113.8 to 70.0 ps before
   the balance (runs gr-b0 and gr-m6) and the routed spread of
-  signoff-12 to 72.7 ps.
+  signoff-12 to 72.7 ps;
+- the ECO stage runs its repair round on slew and capacitance alone by
+  default (`ECO_REPAIR = slew`, commit c0b98d3), which took signoff-12's
+  32 slew pins at FF to none in signoff-13;
+- global route measures each SRAM clock pin against the mean flop
+  arrival after its balance rounds and pads or unpads the SRAM's own
+  buffer (commit d8182f8), since clean-1's routed block had
+  `u_buffer.u_macro_high` 52.4 ps early.
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
