@@ -293,6 +293,13 @@ The one open item in `signoff/pending` is the project's size target
 
 Known weaknesses:
 
+- Synthesis is not repeatable: two runs of `flow/synth.tcl` on the same
+  commit and inputs give the same cells per unit and type but different
+  net numbering (14,240 and 24,317 lines of the netlist differ in two
+  probes, also with address-space randomization off), so each clean
+  `make signoff` places, routes and times a slightly different block.
+  Run clean-1 and the run after it differ from synthesis on. The cause
+  in Yosys is not found.
 - Four mutants survive and are judged equivalent at the ports: the EESM
   reads `resources[4]` in place of `resources[6]`, which hold the same tag
   while REs are at least 4 cycles apart (`NUM_SLICES` = 10); a slice's
