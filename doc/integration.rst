@@ -231,16 +231,16 @@ hold is large. The ``func`` figures equal those of the Liberty views.
 ===================  ==================  ==================  ==================
 Port                 SS (ps)             TT (ps)             FF (ps)
 ===================  ==================  ==================  ==================
-``s_axis_tvalid``    5.5 / 215.9         -8.2 / 176.0        -16.3 / 158.1
-``s_axis_tuser``     -85.8 / 322.4       -83.5 / 245.2       -81.8 / 205.0
-``s_axis_tdata``     -122.8 / 279.9      -120.6 / 224.5      -109.4 / 198.6
-``m_axis_tready``    -26.5 / 282.5       -38.0 / 223.0       -43.1 / 195.6
-``rst_n``            -214.2 / 274.4      -181.4 / 220.6      -161.9 / 192.4
-``scan_in``          -164.9 / 308.2      -144.7 / 240.1      -123.0 / 204.1
-``s_axis_tready``    720.2 / 548.1       533.4 / 417.4       427.9 / 343.1
-``m_axis_tvalid``    672.4 / 476.4       503.0 / 362.2       408.2 / 298.7
-``m_axis_tdata``     518.3 / 466.4       387.9 / 352.3       314.7 / 288.3
-``scan_out``         601.3 / 486.6       453.2 / 367.7       369.6 / 301.4
+``s_axis_tvalid``    13.1 / 226.5        -4.7 / 183.8        -17.2 / 164.6
+``s_axis_tuser``     -9.0 / 327.3        -32.1 / 250.0       -44.1 / 213.0
+``s_axis_tdata``     -123.8 / 286.7      -124.2 / 232.2      -122.2 / 203.6
+``m_axis_tready``    49.4 / 277.1        10.3 / 222.9        -7.7 / 196.8
+``rst_n``            -206.3 / 268.3      -178.0 / 218.9      -160.4 / 191.2
+``scan_in``          -147.1 / 324.7      -137.5 / 246.1      -132.0 / 201.5
+``s_axis_tready``    696.7 / 559.4       515.2 / 426.6       413.5 / 351.1
+``m_axis_tvalid``    671.4 / 497.7       505.9 / 380.2       411.9 / 314.9
+``m_axis_tdata``     509.3 / 455.0       382.7 / 345.8       311.9 / 284.5
+``scan_out``         620.9 / 486.1       469.5 / 368.9       383.1 / 303.0
 ===================  ==================  ==================  ==================
 
 The ``shift`` mode gives the same figures at every port in the table.
@@ -249,13 +249,13 @@ at 1 in ``shift``, so neither mode times it, and it has no arc in the
 views. It must be settled before the first shift edge and before the
 capture edge. With the gates' test inputs left free, as
 ``scripts/report_ports.tcl`` times ``shift``, ``scan_en`` needs
-3,027.6 ps of setup and -314.3 ps of hold at SS (2,177.0 / -230.1 ps at
-TT, 1,815.2 / -182.6 ps at FF).
+2,973.3 ps of setup and -383.7 ps of hold at SS (2,198.1 / -287.0 ps at
+TT, 1,854.3 / -238.7 ps at FF).
 
 When the top's registers are clocked at the mean arrival, an input
 changes no earlier than 401.0 ps after the edge at the pin at SS
 (253.0 ps at FF), which is above the largest hold figure of its corner
-(322.4 ps and 205.0 ps).
+(327.3 ps and 213.0 ps).
 
 ========
 6  Scan

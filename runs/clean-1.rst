@@ -21,27 +21,27 @@ from RTL in one command.
 The flow's own figures at SS and FF with the flow SDC, against
 signoff-12's (which started from signoff-9's placed database):
 
-==========================  ==================  ==========  ==========  ===============================================
-Stage                       Setup (ps)          TNS (ns)    Hold (ps)   Notes
-==========================  ==================  ==========  ==========  ===============================================
-Synthesis to stitching      n/a                 n/a         n/a         95,127 cells; 17,196 flops in 8 chains of
-                                                                        2,150 / 2,149; 3 min synthesis, 10 min to the
-                                                                        stitched database
-Tree                        -53.3 (-52.0)       -9.55       +0.6 FF     register spread 55.8 ps (38.2 ps); 343 delay
-                                                                        buffers; u_buffer.u_macro_high hung 5.5 ps
-                                                                        before the flop mean
-Global route, before repair -81.5 (-81.9)       -22.9       -9.2 FF
-Global route, balanced      -71.5 (-83.7)       -16.5       -23.9 FF    group means 423.9 to 477.7 ps before, 438.1 to
-                                                                        459.8 ps after; 90 delay buffers in, 29 out
-Global route, end           -15.5 (-7.9)        -0.08       +9.2 FF
-Second repair round         -3.0 (-5.7)         -0.003      +10.0 FF
-Detailed route, filled      -36.4 (-21.9)       -1.40       -0.0 FF     0 violations after 7 passes, 59 min, peak
-                                                                        41.9 GB; 610,705 um of wire
-ECO stage (slew only)       -36.4               -1.40       -0.0 FF     no slew or capacitance miss, so no round and no
-                                                                        route
-Final stage                 +0.2 (+1.2)         0.0         +3.0 FF     23 of 104 trim trials kept (-36.4 to -14.2 ps),
-                                                                        7 data swaps to SLVT (-14.2 to +0.2 ps)
-==========================  ==================  ==========  ==========  ===============================================
+============================  ==================  ==========  ==========  ===============================================
+Stage                         Setup (ps)          TNS (ns)    Hold (ps)   Notes
+============================  ==================  ==========  ==========  ===============================================
+Synthesis to stitching        n/a                 n/a         n/a         95,127 cells; 17,196 flops in 8 chains of
+                                                                          2,150 / 2,149; 3 min synthesis, 10 min to the
+                                                                          stitched database
+Tree                          -53.3 (-52.0)       -9.55       +0.6 FF     register spread 55.8 ps (38.2 ps); 343 delay
+                                                                          buffers; u_buffer.u_macro_high hung 5.5 ps
+                                                                          before the flop mean
+Global route, before repair   -81.5 (-81.9)       -22.9       -9.2 FF
+Global route, balanced        -71.5 (-83.7)       -16.5       -23.9 FF    group means 423.9 to 477.7 ps before, 438.1 to
+                                                                          459.8 ps after; 90 delay buffers in, 29 out
+Global route, end             -15.5 (-7.9)        -0.08       +9.2 FF
+Second repair round           -3.0 (-5.7)         -0.003      +10.0 FF
+Detailed route, filled        -36.4 (-21.9)       -1.40       -0.0 FF     0 violations after 7 passes, 59 min, peak
+                                                                          41.9 GB; 610,705 um of wire
+ECO stage (slew only)         -36.4               -1.40       -0.0 FF     no slew or capacitance miss, so no round and no
+                                                                          route
+Final stage                   +0.2 (+1.2)         0.0         +3.0 FF     23 of 104 trim trials kept (-36.4 to -14.2 ps),
+                                                                          7 data swaps to SLVT (-14.2 to +0.2 ps)
+============================  ==================  ==========  ==========  ===============================================
 
 The placement and the tree differ from signoff-12's, whose placed
 database came from an earlier flow and synthesis run. Detailed route

@@ -2,9 +2,9 @@
 .. signoff-12.rst  Pass with the SRAM clock taps and room on M6
 .. ------------------------------------------------------------------
 
-###########################################################
+############################################################
 Run signoff-12: tree of cts-s2 and room on M6 over the SRAMs
-###########################################################
+############################################################
 
 The pass rebuilt the block from signoff-9's placed and scan-stitched
 database (``stitch.odb``) with two changes since signoff-9:
@@ -33,22 +33,22 @@ gr-m6 had shown the cause; the tree stage was not run again.
 The following table gives the flow's own figures at SS and FF with the
 flow SDC, against signoff-9's.
 
-==========================  ==================  ==================  ==========  ===============================================
-Stage                       Setup (ps)          TNS (ns)            Hold (ps)   Notes
-==========================  ==================  ==================  ==========  ===============================================
-Tree (cts-s2)               -52.0 (-48.4)       -7.05 (-5.9)        +1.9        register spread 38.2 ps (52.8 ps), as cts-s2
-Global route, before repair -81.9 (-136.5)      -24.3 (-44.1)       -15.8       804,148 um of guides, 4 extra iterations
-                                                                                (850,580 um and 11 in gr-b0)
-Global route, balanced      -83.7 (-147.4)      -22.8 (-56.9)       -21.1       group means 438.6 to 498.9 ps before the
-                                                                                balance, 443.5 to 474.7 ps after it; 35 delay
-                                                                                buffers in, 47 out
-Global route, end           -7.9 (-56.8)        -0.04 (-5.0)        +8.7        464 hold buffers (1,736)
-Second repair round         -5.7 (-45.8)        -0.03 (-4.5)        +10.0       130 hold buffers (272), 28 slew buffers
-Detailed route, filled      -21.9 (-71.5)       -1.81 (-13.3)       +2.1        0 violations after 7 passes, 1 h 9 min, peak
-                                                                                40.9 GB; 615,553 um of wire (654,130 um)
-Final stage                 +1.2 (-26.5)        0.0 (-0.73)         +0.5        19 of 88 trim trials kept (-21.9 to 0.0 ps),
-                                                                                11 data swaps, 1 slew swap; 32 slew pins
-==========================  ==================  ==================  ==========  ===============================================
+============================  ==================  ==================  ==========  ===============================================
+Stage                         Setup (ps)          TNS (ns)            Hold (ps)   Notes
+============================  ==================  ==================  ==========  ===============================================
+Tree (cts-s2)                 -52.0 (-48.4)       -7.05 (-5.9)        +1.9        register spread 38.2 ps (52.8 ps), as cts-s2
+Global route, before repair   -81.9 (-136.5)      -24.3 (-44.1)       -15.8       804,148 um of guides, 4 extra iterations
+                                                                                  (850,580 um and 11 in gr-b0)
+Global route, balanced        -83.7 (-147.4)      -22.8 (-56.9)       -21.1       group means 438.6 to 498.9 ps before the
+                                                                                  balance, 443.5 to 474.7 ps after it; 35 delay
+                                                                                  buffers in, 47 out
+Global route, end             -7.9 (-56.8)        -0.04 (-5.0)        +8.7        464 hold buffers (1,736)
+Second repair round           -5.7 (-45.8)        -0.03 (-4.5)        +10.0       130 hold buffers (272), 28 slew buffers
+Detailed route, filled        -21.9 (-71.5)       -1.81 (-13.3)       +2.1        0 violations after 7 passes, 1 h 9 min, peak
+                                                                                  40.9 GB; 615,553 um of wire (654,130 um)
+Final stage                   +1.2 (-26.5)        0.0 (-0.73)         +0.5        19 of 88 trim trials kept (-21.9 to 0.0 ps),
+                                                                                  11 data swaps, 1 slew swap; 32 slew pins
+============================  ==================  ==================  ==========  ===============================================
 
 Detailed route lost 16.2 ps against the second repair round's
 global-route figure (signoff-9: 25.7 ps). The route passes ended with

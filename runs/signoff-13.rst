@@ -2,9 +2,9 @@
 .. signoff-13.rst  Pass with the slew-only ECO round
 .. ------------------------------------------------------------------
 
-#######################################################
+#########################################################
 Run signoff-13: slew-only ECO round on signoff-12's block
-#######################################################
+#########################################################
 
 Signoff-12 left one class open: slew over 320 ps at FF on the 32 loads
 of ``net18180`` (runs/signoff-12.rst, section 2). Only new buffers mend
