@@ -13,20 +13,17 @@ RLM SINR Estimator Integration Notes
 ``rlm_sinr`` is delivered as one flat hard block in ASAP7 with six SRAM
 macros inside. It has one clock, one synchronous reset and 8 scan chains,
 and it is signed off as a single level, so its flat timing is its
-sign-off timing. It is signed off in run signoff-13, whose ``signoff
-run`` ended in SIGNOFF PASS; its known limits are listed in section 10.
+sign-off timing. Release 1.0 is signed off: run release-1.0, one clean
+``make signoff`` of commit d8182f8, passed ``signoff run --release``
+(SIGNOFF PASS) and every project check. Its known limits are listed in
+section 10.
 
-Every figure in this document comes from run signoff-13 and from the
+Every figure in this document comes from run release-1.0 and from the
 views and reports that were made from its final database, except where
-a section names another run. Signoff-13 is the routed block of run
-signoff-12 (the flow of commit 408c63d from signoff-9's placed and
-scan-stitched database: tree, global route, second repair round,
-detailed route) after the ECO stage's slew-only repair round, the route
-of its block from guides and the final stage, with the flow of commit
-c0b98d3.
+a section names another run.
 Sections 7.1 and 7.2 give the grid and pad plan of the current commit,
 from its ``pdn`` stage and ``signoff/rlm_sinr.bumps.toml``, on which
-signoff-7 to signoff-13 were built.
+signoff-7 to release-1.0 were built.
 
 1.1  Views
 ----------
@@ -67,12 +64,12 @@ alone. ``m_axis_tdata[31]`` has the longest such wire (2.88 fF).
 
 ``make handoff-checks`` compares each view with the database it was
 written from, using ``scripts/check_handoff.tcl``. The items and their
-results on the views of signoff-12 and of signoff-13 are given in the
+results on the views of signoff-13 and of release-1.0 are given in the
 following table. Both sets were built with ``make handoff`` from the
 run's final database.
 
 =========  ====================================================  ============================  ============================
-View       Compared with the database                            signoff-12                    signoff-13
+View       Compared with the database                            signoff-13                    release-1.0
 =========  ====================================================  ============================  ============================
 LEF        Parses, size equals the die                           254.070 x 160.380 um          254.070 x 160.380 um
 LEF        Pin order, south edge west to east, then west edge    255 pins in order             255 pins in order
@@ -80,7 +77,7 @@ LEF        Pin order, south edge west to east, then west edge    255 pins in ord
 LEF        Layer and rectangle of every signal pin               met                           met
 LEF        Supply pins on M8 and M9, obstructions on M1 to M7    met                           met
            only
-Netlist    Instance count, and count by cell type                109,147 instances, 144 cell   109,158 instances, 142 cell
+Netlist    Instance count, and count by cell type                109,158 instances, 142 cell   109,625 instances, 141 cell
                                                                  types                         types
 Liberty    Nominal voltage of the corner                         0.63, 0.70, 0.77 V            0.63, 0.70, 0.77 V
 Liberty    Setup and hold of every functional input bit (203),   880 of 880 items within 3 ps  880 of 880 items within 3 ps
@@ -93,7 +90,7 @@ at one corner and the ``func`` SDC without port drivers, derates and
 clock uncertainty, with ports timed against an ideal edge at ``clk``.
 Setup and hold agree within 0.1 ps. Clock to output is compared at
 1.44 fF of external load plus the pin's capacitance in the view, and
-agrees within 0.4 ps on signoff-13's views (0.4 ps on signoff-12's). The 12 input bits that the block never reads
+agrees within 0.4 ps on release-1.0's views (0.4 ps on signoff-13's). The 12 input bits that the block never reads
 (``s_axis_tdata[15:6]``, ``s_axis_tuser[7:6]``) have neither a path in
 the block nor an arc in the view, and pass as such. The scan ports are
 held or cut by the ``func`` SDC and are not compared.
@@ -148,15 +145,15 @@ views.
 ======  ===================  =====================  ========================
 Corner  Mean arrival (ps)    Range in Liberty (ps)  Port register skew (ps)
 ======  ===================  =====================  ========================
-SS      401.0                352.0 to 426.8         22.2
-TT      305.8                273.3 to 339.1         13.2
-FF      253.0                227.6 to 291.7         11.1
+SS      405.7                352.4 to 428.2         30.9
+TT      311.1                275.4 to 324.5         20.9
+FF      258.8                231.3 to 272.4         15.5
 ======  ===================  =====================  ========================
 
 The port register skew is the largest distance of a register behind a
 port from the mean, against a limit of 44.45 ps. Over all registers and
 SRAM clock pins the late arrivals at SS with the 5% derate spread over
-70.9 ps (395.1 to 466.0 ps), inside the 80 ps limit.
+72.1 ps (397.5 to 469.6 ps), inside the 80 ps limit.
 
 3.2  Latency at the top
 -----------------------
@@ -170,10 +167,10 @@ them as follows:
   as if its registers were on the ideal clock. On signoff-5's views,
   ``m_axis_tdata[31]`` at SS with 1.44 fF gave 43.9 ps with an ideal
   clock, which is its arc of 593.2 ps less the 549.3 ps of
-  ``max_clock_tree_path``. This was not measured again on signoff-13's
+  ``max_clock_tree_path``. This was not measured again on release-1.0's
   views.
 * For the top's clock tree, the block's ``clk`` pin is a sink with an
-  insertion delay of 401.0 ps at SS (305.8 ps TT, 253.0 ps FF), so that
+  insertion delay of 405.7 ps at SS (311.1 ps TT, 258.8 ps FF), so that
   the pin is reached that much earlier than the top's own registers.
 * With a propagated clock the arcs apply as they stand.
 
@@ -253,8 +250,8 @@ capture edge. With the gates' test inputs left free, as
 TT, 1,854.3 / -238.7 ps at FF).
 
 When the top's registers are clocked at the mean arrival, an input
-changes no earlier than 401.0 ps after the edge at the pin at SS
-(253.0 ps at FF), which is above the largest hold figure of its corner
+changes no earlier than 405.7 ps after the edge at the pin at SS
+(258.8 ps at FF), which is above the largest hold figure of its corner
 (327.3 ps and 213.0 ps).
 
 ========
@@ -276,7 +273,7 @@ Port                Dir   Width  Use
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the flops are
 stitched by location after placement. Every scan flop is an ``SDFH``
 cell whose ``QN`` feeds the next ``SI``, so the data is inverted once
-per flop. The SRAMs are not on the chains. The chains of signoff-13's
+per flop. The SRAMs are not on the chains. The chains of release-1.0's
 netlist, as the scan shift simulation traced them, are given in the
 following table. The simulation passed through all 8 chains at 10 ns.
 
@@ -347,20 +344,20 @@ each rail pads at these places, or denser.
 The 3% limit of the specification applies to the whole supply path, and
 the drops of the block, the chip grid, the bumps and the package add.
 The block's own drop from the feed points above, at 0.70 V, as the
-``ir`` check of run signoff-13 read it on the grid and pad plan of
+``ir`` check of run release-1.0 read it on the grid and pad plan of
 sections 7.1 and 7.2, is given in the following table with the share of
 the limit that it uses.
 
 ======  ================  ==============  ==============================================
 Rail    Drop              Share of 3%     Worst point
 ======  ================  ==============  ==============================================
-VDD     1.08% (7.6 mV)    36%             north edge at (33.4, 158.0) um, the SRAM clock
+VDD     1.14% (8.0 mV)    38%             north edge at (33.4, 158.0) um, the SRAM clock
                                           buffer of ``u_pair0_low``
-VSS     1.58% (11.0 mV)   53%             ``u_buffer.u_macro_high``
+VSS     1.58% (11.1 mV)   53%             ``u_buffer.u_macro_high``
 ======  ================  ==============  ==============================================
 
-The chip can take at most 1.42% (9.9 mV) of the limit on VSS and 1.92%
-(13.4 mV) on VDD. Signoff-7 read 1.58% on VSS and 1.37% on VDD on the
+The chip can take at most 1.42% (9.9 mV) of the limit on VSS and 1.86%
+(13.0 mV) on VDD. Signoff-7 read 1.58% on VSS and 1.37% on VDD on the
 same grid. Signoff-5's block, on its own grid and 12 VSS pads,
 read 3.18% on VSS and 1.87% on VDD. The SRAMs' power in the check is
 the specification's figure and is an estimate.
@@ -371,22 +368,22 @@ the specification's figure and is an estimate.
 ``make power-report`` gives the power of the final netlist with its
 parasitics on the activity of the sustained-workload run at 889 ps, by
 group and corner. The activity was set on 99.0% of the pins. The
-figures of signoff-13 are given in the following table, in mW.
+figures of release-1.0 are given in the following table, in mW.
 
 ======================  ========  ========  ========
 Group                   SS        TT        FF
 ======================  ========  ========  ========
-Clock tree              9.94      10.42     14.44
-Registers               7.69      8.94      11.54
-Logic                   15.52     16.70     22.34
+Clock tree              10.21     10.68     14.82
+Registers               7.65      8.90      11.49
+Logic                   15.57     16.77     22.40
 SRAMs (estimate)        25.01     25.01     25.01
-Total                   58.15     61.05     73.32
-Leakage in the total    3.98      1.22      1.04
+Total                   58.44     61.36     73.72
+Leakage in the total    4.01      1.22      1.04
 ======================  ========  ========  ========
 
 The sign-off power run adds the specification's SRAM figures (2 mW per
 128x64 macro and 3.5 mW per 256x128 macro, 18 mW in all) and reports
-79.1 mW. The SRAM figures come from the typical-only models at every
+79.4 mW. The SRAM figures come from the typical-only models at every
 corner and are estimates.
 
 ==============
@@ -411,24 +408,25 @@ the SRAM arcs without that derate.
 10  Known limits
 =================
 
-The block is signed off: every check of the sign-off run passes on
-signoff-13, and so do the project's own checks. Its margins are thin,
-as the following table gives.
+Release 1.0 is signed off: every check of ``signoff run --release``
+passes on release-1.0, and so do the project's own checks. Its margins
+are thin, as the following table gives.
 
 ===========================  ====================================  ===========================================
-Item                         signoff-13                            Limit
+Item                         release-1.0                           Limit
 ===========================  ====================================  ===========================================
-Setup at SS, ``func``        +0.1 ps                               0 ps
-Hold at SS and FF            +2.8 ps at SS, +3.4 ps at FF          0 ps
-Slew, any corner             263.8 ps at FF, 271.8 ps at SS        320 ps
-Register clock spread        70.9 ps at SS                         80 ps
-Port register skew           22.2 ps at SS                         44.45 ps
+Setup at SS, ``func``        +0.3 ps                               0 ps
+Hold at SS and FF            +6.6 ps at SS, +0.16 ps at FF         0 ps
+Slew, any corner             299.9 ps at SS                        320 ps
+Register clock spread        72.1 ps at SS                         80 ps
+Port register skew           30.9 ps at SS                         44.45 ps
 ===========================  ====================================  ===========================================
 
 Setup and hold rest on the typical-only SRAM models on the paths that
 touch the SRAMs (section 9). Hold inside a block can read a few
-picoseconds worse in a flat chip-level run than alone, so a chip-level
-run should check the block's hold paths again; the block keeps 2.8 ps.
+picoseconds worse in a flat chip-level run than alone, and the block
+keeps only 0.16 ps at FF, so a chip-level run should check the block's
+hold paths again with its own margin.
 
 The ``shift`` SDC holds ``scan_en`` at 1 on the port. That constant
 also reaches the test input of every clock gate, and OpenSTA then
@@ -445,7 +443,7 @@ should do the same.
 
 ``make test-handoff-checks`` plants the faults in the following table
 and requires each view check, and the power report, to fail on its own
-item. The results are those on signoff-13's views.
+item. The results are those on release-1.0's views.
 
 =====================  ==================================================  ================
 Case                   Fault                                               Result
@@ -465,4 +463,4 @@ Case                   Fault                                               Resul
 The power cases (``power_activity_missing`` and ``power_activity_empty``,
 an activity file missing or one that sets no pin) fail the power report
 as well. All 24 cases of ``make test-handoff-checks``, the broadcast
-report cases among them, passed on signoff-13's views.
+report cases among them, passed on release-1.0's views.

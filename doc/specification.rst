@@ -527,9 +527,9 @@ insertion delay by about 60 ps against LVT buffers, and with it the
 OCV on every path.
 
 The tree is described in the following table, as routed and extracted
-in run signoff-13 (the tree of cts-s2, the balance rounds at global
-route and the final stage's clock trim), from ``make clock-tree-report``
-at commit 837b8df. The arrivals are midway between early and late, as
+in run release-1.0 (a clean build of commit d8182f8: the tree stage,
+the balance rounds and the SRAM balance at global route, and the final
+stage's clock trim), from ``make clock-tree-report`` at that commit. The arrivals are midway between early and late, as
 the sign-off run takes them; its own means at SS, TT and FF are the same.
 
 ==================================  ==========================================
@@ -541,16 +541,16 @@ Root                                One BUFx12 at ``clk`` after two repair
 Clock gates                         203 ``ICGx1``, 12 to 448 registers each
                                     (median 32, 16,124 registers)
 Ungated flops                       1,072
-Clock buffers                       3,062 (1,284 BUFx12, 1,463 BUFx8, 313
-                                    BUFx4, 2 on the port's wire), 370 of
-                                    them delay buffers; 17 are LVT after the
+Clock buffers                       3,187 (1,293 BUFx12, 1,492 BUFx8, 400
+                                    BUFx4, 2 on the port's wire), 456 of
+                                    them delay buffers; 20 are LVT after the
                                     trim, the rest SLVT
-Levels, port to flop                11 to 15 buffers (median 13), plus the
+Levels, port to flop                11 to 16 buffers (median 14), plus the
                                     gate
-Insertion delay at the flops        401.0 ps SS, 305.8 ps TT, 253.0 ps FF
+Insertion delay at the flops        405.7 ps SS, 311.1 ps TT, 258.8 ps FF
                                     (mean)
-Flop spread                         65.3 ps SS, 58.7 ps TT, 57.4 ps FF
-SRAM clock arrival                  14.8 ps before to 7.5 ps after the
+Flop spread                         66.0 ps SS, 41.7 ps TT, 35.3 ps FF
+SRAM clock arrival                  29.9 ps before to 11.7 ps after the
                                     flop mean at SS (``u_buffer.u_macro_high``
                                     earliest)
 ==================================  ==========================================
@@ -562,10 +562,14 @@ flop arrival, and from commit 408c63d global route keeps the whole
 capacity of M6, the only east-west layer over the SRAMs, so that clock
 nets crossing a history SRAM no longer detour round its end
 (``runs/clock-spread.rst``). Against signoff-9 (3,516 buffers, 824 of
-them delay buffers, 12 to 18 levels) the tree has 454 fewer buffers. With
+them delay buffers, 12 to 18 levels) the tree has 329 fewer buffers. With
 the late arrivals and 5% derate of the flow's check, the registers and
-SRAM clock pins at SS spread from 395.1 to 466.0 ps (70.9 ps, against
-132.6 ps in signoff-9).
+SRAM clock pins at SS spread from 397.5 to 469.6 ps (72.1 ps, against
+132.6 ps in signoff-9). From commit d8182f8 global route also measures
+each SRAM clock pin against the mean flop arrival after its balance
+rounds and puts delay buffers in front of an early SRAM's own buffer:
+without it, the clean run clean-1 had ``u_buffer.u_macro_high`` 52.4 ps
+early and a spread of 89.7 ps.
 
 Each SRAM has a BUFx12 of its own beside its clock pins, fed through a
 BUFx4 tap from the register tree, so that its long wire stays off the tree

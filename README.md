@@ -10,8 +10,8 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-13 (`make
-picture-routed`) coloured
+The picture shows the released block, run release-1.0 (`make
+picture-routed`), coloured
 by unit: smoothing and inversion (red) between and below the four
 history SRAMs on the north edge, the SINR slices (green) beside the two RE buffer SRAMs on the east edge,
 covariance (orange) in the south-west, EESM (yellow) and output (purple)
@@ -19,42 +19,45 @@ in the south-east, and ingest (blue) next to the south pins.
 
 ## Status
 
-The block is signed off: run signoff-13
-([runs/signoff-13.rst](runs/signoff-13.rst), flow of commit c0b98d3)
-ended in **SIGNOFF PASS**, with all 28 checks of `signoff run` passed
-and the other six not applicable, and every project check passes on its
-final database. Setup passes at SS by +0.1 ps and hold by +2.8 ps (+3.4
-ps at FF) in both modes; no pin is over the slew or capacitance limit
-at any corner. The margins are thin: the final stage's clock trim won
-the last 23.8 ps.
+**Version 1.0, signed off.** Release 1.0 is run release-1.0
+([runs/release-1.0.rst](runs/release-1.0.rst)): one `make signoff` of
+commit d8182f8 from a clean checkout and an empty build folder (2 h 13
+min at 12 threads), then `signoff run --release`, which ended in
+**SIGNOFF PASS** with 29 checks passed and the other five not
+applicable. Every project check passes on its final database (register
+clock spread 72.1 ps, SLVT share 16.2%, utilization 52.4% at the
+floorplan, scan shift simulation, advance and broadcast report with
+least slack +44.1 ps, latency 57 cycles, reset simulation), and so do
+the hand-off view checks and their 24 fault cases. The margins are
+thin: setup +0.3 ps at SS, hold +6.6 ps at SS and +0.16 ps at FF, all
+won in the final stage's clock trim. The one open row of
+`signoff/pending` is the project's size target (95,127 synthesized
+cells against the 50,000-cell estimate), which is not a check of
+`signoff run`.
 
-The first `make signoff` from a clean checkout and an empty build
-folder (run clean-1, commit c0b98d3, 2 h 30 min at 12 threads,
-[runs/clean-1.rst](runs/clean-1.rst)) also ended in SIGNOFF PASS
-(setup +0.2 ps, hold +3.0 ps), but the project's `check_skew` failed
-there: 89.7 ps against 80 ps, with the clock pin of the RE buffer SRAM
-`u_buffer.u_macro_high` 52.4 ps before the mean flop arrival, since the
-tree stage hangs the SRAMs on the placement estimate and nothing
-corrected them later. Commit d8182f8 balances the SRAM clock pins
-again at global route. Release 1.0 needs a clean pass of that flow with
-every own check passing, and is not recorded yet.
+`make signoff` was given `SIGNOFF_FLAGS="--release --record"`, and its
+sign-off step stopped at once because `signoff run` takes the two flags
+only in separate runs; the release verdict is from `signoff run
+--release` run alone on the same build. `runs/signoff.csv` holds the
+record of signoff-13, which the release matched.
 
-Signoff-13 is signoff-12's routed block (the flow of commit 408c63d)
+The first clean pass (run clean-1, commit c0b98d3,
+[runs/clean-1.rst](runs/clean-1.rst)) also ended in SIGNOFF PASS, but
+the project's `check_skew` failed there: 89.7 ps against 80 ps, with
+the clock pin of the RE buffer SRAM `u_buffer.u_macro_high` 52.4 ps
+before the mean flop arrival, since the tree stage hangs the SRAMs on
+the placement estimate and nothing corrected them later. Commit d8182f8
+balances the SRAM clock pins again at global route.
+
+Before the clean passes, run signoff-13
+([runs/signoff-13.rst](runs/signoff-13.rst)) was the first to sign off,
+from saved databases: setup +0.1 ps, hold +2.8 ps. Signoff-13 is signoff-12's routed block (the flow of commit 408c63d)
 after the ECO stage's slew-only repair round (`ECO_REPAIR = slew`, the
 default since c0b98d3, run eco-s1): 11 buffers on 9 nets took the 32
 pins of slew over 320 ps at FF (worst 334.9 ps, all loads of the
 history's `read_pending`, `net18180`) to none. Its block was routed
 again from guides (0 violations, 58 min at 12 threads), which moved
 setup from -21.9 to -23.7 ps before the final stage.
-
-Every project check passes on signoff-13's final database: register
-clock spread 70.9 ps against 80 ps (132.6 ps in signoff-9), SLVT share
-16.1%, utilization 52.4% at the floorplan, the scan shift simulation,
-the advance and broadcast report (least slack +62.9 ps), the latency
-check and the reset simulation. The size row stays open in
-`signoff/pending` as a project target (95,127 synthesized cells against
-the 50,000-cell estimate, with the plan corrected in the specification);
-it is not a check of `signoff run`.
 
 Two changes made the difference against signoff-9 (setup -26.5 ps, a
 spread of 132.6 ps). The tree stage hangs the SRAM clock pins on the
@@ -76,7 +79,7 @@ pin, a hold miss in signoff-10 and one DRC marker in signoff-11),
 signoff-12 (+1.2 ps, slew at FF on one net) and signoff-2 to signoff-8
 before them ([runs/runs.rst](runs/runs.rst)).
 
-The integration notes give signoff-13's figures, from its views (`make
+The integration notes give release-1.0's figures, from its views (`make
 handoff handoff-checks`, every item passes, Liberty within 0.4 ps of the
 block; all 24 cases of `make test-handoff-checks` fail as they should) and from `make port-report`, `make clock-tree-report` and `make
 power-report` on its final database; the grid and pad plan of section 7
@@ -182,30 +185,30 @@ commits after it change only documents.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, equal RBs of 48 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload` (CI at 32ab5ae) | met |
-| Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` (CI at 32ab5ae) | met |
-| Throughput, mixed RB lengths (96/12 and 24/12 alternating) | at most 4000 cycles per 1000 REs | 4000 (6,081 with one broadcast register) | bench `case=falling,then=mixed` (CI at 32ab5ae) | met |
+| Throughput, equal RBs of 48 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload` (release-1.0) | met |
+| Throughput, RBs of 12 REs | at most 4000 cycles per 1000 REs | 4000 | bench `case=workload12` (release-1.0) | met |
+| Throughput, mixed RB lengths (96/12 and 24/12 alternating) | at most 4000 cycles per 1000 REs | 4000 (6,081 with one broadcast register) | bench `case=falling,then=mixed` (release-1.0) | met |
 | Results under random backpressure | bit-identical to the unstalled run | identical, over about 500 stalls | bench `case=workload12,hold=8,twin=6000,seed=1` | met |
 | Inverse factor latency | at most 57 cycles after the closing RE | 57 at most at the factor bank, over 2,051 writes in 12 runs | `make latency` | met at the bank, no margin |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (CI at 32ab5ae) | met |
-| Coverage | 90% of lines and branches | 100% of 1,130 lines, 100% of 275 branches | `signoff --only coverage` (CI at 32ab5ae) | met |
-| Cells | about 50,000 (estimate) | 95,127 synthesized at `NUM_SLICES` = 10 (96,357 in place-s2, 100,558 before area mapping) | signoff-13, place-s2, signoff-3 | missed, plan corrected in section 2.2 of the specification |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` (release-1.0) | met |
+| Coverage | 90% of lines and branches | 100% of 1,130 lines, 100% of 275 branches | `signoff --only coverage` (release-1.0) | met |
+| Cells | about 50,000 (estimate) | 95,127 synthesized at `NUM_SLICES` = 10 (96,357 in place-s2, 100,558 before area mapping) | release-1.0, place-s2, signoff-3 | missed, plan corrected in section 2.2 of the specification |
 | Starting utilization | 52% | 52.6% with taps at the floorplan, 54.0% placed (54.8% before area mapping) | place-s2 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-3 floorplan | frozen |
 | Placed setup slack at SS | within 45 ps of the period | -1.6 ps (+0.8 ps with the select registers merged) | place-s2, place-a1b | met |
-| Clock skew | 80 ps or less | 70.9 ps register spread at SS on the routed block (132.6 ps in signoff-9) | signoff-13 | met |
-| Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 22.2 ps at SS (39.4 ps in signoff-9); 37.7 ps | signoff-13 | met |
-| Setup at SS, functional mode | met | +0.1 ps after the final stage (-23.7 ps extracted before it); +1.2 ps in signoff-12, -26.5 ps in signoff-9 | signoff-13 | met, no margin |
-| Hold at SS and FF | met | +2.8 ps at SS, +3.4 ps at FF, in both modes | signoff-13 | met |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner: worst slew 271.8 ps at SS, 263.8 ps at FF; 32 pins over 320 ps at FF in signoff-12 | signoff-13 | met |
-| Detailed route | no violation | 0 violations after 7 passes; the ECO's route from guides 58 min at 12 threads (peak 42.1 GB), 615,390 um of wire | signoff-13 (eco-s1) | met |
-| DRC and LVS | clean | pass | signoff-13 | met |
-| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.08% | signoff-13 | met |
-| SLVT share | at most 32% of cells | 16.1% routed | signoff-13 | met |
-| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-13 | met |
-| Advance and broadcast slack at SS | non-negative | all non-negative, least +62.9 ps in func (`u_smooth_inv.advance` to pair 0's result gate enable) and +6,634.8 ps in shift | signoff-13, `make broadcast-report` | met |
-| Power at SS, TT and FF | reported by group | 58.2 / 61.1 / 73.3 mW (SRAMs 25.0 mW, an estimate); 79.1 mW by `signoff run` | signoff-13, `make power-report` | reported |
-| Final utilization | reported | 58.2% of the core | signoff-13 | reported |
+| Clock skew | 80 ps or less | 72.1 ps register spread at SS on the routed block (89.7 ps in clean-1, 132.6 ps in signoff-9) | release-1.0 | met |
+| Port register skew and clock-pin slew | 44.45 ps from the mean; 60 ps at TT | 30.9 ps at SS; 38.2 ps | release-1.0 | met |
+| Setup at SS, functional mode | met | +0.3 ps after the final stage (-22.7 ps extracted before it); +0.1 ps in signoff-13, -26.5 ps in signoff-9 | release-1.0 | met, no margin |
+| Hold at SS and FF | met | +6.6 ps at SS, +0.16 ps at FF, in both modes | release-1.0 | met, no margin |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner: worst slew 299.9 ps at SS; capacitance 16.03 fF against 23.04 fF | release-1.0 | met |
+| Detailed route | no violation | 0 violations, 1 h 11 min at 12 threads (peak 42.9 GB), 613,976 um of wire | release-1.0 | met |
+| DRC and LVS | clean | pass | release-1.0 | met |
+| Static IR drop per rail | 3% or less | VSS 1.58%, VDD 1.14% | release-1.0 | met |
+| SLVT share | at most 32% of cells | 16.2% routed | release-1.0 | met |
+| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | release-1.0 | met |
+| Advance and broadcast slack at SS | non-negative | all non-negative, least +44.1 ps in func (`m_axis_tready` to `u_smooth_inv.advance`) and +6,518.1 ps in shift | release-1.0, `make broadcast-report` | met |
+| Power at SS, TT and FF | reported by group | 58.4 / 61.4 / 73.7 mW (SRAMs 25.0 mW, an estimate); 79.4 mW by `signoff run` | release-1.0, `make power-report` | reported |
+| Final utilization | reported | 58.3% of the core | release-1.0 | reported |
 
 The cell count is about twice the planning estimate at every slice count
 from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
@@ -265,19 +268,25 @@ at the floorplan and 54.0% placed, with no loss of placed slack
 The one open item in `signoff/pending` is the project's size target
 (cells). The work still to do is, in order:
 
-- margins: setup passes by 0.1 ps and hold by 2.8 ps in the sign-off
-  record of signoff-13. The final stage's clock trim wins the last
-  20 to 25 ps in each run, so a change upstream moves the result by
-  about the margin. The worst paths before the final stage still have
-  the launch clock of the `pick` registers about 100 ps after the
-  capture clock of a pair's `joined_sum`;
+- margins: release-1.0 passes setup by 0.3 ps and hold at FF by
+  0.16 ps. The final stage's clock trim wins the last 20 to 40 ps in
+  each run (23.0 ps in release-1.0, 36.6 ps in clean-1), so a change
+  upstream, or another draw of synthesis, moves the result by about the
+  margin. The worst paths before the final stage are in the smoothing
+  unit's `pick` to pair registers;
 - the ECO's route from guides destroys every wire (58 min at 12
   threads in eco-s1) for a round of 11 buffers; a route that keeps the
   wires of unchanged nets (run keep-1) was stopped in its second pass
   with 1,203 violations;
 - the trim's port-skew guard counts 316 port registers where `signoff
   run` counts 324, and reads SS only; `signoff run` passes port skew at
-  22.2 ps against 44.45 ps, so the gap has not cost a miss;
+  30.9 ps against 44.45 ps in release-1.0, so the gap has not cost a
+  miss;
+- the SRAM balance at global route left `u_buffer.u_macro_high` the
+  early end of the spread in release-1.0 (29.9 ps before the flop mean
+  at SS on the extracted block, 1.8 ps after it on global-route
+  parasitics), so global-route parasitics still misread that SRAM's
+  long tap wire by about 30 ps;
 - nine clock nets still run over twice their box round a history SRAM
   in global route (`delaynet_40_clk` among them). The M6 straps of the
   macro grid, a pair every 2.16 um, are what leave little room there;
@@ -293,13 +302,17 @@ The one open item in `signoff/pending` is the project's size target
 
 Known weaknesses:
 
-- Synthesis is not repeatable: two runs of `flow/synth.tcl` on the same
-  commit and inputs give the same cells per unit and type but different
-  net numbering (14,240 and 24,317 lines of the netlist differ in two
-  probes, also with address-space randomization off), so each clean
-  `make signoff` places, routes and times a slightly different block.
-  Run clean-1 and the run after it differ from synthesis on. The cause
-  in Yosys is not found.
+- Synthesis is not repeatable at the release commit: two runs of
+  `flow/synth.tcl` on the same inputs give the same cells per unit and
+  type but different net numbering (14,240 and 24,317 lines of the
+  netlist differ in two probes, also with address-space randomization
+  off), so each clean `make signoff` places, routes and times a slightly
+  different block; clean-1 and release-1.0 differ from synthesis on.
+  The cause is `rename -enumerate`, which numbers wires in an order that
+  changes from run to run after abc: with a `sort` before it, two runs
+  gave the same netlist. That change is on branch `synth-sort` (commit
+  e25b3f9) and is not in release 1.0, since it changes the netlist that
+  the release was built from.
 - Four mutants survive and are judged equivalent at the ports: the EESM
   reads `resources[4]` in place of `resources[6]`, which hold the same tag
   while REs are at least 4 cycles apart (`NUM_SLICES` = 10); a slice's
