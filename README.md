@@ -362,7 +362,7 @@ wall time of every check and flow stage on its `time` lines.
 | `make picture` | the placed layout picture in `doc/images/placed.png` |
 | `make latency` | the bench runs again with the latency monitor, and `scripts/check_latency` over all of them |
 | `make reset-sim` | the four-state reset simulation in Icarus (`scripts/reset_sim`) |
-| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); the ECO's repair round and its route run only with `ECO_REPAIR=1`, or on slew and capacitance alone with `ECO_REPAIR=slew` |
+| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); the ECO's repair round runs on slew and capacitance alone by default (`ECO_REPAIR=slew`), on setup and hold too with `ECO_REPAIR=1`, not at all with `ECO_REPAIR=0`, and its block is routed again only when the round changed a cell |
 | `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/`, from `HANDOFF_DB` (default `build/flow/final.odb`) |
 | `make handoff-checks` | LEF, netlist and each Liberty view compared with the database and its own timing (`scripts/check_handoff.tcl`) |
