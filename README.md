@@ -180,7 +180,7 @@ record:
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
 [runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh
-clone of commit 95a4031 in 9 min 32 s (`env -i`, empty HOME); the
+clone of commit ef8c3e4 in 9 min 48 s (`env -i`, empty HOME); the
 commits after it change only documents.
 
 | Target | Specification | Measured | Run | State |
