@@ -381,10 +381,11 @@ module rlm_sinr_tb;
         string  figure_name;
 
         case (case_name)
-            "workload":   figure_name = "cycles_per_kre";
-            "workload12": figure_name = "cycles_per_kre_rb12";
-            "mixed":      figure_name = "cycles_per_kre_mixed";
-            default:      return;
+            "workload":      figure_name = "cycles_per_kre";
+            "workload12":    figure_name = "cycles_per_kre_rb12";
+            "mixed":         figure_name = "cycles_per_kre_mixed";
+            "overlong_rate": figure_name = "cycles_per_kre_overlong";
+            default:         return;
         endcase
         if (source != SOURCE_CASE || before_name != "" || stall_percent != 0 || hold_mean != 0 || twin_beats != 0) begin
             return;
