@@ -30,7 +30,7 @@ module rlm_ingest #(
 
     input  logic            re_dispatch,
     input  logic            broadcast_load,
-    input  logic    [5:3]   take_wait,
+    input  logic            unit_idle,
     input  logic            rb_take,
     input  logic            sweep_busy,
     output logic            rb_close_accept
@@ -55,24 +55,11 @@ module rlm_ingest #(
     // Admission constants
     // ------------------------------------------------------------------
 
-    // The smoothing and inversion unit writes the factor into the bank
-    // 34 cycles after rb_take. A stage added in that unit must be taken
-    // off the wait limit.
     localparam int SPACING          = (40 + NUM_SLICES - 1) / NUM_SLICES;
-    localparam int LATENCY_BOUND    = 57;
-    localparam int TAKE_TO_WRITE    = 34;
-    localparam int WAIT_LIMIT       = LATENCY_BOUND - TAKE_TO_WRITE;
     localparam int RESERVED_BITS    = $clog2(FACTOR_DEPTH + 1);
 
     localparam logic [2:0]                  GAP_RELOAD      = 3'(SPACING - 1);
-    localparam logic [5:3]                  WAIT_LIMIT_BITS = 3'(WAIT_LIMIT / 8);
     localparam logic [RESERVED_BITS-1:0]    RESERVED_LIMIT  = RESERVED_BITS'(FACTOR_DEPTH);
-
-    // The smoothing unit sends only take_wait[5:3]. Comparing those bits
-    // with the limit's is exact only while the limit ends in three ones.
-    if (WAIT_LIMIT % 8 != 7) begin : g_wait_limit_check
-        $error("wait limit %0d is not a multiple of 8 minus 1", WAIT_LIMIT);
-    end
 
     // ------------------------------------------------------------------
     // Acceptance
@@ -148,19 +135,28 @@ module rlm_ingest #(
 
     logic   [2:0]                   gap;
     logic   [7:0]                   used;
-    logic                           pending;
+    logic   [7:0]                   used_next;
+    logic   [1:0]                   pending;
     logic   [RESERVED_BITS-1:0]     reserved;
     logic                           close_fire;
     logic                           held_next;
+    logic                           hold_free;
 
     assign close_fire = beat_fire & beat_close;
     assign held_next = beat_valid & ~beat_fire;
 
-    // The admission flag is taken from the state one cycle before the
-    // close leaves the register. A take in that cycle raises take_wait
-    // one cycle later, which is why a pending RB blocks the close. An
-    // admitted RB keeps a bank entry reserved until its factor moves into
-    // the broadcast register.
+    // The RE that leaves the input register in this cycle is counted, so
+    // that a beat accepted in the next cycle always finds a free entry.
+    assign used_next = used + 8'(beat_fire & ~beat_user[0]) - 8'(re_dispatch);
+
+    // A close may follow one RB that the unit has not taken yet only while
+    // the unit is idle. That RB is then taken when its sums reach the hold
+    // register, at the latest in the cycle in which the new sums arrive.
+    assign hold_free = (pending == 2'd0) | ((pending == 2'd1) & unit_idle);
+
+    // An admitted RB keeps a bank entry reserved until its factor moves
+    // into the broadcast register. The flags are registered, so a close in
+    // this cycle blocks the next one.
     always_ff @(posedge clk) begin
         if (reset) begin
             ready <= 1'b0;
@@ -168,12 +164,12 @@ module rlm_ingest #(
             gap <= 3'd0;
             count <= 7'd0;
             used <= 8'd0;
-            pending <= 1'b0;
+            pending <= 2'd0;
             reserved <= '0;
         end
         else if (advance) begin
-            ready <= ~accept & ~held_next & (gap <= 3'd1) & ~sweep_busy & ~used[7];
-            close_allowed <= ~close_fire & ~pending & (take_wait <= WAIT_LIMIT_BITS) & (reserved < RESERVED_LIMIT);
+            ready <= ~accept & ~held_next & (gap <= 3'd1) & ~sweep_busy & ~used_next[7];
+            close_allowed <= ~close_fire & hold_free & (reserved < RESERVED_LIMIT);
 
             if (accept) begin
                 gap <= GAP_RELOAD;
@@ -189,15 +185,8 @@ module rlm_ingest #(
                 count <= count + 7'd1;
             end
 
-            used <= used + 8'(beat_fire & ~beat_user[0]) - 8'(re_dispatch);
-
-            if (close_fire) begin
-                pending <= 1'b1;
-            end
-            else if (rb_take) begin
-                pending <= 1'b0;
-            end
-
+            used <= used_next;
+            pending <= pending + 2'(close_fire) - 2'(rb_take);
             reserved <= reserved + RESERVED_BITS'(close_fire) - RESERVED_BITS'(broadcast_load);
         end
     end
@@ -280,7 +269,7 @@ module rlm_ingest #(
         end
     end
 
-    assign rb_close_accept = beat_re & beat_close;
+    assign rb_close_accept = accept_close;
 
     // ------------------------------------------------------------------
     // Output register to the covariance engine

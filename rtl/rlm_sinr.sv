@@ -19,7 +19,7 @@ module rlm_sinr #(
     output logic    [7:0]   scan_out
 );
 
-    localparam int FACTOR_DEPTH = 8;
+    localparam int FACTOR_DEPTH = 9;
 
     // Chains are stitched after placement.
     assign scan_out = 8'd0;
@@ -65,7 +65,7 @@ module rlm_sinr #(
     logic   [3:0]   hold_shift;
     logic   [15:0]  hold_loading;
     logic           rb_take;
-    logic   [5:3]   take_wait;
+    logic           unit_idle;
     logic           sweep_busy;
 
     logic           factor_valid;
@@ -124,7 +124,7 @@ module rlm_sinr #(
         .buffer_write_data      (buffer_write_data),
         .re_dispatch            (re_dispatch),
         .broadcast_load         (broadcast_load),
-        .take_wait              (take_wait),
+        .unit_idle              (unit_idle),
         .rb_take                (rb_take),
         .sweep_busy             (sweep_busy),
         .rb_close_accept        (rb_close_accept)
@@ -167,7 +167,7 @@ module rlm_sinr #(
         .hold_shift     (hold_shift),
         .hold_loading   (hold_loading),
         .rb_take        (rb_take),
-        .take_wait      (take_wait),
+        .unit_idle      (unit_idle),
         .sweep_busy     (sweep_busy),
         .factor_valid   (factor_valid),
         .factor         (factor),
@@ -241,58 +241,54 @@ module rlm_sinr #(
     );
 
     // ------------------------------------------------------------------
-    // Latency check
+    // Factor latency
     // ------------------------------------------------------------------
 
-    // Every factor must be written into the bank at most 57 advancing
-    // cycles after the closing RE of its RB was accepted. rb_close_accept
-    // is seen in the first advancing cycle after the acceptance, hence
-    // the added 1.
-    localparam int LATENCY_BOUND = 57;
-
+    // Advancing cycles from the port transfer of an RB's closing RE to the
+    // load of its factor into the broadcast register. The bench reads
+    // latency at every stamp_pop. Sixteen stamps cover the input register,
+    // the bank and the RBs between close and admission.
     logic   [15:0]  advancing_cycles;
-    logic   [15:0]  stamp           [8];
-    logic   [2:0]   stamp_write;
-    logic   [2:0]   stamp_read;
-    logic   [3:0]   stamp_count;
+    logic   [15:0]  stamp           [16];
+    logic   [3:0]   stamp_write;
+    logic   [3:0]   stamp_read;
+    logic   [4:0]   stamp_count;
     logic           stamp_push;
     logic           stamp_pop;
     logic   [15:0]  latency;
 
     assign stamp_push = advance & rb_close_accept;
-    assign stamp_pop = advance & factor_load;
-    assign latency = advancing_cycles - stamp[stamp_read] + 16'd1;
+    assign stamp_pop = advance & broadcast_load;
+    assign latency = advancing_cycles - stamp[stamp_read];
 
     always_ff @(posedge clk) begin
         if (reset) begin
             advancing_cycles <= 16'd0;
-            stamp_write <= 3'd0;
-            stamp_read <= 3'd0;
-            stamp_count <= 4'd0;
+            stamp_write <= 4'd0;
+            stamp_read <= 4'd0;
+            stamp_count <= 5'd0;
         end
         else if (advance) begin
             advancing_cycles <= advancing_cycles + 16'd1;
             if (stamp_push) begin
                 stamp[stamp_write] <= advancing_cycles;
-                stamp_write <= stamp_write + 3'd1;
+                stamp_write <= stamp_write + 4'd1;
             end
             if (stamp_pop) begin
-                stamp_read <= stamp_read + 3'd1;
+                stamp_read <= stamp_read + 4'd1;
             end
-            stamp_count <= stamp_count + 4'(stamp_push) - 4'(stamp_pop);
+            stamp_count <= stamp_count + 5'(stamp_push) - 5'(stamp_pop);
         end
     end
 
     always @(posedge clk) begin
         if (!reset && stamp_pop) begin
-            assert (stamp_count != 4'd0)
-            else $error("factor write without an accepted RB close");
-            assert (latency <= 16'(LATENCY_BOUND))
-            else $error("factor write %0d advancing cycles after its RB close", latency);
+            assert (stamp_count != 5'd0)
+            else $error("broadcast load without an accepted RB close");
         end
         if (!reset && stamp_push) begin
-            assert (stamp_count != 4'd8)
-            else $error("more than 8 RBs between close and factor write");
+            assert (stamp_count != 5'd16)
+            else $error("more than 16 RBs between close and broadcast load");
         end
     end
 

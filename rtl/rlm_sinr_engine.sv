@@ -42,10 +42,12 @@ module rlm_sinr_engine #(
     localparam int SPACING      = (40 + NUM_SLICES - 1) / NUM_SLICES;
     localparam int STORED_BITS  = $clog2(FACTOR_DEPTH + 1);
     localparam int LOAD_SPACING = 38;
+    localparam int LONG_COUNT   = (LOAD_SPACING - 4 + SPACING - 1) / SPACING + 1;
 
     localparam logic [2:0]              GAP_RELOAD  = 3'(SPACING - 1);
     localparam logic [STORED_BITS-1:0]  BANK_FULL   = STORED_BITS'(FACTOR_DEPTH);
     localparam logic [5:0]              LOAD_RELOAD = 6'(LOAD_SPACING - 1);
+    localparam logic [6:0]              LONG_LIMIT  = 7'(LONG_COUNT);
 
     // ------------------------------------------------------------------
     // Factor bank
@@ -57,8 +59,10 @@ module rlm_sinr_engine #(
     logic   [FACTOR_DEPTH-1:0]  bank_clk;
     logic   [287:0]             masked_factor   [FACTOR_DEPTH];
     logic   [6:0]               masked_count    [FACTOR_DEPTH];
+    logic   [FACTOR_DEPTH-1:0]  masked_short;
     logic   [287:0]             oldest_factor;
     logic   [6:0]               oldest_count;
+    logic                       oldest_short;
 
     // The ingest reserves an entry for every RB it admits, so the bank is
     // never full when a factor arrives. The full test only keeps an entry
@@ -68,6 +72,7 @@ module rlm_sinr_engine #(
     for (genvar entry = 0; entry < FACTOR_DEPTH; entry++) begin : g_bank
         logic   [287:0] entry_factor;
         logic   [6:0]   entry_count;
+        logic           entry_short;
 
         rlm_clock_gate u_bank_gate (
             .clk        (clk),
@@ -79,10 +84,12 @@ module rlm_sinr_engine #(
         always_ff @(posedge bank_clk[entry]) begin
             entry_factor <= factor;
             entry_count <= factor_count;
+            entry_short <= (factor_count < LONG_LIMIT);
         end
 
         assign masked_factor[entry] = entry_factor & {288{read_select[entry]}};
         assign masked_count[entry] = entry_count & {7{read_select[entry]}};
+        assign masked_short[entry] = entry_short & read_select[entry];
     end
 
     // Oldest entry
@@ -94,6 +101,8 @@ module rlm_sinr_engine #(
             oldest_count = oldest_count | masked_count[entry];
         end
     end
+
+    assign oldest_short = |masked_short;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -127,12 +136,13 @@ module rlm_sinr_engine #(
     // the last RE of the current RB was copied into its slice. That RE is
     // in flight while fetched or copying is set.
     //
-    // Loads are also kept at least 38 cycles apart, the spacing at which
-    // the smoothing unit delivers factors. Factors that waited in the bank
-    // behind a long RB would otherwise start RBs of a few REs every C
-    // cycles, and their occasion ends would overrun the single waiting
-    // register of the EESM. RBs of 10 REs or more never wait for it.
-    assign broadcast_load = advance & (stored != '0) & (remaining == 7'd0) & ~fetched & ~copying & (load_wait == 6'd0);
+    // The factor of an RB shorter than LONG_COUNT REs is also loaded no
+    // earlier than 38 cycles after the previous load. Short RBs that waited
+    // in the bank would otherwise start every few cycles, and their
+    // occasion ends would overrun the single waiting register of the EESM.
+    // Any later RB of LONG_COUNT REs or more ends its occasion at least 38
+    // cycles after the end before it, so it never waits.
+    assign broadcast_load = advance & (stored != '0) & (remaining == 7'd0) & ~fetched & ~copying & (~oldest_short | (load_wait == 6'd0));
     assign buffer_read = advance & (remaining != 7'd0) & (gap == 3'd0);
     assign re_dispatch = buffer_read;
 

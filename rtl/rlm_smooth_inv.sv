@@ -14,7 +14,7 @@ module rlm_smooth_inv (
     input  logic    [3:0]   hold_shift,
     input  logic    [15:0]  hold_loading,
     output logic            rb_take,
-    output logic    [5:3]   take_wait,
+    output logic            unit_idle,
     output logic            sweep_busy,
     output logic            factor_valid,
     output logic    [287:0] factor,
@@ -55,7 +55,6 @@ module rlm_smooth_inv (
     logic        take;
     logic [5:0]  gap;
     logic [5:0]  gap_next;
-    logic [5:0]  wait_next;
     logic        sweep_active;
     logic        sweep_next;
     logic [7:0]  sweep_address;
@@ -85,21 +84,10 @@ module rlm_smooth_inv (
     assign sweep_next = sweep_active & (sweep_address != 8'hFF);
     assign sweep_address_next = sweep_address + {7'd0, sweep_active};
 
-    // take_wait and the idle flag are registered from the next state, so
-    // the ingest admission and the take see no wide OR of the steps. Only
-    // bits 5:3 of the wait leave the unit, as the admission compare with
-    // 23 reads no others and synthesis would drop their flops.
-    always_comb begin
-        if (sweep_next) begin
-            wait_next = (sweep_address_next >= 8'd193) ? 6'(9'd256 - 9'(sweep_address_next)) : 6'd63;
-        end else if (gap_next != 6'd0) begin
-            wait_next = gap_next;
-        end else begin
-            wait_next = {5'd0, |step_next};
-        end
-    end
-
-    assign idle_next = (wait_next == 6'd0);
+    // The idle flag is registered from the next state, so the take and
+    // the ingest admission see no wide OR of the steps.
+    assign idle_next = ~sweep_next & (gap_next == 6'd0) & ~(|step_next);
+    assign unit_idle = idle;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -108,14 +96,12 @@ module rlm_smooth_inv (
             factor_valid <= 1'b0;
             sweep_active <= 1'b1;
             sweep_address <= 8'd0;
-            take_wait <= 3'd7;
             idle <= 1'b0;
         end else if (advance) begin
             step <= step_next;
             gap <= gap_next;
             sweep_active <= sweep_next;
             sweep_address <= sweep_address_next;
-            take_wait <= wait_next[5:3];
             idle <= idle_next;
             if (transfer) begin
                 factor_valid <= 1'b1;
