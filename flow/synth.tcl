@@ -202,6 +202,7 @@ close $channel
 
 # Public names inside the units survive flattening with the unit's
 # instance name in front, which the placement reports group by.
+yosys sort
 yosys rename -enumerate -pattern n%
 foreach unit $unit_instances {
     setattr -unset keep_hierarchy $design_name/$unit
