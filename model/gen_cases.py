@@ -268,6 +268,32 @@ def case_overlong_gap():
     return overlong(120)
 
 
+# (resource, noise RMS, INR dB or None, SINR range dB, k, loading)
+OVERLONG_LINKS = [(resource, 4.0 + 7 * resource, None if resource & 1 else 9.0,
+                   (0.0, 15.0), 1 + resource % 3, 4) for resource in range(8)]
+
+
+def overlong_random(seed, lengths):
+    """RBs of the given lengths on random resources and slots, each ending
+    an occasion at random, with no idle cycles."""
+    stream = Stream(seed)
+    links = setup_links(stream, OVERLONG_LINKS)
+    rng = stream.rng
+    for count in lengths(rng):
+        resource = rng.randrange(8)
+        stream.rb(links[resource], resource, rng.randrange(64), count,
+                  last_rb=rng.random() < 0.5)
+    return stream
+
+
+def case_overlong_rate():
+    return overlong_random(114, lambda rng: [rng.randint(97, 107) for _ in range(90)])
+
+
+def case_overlong_short():
+    return overlong_random(115, lambda rng: ([97] + [12] * 12) * 10)
+
+
 def case_bank():
     stream = Stream(105)
     table = [(resource, 4.0 + 5 * resource, 6.0, (0.0, 15.0), 1 + resource % 3, 4)
@@ -291,6 +317,20 @@ def case_bank():
     for number in range(8):
         resource = 3 if number & 1 else 7
         stream.rb(links[resource], resource, 17, 12, last_rb=True)
+    return stream
+
+
+def case_buffer_fill():
+    """After the RBs of 5 and 8 REs the engine waits out the 38-cycle
+    spacing of factor copies. Each round of 120 REs then takes longer to
+    dispatch than to accept, and the RE buffer fills. Every resource keeps
+    its reset configuration."""
+    stream = Stream(113)
+    links = [Link(stream.rng, 6.0 + 5 * resource, 6.0 if resource & 1 else None, (-10.0, 2.0))
+             for resource in range(8)]
+    for number in range(80):
+        resource = number % 8
+        stream.rb(links[resource], resource, 1, (5, 8, 51, 56)[number % 4], last_rb=True)
     return stream
 
 
@@ -663,24 +703,31 @@ def case_tables():
 
 
 CASES = {
-    "workload":     case_workload,
-    "workload12":   case_workload12,
-    "falling":      case_falling,
-    "overlong":     case_overlong,
-    "overlong_gap": case_overlong_gap,
-    "bank":         case_bank,
-    "config":       case_config,
-    "unconfigured": case_unconfigured,
-    "extremes":     case_extremes,
-    "reset_pre":    case_reset_pre,
-    "reset_post":   case_reset_post,
-    "mixed":        case_mixed,
-    "tables":       case_tables,
+    "workload":       case_workload,
+    "workload12":     case_workload12,
+    "falling":        case_falling,
+    "overlong":       case_overlong,
+    "overlong_gap":   case_overlong_gap,
+    "overlong_rate":  case_overlong_rate,
+    "overlong_short": case_overlong_short,
+    "bank":           case_bank,
+    "buffer_fill":    case_buffer_fill,
+    "config":         case_config,
+    "unconfigured":   case_unconfigured,
+    "extremes":       case_extremes,
+    "reset_pre":      case_reset_pre,
+    "reset_post":     case_reset_post,
+    "mixed":          case_mixed,
+    "tables":         case_tables,
 }
 
 # ------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------
+
+# overlong_gap repeats overlong exactly. The flow-control cases test
+# buffering and rate only, and are left out to keep the unit files short.
+UNIT_EXCLUDED = {"overlong_gap", "buffer_fill", "overlong_rate", "overlong_short"}
 
 
 def build(name):
@@ -707,8 +754,7 @@ def main():
         print("%-14s %5d beats %5d REs %4d RBs %4d results %6d idle"
               % (name, len(beats), res, len(model.traces), len(results), idle))
 
-        # overlong_gap repeats overlong exactly
-        if name != "overlong_gap":
+        if name not in UNIT_EXCLUDED:
             traces.extend(model.traces)
             events.extend(model.eesm_events)
 

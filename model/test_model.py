@@ -28,7 +28,8 @@ LOCAL_TOLERANCE_DB = 0.4         # SINR from the model's own loaded matrix
 SINR_TOLERANCE_DB  = 1.0         # SINR through a float smoothing history
 SINR_FLOOR         = 0.1         # linear, -10 dB
 DB_TOLERANCE       = 0.5         # effective SINR of an occasion
-FLOAT_CASES        = ["workload", "workload12", "falling", "bank", "config", "overlong"]
+FLOAT_CASES        = ["workload", "workload12", "falling", "bank", "config", "overlong",
+                      "overlong_rate", "overlong_short"]
 
 # ------------------------------------------------------------------
 # Float reference
