@@ -204,19 +204,24 @@ must show 4,000 cycles or fewer per 1,000 REs at C = 4. Output backpressure stal
 whole pipeline, and the results of a stalled run are bit-identical to
 those of an unstalled run of the same beats.
 
-7.3  Admission of short RBs
----------------------------
+7.3  Admission of closing REs
+-----------------------------
 
-The inverse factor of every RB is ready at most 57 advancing cycles after
-its closing RE is admitted, which is the cycle after it is accepted
-unless it is held. To keep this bound, and to keep a factor register free
-for every RB in flight, the closing RE of an RB can be held in the input
-register, and no further beat is accepted while it waits. RBs of 12 to 96
-REs are never held, whatever the lengths of the RBs around them. RBs of
-fewer than 12 REs, among them the remainder of an overlong RB, can be
-held, because the smoothing and inversion unit takes at most one RB every
-38 cycles. The rule is given in the specification (section 4.4). A hold
-never changes a result.
+The closing RE of an RB can be held in the input register, and no further
+beat is accepted while it waits. The hold keeps the covariance hold
+register and a factor bank entry free for every RB in flight. At C = 4 no
+RB is held in a stream in which every RB has 12 or more REs, overlong RBs
+included. An RB of fewer than 12 REs can be held, because the smoothing
+and inversion unit takes at most one RB every 38 cycles, and an RB of 12
+or more REs can be held behind such RBs. The rule and the holds seen in
+the bench runs are given in the specification (sections 4.4 and 4.6). A
+hold never changes a result.
+
+The inverse factor of an RB reaches the broadcast register 41 cycles
+after the port transfer of its closing RE when the block is idle. Behind
+a longer RB it comes later, up to 518 cycles in the bench runs, and the
+specification's 57-cycle target is missed there (specification, section
+4.1). The result stream is not affected, other than in its timing.
 
 ==================================
 8  Requests that meet

@@ -276,18 +276,32 @@ abstract views.
 4.1  Latency
 ------------
 
-The inverse factor of an RB must be in the broadcast register bank at
-most 57 advancing cycles after the RB's closing RE is admitted by the
-ingest (section 4.4). The broadcast register bank is the factor bank of
-section 4.3, so the bound applies to the write into the bank. The RE
-buffer depth is sized to this bound, and that sizing holds with the bank
-(section 4.6). Note that the copy of a factor into the 288-bit register
-that drives the slices comes later when its RB waits behind a longer
-one, up to about 400 cycles after the close for a 12-RE RB behind a
-96-RE RB. One register that must hold every factor within 57 cycles
-cannot also keep one RE every C cycles on mixed RB lengths, because RBs
-are dispatched in order. The budget is given in the following
-table, in advancing cycles after the closing RE is admitted.
+The specification's target is the inverse factor of an RB in the
+broadcast register at most 57 advancing cycles after the port transfer of
+the RB's closing RE. The block meets it only when the engine is idle as
+the factor arrives, as in a stream of equal RB lengths, and misses it
+whenever an RB closes while a longer RB before it is still dispatched.
+RBs are dispatched in order, and the broadcast register holds the factor
+of the RB in dispatch, so a 12-RE RB behind a 96-RE RB is loaded about
+380 cycles after its close. Holding every factor within 57 cycles would
+need the engine to finish each RB within 57 cycles of the next close,
+and a fall from 96 to 12 REs rules that out at every allowed C, since
+96 C + 41 exceeds 48 + 57. The latency build of the bench (``make
+latency``) measures the figure at every load into the broadcast
+register. Its results are given in the following table, from the run
+list of the bench at ``NUM_SLICES`` = 10.
+
+=================================  ============  ====================
+Runs                               Loads         Most cycles
+=================================  ============  ====================
+The three workload runs           1,364         41 (target met)
+All 15 runs                        2,449         518 (``buffer_fill``)
+=================================  ============  ====================
+
+The factor reaches the factor bank of section 4.3 much earlier. When the
+smoothing and inversion unit is free, the bank write follows the port
+transfer within the budget of the following table, and the RE buffer is
+sized to that time (section 4.6).
 
 =================================================================  ======
 Step                                                               Cycles
@@ -303,9 +317,8 @@ Write into the factor bank                                         1
 Total                                                              43
 =================================================================  ======
 
-The history read overlaps the mean. The margin is 57 - 43 = 14 cycles.
-An RTL assertion checks the bound on every RB, from ``rb_close_accept``
-to ``factor_load``, the cycle of the bank write.
+The history read overlaps the mean, and the budget leaves 57 - 43 = 14
+cycles of margin.
 
 The RTL spends its cycles as follows. The covariance engine shares its
 product units over two phases of each RE, so the hold register is valid
@@ -314,7 +327,10 @@ unit presents the factor 34 cycles after it takes the RB and the engine
 writes it into the bank in that cycle, so the shortest time from a
 closing RE to its bank write is 6 + 34 = 40 cycles. When the engine is
 idle, it copies the factor into the broadcast register in the next cycle
-and reads the RB's first RE one cycle after that.
+and reads the RB's first RE one cycle after that. When the unit is still
+busy with the RB before, which happens only after an RB of fewer than 12
+REs such as the remainder of an overlong RB, the take and the bank write
+come later.
 
 4.2  Occupancy of the smoothing and inversion unit
 --------------------------------------------------
@@ -329,9 +345,9 @@ margin belong to the input register and the covariance pipeline.
 4.3  Factor bank and broadcast hand-over
 ----------------------------------------
 
-The engine keeps the factors of up to ``FACTOR_DEPTH`` = 8 RBs (section
+The engine keeps the factors of up to ``FACTOR_DEPTH`` = 9 RBs (section
 4.5) in a bank ahead of the broadcast register. An entry holds the 288-bit
-factor and the RB's RE count. Each entry is clocked through its own
+factor, the RB's RE count and a flag that the RB is short (below). Each entry is clocked through its own
 ``rlm_clock_gate``, whose enable is ``advance``, the bank write and the
 match of the write pointer, so the write side has no data mux. The write
 is the acknowledgement ``factor_load`` to the unit's output register.
@@ -342,23 +358,30 @@ first cycle in which ``factor_valid`` is seen.
 Entries are read in the order in which they were written, which is RE
 order. A read mux selects the oldest entry, and the engine copies it into
 the broadcast register (``broadcast_load``) when it moves on to the next
-RB. Two copies are at least 38 advancing cycles apart, the spacing at
-which the smoothing and inversion unit delivers factors. The EESM keeps
-one waiting register for a finished occasion and relies on that spacing
-of occasion ends. Without it, factors that waited in the
-bank behind a long RB would start RBs of a few REs every C cycles. At
-C = 4 an RB of 10 REs or more never waits for the spacing. The broadcast register remains the only source of the factor for the
-slices, so its 288 nets keep their ``NUM_SLICES`` loads each. The state of
+RB. The factor of a short RB, one of fewer than ``LONG_COUNT`` REs, is
+copied no earlier than 38 advancing cycles after the previous copy, the
+spacing at which the smoothing and inversion unit delivers factors.
+``LONG_COUNT`` is the smallest N with 4 + C (N - 1) of at least 38, which
+is 10 at C = 4, 8 at C = 5, 13 at C = 3 and 18 at C = 2. The EESM keeps
+one waiting register for a finished occasion, which is enough while any
+three successive occasion ends span at least 38 cycles. Without the
+spacing, short RBs that waited in the bank behind a long RB would start
+every few cycles. An RB of ``LONG_COUNT`` REs or more reads its last RE
+at least 4 + C (N - 1) cycles after the last RE of the RB before it, so
+it keeps that span without waiting, and RBs of 12 or more REs never wait
+for the spacing at any C. The broadcast register remains the only source
+of the factor for the slices, so its 288 nets keep their ``NUM_SLICES``
+loads each. The state of
 the bank is listed in the following table.
 
 ========================  ======  ===========  ===========================================
 Register                  Bits    Reset value  Content
 ========================  ======  ===========  ===========================================
-Entry 0 to 7              295     none         Factor [287:0] and RE count [294:288]
-``write_select``          8       entry 0      One-hot pointer of the next write
-``read_select``           8       entry 0      One-hot pointer of the oldest entry
+Entry 0 to 8              296     none         Factor, RE count and short flag
+``write_select``          9       entry 0      One-hot pointer of the next write
+``read_select``           9       entry 0      One-hot pointer of the oldest entry
 ``stored``                4       0            Entries written and not yet read
-``load_wait``             6       0            Cycles until the next copy is allowed
+``load_wait``             6       0            Cycles until a short RB may be copied
 ``reserved`` (ingest)     4       0            Entries held for admitted RBs
 ``broadcast``             288     none         Factor of the RB in dispatch
 ========================  ======  ===========  ===========================================
@@ -378,35 +401,37 @@ input register. The ingest admits it into the pipeline only when all of
 the following held in the cycle before, and accepts no further beat
 meanwhile:
 
-* no earlier RB waits between its close and its take by the unit,
-* ``take_wait`` is at most 57 - 34 = 23, so that the unit takes the RB in
-  time to write its factor within 57 cycles. The unit sends only bits 5:3
-  of the wait, and because 23 ends in three ones the ingest compares them
-  with 2,
+* no closing RE left the input register,
+* at most one admitted RB waits for its take by the smoothing and
+  inversion unit, and if one waits, the unit is idle (``unit_idle``),
 * fewer than ``FACTOR_DEPTH`` bank entries are reserved.
 
-An entry is reserved when a closing RE is admitted and released when its
-factor is copied into the broadcast register. The bank is therefore
-never full when a factor arrives, and the time to the bank write depends
-only on the smoothing and inversion unit, not on the RB in dispatch.
+The second condition protects the covariance hold register. An idle unit
+takes the waiting RB in the cycle in which its sums reach the hold
+register, and closes leave the input register at least two cycles apart,
+so the sums of the new RB arrive no earlier than that take. The ingest
+counts the RBs between admission and take in ``pending`` (2 bits). An
+entry is reserved when a closing RE is admitted and released when its
+factor is copied into the broadcast register. The bank is therefore never
+full when a factor arrives.
 
-In a stream in which every RB has 12 to 96 REs, in any mix of lengths,
-no RB is ever held (section 4.5), so such a stream runs at one RE every C
-cycles. RBs of fewer than 12 REs can be held, because the unit takes an
-RB at most every 38 cycles. The remainder of an overlong RB is such an
-RB. It also keeps its entry while the RB before it is dispatched, so the
-bound of section 4.5 does not hold behind it, and an RB of 12 REs or more
-that follows it can wait for an entry (23 cycles for twelve 12-RE RBs
-after an RB of 97 REs).
+At C = 4 no RB of a stream in which every RB has 12 or more REs is ever
+held, overlong RBs and their remainders included, so such a stream runs
+at one RE every C cycles (bench runs ``falling`` then ``mixed``,
+``overlong_rate`` and ``overlong_short``). An RB of fewer than 12 REs is
+held when two RBs already wait for the unit, because the unit takes at
+most one RB every 38 cycles. An RB of 12 or more REs can be held only
+behind such short RBs. The holds seen in the bench runs are given in
+section 4.6.
 
 4.5  Factor bank depth
 ----------------------
 
-RBs of 12 REs or more close at least 12C = 48 cycles apart and never wait
-for the unit, so each factor is written L = 40 cycles after its closing
-RE is accepted and can enter the broadcast register at L + 1. Let RB A of
+RBs of 12 REs or more close at least 12C = 48 cycles apart. Let RB A of
 N_A REs close at T and start a stretch in which the engine dispatches
-without a break. A's factor enters the broadcast register at T + L + 1,
+without a break. The unit is then free, so A's factor is written L = 40
+cycles after its closing RE is admitted and enters the broadcast register
+at T + L + 1,
 and each later factor enters C N cycles after the one before, when the
 N REs of the RB before it have been read (at C = 4 the hand-over costs no
 slot). RB j therefore leaves the bank at
@@ -423,50 +448,76 @@ the close of m only if
 
     C (N_j + ... + N_m)  <=  L + 1 + C N_A
 
-With every RB at least 12 REs and N_A at most 96, the number k of RBs
-that hold an entry at once, the newly admitted one included, obeys
+The remainder of an overlong RB is the one RB in such a stream with fewer
+than 12 REs, and it directly follows the 96-RE part of its RB. When A is
+that part, the remainder of r REs and m RBs of 12 REs after it hold
+entries at once only if
 
 ::
 
-    12 C k  <=  L + 1 + 96 C
-    k       <=  (41 + 384) / 48  =  8.85, so k = 8 at C = 4
+    C (r + 12 m)  <=  L + 1 + 96 C
+    m             <=  (41 / 4 + 96 - 1) / 12  =  8.77 at C = 4 and r = 1
 
-An RB of 96 REs followed by a run of 12-RE RBs reaches this figure. The
-ninth short RB would close 432 cycles after the long one, 7 cycles after
-the first short RB's factor has left the bank. ``FACTOR_DEPTH`` is
-therefore 8, and the third condition of section 4.4 never holds an RB of
-12 to 96 REs. The same bound gives 8 at C = 5 and 9 at C = 3 or 2. In
-simulation a bank of 7 entries holds a run of 12-RE RBs after an RB of 96
-or 90 REs, while banks of 8 and 9 hold no RB of any tested mix.
+so with the newly admitted RB 1 + 8 = 9 entries are held. Without a
+remainder the same bound gives 8 RBs of 12 REs. ``FACTOR_DEPTH`` is
+therefore 9, and the third condition of section 4.4 never holds an RB of
+12 REs or more in such a stream. The same bound gives 9 at C = 5. At C of
+3 and 2 the engine is slower than the input (section 4.6), and the bank
+can fill.
 
-The bank costs 8 x 295 flip-flops, 8 clock gates and the 295-bit read
-mux. In synthesis ``u_engine`` grows by 3,872 cells (42,672 to 46,544),
-and ``u_ingest`` shrinks by 293, because its prediction of the engine's
-free cycle is gone. The netlist grows from 96,636 to 99,984 cells and
-from 12,916 to 13,739 um2, both from the same flow (run record
-``factor-bank``).
+The bank costs 9 x 296 flip-flops, 9 clock gates and the 296-bit read
+mux. A bank of 8 entries holds RBs of the stream of bench run
+``overlong_short`` (one RB of 97 REs, then twelve RBs of 12 REs) and
+runs it at 4,149 cycles per 1,000 REs, against 4,000 with 9 entries (run
+record ``admission-fix``).
 
 4.6  RE buffer occupancy
 ------------------------
 
 The first RE of an RB waits in the buffer for the C(N - 1) cycles until
-the RB closes, then for up to 57 cycles until its factor is written into
+the RB closes, then for L = 40 cycles until its factor is written into
 the bank and one more cycle until an idle engine copies it into the
 broadcast register. In that time the ingest writes one RE every C cycles,
 and two more entries are in the read pipeline. While the engine then
 dispatches without a break, it reads one RE every C cycles, as fast as
 the ingest writes them, so the buffer never holds more than at the start
-of the stretch. The buffer therefore holds at most
+of the stretch. In a stream of RBs of 12 or more REs at C = 4 the buffer
+therefore holds at most
 
 ::
 
-    N + 58/C + 2  =  96 + 14.5 + 2  =  112.5, rounded up to 113 REs
+    N + (L + 1) / C + 2  =  96 + 10.25 + 2  =  108.25, so 109 REs
 
-at C = 4 and N = 96, against its 128 entries. The 38-cycle spacing of
-section 4.3 can delay dispatch only after an RB of fewer than 10 REs, by
-at most 38 - 4 = 34 cycles, and such an RB follows an RB of 96 REs only
-as the remainder of an overlong RB. A full buffer deasserts
-``s_axis_tready`` as a safeguard.
+at N = 96, against its 128 entries. Other streams can fill all 128
+entries:
+
+* sustained streams with RBs of fewer than 12 REs, because the unit and
+  the spacing of section 4.3 let such an RB through at most every 38
+  cycles (bench run ``buffer_fill``, RBs of 5, 8, 51 and 56 REs at full
+  rate),
+* at C of 2 or 3, every sustained stream at the full input rate, because
+  the engine takes C N + 4 - C cycles for an RB that arrives in C N.
+
+While the buffer is full, or holds 127 REs with one more leaving the
+input register, ``s_axis_tready`` is low, and it is high again in the
+cycle after an entry is read, unless another condition of the interface
+holds it low. The most entries and the longest holds of a closing RE in
+the bench runs are given in the following table (run record
+``admission-fix``).
+
+=================================  ==========  ==============  ==============
+Run                                RE buffer   Hold, 12+ REs   Hold, < 12 REs
+=================================  ==========  ==============  ==============
+``workload``                       58          0               none
+``falling`` then ``mixed``         106         0               34
+``extremes``                       106         2 (3 RBs)       68
+``overlong_rate``                  106         0               0
+``overlong_short``                 106         0               0
+``buffer_fill``                    128         0               0
+=================================  ==========  ==============  ==============
+
+A hold of up to C - 2 cycles costs no input slot, because the next beat
+is due C cycles after the close in any case.
 
 4.7  Stall
 ----------
