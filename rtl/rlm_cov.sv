@@ -366,7 +366,9 @@ module rlm_cov (
         assign hold_sums[28*ELEMENT1[unit] +: 28] = hold_upper[unit];
     end
 
-    always_ff @(posedge hold_upper_clk) begin
+    // The RB fields move with the lower half, because the next close can
+    // overwrite them two cycles after this one.
+    always_ff @(posedge hold_lower_clk) begin
         hold_count <= count_a;
         hold_slot <= slot_a;
         hold_shift <= shift_a;
