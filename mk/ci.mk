@@ -28,12 +28,12 @@ CI_CHECK_THREADS := 2
 # Prefix of a recipe line that prints the wall time of its command
 CI_TIMED = TIMEFORMAT='time  $@  %0R s'; time
 
-.PHONY: ci ci-signoff ci-place ci-log ci-early ci-floorplan ci-faults ci-sim-faults ci-handoff-faults
+.PHONY: ci ci-signoff ci-place ci-log ci-early ci-floorplan ci-faults ci-sim-faults ci-handoff-faults ci-sim-slices
 
 # Every check runs even after another one fails, so that one landing
 # shows all its faults. The target still fails if any of them did.
 ci:
-	$(CI_TIMED) $(MAKE) -k -j $(CI_JOBS) ci-signoff ci-sim-faults ci-log ci-early ci-floorplan ci-faults ci-handoff-faults
+	$(CI_TIMED) $(MAKE) -k -j $(CI_JOBS) ci-signoff ci-sim-faults ci-sim-slices ci-log ci-early ci-floorplan ci-faults ci-handoff-faults
 
 # ------------------------------------------------------------------
 # Sign-off front end
@@ -41,6 +41,10 @@ ci:
 
 ci-signoff:
 	$(CI_TIMED) signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/signoff
+
+# The bench at 14 and 24 slices, in its own folder
+ci-sim-slices:
+	$(CI_TIMED) $(MAKE) --no-print-directory sim-slices SIM_DIR=$(CI_DIR)/slices
 
 # ------------------------------------------------------------------
 # Flow through placement and scan stitching

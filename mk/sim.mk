@@ -116,3 +116,28 @@ RESET_SIM_DIR := build/reset_sim
 
 reset-sim:
 	bash scripts/reset_sim --out $(RESET_SIM_DIR)
+
+# ------------------------------------------------------------------
+# Other slice counts
+# ------------------------------------------------------------------
+
+# The bench sets no parameter of the block, so each count gets a copy of
+# the RTL with its default changed. A copy whose default line is not
+# found fails, so that a renamed parameter cannot pass unchanged. At 9
+# slices (C = 5) the throughput runs exceed the bench's 4,000-cycle
+# limit by design, so the counts here run at C of 3 and 2.
+SLICE_COUNTS := 14 24
+SLICE_DEFAULT := parameter int NUM_SLICES = 10
+
+.PHONY: sim-slices
+
+sim-slices:
+	@for count in $(SLICE_COUNTS); do \
+	    dir=$(SIM_DIR)/slices-$$count; \
+	    rm -rf $$dir/rtl; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	    grep -q '$(SLICE_DEFAULT)$$' $$dir/rtl/rlm_sinr.sv \
+	        || { echo "sim-slices: no '$(SLICE_DEFAULT)' in rtl/rlm_sinr.sv"; exit 1; }; \
+	    sed -i 's/$(SLICE_DEFAULT)$$/parameter int NUM_SLICES = '$$count'/' $$dir/rtl/rlm_sinr.sv; \
+	    echo "sim-slices: NUM_SLICES = $$count"; \
+	    $(MAKE) --no-print-directory sim SIM_DIR=$$dir SIM_RTL="$$(ls $$dir/rtl/*.sv | tr '\n' ' ')" || exit 1; \
+	done
