@@ -17,7 +17,7 @@ place at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are
 both high. Everything in this document is synchronous to ``clk``.
 
 The block accepts at most one beat every C cycles, with C =
-ceil(40 / ``NUM_SLICES``), which is 4 for the default of 12 slices. The
+ceil(40 / ``NUM_SLICES``), which is 4 for the default of 10 slices. The
 formats, rounding and saturation of every internal width are defined in
 the specification (section 10, Arithmetic), and the reference model
 computes the expected result of any accepted beat sequence from them.

@@ -54,7 +54,7 @@ is bit-exact against the reference model (section 10).
 1.2  Slice count and cadence
 ----------------------------
 
-The parameter ``NUM_SLICES`` (default 12, range 9 to 24) sets the number
+The parameter ``NUM_SLICES`` (default 10, range 9 to 24) sets the number
 of SINR slices. A slice spends 40 multiplier cycles on one RE, so REs are
 dispatched and accepted at most one every C = ceil(40 / ``NUM_SLICES``)
 cycles. The resulting cadence is listed in the following table.
