@@ -308,8 +308,8 @@ Mode       ``scan_en``  Period      Behaviour
                                     the clock
 =========  ===========  ==========  =============================================
 
-There are 8 chains of about 1,300 flops. Every scan flop has only an
-inverting output, so a chain inverts its data once per flop. Each chain's
-length and inversion parity come from the stitched netlist and are to be
-filled from the first routed run. In the RTL ``scan_out`` is tied to 0.
+There are 8 chains, stitched after placement. Every scan flop has only
+an inverting output, so a chain inverts its data once per flop. The
+length and inversion parity of each chain are given in the integration
+notes (section 6). In the RTL ``scan_out`` is tied to 0.
 The reset is synchronous, so ``rst_n`` has no effect on a shift.
