@@ -186,8 +186,9 @@ inside the block and has no synchronizer, so the chip must drive it from
 logic clocked by ``clk`` and time it like a data input (section 5). It
 must be low at 4 or more consecutive rising edges. After it is released,
 the block clears its history memory in 256 advancing cycles, and
-``s_axis_tready`` and ``m_axis_tvalid`` stay low until that ends. The
-interface document gives the full reset behaviour.
+``s_axis_tready`` and ``m_axis_tvalid`` stay low until that ends. Section
+9 of the interface document gives the edge at which ``s_axis_tready`` is
+high again and the full reset behaviour.
 
 =================
 5  Port timing

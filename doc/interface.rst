@@ -189,7 +189,9 @@ Admission                         After a closing RE is accepted, until it can
                                   the input register meanwhile.
 RE buffer full                    While 128 REs wait in the buffer
 Reset                             While the registered reset is asserted
-History sweep                     The 256 or more cycles after reset
+History sweep                     From the edge at which ``rst_n`` is first
+                                  sampled high to the 257th edge after it
+                                  (section 9)
 Output stall                      While the internal ``advance`` is low, which
                                   follows ``m_axis_tready`` low once the output
                                   FIFO is nearly full
@@ -287,11 +289,13 @@ that first edge has no effect.
 
 When ``rst_n`` is sampled high again, the block writes zero to every
 history slot, 256 writes of two slots each, so that every slot then reads
-0. ``s_axis_tready`` stays low for at least 256 cycles after that edge,
-and a reset during the sweep starts the sweep again. A beat offered in the
-first cycle after reset sees ``s_axis_tready`` low and must stay valid,
-as the AXI4-Stream rules require, until it is accepted after the sweep. It
-is then processed like any other first beat.
+0. ``s_axis_tready`` is low at the 257 edges that follow the edge at
+which ``rst_n`` is first sampled high, and high at the 258th unless
+another condition of section 7.1 holds. A reset during the sweep starts
+the sweep again. A beat offered in the first cycle after reset sees
+``s_axis_tready`` low and must stay valid, as the AXI4-Stream rules
+require, until it is accepted after the sweep. It is then processed like
+any other first beat.
 
 ========
 10  Scan
