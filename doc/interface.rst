@@ -175,19 +175,22 @@ RE to its result is not part of the interface.
 
 ``s_axis_tready`` is driven from registers only, with no path from
 ``s_axis_tuser`` or ``s_axis_tdata``. It is low in every cycle in which
-one of the conditions in the following table holds. The exact pattern of
-low cycles is not part of the interface beyond these rules and the
-guarantees of section 7.2.
+one of the conditions in the following table holds. In every other cycle
+``s_axis_tready`` is high. An advancing cycle is one in which the
+internal ``advance`` is high.
 
 ================================  ===============================================
 Condition                         Duration
 ================================  ===============================================
-Cadence                           The C - 1 cycles after an accepted beat, so at
-                                  most one beat is accepted every C cycles
-Admission                         After a closing RE is accepted, until it can
-                                  be admitted (section 7.3). The RE waits in
-                                  the input register meanwhile.
-RE buffer full                    While 128 REs wait in the buffer
+Cadence                           The C - 1 advancing cycles after an accepted
+                                  beat, so at most one beat is accepted every
+                                  C cycles
+Admission                         From the cycle after a closing RE is accepted
+                                  to the cycle in which it is admitted (section
+                                  7.3). The RE waits in the input register
+                                  meanwhile.
+RE buffer full                    The advancing cycle after each advancing
+                                  cycle in which 128 REs wait in the buffer
 Reset                             While the registered reset is asserted
 History sweep                     From the edge at which ``rst_n`` is first
                                   sampled high to the 257th edge after it
