@@ -203,11 +203,18 @@ Output stall                      While the internal ``advance`` is low, which
 7.2  Throughput
 ---------------
 
-A sustained stream of RBs of 12 to 96 REs, in any order of lengths and
-with no output backpressure, is accepted at one beat every C cycles. The workload run
-must show 4,000 cycles or fewer per 1,000 REs at C = 4. Output backpressure stalls the
-whole pipeline, and the results of a stalled run are bit-identical to
-those of an unstalled run of the same beats.
+At C of 4 and 5, a sustained stream of RBs of 12 to 96 REs, in any order
+of lengths and with no output backpressure, is accepted at one beat every
+C cycles. At C of 3 and 2 the next RB's first RE is dispatched no
+earlier than 4 cycles after the last RE of the RB before, and the
+smoothing and inversion unit takes at most one RB every 38 cycles. In a
+sustained stream an RB of N REs then takes C N + 4 - C cycles, and at
+least 38. At C = 2 an RB of 48 REs takes 98 cycles, which still meets the
+specification's rate of one RE every four cycles. A shorter stream is
+taken faster while the RE buffer and the factor bank fill. The workload run must show 4,000 cycles
+or fewer per 1,000 REs at C = 4. Output backpressure stalls the whole
+pipeline, and the results of a stalled run are bit-identical to those of
+an unstalled run of the same beats.
 
 7.3  Admission of short RBs
 ---------------------------
