@@ -115,7 +115,10 @@ loading      16     1            By an RB, as in force when its closing RE
 ===========  =====  ===========  ============================================
 
 A resource that was never configured uses the reset values. With k = 0
-the history of an RB's slot is replaced by the RB's own mean.
+the history of an RB's slot is replaced by the RB's own mean. With k
+above 0 the history follows the means only to within about 2^(k-1)
+units, and it saturates at 32,767 units (a residual RMS of about 128 LSB
+per component on one antenna).
 
 =========================
 5  RBs and occasions
