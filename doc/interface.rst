@@ -17,7 +17,7 @@ place at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are
 both high. Everything in this document is synchronous to ``clk``.
 
 The block accepts at most one beat every C cycles, with C =
-ceil(40 / ``NUM_SLICES``), which is 4 for the default of 12 slices. The
+ceil(40 / ``NUM_SLICES``), which is 4 for the default of 10 slices. The
 formats, rounding and saturation of every internal width are defined in
 the specification (section 10, Arithmetic), and the reference model
 computes the expected result of any accepted beat sequence from them.
@@ -115,7 +115,10 @@ loading      16     1            By an RB, as in force when its closing RE
 ===========  =====  ===========  ============================================
 
 A resource that was never configured uses the reset values. With k = 0
-the history of an RB's slot is replaced by the RB's own mean.
+the history of an RB's slot is replaced by the RB's own mean. With k
+above 0 the history follows the means only to within about 2^(k-1)
+units, and it saturates at 32,767 units (a residual RMS of about 128 LSB
+per component on one antenna).
 
 =========================
 5  RBs and occasions
@@ -175,21 +178,26 @@ RE to its result is not part of the interface.
 
 ``s_axis_tready`` is driven from registers only, with no path from
 ``s_axis_tuser`` or ``s_axis_tdata``. It is low in every cycle in which
-one of the conditions in the following table holds. The exact pattern of
-low cycles is not part of the interface beyond these rules and the
-guarantees of section 7.2.
+one of the conditions in the following table holds. In every other cycle
+``s_axis_tready`` is high. An advancing cycle is one in which the
+internal ``advance`` is high.
 
 ================================  ===============================================
 Condition                         Duration
 ================================  ===============================================
-Cadence                           The C - 1 cycles after an accepted beat, so at
-                                  most one beat is accepted every C cycles
-Admission                         After a closing RE is accepted, until it can
-                                  be admitted (section 7.3). The RE waits in
-                                  the input register meanwhile.
-RE buffer full                    While 128 REs wait in the buffer
+Cadence                           The C - 1 advancing cycles after an accepted
+                                  beat, so at most one beat is accepted every
+                                  C cycles
+Admission                         From the cycle after a closing RE is accepted
+                                  to the cycle in which it is admitted (section
+                                  7.3). The RE waits in the input register
+                                  meanwhile.
+RE buffer full                    The advancing cycle after each advancing
+                                  cycle in which 128 REs wait in the buffer
 Reset                             While the registered reset is asserted
-History sweep                     The 256 or more cycles after reset
+History sweep                     From the edge at which ``rst_n`` is first
+                                  sampled high to the 257th edge after it
+                                  (section 9)
 Output stall                      While the internal ``advance`` is low, which
                                   follows ``m_axis_tready`` low once the output
                                   FIFO is nearly full
@@ -198,11 +206,18 @@ Output stall                      While the internal ``advance`` is low, which
 7.2  Throughput
 ---------------
 
-A sustained stream of RBs of 12 to 96 REs, in any order of lengths and
-with no output backpressure, is accepted at one beat every C cycles. The workload run
-must show 4,000 cycles or fewer per 1,000 REs at C = 4. Output backpressure stalls the
-whole pipeline, and the results of a stalled run are bit-identical to
-those of an unstalled run of the same beats.
+At C of 4 and 5, a sustained stream of RBs of 12 to 96 REs, in any order
+of lengths and with no output backpressure, is accepted at one beat every
+C cycles. At C of 3 and 2 the next RB's first RE is dispatched no
+earlier than 4 cycles after the last RE of the RB before, and the
+smoothing and inversion unit takes at most one RB every 38 cycles. In a
+sustained stream an RB of N REs then takes C N + 4 - C cycles, and at
+least 38. At C = 2 an RB of 48 REs takes 98 cycles, which still meets the
+specification's rate of one RE every four cycles. A shorter stream is
+taken faster while the RE buffer and the factor bank fill. The workload run must show 4,000 cycles
+or fewer per 1,000 REs at C = 4. Output backpressure stalls the whole
+pipeline, and the results of a stalled run are bit-identical to those of
+an unstalled run of the same beats.
 
 7.3  Admission of closing REs
 -----------------------------
@@ -292,11 +307,13 @@ that first edge has no effect.
 
 When ``rst_n`` is sampled high again, the block writes zero to every
 history slot, 256 writes of two slots each, so that every slot then reads
-0. ``s_axis_tready`` stays low for at least 256 cycles after that edge,
-and a reset during the sweep starts the sweep again. A beat offered in the
-first cycle after reset sees ``s_axis_tready`` low and must stay valid,
-as the AXI4-Stream rules require, until it is accepted after the sweep. It
-is then processed like any other first beat.
+0. ``s_axis_tready`` is low at the 257 edges that follow the edge at
+which ``rst_n`` is first sampled high, and high at the 258th unless
+another condition of section 7.1 holds. A reset during the sweep starts
+the sweep again. A beat offered in the first cycle after reset sees
+``s_axis_tready`` low and must stay valid, as the AXI4-Stream rules
+require, until it is accepted after the sweep. It is then processed like
+any other first beat.
 
 ========
 10  Scan
@@ -313,8 +330,8 @@ Mode       ``scan_en``  Period      Behaviour
                                     the clock
 =========  ===========  ==========  =============================================
 
-There are 8 chains of about 1,300 flops. Every scan flop has only an
-inverting output, so a chain inverts its data once per flop. Each chain's
-length and inversion parity come from the stitched netlist and are to be
-filled from the first routed run. In the RTL ``scan_out`` is tied to 0.
+There are 8 chains, stitched after placement. Every scan flop has only
+an inverting output, so a chain inverts its data once per flop. The
+length and inversion parity of each chain are given in the integration
+notes (section 6). In the RTL ``scan_out`` is tied to 0.
 The reset is synchronous, so ``rst_n`` has no effect on a shift.
