@@ -192,8 +192,7 @@ Admission                         From the cycle after a closing RE is accepted
                                   to the cycle in which it is admitted (section
                                   7.3). The RE waits in the input register
                                   meanwhile.
-RE buffer full                    The advancing cycle after each advancing
-                                  cycle in which 128 REs wait in the buffer
+RE buffer full                    While 128 REs are in the buffer
 Reset                             While the registered reset is asserted
 History sweep                     From the edge at which ``rst_n`` is first
                                   sampled high to the 257th edge after it
@@ -206,16 +205,16 @@ Output stall                      While the internal ``advance`` is low, which
 7.2  Throughput
 ---------------
 
-At C of 4 and 5, a sustained stream of RBs of 12 to 96 REs, in any order
-of lengths and with no output backpressure, is accepted at one beat every
-C cycles. At C of 3 and 2 the next RB's first RE is dispatched no
+At C of 4 and 5, a sustained stream of RBs of 12 or more REs, overlong
+RBs included, in any order of lengths and with no output backpressure, is
+accepted at one beat every C cycles. At C of 3 and 2 the next RB's first RE is dispatched no
 earlier than 4 cycles after the last RE of the RB before, and the
 smoothing and inversion unit takes at most one RB every 38 cycles. In a
 sustained stream an RB of N REs then takes C N + 4 - C cycles, and at
 least 38. At C = 2 an RB of 48 REs takes 98 cycles, which still meets the
 specification's rate of one RE every four cycles. A shorter stream is
-taken faster while the RE buffer and the factor bank fill. The workload run must show 4,000 cycles
-or fewer per 1,000 REs at C = 4. Output backpressure stalls the whole
+taken faster while the RE buffer and the factor bank fill. The workload
+run must show 4,000 cycles or fewer per 1,000 REs at C = 4. Output backpressure stalls the whole
 pipeline, and the results of a stalled run are bit-identical to those of
 an unstalled run of the same beats.
 

@@ -228,8 +228,8 @@ The units differ from their estimates for the following reasons.
   of 96 bits and the operand, product and sum pipeline), the 16-to-1
   operand select over the 288-bit factor, two 18x6 Booth partial
   products and a Kogge-Stone accumulator. The estimate allowed about
-  1,750 cells a slice at 12 slices. The factor bank of 8 x 295 bits
-  (2,360 flops, 8 clock gates and the read select) was added after RTL
+  1,750 cells a slice at 12 slices. The factor bank of 9 x 296 bits
+  (2,664 flops, 9 clock gates and the read select) was added after RTL
   freeze (section 4.3).
 * ``u_eesm`` (11,192 against 4,000) multiplies every SINR by 1/beta as
   two 26x8 products, multiplies by the constants log2(e), ln 2 and
@@ -498,10 +498,10 @@ entries:
 * at C of 2 or 3, every sustained stream at the full input rate, because
   the engine takes C N + 4 - C cycles for an RB that arrives in C N.
 
-While the buffer is full, or holds 127 REs with one more leaving the
-input register, ``s_axis_tready`` is low, and it is high again in the
-cycle after an entry is read, unless another condition of the interface
-holds it low. The most entries and the longest holds of a closing RE in
+While 128 REs are in the buffer, ``s_axis_tready`` is low. The flag is
+registered from the count of the next cycle, which includes the RE that
+leaves the input register, so it is high again in the cycle after an
+entry is read, unless another condition of the interface holds it low. The most entries and the longest holds of a closing RE in
 the bench runs are given in the following table (run record
 ``admission-fix``).
 
