@@ -21,11 +21,12 @@ flat timing of the block is its sign-off timing.
 The RTL is frozen at commit 4f75c07, with ``NUM_SLICES`` = 10 and the
 outline of section 8.1 (core 249.75 x 156.06 um, die 254.07 x 160.38 um).
 From then on an RTL change needs a reason from a report, a review or a
-failing test, and is recorded in ``runs/`` with that reason. Two such
-changes have been made: a lower admission limit in the ingest for RBs of
-fewer than 12 REs (run record ``latency-fix``), and a bank of factor
-registers in the SINR engine, so that RBs of mixed lengths are taken at
-the full rate (run record ``factor-bank``).
+failing test, and is recorded in ``runs/`` with that reason. The
+changes made since are a bank of factor registers in the SINR engine, so
+that RBs of mixed lengths are taken at the full rate (run record
+``factor-bank``), and the flow control of the RE buffer, the admission
+rule and the bank depth of section 4, so that no RE is lost and overlong
+RBs keep the rate (run record ``admission-fix``).
 
 1.1  Function
 -------------
@@ -284,9 +285,10 @@ whenever an RB closes while a longer RB before it is still dispatched.
 RBs are dispatched in order, and the broadcast register holds the factor
 of the RB in dispatch, so a 12-RE RB behind a 96-RE RB is loaded about
 380 cycles after its close. Holding every factor within 57 cycles would
-need the engine to finish each RB within 57 cycles of the next close,
-and a fall from 96 to 12 REs rules that out at every allowed C, since
-96 C + 41 exceeds 48 + 57. The latency build of the bench (``make
+need the engine to finish each RB within 57 cycles of the next close.
+At the specification's rate of one RE every four cycles a 12-RE RB closes
+48 cycles after a 96-RE RB, whose last RE the engine reads 41 + 96 C
+cycles after its close, and that exceeds 48 + 57 at every allowed C. The latency build of the bench (``make
 latency``) measures the figure at every load into the broadcast
 register. Its results are given in the following table, from the run
 list of the bench at ``NUM_SLICES`` = 10.
@@ -337,10 +339,14 @@ come later.
 
 The shortest RBs (12 REs) arrive every 12C = 48 cycles, so the unit must
 be ready for a new RB within 48 cycles of taking one. Its steps from the
-mean to the bank write use 4 + 2 + 1 + 27 + 4 + 1 = 39 cycles. A stage
-added inside the unit during closure is charged against both budgets, so
-at most 48 - 39 = 9 cycles can go there. The other 5 cycles of latency
-margin belong to the input register and the covariance pipeline.
+mean to the bank write use 4 + 2 + 1 + 27 + 4 + 1 = 39 cycles, and it
+takes RBs 38 cycles apart. The remainder of an overlong RB is taken 38
+cycles after the first part, and the first 12-RE RB after it closes 48
+cycles after the remainder. That RB is admitted without a hold at C = 4
+only while the take spacing is at most 13 C - 1 - 6 = 45 cycles, and the
+bank depth of section 4.5 holds only while L is at most 50 cycles. A
+stage added inside the unit during closure is charged against both, so
+at most 45 - 38 = 7 cycles can go there.
 
 4.3  Factor bank and broadcast hand-over
 ----------------------------------------
@@ -368,8 +374,13 @@ three successive occasion ends span at least 38 cycles. Without the
 spacing, short RBs that waited in the bank behind a long RB would start
 every few cycles. An RB of ``LONG_COUNT`` REs or more reads its last RE
 at least 4 + C (N - 1) cycles after the last RE of the RB before it, so
-it keeps that span without waiting, and RBs of 12 or more REs never wait
-for the spacing at any C. The broadcast register remains the only source
+it keeps that span without waiting, so RBs of 12 or more REs never wait
+for the spacing at C of 4 and 5. At C = 3 an RB of 12 REs and at C = 2
+an RB of 12 to 17 REs takes at least 38 cycles, which the unit's take
+spacing sets in any case. The dB conversion of the EESM takes a finished
+occasion at most every 17 cycles. One waiting register is enough while
+that figure is at most half the 38-cycle span, because in the worst case
+two ends arrive together in every span. The broadcast register remains the only source
 of the factor for the slices, so its 288 nets keep their ``NUM_SLICES``
 loads each. The state of
 the bank is listed in the following table.
@@ -406,7 +417,10 @@ meanwhile:
   inversion unit, and if one waits, the unit is idle (``unit_idle``),
 * fewer than ``FACTOR_DEPTH`` bank entries are reserved.
 
-The second condition protects the covariance hold register. An idle unit
+The RB's count, slot, k and loading are taken when its closing RE is
+admitted and travel with its sums through the hold register, so a
+configuration beat behind the close never changes them. The second
+condition protects the covariance hold register. An idle unit
 takes the waiting RB in the cycle in which its sums reach the hold
 register, and closes leave the input register at least two cycles apart,
 so the sums of the new RB arrive no earlier than that take. The ingest
@@ -418,9 +432,8 @@ full when a factor arrives.
 At C = 4 no RB of a stream in which every RB has 12 or more REs is ever
 held, overlong RBs and their remainders included, so such a stream runs
 at one RE every C cycles (bench runs ``falling`` then ``mixed``,
-``overlong_rate`` and ``overlong_short``). An RB of fewer than 12 REs is
-held when two RBs already wait for the unit, because the unit takes at
-most one RB every 38 cycles. An RB of 12 or more REs can be held only
+``overlong_rate`` and ``overlong_short``). An RB of fewer than 12 REs can be
+held, because the unit takes at most one RB every 38 cycles. An RB of 12 or more REs can be held only
 behind such short RBs. The holds seen in the bench runs are given in
 section 4.6.
 
@@ -1279,7 +1292,7 @@ The reference model (``model/rlm_model.py``) applies the behaviour of the
 interface document and the arithmetic of section 10 to a stimulus file
 and writes the expected results. The self-checking testbench is written
 from this specification by an engineer other than the RTL's author and
-compares every result word. Its runs, the RTL latency assertion and the
-project's own scripts are listed against the design review findings in
+compares every result word. Its runs, the latency build of section 4.1
+and the project's own scripts are listed against the design review findings in
 the design review document. The sustained workload run prints
 ``FIGURE cycles_per_kre``, which must be 4,000 or less.
