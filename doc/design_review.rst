@@ -11,10 +11,13 @@ RLM SINR Estimator Design Review
 ============
 
 The specification was reviewed before any design work, and again for
-later findings and for the factor bank added after RTL freeze. Every
-finding was shown with a concrete failing case, the specification was
-changed to fix it, and no requirement was eased. The findings are listed in the
-following table with the tests and runs that cover them.
+later findings, for the factor bank added after RTL freeze and for the
+change of the flow control in section 4 (admission rule, bank depth and
+broadcast spacing). Every finding was shown with a concrete failing case.
+The specification was changed to fix each one, except DR-1, whose target
+cannot be met with RBs dispatched in order through one broadcast register
+and is listed as missed. The findings are listed in the following table
+with the tests and runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +33,12 @@ following table with the tests and runs that cover them.
        until the long RB's last RE is dispatched, 376 cycles after the
        short RB closes. A drop from 17 to 12 REs already gives 60 cycles.
      - High
-     - Admission rule in the ingest. A closing RE is accepted only when the
-       factor load stays within 57 cycles. Equal-length RBs are never held.
-     - Bench run ``falling`` (96 then 12, 17 then 12, interleaved 24 and
-       12, 10 then 6). RTL assertion of the 57-cycle bound on every RB.
+     - None that keeps the rate. Holding the short RB at the input costs
+       the rate (DR-10), so the target at the broadcast register is listed
+       as missed (specification, section 4.1). The factor reaches the bank
+       40 cycles after admission when the unit is free.
+     - ``make latency`` over all bench runs, which gives the figure at the
+       broadcast register (518 cycles at most, 41 in the workload runs).
    * - DR-2
      - The 1-RE remainder of a 97-RE RB reads its slot before the first
        part's write-back, and the result depends on the gap before RE 97.
@@ -114,10 +119,10 @@ following table with the tests and runs that cover them.
        alternating take about 5.0 per RE. The required rate of one RE
        every four cycles has no exception for mixed lengths.
      - High
-     - A bank of 8 factor entries ahead of the broadcast register takes
-       each factor within the 57 cycles, and the admission rule reserves
-       an entry per RB in place of holding falling lengths (change record
-       factor-bank). RBs of 12 to 96 REs in any mix are never held.
+     - A bank of factor entries ahead of the broadcast register (9 entries
+       since DR-16), and the admission rule reserves an entry per RB in
+       place of holding falling lengths (change record factor-bank). RBs of
+       12 or more REs in any mix are never held at C = 4.
      - Bench run ``falling`` followed by ``mixed`` (96 and 12, then 24 and
        12, two resources at a time). ``FIGURE cycles_per_kre_mixed`` must
        be 4,000 or less. It read 6,081 with one broadcast register and
@@ -143,9 +148,10 @@ following table with the tests and runs that cover them.
        result to resource 5's. A 96-RE RB followed by seven occasions of
        1 to 3 REs fails the same way.
      - High
-     - Factor loads into the broadcast register are kept at least 38
-       cycles apart, as they were with one register, so occasion ends
-       reach the EESM no closer than before.
+     - The factor of an RB shorter than ``LONG_COUNT`` REs (10 at C = 4)
+       is loaded at least 38 cycles after the previous load, so any three
+       successive occasion ends span at least 38 cycles. Until DR-15 every
+       load waited.
      - Bench run ``extremes`` (RBs of 16, 20 and 24 REs and of 96 REs,
        each followed by one-RB occasions of other resources).
    * - DR-13
@@ -164,6 +170,77 @@ following table with the tests and runs that cover them.
      - The 12 bench runs, ``make latency`` and the unit benches, with
        unchanged outcome. The broadcast report, which lists the loads and
        slack of every copy and fails when a copy is missing.
+
+   * - DR-14
+     - RBs of 5, 8, 51 and 56 REs at full rate, each ending an occasion.
+       The RE buffer fills, and in the cycle in which its 128th RE leaves
+       the input register the ready flag still sees 127, so a 129th RE is
+       written over the oldest waiting one. At ``NUM_SLICES`` = 24 every
+       sustained stream does this.
+     - High
+     - ``s_axis_tready`` is registered from the next buffer count, which
+       includes the RE leaving the input register.
+     - Bench run ``buffer_fill`` (failed with a result of count 7 where the
+       model has 8). ``make sim-slices`` at 24 slices.
+   * - DR-15
+     - 90 RBs of 97 to 107 REs at full rate. Each remainder was held 7 to
+       19 cycles for the wait limit, and the next RB's factor waited for
+       the 38-cycle spacing behind the remainder: 4,114 cycles per
+       1,000 REs.
+     - High
+     - No wait limit. A close is admitted behind at most one untaken RB
+       while the unit is idle, and only short RBs wait for the spacing.
+     - Bench run ``overlong_rate``, ``FIGURE cycles_per_kre_overlong``
+       4,000 or less.
+   * - DR-16
+     - An RB of 97 REs, then twelve RBs of 12 REs. The remainder keeps a
+       bank entry while eight 12-RE RBs close, so with 8 entries the eighth
+       is held until the remainder's factor leaves (4,149 cycles per
+       1,000 REs).
+     - High
+     - ``FACTOR_DEPTH`` = 9, derived with the remainder (section 4.5).
+     - Bench run ``overlong_short`` for the results. Its rate, 4,000 with
+       9 entries, is measured in the change record admission-fix.
+   * - DR-17
+     - At ``NUM_SLICES`` = 24 the 1-RE remainder of a 97-RE RB closes two
+       cycles after the first part and overwrites the RB fields before
+       they reach the hold register. The first part is dispatched as one
+       RE, 95 REs stay in the buffer, and the block stops with it full.
+     - High
+     - The RB fields enter the hold register with its lower half.
+     - ``make sim-slices`` (every bench run at 14 and 24 slices, also in
+       CI).
+   * - DR-18
+     - An RB of 96 REs, then pairs of a 10-RE and a 1-RE RB, each ending an
+       occasion. The factors leave the bank so that occasion ends come in
+       pairs 4 cycles apart, one pair every 44 cycles, and the single
+       waiting register of the EESM holds only if the conversion takes a
+       new occasion at most every 22 cycles.
+     - Medium
+     - None needed. The conversion takes one every 17 cycles, at most half
+       the 38-cycle span (section 4.3).
+     - Bench run ``occasion_pairs``.
+   * - DR-19
+     - Closure stages in the smoothing and inversion unit within the old
+       margin of 9 cycles. With a take spacing of 46 to 48 cycles, the
+       first 12-RE RB after an overlong remainder is held, and at 48 a
+       slot is lost.
+     - Medium
+     - Section 4.2 limits the take spacing to 45 and L to 50 cycles, so at
+       most 7 cycles may be added.
+     - The RTL's take spacing of 38 and L of 40. Bench run
+       ``overlong_short``.
+   * - DR-20
+     - A 12-RE RB waits for its take behind an overlong remainder while a
+       configuration beat changes its resource's k and loading. The plan
+       did not say which values the RB uses.
+     - Medium
+     - The RB's count, slot, k and loading are taken when its closing RE
+       is admitted (section 4.4), as the interface states.
+     - Bench run ``config_behind``.
+
+Four findings of low severity on the wording of sections 1, 4.1, 4.3 and
+4.4 were fixed in the text.
 
 The bench runs ``workload12`` under held backpressure, ``config``,
 ``tables`` and ``extremes`` cover no single finding. They check that
