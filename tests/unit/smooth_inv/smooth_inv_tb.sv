@@ -17,7 +17,7 @@ module smooth_inv_tb;
     logic [3:0]     hold_shift;
     logic [15:0]    hold_loading;
     logic           rb_take;
-    logic [5:3]     take_wait;
+    logic           unit_idle;
     logic           sweep_busy;
     logic           factor_valid;
     logic [287:0]   factor;
@@ -36,7 +36,7 @@ module smooth_inv_tb;
         .hold_shift     (hold_shift),
         .hold_loading   (hold_loading),
         .rb_take        (rb_take),
-        .take_wait      (take_wait),
+        .unit_idle      (unit_idle),
         .sweep_busy     (sweep_busy),
         .factor_valid   (factor_valid),
         .factor         (factor),
@@ -150,6 +150,7 @@ module smooth_inv_tb;
         was_valid = 1'b0;
         restarted = 1'b0;
         reset_length = 0;
+        held_steps = 0;
         repeat (4) @(posedge clk);
         reset <= 1'b0;
     end
@@ -204,7 +205,7 @@ module smooth_inv_tb;
             if (rb_take) begin
                 if (!hold_valid) fail("take without a valid hold register");
                 if (sweep_busy) fail("take during the sweep");
-                if (take_wait != 0 || !dut.idle) fail("take while the unit is not idle");
+                if (!unit_idle) fail("take while unit_idle is low");
                 if (dut.u_history.request !== 1'b1 || dut.u_history.write !== 1'b0 || dut.u_history.slot !== hold_slot) begin
                     fail("history read not issued with the take");
                 end
@@ -217,7 +218,7 @@ module smooth_inv_tb;
                 taken <= taken + 1;
                 hold_valid <= 1'b0;
                 gap_count <= (hold_gap > 0) ? $urandom_range(hold_gap) : 0;
-            end else if (hold_valid && advance && dut.idle && !sweep_busy && !factor_valid) begin
+            end else if (hold_valid && advance && unit_idle) begin
                 fail("no take although the unit is idle");
             end else if (!hold_valid && presented < blocks && advance) begin
                 if (gap_count > 0) begin
@@ -230,6 +231,37 @@ module smooth_inv_tb;
                     hold_loading <= vectors[presented][559:544];
                     hold_valid <= 1'b1;
                     presented <= presented + 1;
+                end
+            end
+        end
+    end
+
+    // Idle flag
+    int  sweep_left;
+    bit  steps_busy;
+    bit  idle_expected;
+    int  held_steps;
+
+    // The RB taken last is in the steps until its factor enters the
+    // output register, 34 cycles after the take or later while that
+    // register is still full.
+    always @(posedge clk) begin
+        if (reset) begin
+            sweep_left <= 256;
+            steps_busy <= 1'b0;
+        end else begin
+            idle_expected = (sweep_left == 0) && !steps_busy && (tick - last_take >= 38);
+            if (unit_idle !== idle_expected) begin
+                fail($sformatf("unit_idle %b, expected %b", unit_idle, idle_expected));
+            end
+            if (sweep_busy !== (sweep_left != 0)) fail("sweep_busy outside the 256 cycles after reset");
+            if (steps_busy && tick - last_take >= 38) held_steps <= held_steps + 1;
+            if (advance) begin
+                if (sweep_left != 0) sweep_left <= sweep_left - 1;
+                if (rb_take) begin
+                    steps_busy <= 1'b1;
+                end else if (tick - last_take >= 33 && (!factor_valid || factor_load)) begin
+                    steps_busy <= 1'b0;
                 end
             end
         end
@@ -286,8 +318,8 @@ module smooth_inv_tb;
 
     always @(posedge clk) begin
         if (loaded == blocks && written == blocks && !reset) begin
-            $display("blocks %0d, latency take to factor valid %0d..%0d cycles, take spacing min %0d",
-                     blocks, latency_min, latency_max, spacing_min);
+            $display("blocks %0d, latency take to factor valid %0d..%0d cycles, take spacing min %0d, idle held by a full output register %0d cycles",
+                     blocks, latency_min, latency_max, spacing_min, held_steps);
             if (errors == 0) $display("PASS");
             else $display("FAIL %0d errors", errors);
             $finish;
