@@ -5,11 +5,25 @@
 module engine_tb;
 
     parameter int NUM_SLICES    = 12;
-    parameter int FACTOR_DEPTH  = 8;
+    parameter int FACTOR_DEPTH  = 9;   // depth in rlm_sinr
 
-    localparam int SPACING     = (40 + NUM_SLICES - 1) / NUM_SLICES;
-    localparam int MAX_BLOCKS  = 1024;
-    localparam int MAX_ENTRIES = 65536;
+    localparam int SPACING      = (40 + NUM_SLICES - 1) / NUM_SLICES;
+    localparam int MAX_BLOCKS   = 1024;
+    localparam int MAX_ENTRIES  = 65536;
+    localparam int LOAD_SPACING = 38;
+
+    // An RB is long when the next load after its own, at the earliest
+    // 4 + C (N - 1) cycles later, can never come within the spacing.
+    function automatic int shortest_long_rb();
+        int count;
+        count = 1;
+        while (4 + SPACING * (count - 1) < LOAD_SPACING) begin
+            count++;
+        end
+        return count;
+    endfunction
+
+    localparam int LONG_COUNT   = shortest_long_rb();
 
     logic           clk = 1'b0;
     logic           reset = 1'b1;
@@ -143,12 +157,43 @@ module engine_tb;
     int     full_waits = 0;
     int     first_read_cycle = -1;
     int     last_result_cycle = 0;
+    int     last_load_cycle = -100;
+    int     peak_stored = 0;
+    int     spacing_waits = 0;
+    int     threshold_waits = 0;
+    int     long_loads = 0;
+    int     threshold_loads = 0;
+    bit     front_waited = 1'b0;
+    bit     front_late = 1'b0;
+    bit     handover_ready;
+    bit     front_long;
+    bit     load_due;
 
     always @(negedge clk) begin
         if (!reset && advance) begin
             cycle++;
             if (delay > 0) begin
                 delay--;
+            end
+
+            // Load timing, from the bank and dispatch state before this
+            // cycle: every RE of the current RB read and its last one in
+            // its slice, then a long RB at once and a short one no earlier
+            // than LOAD_SPACING cycles after the previous load.
+            handover_ready = (banked_counts.size() != 0) && (reads_issued == loaded_entries) && (cycle - last_read_cycle >= 3);
+            front_long = handover_ready && (banked_counts[0] >= LONG_COUNT);
+            load_due = handover_ready && (front_long || cycle - last_load_cycle >= LOAD_SPACING);
+            if (broadcast_load && !load_due && handover_ready) begin
+                $display("FAIL RB of %0d REs loaded %0d cycles after the previous load", banked_counts[0], cycle - last_load_cycle);
+                errors++;
+            end
+            if (!broadcast_load && load_due && !front_late) begin
+                $display("FAIL RB of %0d REs not loaded %0d cycles after the previous load", banked_counts[0], cycle - last_load_cycle);
+                errors++;
+                front_late = 1'b1;
+            end
+            if (handover_ready && !load_due) begin
+                front_waited = 1'b1;
             end
 
             if (buffer_read) begin
@@ -213,7 +258,21 @@ module engine_tb;
                 if (cycle - last_read_cycle == 3) begin
                     tight_handovers++;
                 end
+                if (front_long && cycle - last_load_cycle < LOAD_SPACING) begin
+                    long_loads++;
+                    threshold_loads += int'(banked_counts[0] == LONG_COUNT);
+                end
+                if (front_waited) begin
+                    spacing_waits++;
+                    threshold_waits += int'(banked_counts[0] == LONG_COUNT - 1);
+                end
+                front_waited = 1'b0;
+                front_late = 1'b0;
+                last_load_cycle = cycle;
                 loaded_entries += banked_counts.pop_front();
+            end
+            if (banked_counts.size() > peak_stored) begin
+                peak_stored = banked_counts.size();
             end
 
             if (sinr_valid) begin
@@ -256,8 +315,19 @@ module engine_tb;
             $display("FAIL the bank was never full");
             errors++;
         end
+        if (peak_stored != FACTOR_DEPTH) begin
+            $display("FAIL at most %0d factors in a bank of %0d", peak_stored, FACTOR_DEPTH);
+            errors++;
+        end
+        if (threshold_waits == 0 || threshold_loads == 0) begin
+            $display("FAIL no RB of %0d REs held by the spacing or none of %0d loaded within it", LONG_COUNT - 1, LONG_COUNT);
+            errors++;
+        end
         $display("slices %0d entries %0d advancing cycles %0d handovers at 3 cycles %0d full bank waits %0d",
                  NUM_SLICES, entries, last_result_cycle - first_read_cycle, tight_handovers, full_waits);
+        $display("bank peak %0d of %0d, long RB from %0d REs, short loads held %0d (%0d of %0d REs), long loads within the spacing %0d (%0d of %0d REs)",
+                 peak_stored, FACTOR_DEPTH, LONG_COUNT, spacing_waits, threshold_waits, LONG_COUNT - 1,
+                 long_loads, threshold_loads, LONG_COUNT);
         if (errors == 0) begin
             $display("PASS");
         end else begin

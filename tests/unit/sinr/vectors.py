@@ -68,6 +68,9 @@ def main():
     expected = []
     # falling lengths first, so the hand-over follows a long RB at once
     counts = [96, 12, 17, 12, 24, 12, 1, 2, 40, 3]
+    # short and long RBs either side of the load spacing threshold (10 REs
+    # at C = 4, 8 at C = 5), queued behind a long RB
+    counts += [96, 1, 9, 1, 10, 1, 7, 1, 8, 2, 9, 12, 1, 10, 1, 8]
     while len(counts) < arguments.blocks:
         counts.append(rng.choice([rng.randint(1, 96), rng.randint(12, 24), 12]))
 
