@@ -5,9 +5,24 @@
 module ingest_tb;
 
     localparam int NUM_SLICES   = 12;
-    localparam int FACTOR_DEPTH = 8;
+    localparam int FACTOR_DEPTH = 9;
     localparam int SPACING      = (40 + NUM_SLICES - 1) / NUM_SLICES;
     localparam int BOUND        = 57;
+    localparam int LOAD_SPACING = 38;
+    localparam int BUFFER_DEPTH = 128;
+
+    // An RB is long when the next load after its own, at the earliest
+    // 4 + C (N - 1) cycles later, can never come within the spacing.
+    function automatic int shortest_long_rb();
+        int count;
+        count = 1;
+        while (4 + SPACING * (count - 1) < LOAD_SPACING) begin
+            count++;
+        end
+        return count;
+    endfunction
+
+    localparam int LONG_COUNT   = shortest_long_rb();
 
     logic           clk = 1'b0;
     logic           reset;
@@ -29,7 +44,7 @@ module ingest_tb;
     logic   [127:0] buffer_write_data;
     logic           re_dispatch;
     logic           broadcast_load;
-    logic   [5:3]   take_wait;
+    logic           unit_idle;
     logic           rb_take;
     logic           sweep_busy;
     logic           rb_close_accept;
@@ -62,7 +77,7 @@ module ingest_tb;
         .buffer_write_data      (buffer_write_data),
         .re_dispatch            (re_dispatch),
         .broadcast_load         (broadcast_load),
-        .take_wait              (take_wait),
+        .unit_idle              (unit_idle),
         .rb_take                (rb_take),
         .sweep_busy             (sweep_busy),
         .rb_close_accept        (rb_close_accept)
@@ -82,7 +97,10 @@ module ingest_tb;
     // Same cycle numbers as the RTL of those units: hold valid four
     // advancing cycles after re_close, factor_valid 34 cycles after the
     // take, bank write while an entry is free, reads every SPACING
-    // cycles, next broadcast load 3 cycles after the last read.
+    // cycles, next broadcast load 3 cycles after the last read, and for
+    // an RB shorter than LONG_COUNT REs no earlier than 38 cycles after
+    // the previous load. The unit is idle once the sweep has ended, its
+    // steps are done and 38 cycles have passed since the last take.
     // engine_block stops broadcast loads to fill the buffer and the bank.
     logic   [3:0]   close_pipe;
     logic           hold_valid;
@@ -102,13 +120,16 @@ module ingest_tb;
     logic           copying;
     logic           engine_block = 1'b0;
     logic           take;
+    logic           front_short;
+    int             since_load;
 
     assign sweep_busy = (sweep_left != 0);
-    assign take = hold_valid & (unit_gap == 0) & (unit_step == 0) & ~sweep_busy & ~reset;
+    assign unit_idle = (unit_gap == 0) && (unit_step == 0) && !sweep_busy;
+    assign take = hold_valid & unit_idle & ~reset;
     assign rb_take = take & advance;
-    assign take_wait = sweep_busy ? 3'd7 : unit_gap[5:3];
     assign factor_load = advance & factor_valid & (bank_size < FACTOR_DEPTH);
-    assign broadcast_load = advance & (bank_size != 0) & (remaining == 0) & ~fetched & ~copying & ~engine_block;
+    assign broadcast_load = advance & (bank_size != 0) & (remaining == 0) & ~fetched & ~copying & ~engine_block
+                          & (~front_short | (since_load >= LOAD_SPACING));
     assign re_dispatch = advance & (remaining != 0) & (read_gap == 0);
 
     always @(posedge clk) begin
@@ -126,6 +147,8 @@ module ingest_tb;
             read_gap <= '0;
             fetched <= 1'b0;
             copying <= 1'b0;
+            front_short <= 1'b0;
+            since_load <= LOAD_SPACING;
         end
         else if (advance) begin
             close_pipe <= {close_pipe[2:0], re_valid & re_close};
@@ -192,6 +215,8 @@ module ingest_tb;
                 read_gap <= read_gap - 1;
             end
             bank_size <= bank_size + int'(factor_load) - int'(broadcast_load);
+            front_short <= (bank_queue.size() != 0) && (int'(bank_queue[0]) < LONG_COUNT);
+            since_load <= broadcast_load ? 1 : since_load + 1;
             fetched <= re_dispatch;
             copying <= fetched;
         end
@@ -231,7 +256,7 @@ module ingest_tb;
         expected_queue.delete();
     endtask
 
-    task automatic model_beat(input logic [7:0] user, input logic [191:0] data);
+    function automatic logic model_beat(input logic [7:0] user, input logic [191:0] data);
         expected_t  entry;
         logic       close;
 
@@ -239,7 +264,7 @@ module ingest_tb;
             table_shift[user[5:3]] = data[3:0];
             table_loading[user[5:3]] = data[31:16];
             table_beta[user[5:3]] = data[47:32];
-            return;
+            return 1'b0;
         end
         if (model_count == 0) begin
             model_resource = user[5:3];
@@ -261,7 +286,8 @@ module ingest_tb;
         if (close) begin
             model_count = 0;
         end
-    endtask
+        return close;
+    endfunction
 
     // ------------------------------------------------------------------
     // Output checks
@@ -312,6 +338,7 @@ module ingest_tb;
     int         now = 0;
     int         last_accept = -100;
     int         occupancy = 0;
+    int         stored = 0;
     int         peak_occupancy = 0;
     int         close_times [$];
     int         worst_latency = 0;
@@ -319,15 +346,47 @@ module ingest_tb;
     int         admitted = 0;
     int         admitted_before;
     logic       accept;
+    logic       accept_close;
+    logic       admit_close;
+    logic       bound_latency = 1'b1;
 
     assign accept = s_axis_tvalid & s_axis_tready;
+    assign admit_close = buffer_write & buffer_write_data[116];
+
+    // Admission state of the previous advancing cycle
+    bit         rule_known = 1'b0;
+    bit         rule_allows;
+    int         rule_untaken;
+    int         rule_reserved;
+    bit         rule_idle;
+    int         untaken = 0;
+    int         reserved = 0;
+
+    // Input register and RE buffer as seen from the ports
+    bit         register_full = 1'b0;
+    bit         register_close;
+    bit         register_waited;
+    bit         filled_from_127 = 1'b0;
+
+    // Coverage of the admission rule and of a full buffer
+    int         behind_idle = 0;
+    int         held_busy = 0;
+    int         held_two = 0;
+    int         held_reserved = 0;
+    int         offers_when_full = 0;
 
     always @(posedge clk) begin
         if (reset) begin
             now = 0;
             last_accept = -100;
             occupancy = 0;
+            stored = 0;
             close_times.delete();
+            rule_known = 1'b0;
+            untaken = 0;
+            reserved = 0;
+            register_full = 1'b0;
+            filled_from_127 = 1'b0;
         end
         else begin
             if (s_axis_tready && !advance) begin
@@ -336,6 +395,69 @@ module ingest_tb;
             if (s_axis_tready && sweep_busy) begin
                 fail("ready during the sweep");
             end
+
+            // A close in the input register leaves exactly in the cycles
+            // after one in which the admission rule held. Other beats
+            // leave at once.
+            if (advance && register_full) begin
+                if (register_close) begin
+                    if (admit_close) begin
+                        if (rule_untaken > 1) begin
+                            fail($sformatf("close admitted with %0d RBs not taken by the unit", rule_untaken));
+                        end
+                        if (rule_untaken == 1 && !rule_idle) begin
+                            fail("close admitted behind an untaken RB while unit_idle was low");
+                        end
+                        if (rule_reserved >= FACTOR_DEPTH) begin
+                            fail($sformatf("close admitted with %0d bank entries reserved", rule_reserved));
+                        end
+                        behind_idle += int'(rule_untaken == 1);
+                        register_full = 1'b0;
+                    end
+                    else begin
+                        if (rule_known && rule_allows) begin
+                            fail("close held although the admission rule allows it");
+                        end
+                        register_waited = 1'b1;
+                        held_busy += int'(rule_untaken == 1 && !rule_idle);
+                        held_two += int'(rule_untaken >= 2);
+                        held_reserved += int'(rule_reserved >= FACTOR_DEPTH);
+                    end
+                end
+                else begin
+                    register_full = 1'b0;
+                end
+            end
+
+            // RE buffer count, with a beat offered in the cycle after a
+            // held close took the buffer from 127 to 128 REs
+            if (filled_from_127 && s_axis_tvalid) begin
+                offers_when_full++;
+            end
+            if (accept && stored >= BUFFER_DEPTH) begin
+                fail($sformatf("beat accepted with %0d REs in the buffer", stored));
+            end
+            filled_from_127 = admit_close && register_waited && !re_dispatch && (stored == BUFFER_DEPTH - 1);
+            stored += int'(buffer_write) - int'(re_dispatch);
+            if (stored > BUFFER_DEPTH) begin
+                fail($sformatf("RE buffer overrun, %0d REs", stored));
+            end
+            if (stored > peak_occupancy) begin
+                peak_occupancy = stored;
+            end
+
+            if (advance) begin
+                rule_known = 1'b1;
+                rule_untaken = untaken;
+                rule_reserved = reserved;
+                rule_idle = unit_idle;
+                rule_allows = !admit_close && (untaken == 0 || (untaken == 1 && unit_idle)) && reserved < FACTOR_DEPTH;
+                untaken += int'(admit_close) - int'(rb_take);
+                reserved += int'(admit_close) - int'(broadcast_load);
+                admitted += int'(admit_close);
+            end
+
+            accept_close = 1'b0;
             if (accept) begin
                 if (now - last_accept < SPACING) begin
                     fail("beats closer than the cadence");
@@ -344,34 +466,36 @@ module ingest_tb;
                 if (!s_axis_tuser[0]) begin
                     occupancy++;
                 end
-                model_beat(s_axis_tuser, s_axis_tdata);
+                accept_close = model_beat(s_axis_tuser, s_axis_tdata);
+                register_full = 1'b1;
+                register_close = accept_close;
+                register_waited = 1'b0;
             end
-            else if (s_axis_tvalid && advance && !sweep_busy && !sweep_previous && now - last_accept >= SPACING && occupancy < 128) begin
+            else if (s_axis_tvalid && advance && !sweep_busy && !sweep_previous && now - last_accept >= SPACING && occupancy < BUFFER_DEPTH) begin
                 held_cycles++;
             end
-            // The bound counts from the admission of the close, which can
-            // wait in the input register.
+
+            // The latency counts from the port transfer of the close
+            if (rb_close_accept !== accept_close) begin
+                fail("rb_close_accept is not the port transfer of a closing RE");
+            end
             if (rb_close_accept) begin
                 close_times.push_back(now);
-                admitted++;
             end
             if (re_dispatch) begin
                 occupancy--;
             end
-            if (occupancy > peak_occupancy) begin
-                peak_occupancy = occupancy;
-            end
-            if (occupancy > 128) begin
-                fail("RE buffer overrun");
+            if (occupancy > BUFFER_DEPTH) begin
+                fail("more REs accepted than the buffer holds");
             end
             if (factor_load) begin
                 int latency;
 
                 latency = now - close_times.pop_front();
-                if (latency > worst_latency) begin
+                if (bound_latency && latency > worst_latency) begin
                     worst_latency = latency;
                 end
-                if (latency > BOUND) begin
+                if (bound_latency && latency > BOUND) begin
                     fail($sformatf("factor write %0d cycles after the close", latency));
                 end
             end
@@ -530,7 +654,10 @@ module ingest_tb;
         add_rb(6, 7, 12, 1'b1);
         drain();
 
-        // Overlong RB, with and without a gap before the remainder
+        // Overlong RB, with and without a gap before the remainder. An RB
+        // behind a remainder can wait for the unit, so the latency bound
+        // holds only in the phases of 12 to 96 REs.
+        bound_latency = 1'b0;
         add_rb(3, 40, 97, 1'b1);
         add_rb(3, 41, 96, 1'b0);
         add_rb(3, 41, 5, 1'b1);
@@ -543,6 +670,7 @@ module ingest_tb;
         drain();
 
         // Falling and mixed lengths are never held
+        bound_latency = 1'b1;
         add_rb(1, 1, 17, 1'b0);
         add_rb(1, 2, 12, 1'b1);
         add_rb(1, 1, 96, 1'b0);
@@ -561,6 +689,7 @@ module ingest_tb;
         if (held_cycles != 0) begin
             fail($sformatf("falling and mixed lengths held for %0d cycles", held_cycles));
         end
+        bound_latency = 1'b0;
         add_rb(2, 20, 12, 1'b0);
         add_rb(2, 21, 1, 1'b0);
         add_rb(2, 22, 2, 1'b0);
@@ -620,7 +749,30 @@ module ingest_tb;
         engine_block = 1'b0;
         drain();
 
-        $display("worst latency %0d, peak occupancy %0d, %0d REs checked", worst_latency, peak_occupancy, checked);
+        // Buffer filled to 128 by a held close while the engine loads
+        // nothing. The 1-RE RB at 127 is admitted behind the untaken 30-RE
+        // RB while the unit is idle. The one at 128 then waits for the
+        // unit, and the 12-RE RB is offered in the cycle after it leaves.
+        engine_block = 1'b1;
+        add_rb(5, 50, 96, 1'b0);
+        add_rb(5, 51, 30, 1'b0);
+        add_rb(5, 52, 1, 1'b0);
+        add_rb(5, 53, 1, 1'b0);
+        add_rb(5, 54, 12, 1'b1);
+        repeat (1200) @(posedge clk);
+        if (stored != BUFFER_DEPTH || beat_user.size() != 12) begin
+            fail($sformatf("%0d REs in the buffer and %0d beats left with the engine stopped", stored, beat_user.size()));
+        end
+        engine_block = 1'b0;
+        drain();
+
+        if (behind_idle == 0 || held_busy == 0 || held_reserved == 0 || offers_when_full == 0) begin
+            fail("admission or full-buffer case not reached");
+        end
+        $display("closes admitted behind an untaken RB %0d, held for the unit %0d, two untaken %0d, all entries reserved %0d cycles",
+                 behind_idle, held_busy, held_two, held_reserved);
+        $display("beats offered after a held close filled the buffer %0d", offers_when_full);
+        $display("worst latency of RBs of 12 to 96 REs %0d, peak occupancy %0d, %0d REs checked", worst_latency, peak_occupancy, checked);
         if (errors == 0) begin
             $display("PASS ingest");
         end
