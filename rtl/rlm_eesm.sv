@@ -171,11 +171,10 @@ module rlm_eesm (
     // holds it for the 16 cycles of the conversion. Results therefore
     // leave in the order of the occasion ends.
     //
-    // The engine loads factors into its broadcast register at least 38
-    // cycles apart. Two occasion ends therefore come closer than that
-    // (down to C cycles) only when a short RB follows a long one, and the
-    // next end is at least 34 cycles after the second. A conversion frees the waiting
-    // entry at most 18 cycles after the first end, so one entry is enough.
+    // The engine keeps any three successive occasion ends at least 38
+    // cycles apart, although two of them can come C cycles apart. A
+    // conversion takes a new occasion every 17 cycles, at most half that
+    // span, so one waiting entry is enough.
     logic           finish;
     logic           waiting_valid;
     logic           waiting_clk;
