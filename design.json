@@ -60,6 +60,8 @@
       "+case=buffer_fill",
       "+case=overlong_rate",
       "+case=overlong_short",
+      "+case=occasion_pairs",
+      "+case=config_behind",
       "+case=reset_post +before=workload +reset_after=600 +sweep_reset=100",
       "+case=reset_post +before=reset_pre +reset_after=138 +open_resource=3 +stall=60 +seed=3",
       "+case=reset_post +before=random +resets=4 +stall=25 +seed=7"

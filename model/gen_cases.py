@@ -294,6 +294,29 @@ def case_overlong_short():
     return overlong_random(115, lambda rng: ([97] + [12] * 12) * 10)
 
 
+# (resource, noise RMS, INR dB or None, SINR range dB, k, loading). The
+# loading is the noise power, so that the 1-RE RBs give exp terms above 0.
+PAIR_LINKS = [(resource, noise, 9.0 if resource & 1 else None, (0.0, 12.0), 2, 2 * noise * noise)
+              for resource, noise in enumerate(range(6, 38, 4))]
+
+
+def case_occasion_pairs():
+    """Behind the 96-RE RB the factors of the short RBs fill the bank. Once
+    it is dispatched at C = 4, a 10-RE RB and its 1-RE RB end their
+    occasions 4 cycles apart, one pair every 44 cycles, so the second end
+    of every pair waits in the single waiting register of the EESM."""
+    stream = Stream(116)
+    links = setup_links(stream, PAIR_LINKS)
+    number = 0
+    for _ in range(3):
+        for count in [96] + [10, 1] * 10:
+            resource = number % 8
+            stream.rb(links[resource], resource, {96: 0, 10: 1, 1: 2}[count], count,
+                      last_rb=True)
+            number += 1
+    return stream
+
+
 def case_bank():
     stream = Stream(105)
     table = [(resource, 4.0 + 5 * resource, 6.0, (0.0, 15.0), 1 + resource % 3, 4)
@@ -331,6 +354,61 @@ def case_buffer_fill():
     for number in range(80):
         resource = number % 8
         stream.rb(links[resource], resource, 1, (5, 8, 51, 56)[number % 4], last_rb=True)
+    return stream
+
+
+# (resource, noise RMS, INR dB or None, SINR range dB, k, loading)
+BEHIND_LINKS = [
+    (0, 4.0, None, (-10.0, 5.0), 2, 2),
+    (1, 10.0, 9.0, (0.0, 15.0), 1, 8),
+    (2, 20.0, 6.0, (5.0, 20.0), 2, 32),
+    (3, 8.0, None, (-5.0, 10.0), 1, 4),
+]
+
+# (k, loading, new k, new loading, beats between the close and the change,
+# resource of the RB that follows)
+BEHIND_VARIANTS = [
+    (1, 8, 4, 200, 0, 1),
+    (3, 300, 0, 2, 1, 1),
+    (2, 40, 15, 4000, 2, 2),
+    (4, 1000, 1, 16, 0, 3),
+    (0, 64, 9, 600, 2, 1),
+]
+
+
+def case_config_behind():
+    """RB X of resource 1 closes while the unit still works on the
+    remainder of a 97-RE RB, so its fields wait in the hold register while
+    a configuration beat of resource 1 behind it changes the table. X keeps
+    the k and loading of its close, and the later RBs of resource 1 take
+    the new ones."""
+    stream = Stream(117)
+    links = setup_links(stream, BEHIND_LINKS)
+    link = links[1]
+    for number, variant in enumerate(BEHIND_VARIANTS):
+        shift, loading, new_shift, new_loading, between, follower = variant
+        index = 10 + number
+
+        # old values and history on X's slot
+        stream.config(1, shift, loading, link.beta_inv)
+        stream.rb(link, 1, index, 24, last_rb=True)
+
+        # overlong RB, then X
+        stream.rb(links[0], 0, number, 97, last_rb=True)
+        stream.rb(link, 1, index, 12, last_rb=True)
+
+        # change of resource 1 behind the close
+        res = links[follower].rb(12)
+        stream.res(follower, index, res[:between], close=False)
+        stream.config(1, new_shift, new_loading, link.beta_inv)
+        stream.res(follower, index, res[between:], last_rb=True)
+
+        # later RBs of resource 1 and others
+        stream.rb(link, 1, index, 12, last_rb=True)
+        stream.rb(links[2], 2, 40 + number, 12, last_rb=True)
+        stream.rb(link, 1, 20 + number, 24)
+        stream.rb(links[3], 3, 50 + number, 12, last_rb=True)
+        stream.rb(link, 1, 20 + number, 12, last_rb=True)
     return stream
 
 
@@ -712,7 +790,9 @@ CASES = {
     "overlong_short": case_overlong_short,
     "bank":           case_bank,
     "buffer_fill":    case_buffer_fill,
+    "occasion_pairs": case_occasion_pairs,
     "config":         case_config,
+    "config_behind":  case_config_behind,
     "unconfigured":   case_unconfigured,
     "extremes":       case_extremes,
     "reset_pre":      case_reset_pre,
@@ -726,8 +806,10 @@ CASES = {
 # ------------------------------------------------------------------
 
 # overlong_gap repeats overlong exactly. The flow-control cases test
-# buffering and rate only, and are left out to keep the unit files short.
-UNIT_EXCLUDED = {"overlong_gap", "buffer_fill", "overlong_rate", "overlong_short"}
+# buffering, rate and the timing of fields only, and are left out to keep
+# the unit files short.
+UNIT_EXCLUDED = {"overlong_gap", "buffer_fill", "overlong_rate", "overlong_short",
+                 "occasion_pairs", "config_behind"}
 
 
 def build(name):

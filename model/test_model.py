@@ -29,7 +29,7 @@ SINR_TOLERANCE_DB  = 1.0         # SINR through a float smoothing history
 SINR_FLOOR         = 0.1         # linear, -10 dB
 DB_TOLERANCE       = 0.5         # effective SINR of an occasion
 FLOAT_CASES        = ["workload", "workload12", "falling", "bank", "config", "overlong",
-                      "overlong_rate", "overlong_short"]
+                      "overlong_rate", "overlong_short", "occasion_pairs", "config_behind"]
 
 # ------------------------------------------------------------------
 # Float reference
