@@ -297,7 +297,7 @@ list of the bench at ``NUM_SLICES`` = 10.
 Runs                               Loads         Most cycles
 =================================  ============  ====================
 The three workload runs           1,364         41 (target met)
-All 15 runs                        2,449         518 (``buffer_fill``)
+All 17 runs                        2,562         518 (``buffer_fill``)
 =================================  ============  ====================
 
 The factor reaches the factor bank of section 4.3 much earlier. When the
@@ -527,6 +527,8 @@ Run                                RE buffer   Hold, 12+ REs   Hold, < 12 REs
 ``overlong_rate``                  106         0               0
 ``overlong_short``                 106         0               0
 ``buffer_fill``                    128         0               0
+``occasion_pairs``                 106         0               110
+``config_behind``                  106         0               0
 =================================  ==========  ==============  ==============
 
 A hold of up to C - 2 cycles costs no input slot, because the next beat

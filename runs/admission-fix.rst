@@ -86,7 +86,9 @@ Run                           113c8c9                    19adccd
 
 The most entries of the RE buffer and the longest holds of a closing RE
 in the input register were read with a monitor bound into ``rlm_ingest``
-in a scratch copy of the tree (not committed). On the change they are:
+in a scratch copy of the tree (not committed). On the change, with the
+two bench runs added after it (``occasion_pairs`` and ``config_behind``),
+they are:
 
 =====================================  ==========  ==============  ==============
 Run                                    RE buffer   Hold, 12+ REs   Hold, < 12 REs
@@ -97,6 +99,8 @@ Run                                    RE buffer   Hold, 12+ REs   Hold, < 12 RE
 ``overlong_rate``                      106         0               0
 ``overlong_short``                     106         0               0
 ``buffer_fill``                        128         0               0
+``occasion_pairs``                     106         0               110
+``config_behind``                      106         0               0
 =====================================  ==========  ==============  ==============
 
 On 113c8c9 the same monitor counted 129 entries in ``buffer_fill`` and 128
