@@ -124,10 +124,58 @@ write is removed. ``make latency`` on the change::
 
 The target is missed and listed in ``signoff/pending``.
 
+==========================
+5  Hold fields at 24 slices
+==========================
+
+At ``NUM_SLICES`` = 24 (C = 2) the 1-RE remainder of a 97-RE RB is now
+admitted two cycles after the first part. The covariance engine copied
+the RB fields (count, slot, k, loading) into the hold register with the
+upper half of the sums, one cycle after the remainder had overwritten
+them, so the first part was taken with a count of 1. A monitor in a
+scratch copy showed it::
+
+    463 re_close count 96
+    465 re_close count 1
+    467 take count 1
+
+The 95 other REs of the part stayed in the RE buffer, which then held
+128 REs with no RB to dispatch, and the bench stopped on its watchdog.
+The fields now enter the hold register with its lower half (commit
+6f8d4ef). ``make sim-slices`` runs every bench run at 14 and 24 slices.
+On 19adccd's covariance engine it gives at 24 slices::
+
+    FAIL  case=overlong,then=overlong_gap   BENCH FAIL watchdog: nothing
+          accepted or delivered for 4000 cycles, at beat 146 of 844
+    FAIL  case=overlong_short               BENCH FAIL mismatch on result 0
+    sim: 5 failed
+
+and on 6f8d4ef every run passes at 14 and 24 slices. At C = 4 a close
+leaves the input register two cycles after the one before only after a
+hold, and no bench run reached that case.
+
+===============
+6  Slice counts
+===============
+
+The bench runs of 6f8d4ef at other slice counts, each on a scratch copy
+of the RTL with its default changed, gave the following results.
+
+==============  =====  ==========================================================
+``NUM_SLICES``  C      Result
+==============  =====  ==========================================================
+9               5      Throughput runs at 5,000 cycles per 1,000 REs, over the
+                       bench's 4,000 limit as C = 5 implies. Every other run
+                       passes.
+12              4      Every run passes
+14              3      Every run passes
+20, 24          2      Every run passes
+==============  =====  ==========================================================
+
 ============
-5  Unchecked
+7  Unchecked
 ============
 
-The rates and holds above are measured at ``NUM_SLICES`` = 10 only. The
-statements for C = 5 and for C of 2 and 3 in the specification are
-derived, not simulated.
+The holds and buffer figures above are measured at ``NUM_SLICES`` = 10
+only. The statements for C = 5 and for C of 2 and 3 in the
+specification are derived, apart from the results of section 6.
