@@ -70,8 +70,8 @@ puts "eco: $violations corner and electrical misses on the routed block"
 # block. With ECO_REPAIR = 0 they are left out, and the routed block
 # goes to the final stage as it is.
 set eco_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
-if {$eco_mode ni {0 1 slew}} {
-    error "eco: ECO_REPAIR must be 0, 1 or slew, not $eco_mode"
+if {$eco_mode ni {0 1 slew hold}} {
+    error "eco: ECO_REPAIR must be 0, 1, slew or hold, not $eco_mode"
 }
 if {$violations && $eco_mode eq "0"} {
     puts "eco: repair round left out (ECO_REPAIR = 0)"
@@ -123,6 +123,11 @@ if {$violations} {
     # other nets stay valid for the round.
     if {$eco_mode eq "1"} {
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10 -verbose
+    }
+
+    # With ECO_REPAIR = hold the round mends hold alone and leaves setup to
+    # the final stage's swaps, as the slew round does.
+    if {$eco_mode in {1 hold}} {
         repair_timing -hold -hold_margin $eco_hold_margin -max_passes 200 -verbose
     }
 
