@@ -48,20 +48,15 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+case=workload",
-      "+case=workload12",
+      "+case=workload +then=workload12",
       "+case=workload12 +hold=8 +twin=6000 +seed=1",
       "+case=falling +then=mixed",
       "+case=overlong +then=overlong_gap",
-      "+case=bank",
-      "+case=config",
+      "+case=bank +then=buffer_fill",
+      "+case=config +then=config_behind",
       "+case=unconfigured +then=tables",
-      "+case=extremes",
-      "+case=buffer_fill",
-      "+case=overlong_rate",
-      "+case=overlong_short",
-      "+case=occasion_pairs",
-      "+case=config_behind",
+      "+case=extremes +then=occasion_pairs",
+      "+case=overlong_short +then=overlong_rate",
       "+case=reset_post +before=workload +reset_after=600 +sweep_reset=100",
       "+case=reset_post +before=reset_pre +reset_after=138 +open_resource=3 +stall=60 +seed=3",
       "+case=reset_post +before=random +resets=4 +stall=25 +seed=7"

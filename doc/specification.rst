@@ -296,8 +296,8 @@ list of the bench at ``NUM_SLICES`` = 10.
 =================================  ============  ====================
 Runs                               Loads         Most cycles
 =================================  ============  ====================
-The three workload runs           1,364         41 (target met)
-All 17 runs                        2,562         518 (``buffer_fill``)
+The two workload runs             1,364         41 (target met)
+All 12 runs                        2,562         518 (``buffer_fill``)
 =================================  ============  ====================
 
 The factor reaches the factor bank of section 4.3 much earlier. When the

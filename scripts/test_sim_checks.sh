@@ -39,7 +39,7 @@ good_latency() {
     local log=$out/$name/run.log
     make --no-print-directory latency SIM_DIR="$sim_dir" > "$log" 2>&1
     if grep -q '^latency: factor_max [0-9]' "$log" \
-        && grep -q '^PASS  case=workload  ' "$log" \
+        && grep -q '^PASS  case=workload,then=workload12  ' "$log" \
         && ! grep -q 'did not pass\|no log\|no LATENCY line\|unreadable line\|LATENCY lines' "$log"; then
         echo "PASS  $name: $(grep -m1 '^latency:' "$log" | cut -c1-120)"
     else
@@ -96,17 +96,17 @@ run_case reset_never reset_never
 
 wait "$latency_pid"
 
-run_case latency_58 latency_fault latency_58 '^FAIL  case=workload  .* max 58 ' \
-    "sed -i 's/^LATENCY factor_max [0-9]*/LATENCY factor_max 58/' 'run.case=workload.log'"
+run_case latency_58 latency_fault latency_58 '^FAIL  case=workload,then=workload12  .* max 58 ' \
+    "sed -i 's/^LATENCY factor_max [0-9]*/LATENCY factor_max 58/' 'run.case=workload,then=workload12.log'"
 
-run_case line_deleted latency_fault line_deleted '^FAIL  case=bank .*no LATENCY line' \
-    "sed -i '/^LATENCY /d' 'run.case=bank.log'"
+run_case line_deleted latency_fault line_deleted '^FAIL  case=bank,then=buffer_fill .*no LATENCY line' \
+    "sed -i '/^LATENCY /d' 'run.case=bank,then=buffer_fill.log'"
 
-run_case line_garbled latency_fault line_garbled '^FAIL  case=config .*unreadable line' \
-    "sed -i 's/^LATENCY factor_max \\([0-9]*\\).*/LATENCY factor_max \\1/' 'run.case=config.log'"
+run_case line_garbled latency_fault line_garbled '^FAIL  case=config,then=config_behind .*unreadable line' \
+    "sed -i 's/^LATENCY factor_max \\([0-9]*\\).*/LATENCY factor_max \\1/' 'run.case=config,then=config_behind.log'"
 
-run_case log_missing latency_fault log_missing '^FAIL  case=extremes .*no log' \
-    "rm 'run.case=extremes.log'"
+run_case log_missing latency_fault log_missing '^FAIL  case=extremes,then=occasion_pairs .*no log' \
+    "rm 'run.case=extremes,then=occasion_pairs.log'"
 
 run_case no_loads latency_fault no_loads '^FAIL  no run loaded a factor' \
     "sed -i 's/^LATENCY factor_max [0-9]* loads [0-9]*/LATENCY factor_max 0 loads 0/' run.*.log"
