@@ -39,7 +39,10 @@ its block from guides; signoff-13 is its final stage and sign-off.
 Run clean-1 is the first ``make signoff`` of the whole flow from an
 empty build folder, on a clean checkout; release-1.0 is the second, on
 the flow that balances the SRAM clock pins at global route, with
-``signoff run --release``.
+``signoff run --release``. Signoff-14 is the clean ``make signoff`` of the
+RTL with the flow-control change (run record ``admission-fix``), and
+eco-h1 ran the hold-only repair round of the ECO stage on its filled
+block, without the route of its block.
 
 ===========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run          Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -144,4 +147,6 @@ eco-s1       e083a87   ECO route    -23.7     -1,717     +1.7    n/a       0    
 signoff-13   c0b98d3   sign-off     +0.1      0          +2.8    0         0      109,152      signoff-13.rst
 clean-1      c0b98d3   sign-off     +0.2      0          +3.0    0         0      109,335      clean-1.rst
 release-1.0  d8182f8   sign-off     +0.3      0          +0.2    0         0      109,619      release-1.0.rst
+signoff-14   6f8d4ef   sign-off     +0.2      0          -14.6   0         0      110,494      signoff-14.rst
+eco-h1       3c20246   ECO round    n/a       n/a        n/a     n/a       n/a    n/a          signoff-14.rst
 ===========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
