@@ -16,7 +16,7 @@ and it is signed off as a single level, so its flat timing is its
 sign-off timing. Release 1.0 is signed off: run release-1.0, one clean
 ``make signoff`` of commit d8182f8, passed ``signoff run --release``
 (SIGNOFF PASS) and every project check. Its known limits are listed in
-section 10.
+section 10, among them two faults of its RTL that the current RTL mends.
 
 Every figure in this document comes from run release-1.0 and from the
 views and reports that were made from its final database, except where
@@ -409,9 +409,19 @@ the SRAM arcs without that derate.
 10  Known limits
 =================
 
-Release 1.0 is signed off: every check of ``signoff run --release``
-passes on release-1.0, and so do the project's own checks. Its margins
-are thin, as the following table gives.
+Release 1.0 has two faults of function, both in the flow control of the
+input stream (interface, section 7). A full RE buffer accepts one more
+RE, which overwrites the oldest waiting RE and changes the result of its
+occasion, for example with RBs of 5, 8, 51 and 56 REs at the full rate.
+RBs of 97 to 107 REs are taken at about 4,110 cycles per 1,000 REs
+instead of 4,000. The current RTL mends both, but its only layout, run
+signoff-14, is not signed off: hold at FF misses by 14.6 ps at the inputs
+of one history SRAM, one port register is 59.9 ps from the mean, and
+the register clock spread is 109.5 ps. No view of it is delivered.
+
+Release 1.0 passes every check of ``signoff run --release``, and so do
+the project's own checks. Its margins are thin, as the following table
+gives.
 
 ===========================  ====================================  ===========================================
 Item                         release-1.0                           Limit
