@@ -53,16 +53,17 @@ Setup passes (+0.2 ps at SS by `signoff run`), and so do DRC, LVS,
 IR drop, electrical rules, equivalence and the RTL comparison. Of the
 project's own checks, `check_skew` fails at 109.5 ps and `make latency`
 fails on the specification's factor latency target, which the design
-misses by construction (specification, section 4.1). Every miss is listed
+misses by construction (specification, section 4.1). The utilization,
+SLVT, scan shift, broadcast and reset checks pass. Every miss is listed
 in `signoff/pending`.
-
 
 ## Targets
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
-[runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh clone of commit @@CI_COMMIT@@ in @@CI_TIME@@
-(`env -i`, empty HOME).
+[runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh clone of commit 3d9c00a in 15 min 43 s
+(`env -i`, empty HOME); the commits after it change only documents, run
+records, `signoff/pending` and the layout picture.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
