@@ -4,6 +4,8 @@
 
 source flow/config.tcl
 source flow/backend_common.tcl
+source flow/clock_balance.tcl
+source flow/vt_swap.tcl
 set report [open_stage eco]
 set input  [file rootname $::env(INPUT_DB)]
 set_backend_parasitics
@@ -66,6 +68,113 @@ foreach kind {max_slew max_capacitance max_fanout} {
 }
 puts "eco: $violations corner and electrical misses on the routed block"
 
+# ------------------------------------------------------------------
+# Clock pins out of place on the extracted block
+# ------------------------------------------------------------------
+
+# The tree is balanced on the placement and global-route estimates, and
+# two kinds of clock pin came out of place on signoff-14's extracted
+# block at SS:
+# - u_smooth_inv.mean_total[14], the head of scan chain 2 and so a port
+#   register, 65.2 ps after the mean flop arrival, since its leaf
+#   buffer hangs 42 um from the root of its gated tree, where the input
+#   of that buffer arrives 24.3 ps after the mean (sign-off: port skew
+#   59.9 ps against 44.45 ps);
+# - the history SRAM u_pair0_high, 33.7 ps after the mean behind a delay
+#   buffer that global route had put in front of it, so that hold at
+#   its inputs missed by 14.6 ps at FF.
+# A port register more than 60% of the port-skew limit after the mean
+# moves from its leaf net to the net of its leaf buffer's input: the
+# same gated clock, one buffer earlier. An SRAM more than one delay step
+# after the mean loses delay buffers in front of its own buffer, as the
+# global-route balance does, one a step. Early pins are only reported:
+# moving them later takes new buffers, which the tree stage places.
+# Moving the whole late group of mean_total instead would cost setup:
+# its worst path into the group met by only 19.4 ps there.
+set eco_clock_step 20.0
+proc eco_clock_plan {} {
+    global clock_period_ps eco_clock_step
+    set limit [expr {0.05 * $clock_period_ps}]
+    vt_measure_flop_mean
+    set mean $::vt_flop_mean
+    set plan {}
+    foreach pin [vt_port_clock_pins] {
+        set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+        if {abs($late) <= 0.6 * $limit} continue
+        set name [get_full_name $pin]
+        set up [clock_driver_input [sta::sta_to_db_pin $pin]]
+        if {$late < 0 || $up eq "" || [[$up getMTerm] getName] ne "A"} {
+            puts [format "eco: port register clock %s %+.1f ps from the mean, left" $name $late]
+            continue
+        }
+        set up_pin [get_pins [[$up getInst] getName]/A]
+        set up_late [expr {[get_property $up_pin arrival_max_rise] - $mean}]
+        if {abs($up_late) >= abs($late) - 5.0} {
+            puts [format "eco: port register clock %s %+.1f ps from the mean, %+.1f ps one buffer up, left" \
+                $name $late $up_late]
+            continue
+        }
+        lappend plan [list move [sta::sta_to_db_pin $pin] [$up getNet] $name $late $up_late]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_sram_* $name] || [string match clkbuf_sram_tap_* $name]} continue
+        set clock_pin ""
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                set clock_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+        }
+        if {$clock_pin eq ""} {
+            error "eco: $name drives no SRAM clock pin"
+        }
+        set late [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+        set buffers [sram_delay_buffers $inst]
+        if {$late <= $eco_clock_step || ![llength $buffers]} continue
+        set count [expr {min([llength $buffers], int($late / $eco_clock_step + 0.5))}]
+        lappend plan [list unbuffer $name [lmap buffer [lrange $buffers 0 [expr {$count - 1}]] {$buffer getName}] $late]
+    }
+    return $plan
+}
+
+proc eco_clock_apply {plan} {
+    foreach step $plan {
+        switch [lindex $step 0] {
+            move {
+                lassign $step - iterm net name late up_late
+                $iterm disconnect
+                $iterm connect $net
+                puts [format "eco: port register clock %s %+.1f ps from the mean, moved to %s (%+.1f ps)" \
+                    $name $late [$net getName] $up_late]
+            }
+            unbuffer {
+                lassign $step - name buffers late
+                # remove_buffers stops here with GRT-0703 on the merged
+                # net, so each buffer's loads go to its input net by hand.
+                set block [ord::get_db_block]
+                foreach buffer_name $buffers {
+                    set buffer [$block findInst $buffer_name]
+                    set input_net [[$buffer findITerm A] getNet]
+                    set output_net [[$buffer findITerm Y] getNet]
+                    foreach load [$output_net getITerms] {
+                        if {[$load isInputSignal]} {
+                            $load disconnect
+                            $load connect $input_net
+                        }
+                    }
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $output_net
+                }
+                puts [format "eco: %s %+.1f ps from the mean, %d delay buffers removed: %s" \
+                    $name $late [llength $buffers] $buffers]
+            }
+        }
+    }
+}
+
+set clock_plan [eco_clock_plan]
+puts "eco: [llength $clock_plan] clock moves planned"
+
 # The round and its reroute take about two and a half hours on this
 # block. With ECO_REPAIR = 0 they are left out, and the routed block
 # goes to the final stage as it is.
@@ -76,6 +185,9 @@ if {$eco_mode ni {0 1 slew hold}} {
 if {$violations && $eco_mode eq "0"} {
     puts "eco: repair round left out (ECO_REPAIR = 0)"
     set violations 0
+}
+if {$eco_mode eq "0"} {
+    set clock_plan {}
 }
 
 # With ECO_REPAIR = slew the round mends slew and capacitance alone and
@@ -108,12 +220,13 @@ set eco_slew_margin 15
 # inserted 5,324 hold buffers (run patch-1), so hold keeps 10 ps.
 set eco_setup_margin 20
 set eco_hold_margin  $hold_margin_ps
-if {$violations} {
+if {$violations || [llength $clock_plan]} {
     set before [eco_instance_signatures $block]
     set nets_before [eco_net_signatures $block]
 
     remove_fillers
     global_route -start_incremental
+    eco_clock_apply $clock_plan
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
     # Every violating endpoint is worked. With -repair_tns 0 the round

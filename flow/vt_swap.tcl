@@ -290,13 +290,14 @@ proc vt_trim_state {setup_scene hold_scene} {
 }
 
 # Clock pins of the port registers: the flops that an input reaches or
-# that reach an output, as the sign-off check 'clocks' counts them in the
-# functional mode, where scan_en is 0 and the scan inputs reach no flop
+# that reach an output, as the sign-off check 'clocks' counts them. It
+# counts the heads of the scan chains in the functional mode too, where
+# scan_en is 0 (signoff-14: u_smooth_inv.mean_total[14], fed from
+# scan_in[2], failed it), so only scan_en is left out.
 proc vt_port_clock_pins {} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
-        set name [get_full_name $port]
-        if {$name ne "scan_en" && ![string match scan_in* $name]} {
+        if {[get_full_name $port] ne "scan_en"} {
             lappend inputs $port
         }
     }

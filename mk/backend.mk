@@ -95,7 +95,7 @@ finish: $(FLOW)/finish.odb
 ECO_REPAIR ?= slew
 
 $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
-	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(FLOW)/finish.odb,ECO_REPAIR=$(ECO_REPAIR))
+	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/vt_swap.tcl $(SDC_FILES) $(FLOW)/finish.odb,ECO_REPAIR=$(ECO_REPAIR))
 
 # The ECO stage writes its views whether or not it had a violation to
 # mend, and the final stage always writes the sign-off views from them.
