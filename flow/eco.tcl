@@ -172,6 +172,47 @@ proc eco_clock_apply {plan} {
     }
 }
 
+# The resizer's hold repair can leave endpoints below the margin
+# (RSZ-0064). With the head of chain 2 moved, it left the scan input of
+# the next register of the chain, u_smooth_inv.mean_total[13]/SI, at
+# -19.5 ps at FF after 280 passes. Each endpoint that it leaves gets a
+# delay cell in front of its own pin, pass by pass, where setup at that
+# pin keeps 50 ps at SS.
+proc eco_hold_leftovers {margin {passes 4} {endpoints 50}} {
+    global hold_buffers
+    set cell [lindex [get_lib_cells */[lindex $hold_buffers end]] 0]
+    set count 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        # Path ends outlive neither the next search nor a netlist
+        # change, so endpoints and slacks are read out first.
+        set holds {}
+        foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max $margin \
+                              -group_path_count $endpoints -endpoint_path_count 1] {
+            lappend holds [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+        }
+        set found {}
+        foreach {name hold} $holds {
+            set setup [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $name]] 0]
+            lappend found $name $hold [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
+        }
+        set inserted 0
+        foreach {name hold setup} $found {
+            if {$setup < 50.0} {
+                puts [format "eco: hold %.1f ps at %s left, setup %.1f ps" $hold $name $setup]
+                continue
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+                -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+            puts [format "eco: hold %.1f ps at %s, delay cell eco_hold_%d" $hold $name $count]
+            incr count
+            incr inserted
+        }
+        if {!$inserted} break
+    }
+    puts "eco: $count delay cells on hold endpoints that the repair left"
+    return $count
+}
+
 set clock_plan [eco_clock_plan]
 puts "eco: [llength $clock_plan] clock moves planned"
 
@@ -242,6 +283,7 @@ if {$violations || [llength $clock_plan]} {
     # the final stage's swaps, as the slew round does.
     if {$eco_mode in {1 hold}} {
         repair_timing -hold -hold_margin $eco_hold_margin -max_passes 200 -verbose
+        eco_hold_leftovers $eco_hold_margin
     }
 
     # Hold buffers can land on long wires, so slew is repaired once more.
