@@ -98,7 +98,42 @@ proc eco_clock_plan {} {
     vt_measure_flop_mean
     set mean $::vt_flop_mean
     set plan {}
+    # A register clock pin on a net that also feeds clock buffers, with a
+    # slew over the clock pin limit (60 ps, here at SS), moves down to
+    # the output net of the nearest of those buffers. In signoff-15 the
+    # moves below put three port registers on such nets, whose routed
+    # slew there came out at 77 to 103 ps at SS (101 ps at TT), and the
+    # second round takes them back.
+    set moved {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= 60.0} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach load [[$iterm getNet] getITerms] {
+            set buffer [$load getInst]
+            if {![$load isInputSignal] || [[$load getMTerm] getName] ne "A"
+                || ![string match BUF* [[$buffer getMaster] getName]]} continue
+            lassign [$buffer getLocation] bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list $buffer $distance]
+            }
+        }
+        set name [get_full_name $pin]
+        if {$nearest eq ""} {
+            puts [format "eco: clock pin %s at %.1f ps of slew on a leaf net, left" $name $slew]
+            continue
+        }
+        set buffer [lindex $nearest 0]
+        lappend plan [list down $iterm [[$buffer findITerm Y] getNet] $name $slew [$buffer getName]]
+        lappend moved $name
+    }
     foreach pin [vt_port_clock_pins] {
+        if {[get_full_name $pin] in $moved} continue
         set late [expr {[get_property $pin arrival_max_rise] - $mean}]
         if {abs($late) <= 0.6 * $limit} continue
         set name [get_full_name $pin]
@@ -146,6 +181,13 @@ proc eco_clock_apply {plan} {
                 $iterm connect $net
                 puts [format "eco: port register clock %s %+.1f ps from the mean, moved to %s (%+.1f ps)" \
                     $name $late [$net getName] $up_late]
+            }
+            down {
+                lassign $step - iterm net name slew buffer
+                $iterm disconnect
+                $iterm connect $net
+                puts [format "eco: clock pin %s at %.1f ps of slew moved down to %s, the output of %s" \
+                    $name $slew [$net getName] $buffer]
             }
             unbuffer {
                 lassign $step - name buffers late

@@ -82,17 +82,19 @@ $(FLOW)/finish.odb: $(FLOW)/finish.stamp
 
 finish: $(FLOW)/finish.odb
 
-# The repair round's gain does not survive the route of its block, which
-# moves every wire: signoff-10 went from the round's -46.9 ps to -86.7 ps
-# extracted and ended at -35.5 ps with a hold miss, where signoff-9
-# without the round ended at -26.5 ps with hold met. The round is
-# therefore not run for setup and hold unless ECO_REPAIR = 1. The default,
-# ECO_REPAIR = slew, runs the round on slew and capacitance alone, without
-# setup and hold repair, and routes its block the same way: on signoff-12's
-# block it put 11 buffers on 9 nets and took the 32 pins of slew over
-# 320 ps at FF to none (run eco-s1, runs/signoff-13.rst). ECO_REPAIR = 0
-# leaves the round out.
-ECO_REPAIR ?= slew
+# The repair round's setup gain does not survive the route of its block,
+# which moves every wire: signoff-10 went from the round's -46.9 ps to
+# -86.7 ps extracted and ended at -35.5 ps with a hold miss, where
+# signoff-9 without the round ended at -26.5 ps with hold met. The round
+# therefore leaves setup to the final stage's Vt swaps. The default,
+# ECO_REPAIR = hold, repairs hold (with slew and capacitance) and moves
+# clock pins that are out of place on the extracted block: on
+# signoff-14's block it took the head of chain 2 from 59.9 ps of port
+# skew to within the limit and the history SRAM's inputs from -14.6 ps
+# of hold at FF to met (run signoff-15). ECO_REPAIR = slew repairs slew
+# and capacitance alone, as signoff-13 did (run eco-s1), ECO_REPAIR = 1
+# setup too, and ECO_REPAIR = 0 leaves the round out.
+ECO_REPAIR ?= hold
 
 $(FLOW)/eco.stamp: $(FLOW)/finish.odb FORCE
 	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/vt_swap.tcl $(SDC_FILES) $(FLOW)/finish.odb,ECO_REPAIR=$(ECO_REPAIR))
@@ -108,11 +110,31 @@ $(FLOW)/eco.odb: $(FLOW)/eco.stamp
 	    $(OPENROAD) -log $(LOGS)/eco_route.log flow/eco_route.tcl
 	@cat $(REPORTS)/eco.timing.txt
 
-$(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
-	$(call stamp,$(BACKEND_COMMON) flow/final.tcl flow/vt_swap.tcl $(SDC_FILES) $(FLOW)/eco.odb)
+# A second round runs on the routed block of the first. The first
+# round's clock moves and its route change the clock nets it touched,
+# which it can only estimate: in signoff-15 its block came out of the
+# route with hold at FF at -7.1 ps on scan inputs whose capture clock
+# passes such a net, and -2.6 ps after the final stage's swaps. The
+# second round repairs them on the extracted block, and its route keeps
+# the guides of every net it leaves. With nothing to mend it copies the
+# first round's block and routes nothing. Its reports and views carry
+# the name eco2.
+$(FLOW)/eco2.stamp: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/vt_swap.tcl $(SDC_FILES) $(FLOW)/eco.odb,ECO_REPAIR=$(ECO_REPAIR))
+
+$(FLOW)/eco2.odb: $(FLOW)/eco2.stamp
+	@mkdir -p $(REPORTS)/eco2
+	ECO_REPAIR=$(ECO_REPAIR) INPUT_DB=$(FLOW)/eco.odb OUTPUT_DB=$(FLOW)/eco2_round.odb REPORT_DIR=$(REPORTS)/eco2 \
+	    $(OPENROAD) -log $(LOGS)/eco2.log flow/eco.tcl
+	INPUT_DB=$(FLOW)/eco2_round.odb ROUTED_DB=$(FLOW)/eco.odb OUTPUT_DB=$@ REPORT_DIR=$(REPORTS)/eco2 \
+	    $(OPENROAD) -log $(LOGS)/eco2_route.log flow/eco_route.tcl
+	@cat $(REPORTS)/eco2/eco.timing.txt
+
+$(FLOW)/final.stamp: $(FLOW)/eco2.odb FORCE
+	$(call stamp,$(BACKEND_COMMON) flow/final.tcl flow/vt_swap.tcl $(SDC_FILES) $(FLOW)/eco2.odb)
 
 $(FLOW)/final.odb: $(FLOW)/final.stamp
-	$(call backend_stage,$(FLOW)/eco.odb,final)
+	$(call backend_stage,$(FLOW)/eco2.odb,final)
 	@cat $(REPORTS)/final.timing.txt
 
 $(FLOW)/final.gds $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.odb
