@@ -17,6 +17,8 @@ sign-off timing. Release 1.0 is signed off: run release-1.0, one clean
 ``make signoff`` of commit d8182f8, passed ``signoff run --release``
 (SIGNOFF PASS) and every project check. Its known limits are listed in
 section 10, among them two faults of its RTL that the current RTL mends.
+The current RTL's layout, run signoff-15, is described in section 10;
+no view of it is delivered yet.
 
 Every figure in this document comes from run release-1.0 and from the
 views and reports that were made from its final database, except where
@@ -414,10 +416,13 @@ input stream (interface, section 7). A full RE buffer accepts one more
 RE, which overwrites the oldest waiting RE and changes the result of its
 occasion, for example with RBs of 5, 8, 51 and 56 REs at the full rate.
 RBs of 97 to 107 REs are taken at about 4,110 cycles per 1,000 REs
-instead of 4,000. The current RTL mends both, but its only layout, run
-signoff-14, is not signed off: hold at FF misses by 14.6 ps at the inputs
-of one history SRAM, one port register is 59.9 ps from the mean, and
-the register clock spread is 109.5 ps. No view of it is delivered.
+instead of 4,000. The current RTL mends both. Its layout, run
+signoff-15 (signoff-14's routed block after two ECO rounds),
+passes ``signoff run`` (SIGNOFF PASS, with setup +1.4 ps at SS, hold
++4.0 ps at FF and port skew 24.6 ps) and every own check but the factor
+latency target (runs/signoff-15.rst). Its hand-off views have not been built or checked, and no
+release run has been made of it, so no view of it is delivered and the
+figures of this document stay release-1.0's.
 
 Release 1.0 passes every check of ``signoff run --release``, and so do
 the project's own checks. Its margins are thin, as the following table

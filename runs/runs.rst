@@ -42,7 +42,13 @@ the flow that balances the SRAM clock pins at global route, with
 ``signoff run --release``. Signoff-14 is the clean ``make signoff`` of the
 RTL with the flow-control change (run record ``admission-fix``), and
 eco-h1 ran the hold-only repair round of the ECO stage on its filled
-block, without the route of its block.
+block, without the route of its block. Signoff-15 took that filled block
+through the ECO stage in two rounds, each routed from its guides, on a
+copy of signoff-14's build folder: eco-h2 is its first round and route,
+eco-h2s the final stage and sign-off of that first pass, and signoff-15
+the second round, its route, the final stage and sign-off. Runs eco-h2t
+and eco2t ran the first and the second round alone in a scratch folder,
+without a route, so they have no slack figures.
 
 ===========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================
 Run          Commit    Stage        WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells        Record
@@ -149,4 +155,9 @@ clean-1      c0b98d3   sign-off     +0.2      0          +3.0    0         0    
 release-1.0  d8182f8   sign-off     +0.3      0          +0.2    0         0      109,619      release-1.0.rst
 signoff-14   6f8d4ef   sign-off     +0.2      0          -14.6   0         0      110,494      signoff-14.rst
 eco-h1       3c20246   ECO round    n/a       n/a        n/a     n/a       n/a    n/a          signoff-14.rst
+eco-h2t      c3365d2   ECO round    n/a       n/a        n/a     n/a       n/a    n/a          signoff-15.rst
+eco-h2       c3365d2   ECO route    -16.7     -446       -7.1    n/a       0      n/a          signoff-15.rst
+eco-h2s      c3365d2   sign-off     +1.0      0          -2.6    n/a       0      110,735      signoff-15.rst
+eco2t        8815bc5   ECO round    n/a       n/a        n/a     n/a       n/a    n/a          signoff-15.rst
+signoff-15   8815bc5   sign-off     +1.4      0          +4.0    n/a       0      110,795      signoff-15.rst
 ===========  ========  ===========  ========  =========  ======  ========  =====  ===========  ====================

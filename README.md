@@ -10,7 +10,7 @@ SINR in dB per resource occasion (EESM) to the measurement DSP.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-14 (`make picture-routed`),
+The picture shows the routed block of run signoff-15 (`make picture-routed`),
 coloured by unit: smoothing and inversion (red) between and below the
 four history SRAMs on the north edge, the SINR slices (green) beside the
 two RE buffer SRAMs on the east edge, covariance (orange) in the
@@ -19,51 +19,59 @@ ingest (blue) next to the south pins.
 
 ## Status
 
-**Not signed off.** Version 1.0 (run release-1.0, commit d8182f8) is the
-last block that passed `signoff run --release`, but its RTL has two
-faults: a full RE buffer accepted one more RE, which overwrote the oldest
-waiting one, and RBs of 97 to 107 REs ran at about 4,110 cycles per
-1,000 REs. The current RTL mends both, and with them a hold-register
-fault that appeared at 24 slices, and its bench passes every run at 10,
-14 and 24 slices (run record
+**Signed off: SIGNOFF PASS** on run signoff-15, the current RTL's layout
+(`signoff run -j 12 signoff/rlm_sinr.toml`, signoff 1.6d, 29 checks
+passed, none pending; frozen, antenna, rebuilt, levels and faults not
+applicable). Its figures were recorded in `runs/signoff.csv` by a
+`--record` run of the same block just before. It is not a release: no
+`signoff run --release` and no hand-off views were made of it (Open
+items).
+
+Version 1.0 (run release-1.0, commit d8182f8) is the last release. Its
+RTL has two faults: a full RE buffer accepted one more RE, which
+overwrote the oldest waiting one, and RBs of 97 to 107 REs ran at about
+4,110 cycles per 1,000 REs. The current RTL mends both, and with them a
+hold-register fault that appeared at 24 slices, and its bench passes
+every run at 10, 14 and 24 slices (run record
 [runs/admission-fix.rst](runs/admission-fix.rst)).
 
-The current RTL was laid out once, as run signoff-14
-([runs/signoff-14.rst](runs/signoff-14.rst)): one `make signoff` of commit
-6f8d4ef from a clean checkout and an empty build folder (3 h 15 min to
-the final stage at 12 threads). Commits after 6f8d4ef change comments,
-tests, the ECO stage's options and documents, not the netlist.
-`signoff run` ended in **SIGNOFF FAIL**, with 25 checks passed and four
-failed:
+The current RTL was laid out by run signoff-14
+([runs/signoff-14.rst](runs/signoff-14.rst)), one clean `make signoff`
+of commit 6f8d4ef. It missed hold at FF by 14.6 ps at the inputs of a
+history SRAM and port skew by 15.5 ps at the head of scan chain 2. Run
+signoff-15 ([runs/signoff-15.rst](runs/signoff-15.rst)) took that
+routed block through the ECO stage of commit 8815bc5 in two rounds, each
+routed again from its guides:
 
-- `slack`: hold at FF misses by 14.6 ps on 31 inputs of the history SRAM
-  `u_smooth_inv.u_history.u_pair0_high`, in both modes. Its clock pin is
-  late on the extracted block, where global route had it early and padded
-  it;
-- `clocks`: one port register, `u_smooth_inv.mean_total[14]`, the head of
-  scan chain 2, is 59.9 ps from the port registers' mean at SS against
-  44.45 ps;
-- `design`: the run list of that commit had 15 runs, over the 12 that
-  sign-off allows. It is back to 12 runs with the same cases (commit
-  3d9c00a);
-- `record`: the wire length moved 3.5% from the record of signoff-13, and
-  the new overlong-rate figure is not in `runs/signoff.csv`.
+- the first round moved four port registers and one SRAM clock pin that
+  were out of place on the extracted block, and repaired hold (56 hold
+  buffers, 5 delay cells);
+- the second round took back three of the moved clock pins, whose new
+  nets gave them 101 ps of clock pin slew, and repaired the hold misses
+  that the first route left (22 hold buffers).
 
-Setup passes (+0.2 ps at SS by `signoff run`), and so do DRC, LVS,
-IR drop, electrical rules, equivalence and the RTL comparison. Of the
-project's own checks, `check_skew` fails at 109.5 ps and `make latency`
-fails on the specification's factor latency target, which the design
-misses by construction (specification, section 4.1). The utilization,
-SLVT, scan shift, broadcast and reset checks pass. Every miss is listed
-in `signoff/pending`.
+Signoff-15 ran on a copy of signoff-14's build folder, not from an empty
+one. A clean `make signoff` of 8815bc5 runs the same stages, but has not
+been run. Commits after 8815bc5 change only documents, run records,
+`signoff/pending`, `runs/signoff.csv` and the layout picture.
+
+Setup meets at +1.4 ps at SS, hold at +4.1 ps at SS and +4.0 ps at FF
+in both modes, port skew is 24.6 ps against 44.45 ps, and DRC, LVS, IR
+drop (1.56%), electrical rules, equivalence and the RTL comparison pass.
+Of the project's own checks, `make latency` fails on the
+specification's factor latency target, which the design misses by
+construction (specification, section 4.1); the utilization, SLVT, clock
+skew (79.6 ps against 80 ps), scan shift, broadcast and reset checks
+pass. Each miss is listed in `signoff/pending`.
 
 ## Targets
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
-[runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh clone of commit 3d9c00a in 15 min 43 s
-(`env -i`, empty HOME); the commits after it change only documents, run
-records, `signoff/pending` and the layout picture.
+[runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh clone of commit 8815bc5 in 17 min 34 s
+(`env -i`, empty HOME, beside a sign-off run); the commits after it
+change only documents, run records, `signoff/pending`,
+`runs/signoff.csv` and the layout picture.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -74,25 +82,25 @@ records, `signoff/pending` and the layout picture.
 | Results with a full RE buffer | equal to the model | equal (release 1.0's RTL lost an RE) | bench `case=bank,then=buffer_fill` | met |
 | Results under random backpressure | bit-identical to the unstalled run | identical | bench `case=workload12,hold=8,twin=6000,seed=1` | met |
 | Inverse factor at the broadcast register | at most 57 cycles after an RB's last RE | 518 at most over 2,562 loads in the 12 bench runs, 41 in the workload runs | `make latency` | missed |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | signoff-14 | met |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff-14 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff-15 | met |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | signoff-15 | met |
 | Cells | about 50,000 (estimate) | 96,870 synthesized at `NUM_SLICES` = 10 | signoff-14 | missed, plan corrected in section 2.2 of the specification |
 | Starting utilization | 52% | 52.9% with taps at the floorplan | signoff-14 | met within the 2.5 points of `check_floorplan.tcl` |
 | Outline | 1.6:1, fixed at RTL freeze | core 249.75 x 156.06 um, die 254.07 x 160.38 um (40,748 um2) | signoff-14 | frozen |
 | Placed setup slack at SS | within 45 ps of the period | +2.2 ps with an ideal clock | signoff-14 | met |
-| Clock skew | 80 ps or less | 109.5 ps register spread at SS (`check_skew`), from `u_buffer.u_macro_high` at 383.8 ps to `u_smooth_inv.mean_total[13]` at 493.3 ps | signoff-14 | missed |
-| Port register skew | 44.45 ps from the mean | 59.9 ps at SS, one register (head of chain 2) | signoff-14 | missed |
-| Setup at SS, both modes | met | +0.2 ps (`signoff run`), +0.6 ps by the flow | signoff-14 | met, no margin |
-| Hold at SS and FF | met | +4.0 ps at SS; -14.6 ps at FF on 31 endpoints, in both modes | signoff-14 | missed |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner; clock slew 34.5 ps | signoff-14 | met |
-| Detailed route | no violation | 0 violations, 1 h 27 min at 12 threads (peak 41.7 GB), 636,794 um of wire | signoff-14 | met |
-| DRC and LVS | clean | pass | signoff-14 | met |
-| Static IR drop per rail | 3% or less | 1.56% at most | signoff-14 | met |
-| SLVT share | at most 32% of cells | 16.3% routed | signoff-14 | met |
-| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-14 | met |
-| Advance and broadcast slack at SS | non-negative | all non-negative, least +49.2 ps in func (`u_engine.advance` to a slice's copy gate) and +6,505.1 ps in shift | signoff-14, `make broadcast-report` | met |
-| Power | reported | 79.2 mW by `signoff run` (SRAMs 43.0 mW, an estimate) | signoff-14 | reported |
-| Final utilization | reported | 58.8% of the core | signoff-14 | reported |
+| Clock skew | 80 ps or less | 79.6 ps register spread at SS (`check_skew`), from `u_buffer.u_macro_high` at 382.8 ps to `u_smooth_inv.mean_total[89]` at 462.4 ps | signoff-15 | met, 0.4 ps margin |
+| Port register skew | 44.45 ps from the mean | 24.6 ps at SS (59.9 ps in signoff-14, at the head of chain 2) | signoff-15 | met |
+| Setup at SS, both modes | met | +1.4 ps (`signoff run` and the flow) | signoff-15 | met, no margin |
+| Hold at SS and FF | met | +4.1 ps at SS, +4.0 ps at FF, in both modes (-14.6 ps at FF in signoff-14) | signoff-15 | met |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over at any corner; clock pin slew 50.1 ps at TT | signoff-15 | met |
+| Detailed route | no violation | 0 violations after the second ECO round's route from its guides, 1 h 28 min at 12 threads (peak 41.6 GB), 636,708 um of wire | signoff-15 | met |
+| DRC and LVS | clean | pass | signoff-15 | met |
+| Static IR drop per rail | 3% or less | 1.56% at most | signoff-15 | met |
+| SLVT share | at most 32% of cells | 16.3% routed | signoff-15 | met |
+| Port budgets | 356 ps in, 400 ps out | in the SDCs; `sdc` and `constrained` pass on the routed block | signoff-15 | met |
+| Advance and broadcast slack at SS | non-negative | all non-negative, least +52.0 ps in func (`m_axis_tready` to `u_ingest.advance`) and +6,501.2 ps in shift | signoff-15, `make broadcast-report` | met |
+| Power | reported | 81.3 mW by `signoff run` (SRAMs 43.0 mW, an estimate) | signoff-15 | reported |
+| Final utilization | reported | 58.8% of the core | signoff-15 | reported |
 
 The cell count is about twice the planning estimate at every slice count
 from 10 to 13, so `NUM_SLICES` is set to 10, the nearest. The plan per
@@ -101,30 +109,26 @@ specification, with the reasons per unit.
 
 ## Open items
 
-Each open item is in `signoff/pending` with its figure. In order:
+Each open item is in `signoff/pending` with its figure:
 
-- hold at FF on the inputs of `u_pair0_high`: `ECO_REPAIR = hold`
-  (commit 3c20246) repairs hold alone in the ECO stage. On signoff-14's
-  filled block its round inserted 58 hold buffers for 335 endpoints
-  below the 10 ps margin (run eco-h1), and the route of its block and the
-  final stage have not been run. The cause is the SRAM clock balance at
-  global route, which misreads the SRAM's clock tap wire by tens of
-  picoseconds in either direction (`u_buffer.u_macro_high` 52.4 ps early
-  in clean-1, `u_pair0_high` late here); the balance should be checked
-  against extracted parasitics;
-- port skew and clock skew: the gated group of `u_smooth_inv.mean_total`
-  is the late end of the spread (493.3 ps at SS), and its flop
-  `mean_total[14]` heads chain 2. The final stage's port-skew guard leaves
-  out the `scan_in` ports and counts 316 registers where `signoff run`
-  counts 324, so the chain heads are not weighed;
-- the record: `signoff run --record` on a block that passes;
 - the factor latency at the broadcast register, missed by construction
   (specification, section 4.1);
 - the size estimate (96,870 cells against 50,000).
 
+Also open, outside `signoff/pending`:
+
+- no clean `make signoff` of the current flow has been run: signoff-15
+  started from signoff-14's build folder (see Status);
+- no hand-off views of the current RTL have been built or checked
+  (`make handoff handoff-checks`), and no `signoff run --release` has
+  been run on it, so release 1.0 stays the delivered release
+  (integration notes, section 10).
+
 ## Known weaknesses
 
-- Four mutants survive and are judged equivalent at the ports: the EESM
+- In signoff-14 four mutants survived, and in signoff-15 three (the first
+  three below, in the draw of that run); they are judged equivalent at
+  the ports: the EESM
   reads `resources[4]` in place of `resources[6]`, which hold the same tag
   while REs are at least 4 cycles apart (`NUM_SLICES` = 10); a slice's
   `partial_valid` without its reset, which the 4-cycle minimum reset clears
@@ -154,6 +158,16 @@ Each open item is in `signoff/pending` with its figure. In order:
   the cases listed after `falling`, and the self-test of the model is not
   part of CI.
 - The unit benches in `tests/unit/` are not part of CI.
+- The ECO stage's clock moves are timed on placement estimates for the
+  nets that they change, and the block is routed again from its guides
+  after each round. In signoff-15 the first round's moves put three
+  registers on upper clock nets with 101 ps of clock pin slew at TT and
+  left hold misses behind a changed clock net; only the second round,
+  after a second route, mended them. The first round does not weigh the
+  slew of the net it moves a pin to.
+- The register clock spread meets its 80 ps target by 0.4 ps, and the
+  late end is still the gated group of `u_smooth_inv.mean_total`, whose
+  far cluster hangs on a long wire from the root of its tree.
 
 
 ## Building and testing
@@ -185,7 +199,7 @@ wall time of every check and flow stage on its `time` lines.
 | `make picture` | the placed layout picture in `doc/images/placed.png` |
 | `make latency` | the bench runs again with the latency monitor, and `scripts/check_latency` over all of them: the factor latency at the broadcast register against 57 cycles |
 | `make reset-sim` | the four-state reset simulation in Icarus (`scripts/reset_sim`) |
-| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage and the final stage's Vt swaps (`mk/backend.mk`); the ECO's repair round runs on slew and capacitance alone by default (`ECO_REPAIR=slew`), on setup and hold too with `ECO_REPAIR=1`, not at all with `ECO_REPAIR=0`, and its block is routed again only when the round changed a cell |
+| `make eco` | scan stitching, clock tree, global and detailed route, fill, GDS, the ECO stage's two rounds and the final stage's Vt swaps (`mk/backend.mk`); by default (`ECO_REPAIR=hold`) each round moves clock pins that are out of place on the extracted block and repairs hold, slew and capacitance, and leaves setup to the final stage; `ECO_REPAIR=slew` repairs slew and capacitance alone, `ECO_REPAIR=1` setup too, `ECO_REPAIR=0` nothing; a round's block is routed again only when the round changed a cell |
 | `make signoff` | everything from synthesis to GDS, then `signoff run` and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDCs in `build/handoff/`, from `HANDOFF_DB` (default `build/flow/final.odb`) |
 | `make handoff-checks` | LEF, netlist and each Liberty view compared with the database and its own timing (`scripts/check_handoff.tcl`) |
