@@ -13,12 +13,14 @@ RLM SINR Estimator Integration Notes
 ``rlm_sinr`` is delivered as one flat hard block in ASAP7 with six SRAM
 macros inside. It has one clock, one synchronous reset and 8 scan chains,
 and it is signed off as a single level, so its flat timing is its
-sign-off timing. Release 1.0 is signed off: run release-1.0, one clean
-``make signoff`` of commit d8182f8, passed ``signoff run --release``
-(SIGNOFF PASS) and every project check. Its known limits are listed in
-section 10, among them two faults of its RTL that the current RTL mends.
-The current RTL's layout, run signoff-15, is described in section 10;
-no view of it is delivered yet.
+sign-off timing. Release 1.0 is the delivered release, and it is not
+signed off: run release-1.0, one clean ``make signoff`` of commit
+d8182f8, passed ``signoff run --release`` (SIGNOFF PASS), but its RTL
+misses the factor latency target. Its known limits are listed in
+section 10, among them that miss and two faults of its RTL that the
+current RTL mends. The current RTL's layout, run signoff-15, is not
+signed off either and is described in section 10; no view of it is
+delivered yet.
 
 Every figure in this document comes from run release-1.0 and from the
 views and reports that were made from its final database, except where
@@ -411,22 +413,35 @@ the SRAM arcs without that derate.
 10  Known limits
 =================
 
-Release 1.0 has two faults of function, both in the flow control of the
-input stream (interface, section 7). A full RE buffer accepts one more
-RE, which overwrites the oldest waiting RE and changes the result of its
-occasion, for example with RBs of 5, 8, 51 and 56 REs at the full rate.
-RBs of 97 to 107 REs are taken at about 4,110 cycles per 1,000 REs
-instead of 4,000. The current RTL mends both. Its layout, run
-signoff-15 (signoff-14's routed block after two ECO rounds),
-passes ``signoff run`` (SIGNOFF PASS, with setup +1.4 ps at SS, hold
-+4.0 ps at FF and port skew 24.6 ps) and every own check but the factor
-latency target (runs/signoff-15.rst). Its hand-off views have not been built or checked, and no
-release run has been made of it, so no view of it is delivered and the
-figures of this document stay release-1.0's.
+Release 1.0 misses the factor latency target: the inverse factor of
+an RB reaches the broadcast register up to 516 advancing cycles after
+the port transfer of the RB's closing RE, over the 12 bench runs of its
+commit, and up to 443 for RBs of 12 REs or more (``overlong`` then
+``overlong_gap``; 377 in ``falling`` then ``mixed``), against 57. Only
+in the workload runs, with RBs of equal length, is it met, at 41 cycles
+(run record runs/release-1.0-latency.rst). RBs are dispatched in order
+and there is one broadcast register, so an RB that closes while a longer
+RB before it is still dispatched waits for it (specification, section
+4.1). The current RTL misses the target in the same way.
 
-Release 1.0 passes every check of ``signoff run --release``, and so do
-the project's own checks. Its margins are thin, as the following table
-gives.
+Release 1.0 also has two faults of function, both in the flow control of
+the input stream (interface, section 7). A full RE buffer accepts one
+more RE, which overwrites the oldest waiting RE and changes the result
+of its occasion, for example with RBs of 5, 8, 51 and 56 REs at the full
+rate. RBs of 97 to 107 REs are taken at about 4,110 cycles per 1,000
+REs instead of 4,000. The current RTL mends both. Its layout, run
+signoff-15 (signoff-14's routed block after two ECO rounds, in a copy of
+signoff-14's build folder), passes ``signoff run`` (SIGNOFF PASS, with
+setup +1.4 ps at SS, hold +4.0 ps at FF and port skew 24.6 ps) and every
+own check but the factor latency target (runs/signoff-15.rst); it is not
+a clean ``make signoff``. Its hand-off views have not been built or
+checked, and no release run has been made of it, so no view of it is
+delivered and the figures of this document stay release-1.0's.
+
+Release 1.0 passes every check of ``signoff run --release``, and every
+project check of its commit, whose latency check measured the factor's
+write into the bank rather than its load into the broadcast register.
+Its margins are thin, as the following table gives.
 
 ===========================  ====================================  ===========================================
 Item                         release-1.0                           Limit

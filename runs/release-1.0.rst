@@ -146,8 +146,11 @@ README and its picture give these figures.
 5  Outcome
 ==========
 
-Release 1.0 of ``rlm_sinr`` is signed off: one clean build of commit
-d8182f8 passes every check of ``signoff run --release`` and every own
-check. Its margins are thin: setup +0.3 ps at SS and hold +0.16 ps at
+One clean build of commit d8182f8 passes every check of ``signoff run
+--release`` and every own check of that commit. Release 1.0 is still not
+signed off: that commit's latency check measured the factor's write into
+the bank, and measured at the broadcast register, as the specification
+asks, its RTL misses the factor latency target (516 cycles at most
+against 57; run record release-1.0-latency). Its margins are thin: setup +0.3 ps at SS and hold +0.16 ps at
 FF, both won in the final stage's clock trim, so a chip-level run
 should time the block's hold again with its own margin.

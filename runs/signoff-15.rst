@@ -171,7 +171,10 @@ database:
 5  Outcome
 ==========
 
-The current RTL's layout is signed off. It is not released: no
+``signoff run`` passes on the current RTL's layout, but the layout is
+not signed off: ``make latency`` fails on the factor latency target
+(518 cycles at most against 57), and this pass is not a clean ``make
+signoff``. It is not released either: no
 ``signoff run --release`` and no hand-off views (``make handoff
 handoff-checks``) were made of it, and it did not come from an empty
 build folder. A clean ``make signoff`` of commit 8815bc5 would run

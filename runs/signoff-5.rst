@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. signoff-5.rst  Fifth pass, current RTL routed and signed off
+.. signoff-5.rst  Fifth pass, current RTL through detailed route
 .. ------------------------------------------------------------------
 
 ##################################################

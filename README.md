@@ -19,29 +19,16 @@ ingest (blue) next to the south pins.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** on run signoff-15, the current RTL's layout
-(`signoff run -j 12 signoff/rlm_sinr.toml`, signoff 1.6d, 29 checks
-passed, none pending; frozen, antenna, rebuilt, levels and faults not
-applicable). Its figures were recorded in `runs/signoff.csv` by a
-`--record` run of the same block just before. It is not a release: no
-`signoff run --release` and no hand-off views were made of it (Open
-items).
+**Not signed off.** The block misses the specification's factor
+latency target (518 cycles at most against 57, `make latency`), and its
+SIGNOFF PASS of `signoff run` was obtained on run signoff-15, which is
+not a clean `make signoff`.
 
-Version 1.0 (run release-1.0, commit d8182f8) is the last release. Its
-RTL has two faults: a full RE buffer accepted one more RE, which
-overwrote the oldest waiting one, and RBs of 97 to 107 REs ran at about
-4,110 cycles per 1,000 REs. The current RTL mends both, and with them a
-hold-register fault that appeared at 24 slices, and its bench passes
-every run at 10, 14 and 24 slices (run record
-[runs/admission-fix.rst](runs/admission-fix.rst)).
-
-The current RTL was laid out by run signoff-14
-([runs/signoff-14.rst](runs/signoff-14.rst)), one clean `make signoff`
-of commit 6f8d4ef. It missed hold at FF by 14.6 ps at the inputs of a
-history SRAM and port skew by 15.5 ps at the head of scan chain 2. Run
-signoff-15 ([runs/signoff-15.rst](runs/signoff-15.rst)) took that
-routed block through the ECO stage of commit 8815bc5 in two rounds, each
-routed again from its guides:
+Run signoff-15 ([runs/signoff-15.rst](runs/signoff-15.rst)) took the
+routed block of run signoff-14 ([runs/signoff-14.rst](runs/signoff-14.rst),
+one clean `make signoff` of commit 6f8d4ef) through the ECO stage of
+commit 8815bc5 in two rounds, each routed again from its guides, in a
+copy of signoff-14's build folder:
 
 - the first round moved four port registers and one SRAM clock pin that
   were out of place on the extracted block, and repaired hold (56 hold
@@ -50,19 +37,32 @@ routed again from its guides:
   nets gave them 101 ps of clock pin slew, and repaired the hold misses
   that the first route left (22 hold buffers).
 
-Signoff-15 ran on a copy of signoff-14's build folder, not from an empty
-one. A clean `make signoff` of 8815bc5 runs the same stages, but has not
-been run. Commits after 8815bc5 change only documents, run records,
-`signoff/pending`, `runs/signoff.csv` and the layout picture.
-
+On that block `signoff run -j 12 signoff/rlm_sinr.toml` (signoff 1.6d)
+passed 29 checks, none pending; frozen, antenna, rebuilt, levels and
+faults were not applicable. Its figures were recorded in
+`runs/signoff.csv` by a `--record` run of the same block just before.
 Setup meets at +1.4 ps at SS, hold at +4.1 ps at SS and +4.0 ps at FF
 in both modes, port skew is 24.6 ps against 44.45 ps, and DRC, LVS, IR
 drop (1.56%), electrical rules, equivalence and the RTL comparison pass.
-Of the project's own checks, `make latency` fails on the
-specification's factor latency target, which the design misses by
-construction (specification, section 4.1); the utilization, SLVT, clock
-skew (79.6 ps against 80 ps), scan shift, broadcast and reset checks
-pass. Each miss is listed in `signoff/pending`.
+Of the project's own checks, `make latency` fails on the factor latency
+target, which the design misses by construction (specification, section
+4.1); the utilization, SLVT, clock skew (79.6 ps against 80 ps), scan
+shift, broadcast and reset checks pass. No `signoff run --release` and
+no hand-off views were made of this block. Commits after 8815bc5 change
+only documents, run records, `signoff/pending`, `runs/signoff.csv` and
+the layout picture.
+
+Version 1.0 (run release-1.0, commit d8182f8) is the last release, and
+it is not signed off either. Its RTL misses the same factor latency
+target (516 cycles at most over its 12 bench runs, 443 for RBs of 12 REs
+or more, 41 in the workload runs; run record
+[runs/release-1.0-latency.rst](runs/release-1.0-latency.rst)), and has
+two faults of flow control: a full RE buffer accepted one more RE,
+which overwrote the oldest waiting one, and RBs of 97 to 107 REs ran at
+about 4,110 cycles per 1,000 REs. The current RTL mends both faults, and
+with them a hold-register fault that appeared at 24 slices, and its
+bench passes every run at 10, 14 and 24 slices (run record
+[runs/admission-fix.rst](runs/admission-fix.rst)).
 
 ## Targets
 
@@ -117,8 +117,8 @@ Each open item is in `signoff/pending` with its figure:
 
 Also open, outside `signoff/pending`:
 
-- no clean `make signoff` of the current flow has been run: signoff-15
-  started from signoff-14's build folder (see Status);
+- no clean `make signoff` of the current flow has been run (see
+  Status);
 - no hand-off views of the current RTL have been built or checked
   (`make handoff handoff-checks`), and no `signoff run --release` has
   been run on it, so release 1.0 stays the delivered release
