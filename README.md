@@ -68,10 +68,8 @@ bench passes every run at 10, 14 and 24 slices (run record
 
 The following table gives each target against its measured result. The
 figures come from the run that each row names, and each run is listed in
-[runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh clone of commit 8815bc5 in 17 min 34 s
-(`env -i`, empty HOME, beside a sign-off run); the commits after it
-change only documents, run records, `signoff/pending`,
-`runs/signoff.csv` and the layout picture.
+[runs/runs.rst](runs/runs.rst) with its commit. CI last passed on a fresh clone of commit 961c66f in 18 min 48 s
+(`env -i`, empty HOME); the commits after it change only this README.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
